@@ -1,0 +1,237 @@
+Turaco-CDR plan
+===============
+
+Turaco-CDR is the receive side of an eight-lane PAM4 bit-error-rate tester in ASAP7 at 800 MHz. Each lane takes eight 6-bit ADC samples per cycle (6.4 GBd, 12.8 Gb/s), recovers the symbol timing with a four-tap polyphase interpolator steered by a Mueller-Muller timing loop, equalizes with an FFE and a one-tap DFE, slices to PAM4 and checks the symbols against PRBS13Q, PRBS31Q or a user pattern. Shared logic along the east edge counts errors per lane, builds a histogram of errored Reed-Solomon symbols per block, raises the error-out trigger and serves the register port. The ports and registers are specified in the Turaco-CDR interface note. This plan is the specification of everything behind them.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - lane partition
+     - ``cdr_lane``, hardened once and placed as ``u_lane0`` (north) to ``u_lane7`` (south)
+   * - top level
+     - ``turaco_cdr``
+   * - clocks
+     - ``clk`` (1.25 ns functional, 10 ns shift), ``reg_clk`` (10 ns)
+   * - modes
+     - ``func``, ``shift`` (``scan_en`` = 1 and ``test_mode`` = 1)
+   * - resets
+     - ``rst_n``, ``reg_rst_n``
+   * - FFE size
+     - ``FFE_TAPS``, 2 to 4, default 3, set in ``cdr_lane`` only
+   * - memories
+     - ``fakeram_256x64`` behind ``sram_256x64``, ``fakeram7_128x64`` behind ``sram_128x64``
+
+The lane has one clock and one synchronous reset. Every crossing between ``reg_clk`` and ``clk``, and every reset synchronizer, is in the top.
+
+Lane pipeline
+-------------
+
+Edges are counted from the edge that registers the ADC word at the lane input (edge 0). Every stage below is one register stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work
+   * - 0
+     - input
+     - ``adc_data`` and ``adc_valid`` registered, no logic in front. The previous word is kept beside it, giving a 16-sample window
+   * - 1
+     - interpolator products
+     - base select and 32 products of a 6-bit sample by an 8-bit coefficient
+   * - 2
+     - interpolator sum
+     - four products summed, rounded and saturated to the 8-bit output ``y``
+   * - 3
+     - FFE products
+     - ``FFE_TAPS`` products per symbol
+   * - 4
+     - FFE sum
+     - sum, rounding and saturation to the 8-bit equalized sample ``z``
+   * - 5
+     - DFE speculation
+     - four candidate decisions and errors per symbol, one per value of the previous decision
+   * - 6
+     - DFE resolution
+     - 8-deep select chain seeded by the last decision of the previous cycle. Decisions ``d`` and errors registered
+   * - 7
+     - detector, checker
+     - Mueller-Muller term per symbol. Expected symbols compared, bit error vector and lock state registered
+   * - 8
+     - detector sum, lane outputs
+     - sum of the eight terms. ``rx_dec``, ``rx_err``, ``rx_valid``, ``rx_lock`` leave the lane from registers
+   * - 9
+     - loop gain
+     - proportional term ``TED * Kp`` registered, integral path updated
+   * - 10
+     - phase and coefficients
+     - phase accumulator updated, coefficient set looked up, coefficient registers, base and ``rx_phase`` index registered together
+   * - 11
+     - lane phase output
+     - ``rx_phase`` leaves the lane from a register
+
+The adaptation runs beside stages 7 and 8 and is outside the timing loop.
+
+Timing loop latency
+~~~~~~~~~~~~~~~~~~~
+
+The loop closes when the coefficient registers that the interpolator multipliers read hold a value that depends on a sample registered at edge 0. For a sample that the interpolator uses in the cycle after edge 0 that is edge 10. The worst sample is used one cycle later. The last sample of a word (window index 15) is never used in its own cycle, and a sample that only interpolated symbol 7 uses reaches the FFE one cycle later because of the FFE framing below. Neither delay adds to the other, so the worst sample closes the loop at edge 11, one edge inside the 12 that the requirements allow.
+
+The margin comes from two choices. The product and sum of the detector stay apart, but the coefficient lookup shares stage 10 with the phase update (an adder, the wrap logic and a 64-entry table), and the loop gain multiply has its own stage 9 so that stage 10 stays short.
+
+``rx_phase`` reports the index registered beside the coefficient registers and passes two output registers (the lane's at edge 11 and the top's at edge 12). The loop latency run replays the same stimulus with the worst-placed sample changed so that a decision flips, takes the first cycle at which ``rx_phase`` differs, and subtracts the two output registers.
+
+Sample to trigger
+~~~~~~~~~~~~~~~~~
+
+The bit error vector is registered at edge 7 and leaves the lane at edge 8. The top captures it at edge 9 in its port registers, masks and reduces each lane at edge 10 and registers ``rx_trig`` at edge 11. The worst sample adds one edge, so the trigger latency is 12 edges against the 14 allowed. In the user-pattern mode the expected symbols come from words read ahead of use, so the pattern memory and its bank select are off this path.
+
+Interpolator
+------------
+
+The window ``x[0..15]`` holds the previous word in indices 0 to 7 and the current word in 8 to 15. The phase ``P`` is a 24-bit two's complement accumulator with ``2^22`` per UI, covering -2 to +2 UI. Its bits [23:22] are the integer part ``p_int`` (-2 to 1) and bits [21:16] the coefficient-set index ``m`` (0 to 63). Symbol ``k`` is interpolated at position ``k + 4 + p_int + m/64``. With the base ``n = k + 4 + p_int``:
+
+``y[k] = sat8((c(-1,m) x[n-1] + c(0,m) x[n] + c(1,m) x[n+1] + c(2,m) x[n+2] + 16) >>> 5)``
+
+where ``sat8`` saturates to -128 to 127 and ``>>>`` is an arithmetic shift. So ``y`` is in half ADC codes. The window indices used run from 1 to 14.
+
+The coefficients are the cubic Lagrange weights at ``mu = m/64``, scaled by 64 and rounded half away from zero into 8-bit signed values:
+
+- ``c(-1) = -mu (mu - 1)(mu - 2)/6``
+- ``c(0) = (mu + 1)(mu - 1)(mu - 2)/2``
+- ``c(1) = -(mu + 1) mu (mu - 2)/2``
+- ``c(2) = (mu + 1) mu (mu - 1)/6``
+
+The table is built by a constant function in the RTL and by the same formula in the model.
+
+FFE
+---
+
+The FFE works on a frame shifted by one symbol, so that the precursor of every symbol is already in hand. In the cycle after ``y`` of interpolator word ``t`` is registered, the FFE output word holds the symbols ``y_prev[7], y[0], ..., y[6]``, where ``y_prev`` is word ``t - 1``. The sequence index of FFE symbol ``k`` is therefore ``8t + k - 1``. With ``s`` that sequence:
+
+``z[i] = sat8((c_pre s[i+1] + c_main s[i] + c_post2 s[i-2] + c_post3 s[i-3] + 32) >>> 6)``
+
+``FFE_TAPS`` = 2 keeps the precursor and main taps, 3 adds the second post-cursor and 4 the third. The first post-cursor is left to the DFE. Coefficients are 8-bit signed with 64 = 1.0.
+
+DFE and slicers
+---------------
+
+The slicer levels are fixed at ``L`` = 16 (targets -48, -16, 16, 48, thresholds -32, 0, 32). For symbol ``i`` with previous decision ``d[i-1]``:
+
+- ``u[i] = z[i] - h1 d[i-1]``
+- ``d[i]`` = -3 below -32, -1 below 0, +1 below 32, else +3
+- ``e[i] = sat8(u[i] - 16 d[i])``
+
+Stage 5 computes ``d`` and ``e`` for each of the four values of ``d[i-1]`` (``3 h1`` is kept in a register beside ``h1``). Stage 6 resolves symbol 0 from the last decision of the previous cycle and each later symbol from the one before it. Invalid words leave the resolution register unchanged.
+
+Mueller-Muller detector and loop filter
+---------------------------------------
+
+The detector uses the FFE output before the DFE, so that the DFE tap does not move the lock point:
+
+``TED = sum over i of (z[i] d[i-1] - z[i-1] d[i])``
+
+over the eight symbols of a word, with the last symbol of the previous valid word for ``i - 1`` of symbol 0. The term equals ``e'[i] d[i-1] - e'[i-1] d[i]`` with ``e' = z - 16 d``, the slicer error before the DFE. Its mean is proportional to ``h(+1) - h(-1)`` of the equalized pulse, so the loop locks where the equalized first precursor equals the first post-cursor, which the FFE does not touch.
+
+The loop filter in each valid cycle:
+
+- ``prop = TED * kp_mant << kp_shift``
+- ``integ = sat32(integ + (TED * ki_mant << ki_shift))``
+- ``P = P + prop + (integ >>> 8)``
+
+While the checker is locked, ``P`` saturates at the ends of its range. While it is unlocked, ``P`` moves back by exactly one UI (``2^22``) whenever the result passes +0.75 UI, and forward by one UI below -0.75 UI, so the loop always locks within 0.75 UI of the centre and keeps at least 1.25 UI of range for jitter on either side. The move slips one symbol, which the unlocked checker absorbs. With ``loop_freeze`` = 1 both ``P`` and ``integ`` hold.
+
+Gains
+~~~~~
+
+A first-order loop with detector gain ``K_d`` (TED units per UI) and proportional gain ``K_p`` (UI per TED unit) has its jitter-transfer corner at ``f_c = K_p K_d f_clk / (2 pi)``. For ``f_c`` = 6.4 GHz / 1667 = 3.84 MHz at ``f_clk`` = 800 MHz the loop needs ``K_p K_d`` = 0.0301 per cycle. ``K_d`` is measured on the reference channel by the model. The reset gains are given in the model's derivation table (Gain derivation below), and the bench measures the corner.
+
+Reference channel
+~~~~~~~~~~~~~~~~~
+
+The bench and the model use one channel. Symbol ``n`` with level ``a(n)`` (-3, -1, +1, +3) is a rectangular pulse from ``t = n`` to ``n + 1`` (in UI) through a single pole with a time constant of 0.6 UI, so its response is
+
+- ``g(t) = 0`` for ``t < 0``
+- ``g(t) = 1 - exp(-t/0.6)`` for ``0 <= t < 1``
+- ``g(t) = (1 - exp(-1/0.6)) exp(-(t - 1)/0.6)`` for ``t >= 1``
+
+and the received signal is ``r(t) = 10 * sum over n of a(n) g(t - n)`` in ADC codes. The ADC takes sample ``j`` at ``t = j + phi + J sin(2 pi f j / 6.4 GHz)``, where ``phi`` is the sampling phase offset and ``J`` and ``f`` the sinusoidal jitter, adds Gaussian noise of 0.5 codes rms (0 in the runs that compare with the model), rounds to the nearest code and saturates to -32 and 31. The peak of a symbol's response is 8.1 codes per unit level, so an outer symbol's main cursor is about 24 codes, and the first post-cursor at the peak is 0.19 of the main cursor. Error injection replaces the level of a chosen symbol before the channel.
+
+Gain derivation
+~~~~~~~~~~~~~~~
+
+To be filled from the model run that measures ``K_d`` (the model's ``gains`` command), with the reset value of ``LOOP_GAIN`` it gives.
+
+Adaptation
+----------
+
+All taps use sign-sign LMS. Each tap has a 20-bit accumulator ``A`` whose bits [19:12] are the 8-bit coefficient. In each valid cycle the tap adds ``v << step`` to ``A``, saturating, where ``v`` is the sum of eight votes over the symbols of the previous valid decision word, ``sgn(x)`` is +1 for ``x >= 0`` and -1 otherwise, and ``e`` is the DFE error:
+
+- FFE tap at offset ``j``: vote ``-sgn(e[i]) sgn(d[i-j])`` (``j`` = -1 for the precursor, 0 main, 2 and 3 post-cursors)
+- DFE tap: vote ``+sgn(e[i]) sgn(d[i-1])``
+
+A frozen tap keeps its accumulator. The precursor adapts only while its freeze bit is 0 and ``loop_freeze`` is 1, because with the loop closed the detector would read zero at every phase once both the precursor and ``h1`` cancel their cursors. Its freeze bit resets to 1, so it holds its programmed value in normal operation.
+
+The main tap has one more rule while the checker is unlocked. If at most one of the eight decisions of the word is an outer level (plus or minus 3), ``v`` is +8. If at least seven are, ``v`` is -8. Otherwise the LMS vote applies. Without it a lane whose levels start near half amplitude settles there, because inner and outer symbols then pull the main tap equally hard in opposite directions and every decision is an inner level.
+
+A host write to a tap register sets its accumulator to ``{value, 12'b0}``.
+
+Checker
+-------
+
+The checker turns the decisions of a valid word into 16 bits in the serial order of the interface note and compares them with the expected bits.
+
+PRBS
+~~~~
+
+PRBS13Q uses ``s(n) = s(n-1) xor s(n-2) xor s(n-12) xor s(n-13)`` and PRBS31Q uses ``s(n) = s(n-28) xor s(n-31)``, two bits per symbol, Gray coded as in IEEE 802.3 clause 120. Both generators advance 16 bits per valid word.
+
+- Search: the last 13 received bits (PRBS13Q) or 31 received bits from two consecutive valid words (PRBS31Q) are loaded as the generator state. A state of all zeros is rejected and the search goes on.
+- Check: each valid word is compared with the prediction. An error sends the checker back to the search. ``lock_run`` error-free words in a row give lock.
+- Locked: ``rx_err`` shows the differences. Within each window of ``loss_window`` valid words, ``loss_count`` errored words drop the lock and restart the search.
+
+With error-free input, PRBS13Q locks ``lock_run + 1`` valid words after the search starts and PRBS31Q ``lock_run + 2``. At the reset ``lock_run`` of 32 that is 33 and 34 cycles.
+
+User pattern
+~~~~~~~~~~~~
+
+The pattern memory holds ``PAT_LEN`` words of 32 symbols, read as one circular pattern. In the search the checker takes two consecutive valid received words (16 symbols) as a reference and scans the pattern one word per cycle, comparing the reference against every symbol offset that starts in that word, with the window running on into the next word. The first match gives the alignment. The checker then keeps a symbol pointer that moves 8 symbols per valid word, reads each pattern word ahead of its use (one word per 4 cycles, alternating banks) and checks and locks as for PRBS. A match that is wrong gives errors in the check and a new search.
+
+The worst-case lock time with error-free input is ``PAT_LEN + lock_run + 8`` valid words, which is 552 cycles at the reset settings.
+
+Pattern memory reads take 2 cycles from the address register to the data register: the macro's output is registered through the bank-select mux, whose select is a registered copy of address bit 0.
+
+Sample buffer
+-------------
+
+Two ``fakeram_256x64`` banks form 512 words, bank = word address bit 0. While armed, the capture writes one word in every cycle, valid or not, so the banks alternate. The word written holds the ADC word registered at edge 0 and the lane's ``rx_dec`` output of the same cycle. After a trigger (``trig_in``, or ``force``) it writes ``post_count`` more words and stops, leaving ``stop_ptr`` at the oldest word. So it holds 512 consecutive cycles around the trigger.
+
+Error log
+---------
+
+One ``fakeram7_128x64`` holds 128 entries. While enabled, each valid locked word with a nonzero ``rx_err`` writes ``{rx_err, time stamp}``. The time stamp counts every ``clk`` cycle from the core reset in 48 bits (4.07 days at 800 MHz). In stop mode logging ends when 128 entries are written, in wrap mode the oldest entry is overwritten. The macro has one port, so the host reads the log only while logging is stopped.
+
+Memory wrappers
+---------------
+
+The kit's macro model drives ``rd_out`` to unknown in any cycle after ``ce_in`` was low, so the wrappers register read data in the cycle after the read and the logic never uses ``rd_out`` otherwise. The ``fakeram7_128x64`` model used in simulation is the project's own. Every figure that rests on the macros' typical-only Liberty is an estimate.
+
+Shared logic
+------------
+
+- Register crossing: the ``reg_clk`` half holds the request in registers and raises a request level, which crosses to ``clk`` through a 2-flop synchronizer. The ``clk`` half sees a request only on a rising level seen after its own reset, runs the access on the lane bus, holds the read data and raises a response level back through a 2-flop synchronizer. A ready level (``clk`` half out of reset and idle) crosses the same way. Address and data are held, not reset, so an access is issued whole or not at all.
+- Lane bus: a pipelined request and response bus along the east strip, one register stage each way beside each lane. Each lane answers a request with ``cfg_ack`` after 2 cycles for a register and up to 5 for a memory window.
+- Counters and histogram per the interface note. The bins share one 48-bit incrementer.
+- Resets: ``rst_n`` passes a 2-flop synchronizer with asynchronous assertion in ``clk``, then 2 relay registers to every lane's ``rst_n`` pin, where the lane registers it once more. Every ``clk`` register of the top takes its reset through 3 registers after the synchronizer, so the whole core leaves reset in one cycle. ``reg_rst_n`` has a synchronizer with asynchronous assertion in ``reg_clk`` and a plain 2-flop synchronizer in ``clk`` for assertion and release.
+- Clock gating: one wrapper around the kit's ICG cell. Its enable is ORed with the synchronous reset, so every gated register sees the reset, and its test enable is ``scan_en``. It gates configuration registers, adaptation accumulators, counters, the histogram, capture and log control, and the whole datapath of a disabled lane. The lane's ``rx_valid``, ``rx_err`` and ``rx_lock`` output registers stay on the free clock.
+
+Sizes
+-----
+
+The requirements estimate 28,000 cells per lane and 10,000 at the top. The first synthesis counts are in the run records, with the ``FFE_TAPS`` value that comes nearest.
