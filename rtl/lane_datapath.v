@@ -1,0 +1,136 @@
+// Datapath of one lane, from the ADC input register to the timing loop and adaptation.
+module lane_datapath #(
+    parameter FFE_TAPS = 3
+) (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire        scan_en,
+    input  wire [47:0] adc_data,
+    input  wire        adc_valid,
+    input  wire [3:0]  kp_mant,
+    input  wire [3:0]  kp_shift,
+    input  wire [3:0]  ki_mant,
+    input  wire [3:0]  ki_shift,
+    input  wire        loop_freeze,
+    input  wire [4:0]  adapt_freeze,
+    input  wire [19:0] adapt_step,
+    input  wire [4:0]  tap_write,
+    input  wire [7:0]  tap_wdata,
+    input  wire        locked,
+    output wire [47:0] adc_word,
+    output wire        adc_word_valid,
+    output wire [15:0] dec_bits,
+    output wire        dec_valid,
+    output wire [7:0]  phase_index,
+    output wire [23:0] phase_acc,
+    output wire [7:0]  tap_pre,
+    output wire [7:0]  tap_main,
+    output wire [7:0]  tap_post2,
+    output wire [7:0]  tap_post3,
+    output wire [7:0]  tap_h1
+);
+
+    wire [31:0] coefficients;
+    wire [63:0] y;
+    wire        y_valid;
+    wire [63:0] z;
+    wire        z_valid;
+    wire [9:0]  h1_triple;
+    wire [63:0] error;
+    wire [63:0] z_aligned;
+    wire [13:0] ted;
+    wire        ted_valid;
+
+    // INTERPOLATOR
+    lane_interpolator u_interpolator (
+        .clk          (clk),
+        .reset        (reset),
+        .adc_data     (adc_data),
+        .adc_valid    (adc_valid),
+        .base         (phase_acc[23:22]),
+        .coefficients (coefficients),
+        .word         (adc_word),
+        .word_valid   (adc_word_valid),
+        .y            (y),
+        .y_valid      (y_valid)
+    );
+
+    // FFE
+    lane_ffe #(.FFE_TAPS(FFE_TAPS)) u_ffe (
+        .clk       (clk),
+        .reset     (reset),
+        .y         (y),
+        .y_valid   (y_valid),
+        .tap_pre   (tap_pre),
+        .tap_main  (tap_main),
+        .tap_post2 (tap_post2),
+        .tap_post3 (tap_post3),
+        .z         (z),
+        .z_valid   (z_valid)
+    );
+
+    // DFE
+    lane_dfe u_dfe (
+        .clk            (clk),
+        .reset          (reset),
+        .z              (z),
+        .z_valid        (z_valid),
+        .h1             (tap_h1),
+        .h1_triple      (h1_triple),
+        .decision       (dec_bits),
+        .error          (error),
+        .z_aligned      (z_aligned),
+        .decision_valid (dec_valid)
+    );
+
+    // TIMING LOOP
+    lane_timing_detector u_detector (
+        .clk            (clk),
+        .reset          (reset),
+        .z              (z_aligned),
+        .decision       (dec_bits),
+        .decision_valid (dec_valid),
+        .ted            (ted),
+        .ted_valid      (ted_valid)
+    );
+
+    lane_loop_filter u_loop_filter (
+        .clk          (clk),
+        .reset        (reset),
+        .ted          (ted),
+        .ted_valid    (ted_valid),
+        .kp_mant      (kp_mant),
+        .kp_shift     (kp_shift),
+        .ki_mant      (ki_mant),
+        .ki_shift     (ki_shift),
+        .loop_freeze  (loop_freeze),
+        .locked       (locked),
+        .phase        (phase_acc),
+        .coefficients (coefficients)
+    );
+
+    assign phase_index = phase_acc[23:16];
+
+    // ADAPTATION
+    lane_adaptation #(.FFE_TAPS(FFE_TAPS)) u_adaptation (
+        .clk            (clk),
+        .reset          (reset),
+        .scan_en        (scan_en),
+        .decision       (dec_bits),
+        .error          (error),
+        .decision_valid (dec_valid),
+        .locked         (locked),
+        .loop_freeze    (loop_freeze),
+        .adapt_freeze   (adapt_freeze),
+        .adapt_step     (adapt_step),
+        .tap_write      (tap_write),
+        .tap_wdata      (tap_wdata),
+        .tap_pre        (tap_pre),
+        .tap_main       (tap_main),
+        .tap_post2      (tap_post2),
+        .tap_post3      (tap_post3),
+        .tap_h1         (tap_h1),
+        .h1_triple      (h1_triple)
+    );
+
+endmodule
