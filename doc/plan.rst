@@ -155,13 +155,17 @@ A first-order loop with detector gain ``K_d`` (TED units per UI) and proportiona
 Reference channel
 ~~~~~~~~~~~~~~~~~
 
-The bench and the model use one channel. Symbol ``n`` with level ``a(n)`` (-3, -1, +1, +3) is a rectangular pulse from ``t = n`` to ``n + 1`` (in UI) through a single pole with a time constant of 0.6 UI, so its response is
+The bench and the model use one channel. Symbol ``n`` with level ``a(n)`` (-3, -1, +1, +3) has the pulse response ``g(t - n)`` (``t`` in UI), with its peak at ``t = n + 1`` and half-Gaussian flanks:
 
-- ``g(t) = 0`` for ``t < 0``
-- ``g(t) = 1 - exp(-t/0.6)`` for ``0 <= t < 1``
-- ``g(t) = (1 - exp(-1/0.6)) exp(-(t - 1)/0.6)`` for ``t >= 1``
+- ``g(t) = exp(-(t - 1)^2 / (2 * 0.40^2))`` for ``t < 1``
+- ``g(t) = exp(-(t - 1)^2 / (2 * 0.55^2))`` for ``t >= 1``
 
-and the received signal is ``r(t) = 10 * sum over n of a(n) g(t - n)`` in ADC codes. The ADC takes sample ``j`` at ``t = j + phi + J sin(2 pi f j / 6.4 GHz)``, where ``phi`` is the sampling phase offset and ``J`` and ``f`` the sinusoidal jitter, adds Gaussian noise of 0.5 codes rms (0 in the runs that compare with the model), rounds to the nearest code and saturates to -32 and 31. The peak of a symbol's response is 8.1 codes per unit level, so an outer symbol's main cursor is about 24 codes, and the first post-cursor at the peak is 0.19 of the main cursor. Error injection replaces the level of a chosen symbol before the channel.
+The received signal is ``r(t) = 8 * sum over n of a(n) g(t - n)`` in ADC codes, so an outer symbol peaks at 24 codes. At the peak the first precursor is 0.04 and the first post-cursor 0.19 of the main cursor. The ADC takes sample ``j`` at ``t = j + phi + J sin(2 pi f j / 6.4 GHz)``, where ``phi`` is the sampling phase offset and ``J`` and ``f`` the sinusoidal jitter, adds Gaussian noise of 0.5 codes rms (0 in the cases that are compared with the model), rounds with ``floor(r + 0.5)`` and saturates to -32 and 31. Symbols more than 2 UI after or 40 UI before the sample are ignored. Error injection replaces the level of a chosen symbol before the channel.
+
+Acquisition range
+~~~~~~~~~~~~~~~~~
+
+The interpolator works on baud-rate samples, and this channel has energy up to the Nyquist frequency, so the interpolated value between samples is not the true signal. The detector's characteristic is therefore not a clean S-curve over the whole UI. With the taps at reset the loop pulls in and locks from a sampling phase offset between 0 and +0.2 UI of the reference channel, and stalls at a false zero of the detector from offsets of -0.2 UI and less or +0.3 UI and more (model runs of 5,000 cycles). The acquisition range is a known limit of this plan and stands as an open item. The bench runs start inside it.
 
 Gain derivation
 ~~~~~~~~~~~~~~~

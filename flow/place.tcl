@@ -1,0 +1,47 @@
+source $::env(FLOW_DIR)/libraries.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+read_db $results/3_pdn.odb
+choose_cells
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# PORT BUFFERS
+# Every switching port gets its own buffer beside the pin.
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+# A first pass without pins, then the pins follow their logic along the
+# faces that the floorplan gave them, and the placement is redone.
+set density $::env(PLACE_DENSITY)
+global_placement -skip_io -density $density
+place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) -min_distance 0.192
+global_placement -timing_driven -routability_driven -density $density
+write_db $results/4_1_global.odb
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# New buffers take their supplies from the rules that the grid stage saved.
+global_connect
+write_db $results/4_place.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 > $reports/place_hold.txt
+report_design_area > $reports/place_area.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+set handle [open $reports/place_summary.txt w]
+puts $handle "wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
+puts $handle "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+puts $handle "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
+set block [ord::get_db_block]
+puts $handle "instances [llength [$block getInsts]]"
+close $handle

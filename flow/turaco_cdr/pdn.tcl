@@ -1,0 +1,39 @@
+source $::env(FLOW_DIR)/libraries.tcl
+set results $::env(RESULTS_DIR)
+read_db $results/2_floorplan.odb
+choose_cells
+read_sdc $::env(SDC_FILE)
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2 in the west column and the east strip, upright M7
+# straps over everything, M8 across, and M9 upright under the bump sites,
+# which stand about 50 um apart for each rail. The first M7 pair falls in
+# the west column.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 50.0 -offset 10.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# LANE GRID
+# The lanes' M6 straps meet the M7 straps at every crossing. The cut pitch
+# keeps the V6 spacing that the deck wants.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells cdr_lane -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $results/3_pdn.odb

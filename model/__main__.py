@@ -1,0 +1,25 @@
+import os
+import sys
+
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+
+
+def main():
+    command = sys.argv[1] if len(sys.argv) > 1 else "help"
+    if command == "gains":
+        from .gains import main as run
+        run()
+    elif command == "long":
+        from .long import main as run
+        run(quick="--quick" in sys.argv)
+    elif command == "vectors":
+        sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+        import generate
+        generate.main()
+    else:
+        print("usage: python3 -m model gains | long [--quick] | vectors")
+        return 1
+    return 0
+
+
+sys.exit(main())

@@ -1,0 +1,444 @@
+from dataclasses import dataclass, field
+from fractions import Fraction
+
+from .channel import GRAY_BITS, BITS_LEVEL, pattern_symbols
+
+P_MIN = -(1 << 23)
+P_MAX = (1 << 23) - 1
+UI = 1 << 22
+WRAP = 3 << 20
+ACC_MIN = -(1 << 19)
+ACC_MAX = (1 << 19) - 1
+INT32_MIN = -(1 << 31)
+INT32_MAX = (1 << 31) - 1
+
+SEARCH, CHECK, LOCKED = 0, 1, 2
+PRE, MAIN, POST2, POST3, H1 = range(5)
+
+DEC_BITS = {d: GRAY_BITS[d] for d in (-3, -1, 1, 3)}
+RESET_LOOP_GAIN = 0x313D
+
+
+def round_away(value):
+    scaled = value * 64
+    magnitude = int(abs(scaled) + Fraction(1, 2))
+    return magnitude if scaled >= 0 else -magnitude
+
+
+def lagrange_table():
+    table = []
+    for m in range(64):
+        mu = Fraction(m, 64)
+        table.append((
+            round_away(-mu * (mu - 1) * (mu - 2) / 6),
+            round_away((mu + 1) * (mu - 1) * (mu - 2) / 2),
+            round_away(-(mu + 1) * mu * (mu - 2) / 2),
+            round_away((mu + 1) * mu * (mu - 1) / 6),
+        ))
+    return table
+
+
+COEFFICIENTS = lagrange_table()
+
+
+def sat8(x):
+    return -128 if x < -128 else 127 if x > 127 else x
+
+
+def slice4(u):
+    return -3 if u < -32 else -1 if u < 0 else 1 if u < 32 else 3
+
+
+def signed6(value):
+    return value - 64 if value & 32 else value
+
+
+@dataclass
+class Config:
+    loop_gain: int = RESET_LOOP_GAIN
+    loop_freeze: int = 0
+    pattern: int = 0                     # 0 PRBS13Q, 1 PRBS31Q, 2 user, 3 off
+    adapt_freeze: int = 0x01
+    adapt_step: int = 0x44444
+    taps: tuple = (0, 64, 0, 0, 0)       # pre, main, post2, post3, h1
+    lock_run: int = 32
+    loss_count: int = 16
+    loss_window: int = 256
+    pat_len: int = 512
+    pattern_words: list = field(default_factory=list)
+    ffe_taps: int = 3
+
+    def writes(self):
+        reset = Config()
+        lines = []
+        control = 1 | (self.pattern << 1) | (self.loop_freeze << 3)
+        if control != 1:
+            lines.append(("LANE_CTRL", 0x000, control))
+        if self.loop_gain != reset.loop_gain:
+            lines.append(("LOOP_GAIN", 0x001, self.loop_gain))
+        if self.adapt_freeze != reset.adapt_freeze:
+            lines.append(("ADAPT_FREEZE", 0x002, self.adapt_freeze))
+        if self.adapt_step != reset.adapt_step:
+            lines.append(("ADAPT_STEP", 0x003, self.adapt_step))
+        names = ("TAP_PRE", "TAP_MAIN", "TAP_POST2", "TAP_POST3", "TAP_H1")
+        for k, name in enumerate(names):
+            if self.taps[k] != reset.taps[k]:
+                lines.append((name, 0x004 + k, self.taps[k] & 0xFF))
+        lock = (self.lock_run, self.loss_count, self.loss_window)
+        if lock != (reset.lock_run, reset.loss_count, reset.loss_window):
+            lines.append(("LOCK_CTRL", 0x00A, self.lock_run | self.loss_count << 8 | self.loss_window << 16))
+        if self.pat_len != reset.pat_len:
+            lines.append(("PAT_LEN", 0x010, self.pat_len))
+        return lines
+
+
+class Checker:
+    def __init__(self, config):
+        self.config = config
+        self.mode = config.pattern
+        self.state = SEARCH
+        self.history = 0
+        self.have_first = False
+        self.run = 0
+        self.window_words = 0
+        self.window_errors = 0
+        self.pat_len = config.pat_len if 1 <= config.pat_len <= 512 else 512
+        self.symbols = pattern_symbols(config.pattern_words[:self.pat_len]).tolist() if self.mode == 2 else []
+        self.search_words = 0
+        self.reference = []
+        self.match_word = None
+        self.pointer = 0
+
+    def restart(self):
+        self.state = SEARCH
+        self.have_first = False
+        self.search_words = 0
+        self.run = 0
+
+    # PRBS GENERATOR
+
+    def advance(self, count):
+        bits = 0
+        history = self.history
+        if self.mode == 0:
+            for _ in range(count):
+                new = (history ^ (history >> 1) ^ (history >> 11) ^ (history >> 12)) & 1
+                history = ((history << 1) | new) & 0x1FFF
+                bits = (bits << 1) | new
+        else:
+            for _ in range(count):
+                new = ((history >> 27) ^ (history >> 30)) & 1
+                history = ((history << 1) | new) & 0x7FFFFFFF
+                bits = (bits << 1) | new
+        self.history = history
+        return bits
+
+    def seed(self, serial):
+        width = 13 if self.mode == 0 else 31
+        self.history = ((self.history << 16) | serial) & ((1 << width) - 1)
+        if self.mode == 1 and not self.have_first:
+            self.have_first = True
+            return False
+        return self.history != 0
+
+    # USER PATTERN
+
+    def expected_user(self):
+        total = len(self.symbols)
+        word = 0
+        for k in range(8):
+            word |= self.symbols[(self.pointer + k) % total] << (2 * k)
+        self.pointer = (self.pointer + 8) % total
+        return word
+
+    def find_match(self):
+        total = len(self.symbols)
+        for q in range(total):
+            if all(self.symbols[(q + k) % total] == self.reference[k] for k in range(16)):
+                return q
+        return None
+
+    def search_user(self, word):
+        k = self.search_words
+        self.search_words += 1
+        if k < 2:
+            self.reference += [(word >> (2 * i)) & 3 for i in range(8)]
+            if k == 1:
+                self.match_word = self.find_match()
+            return
+        if self.match_word is None:
+            if k == self.pat_len + 3:
+                self.restart()
+                self.reference = []
+            return
+        matched_at = self.match_word // 32 + 4
+        if k == matched_at + 4:
+            self.pointer = (self.match_word + 8 * (k + 1)) % len(self.symbols)
+            self.state = CHECK
+            self.run = 0
+
+    # WORD
+
+    def step(self, word, serial):
+        if self.mode == 3:
+            return 0
+        lock_run = self.config.lock_run or 1
+        loss_count = self.config.loss_count or 1
+        loss_window = self.config.loss_window or 1
+
+        if self.state == SEARCH:
+            if self.mode == 2:
+                if self.search_words == 0:
+                    self.reference = []
+                self.search_user(word)
+            elif self.seed(serial):
+                self.state = CHECK
+                self.run = 0
+            return 0
+
+        if self.mode == 2:
+            diff = word ^ self.expected_user()
+        else:
+            diff = serial ^ self.advance(16)
+
+        if self.state == CHECK:
+            if diff:
+                self.restart()
+            else:
+                self.run += 1
+                if self.run >= lock_run:
+                    self.state = LOCKED
+                    self.window_words = 0
+                    self.window_errors = 0
+            return 0
+
+        self.window_words += 1
+        if diff:
+            self.window_errors += 1
+        if self.window_errors >= loss_count:
+            self.restart()
+            return 0
+        if self.window_words >= loss_window:
+            self.window_words = 0
+            self.window_errors = 0
+        return diff
+
+
+def serial_to_port(serial):
+    # serial bit 0 (first) is b1 of symbol 0, which sits in port bit 1
+    word = 0
+    for k in range(8):
+        pair = (serial >> (14 - 2 * k)) & 3
+        word |= pair << (2 * k)
+    return word
+
+
+class Lane:
+    def __init__(self, config=None):
+        self.config = config = config or Config()
+        gain = config.loop_gain
+        self.kp = (gain & 15) << ((gain >> 4) & 15)
+        self.ki = ((gain >> 8) & 15) << ((gain >> 12) & 15)
+        self.steps = [min((config.adapt_step >> (4 * k)) & 15, 11) for k in range(5)]
+        self.ffe_taps = config.ffe_taps
+        self.enabled_taps = [True, True, config.ffe_taps >= 3, config.ffe_taps >= 4, True]
+        self.acc = [(config.taps[k] if self.enabled_taps[k] else 0) << 12 for k in range(5)]
+        self.checker = Checker(config)
+        self.locked = 0
+
+        # input register and window
+        self.in_word = [0] * 8
+        self.in_prev = [0] * 8
+        self.in_valid = 0
+        self.in_prev_valid = 0
+
+        # interpolator, FFE, DFE
+        self.s1_y, self.s1_valid = [0] * 8, 0
+        self.y, self.y_valid = [0] * 8, 0
+        self.y_prev, self.y_prev_valid = [0] * 8, 0
+        self.s3_z, self.s3_valid = [0] * 8, 0
+        self.z4, self.v4 = [0] * 8, 0
+        self.z5, self.h1_5, self.v5 = [0] * 8, 0, 0
+        self.z6, self.d6, self.e6, self.v6 = [0] * 8, [-3] * 8, [0] * 8, 0
+        self.seed_decision = -3
+
+        # detector, checker, outputs
+        self.last_z, self.last_d = 0, -3
+        self.ted7, self.v7 = 0, 0
+        self.ted8, self.v8 = 0, 0
+        self.dec7, self.err7, self.lock7 = 0, 0, 0
+        self.out = (0, 0, 0, 0)          # dec, err, valid, lock at edge 8
+        self.port = (0, 0, 0, 0)         # edge 9
+
+        # adaptation
+        self.hist_d = [-3] * 11          # d of word w-2 (last three) and w-1
+        self.hist_e = [0] * 8            # e of word w-1
+        self.votes7 = [0] * 5
+
+        # loop
+        self.prop9, self.v9 = 0, 0
+        self.integ = 0
+        self.phase = 0
+        self.phase_lane = 0
+        self.phase_port = 0
+
+    def taps(self):
+        return [a >> 12 for a in self.acc]
+
+    def restart(self):
+        self.checker.restart()
+
+    def step(self, samples, valid):
+        config = self.config
+        old_phase = self.phase
+        old_taps = [a >> 12 for a in self.acc]
+        old_locked = self.locked
+
+        # TOP PORT REGISTERS
+        self.port = self.out
+        self.phase_port = self.phase_lane
+        self.phase_lane = (old_phase >> 16) & 0xFF
+
+        # PHASE AND COEFFICIENTS (edge 10)
+        if self.v9 and not config.loop_freeze:
+            p = old_phase + self.prop9 + (self.integ >> 8)
+            if old_locked:
+                p = P_MIN if p < P_MIN else P_MAX if p > P_MAX else p
+            else:
+                if p > WRAP:
+                    p -= UI
+                elif p < -WRAP:
+                    p += UI
+                p = P_MIN if p < P_MIN else P_MAX if p > P_MAX else p
+            self.phase = p
+
+        # LOOP GAIN (edge 9)
+        self.v9 = self.v8
+        if self.v8 and not config.loop_freeze:
+            self.prop9 = self.ted8 * self.kp
+            integ = self.integ + self.ted8 * self.ki
+            self.integ = INT32_MIN if integ < INT32_MIN else INT32_MAX if integ > INT32_MAX else integ
+
+        # ADAPTATION ACCUMULATORS (edge 8)
+        if self.v7:
+            for k in range(5):
+                if not self.enabled_taps[k] or (config.adapt_freeze >> k) & 1:
+                    continue
+                if k == PRE and not config.loop_freeze:
+                    continue
+                a = self.acc[k] + (self.votes7[k] << self.steps[k])
+                self.acc[k] = ACC_MIN if a < ACC_MIN else ACC_MAX if a > ACC_MAX else a
+
+        # DETECTOR SUM AND LANE OUTPUTS (edge 8)
+        self.ted8, self.v8 = self.ted7, self.v7
+        self.out = (self.dec7, self.err7, self.v7, self.lock7)
+
+        # DETECTOR, CHECKER, VOTES (edge 7)
+        self.v7 = self.v6
+        if self.v6:
+            z, d, e = self.z6, self.d6, self.e6
+            ted = z[0] * self.last_d - self.last_z * d[0]
+            for i in range(1, 8):
+                ted += z[i] * d[i - 1] - z[i - 1] * d[i]
+            self.ted7 = ted
+            self.last_z, self.last_d = z[7], d[7]
+
+            self.votes7 = self.vote(d, old_locked)
+            self.hist_d = self.hist_d[8:] + d
+            self.hist_e = list(e)
+
+            word = 0
+            serial = 0
+            for k in range(8):
+                code = DEC_BITS[d[k]]
+                word |= code << (2 * k)
+                serial = (serial << 2) | code
+            diff = self.checker.step(word, serial)
+            self.locked = 1 if self.checker.state == LOCKED else 0
+            self.dec7 = word
+            self.err7 = (diff if self.checker.mode == 2 else serial_to_port(diff)) if self.locked else 0
+            self.lock7 = self.locked
+        else:
+            self.err7 = 0
+            self.lock7 = self.locked
+
+        # DFE RESOLUTION (edge 6)
+        self.v6 = self.v5
+        if self.v5:
+            h1 = self.h1_5
+            prev = self.seed_decision
+            d = [0] * 8
+            e = [0] * 8
+            for i, zi in enumerate(self.z5):
+                u = zi - h1 * prev
+                prev = -3 if u < -32 else -1 if u < 0 else 1 if u < 32 else 3
+                d[i] = prev
+                err = u - 16 * prev
+                e[i] = -128 if err < -128 else 127 if err > 127 else err
+            self.seed_decision = prev
+            self.z6, self.d6, self.e6 = self.z5, d, e
+
+        # DFE SPECULATION (edge 5)
+        self.z5, self.h1_5, self.v5 = self.z4, old_taps[H1], self.v4
+
+        # FFE SUM (edge 4)
+        self.z4, self.v4 = self.s3_z, self.s3_valid
+
+        # FFE PRODUCTS (edge 3)
+        self.s3_valid = self.y_valid and self.y_prev_valid
+        if self.s3_valid:
+            s = self.y_prev + self.y
+            c_pre, c_main, c_post2, c_post3 = old_taps[0], old_taps[1], old_taps[2], old_taps[3]
+            z = [0] * 8
+            for k in range(8):
+                i = 7 + k
+                acc = c_pre * s[i + 1] + c_main * s[i] + c_post2 * s[i - 2] + c_post3 * s[i - 3] + 32
+                acc >>= 6
+                z[k] = -128 if acc < -128 else 127 if acc > 127 else acc
+            self.s3_z = z
+
+        # INTERPOLATOR SUM (edge 2)
+        self.y_prev, self.y_prev_valid = self.y, self.y_valid
+        self.y, self.y_valid = self.s1_y, self.s1_valid
+
+        # INTERPOLATOR PRODUCTS (edge 1)
+        self.s1_valid = self.in_valid and self.in_prev_valid
+        if self.s1_valid:
+            x = self.in_prev + self.in_word
+            cm1, c0, c1, c2 = COEFFICIENTS[(old_phase >> 16) & 63]
+            base = 4 + (old_phase >> 22)
+            y = [0] * 8
+            for k in range(8):
+                n = base + k
+                acc = (cm1 * x[n - 1] + c0 * x[n] + c1 * x[n + 1] + c2 * x[n + 2] + 16) >> 5
+                y[k] = -128 if acc < -128 else 127 if acc > 127 else acc
+            self.s1_y = y
+
+        # INPUT REGISTER (edge 0)
+        self.in_prev, self.in_prev_valid = self.in_word, self.in_valid
+        self.in_word = list(samples)
+        self.in_valid = 1 if valid else 0
+
+        dec, err, v, lock = self.port
+        return dec, err, self.phase_port, v, lock
+
+    def vote(self, d_now, locked):
+        # votes cover word w-1, so the precursor vote of its last symbol can use d of word w
+        d = self.hist_d + [d_now[0]]     # index 3..10 is word w-1, 11 is symbol 0 of word w
+        e = self.hist_e
+        votes = [0] * 5
+        for i in range(8):
+            se = 1 if e[i] >= 0 else -1
+            c = 3 + i
+            votes[PRE] -= se * (1 if d[c + 1] >= 0 else -1)
+            votes[MAIN] -= se * (1 if d[c] >= 0 else -1)
+            votes[POST2] -= se * (1 if d[c - 2] >= 0 else -1)
+            votes[POST3] -= se * (1 if d[c - 3] >= 0 else -1)
+            votes[H1] += se * (1 if d[c - 1] >= 0 else -1)
+        if not locked:
+            outer = sum(1 for i in range(8) if d[3 + i] in (-3, 3))
+            if outer <= 1:
+                votes[MAIN] = 8
+            elif outer >= 7:
+                votes[MAIN] = -8
+        return votes
