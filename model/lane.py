@@ -66,7 +66,7 @@ class Config:
     loss_window: int = 256
     pat_len: int = 512
     pattern_words: list = field(default_factory=list)
-    ffe_taps: int = 3
+    ffe_taps: int = 2
 
     def writes(self):
         reset = Config()

@@ -1,6 +1,6 @@
 // One PAM4 receive lane with its control, checker and memories.
 module cdr_lane #(
-    parameter FFE_TAPS = 3
+    parameter FFE_TAPS = 2
 ) (
     input  wire        clk,
     input  wire        rst_n,

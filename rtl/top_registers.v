@@ -1,6 +1,6 @@
 // Top register file: control registers, counter access and read selection.
 module top_registers #(
-    parameter FFE_TAPS = 3
+    parameter FFE_TAPS = 2
 ) (
     input  wire         clk,
     input  wire         reset,

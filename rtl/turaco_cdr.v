@@ -27,7 +27,7 @@ module turaco_cdr (
 );
 
     // Must match the default of cdr_lane, which is never overridden.
-    localparam FFE_TAPS = 3;
+    localparam FFE_TAPS = 2;
 
     // RESETS
     // The lanes register rst_n once more at their pin, so the top's own
