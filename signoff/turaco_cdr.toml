@@ -15,6 +15,14 @@ sdc = ["constraints/turaco_cdr.sdc"]
 name = "shift"
 sdc = ["constraints/turaco_cdr.sdc"]
 
+# Scan data in functional mode carries nothing that is sampled; it keeps the
+# shift budget of half the clock period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[macro]]
 name = "fakeram_256x64"
 
