@@ -179,3 +179,23 @@ clean-lane:
 
 clean-top:
 	rm -rf $(TOP)
+
+# CONTINUOUS INTEGRATION
+# Function checks at both levels, the lane through global placement with its
+# floorplan checks, and the early sign-off of each level's constraints.
+.PHONY: ci ci-function ci-early
+
+ci: ci-function ci-lane ci-early
+
+ci-function:
+	signoff lock
+	signoff run signoff/turaco_cdr.toml --only lock,design,bench --out $(OUT)/signoff/ci-turaco_cdr
+	signoff run signoff/cdr_lane.toml --only lock,design,bench --out $(OUT)/signoff/ci-cdr_lane
+
+ci-early: $(LANE)/4_place.odb $(TOP)/1_synth.v
+	signoff run signoff/cdr_lane.toml --early $(LANE)/4_place.odb
+	signoff run signoff/turaco_cdr.toml --early $(TOP)/1_synth.v
+
+# PICTURES
+doc/images/turaco_cdr_place.png: $(TOP)/4_place.odb scripts/layout_picture.tcl
+	ODB=$< PNG=$@ SCALE=1.0 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
