@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it. A second pass added cases S1 to S6. Each row gives the failing case as found on the plan, the fix now in the plan or the interface note, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg in ``turaco_cdr_tb``.
+The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it. A second pass added cases S1 to S6. Each row gives the failing case as found on the plan, the fix now in the plan or the interface note, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg in ``turaco_cdr_tb``. Where a covering run still fails, the row says open, and the miss is listed in the pending list of the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +16,12 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - high
      - With the precursor tap and h1 both adapting, the detector averages zero at every phase and the phase random-walks until it slips.
      - The precursor freeze bit resets to 1 and the precursor adapts only with the loop frozen. The detector uses the FFE output before the DFE.
-     - Model long run of 10^7 symbols with all adaptation on, and bench run ``adapt_max`` (phase within 0.5 UI of its lock value at the largest steps)
+     - Model long run of 10^7 symbols with all adaptation on, and bench run ``jitter`` (phase within 0.5 UI of its lock value at the largest steps, open: 0.67 UI)
    * - R2
      - high
      - The worst sample of a word closes the loop one cycle late, leaving no margin, and a single sample change is too small to show at the reset gains.
      - Coefficient lookup shares the phase-update stage, giving 11 edges for the worst sample. ``rx_phase`` reports the index beside the coefficient registers through two stated output registers. The latency run uses the largest proportional gain and a decision flip.
-     - Bench run ``loop_latency`` (``FIGURE loop_latency_cycles``)
+     - Bench run ``loop`` (``FIGURE loop_latency_cycles``, 11)
    * - R3
      - high
      - Each half of the register crossing was reset only by its own reset, so a reset of one side could repeat or drop a transfer.
@@ -51,12 +51,12 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - medium
      - A bits-compared counter wrapped after 6.1 hours, and a 32-bit log time stamp after 5.4 s.
      - Counters count compared words with a sticky overflow bit. Log entries hold a 48-bit time stamp.
-     - Bench run ``counters`` (preset near overflow), log checks in ``errors``
+     - Bench run ``patterns`` (preset near overflow), bench run ``log``
    * - R9
      - medium
      - No run measured the jitter-transfer corner.
      - The bench measures it from the ``rx_phase`` response to sinusoidal jitter.
-     - Bench run ``jitter`` (``FIGURE jitter_corner_mhz``), model transfer function
+     - Bench run ``jitter`` (``FIGURE jitter_corner_mhz``, open: 4.61 MHz), model transfer function
    * - R10
      - medium
      - The top was estimated at 12,000 to 14,000 cells against 10,000.
@@ -71,27 +71,27 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - low
      - The single-port log macro gives the host no slot while errors arrive every cycle.
      - The host reads the log only while logging is stopped. A read during logging returns 0.
-     - Bench run ``errors`` (log read while errors are injected)
+     - Bench run ``log`` (log read while errors are injected)
    * - R13
      - low
      - A block of 10 RS symbols could end twice in one cycle.
      - The block is counted in rows of one RS symbol per lane in use, at least two rows, and at most two rows complete a cycle.
-     - Bench run ``histogram`` at two rows against the bench's own count
+     - Bench run ``trigger`` at two rows against the bench's own count
    * - S1
      - high
      - Levels starting at half amplitude make every decision an inner level, and sign-sign LMS on the main tap then has a stable point at half amplitude.
      - While unlocked, the main tap is raised when at most one decision of a word is outer and lowered when seven or more are.
-     - Model runs at 0.4, 0.5, 0.6 and high amplitude, bench run ``amplitude``
+     - Model runs at 0.4, 0.5, 0.6 and 1.9 of nominal, bench run ``dead`` (half-amplitude start)
    * - S2
      - high
      - A lane stuck at the lowest level seeds the PRBS generator with all zeros, which predicts zeros and locks.
      - An all-zero seed is rejected and the checker stays in its search.
-     - Bench run ``dead_lane`` (each constant level, both PRBS patterns)
+     - Bench run ``dead`` (each constant level, both PRBS patterns)
    * - S3
      - medium
      - After a signal loss the loop could lock near the end of its phase range and then run out of range under jitter.
      - While unlocked the phase moves by exactly one UI whenever it passes plus or minus 0.75 UI.
-     - Bench run ``jitter`` after a long loss of signal, model run
+     - Datapath unit run of the wrap rule. The jitter run after a long loss of signal is not written yet
    * - S4
      - medium
      - The ``clk`` copy of ``reg_rst_n`` asserted asynchronously could reset some flops of a write in flight and not others.
@@ -101,11 +101,28 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - medium
      - A disabled lane froze its outputs with an error showing, so the top kept counting false errors.
      - ``rx_valid``, ``rx_err`` and ``rx_lock`` stay on the free clock and are cleared while the lane is disabled.
-     - Bench run ``errors`` (disable during an errored word)
+     - Bench run ``patterns`` (disable during an errored word)
    * - S6
      - medium
      - A core reset during a held acknowledge dropped ``reg_ack`` before ``reg_req`` fell, and the old request ran again.
      - ``reg_ack`` is held until ``reg_req`` falls, even through a core reset, and a new request needs ``reg_req`` seen low first.
      - Bench run ``resets``
+
+The model runs added one finding after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - With a sampling phase offset of 3/8 UI or more, the detector on interpolated baud-rate samples has false zeros, and the loop stalls unlocked. The slow-jitter response is also about 0.6 rather than 1.
+     - None yet. The plan states the acquisition range, and the bench runs start inside it.
+     - Bench runs ``dead`` (phases 0 to 7/8 UI) and ``jitter``, both open
 
 The review also noted that the top's 1.7% share of the IR drop holds at about 1.5 W/mm2 only with feed points under bump sites about 50 um apart per rail. The integration notes state this as the assumed bump map.

@@ -155,7 +155,7 @@ Output timing
 
 Every output is driven by a register in the top. ``rx_dec``, ``rx_err``, ``rx_valid`` and ``rx_lock`` of one lane always belong to the same word. ``rx_phase`` changes one cycle later than the coefficient registers that it reports, counted through two output registers (the lane's and the top's). An ADC word registered at the lane input on edge 0 gives decisions at the ports on edge 9, and ``rx_trig`` on edge 11 (edge 12 for a sample that the interpolator first uses one cycle later). The plan derives these numbers.
 
-While a lane is disabled or in reset, its ``rx_valid``, ``rx_err`` and ``rx_lock`` are 0. ``rx_trig`` is 0 during a core reset.
+``rx_err`` shows the differences of every word that was compared while the checker was locked, and is 0 otherwise. ``rx_lock`` is the checker state after the word, so the word that drops the lock shows its errors with ``rx_lock`` at 0. It can raise ``rx_trig`` but is not counted. While a lane is disabled or in reset, its ``rx_valid``, ``rx_err`` and ``rx_lock`` are 0. ``rx_trig`` is 0 during a core reset.
 
 Register port
 -------------

@@ -243,7 +243,7 @@ The plan leaves these details open. The model takes the reading below, and the R
 - The votes are registered at edge 7 while word ``w`` is at that stage and cover the symbols of the previous valid word ``w - 1``. The precursor vote of its last symbol takes ``d`` from symbol 0 of ``w``, and the post-cursor votes reach into word ``w - 2``. The accumulators add at edge 8. The main-tap rule counts the outer decisions of word ``w - 1`` and reads the lock state as held before edge 7.
 - An accumulator adds ``v << step`` exactly and then saturates to 20 bits.
 - ``integ`` is updated at edge 9 from the TED registered at edge 8, and ``P`` at edge 10 adds ``prop`` and ``integ >>> 8`` after that update, so both paths carry the same delay. The sum is exact. While locked it saturates to 24 bits. While unlocked one UI is subtracted above +3 x 2^20 or added below -3 x 2^20, and the result then saturates. The lock state is read as held before edge 10.
-- ``rx_lock`` of a word is the checker state after that word. ``rx_err`` shows the differences only when the state after the word is locked, so the word that drops the lock shows no errors, and ``rx_err`` is 0 on invalid words. On an invalid word ``rx_lock`` shows the held state.
+- ``rx_lock`` of a word is the checker state after that word. ``rx_err`` shows the differences of every word compared while locked, so the word that drops the lock shows its errors with ``rx_lock`` at 0 (it can raise ``rx_trig`` but is not counted), and ``rx_err`` is 0 on invalid words. On an invalid word ``rx_lock`` shows the held state.
 - An error in the check state returns to the search, and the next valid word is the first search word. The PRBS generator history is a shift register of received bits in serial order. PRBS31Q seeds from the last 31 bits of the two latest search words, and an all-zero seed keeps the search with the latest word held.
 - The loss window starts at lock and counts words compared while locked. The lock drops on the word that brings the errored count to ``loss_count``, and both counts restart after ``loss_window`` words. A value of 0 in ``lock_run``, ``loss_count`` or ``loss_window`` acts as 1.
 - The user-pattern search counts valid words from the first reference word (word 0). Words 0 and 1 are the reference, the comparison against pattern word ``p`` is decided at word ``p + 4`` and the first checked word is 5 words after that. Without a match the next search starts after word ``PAT_LEN + 3``.

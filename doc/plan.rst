@@ -22,7 +22,7 @@ Levels and names
    * - resets
      - ``rst_n``, ``reg_rst_n``
    * - FFE size
-     - ``FFE_TAPS``, 2 to 4, default 3, set in ``cdr_lane`` only
+     - ``FFE_TAPS``, 2 to 4, default 2 (see Sizes), set in ``cdr_lane`` only
    * - memories
      - ``fakeram_256x64`` behind ``sram_256x64``, ``fakeram7_128x64`` behind ``sram_128x64``
 
@@ -170,7 +170,7 @@ The interpolator works on baud-rate samples, and this channel has energy up to t
 Gain derivation
 ~~~~~~~~~~~~~~~
 
-To be filled from the model run that measures ``K_d`` (the model's ``gains`` command), with the reset value of ``LOOP_GAIN`` it gives.
+The model measures the mean TED against ``P`` with the loop frozen on the reference channel. Its slope at the zero (``P`` = 0.11 UI at a sampling phase offset of 0) is ``K_d`` = 861 TED units per UI with the reset taps. The reset ``LOOP_GAIN`` is 0x313D (``Kp`` = 13 << 3 = 104, ``Ki`` = 1 << 3 = 8). The model's lane run puts the -3 dB point of the ``rx_phase`` response, relative to its response at 0.5 MHz, at 3.93 MHz for 0.05 UI of jitter and 4.13 MHz for 0.1 UI. The Turaco-CDR reference model note gives the commands and the full tables.
 
 Adaptation
 ----------
@@ -209,7 +209,7 @@ The pattern memory holds ``PAT_LEN`` words of 32 symbols, read as one circular p
 
 The worst-case lock time with error-free input is ``PAT_LEN + lock_run + 8`` valid words, which is 552 cycles at the reset settings.
 
-Pattern memory reads take 2 cycles from the address register to the data register: the macro's output is registered through the bank-select mux, whose select is a registered copy of address bit 0.
+Pattern memory reads take 2 cycles from the address register to the data register. The macro's output is registered through the bank-select mux, whose select is a registered copy of address bit 0.
 
 Sample buffer
 -------------
@@ -224,7 +224,7 @@ One ``fakeram7_128x64`` holds 128 entries. While enabled, each valid locked word
 Memory wrappers
 ---------------
 
-The kit's macro model drives ``rd_out`` to unknown in any cycle after ``ce_in`` was low, so the wrappers register read data in the cycle after the read and the logic never uses ``rd_out`` otherwise. The ``fakeram7_128x64`` model used in simulation is the project's own. Every figure that rests on the macros' typical-only Liberty is an estimate.
+The kit's macro model drives ``rd_out`` to unknown in any cycle after ``ce_in`` was low, so the owning units register read data in the cycle after the read, behind the bank-select mux, and never use ``rd_out`` otherwise. The ``fakeram7_128x64`` model used in simulation is the project's own. Every figure that rests on the macros' typical-only Liberty is an estimate.
 
 Shared logic
 ------------
@@ -238,4 +238,27 @@ Shared logic
 Sizes
 -----
 
-The requirements estimate 28,000 cells per lane and 10,000 at the top. The first synthesis counts are in the run records, with the ``FFE_TAPS`` value that comes nearest.
+The requirements estimate 28,000 cells per lane and 10,000 at the top. The first synthesis gave the counts below (ASAP7, LVT, SS, flow synthesis, see the run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``FFE_TAPS``
+     - cells
+   * - ``cdr_lane``
+     - 2
+     - 30,797
+   * - ``cdr_lane``
+     - 3
+     - 34,503
+   * - ``cdr_lane``
+     - 4
+     - 38,683
+   * - ``turaco_cdr`` (own logic)
+     -
+     - 24,559
+
+Two taps come nearest the estimate, so ``FFE_TAPS`` is 2. The top is 2.5 times its estimate, because the counters, bins and their snapshots alone hold about 4,000 flops. The planned size is therefore restated as 31,000 cells per lane and 25,000 at the top, about 273,000 in all. The locked limits (56,000 and 20,000 planned cells, with the sign-off's allowance of 1.5 times) still hold both levels.
+
+The lane outline follows from the macro row and the sizing rule: 176.26 x 86.40 um (a core of 14,946 um2 for 3,714 um2 of synthesized cells, 103 um2 of taps and 3,170 um2 of macros). The top is 209.52 x 771.12 um (3.68 to 1) with 10.8 um channels between lanes, which keep the rows and tracks aligned.

@@ -353,10 +353,11 @@ class Lane:
                 code = DEC_BITS[d[k]]
                 word |= code << (2 * k)
                 serial = (serial << 2) | code
+            compared_locked = self.checker.state == LOCKED
             diff = self.checker.step(word, serial)
             self.locked = 1 if self.checker.state == LOCKED else 0
             self.dec7 = word
-            self.err7 = (diff if self.checker.mode == 2 else serial_to_port(diff)) if self.locked else 0
+            self.err7 = (diff if self.checker.mode == 2 else serial_to_port(diff)) if compared_locked else 0
             self.lock7 = self.locked
         else:
             self.err7 = 0

@@ -1,0 +1,32 @@
+Testbench runs
+==============
+
+``signoff run signoff/turaco_cdr.toml --only lock,design,bench`` at commit ``7912f43`` gave lock and design PASS and the bench OPEN, 12 of 16 items. The bench's CPU time was about 12 s and the whole check 54 s.
+
+Two faults were in the bench, not the design:
+
+- The reference channel in the bench was still the single-pole one. It was changed to the plan's smooth pulse.
+- The check that a ``PAT_LEN`` write drops the lock read ``rx_lock`` after ``reg_ack``, by which time the lane had locked again (its relock takes 33 words, the access about 40 cycles). The check now requires a falling edge of ``rx_lock`` after the write. A trace of lane 6 showed the fall at the cycle after the write reached the lane.
+
+The jitter run used 0.2 UI of jitter, outside the acquisition range, and every lane lost lock. At 0.1 UI no lane loses lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``patterns``
+     - fail (lock check)
+     - pass
+   * - ``jitter``
+     - fail, lock lost, corner 3.23 MHz
+     - fail, slow-jitter gain 0.60, corner 4.61 MHz, adaptation excursion 0.67 UI
+   * - ``dead``
+     - fail, lock at 0 UI only
+     - fail, lock from 0 to 1/4 UI only
+   * - ``model``
+     - PRBS cases match, user pattern 420 cycles late
+     - the same
+
+The figures of the passing runs are in the README. Mutants, coverage and gate simulation have not been run.

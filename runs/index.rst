@@ -1,0 +1,9 @@
+Turaco-CDR runs
+===============
+
+Every run that decided something has a record here. ``runs.csv`` holds the figures of each run: stage reached, setup WNS and TNS and hold WNS at SS, routing overflow and DRC count where routed, synthesized cell area (macros aside) and cell count. Timing before routing uses estimated wires and the macros' typical-only Liberty, so it is an estimate.
+
+- ``first_synthesis.rst``: cell counts and the choice of ``FFE_TAPS``.
+- ``placement.rst``: both levels through global placement.
+- ``loop_acquisition.rst``: the reference channel, the loop gain and the acquisition range.
+- ``bench.rst``: the state of the testbench runs.

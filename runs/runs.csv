@@ -1,0 +1,6 @@
+run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+synth-ffe3,cdr_lane,e80b2d7,global placement,49.3,0,2.7,not routed,not routed,3457,34503,FFE_TAPS 3
+synth-ffe2,cdr_lane,9c5a96a,synthesis,,,,,,2997,30797,FFE_TAPS 2 trial
+synth-ffe4,cdr_lane,9c5a96a,synthesis,,,,,,3945,38683,FFE_TAPS 4 trial
+place-lane,cdr_lane,9c5a96a,global placement,22.3,0,3.1,not routed,not routed,3714,30797,FFE_TAPS 2
+place-top,turaco_cdr,9c5a96a,global placement,313.6,0,27.3,not routed,not routed,3440,24559,lanes as placed abstracts
