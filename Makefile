@@ -199,3 +199,9 @@ ci-early: $(LANE)/4_place.odb $(TOP)/1_synth.v
 # PICTURES
 doc/images/turaco_cdr_place.png: $(TOP)/4_place.odb scripts/layout_picture.tcl
 	ODB=$< PNG=$@ SCALE=1.0 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+
+# RESET CHECK
+.PHONY: reset-xcheck
+
+reset-xcheck:
+	scripts/reset_xcheck.sh

@@ -30,3 +30,12 @@ The jitter run used 0.2 UI of jitter, outside the acquisition range, and every l
      - the same
 
 The figures of the passing runs are in the README. Mutants, coverage and gate simulation have not been run.
+
+Four-state reset check
+----------------------
+
+``make reset-xcheck`` runs the top in Icarus from an all-unknown start, holds both resets for 41.3 ns and checks every falling ``clk`` edge from 40 cycles after the release::
+
+    reset_xcheck: PASS 180 samples with every control output known and rx_err, reg_rdata 0
+
+A copy of the RTL without the reset of the lane enable register failed it (``reset_xcheck: FAIL 98 errors in 180 samples``). The check is weak where an unknown only reaches an ``if`` condition, which Icarus takes as false. A copy without the reset of the crossing's request level still passed for that reason, and gate simulation from random starts must cover that case.
