@@ -181,11 +181,12 @@ clean-top:
 	rm -rf $(TOP)
 
 # CONTINUOUS INTEGRATION
-# Function checks at both levels, the lane through global placement with its
-# floorplan checks, and the early sign-off of each level's constraints.
+# Function checks at both levels, the four-state reset check, the lane through
+# global placement with its floorplan checks, and the early sign-off of each
+# level's constraints.
 .PHONY: ci ci-function ci-early
 
-ci: ci-function ci-lane ci-early
+ci: ci-function reset-xcheck ci-lane ci-early
 
 ci-function:
 	signoff lock
