@@ -46,9 +46,9 @@ Each case folder holds ``adc.hex``, ``expected.hex`` and ``config.txt`` in the v
      - errored words
    * - ``prbs13_lock``
      - PRBS13Q
-     - phase 0.3 UI
+     - phase 0.15 UI
      - 1500
-     - none
+     - line 47
      - 0
    * - ``prbs13_fast``
      - PRBS13Q
@@ -58,10 +58,10 @@ Each case folder holds ``adc.hex``, ``expected.hex`` and ``config.txt`` in the v
      - 3
    * - ``prbs31_adapt``
      - PRBS31Q
-     - phase -0.4 UI, 0.01 UI jitter at 3.84 MHz, 3 injected symbols
+     - phase 0.1 UI, 0.01 UI jitter at 3.84 MHz, 3 injected symbols
      - 3000
-     - none
-     - 0
+     - line 48
+     - 3
    * - ``prbs31_locked``
      - PRBS31Q
      - phase 0, 0.01 UI jitter at 3.84 MHz, 4 injected symbols
@@ -72,15 +72,15 @@ Each case folder holds ``adc.hex``, ``expected.hex`` and ``config.txt`` in the v
      - user (``LANE_CTRL`` = 0x5)
      - phase 0, 1 injected symbol
      - 1500
-     - line 55
+     - line 477
      - 1
 
-Note that ``prbs13_lock`` and ``prbs31_adapt`` never lock at the reset settings (see Acquisition below). They still compare the acquisition, the phase wrap, the adaptation and the main-tap rule bit by bit, and the two cases at phase 0 cover the checker, the errors and the counters.
+The two cases away from phase 0 start inside the acquisition range (see Acquisition below), so they compare the pull-in of the loop and the adaptation bit by bit as well as the checker, the errors and the counters.
 
 Gain derivation
 ---------------
 
-``K_d`` is the slope of the mean detector output against ``P`` at its falling zero crossing, with the loop frozen, reset taps, the channel at phase 0 and no noise. The model forces ``P`` in steps of 1/64 UI, because the interpolator and the channel phase are not interchangeable on this channel (the cubic interpolator is far from exact across the corner of the rectangular pulse). The loop sees the slope against ``P``. The output of ``python3 -m model gains``:
+``K_d`` is the slope of the mean detector output against ``P`` at its falling zero crossing, with the loop frozen, the channel at phase 0 and no noise. The model forces ``P`` in steps of 1/64 UI, because the interpolator and the channel phase are not interchangeable on baud-rate samples, and the loop sees the slope against ``P``. The output of ``python3 -m model gains``:
 
 .. list-table::
    :header-rows: 1
@@ -89,16 +89,16 @@ Gain derivation
      - ``K_d`` (TED/UI)
      - zero at ``P``
    * - reset taps, no noise
-     - 1140
-     - 0.135 UI
+     - 861
+     - 0.110 UI
    * - reset taps, 0.5 codes noise
-     - 1121
+     - 819
      -
-   * - adapted taps (main 67, post 2 -2, h1 2)
-     - 1216
-     - 0.134 UI
+   * - adapted taps (main 67, h1 2)
+     - 923
+     - 0.110 UI
 
-The gain is chosen on the linear loop ``L(z) = K_d (Kp 2^-22 + Ki 2^-30 / (1 - z^-1)) z^-D / (1 - z^-1)`` with ``D`` = 10 and 11. We keep ``Ki`` at most ``Kp``/10, so that the integral path winds up little while the loop slips, and ask for at most 0.1 dB of peaking at both delays. The mean corner nearest 3.84 MHz gives the reset value:
+The gain is chosen on the linear loop ``L(z) = K_d (Kp 2^-22 + Ki 2^-30 / (1 - z^-1)) z^-D / (1 - z^-1)`` with ``D`` = 10 and 11, keeping ``Ki`` at most ``Kp``/10 so that the integral path winds up little while the loop slips. The search of ``gains`` offers 0x0047, which has no integral path. We keep a second-order loop and take 0x313D, whose corners lie around 3.84 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -106,17 +106,15 @@ The gain is chosen on the linear loop ``L(z) = K_d (Kp 2^-22 + Ki 2^-30 / (1 - z
    * - field
      - value
    * - ``LOOP_GAIN``
-     - 0x3145
+     - 0x313D
    * - ``kp_mant``, ``kp_shift``
-     - 5, 4 (``Kp`` = 80)
+     - 13, 3 (``Kp`` = 104)
    * - ``ki_mant``, ``ki_shift``
      - 1, 3 (``Ki`` = 8)
-   * - linear corner, ``K_d`` 1140, ``D`` 10 / 11
-     - 3.65 / 3.79 MHz, peaking 0.08 dB
-   * - linear corner, ``K_d`` 1216, ``D`` 10 / 11
-     - 3.98 / 4.14 MHz
-
-Note that the loop delay alone raises the corner about 20% above ``Kp K_d f_clk / 2 pi``, which is why ``Kp`` is below the value that formula gives.
+   * - linear corner, ``K_d`` 861, ``D`` 10 / 11
+     - 3.55 / 3.68 MHz, peaking 0.04 dB
+   * - linear corner, ``K_d`` 923, ``D`` 10 / 11
+     - 3.89 / 4.05 MHz, peaking 0.05 dB
 
 Jitter transfer
 ~~~~~~~~~~~~~~~
@@ -130,33 +128,33 @@ The lane model was run with sinusoidal jitter at phase 0 and the reset settings,
      - 0.02 UI (dB)
      - 0.03 UI (dB)
    * - 0.25
-     - -3.00
-     - -1.79
+     - +0.22
+     - -2.72
    * - 1.0
-     - -3.79
-     - -2.43
+     - -0.14
+     - -3.07
    * - 2.0
-     - -4.94
-     - -3.72
+     - -1.05
+     - -4.06
    * - 3.0
-     - -6.45
-     - -4.94
+     - -1.68
+     - -4.57
    * - 3.84
-     - -7.75
-     - -5.31
+     - -2.45
+     - -5.18
    * - 5.0
-     - -7.73
-     - -6.07
+     - -3.53
+     - -6.28
    * - 8.0
-     - -7.53
-     - -10.17
+     - -11.71
+     - -13.46
 
-Relative to the 0.25 MHz response the -3 dB point is 2.66 MHz at 0.02 UI and 2.86 MHz at 0.03 UI. The response is not that of the linear loop. Its low-frequency gain is below 0 dB and depends on the amplitude, because the detector is steep against ``P`` and shallow against the channel phase at this lock point, and above 3 MHz it flattens near the floor set by the 1/64 UI steps of ``rx_phase``. The linear-loop corner above is therefore the figure that the gain choice rests on, and the testbench figure must be read against the normalization that it uses.
+Relative to the 0.25 MHz response the -3 dB point is 4.19 MHz at 0.02 UI and 4.42 MHz at 0.03 UI. The low-frequency gain depends on the amplitude, because the interpolated phase is not a linear function of the channel phase. The testbench measures at 0.1 UI and normalizes to 0.5 MHz.
 
 Long runs
 ---------
 
-The long runs use the reference channel at phase 0 and are made by ``python3 -m model long`` (about two minutes on three processes). The stability runs use PRBS31Q with 0.5 codes of noise, ``ADAPT_FREEZE`` = 0x00 and 10^7 symbols, and take the lock value of ``P`` after 20,000 cycles.
+The long runs use the reference channel at phase 0 and are made by ``python3 -m model long`` (about two minutes on three processes). The stability runs use PRBS31Q with 0.5 codes of noise, ``ADAPT_FREEZE`` = 0x00 and 10^7 symbols.
 
 .. list-table::
    :header-rows: 1
@@ -167,16 +165,16 @@ The long runs use the reference channel at phase 0 and are made by ``python3 -m 
      - unlocked cycles after settling
    * - stability, reset steps
      - 0x44444
-     - -0.007 to +0.006 UI
+     - -0.017 to +0.007 UI
      - 0
    * - stability, largest steps
      - 0xBBBBB
-     - -0.358 to +1.892 UI
-     - every cycle
+     - -0.534 to +1.716 UI
+     - 1,229,999
 
-At the largest steps the taps move by up to four coefficient steps per cycle, the checker never locks and the phase slips. The run with reset steps meets the 0.5 UI limit with a wide margin. The largest-step run does not.
+At the largest steps the taps move by up to four coefficient steps per cycle, the checker loses its lock and the phase slips. The run with reset steps meets the 0.5 UI limit with a wide margin. The largest-step run does not.
 
-The amplitude runs write ``TAP_MAIN`` before the first valid word and run 20,000 cycles of PRBS13Q without noise. The nominal main tap is 67 (the value every converged run reaches).
+The amplitude runs write ``TAP_MAIN`` before the first valid word and run 20,000 cycles of PRBS13Q without noise. The nominal main tap is 67.
 
 .. list-table::
    :header-rows: 1
@@ -187,22 +185,22 @@ The amplitude runs write ``TAP_MAIN`` before the first valid word and run 20,000
      - final taps (pre, main, post 2, post 3, h1)
    * - 0.4
      - 27
-     - 1679
-     - 0, 67, -2, 0, 3
+     - 1737
+     - 0, 67, 0, 0, 3
    * - 0.5
      - 34
      - 1928
-     - 0, 67, -2, 0, 3
+     - 0, 67, 0, 0, 3
    * - 0.6
      - 40
      - 1142
-     - 0, 67, -2, 0, 3
+     - 0, 67, 0, 0, 3
    * - 1.9
      - 127
-     - 2871
-     - 0, 67, -3, 0, 3
+     - 2998
+     - 0, 67, 0, 0, 3
 
-Every amplitude run reaches the nominal tap and holds its lock to the end.
+Every amplitude run reaches the nominal tap and holds its lock to the end. With ``FFE_TAPS`` = 2 the post-cursor taps are absent and read 0.
 
 Lock times are counted in two ways. The first lock from reset includes the loop and tap acquisition. After convergence the checker is restarted eight times at random points and the valid words to lock are counted.
 
@@ -222,14 +220,14 @@ Lock times are counted in two ways. The first lock from reset includes the loop 
      - 34 in every restart
      - 34
    * - user pattern (512 words)
-     - 55
-     - 48 to 547
+     - 553
+     - 45 to 544
      - 552
 
 Acquisition
 -----------
 
-A lane whose channel phase puts the sampling point well after the lock point does not acquire at the reset settings. With the precursor tap held at 0 the eye is open only over a narrow range of phase around the lock point. Outside it the decisions are wrong, the detector has further stable zero crossings, the main tap is driven above its nominal value and h1 grows until the detector loses its one negative region. The cases ``prbs13_lock`` (0.3 UI) and ``prbs31_adapt`` (-0.4 UI) show it, and neither locks in its length. A lane at phase 0 locks within 48 cycles. This is a property of the plan as written, and the model does not change it.
+The interpolator works on baud-rate samples of a channel with energy up to the Nyquist frequency, so the interpolated signal between samples is not the true one. The mean detector output against ``P`` then has false zeros away from the lock point. With the taps at reset the lane locks from a sampling phase offset of 0 to +0.2 UI and stalls unlocked from -0.2 UI and below or +0.3 UI and above, in runs of 5,000 cycles with 0.5 codes of noise. The plan lists this as an open limit. The same error makes the slow-jitter response about 0.6 instead of 1.
 
 Decisions
 ---------
@@ -246,11 +244,11 @@ The plan leaves these details open. The model takes the reading below, and the R
 - ``rx_lock`` of a word is the checker state after that word. ``rx_err`` shows the differences of every word compared while locked, so the word that drops the lock shows its errors with ``rx_lock`` at 0 (it can raise ``rx_trig`` but is not counted), and ``rx_err`` is 0 on invalid words. On an invalid word ``rx_lock`` shows the held state.
 - An error in the check state returns to the search, and the next valid word is the first search word. The PRBS generator history is a shift register of received bits in serial order. PRBS31Q seeds from the last 31 bits of the two latest search words, and an all-zero seed keeps the search with the latest word held.
 - The loss window starts at lock and counts words compared while locked. The lock drops on the word that brings the errored count to ``loss_count``, and both counts restart after ``loss_window`` words. A value of 0 in ``lock_run``, ``loss_count`` or ``loss_window`` acts as 1.
-- The user-pattern search counts valid words from the first reference word (word 0). Words 0 and 1 are the reference, the comparison against pattern word ``p`` is decided at word ``p + 4`` and the first checked word is 5 words after that. Without a match the next search starts after word ``PAT_LEN + 3``.
+- The user-pattern scan counts cycles from the first cycle of the search, valid or not. In search cycle ``n`` it compares the window that starts in pattern word ``n - 2`` modulo ``PAT_LEN`` (one more idle cycle per round when ``PAT_LEN`` is odd), from the cycle after the second reference word on. A match is decided two cycles later. The check starts with the fourth valid word after the decision cycle, or the fifth if that cycle has no valid word. Without a match in ``PAT_LEN`` comparisons, the first valid word from the second cycle after the last comparison and the valid word before it form the next reference, and the scan is not reset.
 - The channel rounds with ``floor(r + 0.5)`` before the saturation to -32 and 31.
 - The top counts from its port registers. The histogram takes the eight symbol positions of a cycle in order and closes a row after every ``size`` positions. ``rx_trig`` is registered two cycles after the port registers, for a lane-masked error or for a block that ended above the limit in the cycle after those port registers.
 
 Not covered
 -----------
 
-The model has no register port, reset crossing, sample buffer or error log. The user-pattern schedule is counted in valid words, so the cases keep ``adc_valid`` high after the first four lines.
+The model has no register port, reset crossing, sample buffer or error log. The user-pattern scan runs from the ``LANE_CTRL`` write, which the testbench makes before it loads ``pattern.hex``, so the model is given the number of search cycles before line 0 (``search_cycles`` in ``Config``). The ``user_pattern`` case uses 34,380, the count that the testbench's register sequence gives. A change to that sequence moves the first lock of the case.

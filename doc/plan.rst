@@ -170,7 +170,7 @@ The interpolator works on baud-rate samples, and this channel has energy up to t
 Gain derivation
 ~~~~~~~~~~~~~~~
 
-The model measures the mean TED against ``P`` with the loop frozen on the reference channel. Its slope at the zero (``P`` = 0.11 UI at a sampling phase offset of 0) is ``K_d`` = 861 TED units per UI with the reset taps. The reset ``LOOP_GAIN`` is 0x313D (``Kp`` = 13 << 3 = 104, ``Ki`` = 1 << 3 = 8). The model's lane run puts the -3 dB point of the ``rx_phase`` response, relative to its response at 0.5 MHz, at 3.93 MHz for 0.05 UI of jitter and 4.13 MHz for 0.1 UI. The Turaco-CDR reference model note gives the commands and the full tables.
+The model measures the mean TED against ``P`` with the loop frozen on the reference channel. Its slope at the zero (``P`` = 0.11 UI at a sampling phase offset of 0) is ``K_d`` = 861 TED units per UI with the reset taps. The reset ``LOOP_GAIN`` is 0x313D (``Kp`` = 13 << 3 = 104, ``Ki`` = 1 << 3 = 8). The linear loop with the loop delay of 10 to 11 cycles then has its corner between 3.55 and 4.05 MHz, and the lane model's ``rx_phase`` response falls 3 dB, relative to slow jitter, at 4.19 MHz for 0.02 UI of jitter. The Turaco-CDR reference model note gives the commands and the full tables.
 
 Adaptation
 ----------
@@ -206,6 +206,10 @@ User pattern
 ~~~~~~~~~~~~
 
 The pattern memory holds ``PAT_LEN`` words of 32 symbols, read as one circular pattern. In the search the checker takes two consecutive valid received words (16 symbols) as a reference and scans the pattern one word per cycle, comparing the reference against every symbol offset that starts in that word, with the window running on into the next word. The first match gives the alignment. The checker then keeps a symbol pointer that moves 8 symbols per valid word, reads each pattern word ahead of its use (one word per 4 cycles, alternating banks) and checks and locks as for PRBS. A match that is wrong gives errors in the check and a new search.
+
+The scan is not tied to the reference. It reads pattern word 0 in the first cycle of the search and the next word in every cycle after that, whether or not a valid word arrives, and wraps from word ``PAT_LEN - 1`` to word 0. When ``PAT_LEN`` is odd both of those words are in one bank, so the scan idles for one cycle at the wrap. The window that starts in a word is compared two cycles after that word is read, and the comparisons count from the cycle after the second reference word. A match is decided two cycles after its comparison. The word in flight in that cycle is not checked, and the check starts with the fourth valid word after it (the fifth if no valid word is in flight). If none of ``PAT_LEN`` comparisons matches, the first valid word from the second cycle after the last comparison and the valid word before it become the new reference, and the scan carries on where it is.
+
+Note that a register write that selects the user pattern starts the search, so the first alignment after it depends on the number of cycles before the first valid words. After an error in the check, with a valid word in every cycle, the first window compared starts in word 0.
 
 The worst-case lock time with error-free input is ``PAT_LEN + lock_run + 8`` valid words, which is 552 cycles at the reset settings.
 

@@ -66,6 +66,7 @@ class Config:
     loss_window: int = 256
     pat_len: int = 512
     pattern_words: list = field(default_factory=list)
+    search_cycles: int = 0               # user-pattern search cycles before line 0
     ffe_taps: int = 2
 
     def writes(self):
@@ -104,16 +105,19 @@ class Checker:
         self.window_errors = 0
         self.pat_len = config.pat_len if 1 <= config.pat_len <= 512 else 512
         self.symbols = pattern_symbols(config.pattern_words[:self.pat_len]).tolist() if self.mode == 2 else []
-        self.search_words = 0
-        self.reference = []
-        self.match_word = None
         self.pointer = 0
+        self.skip = 0
+        self.clear_search()
+        if self.mode == 2:
+            for _ in range(config.search_cycles):
+                self.search_cycle(None)
 
     def restart(self):
         self.state = SEARCH
         self.have_first = False
-        self.search_words = 0
         self.run = 0
+        self.skip = 0
+        self.clear_search()
 
     # PRBS GENERATOR
 
@@ -151,31 +155,91 @@ class Checker:
         self.pointer = (self.pointer + 8) % total
         return word
 
-    def find_match(self):
-        total = len(self.symbols)
-        for q in range(total):
-            if all(self.symbols[(q + k) % total] == self.reference[k] for k in range(16)):
-                return q
+    def clear_search(self):
+        self.scan_word = 0
+        self.bubble = False
+        self.read_word = None            # word whose data arrives in this cycle
+        self.prev_word = None            # word read before it
+        self.have_prev = False
+        self.previous = []
+        self.ref_ready = False
+        self.matches = set()
+        self.ahead = 0
+        self.pairs = 0
+        self.m1_valid = False
+        self.m1_word = 0
+        self.m1_offset = None
+        self.found = None
+
+    def lowest_match(self, word):
+        for offset in range(32):
+            if 32 * word + offset in self.matches:
+                return offset
         return None
 
-    def search_user(self, word):
-        k = self.search_words
-        self.search_words += 1
-        if k < 2:
-            self.reference += [(word >> (2 * i)) & 3 for i in range(8)]
-            if k == 1:
-                self.match_word = self.find_match()
-            return
-        if self.match_word is None:
-            if k == self.pat_len + 3:
-                self.restart()
-                self.reference = []
-            return
-        matched_at = self.match_word // 32 + 4
-        if k == matched_at + 4:
-            self.pointer = (self.match_word + 8 * (k + 1)) % len(self.symbols)
+    def search_cycle(self, word):
+        total = len(self.symbols)
+        valid = word is not None
+        if self.found is not None:
+            self.pointer = (self.found + self.ahead) % total
+            self.skip = 3 if valid else 4
             self.state = CHECK
             self.run = 0
+            return
+
+        # pair of scan words against the reference
+        pair = self.read_word is not None and self.prev_word is not None and self.ref_ready
+        offset = self.lowest_match(self.prev_word) if pair else None
+        load = valid and self.have_prev and not self.ref_ready
+        refresh = self.ref_ready and self.pairs >= self.pat_len and not (self.m1_valid and self.m1_offset is not None)
+
+        # match pipeline
+        if refresh:
+            self.m1_valid = False
+        else:
+            if self.m1_valid and self.m1_offset is not None:
+                self.found = 32 * self.m1_word + self.m1_offset
+            self.m1_valid = pair
+        self.m1_word = self.prev_word
+        self.m1_offset = offset
+        if not self.ref_ready:
+            self.pairs = 0
+        elif pair:
+            self.pairs += 1
+
+        # reference and symbol count ahead of the word in flight
+        if load:
+            current = [(word >> (2 * i)) & 3 for i in range(8)]
+            reference = self.previous + current
+            self.matches = {q for q in range(total)
+                            if all(self.symbols[(q + k) % total] == reference[k] for k in range(16))}
+            self.ahead = 48 % total
+        elif valid and self.ref_ready:
+            self.ahead = (self.ahead + 8) % total
+        if refresh:
+            self.ref_ready = False
+        elif load:
+            self.ref_ready = True
+
+        # scan, with an idle cycle after the last word of an odd length
+        if self.read_word is not None:
+            self.prev_word = self.read_word
+        issue = not self.bubble
+        self.read_word = self.scan_word if issue else None
+        if issue:
+            last = self.scan_word == self.pat_len - 1
+            self.scan_word = 0 if last else self.scan_word + 1
+            self.bubble = last and self.pat_len % 2 == 1
+        else:
+            self.bubble = False
+
+        if valid:
+            self.have_prev = True
+            self.previous = [(word >> (2 * i)) & 3 for i in range(8)]
+
+    def idle(self):
+        if self.mode == 2 and self.state == SEARCH:
+            self.search_cycle(None)
 
     # WORD
 
@@ -188,12 +252,14 @@ class Checker:
 
         if self.state == SEARCH:
             if self.mode == 2:
-                if self.search_words == 0:
-                    self.reference = []
-                self.search_user(word)
+                self.search_cycle(word)
             elif self.seed(serial):
                 self.state = CHECK
                 self.run = 0
+            return 0
+
+        if self.skip:
+            self.skip -= 1
             return 0
 
         if self.mode == 2:
@@ -360,6 +426,7 @@ class Lane:
             self.err7 = (diff if self.checker.mode == 2 else serial_to_port(diff)) if compared_locked else 0
             self.lock7 = self.locked
         else:
+            self.checker.idle()
             self.err7 = 0
             self.lock7 = self.locked
 

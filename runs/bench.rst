@@ -27,7 +27,9 @@ The jitter run used 0.2 UI of jitter, outside the acquisition range, and every l
      - fail, lock from 0 to 1/4 UI only
    * - ``model``
      - PRBS cases match, user pattern 420 cycles late
-     - the same
+     - all five cases match line for line
+
+The user-pattern mismatch came from the start of the pattern search, which the plan left open. The RTL scans from word 0 in the first cycle of the search, whether or not valid words arrive, so its first alignment depends on the cycles before the first valid word. The plan now states that rule and the model follows it. The model has no register port, so the case gives it the number of search cycles that pass before its line 0 in the bench (34,380, found with an instrumented copy of the checker outside the repository). A change of the bench's register sequence before that case moves the number, and the case then fails until it is measured again.
 
 The figures of the passing runs are in the README. Mutants, coverage and gate simulation have not been run.
 

@@ -21,15 +21,18 @@ CASES = [
     dict(name="prbs31_locked", pattern="prbs31", mode=1, phase=0.0, jitter=0.01, jitter_hz=3.84e6,
          cycles=2000, errors=[8 * 800 + 9, 8 * 1200 + 100, 8 * 1200 + 101, 8 * 1600 + 2]),
     dict(name="user_pattern", pattern="user", mode=2, phase=0.0, cycles=1500,
-         errors=[8 * 1300 + 12]),
+         errors=[8 * 1300 + 12], search_cycles=34380),
 ]
+
+# The testbench loads pattern.hex after the LANE_CTRL write, and the user-pattern scan
+# runs from that write, so search_cycles is the count its register sequence gives.
 
 
 def write_case(case):
     folder = os.path.join(HERE, case["name"])
     os.makedirs(folder, exist_ok=True)
     words = random_pattern(512, 21) if case["mode"] == 2 else None
-    config = Config(pattern=case["mode"], pattern_words=words or [])
+    config = Config(pattern=case["mode"], pattern_words=words or [], search_cycles=case.get("search_cycles", 0))
     lane = Lane(config)
     source = make_source(case["pattern"], words=case["cycles"] + 64, phase=case["phase"],
                          jitter=case.get("jitter", 0.0), jitter_hz=case.get("jitter_hz", 0.0),

@@ -21,6 +21,8 @@ Figures from commit `7912f43` and later, from the runs named. Figures that rest 
 | pattern length | 16,384 symbols | 16,384 | bench `pattern` |
 | jitter-transfer corner | 3.45 to 4.22 MHz | 4.61 MHz, open | bench `jitter` |
 | register access | at most 8 `reg_clk` cycles (interface note) | 5 register, 6 window | bench `registers` |
+| model replay | every port line equal to the model | 5 of 5 cases | bench `model` |
+| reset | no control output unknown after reset | pass | `make reset-xcheck` |
 | lane cells | about 28,000 | 30,797 (`FFE_TAPS` = 2) | lane synthesis |
 | top cells (own logic) | about 10,000 | 24,559 | top synthesis |
 | lane setup at SS, placed | WNS no worse than -62 ps | +22.3 ps (hold +3.1 ps), estimate | lane placement |
@@ -39,7 +41,6 @@ Closed in this state: the specification, the reference model and its replay case
 Open, each with its figure in `signoff/pending`:
 
 - The loop locks only from sampling phase offsets of 0 to 1/4 UI of the reference channel, tracks slow jitter with a gain of 0.6, and its corner reads 4.61 MHz. The largest adaptation steps move the phase 0.67 UI.
-- The model replay of the user-pattern case locks about 420 cycles later in the RTL than in the model.
 - Scan insertion, clock trees, routing, IR drop, GDS, hand-off views and the full `signoff run` are not built yet. Mutants and coverage are not run yet.
 
 ## Use
