@@ -951,7 +951,7 @@ module turaco_cdr_tb;
         exempt_latency = slow;
     endtask
 
-    // STIMULUS HELPERS
+    // STIMULUS TASKS
     function automatic void source_setup(int lane, int kind, real phase);
         source[lane] = kind;
         phase_offset[lane] = phase;
