@@ -39,6 +39,62 @@ $(PLATFORM_DIR)/.ready: $(PLATFORM_DIR).stamp
 	scripts/make_platform.sh $(PLATFORM_DIR)
 	touch $@
 
+# BACKEND STAGES
+# One template serves both levels: $(1) results folder, $(2) SDC, $(3) name of
+# the settings variable, $(4) design name.
+define backend_stages
+$(1)/stamps/5_cts: $(1)/4_place.odb FORCE
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/cts.tcl $(2) -- $$($(3))
+
+$(1)/5_cts.odb: $(1)/stamps/5_cts
+	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/cts.tcl > $(1)/logs/5_cts.log 2>&1 \
+		|| { tail -20 $(1)/logs/5_cts.log; exit 1; }
+	cat $(1)/reports/cts_summary.txt
+
+$(1)/stamps/6_1_groute: $(1)/5_cts.odb FORCE
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/groute.tcl $(2) -- $$($(3))
+
+$(1)/6_1_groute.odb: $(1)/stamps/6_1_groute
+	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/groute.tcl > $(1)/logs/6_1_groute.log 2>&1 \
+		|| { tail -20 $(1)/logs/6_1_groute.log; exit 1; }
+	cat $(1)/reports/groute_summary.txt
+
+$(1)/stamps/6_2_route: $(1)/6_1_groute.odb FORCE
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/droute.tcl -- $$($(3))
+
+$(1)/6_2_route.odb: $(1)/stamps/6_2_route
+	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/droute.tcl > $(1)/logs/6_2_route.log 2>&1 \
+		|| { tail -20 $(1)/logs/6_2_route.log; exit 1; }
+
+# The ECO stage repairs what extraction shows on the routed database.
+$(1)/stamps/6_3_eco: $(1)/6_2_route.odb FORCE
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/extract.tcl $$(FLOW_DIR)/eco.tcl $(2) -- $$($(3))
+
+$(1)/6_3_eco.odb: $(1)/stamps/6_3_eco
+	env $$($(3)) EXTRACT_STAGE=6_2_route $$(OPENROAD) $$(FLOW_DIR)/extract.tcl > $(1)/logs/6_2_extract.log 2>&1 \
+		|| { tail -20 $(1)/logs/6_2_extract.log; exit 1; }
+	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/eco.tcl > $(1)/logs/6_3_eco.log 2>&1 \
+		|| { tail -20 $(1)/logs/6_3_eco.log; exit 1; }
+	cat $(1)/reports/eco_before.txt $(1)/reports/eco_after.txt
+
+$(1)/6_final.gds: $(1)/6_3_eco.odb $$(FLOW_DIR)/final.tcl scripts/write_gds.sh
+	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/final.tcl > $(1)/logs/6_final.log 2>&1 \
+		|| { tail -20 $(1)/logs/6_final.log; exit 1; }
+	env $$($(3)) MACRO_GDS="$$($(3)_GDS)" scripts/write_gds.sh $(1) $(4) > $(1)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(1)/logs/6_gds.log; exit 1; }
+	scripts/check_no_256x128.sh $(1)/6_final.v $(1)/6_final.gds
+
+# Views for the next level, one session a corner, because a session with
+# several corners writes the slow clock-to-output into every view.
+$(1)/views/$(4).lef: $(1)/6_final.gds $$(FLOW_DIR)/views.tcl $(2)
+	mkdir -p $(1)/views
+	for corner in SS TT FF; do \
+		env $$($(3)) CORNERS= SIGNOFF_MODE=func CORNER=$$$$corner $$(OPENROAD) $$(FLOW_DIR)/views.tcl \
+			> $(1)/logs/views_$$$$corner.log 2>&1 || { tail -20 $(1)/logs/views_$$$$corner.log; exit 1; }; \
+	done
+	scripts/check_no_256x128.sh $(1)/views
+endef
+
 # LANE SETTINGS
 lane: lane-place
 lane-synth: $(LANE)/1_synth.v
@@ -48,7 +104,7 @@ lane-place: $(LANE)/4_place.odb
 lane-views: $(LANE)/views/cdr_lane.lef
 
 LANE_SDC := constraints/cdr_lane.sdc
-LANE_ENV = DESIGN=cdr_lane RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports \
+LANE_ENV = DESIGN=cdr_lane RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports SIGNOFF_MODE=flow \
 	SDC_FILE=$(LANE_SDC) MACRO_LEFS="$(RAM_LEFS)" MACRO_LIBS="$(RAM_LIBS)"
 
 # Synthesis: units of about 3,000 gate equivalents and more keep their own module.
@@ -58,7 +114,7 @@ LANE_KEEP_MIN_COST ?= 3000
 
 # Placement: the lane packs to the same density as its 53% target.
 LANE_PLACE_ENV = $(LANE_ENV) PLACE_DENSITY=$(LANE_DENSITY) PIN_HOR_LAYERS=M4 PIN_VER_LAYERS=M5 \
-	ALLOW_SLVT=$(LANE_SLVT)
+	ALLOW_SLVT=$(LANE_SLVT) SCAN_CHAINS="clk 0 4" SCAN_EXCLUDE=
 LANE_DENSITY ?= 0.62
 LANE_SLVT ?= 0
 
@@ -87,25 +143,23 @@ $(LANE)/3_pdn.odb: $(LANE)/stamps/3_pdn
 		|| { tail -20 $(LANE)/logs/3_pdn.log; exit 1; }
 
 $(LANE)/stamps/4_place: $(LANE)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/place.tcl $(LANE_SDC) -- $(LANE_PLACE_ENV)
+	@$(STAMP) $@ $< $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(LANE_SDC) -- $(LANE_PLACE_ENV)
 
 $(LANE)/4_place.odb: $(LANE)/stamps/4_place
 	env $(LANE_PLACE_ENV) $(OPENROAD) $(FLOW_DIR)/place.tcl > $(LANE)/logs/4_place.log 2>&1 \
 		|| { tail -20 $(LANE)/logs/4_place.log; exit 1; }
 	cat $(LANE)/reports/place_summary.txt
 
-# LANE VIEWS FOR THE TOP
-# One session a corner, because a session with several corners writes the
-# slow clock-to-output into every view.
-$(LANE)/stamps/views: $(LANE)/4_place.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/views.tcl $(LANE_SDC) -- $(LANE_ENV)
+# LANE CLOCK TREE, ROUTING AND HAND-OFF
+# Repair stages see the slow and the fast corner and may use SLVT cells.
+# Lane signals stay on M2 to M6.
+LANE_ROUTE_ENV = $(LANE_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M6 ALLOW_SLVT=1
+$(eval $(call backend_stages,$(LANE),$(LANE_SDC),LANE_ROUTE_ENV,cdr_lane))
 
-$(LANE)/views/cdr_lane.lef: $(LANE)/stamps/views
-	mkdir -p $(LANE)/views
-	for corner in SS TT FF; do \
-		env $(LANE_ENV) CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LANE)/logs/views_$$corner.log 2>&1 \
-			|| { tail -20 $(LANE)/logs/views_$$corner.log; exit 1; }; \
-	done
+lane-cts: $(LANE)/5_cts.odb
+lane-groute: $(LANE)/6_1_groute.odb
+lane-route: $(LANE)/6_2_route.odb
+lane-final: $(LANE)/6_final.gds
 
 # TOP SETTINGS
 top: top-place
@@ -115,12 +169,14 @@ top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
 
 TOP_SDC := constraints/turaco_cdr.sdc
-TOP_ENV = DESIGN=turaco_cdr RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) \
+TOP_ENV = DESIGN=turaco_cdr RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) SIGNOFF_MODE=flow \
 	MACRO_LEFS="$(LANE)/views/cdr_lane.lef" MACRO_LIBS="$(LANE)/views/cdr_lane_@CORNER@.lib"
 TOP_SYNTH_ENV = $(TOP_ENV) RTL_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES=cdr_lane \
 	SYNTH_KEEP_MIN_COST=0 CLOCK_PERIOD=1250 MACRO_LIBS="$(RAM_LIBS)"
 TOP_PLACE_ENV = $(TOP_ENV) PLACE_DENSITY=$(TOP_DENSITY) PIN_HOR_LAYERS="M4 M6" PIN_VER_LAYERS="M5 M7" \
-	ALLOW_SLVT=0
+	ALLOW_SLVT=0 SCAN_CHAINS="clk 32 4 reg_clk 36 1" SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)"
+# Synchronizer stages stay plain flops, so no chain passes through a crossing.
+TOP_SCAN_EXCLUDE := *sync*
 TOP_DENSITY ?= 0.60
 
 # TOP STAGES
@@ -149,12 +205,24 @@ $(TOP)/3_pdn.odb: $(TOP)/stamps/3_pdn
 		|| { tail -20 $(TOP)/logs/3_pdn.log; exit 1; }
 
 $(TOP)/stamps/4_place: $(TOP)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/place.tcl $(TOP_SDC) -- $(TOP_PLACE_ENV)
+	@$(STAMP) $@ $< $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(TOP_SDC) -- $(TOP_PLACE_ENV)
 
 $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 	env $(TOP_PLACE_ENV) $(OPENROAD) $(FLOW_DIR)/place.tcl > $(TOP)/logs/4_place.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/4_place.log; exit 1; }
 	cat $(TOP)/reports/place_summary.txt
+
+# TOP CLOCK TREE, ROUTING AND HAND-OFF
+# Top signals run up to M7. M8 and M9 carry power alone.
+TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7
+TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
+$(eval $(call backend_stages,$(TOP),$(TOP_SDC),TOP_ROUTE_ENV,turaco_cdr))
+
+top-cts: $(TOP)/5_cts.odb
+top-groute: $(TOP)/6_1_groute.odb
+top-route: $(TOP)/6_2_route.odb
+top-final: $(TOP)/6_final.gds
+top-views: $(TOP)/views/turaco_cdr.lef
 
 # CHECKS
 check-256x128:
@@ -206,3 +274,92 @@ doc/images/turaco_cdr_place.png: $(TOP)/4_place.odb scripts/layout_picture.tcl
 
 reset-xcheck:
 	scripts/reset_xcheck.sh
+
+# OWN CHECKS
+# Flat timing, scan shift simulation and the targets that sign-off does not
+# judge. Each reads the final files and fails on any file that is missing.
+.PHONY: flat-timing scan-sim check-targets own-checks own-checks-fail
+
+CHECKS_DIR ?= $(OUT)/checks
+SIGNOFF_OUT ?= $(OUT)/signoff
+
+flat-timing:
+	LANE_OUT=$(SIGNOFF_OUT)/cdr_lane TOP_OUT=$(SIGNOFF_OUT)/turaco_cdr WORK_DIR=$(CHECKS_DIR)/flat_timing \
+		scripts/flat_timing.sh
+
+scan-sim:
+	python3 scripts/scan_shift_sim.py --lane $(LANE)/6_final.v --top $(TOP)/6_final.v \
+		--platform $(PLATFORM_DIR) --work $(CHECKS_DIR)/scan_sim
+
+check-targets:
+	LANE_ODB=$(LANE)/6_final.odb TOP_ODB=$(TOP)/6_final.odb \
+		LANE_REPORT=$(SIGNOFF_OUT)/cdr_lane/report.json TOP_REPORT=$(SIGNOFF_OUT)/turaco_cdr/report.json \
+		LANE_PARASITICS=$(SIGNOFF_OUT)/cdr_lane/parasitics/SS.spef TOP_PARASITICS=$(SIGNOFF_OUT)/turaco_cdr/parasitics/SS.spef \
+		LANE_LEF=$(LANE)/views/cdr_lane.lef LANE_LIB=$(LANE)/views/cdr_lane_@CORNER@.lib \
+		NO_256X128_PATHS="$(LANE)/1_synth.v $(LANE)/6_final.v $(LANE)/views $(TOP)/1_synth.v $(TOP)/6_final.v $(TOP)/views \
+			$(SIGNOFF_OUT)/cdr_lane/layout $(SIGNOFF_OUT)/turaco_cdr/layout" \
+		python3 scripts/check_targets.py --work $(CHECKS_DIR)/targets
+
+# All three run, whatever the first gives.
+own-checks:
+	status=0; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) check-targets || status=1; \
+	exit $$status
+
+# Each check runs on a bad input and must fail for the reason given. The
+# intact fixture must pass, so that each failure comes from its fault.
+BAD := $(CHECKS_DIR)/bad
+EXPECT_FAIL := tests/checks/expect_fail.sh
+
+own-checks-fail:
+	rm -rf $(BAD)
+	mkdir -p $(BAD)
+	for variant in good:"" spef:--drop-net unlinked:--unlinked unclocked:--unclocked nohold:--no-hold \
+			broken:--break-chain stuck:--stuck-enable mixed:--mix-clocks; do \
+		python3 tests/checks/make_fixture.py $(BAD)/$${variant%%:*} $${variant#*:}; \
+	done
+	LANE_OUT=$(BAD)/good/cdr_lane TOP_OUT=$(BAD)/good/turaco_cdr WORK_DIR=$(BAD)/flat_good scripts/flat_timing.sh
+	python3 scripts/scan_shift_sim.py --lane $(BAD)/good/cdr_lane/layout/final.v \
+		--top $(BAD)/good/turaco_cdr/layout/final.v --work $(BAD)/scan_good
+	$(EXPECT_FAIL) $(BAD)/flat_spef.log 'loaded drivers are unannotated' \
+		env LANE_OUT=$(BAD)/spef/cdr_lane TOP_OUT=$(BAD)/spef/turaco_cdr WORK_DIR=$(BAD)/flat_spef scripts/flat_timing.sh
+	$(EXPECT_FAIL) $(BAD)/flat_missing.log 'missing .*/final.v' \
+		env LANE_OUT=$(BAD)/absent/cdr_lane TOP_OUT=$(BAD)/good/turaco_cdr WORK_DIR=$(BAD)/flat_missing scripts/flat_timing.sh
+	$(EXPECT_FAIL) $(BAD)/flat_unlinked.log 'did not link' \
+		env LANE_OUT=$(BAD)/unlinked/cdr_lane TOP_OUT=$(BAD)/unlinked/turaco_cdr WORK_DIR=$(BAD)/flat_unlinked scripts/flat_timing.sh
+	$(EXPECT_FAIL) $(BAD)/flat_unclocked.log 'FAIL unconstrained endpoints' \
+		env LANE_OUT=$(BAD)/unclocked/cdr_lane TOP_OUT=$(BAD)/unclocked/turaco_cdr WORK_DIR=$(BAD)/flat_unclocked scripts/flat_timing.sh
+	$(EXPECT_FAIL) $(BAD)/flat_nohold.log 'FAIL hold slack -' \
+		env LANE_OUT=$(BAD)/nohold/cdr_lane TOP_OUT=$(BAD)/nohold/turaco_cdr WORK_DIR=$(BAD)/flat_nohold scripts/flat_timing.sh
+	$(EXPECT_FAIL) $(BAD)/scan_broken.log 'chain from scan_in\[2\] reaches nothing' \
+		python3 scripts/scan_shift_sim.py --lane $(BAD)/broken/cdr_lane/layout/final.v \
+		--top $(BAD)/broken/turaco_cdr/layout/final.v --work $(BAD)/scan_broken
+	$(EXPECT_FAIL) $(BAD)/scan_stuck.log 'chain 3: scan_out\[3\] is .* expected' \
+		python3 scripts/scan_shift_sim.py --lane $(BAD)/stuck/cdr_lane/layout/final.v \
+		--top $(BAD)/stuck/turaco_cdr/layout/final.v --work $(BAD)/scan_stuck
+	$(EXPECT_FAIL) $(BAD)/scan_mixed.log 'scan_in\[36\] mixes the clocks' \
+		python3 scripts/scan_shift_sim.py --lane $(BAD)/mixed/cdr_lane/layout/final.v \
+		--top $(BAD)/mixed/turaco_cdr/layout/final.v --work $(BAD)/scan_mixed
+	$(EXPECT_FAIL) $(BAD)/targets_tight.log '^lane_utilization_pct +at most 40 +[0-9.]+ +MISS' \
+		env LANE_ODB=$(LANE)/4_place.odb LANE_PARASITICS=placement \
+		python3 scripts/check_targets.py --targets tests/checks/targets_tight.tsv --work $(BAD)/targets_tight
+	$(EXPECT_FAIL) $(BAD)/targets_ir.log '^ir_drop_total_VDD_pct +at most 2.5 +2.600 +MISS' \
+		env LANE_ODB=$(LANE)/4_place.odb LANE_PARASITICS=placement \
+		LANE_REPORT=tests/checks/cdr_lane_ir_report.json TOP_REPORT=tests/checks/turaco_cdr_ir_report.json \
+		python3 scripts/check_targets.py --work $(BAD)/targets_ir
+	@echo "own-checks-fail: every check failed on its bad input"
+
+# SIGN-OFF
+# Every level is rebuilt to GDS with its views, the lane is signed off before
+# the top, and the project's own checks follow. A failure of one step does not
+# stop the next, and the target fails if any step failed.
+.PHONY: signoff
+signoff: $(LANE)/views/cdr_lane.lef $(TOP)/views/turaco_cdr.lef
+	status=0; \
+	signoff run signoff/cdr_lane.toml --out $(OUT)/signoff/cdr_lane || status=1; \
+	signoff run signoff/turaco_cdr.toml --out $(OUT)/signoff/turaco_cdr || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) reset-xcheck || status=1; \
+	exit $$status

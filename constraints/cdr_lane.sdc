@@ -1,9 +1,10 @@
-# Times in ps, capacitance in fF. SIGNOFF_MODE selects func (default) or shift.
+# Times in ps, capacitance in fF. SIGNOFF_MODE selects func (default), shift
+# or flow.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
     error "cdr_lane.sdc: unknown mode $mode"
 }
 
@@ -18,11 +19,13 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # TEST CONTROL
 # Functional mode holds both scan controls low, so the scan multiplexers pass
-# functional data and the clock gates are driven by their enables.
+# functional data and the clock gates are driven by their enables. The flow
+# mode leaves them free at the functional clock, so that placement and repair
+# see the shift paths too and fix their hold.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$mode eq "shift"} {
     # Shift mode: every flop shifts and every clock gate is open.
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
@@ -54,7 +57,7 @@ set east_outputs [get_ports {rx_dec[*] rx_err[*] rx_valid rx_lock rx_phase[*] cf
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     # West face: 500 ps at the top's ADC ports, then one port buffer in the
     # top's 4 um west column and its wire to the lane pin (60 ps).
     set_input_delay {*}$clk_outside -max 560 $adc_inputs

@@ -1,9 +1,10 @@
-# Times in ps, capacitance in fF. SIGNOFF_MODE selects func (default) or shift.
+# Times in ps, capacitance in fF. SIGNOFF_MODE selects func (default), shift
+# or flow.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
     error "turaco_cdr.sdc: unknown mode $mode"
 }
 
@@ -23,11 +24,13 @@ set_clock_uncertainty -hold 10 [get_clocks reg_clk]
 
 # TEST CONTROL
 # Functional mode holds both scan controls low, so the scan multiplexers pass
-# functional data and the clock gates are driven by their enables.
+# functional data and the clock gates are driven by their enables. The flow
+# mode leaves them free at the functional clock, so that placement and repair
+# see the shift paths too and fix their hold.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$mode eq "shift"} {
     # Shift mode: every flop shifts and every clock gate is open.
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
@@ -75,7 +78,7 @@ set_input_delay {*}$reg_outside -min 0 $reg_scan_inputs
 set_output_delay {*}$reg_outside -max 5000 $reg_scan_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_scan_outputs
 
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set_input_delay {*}$clk_outside -max 500 $adc_inputs
     set_input_delay {*}$clk_outside -min 0 $adc_inputs
     set_output_delay {*}$clk_outside -max 560 $rx_outputs

@@ -15,15 +15,31 @@ foreach lef $::env(MACRO_LEFS) {
 }
 
 # TIMING VIEWS
+# CORNERS names several corners for the repair stages, which then read each
+# library set under its own corner. Other stages read CORNER alone.
 suppress_message STA 1212
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib] {
-        read_liberty $lib
-    }
+set corners $corner
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    set corners $::env(CORNERS)
+    define_corners {*}$corners
 }
-foreach lib $::env(MACRO_LIBS) {
-    read_liberty [string map [list @CORNER@ $corner] $lib]
+foreach lib_corner $corners {
+    set corner_flag {}
+    if {[llength $corners] > 1} {
+        set corner_flag [list -corner $lib_corner]
+    }
+    # The kit has two dates of some fast libraries. The older one matches
+    # the slow and typical sets.
+    foreach vt {LVT RVT SLVT} {
+        foreach family {AO INVBUF OA SEQ SIMPLE} {
+            set files [lsort [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${lib_corner}_nldm_2*.lib]]
+            read_liberty {*}$corner_flag [lindex $files 0]
+        }
+    }
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty {*}$corner_flag [string map [list @CORNER@ $lib_corner] $lib]
+    }
 }
 
 # CELL CHOICE

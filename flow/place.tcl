@@ -6,15 +6,28 @@ choose_cells
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
+# SCAN FLOPS
+source $::env(FLOW_DIR)/scan.tcl
+scan_swap $::env(SCAN_EXCLUDE)
+
+# GLOBAL PLACEMENT
+# A first pass without pins gives the chain order. Then the pins follow their
+# logic along the faces that the floorplan gave them, and the placement is
+# redone with the port buffers.
+set density $::env(PLACE_DENSITY)
+global_placement -skip_io -density $density
+
+# SCAN CHAINS
+# SCAN_CHAINS lists each clock port with its first chain and chain count.
+set chain_report [open $reports/scan_chains.txt w]
+foreach {clock first count} $::env(SCAN_CHAINS) {
+    scan_stitch $clock $first $count $chain_report
+}
+close $chain_report
+
 # PORT BUFFERS
 # Every switching port gets its own buffer beside the pin.
 buffer_ports -inputs -outputs
-
-# GLOBAL PLACEMENT
-# A first pass without pins, then the pins follow their logic along the
-# faces that the floorplan gave them, and the placement is redone.
-set density $::env(PLACE_DENSITY)
-global_placement -skip_io -density $density
 place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) -min_distance 0.192
 global_placement -timing_driven -routability_driven -density $density
 write_db $results/4_1_global.odb

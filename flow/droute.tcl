@@ -1,0 +1,29 @@
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+source $::env(FLOW_DIR)/libraries.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+read_db $results/6_1_groute.odb
+choose_cells
+read_sdc $::env(SDC_FILE)
+
+# DETAILED ROUTE
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $reports/droute_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+# A repair after detailed routing adds diodes and reroutes their nets.
+if {[check_antennas -report_file $reports/droute_antenna.txt] > 0} {
+    repair_antennas -iterations 3 -ratio_margin 10
+    detailed_route -output_drc $reports/droute_drc_antenna.rpt \
+        -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $reports/droute_antenna_final.txt
+}
+
+# FILL
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+write_db $results/6_2_route.odb

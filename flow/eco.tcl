@@ -1,0 +1,86 @@
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+source $::env(FLOW_DIR)/libraries.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+read_db $results/6_2_route.odb
+choose_cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# One extraction serves both corners, since the platform has one rule set.
+foreach corner_name $::env(CORNERS) {
+    read_spef -corner $corner_name $results/6_2_route.spef
+}
+
+proc timing_summary {file} {
+    set handle [open $file w]
+    puts $handle "wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
+    puts $handle "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+    puts $handle "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
+    puts $handle "hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 1]"
+    close $handle
+}
+timing_summary $reports/eco_before.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/eco_before_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/eco_before_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.txt
+
+# REPAIR
+# Misses left after routing are repaired on the routed database: fill comes
+# out, new and resized cells are legalized with the rest held in place, and
+# only the touched nets are routed again.
+set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
+set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+if {$setup_miss || $hold_miss} {
+    set block [ord::get_db_block]
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    set top_layer $::env(TOP_ROUTING_LAYER)
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    global_route -start_incremental
+    if {$setup_miss} {
+        repair_timing -setup -setup_margin 5
+    }
+    if {[sta::worst_slack_cmd min] < 0} {
+        repair_timing -hold -hold_margin 5 -allow_setup_violations
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt \
+        -droute_end_iter 64 -verbose 1
+    filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+        DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    global_connect
+    check_antennas -report_file $reports/eco_antenna.txt
+    write_db $results/6_3_eco.odb
+
+    # The database is written first, because extraction drops the router's
+    # patches.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/6_3_eco.spef
+    foreach corner_name $::env(CORNERS) {
+        read_spef -corner $corner_name $results/6_3_eco.spef
+    }
+} else {
+    file copy -force $results/6_2_route.odb $results/6_3_eco.odb
+    file copy -force $results/6_2_route.spef $results/6_3_eco.spef
+}
+timing_summary $reports/eco_after.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/eco_after_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/eco_after_hold.txt

@@ -1,0 +1,199 @@
+# Run as: LEVEL=cdr_lane|turaco_cdr ODB=FILE ROWS=FILE openroad -exit scripts/check_targets.tcl
+# Writes one line a figure to ROWS: name, value and a note, tab-separated.
+set level $::env(LEVEL)
+set rows [open $::env(ROWS) w]
+
+proc row {name value {note ""}} {
+    puts $::rows "$name\t$value\t$note"
+    flush $::rows
+}
+
+proc um {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+if {![file isfile $::env(ODB)]} {
+    row error "missing $::env(ODB)"
+    close $rows
+    exit 1
+}
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(ODB)
+set block [ord::get_db_block]
+row source $::env(ODB)
+
+# CELLS
+# Fill, decap and taps are no logic cells, so they stay out of the Vt count.
+set used 0.0
+set logic 0
+set slvt 0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match *SPACER* [$master getType]] || [string match FILLER* $name] || [string match DECAP* $name]} {
+        continue
+    }
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
+        continue
+    }
+    incr logic
+    if {[string match *_SL $name]} {
+        incr slvt
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+row utilization_pct [format %.2f [expr {100.0 * $used / $core_area}]] [format "cells, taps and macros over a %.0f um2 core" $core_area]
+row logic_cells $logic
+row slvt_cells $slvt
+row slvt_pct [format %.2f [expr {$logic > 0 ? 100.0 * $slvt / $logic : 0}]]
+
+# OUTLINE
+set die [$block getDieArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+row die_um [format "%.2f x %.2f" $width $height]
+row aspect [format %.3f [expr {$height / $width}]] "height over width"
+
+# PIN SIDES
+proc pin_side {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box xMin] <= [$die xMin]} { return west }
+            if {[$box xMax] >= [$die xMax]} { return east }
+            if {[$box yMin] <= [$die yMin]} { return south }
+            if {[$box yMax] >= [$die yMax]} { return north }
+            return inside
+        }
+    }
+    return none
+}
+
+if {$level eq "cdr_lane"} {
+    set sides {adc_* west * east}
+} else {
+    set sides {adc_* west clk west rx_* east reg_* south rst_n south scan_* south test_mode south}
+}
+set wrong {}
+set pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set side none
+    foreach {pattern expected} $sides {
+        if {[string match $pattern $name]} {
+            set side $expected
+            break
+        }
+    }
+    incr pins
+    set found [pin_side $bterm]
+    if {$side eq "none" || $found ne $side} {
+        lappend wrong "$name on $found, not $side"
+    }
+}
+row pins $pins
+row pins_off_side [llength $wrong] [join [lrange $wrong 0 5] "; "]
+
+# CHANNELS
+# The channel between two lanes spans the lane width, and only routing may
+# stand in it.
+if {$level eq "turaco_cdr"} {
+    set lanes [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $macros]
+    row lanes [llength $lanes]
+    set widest 0.0
+    set intruders {}
+    for {set index 0} {$index < [llength $lanes] - 1} {incr index} {
+        set north [[lindex $lanes $index] getBBox]
+        set south [[lindex $lanes [expr {$index + 1}]] getBBox]
+        set gap [um [expr {[$north yMin] - [$south yMax]}]]
+        set widest [expr {max($widest, $gap)}]
+        set x0 [expr {max([$north xMin], [$south xMin])}]
+        set x1 [expr {min([$north xMax], [$south xMax])}]
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < [$north yMin] && [$south yMax] < [$box yMax]
+                    && [$inst getName] ne [[lindex $lanes $index] getName] && [$inst getName] ne [[lindex $lanes [expr {$index + 1}]] getName]} {
+                lappend intruders "[$inst getName] under [[lindex $lanes $index] getName]"
+            }
+        }
+    }
+    row channel_um [format %.2f $widest] "widest gap between lanes"
+    row channel_cells [llength $intruders] [join [lrange $intruders 0 5] "; "]
+}
+
+# CLOCKS
+# Skew and insertion at SS in functional mode, with the clocks propagated
+# through the built tree.
+set parasitics $::env(PARASITICS)
+if {$parasitics eq "placement"} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics_note "placement estimate"
+} elseif {[file isfile $parasitics]} {
+    set divider /
+    set handle [open $parasitics]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+            break
+        }
+    }
+    close $handle
+    sta::set_path_divider $divider
+    read_spef $parasitics
+    sta::set_path_divider /
+    set parasitics_note "extracted, [file tail $parasitics]"
+} else {
+    row error "missing parasitics $parasitics"
+    close $rows
+    exit 1
+}
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach clock [all_clocks] {
+    set_propagated_clock $clock
+}
+
+# The report commands take no clock list here, so each report is split at its
+# clock headers.
+with_output_to_variable latency_report {report_clock_latency -digits 1}
+with_output_to_variable skew_report {report_clock_skew -setup -digits 1}
+proc clock_block {report name} {
+    set blocks [regexp -all -inline -indices -line {^Clock \S+$} $report]
+    for {set index 0} {$index < [llength $blocks]} {incr index} {
+        set first [lindex $blocks $index 0]
+        set header [string range $report $first [lindex $blocks $index 1]]
+        if {$header ne "Clock $name"} {
+            continue
+        }
+        set last [expr {$index + 1 < [llength $blocks] ? [lindex $blocks [expr {$index + 1}] 0] - 1 : "end"}]
+        return [string range $report $first $last]
+    }
+    return ""
+}
+
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set latency [clock_block $latency_report $name]
+    if {[regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $latency -> low high]} {
+        row latency_${name}_ps $high "latest register clock pin, earliest $low ps, $parasitics_note"
+    } else {
+        row error "report_clock_latency gave no latency for $name"
+    }
+    if {[regexp {(-?[0-9.]+) setup skew} [clock_block $skew_report $name] -> skew]} {
+        row skew_${name}_ps $skew "report_clock_skew -setup"
+    } else {
+        row error "report_clock_skew gave no skew for $name"
+    }
+}
+close $rows
