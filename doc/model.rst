@@ -14,13 +14,17 @@ Contents
    * - ``model/channel.py``
      - reference channel, PRBS13Q, PRBS31Q and user-pattern sources, Gray mapping, error injection
    * - ``model/lane.py``
-     - lane pipeline from the input register to the top port registers, coefficient table, checker
+     - lane pipeline from the input register to the top port registers, checker
+   * - ``model/interpolator.py``
+     - design of the interpolator's coefficient table and its Verilog form
    * - ``model/top.py``
      - per-lane counters, histogram and ``rx_trig``
    * - ``model/gains.py``
      - detector gain, loop gain choice, linear and simulated jitter transfer
    * - ``model/long.py``
      - long runs (stability, amplitude start, lock time)
+   * - ``model/loop.py``
+     - the loop under the testbench's conditions (acquisition sweep, jitter transfer at 0.1 UI, largest adaptation steps)
    * - ``tests/cases/generate.py``
      - writes the case folders
 
@@ -29,6 +33,8 @@ The commands are run from the repository root and use at most three processes:
 - ``python3 -m model vectors`` writes every case folder.
 - ``python3 -m model gains`` measures ``K_d``, derives ``LOOP_GAIN`` and runs the jitter transfer.
 - ``python3 -m model long`` runs the long runs (``--quick`` cuts them to a tenth).
+- ``python3 -m model loop`` runs the loop under the testbench's conditions, at the reset ``LOOP_GAIN`` or at the word given after it.
+- ``python3 -m model table`` prints the coefficient table in the form that ``rtl/lane_loop_filter.v`` holds. The RTL copy must be replaced with its output whenever the design of the table changes.
 
 Cases
 -----
@@ -75,12 +81,12 @@ Each case folder holds ``adc.hex``, ``expected.hex`` and ``config.txt`` in the v
      - line 477
      - 1
 
-The two cases away from phase 0 start inside the acquisition range (see Acquisition below), so they compare the pull-in of the loop and the adaptation bit by bit as well as the checker, the errors and the counters.
+The two cases away from phase 0 start inside the lock range (see Acquisition below), so they compare the pull-in of the loop and the adaptation bit by bit as well as the checker, the errors and the counters.
 
 Gain derivation
 ---------------
 
-``K_d`` is the slope of the mean detector output against ``P`` at its falling zero crossing, with the loop frozen, the channel at phase 0 and no noise. The model forces ``P`` in steps of 1/64 UI, because the interpolator and the channel phase are not interchangeable on baud-rate samples, and the loop sees the slope against ``P``. The output of ``python3 -m model gains``:
+``K_d`` is the slope of the mean detector output against ``P`` at its falling zero crossing, with the loop frozen, the channel at phase 0 and no noise. The model forces ``P`` in steps of 1/64 UI. The output of ``python3 -m model gains``:
 
 .. list-table::
    :header-rows: 1
@@ -89,16 +95,16 @@ Gain derivation
      - ``K_d`` (TED/UI)
      - zero at ``P``
    * - reset taps, no noise
-     - 861
-     - 0.110 UI
+     - 711
+     - 0.160 UI
    * - reset taps, 0.5 codes noise
-     - 819
+     - 710
      -
-   * - adapted taps (main 67, h1 2)
-     - 923
-     - 0.110 UI
+   * - adapted taps (main 67, h1 1)
+     - 727
+     - 0.160 UI
 
-The gain is chosen on the linear loop ``L(z) = K_d (Kp 2^-22 + Ki 2^-30 / (1 - z^-1)) z^-D / (1 - z^-1)`` with ``D`` = 10 and 11, keeping ``Ki`` at most ``Kp``/10 so that the integral path winds up little while the loop slips. The search of ``gains`` offers 0x0047, which has no integral path. We keep a second-order loop and take 0x313D, whose corners lie around 3.84 MHz:
+The zero lies 0.002 UI from ``t_MM``, as the design of the table requires. The search of ``gains`` works on the linear loop ``L(z) = K_d (Kp 2^-22 + Ki 2^-30 / (1 - z^-1)) z^-D / (1 - z^-1)`` with ``D`` = 10 and 11, keeping ``Ki`` at most ``Kp``/10 so that the integral path winds up little while the loop slips, and offers 0x2371. The requirement is measured at 0.1 UI of jitter, where the effective detector gain is lower, and there 0x2371 gives a corner of 2.87 to 2.98 MHz (``python3 -m model loop 2371``). We take 0x174A and check it under the same conditions (``python3 -m model loop``, next section).
 
 .. list-table::
    :header-rows: 1
@@ -106,50 +112,58 @@ The gain is chosen on the linear loop ``L(z) = K_d (Kp 2^-22 + Ki 2^-30 / (1 - z
    * - field
      - value
    * - ``LOOP_GAIN``
-     - 0x313D
+     - 0x174A
    * - ``kp_mant``, ``kp_shift``
-     - 13, 3 (``Kp`` = 104)
+     - 10, 4 (``Kp`` = 160)
    * - ``ki_mant``, ``ki_shift``
-     - 1, 3 (``Ki`` = 8)
-   * - linear corner, ``K_d`` 861, ``D`` 10 / 11
-     - 3.55 / 3.68 MHz, peaking 0.04 dB
-   * - linear corner, ``K_d`` 923, ``D`` 10 / 11
-     - 3.89 / 4.05 MHz, peaking 0.05 dB
+     - 7, 1 (``Ki`` = 14)
+   * - linear corner, ``K_d`` 711, ``D`` 10 / 11
+     - 4.94 / 5.20 MHz, peaking 0.07 dB
+   * - linear corner, ``K_d`` 727, ``D`` 10 / 11
+     - 5.12 / 5.39 MHz, peaking 0.07 dB
 
 Jitter transfer
 ~~~~~~~~~~~~~~~
 
-The lane model was run with sinusoidal jitter at phase 0 and the reset settings, and ``rx_phase`` was fitted to a sine at the jitter frequency after 3000 cycles (``python3 -m model gains``).
+``python3 -m model loop`` repeats the testbench's jitter run: lane ``k`` at a channel phase of 0.01 ``k`` UI with 0.5 codes of noise, 0.1 UI of sinusoidal jitter at the testbench's eight frequencies, and ``rx_phase`` fitted over 1600 cycles after 1500. The corner is the relative 0.707 point, interpolated as the testbench does.
 
 .. list-table::
    :header-rows: 1
 
    * - frequency (MHz)
-     - 0.02 UI (dB)
-     - 0.03 UI (dB)
-   * - 0.25
-     - +0.22
-     - -2.72
-   * - 1.0
-     - -0.14
-     - -3.07
-   * - 2.0
-     - -1.05
-     - -4.06
-   * - 3.0
-     - -1.68
-     - -4.57
-   * - 3.84
-     - -2.45
-     - -5.18
-   * - 5.0
-     - -3.53
-     - -6.28
-   * - 8.0
-     - -11.71
-     - -13.46
+     - seed 1
+     - seed 2
+   * - 0.50
+     - 0.994
+     - 0.984
+   * - 2.00
+     - 0.893
+     - 0.891
+   * - 2.50
+     - 0.861
+     - 0.848
+   * - 3.00
+     - 0.791
+     - 0.808
+   * - 3.49
+     - 0.733
+     - 0.714
+   * - 4.00
+     - 0.693
+     - 0.690
+   * - 5.00
+     - 0.588
+     - 0.593
+   * - 7.02
+     - 0.470
+     - 0.465
+   * - corner
+     - 3.87 MHz
+     - 3.87 MHz
 
-Relative to the 0.25 MHz response the -3 dB point is 4.19 MHz at 0.02 UI and 4.42 MHz at 0.03 UI. The low-frequency gain depends on the amplitude, because the interpolated phase is not a linear function of the channel phase. The testbench measures at 0.1 UI and normalizes to 0.5 MHz.
+``python3 -m model gains`` also runs the lane without noise at 0.02 and 0.03 UI of jitter. These amplitudes are one to two steps of ``rx_phase``, so the response is dominated by its quantization (+1.7 dB at 0.25 MHz for 0.02 UI, -1.2 dB for 0.03 UI), and the relative -3 dB points of 3.27 and 3.30 MHz are only indicative.
+
+With the largest adaptation steps (``ADAPT_STEP`` = 0xBBBBB written at lock, 6000 cycles, the same eight lanes and two seeds) ``rx_phase`` moves by up to 40/64 UI from its lock value. In 13 of the 16 runs it stays within 21/64 UI. The lane is unlocked in nearly every cycle of these runs, and in the worst one a run-away of ``h1`` (up to 12) and the main tap (up to 86) drives the phase through the unlocked wrap, so that it slips one UI.
 
 Long runs
 ---------
@@ -165,11 +179,11 @@ The long runs use the reference channel at phase 0 and are made by ``python3 -m 
      - unlocked cycles after settling
    * - stability, reset steps
      - 0x44444
-     - -0.017 to +0.007 UI
+     - -0.013 to +0.012 UI
      - 0
    * - stability, largest steps
      - 0xBBBBB
-     - -0.534 to +1.716 UI
+     - -0.313 to +0.798 UI
      - 1,229,999
 
 At the largest steps the taps move by up to four coefficient steps per cycle, the checker loses its lock and the phase slips. The run with reset steps meets the 0.5 UI limit with a wide margin. The largest-step run does not.
@@ -185,22 +199,22 @@ The amplitude runs write ``TAP_MAIN`` before the first valid word and run 20,000
      - final taps (pre, main, post 2, post 3, h1)
    * - 0.4
      - 27
-     - 1737
-     - 0, 67, 0, 0, 3
+     - 1819
+     - 0, 66, 0, 0, 2
    * - 0.5
      - 34
-     - 1928
-     - 0, 67, 0, 0, 3
+     - 1690
+     - 0, 66, 0, 0, 2
    * - 0.6
      - 40
-     - 1142
-     - 0, 67, 0, 0, 3
+     - 1302
+     - 0, 66, 0, 0, 2
    * - 1.9
      - 127
-     - 2998
-     - 0, 67, 0, 0, 3
+     - 2782
+     - 0, 66, 0, 0, 2
 
-Every amplitude run reaches the nominal tap and holds its lock to the end. With ``FFE_TAPS`` = 2 the post-cursor taps are absent and read 0.
+Every amplitude run reaches the nominal tap within one step and holds its lock to the end. With ``FFE_TAPS`` = 2 the post-cursor taps are absent and read 0.
 
 Lock times are counted in two ways. The first lock from reset includes the loop and tap acquisition. After convergence the checker is restarted eight times at random points and the valid words to lock are counted.
 
@@ -227,7 +241,7 @@ Lock times are counted in two ways. The first lock from reset includes the loop 
 Acquisition
 -----------
 
-The interpolator works on baud-rate samples of a channel with energy up to the Nyquist frequency, so the interpolated signal between samples is not the true one. The mean detector output against ``P`` then has false zeros away from the lock point. With the taps at reset the lane locks from a sampling phase offset of 0 to +0.2 UI and stalls unlocked from -0.2 UI and below or +0.3 UI and above, in runs of 5,000 cycles with 0.5 codes of noise. The plan lists this as an open limit. The same error makes the slow-jitter response about 0.6 instead of 1.
+``python3 -m model loop`` starts the lane from reset at channel phases of -1/2 to +1/2 UI in steps of 1/16 UI, with 0.5 codes of noise, PRBS13Q and two noise seeds, for 8000 cycles. It locks and holds its lock from -3/16 to +3/8 UI (10 of 17 phases), by line 427 at the latest, at a sampling point 0.153 to 0.179 UI after the pulse peak. From -1/2 to -1/4 UI and from +7/16 UI on it does not lock, or loses its lock again (one run at -5/16 UI). The same command prints the residual ISI of the best balanced four-tap set at each phase, 0.11 to 0.39 of the main cursor from -1/2 to -5/16 UI and 0.05 or less from -3/16 to +3/8 UI. The Turaco-CDR plan (Acquisition range) explains why this range is a limit of the architecture.
 
 Decisions
 ---------

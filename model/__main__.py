@@ -12,12 +12,21 @@ def main():
     elif command == "long":
         from .long import main as run
         run(quick="--quick" in sys.argv)
+    elif command == "loop":
+        from .loop import main as run
+        if len(sys.argv) > 2:
+            run(int(sys.argv[2], 16))
+        else:
+            run()
+    elif command == "table":
+        from .interpolator import main as run
+        run()
     elif command == "vectors":
         sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
         import generate
         generate.main()
     else:
-        print("usage: python3 -m model gains | long [--quick] | vectors")
+        print("usage: python3 -m model gains | long [--quick] | loop [LOOP_GAIN] | table | vectors")
         return 1
     return 0
 

@@ -128,13 +128,13 @@ def main(word=None):
     pool = Pool(3)
     kd, lock_phase, phases, teds = detector_gain(pool)
     kd_noise, _, _, _ = detector_gain(pool, noise=0.5)
-    kd_adapted, lock_adapted, _, _ = detector_gain(pool, taps=(0, 67, -2, 0, 2))
+    kd_adapted, lock_adapted, _, _ = detector_gain(pool, taps=(0, 67, 0, 0, 1))
     print("mean TED against P (channel phase 0, reset taps, loop frozen, no noise)")
     for p, v in zip(phases, teds):
         print(f"  P {p:6.4f} UI  mean TED {v:7.1f}")
     print(f"K_d reset taps            {kd:6.0f} TED/UI (zero at P = {lock_phase:.3f} UI)")
     print(f"K_d reset taps, 0.5 noise {kd_noise:6.0f} TED/UI")
-    print(f"K_d taps 0/67/-2/h1 2     {kd_adapted:6.0f} TED/UI (zero at P = {lock_adapted:.3f} UI)")
+    print(f"K_d taps 0/67/h1 1        {kd_adapted:6.0f} TED/UI (zero at P = {lock_adapted:.3f} UI)")
 
     best, _ = choose_gain(kd)
     print(f"derived LOOP_GAIN 0x{best:04X}")

@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
-from fractions import Fraction
 
 from .channel import GRAY_BITS, BITS_LEVEL, pattern_symbols
+from .interpolator import coefficient_table
 
 P_MIN = -(1 << 23)
 P_MAX = (1 << 23) - 1
@@ -16,29 +16,10 @@ SEARCH, CHECK, LOCKED = 0, 1, 2
 PRE, MAIN, POST2, POST3, H1 = range(5)
 
 DEC_BITS = {d: GRAY_BITS[d] for d in (-3, -1, 1, 3)}
-RESET_LOOP_GAIN = 0x313D
+RESET_LOOP_GAIN = 0x174A
 
 
-def round_away(value):
-    scaled = value * 64
-    magnitude = int(abs(scaled) + Fraction(1, 2))
-    return magnitude if scaled >= 0 else -magnitude
-
-
-def lagrange_table():
-    table = []
-    for m in range(64):
-        mu = Fraction(m, 64)
-        table.append((
-            round_away(-mu * (mu - 1) * (mu - 2) / 6),
-            round_away((mu + 1) * (mu - 1) * (mu - 2) / 2),
-            round_away(-(mu + 1) * mu * (mu - 2) / 2),
-            round_away((mu + 1) * mu * (mu - 1) / 6),
-        ))
-    return table
-
-
-COEFFICIENTS = lagrange_table()
+COEFFICIENTS = coefficient_table()
 
 
 def sat8(x):

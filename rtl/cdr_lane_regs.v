@@ -88,7 +88,7 @@ module cdr_lane_regs (
     localparam WIN_DATA     = 12'h012;
 
     // Loop gains at reset: Kp = 12 << 4, Ki = 1 << 0.
-    localparam LOOP_GAIN_RESET = 16'h313d;
+    localparam LOOP_GAIN_RESET = 16'h174a;
 
     localparam MEM_CAPTURE = 2'd0;
     localparam MEM_PATTERN = 2'd1;

@@ -57,12 +57,12 @@ module lane_interpolator (
             wire signed [5:0] x_far    = taps[23:18];
 
             // PRODUCTS
-            // The outer weights lie in -4..0 and the inner ones in 0..64, so the
-            // products are kept at 9 and 12 bits.
-            reg signed [8:0]  product_before;
-            reg signed [11:0] product_center;
-            reg signed [11:0] product_after;
-            reg signed [8:0]  product_far;
+            // The generated table keeps the outer weights within -28..0 and the inner
+            // ones within 0..76, so the products are kept at 11 and 13 bits.
+            reg signed [10:0] product_before;
+            reg signed [12:0] product_center;
+            reg signed [12:0] product_after;
+            reg signed [10:0] product_far;
 
             always @(posedge clk) begin
                 product_before <= x_before * c_before;
@@ -72,8 +72,8 @@ module lane_interpolator (
             end
 
             // SUM AND ROUND
-            // The weights of every set sum to at most 72 in magnitude, so the
-            // result stays within -80..78 and needs no saturation.
+            // The weights of every set sum to at most 126 in magnitude, so the
+            // result stays within -126..126 and needs no saturation.
             wire signed [13:0] total = product_before + product_center + product_after + product_far + 14'sd16;
 
             reg [7:0] sample;

@@ -19,7 +19,7 @@ Figures from commit `7912f43` and later, from the runs named. Figures that rest 
 | timing loop | at most 12 cycles | 11 | bench `loop` |
 | capture depth | 512 cycles | 512 | bench `capture` |
 | pattern length | 16,384 symbols | 16,384 | bench `pattern` |
-| jitter-transfer corner | 3.45 to 4.22 MHz | 4.61 MHz, open | bench `jitter` |
+| jitter-transfer corner | 3.45 to 4.22 MHz | 3.89 MHz | bench `jitter` |
 | register access | at most 8 `reg_clk` cycles (interface note) | 5 register, 6 window | bench `registers` |
 | model replay | every port line equal to the model | 5 of 5 cases | bench `model` |
 | reset | no control output unknown after reset | pass | `make reset-xcheck` |
@@ -40,7 +40,7 @@ Closed in this state: the specification, the reference model and its replay case
 
 Open, each with its figure in `signoff/pending`:
 
-- The loop locks only from sampling phase offsets of 0 to 1/4 UI of the reference channel, tracks slow jitter with a gain of 0.6, and its corner reads 4.61 MHz. The largest adaptation steps move the phase 0.67 UI.
+- The loop locks from sampling phase offsets of -3/16 to +3/8 UI of the reference channel, and not from the rest of the UI, where no four-tap interpolation of baud-rate samples opens the eye at the detector's lock point (Turaco-CDR plan, Acquisition range). The largest adaptation steps move the phase 0.63 UI in the bench against 0.5. Slow jitter is tracked with a gain of 0.98 and the corner reads 3.89 MHz.
 - Scan insertion, clock trees, routing, IR drop, GDS, hand-off views and the full `signoff run` are not built yet. Mutants and coverage are not run yet.
 
 ## Use
