@@ -269,3 +269,38 @@ The requirements estimate 28,000 cells per lane and 10,000 at the top. The first
 Two taps come nearest the estimate, so ``FFE_TAPS`` is 2. The top is 2.5 times its estimate, because the counters, bins and their snapshots alone hold about 4,000 flops. The planned size is therefore restated as 31,000 cells per lane and 25,000 at the top, about 273,000 in all. The locked limits (56,000 and 20,000 planned cells, with the sign-off's allowance of 1.5 times) still hold both levels.
 
 The lane outline follows from the macro row and the sizing rule: 176.26 x 86.40 um (a core of 14,946 um2 for 3,714 um2 of synthesized cells, 103 um2 of taps and 3,170 um2 of macros). The top is 209.52 x 771.12 um (3.68 to 1) with 10.8 um channels between lanes, which keep the rows and tracks aligned.
+
+Implementation
+--------------
+
+Both levels go through one flow of our own (Yosys, then OpenROAD stage by stage), with a database after every stage. The lane is built first and the top reads its abstract and its timing models at SS, TT and FF.
+
+Scan
+~~~~
+
+Synthesis maps every plain flop to ``DFFHQNx1``, because ``DFFHQx4`` has no scan twin. Before placement each of them is rebuilt as ``SDFHx1`` with the same name and nets, ``SE`` on ``scan_en``. The chains are stitched by location after a first global placement:
+
+- Lane: 4 chains on ``clk`` (``scan_in[3:0]`` to ``scan_out[3:0]``), each one band of flops from south to north, walked in 10 um strips.
+- Top: chains 0 to 31 pass through the lanes, 4 per lane. Chains 32 to 35 hold the top's ``clk`` flops and chain 36 its ``reg_clk`` flops.
+- The stages of every synchronizer and the four flops with an asynchronous reset stay plain flops, so no chain crosses between clocks or ends on a synchronizer's first stage.
+
+``SDFHx1`` has only ``QN``, so every stage inverts the shifted data. The flow times the scan controls as free signals (the SDC's ``flow`` mode), so that placement and repair see the shift paths and fix their hold. Sign-off holds them by case analysis in ``func`` and ``shift``.
+
+Clock trees
+~~~~~~~~~~~
+
+- Lane: one tree from the ``clk`` pin, built with BUFx4 to BUFx12 and clusters of up to 24 sinks, with the clock wires estimated on M5. The SRAM clock pins come off the net while the tree is built and are then joined to the nearest leaf of the free-running register tree, so that each SRAM is clocked with its neighbouring flops.
+- Top: one tree from the ``clk`` port on the west edge, balancing the eight lane clock pins, with the insertion delay of the lanes' timing models, against the top's own registers. ``reg_clk`` has its own tree.
+- Port budgets count from the mean clock arrival at the port registers once the tree is built.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps. The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, incremental routing, fill back).
+
+Power grids
+~~~~~~~~~~~
+
+- Lane: rails on M1 and M2, M5 straps every 5.4 um and M6 straps every 5.4 um, which are the lane's supply pins. The SRAMs' M4 supply bars meet the M5 straps at every crossing.
+- Top: rails on M1 and M2 in the west column and east strip, M7 straps every 10.8 um, M8 every 25 um and M9 every 50 um. The lanes' M6 pins meet the M7 straps.
+- Sign-off feeds the top at the bump sites of the integration notes: per rail a bump every 50 um along each M9 strap, VSS bumps half a pitch from VDD bumps, each bump's 16 um pad as seven points along its strap.

@@ -6,6 +6,7 @@ read_db $results/6_2_route.odb
 choose_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # PARASITICS
@@ -64,8 +65,8 @@ if {$setup_miss || $hold_miss} {
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt \
         -droute_end_iter 64 -verbose 1
-    filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-        DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+        DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
     check_antennas -report_file $reports/eco_antenna.txt
     write_db $results/6_3_eco.odb
