@@ -90,6 +90,13 @@ if {$mode ne "shift"} {
     set_input_delay {*}$clk_outside -min 0 $scan_inputs
     set_output_delay {*}$clk_outside -max 625 $scan_outputs
     set_output_delay {*}$clk_outside -min 0 $scan_outputs
+
+    # The scan controls change only between shift and capture, at the shift
+    # clock, so the flow gives them the whole functional period for setup
+    # and keeps their hold check.
+    if {$mode eq "flow"} {
+        set_input_delay {*}$clk_outside -max 0 [get_ports {scan_en test_mode}]
+    }
 } else {
     set shift_inputs [concat $adc_inputs $scan_inputs]
     set shift_outputs [concat $rx_outputs $scan_outputs]
