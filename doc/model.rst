@@ -25,6 +25,8 @@ Contents
      - long runs (stability, amplitude start, lock time)
    * - ``model/loop.py``
      - the loop under the testbench's conditions (acquisition sweep, jitter transfer at 0.1 UI, largest adaptation steps)
+   * - ``model/search.py``
+     - a phase search with a lock-point offset, studied and left out of the lane (acquisition, detector gain at the found point, jitter, largest steps)
    * - ``tests/cases/generate.py``
      - writes the case folders
 
@@ -34,6 +36,7 @@ The commands are run from the repository root and use at most three processes:
 - ``python3 -m model gains`` measures ``K_d``, derives ``LOOP_GAIN`` and runs the jitter transfer.
 - ``python3 -m model long`` runs the long runs (``--quick`` cuts them to a tenth).
 - ``python3 -m model loop`` runs the loop under the testbench's conditions, at the reset ``LOOP_GAIN`` or at the word given after it.
+- ``python3 -m model search`` runs the phase-search study (about two minutes). Its figures are in the run records (Loop acquisition and gain).
 - ``python3 -m model table`` prints the coefficient table in the form that ``rtl/lane_loop_filter.v`` holds. The RTL copy must be replaced with its output whenever the design of the table changes.
 
 Cases

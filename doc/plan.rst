@@ -168,6 +168,8 @@ From the remaining channel phases, +7/16 to +1/2 and -1/2 to -1/4 UI, the lane d
 
 An acquisition aid was evaluated in the model and left out. It stepped ``P`` by 3/8 UI and cleared the integral path after 1,024 valid words without lock, with and without restoring the taps. With a trial table of the same lock range it locked from the same 10 of 17 phases as the plain loop, because every phase at which the loop stalls is one at which the eye at the lock point is closed. It would also have to wait longer than the slowest user-pattern search (552 words), or it would step a loop that is already in lock.
 
+A search for the eye was evaluated in the model as well and left out (``python3 -m model search``). With the loop frozen it stepped ``P`` through 16 positions per UI until the checker locked, then closed the loop on the TED minus its mean at that phase. It locked from more phases than the plain loop, but never from -1/2, +7/16 or +1/2 UI, where an open eye needs more gain on the main cursor than ``TAP_MAIN`` holds. Because the lock point is no longer the detector's zero, ``K_d`` there varied with the channel phase by almost three to one, and lanes held at the edge of the eye lost lock under 0.1 UI of jitter. It did not help at the largest adaptation steps either, because those steps keep the checker unlocked even with the loop frozen. The run records (Loop acquisition and gain) give the figures.
+
 Gain derivation
 ~~~~~~~~~~~~~~~
 
