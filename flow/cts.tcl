@@ -79,6 +79,7 @@ foreach net [$block getNets] {
 }
 
 set macro_report [open $reports/cts_macro_clocks.txt w]
+set sram_index 0
 foreach entry $macro_clocks {
     lassign $entry iterm root_name
     set pin_box [$iterm getBBox]
@@ -101,8 +102,27 @@ foreach entry $macro_clocks {
     if {$best eq ""} {
         error "cts: no leaf net of $root_name for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts $macro_report "[[$iterm getInst] getName] [$best getName] [format %.1f [ord::dbu_to_microns $best_distance]] um"
+
+    # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from
+    # the net that feeds the nearest leaf buffer, so that it sits at the
+    # flops' depth without loading their leaf.
+    set leaf_driver ""
+    foreach candidate [$best getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set leaf_driver [$candidate getInst]
+        }
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
+    incr sram_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_sram_$sram_index]
+    set net [odb::dbNet_create $block clknet_sram_$sram_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    puts $macro_report "[[$iterm getInst] getName] [$buffer getName] from [$parent getName], beside [$best getName] [format %.1f [ord::dbu_to_microns $best_distance]] um"
 }
 close $macro_report
 

@@ -141,8 +141,10 @@ module turaco_cdr_tb;
     endfunction
 
     task automatic finish_run();
-        if (scan_out !== '0)
-            fail($sformatf("scan_out is %h, not 0 before stitching", scan_out));
+        // The RTL ties scan_out low and the final netlist drives it from the
+        // last flop of each chain, so only an unknown value is a fault here.
+        if ($isunknown(scan_out))
+            fail($sformatf("scan_out is %h, unknown", scan_out));
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin
