@@ -65,3 +65,8 @@ output_pct = [0.0, 50.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "scan_en alone switches the scan multiplexers and clock gates, so no lane logic reads test_mode; the port stays because the interface names it at both levels"
