@@ -214,7 +214,9 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 
 # TOP CLOCK TREE, ROUTING AND HAND-OFF
 # Top signals run up to M7. M8 and M9 carry power alone.
-TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7
+# The top's registers hang on a trunk of four buffers in the east strip, so
+# that they meet the lanes' insertion delay without delay chains.
+TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=4
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
 $(eval $(call backend_stages,$(TOP),$(TOP_SDC),TOP_ROUTE_ENV,turaco_cdr))
 

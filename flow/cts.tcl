@@ -35,9 +35,52 @@ foreach inst [$block getInsts] {
     }
 }
 
+# TOP REGISTER TRUNK
+# At the top the lanes' clock pins stay on the port's net, and the top's own
+# registers hang on a trunk of CLOCK_TRUNK_BUFFERS buffers at the centre of
+# their strip. The trunk stands for the lanes' own insertion delay, so the
+# builder balances nothing against the lanes' timing models and adds no
+# delay chains of its own.
+set insertion {}
+if {[info exists ::env(CLOCK_TRUNK_BUFFERS)] && $::env(CLOCK_TRUNK_BUFFERS) > 0} {
+    set port_net [[$block findBTerm clk] getNet]
+    set moved {}
+    set x_sum 0
+    set y_sum 0
+    foreach iterm [$port_net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        lappend moved $iterm
+        set box [$iterm getBBox]
+        incr x_sum [$box xMin]
+        incr y_sum [$box yMin]
+    }
+    set x [expr {$x_sum / [llength $moved]}]
+    set y [expr {$y_sum / [llength $moved]}]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set input_net $port_net
+    for {set index 0} {$index < $::env(CLOCK_TRUNK_BUFFERS)} {incr index} {
+        set buffer [odb::dbInst_create $block $master clock_trunk_$index]
+        set output_net [odb::dbNet_create $block clock_trunk_net_$index]
+        $output_net setSigType CLOCK
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $output_net
+        $buffer setLocation $x [expr {$y + $index * 270}]
+        $buffer setPlacementStatus PLACED
+        set input_net $output_net
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    detailed_placement
+    set insertion {}
+}
+
 # CLOCK TREE
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers {*}$insertion \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # SRAM CLOCK PINS BACK ON THE TREE
