@@ -215,8 +215,10 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 # TOP CLOCK TREE, ROUTING AND HAND-OFF
 # Top signals run up to M7. M8 and M9 carry power alone.
 # The top's registers hang on a trunk of four buffers in the east strip, so
-# that they meet the lanes' insertion delay without delay chains.
-TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=4
+# that they meet the lanes' insertion delay without delay chains. The top's
+# tree still leaves hold misses that took more than 7,900 buffers to repair,
+# so this pass routes the top without hold repair (runs/full_pass.rst).
+TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=4 HOLD_REPAIR=0
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
 $(eval $(call backend_stages,$(TOP),$(TOP_SDC),TOP_ROUTE_ENV,turaco_cdr))
 

@@ -291,8 +291,8 @@ Synthesis maps every plain flop to ``DFFHQNx1``, because ``DFFHQx4`` has no scan
 Clock trees
 ~~~~~~~~~~~
 
-- Lane: one tree from the ``clk`` pin, built with BUFx4 to BUFx12 and clusters of up to 24 sinks, with the clock wires estimated on M5. The SRAM clock pins come off the net while the tree is built and are then joined to the nearest leaf of the free-running register tree, so that each SRAM is clocked with its neighbouring flops.
-- Top: one tree from the ``clk`` port on the west edge, balancing the eight lane clock pins, with the insertion delay of the lanes' timing models, against the top's own registers. ``reg_clk`` has its own tree.
+- Lane: one tree from the ``clk`` pin, built with BUFx4 to BUFx12 and clusters of up to 24 sinks, with the clock wires estimated on M5. The SRAM clock pins come off the net while the tree is built. Each then gets a leaf buffer of its own beside its pin, fed from the net that feeds the nearest register leaf, so that the SRAM is clocked at the depth of its neighbouring flops without loading their leaf.
+- Top: the ``clk`` port's net carries the eight lane clock pins and a trunk of four BUFx4 at the centre of the east strip, which feeds the top's own registers and clock gates. The trunk stands in for most of the lanes' insertion delay (257 to 412 ps at SS in their timing models), and the tree builder balances the rest. Without the trunk the builder matched the top's registers to the lanes with chains of up to 40 delay buffers per branch, and the top's hold misses at the tree reached -259 ps over 5,573 endpoints. ``reg_clk`` has its own tree.
 - Port budgets count from the mean clock arrival at the port registers once the tree is built.
 
 Repair and routing

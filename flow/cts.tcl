@@ -182,11 +182,15 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
 }
 
 # TIMING REPAIR
+# HOLD_REPAIR=0 leaves hold misses for a later pass.
+set hold_repair [expr {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)}]
 # Setup at the slow corner and hold at the fast one, with the tree in place.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+if {$hold_repair} {
+    repair_timing -hold -hold_margin 15 -allow_setup_violations
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -33,7 +33,9 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_e
 # out, new and resized cells are legalized with the rest held in place, and
 # only the touched nets are routed again.
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
-set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+# HOLD_REPAIR=0 leaves hold misses for a later pass.
+set hold_repair [expr {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)}]
+set hold_miss [expr {$hold_repair && [sta::worst_slack_cmd min] < 0}]
 if {$setup_miss || $hold_miss} {
     set block [ord::get_db_block]
     remove_fillers
@@ -47,7 +49,7 @@ if {$setup_miss || $hold_miss} {
     if {$setup_miss} {
         repair_timing -setup -setup_margin 5
     }
-    if {[sta::worst_slack_cmd min] < 0} {
+    if {$hold_repair && [sta::worst_slack_cmd min] < 0} {
         repair_timing -hold -hold_margin 5 -allow_setup_violations
     }
     foreach inst [$block getInsts] {

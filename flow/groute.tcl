@@ -22,6 +22,8 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # REPAIR ON ROUTED ESTIMATES
+# HOLD_REPAIR=0 leaves hold misses for a later pass.
+set hold_repair [expr {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)}]
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -30,7 +32,9 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+if {$hold_repair} {
+    repair_timing -hold -hold_margin 15 -allow_setup_violations
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
