@@ -270,8 +270,14 @@ ci-early: $(LANE)/4_place.odb $(TOP)/1_synth.v
 	signoff run signoff/turaco_cdr.toml --early $(TOP)/1_synth.v
 
 # PICTURES
-doc/images/turaco_cdr_place.png: $(TOP)/4_place.odb scripts/layout_picture.tcl
+.PHONY: pictures
+pictures: doc/images/turaco_cdr.png doc/images/cdr_lane.png
+
+doc/images/turaco_cdr.png: $(TOP)/6_final.odb scripts/layout_picture.tcl
 	ODB=$< PNG=$@ SCALE=1.0 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+
+doc/images/cdr_lane.png: $(LANE)/6_final.odb scripts/layout_picture.tcl
+	ODB=$< PNG=$@ SCALE=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
 
 # RESET CHECK
 .PHONY: reset-xcheck

@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - high
      - With the precursor tap and h1 both adapting, the detector averages zero at every phase and the phase random-walks until it slips.
      - The precursor freeze bit resets to 1 and the precursor adapts only with the loop frozen. The detector uses the FFE output before the DFE.
-     - Model long run of 10^7 symbols with all adaptation on, and bench run ``jitter`` (phase within 0.5 UI of its lock value at the largest steps, open: 0.67 UI)
+     - Model long run of 10^7 symbols with all adaptation on, and bench run ``jitter`` (phase within 0.5 UI of its lock value at the largest steps, open: 0.625 UI)
    * - R2
      - high
      - The worst sample of a word closes the loop one cycle late, leaving no margin, and a single sample change is too small to show at the reset gains.
@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - medium
      - No run measured the jitter-transfer corner.
      - The bench measures it from the ``rx_phase`` response to sinusoidal jitter.
-     - Bench run ``jitter`` (``FIGURE jitter_corner_mhz``, open: 4.61 MHz), model transfer function
+     - Bench run ``jitter`` (``FIGURE jitter_corner_mhz`` 3.886 MHz, printed before the run fails on the largest steps), model transfer function
    * - R10
      - medium
      - The top was estimated at 12,000 to 14,000 cells against 10,000.

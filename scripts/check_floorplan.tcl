@@ -242,23 +242,138 @@ if {$level eq "cdr_lane"} {
 }
 
 # SCAN CHAINS
-# The flow sets SCAN_CHAINS once chains are stitched; until then the count
-# of scan flops must be zero, so an unstitched chain can't pass unseen.
+# SCAN_CHAINS lists each clock port with its first chain and chain count.
+# Each chain is traced from its scan_in port through SI and QN, and through
+# buffers and inverters, to its scan_out port. Every scan flop must sit on
+# exactly one chain, every flop of a chain on that chain's clock, and none
+# on a synchronizer.
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                foreach pin {CLK A} {
+                    set input [$driver findITerm $pin]
+                    if {$input ne "NULL"} {
+                        set next [$input getNet]
+                        break
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# The next scan flop (its SI pin) or the chain's scan_out port behind a
+# net, searched through buffers and inverters.
+proc next_stage {net port} {
+    set queue [list $net]
+    for {set depth 0} {$depth < 40 && [llength $queue] > 0} {incr depth} {
+        set following {}
+        foreach current $queue {
+            foreach out [$current getBTerms] {
+                if {[$out getName] eq $port} {
+                    return [list port $out]
+                }
+            }
+            foreach load [net_loads $current] {
+                set inst [$load getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$load getMTerm] getName] eq "SI"} {
+                    return [list flop $inst]
+                }
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend following $output
+                    }
+                }
+            }
+        }
+        set queue $following
+    }
+    return [list none ""]
+}
+
+set chain_spec [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : ""}]
+set on_chain {}
+set chain_lengths {}
+foreach {clock first count} $chain_spec {
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            lappend failures "scan_in\[$chain\] is missing or unconnected"
+            continue
+        }
+        set net [$bterm getNet]
+        set length 0
+        set ended 0
+        for {set step 0} {$step < 20000} {incr step} {
+            lassign [next_stage $net "scan_out\[$chain\]"] kind found
+            if {$kind eq "port"} {
+                set ended 1
+                break
+            }
+            if {$kind ne "flop"} {
+                break
+            }
+            incr length
+            dict incr on_chain [$found getName]
+            if {[clock_port $found] ne $clock} {
+                lappend failures "chain $chain: [$found getName] is not on $clock"
+            }
+            if {[string match *sync* [string map {\\ {}} [$found getName]]]} {
+                lappend failures "chain $chain passes the synchronizer flop [$found getName]"
+            }
+            set net [[$found findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+        }
+        if {!$ended} {
+            lappend failures "chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\] ($length flops traced)"
+        }
+        lappend chain_lengths $length
+    }
+}
 set scan_flops 0
 foreach cell $cells {
     if {[string match SDF* [[$cell getMaster] getName]]} {
         incr scan_flops
+        set name [$cell getName]
+        if {[llength $chain_spec] > 0 && ![dict exists $on_chain $name]} {
+            lappend failures "scan flop $name is on no chain"
+        }
     }
 }
-set chains [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 0}]
-if {$chains == 0} {
-    if {$scan_flops > 0} {
-        lappend failures "$scan_flops scan flops but no chain is declared"
+dict for {name visits} $on_chain {
+    if {$visits > 1} {
+        lappend failures "scan flop $name is on $visits chains"
     }
-    lappend notes "scan chains: not yet inserted, $scan_flops scan flops"
-} else {
-    error "check_floorplan: chain tracing is not written yet, so $chains chains can't be checked"
 }
+if {[llength $chain_spec] == 0 && $scan_flops > 0} {
+    lappend failures "$scan_flops scan flops but no chain is declared"
+}
+lappend notes "scan chains: $scan_flops scan flops, chain lengths $chain_lengths"
 
 # VERDICT
 foreach note $notes {
