@@ -16,11 +16,18 @@ Clocks and resets
 - Both resets are active low and may be asserted asynchronously. Each must be held for at least 20 ns. The block releases them through its own synchronizers.
 - The port budgets are those of the specification: ``adc_*`` inputs 500 ps, ``rx_*`` outputs 560 ps, ``reg_*`` half the ``reg_clk`` period each way, against the mean clock arrival at the port registers.
 
+Scan
+----
+
+- 37 chains, shifted at 100 MHz with ``scan_en`` and ``test_mode`` at 1. Chains 0 to 31 run through the lanes (lane N holds chains 4N to 4N+3, 577 or 578 flops each). Chains 32 to 35 hold the top's ``clk`` flops (1,468 or 1,469 each) and chain 36 its 84 ``reg_clk`` flops, so a chain carries one clock only.
+- Every scan flop has only an inverted output, so each stage inverts the shifted data. A chain of even length passes the data unchanged.
+- The synchronizer stages and the four flops with an asynchronous reset are not on any chain.
+
 Power
 -----
 
 - The static IR-drop limit of 2.5% per rail is shared out as 0.8% in the lane and 1.7% in the top.
-- The top's share holds at about 1.5 W/mm2 only if the chip feeds both rails from bump sites about 50 um apart per rail, with feed points on the M9 straps under each bump. We take this as the chip's bump map. The drop has not been analysed yet.
+- The top's share holds only if the chip feeds both rails from bump sites about 50 um apart per rail on the M9 straps, with the VSS bumps half a pitch from the VDD bumps. We take this as the chip's bump map, and sign-off feeds the top there. The lane's own drop is 0.39% at its workload (lane sign-off run).
 - Each active 256x64 macro is taken as 4 mW and each 128x64 as 2 mW.
 
 Memories
@@ -31,4 +38,4 @@ The memories are ASAP7 fakeram macros with typical-only timing views. Every timi
 Hand-off views
 --------------
 
-GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC are built by the Makefile once the flow reaches the routed database. In this state only the lane's placement-stage LEF and Liberty exist, and they serve the top's placement only.
+``make lane-views`` and ``make top-views`` write each level's views under ``build/LEVEL/views/``: GDS, an abstract LEF, Liberty at SS, TT and FF, the netlist, SPEF and the SDC. Each Liberty file comes from a session of its own with one corner loaded and from the SDC without a driving cell, so that the clock-to-output and the clock tree latency are those of its corner. The lane's Liberty carries the lane's clock tree latency (257 to 412 ps at SS), which the top's tree allows for.
