@@ -5,7 +5,8 @@ read_db $results/6_3_eco.odb
 write_db $results/6_final.odb
 file copy -force $results/6_3_eco.spef $results/6_final.spef
 write_def $results/6_final.def
-write_verilog $results/6_final.v
+# The netlist leaves out taps, fill and decaps, which carry no signal.
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/6_final.v
 write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $results/6_final_pg.v
 
 # REPORTS
