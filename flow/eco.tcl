@@ -4,6 +4,10 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 read_db $results/6_2_route.odb
 choose_cells
+# The ECO judges the routed block in the functional mode of sign-off, so it
+# repairs no path that only the flow mode's free scan controls create. The
+# flow mode already covered the shift paths' hold before routing.
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
