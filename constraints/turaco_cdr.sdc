@@ -84,19 +84,14 @@ if {$mode ne "shift"} {
     set_output_delay {*}$clk_outside -max 560 $rx_outputs
     set_output_delay {*}$clk_outside -min 0 $rx_outputs
 
-    # Scan data carries nothing that is sampled in this mode. It keeps the
-    # shift budget of half the clock period, so no scan port is unconstrained.
-    set_input_delay {*}$clk_outside -max 625 $scan_inputs
+    # Scan data and the scan controls carry nothing that is sampled in this
+    # mode, and a scan port crosses up to 700 um of the die to its lane. The
+    # ports get the whole period, so that none is unconstrained, and their
+    # hold check stays.
+    set_input_delay {*}$clk_outside -max 0 $scan_inputs
     set_input_delay {*}$clk_outside -min 0 $scan_inputs
-    set_output_delay {*}$clk_outside -max 625 $scan_outputs
+    set_output_delay {*}$clk_outside -max 0 $scan_outputs
     set_output_delay {*}$clk_outside -min 0 $scan_outputs
-
-    # The scan controls change only between shift and capture, at the shift
-    # clock, so the flow gives them the whole functional period for setup
-    # and keeps their hold check.
-    if {$mode eq "flow"} {
-        set_input_delay {*}$clk_outside -max 0 [get_ports {scan_en test_mode}]
-    }
 } else {
     set shift_inputs [concat $adc_inputs $scan_inputs]
     set shift_outputs [concat $rx_outputs $scan_outputs]

@@ -4,3 +4,4 @@ synth-ffe2,cdr_lane,9c5a96a,synthesis,,,,,,2997,30797,FFE_TAPS 2 trial
 synth-ffe4,cdr_lane,9c5a96a,synthesis,,,,,,3945,38683,FFE_TAPS 4 trial
 place-lane,cdr_lane,9c5a96a,global placement,22.3,0,3.1,not routed,not routed,3714,30797,FFE_TAPS 2
 place-top,turaco_cdr,9c5a96a,global placement,313.6,0,27.3,not routed,not routed,3440,24559,lanes as placed abstracts
+route-lane,cdr_lane,68520df,routed and signed off (OPEN),24.1,0,9.9,0,0,4216,33788,SRAM leaf buffers; sign-off figures at SS func and FF
