@@ -86,11 +86,11 @@ if {$mode ne "shift"} {
 
     # Scan data and the scan controls carry nothing that is sampled in this
     # mode, and a scan port crosses up to 700 um of the die to its lane. The
-    # ports get the whole period, so that none is unconstrained, and their
+    # ports get 90% of the period, so that none is unconstrained, and their
     # hold check stays.
-    set_input_delay {*}$clk_outside -max 0 $scan_inputs
+    set_input_delay {*}$clk_outside -max 125 $scan_inputs
     set_input_delay {*}$clk_outside -min 0 $scan_inputs
-    set_output_delay {*}$clk_outside -max 0 $scan_outputs
+    set_output_delay {*}$clk_outside -max 125 $scan_outputs
     set_output_delay {*}$clk_outside -min 0 $scan_outputs
 } else {
     set shift_inputs [concat $adc_inputs $scan_inputs]

@@ -66,3 +66,46 @@ Sign-off of the lane (``signoff run signoff/cdr_lane.toml --record``): SIGNOFF O
      - 0, 0
 
 Open on the lane: the bench runs ``dead`` and ``jitter`` fail (Loop acquisition and gain), and with them coverage, mutants, the same two runs at gate level, and the jitter corner figure, which is not read from a failing run.
+
+Top
+---
+
+The top read the routed lane's views. Its first tree put the lanes' clock pins and the top's registers on one net. The builder then matched the registers to the lanes' insertion delay (257 to 412 ps at SS) with chains of up to 40 delay buffers per branch, and hold repair stopped at its buffer limit after 7,941 buffers (RSZ-0060) with 5,573 endpoints still short. The top's registers now hang on a trunk of four BUFx4 in the east strip, which stands in for most of the lanes' insertion delay. That reduced the hold misses at the tree from -107 ns to -58 ns in total (estimated wires), but they stay large: the latency of the top's registers spreads over about 110 ps within each group at SS, and the east output registers of lane 7 are reached through four long-wire buffers that the tree's repair added, up to 1,149 ps against about 890 ps for their neighbours.
+
+So that every level reaches GDS and a whole sign-off run in this pass, the top was routed without hold repair (``HOLD_REPAIR=0``). Its hold misses are the next work, starting from a tree that balances the strip's registers along its length.
+
+The functional mode first timed the scan ports against half the period, and paths from the south edge to lane 0 (up to 700 um) missed by up to 260 ps after routing. Scan data is never sampled in that mode, so the ports now get 90% of the period there. The top was built with the half-period budget in its flow mode, and the ECO stage read an SDC that gave them the whole period and found no setup miss. The next rebuild of the top takes the new SDC from its floorplan on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - hold WNS
+     - cells
+     - note
+   * - placement
+     - -214.2 ps
+     - +12.7 ps
+     - 38,730
+     - ideal clocks against the lanes' propagated latency; 5,958 scan flops in chains 32 to 36
+   * - clock tree
+     - -248.7 ps
+     - -295.1 ps
+     - 39,698
+     - worst setup paths are scan ports; no hold repair
+   * - global route
+     - -217.0 ps
+     - -283.9 ps
+     - 39,686
+     - no overflow
+   * - detailed route
+     -
+     -
+     -
+     - 9,409 markers after the first pass, 0 after 49 passes (about 45 minutes)
+   * - ECO, functional mode
+     - +211.1 ps
+     - -314.4 ps (TNS -59.8 ns)
+     -
+     - no setup miss, so no ECO change
