@@ -109,3 +109,42 @@ The functional mode first timed the scan ports against half the period, and path
      - -314.4 ps (TNS -59.8 ns)
      -
      - no setup miss, so no ECO change
+
+Sign-off of the top (``signoff run signoff/turaco_cdr.toml``, before its crossing entries and the scan port budget of 10% were added): SIGNOFF FAIL, where every failed check failed only on a pending row that the run had made stale. The open items with their figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +211.1 / +300.2 / +351.5 ps
+   * - hold slack, func and shift, SS / FF
+     - -319.1 ps (1,350 of 12,725 endpoints) / -258.9 ps (2,370), no hold repair
+   * - port skew at SS
+     - 228 ps against 62.5 ps (27 of 343 port registers over)
+   * - clock latency and skew at SS
+     - 833 ps, 300 ps
+   * - clock slew at TT
+     - 110 ps against 60 ps on 123 pins
+   * - static IR drop, VDD / VSS
+     - 7.77% / 6.06% against 1.7%, worst at the lanes' far corners
+   * - power at the workload (TT)
+     - 285.6 mW, 280.6 mW of it the eight lanes
+   * - DRC
+     - 39,347 V6 spacing markers in the via arrays between the lanes' M6 pins and the top's M7 straps, 16 M4 spacing markers at the north edge; router markers 0
+   * - LVS, routing, antenna, placement, grid, equivalence
+     - pass
+   * - cells, all levels
+     - 261,931 logic cells (8 lanes of 29,908 and 22,667 at the top)
+
+The crossings check listed the register crossing and the resets with no entry. Their entries were then written, and ``signoff run --only crossings,sdc`` passed both checks but for the stale pending rows.
+
+The scan shift simulation (``scripts/scan_shift_sim.py`` at each level, as ``make scan-sim`` runs it) passed through the 4 chains of the lane's final netlist and all 37 chains of the top's, with the lane's final netlist in each of the eight places: chains 32 to 35 of 1,468 and 1,469 flops, chain 36 of 84.
+
+What comes next, from these figures:
+
+- A top tree that balances the strip's registers along its length, and hold repair with it.
+- A denser top mesh on M8 and M9, or more feed points, for the IR drop. The bump map is set by the chip, so that assumption has to be confirmed at chip level.
+- The via arrays between M6 and M7 with the cut pitch that the deck wants.
+- The top floorplanned again from the final lane abstract, and the top's SDC change of this pass taken from the floorplan on.

@@ -2,15 +2,15 @@
 
 Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a BERT error detector, in ASAP7 at 800 MHz. Each lane takes eight 6-bit ADC samples per cycle (6.4 GBd), recovers the symbol timing with a four-tap polyphase interpolator and a Mueller-Muller timing loop, equalizes with an FFE and a one-tap DFE, slices to PAM4 and checks the symbols against PRBS13Q, PRBS31Q or a user pattern. The lane (`cdr_lane`) is hardened once and placed eight times under the top (`turaco_cdr`), whose shared logic counts errors, builds a histogram of errored RS symbols per block, raises the error-out trigger and serves a 100 MHz register port. Each lane holds four `fakeram_256x64` and one `fakeram7_128x64`, 40 macros in all, and no 256x128 macro.
 
-<img src="doc/images/turaco_cdr_place.png" alt="turaco_cdr after global placement" width="120">
+<img src="doc/images/turaco_cdr.png" alt="turaco_cdr after routing" width="90"> <img src="doc/images/cdr_lane.png" alt="cdr_lane after routing" width="300">
 
-The top after global placement: the west column of port buffers, lanes 0 to 7 from north to south with plain channels, and the east strip.
+Left, the routed top (209.52 x 771.12 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176 x 86 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
 
-**The design is not signed off.** The flow stops at global placement, and the bench has open runs (below).
+**The design is not signed off.** Both levels are routed to GDS with hand-off views. The lane's sign-off is OPEN on two testbench runs and what depends on them. The top's first whole run has open hold, clock, IR-drop and DRC items (below).
 
 ## Targets and results
 
-Figures from commit `7912f43` and later, from the runs named. Figures that rest on the macros' typical-only Liberty are estimates.
+Figures from the runs named, on the RTL of commit `b4a418d` and the flow of commits `92d955b` to `1171a1f` (runs/full_pass.rst). Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target | requirement | result | run |
 |---|---|---|---|
@@ -19,33 +19,43 @@ Figures from commit `7912f43` and later, from the runs named. Figures that rest 
 | timing loop | at most 12 cycles | 11 | bench `loop` |
 | capture depth | 512 cycles | 512 | bench `capture` |
 | pattern length | 16,384 symbols | 16,384 | bench `pattern` |
-| jitter-transfer corner | 3.45 to 4.22 MHz | 3.89 MHz | bench `jitter` |
+| jitter-transfer corner | 3.45 to 4.22 MHz | 3.886 MHz, printed before the run fails (open) | bench `jitter` |
+| acquisition | lock from any sampling phase | -3/16 to +3/8 UI only (open) | bench `dead` |
 | register access | at most 8 `reg_clk` cycles (interface note) | 5 register, 6 window | bench `registers` |
 | model replay | every port line equal to the model | 5 of 5 cases | bench `model` |
 | reset | no control output unknown after reset | pass | `make reset-xcheck` |
-| lane cells | about 28,000 | 30,797 (`FFE_TAPS` = 2) | lane synthesis |
-| top cells (own logic) | about 10,000 | 24,559 | top synthesis |
-| lane setup at SS, placed | WNS no worse than -62 ps | +22.3 ps (hold +3.1 ps), estimate | lane placement |
-| top setup at SS, placed | WNS no worse than -62 ps | +313.6 ps (hold +27.3 ps), estimate | top placement |
-| lane outline | about 172 x 82 um | 176.26 x 86.40 um | lane floorplan |
+| lane cells | about 28,000 | 29,908 logic cells, 33,788 placed | lane sign-off |
+| lane setup, SS with OCV | slack at least 0 | +24.1 ps (func), +4,450 ps (shift) | lane sign-off |
+| lane hold, FF | slack at least 0 | +9.9 ps (func and shift) | lane sign-off |
+| lane utilization | 53% | 47.5% routed | lane sign-off |
+| lane static IR drop | 0.8% of the 2.5% per rail | 0.39% | lane sign-off |
+| lane DRC, LVS, routing | clean | clean | lane sign-off |
+| lane power (TT workload) | none | 35.1 mW, 26.9 mW of it SRAMs (estimate) | lane sign-off |
+| SLVT share | at most 35% | 0% in the lane | lane sign-off |
 | top outline | about four to one | 209.52 x 771.12 um (3.68) | top floorplan |
 | channels | at most 12 um | 10.8 um | top floorplan |
-| lane utilization | 53% routed | 46.1% placed, not routed | floorplan check |
-| SLVT share | at most 35% | 0% (LVT only so far) | synthesis |
-| static IR drop | 2.5% per rail | not analysed | none |
+| top setup, SS with OCV | slack at least 0 | +211.1 ps (func), +865.7 ps (shift) | top sign-off |
+| top hold, SS and FF | slack at least 0 | -319.1 ps at SS, -258.9 ps at FF (open, no hold repair in this pass) | top sign-off |
+| top port skew | at most 62.5 ps | 228 ps (open) | top sign-off |
+| top static IR drop | 1.7% of the 2.5% per rail | 7.77% VDD, 6.06% VSS (open) | top sign-off |
+| top DRC | clean | 39,347 V6 spacing markers in the lane via arrays, 16 M4 (open); routing and LVS clean | top sign-off |
+| cells, all levels | about 234,000 | 261,931 logic cells | top sign-off |
+| scan | full scan, chains per clock | 37 chains, all shift the pattern through | `scripts/scan_shift_sim.py` |
+| 256x128 macros | none | none in any netlist or view | `scripts/check_no_256x128.sh` |
 
 ## Status
 
-Closed in this state: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench, constraints by mode, and the flow through global placement on the designed floorplans. `signoff run --early` passes at both levels.
+Closed in this state: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench, constraints by mode, and the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views. The lane's sign-off passes 23 checks, among them timing in both modes at every corner, DRC, LVS, routing, clocks and IR drop. Its scan shift simulation passes through all four chains.
 
 Open, each with its figure in `signoff/pending`:
 
-- The loop locks from sampling phase offsets of -3/16 to +3/8 UI of the reference channel, and not from the rest of the UI, where no four-tap interpolation of baud-rate samples opens the eye at the detector's lock point (Turaco-CDR plan, Acquisition range). The largest adaptation steps move the phase 0.63 UI in the bench against 0.5. Slow jitter is tracked with a gain of 0.98 and the corner reads 3.89 MHz.
-- Scan insertion, clock trees, routing, IR drop, GDS, hand-off views and the full `signoff run` are not built yet. Mutants and coverage are not run yet.
+- The loop locks from sampling phase offsets of -3/16 to +3/8 UI of the reference channel only. At 1/2, 5/8 and 3/4 UI no four-tap interpolation of baud-rate samples opens the eye at the detector's lock point (Turaco-CDR plan, Acquisition range). With the largest adaptation steps the phase moves 0.625 UI from its lock value against 0.5. A phase search with a lock-point offset was evaluated in the model and left out (runs/loop_acquisition.rst). Both bench runs fail, so coverage, mutants and the gate-level runs, which need every run to pass, are open too, and the RTL is not frozen.
+- The top was routed without hold repair. Its tree spreads the latency of the strip's registers by about 110 ps within a group and 228 ps at the east port registers, and hold misses by up to 319 ps. The top's IR drop is 7.8% on VDD against its 1.7% share, with the assumed 50 um bump map. Its via arrays to the lanes break the V6 spacing rule, and it was floorplanned with the abstract of the lane's previous route. Each item has its figure in `signoff/pending` and its cause in runs/full_pass.rst.
+- The flat timing and the target checks of `make own-checks` are listed with their figures in `signoff/pending`.
 
 ## Use
 
-Required tools, all installed on the build machine: `signoff` (the sign-off command), Yosys, OpenROAD, Verilator, Python 3 with NumPy, GNU make, and the ASAP7 platform under `$FLOW_HOME`.
+Required tools, all installed on the build machine: `signoff` (the sign-off command, which is the project's sign-off), Yosys, OpenROAD with OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3 with NumPy, GNU make, and the ASAP7 platform under `$FLOW_HOME`.
 
 The test command, which CI runs:
 
@@ -55,12 +65,15 @@ It runs `make ci`: `signoff run --only lock,design,bench` at both levels, the fo
 
 | target | what it builds |
 |---|---|
-| `make lane-place`, `make top-place` | synthesis, floorplan, power grid and global placement of each level, under `build/` |
-| `make lane-views` | the lane's LEF and one Liberty per corner, each from its own session |
-| `make check-floorplan` | floorplan and settings check at both levels |
-| `make check-256x128` | no 256x128 in any netlist or view |
+| `make lane-views`, `make top-views` | each level from synthesis to GDS (`build/LEVEL/6_final.*`) and its hand-off views (`build/LEVEL/views/`) |
+| `make lane-place`, `make lane-cts`, `make lane-groute`, `make lane-route`, `make lane-final` (and `top-` likewise) | the flow up to one stage; each stage is redone only when the content of its inputs changes |
+| `make signoff` | every level to GDS, `signoff run` of the lane and then the top, the project's own checks and the four-state reset check |
+| `make own-checks` | flat timing of the top with every lane (sta, both modes, SS and FF), the scan shift simulation through every chain, and the targets that `signoff` does not measure |
+| `make own-checks-fail` | each own check on a bad input, passing only if each one fails |
+| `make check-floorplan`, `make check-256x128` | floorplan, scan chain and settings checks, and no 256x128 in any netlist or view |
+| `make pictures` | the layout pictures in `doc/images/` |
 | `python3 -m model vectors` | the replay cases in `tests/cases/` |
-| `python3 -m model gains`, `python3 -m model long` | the loop gain derivation and the long model runs |
+| `python3 -m model gains`, `long`, `loop`, `search` | the loop gain derivation, the long model runs, the bench's loop runs in the model, the phase search study |
 
 ## Documents
 
