@@ -138,7 +138,7 @@ Sign-off of the top (``signoff run signoff/turaco_cdr.toml``, before its crossin
    * - cells, all levels
      - 261,931 logic cells (8 lanes of 29,908 and 22,667 at the top)
 
-The crossings check listed the register crossing and the resets with no entry. Their entries were then written, and ``signoff run --only crossings,sdc`` passed both checks but for the stale pending rows.
+The crossings check listed the register crossing and the resets with no entry. Their entries were then written with the scan port budget of 10%, and the recorded run (``signoff run signoff/turaco_cdr.toml --record``) passed 17 checks, crossings, SDC, LVS, routing, power, equivalence and the RTL checks among them. Open there are the items above, the bench-dependent checks and ``levels``, which waits for the lane's own run to pass.
 
 The scan shift simulation (``scripts/scan_shift_sim.py`` at each level, as ``make scan-sim`` runs it) passed through the 4 chains of the lane's final netlist and all 37 chains of the top's, with the lane's final netlist in each of the eight places: chains 32 to 35 of 1,468 and 1,469 flops, chain 36 of 84.
 

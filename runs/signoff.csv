@@ -21,3 +21,26 @@ cdr_lane,setup_slack_ns,0.024123
 cdr_lane,synth_cells,32350
 cdr_lane,timed_endpoints,10148
 cdr_lane,wire_length_um,191269
+turaco_cdr,bench_capture_depth_cycles,512
+turaco_cdr,bench_lane_symbols_per_cycle,8
+turaco_cdr,bench_loop_latency_cycles,11
+turaco_cdr,bench_model_cases,5
+turaco_cdr,bench_pattern_length_symbols,16384
+turaco_cdr,bench_register_read_cycles,5
+turaco_cdr,bench_trigger_latency_cycles,12
+turaco_cdr,bench_trigger_latency_user_cycles,12
+turaco_cdr,bench_user_pattern_lock_cycles,406
+turaco_cdr,bench_window_read_cycles,6
+turaco_cdr,cell_area_um2,4174.5
+turaco_cdr,core_area_um2,167209
+turaco_cdr,die_area_um2,168806
+turaco_cdr,excepted_endpoints,368
+turaco_cdr,exceptions,10
+turaco_cdr,hold_slack_ns,-0.319126
+turaco_cdr,max_delays_ns,1.25
+turaco_cdr,period_ns,1.25
+turaco_cdr,power_mw,285.614
+turaco_cdr,setup_slack_ns,0.211112
+turaco_cdr,synth_cells,24551
+turaco_cdr,timed_endpoints,26378
+turaco_cdr,wire_length_um,334995
