@@ -148,3 +148,8 @@ What comes next, from these figures:
 - A denser top mesh on M8 and M9, or more feed points, for the IR drop. The bump map is set by the chip, so that assumption has to be confirmed at chip level.
 - The via arrays between M6 and M7 with the cut pitch that the deck wants.
 - The top floorplanned again from the final lane abstract, and the top's SDC change of this pass taken from the floorplan on.
+
+Own checks
+----------
+
+``make flat-timing`` ran after the recorded top run. Its first session (func, SS) failed on 211,360 loaded drivers without parasitics (the lanes' SPEF did not annotate under their instance paths) and on unconstrained endpoints. With that partial annotation it read setup +13.1 ps and hold -284.1 ps. The script's SPEF reading needs mending before its figures count. ``make check-targets`` had not finished when this record was written; its rows in ``signoff/pending`` carry the figures of the sign-off runs.
