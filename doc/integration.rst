@@ -6,7 +6,7 @@ Turaco-CDR sits between the ADCs in the west and the analysis and host logic in 
 Placement and pins
 ------------------
 
-- The block is a tall rectangle of 209.52 x 771.12 um. The ADC buses enter on the west edge, each lane's bus aligned with its lane. The lane outputs and ``rx_trig`` leave on the east edge. The register port, both resets and the scan ports are on the south edge.
+- The block is a tall rectangle of 209.52 x 805.68 um. The ADC buses enter on the west edge, each lane's bus aligned with its lane. The lane outputs and ``rx_trig`` leave on the east edge. The register port, both resets and the scan ports are on the south edge.
 - Signals use M1 to M7. M8 and M9 carry power only.
 
 Clocks and resets

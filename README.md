@@ -4,7 +4,7 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 <img src="doc/images/turaco_cdr.png" alt="turaco_cdr after routing" width="90"> <img src="doc/images/cdr_lane.png" alt="cdr_lane after routing" width="300">
 
-Left, the routed top (209.52 x 771.12 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176 x 86 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
+Left, the routed top (209.52 x 805.68 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 90.72 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
 
 **The design is not signed off.** Both levels are routed to GDS with hand-off views. The lane's sign-off is OPEN on two testbench runs and what depends on them. The top's first whole run has open hold, clock, IR-drop and DRC items (below).
 
@@ -31,8 +31,8 @@ Figures from the runs named, on the RTL of commit `b4a418d` and the flow of comm
 | lane static IR drop | 0.8% of the 2.5% per rail | 0.39% | lane sign-off |
 | lane DRC, LVS, routing | clean | clean | lane sign-off |
 | lane power (TT workload) | none | 35.1 mW, 26.9 mW of it SRAMs (estimate) | lane sign-off |
-| SLVT share | at most 35% | 0% in the lane | lane sign-off |
-| top outline | about four to one | 209.52 x 771.12 um (3.68) | top floorplan |
+| SLVT share | at most 35% | 0.18% of all cells (67 per lane, none at the top) | `make check-targets` |
+| top outline | about four to one | 209.52 x 805.68 um (3.85) | top floorplan |
 | channels | at most 12 um | 10.8 um | top floorplan |
 | top setup, SS with OCV | slack at least 0 | +211.1 ps (func), +865.7 ps (shift) | top sign-off |
 | top hold, SS and FF | slack at least 0 | -319.1 ps at SS, -258.9 ps at FF (open, no hold repair in this pass) | top sign-off |
