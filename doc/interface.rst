@@ -243,7 +243,7 @@ Fields not listed read as 0 and ignore writes. RW registers read back what the l
      - RW
      - [3:0] precursor, [7:4] main, [11:8] post 2, [15:12] post 3, [19:16] h1
      - 0x44444
-     - step exponent 0 to 11 (values above 11 act as 11)
+     - step exponent 0 to 9 (values above 9 act as 9)
    * - 0x004 to 0x007
      - ``TAP_PRE``, ``TAP_MAIN``, ``TAP_POST2``, ``TAP_POST3``
      - RW

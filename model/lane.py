@@ -17,6 +17,7 @@ PRE, MAIN, POST2, POST3, H1 = range(5)
 
 DEC_BITS = {d: GRAY_BITS[d] for d in (-3, -1, 1, 3)}
 RESET_LOOP_GAIN = 0x174A
+STEP_MAX = 9                             # larger exponents act as 9
 
 
 COEFFICIENTS = coefficient_table()
@@ -286,7 +287,7 @@ class Lane:
         gain = config.loop_gain
         self.kp = (gain & 15) << ((gain >> 4) & 15)
         self.ki = ((gain >> 8) & 15) << ((gain >> 12) & 15)
-        self.steps = [min((config.adapt_step >> (4 * k)) & 15, 11) for k in range(5)]
+        self.steps = [min((config.adapt_step >> (4 * k)) & 15, STEP_MAX) for k in range(5)]
         self.ffe_taps = config.ffe_taps
         self.enabled_taps = [True, True, config.ffe_taps >= 3, config.ffe_taps >= 4, True]
         self.acc = [(config.taps[k] if self.enabled_taps[k] else 0) << 12 for k in range(5)]

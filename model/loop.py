@@ -3,7 +3,7 @@ from multiprocessing import Pool
 import numpy as np
 
 from .interpolator import residual_isi
-from .lane import Lane, Config, RESET_LOOP_GAIN
+from .lane import Lane, Config, RESET_LOOP_GAIN, STEP_MAX
 from .run import make_source, run_lane, first_lock
 
 # jitter periods in cycles of the testbench's jitter run, 0.5 to 7.0 MHz
@@ -68,7 +68,7 @@ def largest_steps(args):
     reference = np.mean([signed_phase(row[4]) for row in stream[-256:]])
 
     # the host write of ADAPT_STEP = 0xBBBBB
-    lane.steps = [11] * 5
+    lane.steps = [STEP_MAX] * 5
     worst = 0
     unlocked = 0
     for samples in source.words(6000).tolist():

@@ -4,7 +4,7 @@ import numpy as np
 
 from .channel import random_pattern
 from .gains import mean_ted
-from .lane import Lane, Config, UI
+from .lane import Lane, Config, UI, STEP_MAX
 from .loop import PERIODS, NOISE, signed_phase, bench_corner
 from .run import make_source, run_lane, first_lock
 
@@ -123,7 +123,7 @@ def largest_steps(args):
     # without the search the loop is frozen at its lock phase, to see the steps alone
     if not search:
         lane.config.loop_freeze = 1
-    lane.steps = [11] * 5
+    lane.steps = [STEP_MAX] * 5
     worst = 0
     unlocked = 0
     for samples in source.words(6000).tolist():

@@ -32,7 +32,7 @@ module lane_adapt_tap #(
     // UPDATE
     reg signed [19:0] accumulator;
 
-    wire        [3:0]  shift     = (step > 4'd11) ? 4'd11 : step;
+    wire        [3:0]  shift     = (step > 4'd9) ? 4'd9 : step;
     wire signed [4:0]  half_sum  = {1'b0, votes} - 5'sd4;
     wire signed [20:0] increment = half_sum <<< (shift + 4'd1);
     wire signed [20:0] total     = accumulator + increment;
