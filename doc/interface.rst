@@ -247,7 +247,7 @@ Fields not listed read as 0 and ignore writes. RW registers read back what the l
    * - 0x004 to 0x007
      - ``TAP_PRE``, ``TAP_MAIN``, ``TAP_POST2``, ``TAP_POST3``
      - RW
-     - [7:0] signed
+     - [7:0] signed, ``TAP_MAIN`` unsigned
      - 0, 64, 0, 0
      - FFE coefficient, 64 = 1.0. A write loads the tap's accumulator. Taps beyond ``FFE_TAPS`` read 0
    * - 0x008
@@ -271,7 +271,7 @@ Fields not listed read as 0 and ignore writes. RW registers read back what the l
    * - 0x00B
      - ``STATUS``
      - RO
-     - [1:0] checker state, [2] lock, [3] capture armed, [4] capture triggered, [5] capture done, [6] log full
+     - [1:0] checker state, [2] lock, [3] capture armed, [4] capture triggered, [5] capture done, [6] log full, [8:7] acquisition state (0 track, 1 search, 2 measure), [9] TED offset on
      -
      - checker state 0 search, 1 check, 2 locked
    * - 0x00C
@@ -434,6 +434,8 @@ Where requests meet
      - the word and every output word whose interpolation window uses it have ``rx_valid`` = 0. The timing loop, the adaptation and the checker hold through invalid words, the LFSR does not advance and the counters do not count
    * - pattern or mode change while locked
      - a write to ``pattern`` or ``PAT_LEN`` sends the checker back to its search, and ``rx_lock`` falls in the next cycle
+   * - host write to a lane during a search for the eye
+     - any write to the lane's registers or memory windows, broadcast or not, returns the lane to tracking with the TED offset off and the timeout cleared (Turaco-CDR plan, Acquisition). ``P`` stays where the search left it, and a tap write takes effect as written
    * - lane disabled while it reports errors
      - ``rx_valid``, ``rx_err`` and ``rx_lock`` become 0 in the cycle after the write is taken, so counting ends with the last real word. On enable the checker starts from its search
    * - a PRBS seed that gives the all-zero LFSR state

@@ -24,9 +24,7 @@ Contents
    * - ``model/long.py``
      - long runs (stability, amplitude start, lock time)
    * - ``model/loop.py``
-     - the loop under the testbench's conditions (acquisition sweep, jitter transfer at 0.1 UI, largest adaptation steps)
-   * - ``model/search.py``
-     - a phase search with a lock-point offset, studied and left out of the lane (acquisition, detector gain at the found point, jitter, largest steps)
+     - the loop under the testbench's conditions (acquisition sweep with the search for the eye, jitter transfer at 0.1 UI, jitter after a search, largest adaptation steps) and the edges of the plain range on a finer grid
    * - ``tests/cases/generate.py``
      - writes the case folders
 
@@ -36,7 +34,7 @@ The commands are run from the repository root and use at most three processes:
 - ``python3 -m model gains`` measures ``K_d``, derives ``LOOP_GAIN`` and runs the jitter transfer.
 - ``python3 -m model long`` runs the long runs (``--quick`` cuts them to a tenth).
 - ``python3 -m model loop`` runs the loop under the testbench's conditions, at the reset ``LOOP_GAIN`` or at the word given after it.
-- ``python3 -m model search`` runs the phase-search study (about two minutes). Its figures are in the run records (Loop acquisition and gain).
+- ``python3 -m model edges`` runs the edges of the plain range on a grid of 1/32 UI (about half a minute).
 - ``python3 -m model table`` prints the coefficient table in the form that ``rtl/lane_loop_filter.v`` holds. The RTL copy must be replaced with its output whenever the design of the table changes.
 
 Cases
@@ -166,7 +164,7 @@ Jitter transfer
 
 ``python3 -m model gains`` also runs the lane without noise at 0.02 and 0.03 UI of jitter. These amplitudes are one to two steps of ``rx_phase``, so the response is dominated by its quantization (+1.7 dB at 0.25 MHz for 0.02 UI, -1.2 dB for 0.03 UI), and the relative -3 dB points of 3.27 and 3.30 MHz are only indicative.
 
-With the largest adaptation steps (``ADAPT_STEP`` = 0xBBBBB written at lock, 6000 cycles, the same eight lanes and two seeds) ``rx_phase`` moves by up to 40/64 UI from its lock value. In 13 of the 16 runs it stays within 21/64 UI. The lane is unlocked in nearly every cycle of these runs, and in the worst one a run-away of ``h1`` (up to 12) and the main tap (up to 86) drives the phase through the unlocked wrap, so that it slips one UI.
+With the largest adaptation steps (``ADAPT_STEP`` = 0xBBBBB written at lock, which acts as exponent 9, 6000 cycles, the same eight lanes and two seeds) ``rx_phase`` moves by at most 2/64 UI from its lock value, and the lane stays locked.
 
 Long runs
 ---------
@@ -185,11 +183,11 @@ The long runs use the reference channel at phase 0 and are made by ``python3 -m 
      - -0.013 to +0.012 UI
      - 0
    * - stability, largest steps
-     - 0xBBBBB
-     - -0.313 to +0.798 UI
-     - 1,229,999
+     - 0xBBBBB (acts as 0x99999)
+     - -0.017 to +0.066 UI
+     - 0
 
-At the largest steps the taps move by up to four coefficient steps per cycle, the checker loses its lock and the phase slips. The run with reset steps meets the 0.5 UI limit with a wide margin. The largest-step run does not.
+Both runs meet the 0.5 UI limit with a wide margin.
 
 The amplitude runs write ``TAP_MAIN`` before the first valid word and run 20,000 cycles of PRBS13Q without noise. The nominal main tap is 67.
 
@@ -214,8 +212,8 @@ The amplitude runs write ``TAP_MAIN`` before the first valid word and run 20,000
      - 0, 66, 0, 0, 2
    * - 1.9
      - 127
-     - 2782
-     - 0, 66, 0, 0, 2
+     - 2101
+     - 0, 66, 0, 0, 3
 
 Every amplitude run reaches the nominal tap within one step and holds its lock to the end. With ``FFE_TAPS`` = 2 the post-cursor taps are absent and read 0.
 
@@ -244,7 +242,7 @@ Lock times are counted in two ways. The first lock from reset includes the loop 
 Acquisition
 -----------
 
-``python3 -m model loop`` starts the lane from reset at channel phases of -1/2 to +1/2 UI in steps of 1/16 UI, with 0.5 codes of noise, PRBS13Q and two noise seeds, for 8000 cycles. It locks and holds its lock from -3/16 to +3/8 UI (10 of 17 phases), by line 427 at the latest, at a sampling point 0.153 to 0.179 UI after the pulse peak. From -1/2 to -1/4 UI and from +7/16 UI on it does not lock, or loses its lock again (one run at -5/16 UI). The same command prints the residual ISI of the best balanced four-tap set at each phase, 0.11 to 0.39 of the main cursor from -1/2 to -5/16 UI and 0.05 or less from -3/16 to +3/8 UI. The Turaco-CDR plan (Acquisition range) explains why this range is a limit of the architecture.
+``python3 -m model loop`` starts the lane from reset at channel phases of -1/2 to +1/2 UI in steps of 1/16 UI, with 0.5 codes of noise, PRBS13Q and three noise seeds, for 20,000 cycles, and reports the first lock, the drops of lock after it, whether the lock came after a search for the eye, and the lock at line 8000. The results are given in the Turaco-CDR plan (Acquisition). The same command prints the residual ISI of the best balanced four-tap set at each phase, 0.11 to 0.39 of the main cursor from -1/2 to -5/16 UI and 0.05 or less from -3/16 to +3/8 UI, and the jitter response of lanes at -1/2, -3/8 and -1/4 UI after a search. ``python3 -m model edges`` repeats the sweep near the edges of the plain range on a grid of 1/32 UI, with PRBS13Q and PRBS31Q, for 30,000 cycles.
 
 Decisions
 ---------

@@ -114,7 +114,7 @@ The FFE works on a frame shifted by one symbol, so that the precursor of every s
 
 ``z[i] = sat8((c_pre s[i+1] + c_main s[i] + c_post2 s[i-2] + c_post3 s[i-3] + 32) >>> 6)``
 
-``FFE_TAPS`` = 2 keeps the precursor and main taps, 3 adds the second post-cursor and 4 the third. The first post-cursor is left to the DFE. Coefficients are 8-bit signed with 64 = 1.0.
+``FFE_TAPS`` = 2 keeps the precursor and main taps, 3 adds the second post-cursor and 4 the third. The first post-cursor is left to the DFE. Coefficients are 8-bit with 64 = 1.0, signed except for the main tap, which is unsigned (0 to 255).
 
 DFE and slicers
 ---------------
@@ -159,16 +159,32 @@ The bench and the model use one channel. Symbol ``n`` with level ``a(n)`` (-3, -
 
 The received signal is ``r(t) = 8 * sum over n of a(n) g(t - n)`` in ADC codes, so an outer symbol peaks at 24 codes. At the peak the first precursor is 0.04 and the first post-cursor 0.19 of the main cursor. The ADC takes sample ``j`` at ``t = j + phi + J sin(2 pi f j / 6.4 GHz)``, where ``phi`` is the sampling phase offset and ``J`` and ``f`` the sinusoidal jitter, adds Gaussian noise of 0.5 codes rms (0 in the cases that are compared with the model), rounds with ``floor(r + 0.5)`` and saturates to -32 and 31. Symbols more than 2 UI after or 40 UI before the sample are ignored. Error injection replaces the level of a chosen symbol before the channel.
 
-Acquisition range
-~~~~~~~~~~~~~~~~~
+Acquisition
+~~~~~~~~~~~
 
-With the generated coefficient sets the loop locks at the true lock point from channel phases of -3/16 to +3/8 UI, in steps of 1/16 UI with 0.5 codes of noise, within 430 cycles (``python3 -m model loop``). The lock point lies within 0.025 UI of ``t_MM`` for every one of them.
+The plain loop locks at the detector's zero from channel phases of -3/16 to +3/8 UI (in steps of 1/16 UI with 0.5 codes of noise, within 430 cycles, ``python3 -m model loop``). From the rest of the UI the zero falls midway between two baud-rate samples, where no four-tap set leaves an open eye with a balanced detector (the model's ``residual_isi`` gives 0.18 to 0.39 of the main cursor at -1/2 to -3/8 UI). The eye is open there at sampling points about 0.25 to 0.55 UI before the pulse peak, where the first post-cursor is 0.6 to 1.4 times the main cursor and the DFE cancels it. The lane reaches those points with a search for the eye, which starts only when the plain loop has not locked in 2,048 valid words.
 
-From the remaining channel phases, +7/16 to +1/2 and -1/2 to -1/4 UI, the lane does not lock, and this is a limit of the architecture rather than of the table. At these phases the ADC samples fall 0.28 to 0.59 UI after the true lock point, so the lock point lies far from every baud-rate sample. The detector requires equal first pre- and post-cursors, the DFE cancels only the first post-cursor and the precursor tap is frozen while the loop runs, so the interpolator alone must leave little precursor and little ISI beyond the first post-cursor. No four weights can do that there. With the detector balanced and the main cursor placed anywhere in the window, the best weights leave residual ISI of 0.18 to 0.39 of the main cursor (rms over the cursors other than the main and first post-cursor) at channel phases of -1/2 to -3/8 UI, against 0.05 or less within the lock range (``python3 -m model loop``). The decisions there are too often wrong for the checker, so the loop wanders. A wider range needs a change of the architecture, such as oversampled or more-tap interpolation, or a detector that does not balance the precursor. The testbench's sweep of the sampling phase across one UI therefore fails at 1/2, 5/8 and 3/4 UI, and the testbench's other runs start inside the range.
+The search has three states beside normal tracking. Its counters count the valid words that reach the detector (edge 7), and every decision below is taken on such a word.
 
-An acquisition aid was evaluated in the model and left out. It stepped ``P`` by 3/8 UI and cleared the integral path after 1,024 valid words without lock, with and without restoring the taps. With a trial table of the same lock range it locked from the same 10 of 17 phases as the plain loop, because every phase at which the loop stalls is one at which the eye at the lock point is closed. It would also have to wait longer than the slowest user-pattern search (552 words), or it would step a loop that is already in lock.
+- Track: the loop runs as above. A timeout counter counts the words in which the checker is unlocked. It is held at zero while the checker is locked or off and while ``loop_freeze`` is 1. When it reaches 2,048 it clears and the lane enters the search. Lock in the same word wins.
+- Search: ``P`` and ``integ`` hold. On entry ``P`` is rounded to the nearest multiple of 1/16 UI (``P = (P + 2^17) & ~(2^18 - 1)``) and wrapped into -1/2 to +1/2 UI (one UI is added below -1/2 UI or subtracted at +1/2 UI and above, which suffices because an unlocked ``P`` stays within 0.75 UI), and the position count is cleared. The dwell is 256 words for PRBS13Q and PRBS31Q and 1,024 for the user pattern, whose scan alone takes 512 cycles. After each dwell ``P`` steps by +1/16 UI with the same wrap, and the position count advances modulo 48. On entry and at each step the checker is restarted, and the main tap and ``h1`` accumulators are loaded with a preset, as by a host write. The position count modulo 3 selects it: 0 gives main 64 and ``h1`` 0 (the reset taps), 1 gives main 88 and ``h1`` 12, and 2 gives main 128 and ``h1`` 20. Each position of ``P`` therefore meets every preset within three sweeps, and any three neighbouring positions within one. While searching, the main tap and ``h1`` adapt with step exponent 5 whatever ``ADAPT_STEP`` holds. Every other rule of the adaptation stays (freeze bits, the precursor rule, the unlocked main-tap rule). When the checker locks, ``P`` steps by +3/32 UI into the open eye, with the same wrap, and the lane enters the measure state.
+- Measure: ``P`` and ``integ`` hold, and every tap adapts under the normal rules. The first 512 words are skipped and the raw TED of the next 256 is summed. The offset is the sum shifted right by 8 (floor). The lane then clears ``integ``, turns the offset on and returns to tracking. A loss of lock in this state ends the dwell at the found position: ``P`` steps back by 3/32 UI and on by 1/16 UI, and the search goes on from the next position as after a dwell.
 
-A search for the eye was evaluated in the model as well and left out (``python3 -m model search``). With the loop frozen it stepped ``P`` through 16 positions per UI until the checker locked, then closed the loop on the TED minus its mean at that phase. It locked from more phases than the plain loop, but never from -1/2, +7/16 or +1/2 UI, where an open eye needs more gain on the main cursor than ``TAP_MAIN`` holds. Because the lock point is no longer the detector's zero, ``K_d`` there varied with the channel phase by almost three to one, and lanes held at the edge of the eye lost lock under 0.1 UI of jitter. It did not help at the largest adaptation steps either, because those steps keep the checker unlocked even with the loop frozen. The run records (Loop acquisition and gain) give the figures.
+With the offset on, the detector word that reaches the loop gain is ``(TED - offset) >>> 3``, so the loop has an eighth of its normal gain. The large ``h1`` and main tap of these points amplify the detector noise, and the open eye around the found point is narrow, so the full gain would walk the phase out of it (run records, Loop acquisition and gain). The subtraction and the shift are made where the detector sum is registered (edge 8), so the loop keeps its stages. The moves of ``P`` in the search are loaded into the phase register (edge 10) while the loop is held.
+
+A later timeout searches again, and the next measure replaces the offset. The lane reset and every host write to the lane, to a register or a memory window (for example a pattern change or load, a checker restart, ``loop_freeze`` or a lane disable), return the lane to tracking with the offset off and the counters cleared, so a lane being configured never searches. A host write to the main tap or ``h1`` therefore also ends a search. The checker and everything behind it (``rx_lock``, ``rx_err``, counters, log) work as usual in every state. ``STATUS`` shows the state and whether the offset is on.
+
+The presets and the raised step exist because sign-sign adaptation does not open a closed eye by itself. From the reset taps, with the loop frozen at any point of the -1/2 UI channel, the checker never locked in the model. The main tap is unsigned for the same reason (0 to 255, 64 = 1.0), since the points before the peak need up to about 2.2 times the normal gain. The lane therefore has no polarity control, and a swapped pair must be corrected ahead of the lane.
+
+The model (``python3 -m model loop``, 17 channel phases from -1/2 to +1/2 UI, PRBS13Q at nominal amplitude, no jitter, three noise seeds, 20,000 cycles) gives these results:
+
+- -3/16 to +3/8 UI: plain lock as before, and the search never starts.
+- -1/2 to -1/4 UI and +1/2 UI: lock after a search, at lines 2,357 to 3,127. In 7 of these 18 runs the lock dropped once or twice and came back.
+- +7/16 UI: no lock. The open eye there spans only about 0.1 UI and needs a main tap of about 160, which a dwell does not reach from any preset. This is a gap in the acquisition range.
+
+The edges of the plain range on a grid of 1/32 UI (``python3 -m model edges``, PRBS13Q and PRBS31Q, three seeds, 30,000 cycles) are weaker still. +7/16 UI never locks. +13/32 UI locks without a search but drops its lock 4 to 32 times, and some PRBS31Q lanes at -11/32, -1/4 and +15/32 UI drop it 8 to 23 times. Every other point locks after a search and drops its lock at most four times, mostly while the taps settle.
+
+A lane that locked after a search follows jitter poorly. Under 0.1 UI of sinusoidal jitter (the jitter run's conditions, seed 1) it is unlocked in most cycles at -1/2 UI and in up to three quarters of them at -3/8 UI. At -1/4 UI it stays locked in most cycles, with a corner near 0.9 MHz. The jitter-transfer requirement is therefore met only by lanes that lock without a search (-3/16 to +3/8 UI). A lane at half amplitude outside that range cannot lock, because it would need a main tap above 255.
 
 Gain derivation
 ~~~~~~~~~~~~~~~
@@ -185,11 +201,13 @@ All taps use sign-sign LMS. Each tap has a 20-bit accumulator ``A`` whose bits [
 - FFE tap at offset ``j``: vote ``-sgn(e[i]) sgn(d[i-j])`` (``j`` = -1 for the precursor, 0 main, 2 and 3 post-cursors)
 - DFE tap: vote ``+sgn(e[i]) sgn(d[i-1])``
 
-A frozen tap keeps its accumulator. The precursor adapts only while its freeze bit is 0 and ``loop_freeze`` is 1, because with the loop closed the detector would read zero at every phase once both the precursor and ``h1`` cancel their cursors. Its freeze bit resets to 1, so it holds its programmed value in normal operation.
+The main tap's accumulator is unsigned and saturates at 0 and ``2^20 - 1``, the others at ``-2^19`` and ``2^19 - 1``. A frozen tap keeps its accumulator. The precursor adapts only while its freeze bit is 0 and ``loop_freeze`` is 1, because with the loop closed the detector would read zero at every phase once both the precursor and ``h1`` cancel their cursors. Its freeze bit resets to 1, so it holds its programmed value in normal operation.
 
 The main tap has one more rule while the checker is unlocked. If at most one of the eight decisions of the word is an outer level (plus or minus 3), ``v`` is +8. If at least seven are, ``v`` is -8. Otherwise the LMS vote applies. Without it a lane whose levels start near half amplitude settles there, because inner and outer symbols then pull the main tap equally hard in opposite directions and every decision is an inner level.
 
 A host write to a tap register sets its accumulator to ``{value, 12'b0}``.
+
+Step exponents run from 0 to 9, and larger values act as 9. At 9 a tap moves by at most one coefficient step a cycle. At 10 and 11 the main tap and ``h1`` dithered by two and four steps a cycle, which kept the checker unlocked and let the phase walk by up to 0.6 UI, against the 0.5 UI allowed at the largest steps (run records, Loop acquisition and gain).
 
 Checker
 -------

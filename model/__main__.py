@@ -18,9 +18,9 @@ def main():
             run(int(sys.argv[2], 16))
         else:
             run()
-    elif command == "search":
-        from .search import main as run
-        run()
+    elif command == "edges":
+        from .loop import edges
+        edges()
     elif command == "table":
         from .interpolator import main as run
         run()
@@ -29,7 +29,7 @@ def main():
         import generate
         generate.main()
     else:
-        print("usage: python3 -m model gains | long [--quick] | loop [LOOP_GAIN] | search | table | vectors")
+        print("usage: python3 -m model gains | long [--quick] | loop [LOOP_GAIN] | edges | table | vectors")
         return 1
     return 0
 

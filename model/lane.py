@@ -9,15 +9,28 @@ UI = 1 << 22
 WRAP = 3 << 20
 ACC_MIN = -(1 << 19)
 ACC_MAX = (1 << 19) - 1
+MAIN_MAX = (1 << 20) - 1
 INT32_MIN = -(1 << 31)
 INT32_MAX = (1 << 31) - 1
 
 SEARCH, CHECK, LOCKED = 0, 1, 2
+TRACK, EYE_SEARCH, MEASURE = 0, 1, 2
 PRE, MAIN, POST2, POST3, H1 = range(5)
 
 DEC_BITS = {d: GRAY_BITS[d] for d in (-3, -1, 1, 3)}
 RESET_LOOP_GAIN = 0x174A
 STEP_MAX = 9                             # larger exponents act as 9
+
+# search for the eye
+TIMEOUT_WORDS = 2048
+DWELL_WORDS = 256
+DWELL_WORDS_USER = 1024
+SETTLE_WORDS = 512
+MEASURE_WORDS = 256
+SEARCH_STEP = 5
+INWARD = 3 * (UI >> 5)                   # step into the eye on lock
+OFFSET_SHIFT = 3                         # detector word after a search
+PRESETS = ((64, 0), (88, 12), (128, 20))  # main, h1
 
 
 COEFFICIENTS = coefficient_table()
@@ -294,6 +307,16 @@ class Lane:
         self.checker = Checker(config)
         self.locked = 0
 
+        # search for the eye
+        self.acquisition = TRACK
+        self.timeout = 0
+        self.dwell = 0
+        self.position = 0
+        self.measured = 0
+        self.ted_sum = 0
+        self.offset = 0
+        self.offset_on = False
+
         # input register and window
         self.in_word = [0] * 8
         self.in_prev = [0] * 8
@@ -341,6 +364,8 @@ class Lane:
         old_phase = self.phase
         old_taps = [a >> 12 for a in self.acc]
         old_locked = self.locked
+        old_ted, old_ted_valid = self.ted8, self.v8
+        frozen = config.loop_freeze or self.acquisition != TRACK
 
         # TOP PORT REGISTERS
         self.port = self.out
@@ -348,7 +373,7 @@ class Lane:
         self.phase_lane = (old_phase >> 16) & 0xFF
 
         # PHASE AND COEFFICIENTS (edge 10)
-        if self.v9 and not config.loop_freeze:
+        if self.v9 and not frozen:
             p = old_phase + self.prop9 + (self.integ >> 8)
             if old_locked:
                 p = P_MIN if p < P_MIN else P_MAX if p > P_MAX else p
@@ -362,9 +387,10 @@ class Lane:
 
         # LOOP GAIN (edge 9)
         self.v9 = self.v8
-        if self.v8 and not config.loop_freeze:
-            self.prop9 = self.ted8 * self.kp
-            integ = self.integ + self.ted8 * self.ki
+        if self.v8 and not frozen:
+            word = (self.ted8 - self.offset) >> OFFSET_SHIFT if self.offset_on else self.ted8
+            self.prop9 = word * self.kp
+            integ = self.integ + word * self.ki
             self.integ = INT32_MIN if integ < INT32_MIN else INT32_MAX if integ > INT32_MAX else integ
 
         # ADAPTATION ACCUMULATORS (edge 8)
@@ -374,8 +400,10 @@ class Lane:
                     continue
                 if k == PRE and not config.loop_freeze:
                     continue
-                a = self.acc[k] + (self.votes7[k] << self.steps[k])
-                self.acc[k] = ACC_MIN if a < ACC_MIN else ACC_MAX if a > ACC_MAX else a
+                step = SEARCH_STEP if self.acquisition == EYE_SEARCH and k in (MAIN, H1) else self.steps[k]
+                a = self.acc[k] + (self.votes7[k] << step)
+                low, high = (0, MAIN_MAX) if k == MAIN else (ACC_MIN, ACC_MAX)
+                self.acc[k] = low if a < low else high if a > high else a
 
         # DETECTOR SUM AND LANE OUTPUTS (edge 8)
         self.ted8, self.v8 = self.ted7, self.v7
@@ -469,8 +497,74 @@ class Lane:
         self.in_word = list(samples)
         self.in_valid = 1 if valid else 0
 
+        self.search_step(old_ted_valid, old_locked, old_ted)
+
         dec, err, v, lock = self.port
         return dec, err, self.phase_port, v, lock
+
+    # SEARCH FOR THE EYE
+
+    def preset(self):
+        main, h1 = PRESETS[self.position % 3]
+        self.acc[MAIN] = main << 12
+        self.acc[H1] = h1 << 12
+
+    @staticmethod
+    def half_wrap(p):
+        if p >= UI // 2:
+            return p - UI
+        if p < -(UI // 2):
+            return p + UI
+        return p
+
+    def search_step(self, valid, locked, ted):
+        if not valid:
+            return
+        dwell_words = DWELL_WORDS_USER if self.checker.mode == 2 else DWELL_WORDS
+        if self.acquisition == TRACK:
+            if locked or self.config.loop_freeze or self.checker.mode == 3:
+                self.timeout = 0
+            else:
+                self.timeout += 1
+                if self.timeout == TIMEOUT_WORDS:
+                    self.timeout = 0
+                    self.phase = self.half_wrap((self.phase + (1 << 17)) & ~((1 << 18) - 1))
+                    self.position = 0
+                    self.dwell = 0
+                    self.preset()
+                    self.checker.restart()
+                    self.acquisition = EYE_SEARCH
+        elif self.acquisition == EYE_SEARCH:
+            if locked:
+                self.phase = self.half_wrap(self.phase + INWARD)
+                self.measured = 0
+                self.ted_sum = 0
+                self.acquisition = MEASURE
+            else:
+                self.dwell += 1
+                if self.dwell == dwell_words:
+                    self.dwell = 0
+                    self.phase = self.half_wrap(self.phase + (UI >> 4))
+                    self.position = (self.position + 1) % 48
+                    self.preset()
+                    self.checker.restart()
+        else:
+            if not locked:
+                self.phase = self.half_wrap(self.phase - INWARD + (UI >> 4))
+                self.dwell = 0
+                self.position = (self.position + 1) % 48
+                self.preset()
+                self.checker.restart()
+                self.acquisition = EYE_SEARCH
+            else:
+                self.measured += 1
+                if self.measured > SETTLE_WORDS:
+                    self.ted_sum += ted
+                if self.measured == SETTLE_WORDS + MEASURE_WORDS:
+                    self.offset = self.ted_sum >> 8
+                    self.offset_on = True
+                    self.integ = 0
+                    self.acquisition = TRACK
 
     def vote(self, d_now, locked):
         # votes cover word w-1, so the precursor vote of its last symbol can use d of word w
