@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - high
      - With the precursor tap and h1 both adapting, the detector averages zero at every phase and the phase random-walks until it slips.
      - The precursor freeze bit resets to 1 and the precursor adapts only with the loop frozen. The detector uses the FFE output before the DFE.
-     - Model long run of 10^7 symbols with all adaptation on, and bench run ``jitter`` (phase within 0.5 UI of its lock value at the largest steps, open: 0.625 UI)
+     - Model long run of 10^7 symbols with all adaptation on, and bench run ``jitter`` (phase within 0.5 UI of its lock value at the largest steps: 0.031 UI once step exponents above 9 act as 9)
    * - R2
      - high
      - The worst sample of a word closes the loop one cycle late, leaving no margin, and a single sample change is too small to show at the reset gains.
@@ -122,7 +122,75 @@ The model runs added one finding after the review.
    * - M1
      - high
      - With a sampling phase offset of 3/8 UI or more, the detector on interpolated baud-rate samples has false zeros, and the loop stalls unlocked. The slow-jitter response is also about 0.6 rather than 1.
-     - None yet. The plan states the acquisition range, and the bench runs start inside it.
-     - Bench runs ``dead`` (phases 0 to 7/8 UI) and ``jitter``, both open
+     - The interpolator table was regenerated for the reference channel (slow-jitter gain 0.98), and a search for the eye takes over where the plain loop has not locked (plan, Acquisition). +7/16 UI still does not lock, and lanes that lock after a search track jitter at an eighth of the gain.
+     - Bench runs ``dead`` (phases 0 to 7/8 UI) and ``jitter``, model ``loop`` and ``edges``
 
 The review also noted that the top's 1.7% share of the IR drop holds at about 1.5 W/mm2 only with feed points under bump sites about 50 um apart per rail. The integration notes state this as the assumed bump map.
+
+The search for the eye and the limit on the step exponents changed the architecture, so the plan's Acquisition section was reviewed again in the same way, by working cases through the plan alone. The step limit gave no failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - high
+     - The timeout counted while the lanes were being configured, so a lane could start a search in the middle of a pattern load, or on the first word after its checker was turned on.
+     - The timeout is held at zero while the checker is locked or off and while ``loop_freeze`` is 1, and any host write to the lane returns it to tracking with the counters cleared.
+     - Bench run ``pattern`` (broadcast load and check)
+   * - A2
+     - high
+     - A user-pattern lane inside the plain range could need about 1,070 words to lock, past the first timeout of 1,024, and the preset then closed its open eye.
+     - The timeout is 2,048 words, and the search dwells 1,024 words on the user pattern.
+     - Bench runs ``patterns`` and ``pattern``, model ``long`` (lock times)
+   * - A3
+     - high
+     - A lane that locked after a search has a different detector gain and a fraction of the loop gain, so it misses the jitter-transfer corner.
+     - None. The plan states that the corner is met only by lanes that lock without a search, and gives the model's jitter response after a search (unlocked in most cycles at -1/2 UI under 0.1 UI of jitter).
+     - Model ``loop`` (jitter after a search). Open
+   * - A4
+     - high
+     - The model never locks at +7/16 UI, and the width of that gap is unknown on a 1/16 UI grid.
+     - A third preset of the reset taps was added (presets 64/0, 88/12, 128/20). The 1/32 UI grid of the model's ``edges`` shows +7/16 UI still without lock and lanes near it that drop their lock. Listed as a gap in the plan.
+     - Model ``edges``. Open
+   * - A5
+     - medium-high
+     - A dwell of 256 words is shorter than one user-pattern scan, so a reference from one position was matched at the next.
+     - The dwell is 1,024 words for the user pattern, and the checker restarts at each step of the search.
+     - Model ``loop`` (PRBS), not run with the user pattern at a searched phase
+   * - A6
+     - medium-high
+     - A half-amplitude lane outside the plain range cannot lock, because the presets and a dwell do not reach the main tap it needs.
+     - None. It would need a main tap above 255. The plan states the limit.
+     - Model ``long`` (amplitude runs at phase 0 only). Open
+   * - A7
+     - medium
+     - Each loss of lock in the measure state moved ``P`` a further 3/32 UI from the found point.
+     - A loss in the measure state returns ``P`` to the found point and the search goes on from the next position.
+     - Model ``loop`` and ``edges``
+   * - A8
+     - medium
+     - The offset stayed on until reset and could not be seen, so a lane moved to another channel locked at the old offset.
+     - Any host write to the lane clears the offset, and ``STATUS`` shows the search state and whether the offset is on.
+     - Bench run ``registers`` reads ``STATUS`` with a mask that leaves these bits out, so none checks them yet
+   * - A9
+     - medium
+     - Turning the checker off or setting ``loop_freeze`` during a search left the lane stepping ``P`` and rewriting taps.
+     - Both are ``LANE_CTRL`` writes, which return the lane to tracking.
+     - None yet
+   * - A10
+     - medium-low
+     - The measure state said every tap adapts, against the rule that holds the precursor while the loop runs.
+     - Every rule of the adaptation holds in the measure state, the precursor rule too.
+     - Model ``loop``
+   * - A11
+     - low
+     - A host tap write in the cycle of a preset had no defined outcome.
+     - Any host write ends the search, so no later preset follows it, and the write wins.
+     - None yet
+
