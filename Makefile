@@ -339,7 +339,7 @@ own-checks-fail:
 		env LANE_OUT=$(BAD)/absent/cdr_lane TOP_OUT=$(BAD)/good/turaco_cdr WORK_DIR=$(BAD)/flat_missing scripts/flat_timing.sh
 	$(EXPECT_FAIL) $(BAD)/flat_unlinked.log 'did not link' \
 		env LANE_OUT=$(BAD)/unlinked/cdr_lane TOP_OUT=$(BAD)/unlinked/turaco_cdr WORK_DIR=$(BAD)/flat_unlinked scripts/flat_timing.sh
-	$(EXPECT_FAIL) $(BAD)/flat_unclocked.log 'FAIL unconstrained endpoints' \
+	$(EXPECT_FAIL) $(BAD)/flat_unclocked.log 'FAIL [0-9]+ unconstrained endpoints' \
 		env LANE_OUT=$(BAD)/unclocked/cdr_lane TOP_OUT=$(BAD)/unclocked/turaco_cdr WORK_DIR=$(BAD)/flat_unclocked scripts/flat_timing.sh
 	$(EXPECT_FAIL) $(BAD)/flat_nohold.log 'FAIL hold slack -' \
 		env LANE_OUT=$(BAD)/nohold/cdr_lane TOP_OUT=$(BAD)/nohold/turaco_cdr WORK_DIR=$(BAD)/flat_nohold scripts/flat_timing.sh

@@ -13,9 +13,11 @@ status=0
 for mode in func shift; do
     for corner in SS FF; do
         log=$WORK_DIR/flat_timing_${mode}_$corner.log
+        start=$SECONDS
         SIGNOFF_MODE=$mode CORNER=$corner timeout "$SESSION_TIMEOUT" \
             $STA -no_init -no_splash -exit scripts/flat_timing.tcl > "$log" 2>&1
         code=$?
+        echo "flat_timing: $mode $corner took $((SECONDS - start)) s" >> "$log"
         grep '^flat_timing: ' "$log" | grep -v 'drivers without a load'
         if [ "$code" -eq 124 ]; then
             echo "flat_timing: FAIL $mode $corner timed out after $SESSION_TIMEOUT s, see $log"

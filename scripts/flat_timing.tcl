@@ -23,6 +23,15 @@ proc fail {message} {
     puts "flat_timing: FAIL $message"
 }
 
+proc list_some {items} {
+    foreach item [lrange $items 0 9] {
+        puts "flat_timing:   $item"
+    }
+    if {[llength $items] > 10} {
+        puts "flat_timing:   and [expr {[llength $items] - 10}] more"
+    }
+}
+
 proc verdict {} {
     if {[llength $::failures] > 0} {
         puts "flat_timing: FAIL $::mode $::corner, [llength $::failures] failures"
@@ -121,19 +130,13 @@ if {[llength $failures] > 0} {
 }
 
 # PARASITICS
-# A layout with slashes in its flat names is written with another divider,
-# which the reader must be told.
-proc read_parasitics {} {
-    foreach {spef path} [list $::top_spef ""] {
-        read_one $spef $path
-    }
-    for {set index 0} {$index < $::lane_count} {incr index} {
-        read_one $::lane_spef u_lane$index
-    }
-}
-
-proc read_one {spef path} {
-    set divider /
+# The lane's flat names hold slashes, so its SPEF is written with the divider
+# |, under which a slash is a plain character. The Verilog reader keeps such a
+# slash escaped (\/), which no divider setting matches, so a SPEF with another
+# divider is read from a run-time copy with the divider / and its slashes
+# escaped. The lanes share one SPEF, read under each instance.
+proc slash_divider {spef name} {
+    set divider ""
     set handle [open $spef]
     while {[gets $handle line] >= 0} {
         if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
@@ -141,18 +144,48 @@ proc read_one {spef path} {
         }
     }
     close $handle
-    sta::set_path_divider $divider
+    if {$divider eq "/"} {
+        return $spef
+    }
+    if {$divider eq ""} {
+        fail "$spef has no *DIVIDER"
+        return $spef
+    }
+
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    set text [string map [list \\\\ \\\\ \\$divider \\$divider \\/ \\/ $divider / / \\/] $text]
+    regsub -line {^\*DIVIDER\s+\S+} $text {*DIVIDER /} text
+    file mkdir $::work/parasitics
+    set copy $::work/parasitics/${name}_$::corner.spef
+    set handle [open $copy.[pid] w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $copy.[pid] $copy
+    return $copy
+}
+
+proc read_parasitics {} {
+    read_one $::top_parasitics ""
+    for {set index 0} {$index < $::lane_count} {incr index} {
+        read_one $::lane_parasitics u_lane$index
+    }
+}
+
+proc read_one {spef path} {
     if {$path eq ""} {
         set status [catch {read_spef $spef} message]
     } else {
         set status [catch {read_spef -path $path $spef} message]
     }
-    sta::set_path_divider /
     if {$status} {
         fail "read_spef $spef $path: $message"
     }
 }
 
+set top_parasitics [slash_divider $top_spef turaco_cdr]
+set lane_parasitics [slash_divider $lane_spef cdr_lane]
 read_parasitics
 
 # CONSTRAINTS
@@ -196,41 +229,73 @@ set annotation [sta::redirect_string_end]
 set handle [open $work/annotation_${mode}_$corner.txt w]
 puts $handle $annotation
 close $handle
-if {![regexp {Found (\d+) unannotated drivers} $annotation] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation]} {
-    fail "report_parasitic_annotation gave no driver counts"
-}
+
+# Each partly annotated driver is followed by its loads without a node, one
+# space further in. Only the drivers are counted.
 set section ""
-set missing {}
+set counts {}
+set listed {}
 set unloaded 0
+set missing {}
 foreach line [split $annotation "\n"] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+    if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partial]} {
         set section [expr {$partial eq "" ? "unannotated" : "partial"}]
+        dict set counts $section $count
+        dict set listed $section 0
         continue
     }
-    set name [string trim $line]
-    if {$name eq "" || $section eq ""} {
+    if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
         continue
     }
+    dict incr listed $section
     if {$section eq "unannotated" && ![has_load $name]} {
         incr unloaded
         continue
     }
     lappend missing "$section $name"
 }
+if {[dict size $counts] != 2} {
+    fail "report_parasitic_annotation gave no driver counts"
+} elseif {$counts ne $listed} {
+    fail "report_parasitic_annotation counted $counts drivers but listed $listed"
+}
 puts "flat_timing: $unloaded drivers without a load have no parasitics, as expected"
 if {[llength $missing] > 0} {
     fail "[llength $missing] loaded drivers are unannotated or partly annotated, listed in $work/annotation_${mode}_$corner.txt"
-    puts [join [lrange $missing 0 19] "\n"]
+    list_some $missing
 }
 
 # ENDPOINTS
+# This check_setup also lists a data pin that only a set_max_delay from an
+# unclocked input bounds (the first stage of a reset synchronizer). Such a
+# pin is kept off the list when the timer finds a max path to it.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
-set unconstrained [string trim [sta::redirect_string_end]]
-if {$unconstrained ne ""} {
-    fail "unconstrained endpoints"
-    puts [join [lrange [split $unconstrained "\n"] 0 20] "\n"]
+set report [string trim [sta::redirect_string_end]]
+set unconstrained {}
+set bounded {}
+foreach line [regexp -all -inline -line {^\s+\S+$} $report] {
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] > 0 && [llength [find_timing_paths -to $pin -path_delay max]] > 0} {
+        lappend bounded $name
+    } else {
+        lappend unconstrained $name
+    }
+}
+if {[llength $bounded] > 0} {
+    puts "flat_timing: [llength $bounded] endpoints are timed by a path delay bound alone"
+    list_some $bounded
+}
+if {[llength $unconstrained] > 0} {
+    fail "[llength $unconstrained] unconstrained endpoints"
+    list_some $unconstrained
+} elseif {$report ne "" && [llength $bounded] == 0} {
+    fail "check_setup reported no endpoint by name"
+    puts $report
 }
 
 # SLACK
@@ -242,8 +307,15 @@ foreach {check side} {setup max hold min} {
         fail "no $check path was timed"
         continue
     }
-    puts [format "flat_timing: %s %s %s WNS %s %s TNS %s %s" $mode $corner $check \
-        [sta::format_time $worst 1] $unit [sta::format_time $total 1] $unit]
+
+    # Take the worst path's ends before any other search, which frees the path.
+    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set violating [sta::endpoint_violation_count $side]
+    puts [format "flat_timing: %s %s %s WNS %s %s TNS %s %s, %d violating endpoints, worst %s to %s" \
+        $mode $corner $check [sta::format_time $worst 1] $unit [sta::format_time $total 1] $unit \
+        $violating $start $end]
     if {$worst < 0} {
         fail "$check slack [sta::format_time $worst 1] $unit"
     }

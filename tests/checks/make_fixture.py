@@ -65,13 +65,15 @@ class Module:
         lines.append("endmodule")
         return "\n".join(lines) + "\n"
 
-    def spef(self, drop=None):
+    def spef(self, drop=None, divider="/"):
         directions = dict((name, direction) for direction, name in bits(self.ports))
 
         def spef_name(name):
             if name in directions:
                 return name
-            return name.replace("/", "\\/").replace("[", "\\[").replace("]", "\\]")
+            if divider == "/":
+                name = name.replace("/", "\\/")
+            return name.replace("[", "\\[").replace("]", "\\]")
 
         drivers, loads = {}, {}
         for name, direction in directions.items():
@@ -84,7 +86,7 @@ class Module:
                 (drivers if pin in outputs else loads).setdefault(net, []).append(entry)
         lines = ['*SPEF "ieee 1481-1999"', f'*DESIGN "{self.name}"', '*DATE "fixture"', '*VENDOR "fixture"',
                  '*PROGRAM "make_fixture"', '*VERSION "1.0"', '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"',
-                 "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []", "*T_UNIT 1 PS", "*C_UNIT 1 FF",
+                 f"*DIVIDER {divider}", "*DELIMITER :", "*BUS_DELIMITER []", "*T_UNIT 1 PS", "*C_UNIT 1 FF",
                  "*R_UNIT 1 KOHM", "*L_UNIT 1 HENRY", "", "*PORTS"]
         lines += [f"{spef_name(name)} {direction[0].upper()}" for name, direction in directions.items()]
         for net in sorted(set(drivers) | set(loads)):
@@ -228,7 +230,8 @@ def main():
     parser.add_argument("--no-hold", action="store_true", help="leave out the hold buffers")
     parser.add_argument("--stuck-enable", action="store_true", help="tie SE and D of one flop in lane chain 3 low")
     args = parser.parse_args()
-    for module, drop in ((lane(args), "u_chain1/q[2]" if args.drop_net else None), (top(args), None)):
+    # Sign-off writes the lane's SPEF with the divider |, because its flat names hold slashes.
+    for module, drop, divider in ((lane(args), "u_chain1/q[2]" if args.drop_net else None, "|"), (top(args), None, "/")):
         layout = args.out / module.name / "layout"
         parasitics = args.out / module.name / "parasitics"
         layout.mkdir(parents=True, exist_ok=True)
@@ -238,7 +241,7 @@ def main():
             text = text.replace("module cdr_lane ", "module cdr_lane_spare ", 1)
         (layout / "final.v").write_text(text)
         for corner in ("SS", "FF"):
-            (parasitics / f"{corner}.spef").write_text(module.spef(drop))
+            (parasitics / f"{corner}.spef").write_text(module.spef(drop, divider))
 
 
 if __name__ == "__main__":
