@@ -84,6 +84,9 @@ module cdr_lane #(
     wire [63:0] cap_rdata;
     wire [63:0] pat_rdata;
     wire [63:0] log_rdata;
+    wire        host_write;
+    wire [1:0]  acquisition_state;
+    wire        offset_on;
 
     cdr_lane_regs u_regs (
         .clk             (clk),
@@ -114,6 +117,9 @@ module cdr_lane #(
         .loss_window     (loss_window),
         .pat_last        (pat_last),
         .checker_state   (checker_state),
+        .acquisition_state (acquisition_state),
+        .offset_on       (offset_on),
+        .lane_write      (host_write),
         .cap_arm         (cap_arm),
         .cap_force       (cap_force),
         .post_count      (post_count),
@@ -160,36 +166,42 @@ module cdr_lane #(
     wire        dec_valid;
     wire [7:0]  phase_index;
     wire        locked = (checker_state == 2'd2);
+    wire        search_restart;
 
     lane_datapath #(
         .FFE_TAPS (FFE_TAPS)
     ) u_datapath (
-        .clk            (datapath_clk),
-        .reset          (reset),
-        .scan_en        (scan_en),
-        .adc_data       (adc_data),
-        .adc_valid      (adc_valid),
-        .kp_mant        (loop_gain[3:0]),
-        .kp_shift       (loop_gain[7:4]),
-        .ki_mant        (loop_gain[11:8]),
-        .ki_shift       (loop_gain[15:12]),
-        .loop_freeze    (loop_freeze),
-        .adapt_freeze   (adapt_freeze),
-        .adapt_step     (adapt_step),
-        .tap_write      (tap_write),
-        .tap_wdata      (tap_wdata),
-        .locked         (locked),
-        .adc_word       (adc_word),
-        .adc_word_valid (adc_word_valid),
-        .dec_bits       (dec_bits),
-        .dec_valid      (dec_valid),
-        .phase_index    (phase_index),
-        .phase_acc      (phase_acc),
-        .tap_pre        (tap_pre),
-        .tap_main       (tap_main),
-        .tap_post2      (tap_post2),
-        .tap_post3      (tap_post3),
-        .tap_h1         (tap_h1)
+        .clk               (datapath_clk),
+        .reset             (reset),
+        .scan_en           (scan_en),
+        .adc_data          (adc_data),
+        .adc_valid         (adc_valid),
+        .kp_mant           (loop_gain[3:0]),
+        .kp_shift          (loop_gain[7:4]),
+        .ki_mant           (loop_gain[11:8]),
+        .ki_shift          (loop_gain[15:12]),
+        .loop_freeze       (loop_freeze),
+        .adapt_freeze      (adapt_freeze),
+        .adapt_step        (adapt_step),
+        .tap_write         (tap_write),
+        .tap_wdata         (tap_wdata),
+        .locked            (locked),
+        .pattern           (pattern),
+        .host_write        (host_write),
+        .adc_word          (adc_word),
+        .adc_word_valid    (adc_word_valid),
+        .dec_bits          (dec_bits),
+        .dec_valid         (dec_valid),
+        .phase_index       (phase_index),
+        .phase_acc         (phase_acc),
+        .tap_pre           (tap_pre),
+        .tap_main          (tap_main),
+        .tap_post2         (tap_post2),
+        .tap_post3         (tap_post3),
+        .tap_h1            (tap_h1),
+        .search_restart    (search_restart),
+        .acquisition_state (acquisition_state),
+        .offset_on         (offset_on)
     );
 
     // CHECKER AND PATTERN MEMORY
@@ -206,7 +218,7 @@ module cdr_lane #(
         .clk         (clk),
         .reset       (reset),
         .enable      (lane_enable),
-        .restart     (checker_restart),
+        .restart     (checker_restart | search_restart),
         .mode        (pattern),
         .lock_run    (lock_run),
         .loss_count  (loss_count),

@@ -16,6 +16,7 @@ module cdr_lane_regs (
     output reg  [1:0]  pattern,
     output reg         loop_freeze,
     output wire        checker_restart,
+    output wire        lane_write,         // any write, to a register or a memory window
     output reg  [15:0] loop_gain,
     output reg  [4:0]  adapt_freeze,
     output reg  [19:0] adapt_step,
@@ -34,6 +35,8 @@ module cdr_lane_regs (
     output reg  [15:0] loss_window,
     output reg  [8:0]  pat_last,
     input  wire [1:0]  checker_state,
+    input  wire [1:0]  acquisition_state,
+    input  wire        offset_on,
 
     // capture
     output wire        cap_arm,
@@ -121,6 +124,8 @@ module cdr_lane_regs (
     end
 
     wire write = req_q & we_q;
+
+    assign lane_write = write;
 
     wire write_lane_ctrl = write & (addr_q == LANE_CTRL);
     wire write_pat_len = write & (addr_q == PAT_LEN);
@@ -322,7 +327,7 @@ module cdr_lane_regs (
             LOCK_CTRL:
                 read_data = {loss_window, loss_count, lock_run};
             STATUS:
-                read_data[6:0] = {log_full, cap_done, cap_triggered, cap_armed, checker_state == 2'd2, checker_state};
+                read_data[9:0] = {offset_on, acquisition_state, log_full, cap_done, cap_triggered, cap_armed, checker_state == 2'd2, checker_state};
             CAP_CTRL:
                 read_data = {7'd0, post_count, 15'd0, cap_armed};
             CAP_STATUS:

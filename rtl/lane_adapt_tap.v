@@ -1,7 +1,8 @@
 // Sign-sign LMS accumulator of one equalizer tap.
 module lane_adapt_tap #(
     parameter [7:0] RESET_VALUE = 8'd0,
-    parameter       TRIPLE      = 0
+    parameter       TRIPLE      = 0,
+    parameter       UNSIGNED    = 0        // coefficient 0 to 255
 ) (
     input  wire       clk,
     input  wire       reset,
@@ -15,8 +16,8 @@ module lane_adapt_tap #(
     output wire [9:0] coefficient_triple
 );
 
-    localparam signed [20:0] ACCUMULATOR_MAX = 21'sd524287;
-    localparam signed [20:0] ACCUMULATOR_MIN = -21'sd524288;
+    localparam signed [21:0] ACCUMULATOR_MAX = UNSIGNED ? 22'sd1048575 : 22'sd524287;
+    localparam signed [21:0] ACCUMULATOR_MIN = UNSIGNED ? 22'sd0 : -22'sd524288;
 
     // CLOCK GATE
     wire gated_clk;
@@ -34,8 +35,9 @@ module lane_adapt_tap #(
 
     wire        [3:0]  shift     = (step > 4'd9) ? 4'd9 : step;
     wire signed [4:0]  half_sum  = {1'b0, votes} - 5'sd4;
-    wire signed [20:0] increment = half_sum <<< (shift + 4'd1);
-    wire signed [20:0] total     = accumulator + increment;
+    wire signed [21:0] increment = half_sum <<< (shift + 4'd1);
+    wire signed [21:0] current   = {(UNSIGNED ? 2'b00 : {2{accumulator[19]}}), accumulator};
+    wire signed [21:0] total     = current + increment;
 
     wire signed [19:0] saturated = (total > ACCUMULATOR_MAX) ? ACCUMULATOR_MAX[19:0] :
                                    (total < ACCUMULATOR_MIN) ? ACCUMULATOR_MIN[19:0] : total[19:0];

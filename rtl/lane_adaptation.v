@@ -14,6 +14,9 @@ module lane_adaptation #(
     input  wire [19:0] adapt_step,
     input  wire [4:0]  tap_write,
     input  wire [7:0]  tap_wdata,
+    input  wire        searching,
+    input  wire        preset,
+    input  wire [1:0]  preset_select,  // 0 reset taps, 1 main 88 and h1 12, 2 main 128 and h1 20
     output wire [7:0]  tap_pre,
     output wire [7:0]  tap_main,
     output wire [7:0]  tap_post2,
@@ -102,6 +105,36 @@ module lane_adaptation #(
             count_valid <= decision_valid;
     end
 
+    // SEARCH PRESETS AND STEPS
+    // A preset loads the accumulator as a host write does. A host write ends
+    // the search a cycle before its tap write arrives, so the two never meet.
+    reg [7:0] preset_main;
+    reg [7:0] preset_h1;
+
+    always @(*) begin
+        case (preset_select)
+            2'd1: begin
+                preset_main = 8'd88;
+                preset_h1   = 8'd12;
+            end
+            2'd2: begin
+                preset_main = 8'd128;
+                preset_h1   = 8'd20;
+            end
+            default: begin
+                preset_main = 8'd64;
+                preset_h1   = 8'd0;
+            end
+        endcase
+    end
+
+    wire       main_write = tap_write[1] | preset;
+    wire       h1_write   = tap_write[4] | preset;
+    wire [7:0] main_data  = preset ? preset_main : tap_wdata;
+    wire [7:0] h1_data    = preset ? preset_h1 : tap_wdata;
+    wire [3:0] main_step  = searching ? 4'd5 : adapt_step[7:4];
+    wire [3:0] h1_step    = searching ? 4'd5 : adapt_step[19:16];
+
     // TAPS
     lane_adapt_tap #(.RESET_VALUE(8'd0)) u_pre (
         .clk                (clk),
@@ -116,15 +149,15 @@ module lane_adaptation #(
         .coefficient_triple ()
     );
 
-    lane_adapt_tap #(.RESET_VALUE(8'd64)) u_main (
+    lane_adapt_tap #(.RESET_VALUE(8'd64), .UNSIGNED(1)) u_main (
         .clk                (clk),
         .reset              (reset),
         .scan_en            (scan_en),
         .adapt              (count_valid && !adapt_freeze[1]),
         .votes              (count_main),
-        .step               (adapt_step[7:4]),
-        .write              (tap_write[1]),
-        .write_data         (tap_wdata),
+        .step               (main_step),
+        .write              (main_write),
+        .write_data         (main_data),
         .coefficient        (tap_main),
         .coefficient_triple ()
     );
@@ -181,9 +214,9 @@ module lane_adaptation #(
         .scan_en            (scan_en),
         .adapt              (count_valid && !adapt_freeze[4]),
         .votes              (count_h1),
-        .step               (adapt_step[19:16]),
-        .write              (tap_write[4]),
-        .write_data         (tap_wdata),
+        .step               (h1_step),
+        .write              (h1_write),
+        .write_data         (h1_data),
         .coefficient        (tap_h1),
         .coefficient_triple (h1_triple)
     );

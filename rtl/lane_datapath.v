@@ -17,6 +17,8 @@ module lane_datapath #(
     input  wire [4:0]  tap_write,
     input  wire [7:0]  tap_wdata,
     input  wire        locked,
+    input  wire [1:0]  pattern,
+    input  wire        host_write,
     output wire [47:0] adc_word,
     output wire        adc_word_valid,
     output wire [15:0] dec_bits,
@@ -27,7 +29,10 @@ module lane_datapath #(
     output wire [7:0]  tap_main,
     output wire [7:0]  tap_post2,
     output wire [7:0]  tap_post3,
-    output wire [7:0]  tap_h1
+    output wire [7:0]  tap_h1,
+    output wire        search_restart,
+    output wire [1:0]  acquisition_state,
+    output wire        offset_on
 );
 
     wire [31:0] coefficients;
@@ -40,6 +45,18 @@ module lane_datapath #(
     wire [63:0] z_aligned;
     wire [13:0] ted;
     wire        ted_valid;
+    wire        loop_valid;
+    wire        searching;
+    wire        measuring;
+    wire        track;
+    wire [13:0] offset_negative;
+    wire        search_entry;
+    wire        search_step;
+    wire        search_lock;
+    wire        search_resume;
+    wire        integral_clear;
+    wire        preset;
+    wire [1:0]  preset_select;
 
     // INTERPOLATOR
     lane_interpolator u_interpolator (
@@ -85,29 +102,66 @@ module lane_datapath #(
 
     // TIMING LOOP
     lane_timing_detector u_detector (
-        .clk            (clk),
-        .reset          (reset),
-        .z              (z_aligned),
-        .decision       (dec_bits),
-        .decision_valid (dec_valid),
-        .ted            (ted),
-        .ted_valid      (ted_valid)
+        .clk             (clk),
+        .reset           (reset),
+        .z               (z_aligned),
+        .decision        (dec_bits),
+        .decision_valid  (dec_valid),
+        .track           (track),
+        .offset_on       (offset_on),
+        .offset_negative (offset_negative),
+        .ted             (ted),
+        .ted_valid       (ted_valid),
+        .loop_valid      (loop_valid)
     );
 
     lane_loop_filter u_loop_filter (
-        .clk          (clk),
-        .reset        (reset),
-        .ted          (ted),
-        .ted_valid    (ted_valid),
-        .kp_mant      (kp_mant),
-        .kp_shift     (kp_shift),
-        .ki_mant      (ki_mant),
-        .ki_shift     (ki_shift),
-        .loop_freeze  (loop_freeze),
-        .locked       (locked),
-        .phase        (phase_acc),
-        .coefficients (coefficients)
+        .clk            (clk),
+        .reset          (reset),
+        .ted            (ted),
+        .ted_valid      (loop_valid),
+        .kp_mant        (kp_mant),
+        .kp_shift       (kp_shift),
+        .ki_mant        (ki_mant),
+        .ki_shift       (ki_shift),
+        .loop_freeze    (loop_freeze),
+        .locked         (locked),
+        .track          (track),
+        .search_entry   (search_entry),
+        .search_step    (search_step),
+        .search_lock    (search_lock),
+        .search_resume  (search_resume),
+        .integral_clear (integral_clear),
+        .phase          (phase_acc),
+        .coefficients   (coefficients)
     );
+
+    // SEARCH FOR THE EYE
+    lane_acquisition u_acquisition (
+        .clk             (clk),
+        .reset           (reset),
+        .ted             (ted),
+        .ted_valid       (ted_valid),
+        .locked          (locked),
+        .loop_freeze     (loop_freeze),
+        .pattern         (pattern),
+        .host_write      (host_write),
+        .searching       (searching),
+        .measuring       (measuring),
+        .track           (track),
+        .offset_on       (offset_on),
+        .offset_negative (offset_negative),
+        .search_entry    (search_entry),
+        .search_step     (search_step),
+        .search_lock     (search_lock),
+        .search_resume   (search_resume),
+        .integral_clear  (integral_clear),
+        .checker_restart (search_restart),
+        .preset          (preset),
+        .preset_select   (preset_select)
+    );
+
+    assign acquisition_state = {measuring, searching};
 
     assign phase_index = phase_acc[23:16];
 
@@ -125,6 +179,9 @@ module lane_datapath #(
         .adapt_step     (adapt_step),
         .tap_write      (tap_write),
         .tap_wdata      (tap_wdata),
+        .searching      (searching),
+        .preset         (preset),
+        .preset_select  (preset_select),
         .tap_pre        (tap_pre),
         .tap_main       (tap_main),
         .tap_post2      (tap_post2),

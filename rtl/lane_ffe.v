@@ -38,7 +38,7 @@ module lane_ffe #(
     wire [95:0] stream = {y, y_tail};
 
     wire signed [7:0] c_pre   = tap_pre;
-    wire signed [7:0] c_main  = tap_main;
+    wire signed [8:0] c_main  = {1'b0, tap_main};     // unsigned, 0 to 255
     wire signed [7:0] c_post2 = tap_post2;
     wire signed [7:0] c_post3 = tap_post3;
 
@@ -51,9 +51,10 @@ module lane_ffe #(
             wire signed [7:0] s_post3 = stream[8 * symbol +: 8];
 
             // PRODUCTS
-            // Interpolated samples stay within -80..78, so 15 bits hold every product.
+            // Interpolated samples stay within -125..123, so 15 bits hold every
+            // signed product and 16 bits the product with the unsigned main tap.
             reg  signed [14:0] product_pre;
-            reg  signed [14:0] product_main;
+            reg  signed [15:0] product_main;
             wire signed [14:0] term_post2;
             wire signed [14:0] term_post3;
 
@@ -81,13 +82,13 @@ module lane_ffe #(
             end
 
             // SUM, ROUND, SATURATE
-            wire signed [16:0] total   = product_pre + product_main + term_post2 + term_post3 + 17'sd32;
-            wire signed [10:0] rounded = total[16:6];
+            wire signed [17:0] total   = product_pre + product_main + term_post2 + term_post3 + 18'sd32;
+            wire signed [11:0] rounded = total[17:6];
 
             reg [7:0] sample;
 
             always @(posedge clk)
-                sample <= (rounded > 11'sd127) ? 8'h7f : (rounded < -11'sd128) ? 8'h80 : rounded[7:0];
+                sample <= (rounded > 12'sd127) ? 8'h7f : (rounded < -12'sd128) ? 8'h80 : rounded[7:0];
 
             assign z[8 * symbol +: 8] = sample;
         end

@@ -10,6 +10,12 @@ module lane_loop_filter (
     input  wire [3:0]         ki_shift,
     input  wire               loop_freeze,
     input  wire               locked,
+    input  wire               track,          // the loop runs only while tracking
+    input  wire               search_entry,   // round to 1/16 UI
+    input  wire               search_step,    // +1/16 UI
+    input  wire               search_lock,    // +3/32 UI
+    input  wire               search_resume,  // -3/32 UI and +1/16 UI
+    input  wire               integral_clear,
     output reg  signed [23:0] phase,
     output reg  [31:0]        coefficients     // c(-1) in [7:0] to c(2) in [31:24]
 );
@@ -111,16 +117,20 @@ module lane_loop_filter (
         if (reset)
             prop_valid <= 1'b0;
         else
-            prop_valid <= ted_valid;
+            prop_valid <= ted_valid && track;
     end
 
     // INTEGRAL PATH
     wire signed [33:0] integral_sum = integral + integral_step;
 
+    // The clear comes while the loop holds, so it never meets an update. It is
+    // written as a reset to keep it off the data path.
+    wire integral_zero = reset | integral_clear;
+
     always @(posedge clk) begin
-        if (reset)
+        if (integral_zero)
             integral <= 32'sd0;
-        else if (ted_valid && !loop_freeze)
+        else if (ted_valid && track && !loop_freeze)
             integral <= (integral_sum > 34'sd2147483647) ? 32'h7fffffff :
                         (integral_sum < -34'sd2147483648) ? 32'h80000000 : integral_sum[31:0];
     end
@@ -143,11 +153,44 @@ module lane_loop_filter (
     // in parallel with the wrap and saturation logic.
     wire [31:0] set = TABLE[32 * phase_sum[21:16] +: 32];
 
+    // SEARCH MOVES
+    // Every move wraps into -1/2 to +1/2 UI, which keeps bits 21:0 and extends
+    // bit 21. The entry rounds the phase after the loop's update in the same
+    // cycle, so it has an adder of its own beside the loop's.
+    wire [21:0] entry_prop     = prop_valid ? prop[21:0] : 22'd0;
+    wire [21:0] entry_integral = prop_valid ? integral_part[21:0] : 22'd0;
+    wire [21:0] entry_sum      = phase[21:0] + entry_prop + entry_integral + 22'h020000;
+
+    reg [21:0] move;
+
+    always @(*) begin
+        if (search_step)
+            move = 22'h040000;
+        else if (search_lock)
+            move = 22'h060000;
+        else
+            move = 22'h3e0000;
+    end
+
+    wire [21:0] moved_fraction  = phase[21:0] + move;
+    wire [21:0] entry_fraction  = {entry_sum[21:18], 18'd0};
+    wire [21:0] search_fraction = search_entry ? entry_fraction : moved_fraction;
+    wire [23:0] search_phase    = {{2{search_fraction[21]}}, search_fraction};
+
+    // A rounded phase uses every fourth set, so the entry looks up its own.
+    wire [31:0] entry_set   = TABLE[128 * entry_sum[21:18] +: 32];
+    wire [31:0] moved_set   = TABLE[32 * moved_fraction[21:16] +: 32];
+    wire [31:0] search_set  = search_entry ? entry_set : moved_set;
+    wire        search_move = search_entry | search_step | search_lock | search_resume;
+
+    // The loop's own update comes first, so that its sum passes one select only.
+    wire loop_move = prop_valid && track && !loop_freeze && !search_entry;
+
     always @(posedge clk) begin
         if (reset) begin
             phase        <= 24'sd0;
             coefficients <= FIRST_SET;
-        end else if (prop_valid && !loop_freeze) begin
+        end else if (loop_move) begin
             if (high) begin
                 phase        <= PHASE_MAX[23:0];
                 coefficients <= LAST_SET;
@@ -158,6 +201,9 @@ module lane_loop_filter (
                 phase        <= {whole, phase_sum[21:0]};
                 coefficients <= set;
             end
+        end else if (search_move) begin
+            phase        <= search_phase;
+            coefficients <= search_set;
         end
     end
 

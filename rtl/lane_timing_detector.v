@@ -5,8 +5,12 @@ module lane_timing_detector (
     input  wire [63:0]        z,
     input  wire [15:0]        decision,
     input  wire               decision_valid,
+    input  wire               track,
+    input  wire               offset_on,
+    input  wire signed [13:0] offset_negative,
     output reg  signed [13:0] ted,
-    output reg                ted_valid
+    output reg                ted_valid,
+    output reg                loop_valid      // a word for the loop filter, taken while tracking
 );
 
     // Product of a sample with a decision level, given as a Gray code.
@@ -39,9 +43,11 @@ module lane_timing_detector (
         if (reset) begin
             term_valid <= 1'b0;
             ted_valid  <= 1'b0;
+            loop_valid <= 1'b0;
         end else begin
             term_valid <= decision_valid;
             ted_valid  <= term_valid;
+            loop_valid <= term_valid & track;
         end
     end
 
@@ -69,7 +75,15 @@ module lane_timing_detector (
     endgenerate
 
     // SUM
+    // The offset enters the adder tree as a ninth operand, so that the loop
+    // gets no further register stage. Outside tracking the word is the raw
+    // sum, which the search measures.
+    wire               centre      = track & offset_on;
+    wire signed [13:0] offset_term = centre ? offset_negative : 14'sd0;
+    wire signed [14:0] sum         = term[0] + term[1] + term[2] + term[3] + term[4] + term[5] + term[6] + term[7] + offset_term;
+    wire signed [14:0] eighth      = sum >>> 3;
+
     always @(posedge clk)
-        ted <= term[0] + term[1] + term[2] + term[3] + term[4] + term[5] + term[6] + term[7];
+        ted <= centre ? eighth[13:0] : sum[13:0];
 
 endmodule
