@@ -267,3 +267,5 @@ Not covered
 -----------
 
 The model has no register port, reset crossing, sample buffer or error log. The user-pattern scan runs from the ``LANE_CTRL`` write, which the testbench makes before it loads ``pattern.hex``, so the model is given the number of search cycles before line 0 (``search_cycles`` in ``Config``). The ``user_pattern`` case uses 34,380, the count that the testbench's register sequence gives. A change to that sequence moves the first lock of the case.
+
+The search for the eye is modelled at word level, and it differs from the RTL in three cycles that no case reaches, because every case locks without a search. The RTL leaves out the first detector word after the measure state, where the model uses it with the new offset. The model applies the proportional term held from before the search once when tracking resumes, and the RTL applies none. A checker restart at a search step clears the RTL's lock at once, and the model's one word later. The model has no register port, so a host write during a search is not modelled.
