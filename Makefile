@@ -253,7 +253,7 @@ clean-top:
 	rm -rf $(TOP)
 
 # CONTINUOUS INTEGRATION
-# Function checks at both levels, the four-state reset check, the lane through
+# Function checks at both levels (bench, coverage and mutants), the four-state reset check, the lane through
 # global placement with its floorplan checks, and the early sign-off of each
 # level's constraints.
 .PHONY: ci ci-function ci-early
@@ -262,8 +262,8 @@ ci: ci-function reset-xcheck ci-lane ci-early
 
 ci-function:
 	signoff lock
-	signoff run signoff/turaco_cdr.toml --only lock,design,bench --out $(OUT)/signoff/ci-turaco_cdr
-	signoff run signoff/cdr_lane.toml --only lock,design,bench --out $(OUT)/signoff/ci-cdr_lane
+	signoff run signoff/turaco_cdr.toml --only lock,design,bench,coverage,mutants --out $(OUT)/signoff/ci-turaco_cdr
+	signoff run signoff/cdr_lane.toml --only lock,design,bench,coverage,mutants --out $(OUT)/signoff/ci-cdr_lane
 
 ci-early: $(LANE)/4_place.odb $(TOP)/1_synth.v
 	signoff run signoff/cdr_lane.toml --early $(LANE)/4_place.odb

@@ -61,7 +61,7 @@ The test command, which CI runs:
 
     bash .ci/run
 
-It runs `make ci`: `signoff run --only lock,design,bench` at both levels, the four-state reset check (`make reset-xcheck`), the lane through global placement with its checks, and `signoff run --early` on each level.
+It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset check (`make reset-xcheck`), the lane through global placement with its checks, and `signoff run --early` on each level.
 
 | target | what it builds |
 |---|---|
