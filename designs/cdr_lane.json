@@ -13,6 +13,7 @@
     "rtl/lane_dfe.v",
     "rtl/lane_timing_detector.v",
     "rtl/lane_loop_filter.v",
+    "rtl/lane_acquisition.v",
     "rtl/lane_adaptation.v",
     "rtl/lane_adapt_tap.v",
     "rtl/sram_256x64.v",
