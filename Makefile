@@ -153,7 +153,9 @@ $(LANE)/4_place.odb: $(LANE)/stamps/4_place
 # LANE CLOCK TREE, ROUTING AND HAND-OFF
 # Repair stages see the slow and the fast corner and may use SLVT cells.
 # Lane signals stay on M2 to M6.
-LANE_ROUTE_ENV = $(LANE_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M6 ALLOW_SLVT=1
+# Leaf clusters span at most 20 um, because a 40 um leaf on the register
+# interface reached 100 ps of clock slew at TT.
+LANE_ROUTE_ENV = $(LANE_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M6 ALLOW_SLVT=1 CTS_CLUSTER_DIAMETER=20
 $(eval $(call backend_stages,$(LANE),$(LANE_SDC),LANE_ROUTE_ENV,cdr_lane))
 
 lane-cts: $(LANE)/5_cts.odb
@@ -214,11 +216,12 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 
 # TOP CLOCK TREE, ROUTING AND HAND-OFF
 # Top signals run up to M7. M8 and M9 carry power alone.
-# The top's registers hang on a trunk of four buffers in the east strip, so
-# that they meet the lanes' insertion delay without delay chains. The top's
-# tree still leaves hold misses that took more than 7,900 buffers to repair,
-# so this pass routes the top without hold repair (runs/full_pass.rst).
-TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=4 HOLD_REPAIR=0
+# The lanes' clock pins get a balanced tree of their own, and the top's
+# registers hang on a trunk of one buffer, ahead of which the tree builder
+# adds the delay that the lanes' insertion delay asks for. Smaller clusters
+# than the lane's keep the strip's leaves within the clock slew limit.
+TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=1 \
+	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
 $(eval $(call backend_stages,$(TOP),$(TOP_SDC),TOP_ROUTE_ENV,turaco_cdr))
 

@@ -310,8 +310,44 @@ Clock trees
 ~~~~~~~~~~~
 
 - Lane: one tree from the ``clk`` pin, built with BUFx4 to BUFx12 and clusters of up to 24 sinks, with the clock wires estimated on M5. The SRAM clock pins come off the net while the tree is built. Each then gets a leaf buffer of its own beside its pin, fed from the net that feeds the nearest register leaf, so that the SRAM is clocked at the depth of its neighbouring flops without loading their leaf.
-- Top: the ``clk`` port's net carries the eight lane clock pins and a trunk of four BUFx4 at the centre of the east strip, which feeds the top's own registers and clock gates. The trunk stands in for most of the lanes' insertion delay (257 to 412 ps at SS in their timing models), and the tree builder balances the rest. Without the trunk the builder matched the top's registers to the lanes with chains of up to 40 delay buffers per branch, and the top's hold misses at the tree reached -259 ps over 5,573 endpoints. ``reg_clk`` has its own tree.
+- Top: see Top clock tree below. ``reg_clk`` has its own tree.
 - Port budgets count from the mean clock arrival at the port registers once the tree is built.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+A BUFx12 at the ``clk`` port drives the wire along the channel between lanes 3 and 4. From the strip's west edge a binary tree of BUFx12, with branches of equal length and a repeater every 110 um at most, reaches a BUFx8 beside each lane's clock pin. Its buffers are marked as the tree builder's own, so the builder and later repairs leave its nets alone. The strip's registers and clock gates hang on one BUFx4 beside the tree's root, and the builder puts its balancing delay ahead of it. Clusters of at most 16 sinks within 30 um, and a leaf buffer of its own for any register more than 25 um from its leaf, keep the clock slew within the limit.
+
+With placement parasitics, one corner a session, against the previous tree (lane pins on the port's net, registers behind four BUFx4) rebuilt on the same placement (run ``base``, no hold repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - previous tree
+     - this tree
+   * - lane clock pins, SS
+     - 538 to 770 ps
+     - 389.3 to 389.5 ps
+   * - registers' mean after the lane pins, SS / TT / FF
+     - 92 to 324 / - / 47 to 164 ps
+     - 322 / 229 / 177 ps
+   * - port registers off the mean, SS / FF
+     - 31 / 29 ps
+     - 49 / 67 ps (3 over 62.5 ps at FF)
+   * - worst clock slew at registers
+     - 116 ps at SS, 202 pins over 60 ps
+     - 30 ps at TT
+   * - hold before repair, SS / FF (endpoints)
+     - -149 (1,734) / -125 ps (2,571)
+     - -102 (1,269) / -118 ps (2,134)
+   * - hold after repair, SS / FF
+     - not repaired
+     - +16.8 / +11.8 ps, 5,872 HB4xp67
+
+The lanes' timing models give an insertion delay of 297, 222 and 180 ps at SS, TT and FF (mid of rise, early and late). The remaining setup miss (-50.9 ps at SS) is the flow mode's free ``scan_en`` reaching the clock gates' SE pins, which neither sign-off mode times. Of the hold cells, 3,870 drive scan inputs: the 45 clock gates each have a branch below the trunk, chains are stitched by location, and neighbouring stages of different gates lose 17 to 30 ps at FF to the derates on the clock path that they do not share (run ``t6``). Delay buffers that balanced every gate's branch did not help (run ``fD``: 5,925 hold cells). Chains stitched within each gate's registers would remove most of these misses.
+
+With global-route parasitics the registers follow the lane pins by 434 to 461 ps at SS and 268 to 291 ps at FF, because the register tree is much slower there than its M5 estimate. The repair at global route added 1,720 buffers and stopped at -58.5 ps of hold, on paths from the lanes' outputs into the strip. At FF the lanes' models leave a window of roughly 110 to 185 ps for that lag (input hold up to 112 ps, clock to output from 238 ps), so the next tree should be judged at global route and aim below the lanes' insertion delay.
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
@@ -322,5 +358,6 @@ Power grids
 ~~~~~~~~~~~
 
 - Lane: rails on M1 and M2, M5 straps every 5.4 um and M6 straps every 5.4 um, which are the lane's supply pins. The SRAMs' M4 supply bars meet the M5 straps at every crossing.
-- Top: rails on M1 and M2 in the west column and east strip, M7 straps every 10.8 um, M8 every 25 um and M9 every 50 um. The lanes' M6 pins meet the M7 straps.
-- Sign-off feeds the top at the bump sites of the integration notes: per rail a bump every 50 um along each M9 strap, VSS bumps half a pitch from VDD bumps, each bump's 16 um pad as seven points along its strap.
+- Top: rails on M1 and M2 in the west column and east strip, M7 straps every 10.8 um, and 1.6 um straps on M8 every 5.4 um and on M9 every 6.4 um. M8 and M9 carry no signals, so they can be dense. One M7 pair straddles the lanes' centre line (x = 92.88 um), and the lanes' M6 pins meet the M7 straps at every crossing.
+- V6 cuts stand 78 nm apart, both over the lanes and in the M2-to-M7 stacks of the strips, which leaves the 45 nm that the DRC deck wants between cuts. V8 cuts stand 114 nm apart.
+- Sign-off feeds the top at the bump sites of the integration notes: per rail a bump every 50 um in x and in y, with the VSS bumps half a pitch along the same column from the VDD bumps and one column over the lanes' centre line. Each 16 um pad feeds every M9 strap of its rail that lies wholly under it (two or three), at seven points 2.5 um apart along each.

@@ -35,38 +35,109 @@ foreach inst [$block getInsts] {
     }
 }
 
-# TOP REGISTER TRUNK
-# At the top the lanes' clock pins stay on the port's net, and the top's own
-# registers hang on a trunk of CLOCK_TRUNK_BUFFERS buffers at the centre of
-# their strip. The trunk stands for the lanes' own insertion delay, so the
-# builder balances nothing against the lanes' timing models and adds no
-# delay chains of its own.
-set insertion {}
+# TOP CLOCK DISTRIBUTION
+# At the top the clk port reaches the eight lanes' clock pins on the strip's
+# west edge and the strip's own registers. The lanes get a tree of our own
+# before the builder runs: a buffer at the port, the wire along the channel,
+# and a binary tree with branches of equal length down the strip, so that
+# every lane pin sees the same delay. Its buffers are marked as the builder's
+# own, which makes the builder leave their nets alone. The strip's registers
+# and clock gates hang on CLOCK_TRUNK_BUFFERS buffers beside the lane tree's
+# root. The builder's latency balancing puts its delay buffers ahead of them,
+# and the registers then follow the lane pins by about the lanes' insertion
+# delay in their timing models.
+set hand_built {}
+proc clock_buffer {name master x y input_net} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    lappend ::hand_built $buffer
+    return $net
+}
+
+# Repeaters every lane_span at most, so that no branch needs the builder.
+set lane_span [ord::microns_to_dbu 110]
+proc lane_branch {name pins x input_net from_y} {
+    set ys [lmap pin $pins { lindex $pin 0 }]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    set steps [expr {int(ceil(abs($y - $from_y) / double($::lane_span)))}]
+    for {set step 1} {$step < $steps} {incr step} {
+        set input_net [clock_buffer ${name}_repeater_$step BUFx12_ASAP7_75t_L $x \
+            [expr {$from_y + ($y - $from_y) * $step / $steps}] $input_net]
+    }
+    if {[llength $pins] == 1} {
+        set net [clock_buffer $name BUFx8_ASAP7_75t_L $x $y $input_net]
+        set iterm [lindex $pins 0 1]
+        $iterm disconnect
+        $iterm connect $net
+        return
+    }
+    set net [clock_buffer $name BUFx12_ASAP7_75t_L $x $y $input_net]
+    set half [expr {[llength $pins] / 2}]
+    lane_branch ${name}0 [lrange $pins 0 [expr {$half - 1}]] $x $net $y
+    lane_branch ${name}1 [lrange $pins $half end] $x $net $y
+}
+
 if {[info exists ::env(CLOCK_TRUNK_BUFFERS)] && $::env(CLOCK_TRUNK_BUFFERS) > 0} {
-    set port_net [[$block findBTerm clk] getNet]
+    set port [$block findBTerm clk]
+    set port_net [$port getNet]
+    set lane_pins {}
     set moved {}
     set x_sum 0
     set y_sum 0
+    set lane_x 0
     foreach iterm [$port_net getITerms] {
+        set box [$iterm getBBox]
         if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend lane_pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+            set lane_x [expr {max($lane_x, [$box xMax])}]
             continue
         }
         lappend moved $iterm
-        set box [$iterm getBBox]
         incr x_sum [$box xMin]
         incr y_sum [$box yMin]
     }
-    set x [expr {$x_sum / [llength $moved]}]
-    set y [expr {$y_sum / [llength $moved]}]
+
+    # Port buffer
+    set port_box [$port getBBox]
+    set core [$block getCoreArea]
+    set entry_net [clock_buffer clock_entry BUFx12_ASAP7_75t_L [$core xMin] [$port_box yMin] $port_net]
+    foreach iterm [$port_net getITerms] {
+        if {[[$iterm getInst] getName] ne "clock_entry"} {
+            $iterm disconnect
+            $iterm connect $entry_net
+        }
+    }
+
+    # Lane tree
+    lane_branch clock_lane [lsort -integer -index 0 $lane_pins] \
+        [expr {$lane_x + [ord::microns_to_dbu 0.5]}] $entry_net [$port_box yMin]
+
+    # Register trunk
+    # It starts beside the lane tree's root and steps towards the centre of
+    # the registers, so that the channel's wire ends at the strip's edge.
+    set start_x [expr {$lane_x + [ord::microns_to_dbu 2]}]
+    set start_y [$port_box yMin]
+    set end_x [expr {$x_sum / [llength $moved]}]
+    set end_y [expr {$y_sum / [llength $moved]}]
+    set count $::env(CLOCK_TRUNK_BUFFERS)
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-    set input_net $port_net
-    for {set index 0} {$index < $::env(CLOCK_TRUNK_BUFFERS)} {incr index} {
+    set input_net $entry_net
+    for {set index 0} {$index < $count} {incr index} {
         set buffer [odb::dbInst_create $block $master clock_trunk_$index]
         set output_net [odb::dbNet_create $block clock_trunk_net_$index]
         $output_net setSigType CLOCK
         [$buffer findITerm A] connect $input_net
         [$buffer findITerm Y] connect $output_net
-        $buffer setLocation $x [expr {$y + $index * 270}]
+        set step [expr {$count > 1 ? double($index) / ($count - 1) : 1.0}]
+        $buffer setLocation [expr {int($start_x + ($end_x - $start_x) * $step)}] \
+            [expr {int($start_y + ($end_y - $start_y) * $step)}]
         $buffer setPlacementStatus PLACED
         set input_net $output_net
     }
@@ -75,13 +146,19 @@ if {[info exists ::env(CLOCK_TRUNK_BUFFERS)] && $::env(CLOCK_TRUNK_BUFFERS) > 0}
         $iterm connect $input_net
     }
     detailed_placement
-    set insertion {}
 }
 
 # CLOCK TREE
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers {*}$insertion \
-    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40
+set cluster_size [expr {[info exists ::env(CTS_CLUSTER_SIZE)] ? $::env(CTS_CLUSTER_SIZE) : 24}]
+set cluster_diameter [expr {[info exists ::env(CTS_CLUSTER_DIAMETER)] ? $::env(CTS_CLUSTER_DIAMETER) : 40}]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
+    -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
+
+# The lane tree's nets stay as built through every repair.
+foreach buffer $hand_built {
+    set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
+}
 
 # SRAM CLOCK PINS BACK ON THE TREE
 # A leaf net of the register tree qualifies when its buffers lead back to the
@@ -174,7 +251,87 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+
+# At the top the root nets are the lane tree's, and the longest of them
+# crosses the channel, where no buffer can stand.
+if {![llength $hand_built]} {
+    repair_clock_nets
+}
+
+# FAR SINKS
+# The builder's clusters at the top reach over 100 um along the strip in
+# places, and such a leaf breaks the clock slew limit. Registers farther than
+# 25 um from their leaf buffer move to a buffer of their own beside them, fed
+# from the net that feeds the leaf buffer, so that they keep their depth.
+proc split_far_sinks {limit} {
+    set block [ord::get_db_block]
+    set split_count 0
+    foreach net [$block getNets] {
+        if {![string match clknet_*leaf* [$net getName]]} {
+            continue
+        }
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getSigType] ne "POWER" && ![string match clkload* [[$iterm getInst] getName]]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set far {}
+        foreach iterm $sinks {
+            set box [$iterm getBBox]
+            if {abs([$box xMin] - $driver_x) + abs([$box yMin] - $driver_y) > $limit} {
+                lappend far [list [$box yMin] [$box xMin] $iterm]
+            }
+        }
+        set groups {}
+        set group {}
+        foreach entry [lsort -integer -index 0 $far] {
+            if {[llength $group] && [lindex $entry 0] - [lindex $group 0 0] > $limit} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $entry
+        }
+        if {[llength $group]} {
+            lappend groups $group
+        }
+        set parent [[$driver findITerm A] getNet]
+        foreach group $groups {
+            set x 0
+            set y 0
+            foreach entry $group {
+                incr y [lindex $entry 0]
+                incr x [lindex $entry 1]
+            }
+            set name clock_split_[incr split_count]
+            set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+            set output_net [odb::dbNet_create $block ${name}_leaf]
+            $output_net setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $output_net
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            foreach entry $group {
+                set iterm [lindex $entry 2]
+                $iterm disconnect
+                $iterm connect $output_net
+            }
+        }
+    }
+    return $split_count
+}
+
+if {[llength $hand_built]} {
+    puts "cts: [split_far_sinks [ord::microns_to_dbu 25]] far groups split from their leaves"
+}
+
 detailed_placement
 write_db $results/5_1_tree.odb
 if {[info exists ::env(CTS_TREE_ONLY)]} {
@@ -189,6 +346,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 if {$hold_repair} {
+    # At the top most misses are scan shifts between registers of different
+    # clock gates, whose branches part just below the trunk, so that each needs
+    # several buffers' worth of delay. The kit's delay cells do that in one.
+    if {[llength $hand_built]} {
+        unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    }
     repair_timing -hold -hold_margin 15 -allow_setup_violations
 }
 detailed_placement

@@ -12,23 +12,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # Rails on M1 and M2 in the west column and the east strip, upright M7
-# straps over everything, M8 across, and M9 upright under the bump sites,
-# which stand about 50 um apart for each rail. The first M7 pair falls in
-# the west column.
+# straps over everything, and dense M8 and M9 above them, since the top
+# routes no signal there. Sign-off loads each lane pin at its midpoint, so
+# an M7 pair straddles the lanes' centre line (x = 92.88 um). M9 stands
+# 6.4 um apart, so a 16 um bump pad always lands on two or three straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 5.376
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
+
+# Stacked V6 cuts stand 66 nm apart by default, which breaks the deck's
+# 45 nm spacing. The 78 nm pitch leaves 46 nm.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # LANE GRID
-# The lanes' M6 straps meet the M7 straps at every crossing. The cut pitch
-# keeps the V6 spacing that the deck wants.
+# The lanes' M6 pins meet the M7 straps at every crossing.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells cdr_lane -halo {0 0 0 0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
