@@ -361,3 +361,28 @@ Power grids
 - Top: rails on M1 and M2 in the west column and east strip, M7 straps every 10.8 um, and 1.6 um straps on M8 every 5.4 um and on M9 every 6.4 um. M8 and M9 carry no signals, so they can be dense. One M7 pair straddles the lanes' centre line (x = 92.88 um), and the lanes' M6 pins meet the M7 straps at every crossing.
 - V6 cuts stand 78 nm apart, both over the lanes and in the M2-to-M7 stacks of the strips, which leaves the 45 nm that the DRC deck wants between cuts. V8 cuts stand 114 nm apart.
 - Sign-off feeds the top at the bump sites of the integration notes: per rail a bump every 50 um in x and in y, with the VSS bumps half a pitch along the same column from the VDD bumps and one column over the lanes' centre line. Each 16 um pad feeds every M9 strap of its rail that lies wholly under it (two or three), at seven points 2.5 um apart along each.
+
+Sign-off loads each lane at the midpoints of its M6 pins, all on the lanes' centre line. In the first grid the nearest M7 straps stood 3.5 um and 7.3 um from that line, so each lane's 50 mA ran along the pins to them and then 21 to 28 um along M8 to the nearest M9. Trials with sign-off's layer resistances on the first grid's ``3_pdn.odb`` put 44 of the 54 mV in M6: with M6 at no resistance the drop fell to 10 mV. The M7 pair on the centre line and dense M8 and M9 took the lanes' own worst point to 5.5 mV. In a trial with the old M7 offset, the same M8 and M9 still read 1.9% on VDD.
+
+The worst point is now a clock buffer of the east strip at x = 181.5 um, next to the lanes' edge. The rails there run 8 to 9 um on M1 and M2 to the strip's first M7 pair. A further M7 pair at the strip's west edge read 0.98% in a trial on the same cells, and is not yet in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first grid
+     - this grid
+   * - static drop, VDD
+     - 7.77% (54.4 mV in ``u_lane0``)
+     - 1.52% (10.6 mV at x = 181.5 um)
+   * - static drop, VSS
+     - 6.06% (42.4 mV in ``u_lane7``)
+     - 1.32% (9.2 mV at x = 181.5 um)
+   * - V6 spacing markers
+     - 39,347, all in the strips' M2-to-M7 stacks
+     - 0
+   * - M4 spacing markers
+     - 16
+     - 16, inside the lanes
+
+The first grid's figures are from the top sign-off of the first full pass (see the run record "First full pass to GDS"). This grid's are from the top built with it to GDS (scan, tree, routing and ECO as in that pass) and signed off with ``--only ir,drc,grid``, at the same 286 mW workload, with the lanes at 35.2 mW each from the lane's own sign-off. The tree stage leaves the supply pins of its 18 do-not-touch clock buffers unconnected, which fails ``grid`` on the routed database, so ``ir`` and ``grid`` ran on a copy with those pins tied and the lane power given as ``macro_mw`` (``grid`` then passed). The M4 markers lie on the right-hand pins of the mirrored ``u_pattern/u_bank1/u_ram``, where a V4 landing stops 39 nm short of a pin wire, so they belong to the lane's routing.
