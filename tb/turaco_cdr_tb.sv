@@ -220,6 +220,9 @@ module turaco_cdr_tb;
     bit          disturbed [LANES][HISTORY];
 
     longint      inject_at [LANES];            // symbol index to replace, -1 for none
+    int          alternate_valid [LANES];      // 1 or 2: every other word invalid, odd or even edges
+    int          twin_of [LANES];              // lane whose words this lane repeats, -1 for none
+    int          twin_mismatches = 0;
     int          inject_left [LANES];          // symbols still to replace from inject_at on
     logic [1:0]  inject_mask [LANES];
     longint      injected_bits [LANES];
@@ -400,6 +403,8 @@ module turaco_cdr_tb;
     bit     tally_overflow [LANES][3];
     longint tally_log [LANES][3][TALLY_LOG];
     longint valid_words [LANES];
+    int     unlocked_run [LANES];              // valid words in a row without lock
+    int     phase_misses = 0;
     longint lock_drops [LANES];
 
     function automatic void tally_add(int lane, int kind, int amount);
@@ -571,6 +576,10 @@ module turaco_cdr_tb;
     endfunction
 
     // RESET WATCH
+    bit     valid_pair_since_reset [LANES];    // two valid words in a row were driven after the core reset
+    bit     valid_driven [LANES];
+    bit     core_reset_held = 1'b0;            // the last core reset was long enough to act
+    real    reset_fell_at = 0.0;
     longint core_reset_start = -1;
     longint core_reset_end = 0;
     bit     core_in_reset = 1'b1;
@@ -578,13 +587,17 @@ module turaco_cdr_tb;
     always @(negedge rst_n) begin
         core_reset_start = cycle;
         core_in_reset = 1'b1;
+        reset_fell_at = $realtime;
     end
 
     // The core reset clears every counter, so the model's tallies restart with it.
     always @(posedge rst_n) begin
         core_reset_end = cycle;
         core_in_reset = 1'b0;
+        core_reset_held = ($realtime - reset_fell_at >= 10.0);
         tally_clear();
+        for (int lane = 0; lane < LANES; lane++)
+            valid_pair_since_reset[lane] = 1'b0;
     end
 
     // LOCK EVENTS
@@ -657,6 +670,17 @@ module turaco_cdr_tb;
                 errored_locked_words[lane]++;
             if (out_valid[lane])
                 valid_words[lane]++;
+
+            // An unlocked loop keeps its phase within 0.75 UI, once a lock lost at up to 2 UI has wrapped back.
+            if (out_lock[lane])
+                unlocked_run[lane] = 0;
+            else if (out_valid[lane])
+                unlocked_run[lane]++;
+            if (unlocked_run[lane] >= 24 && (out_phase[lane] > 48 || out_phase[lane] < -48) && phase_misses < 4) begin
+                fail($sformatf("lane %0d: rx_phase %0d/64 UI while unlocked for %0d words", lane, out_phase[lane],
+                               unlocked_run[lane]));
+                phase_misses++;
+            end
             if (out_valid[lane] && out_lock[lane]) begin
                 tally_add(lane, 0, 1);
                 tally_add(lane, 1, popcount16(out_err[lane]));
@@ -682,6 +706,26 @@ module turaco_cdr_tb;
             if (rx_trig !== 1'b0)
                 fail("rx_trig is not 0 during a core reset");
         end
+
+        // no valid word out of a lane before two valid words in a row went in after the reset
+        if (!core_in_reset && core_reset_held)
+            for (int lane = 0; lane < LANES; lane++)
+                if (!valid_pair_since_reset[lane] && (rx_valid[lane] !== 1'b0 || rx_lock[lane] !== 1'b0))
+                    fail($sformatf("lane %0d: rx_valid %b rx_lock %b after the core reset, before two valid words in a row",
+                                   lane, rx_valid[lane], rx_lock[lane]));
+
+        // twin lanes see the same words, so every output must match
+        for (int lane = 0; lane < LANES; lane++)
+            if (twin_of[lane] >= 0 && !core_in_reset && twin_mismatches < 4) begin
+                int other = twin_of[lane];
+                if (out_valid[lane] != out_valid[other] || out_lock[lane] != out_lock[other] || out_phase[lane] != out_phase[other]
+                    || (out_valid[other] && (out_dec[lane] != out_dec[other] || out_err[lane] != out_err[other]))) begin
+                    fail($sformatf("lane %0d differs from lane %0d on the same words: valid %b %b lock %b %b dec %h %h phase %0d %0d",
+                                   lane, other, out_valid[lane], out_valid[other], out_lock[lane], out_lock[other],
+                                   out_dec[lane], out_dec[other], out_phase[lane], out_phase[other]));
+                    twin_mismatches++;
+                end
+            end
 
         begin
             bit any;
@@ -720,7 +764,10 @@ module turaco_cdr_tb;
         for (int lane = 0; lane < LANES; lane++) begin
             logic [47:0] word;
             bit valid;
-            if (source[lane] == SOURCE_FILE) begin
+            if (twin_of[lane] >= 0 && twin_of[lane] < lane) begin
+                word = adc_data[48 * twin_of[lane] +: 48];
+                valid = adc_valid[twin_of[lane]];
+            end else if (source[lane] == SOURCE_FILE) begin
                 if (file_line >= 0 && file_line < file_lines) begin
                     word = file_words[file_line][47:0];
                     valid = file_words[file_line][48];
@@ -736,12 +783,17 @@ module turaco_cdr_tb;
                     first_edge[lane] = at_edge;
                 word = next_word(lane, at_edge);
                 valid = valid_on[lane] && at_edge != gap_edge[lane];
+                if (alternate_valid[lane] != 0 && at_edge % 2 == alternate_valid[lane] - 1)
+                    valid = 1'b0;
             end else begin
                 word = '0;
                 valid = 1'b0;
             end
             adc_data[48 * lane +: 48] = word;
             adc_valid[lane] = valid;
+            if (valid && valid_driven[lane] && rst_n)
+                valid_pair_since_reset[lane] = 1'b1;
+            valid_driven[lane] = valid;
             if (record_history) begin
                 word_at_edge[lane][int'(at_edge % HISTORY)] = word;
                 valid_at_edge[lane][int'(at_edge % HISTORY)] = valid;
@@ -968,6 +1020,8 @@ module turaco_cdr_tb;
         user_position[lane] = 0;
         inject_at[lane] = -1;
         override_edge[lane] = -1;
+        alternate_valid[lane] = 0;
+        twin_of[lane] = -1;
     endfunction
 
     function automatic void inject(int lane, logic [1:0] mask);
@@ -1032,6 +1086,9 @@ module turaco_cdr_tb;
             out_lock[lane] = 1'b0;
             inject_left[lane] = 0;
             valid_words[lane] = 0;
+            unlocked_run[lane] = 0;
+            valid_pair_since_reset[lane] = 1'b0;
+            valid_driven[lane] = 1'b0;
         end
         for (int i = 0; i < 4; i++)
             error_seen[i] = 1'b0;
@@ -1055,6 +1112,7 @@ module turaco_cdr_tb;
             "pattern":   watchdog_us = 600.0;
             "capture":   watchdog_us = 600.0;
             "model":     watchdog_us = 900.0;
+            "registers": watchdog_us = 400.0;
             default:     watchdog_us = 150.0;
         endcase
         run_test();

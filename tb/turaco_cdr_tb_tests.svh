@@ -185,6 +185,14 @@
         settle(8'hFF);
         wait_cycles(100);
 
+        // a LANE_CTRL write that changes neither pattern nor restart leaves the checker alone
+        written = cycle;
+        set_checkers(8'h55, 0);
+        set_checkers(8'hAA, 1);
+        for (int lane = 0; lane < LANES; lane++)
+            if (lock_fall[lane] >= written)
+                fail($sformatf("lane %0d lost lock on a LANE_CTRL write of its own pattern", lane));
+
         // lock times from a restart
         measure_relock(0, 32'h11, 33, 34, "PRBS13Q lock");
         measure_relock(1, 32'h13, 34, 35, "PRBS31Q lock");
@@ -244,11 +252,13 @@
         if (lock_rise[5] > lock_fall[5])
             fail("lane 5 locked with the wrong pattern selected");
         set_checkers(8'h20, 1);
+        wait_lock(8'hFF, 3000, "relock after a pattern change");
         written = cycle;
-        write_reg(lane_address(6, PAT_LEN), 512);
-        if (lock_fall[6] < written)
-            fail("lane 6 kept its lock after a PAT_LEN write");
-        wait_lock(8'h60, 3000, "relock after mode changes");
+        write_reg(lane_address(BROADCAST, PAT_LEN), 512);
+        for (int lane = 0; lane < LANES; lane++)
+            if (lock_fall[lane] < written)
+                fail($sformatf("lane %0d kept its lock after a PAT_LEN write", lane));
+        wait_lock(8'hFF, 3000, "relock after a PAT_LEN write");
 
         // disable a lane that reports errors
         fork
@@ -323,6 +333,14 @@
     task automatic test_dead();
         int levels [4] = '{-3, -1, 1, 3};
         longint gap;
+        int unlocked_words [LANES];
+        int first_lock [LANES];
+        int last_step [LANES];
+        int search_phase [LANES];
+        int held_words [LANES];
+        bit dropped [LANES];
+        bit searched [LANES];
+        int hold_left = -1;
 
         power_up();
         for (int lane = 0; lane < LANES; lane++) begin
@@ -340,6 +358,27 @@
         end
         for (int lane = 0; lane < LANES; lane++)
             expect_reg(lane_address(lane, STATUS), 0, 32'h4, "dead lane lock bit");
+
+        // first words after a reset
+        // With every other word invalid no output word is valid, also right after the reset. In the last pass
+        // every lane repeats the words of lane 0 from inside the reset on, so all outputs must match.
+        for (int pass = 0; pass < 3; pass++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                source_setup(lane, SOURCE_PRBS13, 0.0);
+                alternate_valid[lane] = (pass < 2) ? 1 + pass : 0;
+            end
+            rst_n = 1'b0;
+            if (pass == 2)
+                for (int lane = 1; lane < LANES; lane++)
+                    twin_of[lane] = 0;
+            #(2.0 * reg_period);
+            rst_n = 1'b1;
+            wait_cycles(60);
+            if (pass < 2 && rx_valid != 8'h00)
+                fail($sformatf("rx_valid %b with every other word invalid", rx_valid));
+        end
+        for (int lane = 0; lane < LANES; lane++)
+            twin_of[lane] = -1;
 
         // main tap at half amplitude
         set_valid(8'hFF, 1'b0);
@@ -363,17 +402,85 @@
         wait_cycles(400);
 
         // sampling phase across one UI
+        // Lanes 0 to 2 sit outside the plain loop's range and lock after a search for the eye. Lane 4 repeats
+        // the words of lane 0, so that any difference between the two searches shows at the ports.
         set_valid(8'hFF, 1'b0);
         reset_core(2.0 * reg_period);
         wait_cycles(40);
         for (int lane = 0; lane < LANES; lane++) begin
-            source_setup(lane, SOURCE_PRBS13, 0.125 * lane);
-            track_on[lane] = 1'b1;
+            source_setup(lane, SOURCE_PRBS13, (lane == 4) ? 0.5 : 0.125 * ((lane + 4) % 8));
+            track_on[lane] = (lane != 4);
+            unlocked_words[lane] = 0;
+            first_lock[lane] = -1;
+            last_step[lane] = -1;
+            search_phase[lane] = 0;
+            held_words[lane] = 0;
+            dropped[lane] = 1'b0;
         end
-        wait_lock(8'hFF, 8000, "sampling phase 0 to 7/8 UI");
-        for (int lane = 0; lane < LANES; lane++)
-            if (!rx_lock[lane])
-                fail($sformatf("lane %0d does not lock at a sampling phase of %0.3f UI", lane, 0.125 * lane));
+        twin_of[4] = 0;
+        for (int c = 0; c < 8000 + 1500; c++) begin
+            @(negedge clk);
+            for (int lane = 0; lane < LANES; lane++)
+                if (first_lock[lane] < 0) begin
+                    if (rx_lock[lane])
+                        first_lock[lane] = unlocked_words[lane];
+                    else if (rx_valid[lane])
+                        unlocked_words[lane]++;
+                    // The search holds the phase and steps it once a dwell of 256 words, so past the entry
+                    // (2,048 words and the pipeline) rx_phase moves only at those steps.
+                    if (!rx_lock[lane] && $signed(rx_phase[8 * lane +: 8]) != search_phase[lane]) begin
+                        if (unlocked_words[lane] > 2048 + 12) begin
+                            if (last_step[lane] >= 0 && (unlocked_words[lane] - last_step[lane] < 255
+                                                         || unlocked_words[lane] - last_step[lane] > 257))
+                                fail($sformatf("lane %0d: search steps %0d valid words apart, the dwell is 256", lane,
+                                               unlocked_words[lane] - last_step[lane]));
+                            last_step[lane] = unlocked_words[lane];
+                        end
+                        search_phase[lane] = $signed(rx_phase[8 * lane +: 8]);
+                    end
+                end else if (!dropped[lane]) begin
+                    if (!rx_lock[lane])
+                        dropped[lane] = 1'b1;
+                    else if (rx_valid[lane])
+                        held_words[lane]++;
+                end
+            // Measuring takes 768 words after the lock, so the lanes are held well past that.
+            if (rx_lock == 8'hFF && hold_left < 0)
+                hold_left = 1500;
+            if (hold_left == 0)
+                break;
+            if (hold_left > 0)
+                hold_left--;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            string how;
+            searched[lane] = (first_lock[lane] > 2048);
+            how = searched[lane] ? "after a search" : "without a search";
+            if (dropped[lane])
+                how = {how, " and lost it"};
+            note($sformatf("lane %0d at %0.3f UI locked after %0d valid words %s, held for %0d words", lane,
+                           phase_offset[lane], first_lock[lane], how, held_words[lane]));
+            if (first_lock[lane] < 0)
+                fail($sformatf("lane %0d does not lock at a sampling phase of %0.3f UI", lane, phase_offset[lane]));
+        end
+
+        // A searched lane tracks with the offset on once it has measured, the others with it off.
+        // The plan's model shows searched lanes dropping lock once or twice, so only the others must keep it.
+        for (int lane = 0; lane < LANES; lane++) begin
+            logic [31:0] expected = searched[lane] ? 32'h200 : 32'h0;
+            logic [31:0] mask = 32'hFFFFFF80;
+            if (searched[lane] && held_words[lane] < 800) begin
+                note($sformatf("lane %0d lost lock while measuring", lane));
+                continue;
+            end
+            if (!dropped[lane]) begin
+                expected |= 32'h6;
+                mask |= 32'h7;
+            end else if (!searched[lane]) begin
+                fail($sformatf("lane %0d lost lock after a plain lock", lane));
+            end
+            expect_reg(lane_address(lane, STATUS), expected, mask, $sformatf("lane %0d acquisition state", lane));
+        end
         wait_cycles(200);
 
         // one invalid word
@@ -468,23 +575,25 @@
         power_up();
         for (int w = 0; w < 512; w++)
             user_pattern[w] = {$urandom, $urandom};
-        user_words = 4;
-        load_pattern(BROADCAST, 4);
-        write_reg(lane_address(BROADCAST, PAT_LEN), 4);
+        user_words = 138;
+        slow_clock(1'b1);
+        load_pattern(BROADCAST, 138);
+        slow_clock(1'b0);
+        write_reg(lane_address(BROADCAST, PAT_LEN), 138);
         for (int lane = 0; lane < LANES; lane++) begin
-            source_setup(lane, (lane < 4) ? SOURCE_PRBS13 : SOURCE_USER, 0.01 * lane);
+            source_setup(lane, (lane < 4) ? SOURCE_USER : SOURCE_PRBS13, 0.01 * lane);
             user_position[lane] = 8 * lane;
-            checker_mode[lane] = (lane < 4) ? 0 : 2;
+            checker_mode[lane] = (lane < 4) ? 2 : 0;
             track_on[lane] = 1'b1;
         end
-        set_checkers(8'hF0, 2);
+        set_checkers(8'h0F, 2);
         wait_lock(8'hFF, 8000, "trigger");
         settle(8'hFF);
         wait_cycles(100);
         trigger_check_on = 1'b1;
 
-        trigger_latency(0, worst_prbs);
-        trigger_latency(4, worst_user);
+        trigger_latency(4, worst_prbs);
+        trigger_latency(0, worst_user);
         trigger_check_on = 1'b0;
         write_reg(lane_address(TOP, TRIG_CTRL), 32'h000F00FF);
         trigger_mask = 8'hFF;
@@ -824,46 +933,109 @@
 
     logic [63:0] captured [512];
 
+    function automatic void check_captured(int lane, longint at_edge, int address, logic [63:0] word, string what);
+        if (word_at_edge[lane][int'(at_edge % HISTORY)] != word[47:0]
+            || dec_at_edge[lane][int'((at_edge + 1) % HISTORY)] != word[63:48])
+            fail($sformatf("%s: lane %0d sample buffer word %0d holds %h, not the cycle %0d edges after word 0",
+                           what, lane, address, word, address));
+    endfunction
+
+    // The core reset clears the write pointer, so the first capture after it starts at word 0 in every lane.
+    task automatic first_captures();
+        logic [31:0] data, low, high;
+        logic [8:0] stop [LANES];
+        logic [63:0] word;
+        longint armed, forced, done_at, start;
+        int spots [6] = '{8, 16, 32, 64, 128, 256};
+
+        armed = cycle;
+        write_reg(lane_address(BROADCAST, CAP_CTRL), (64 << 16) | 1);
+        wait_cycles(100);
+        forced = cycle;
+        write_reg(lane_address(BROADCAST, CAP_CTRL), (64 << 16) | 2);
+        wait_cycles(80);
+        done_at = cycle;
+        pause_sources();
+        for (int lane = 0; lane < LANES; lane++) begin
+            read_reg(lane_address(lane, CAP_STATUS), data);
+            stop[lane] = data[8:0];
+            if (!data[16])
+                fail($sformatf("lane %0d: the first capture is not done", lane));
+            if (stop[lane] != stop[0])
+                fail($sformatf("lane %0d stopped at word %0d and lane 0 at word %0d after one broadcast capture",
+                               lane, stop[lane], stop[0]));
+            set_window(lane, MEM_SAMPLES, 0, 0);
+            start = -1;
+            for (int w = 0; w < 8; w++) begin
+                read_reg(lane_address(lane, WIN_DATA), low);
+                read_reg(lane_address(lane, WIN_DATA), high);
+                word = {high, low};
+                if (w == 0) begin
+                    start = find_edge(lane, word[47:0], done_at);
+                    if (start < armed || start > forced) begin
+                        fail($sformatf("lane %0d: word 0 of the first capture is not an ADC word from after the arm", lane));
+                        break;
+                    end
+                end
+                check_captured(lane, start + w, w, word, "first capture");
+            end
+            if (start < armed || start > forced)
+                continue;
+            if (start + stop[lane] - 1 < forced + 64 || start + stop[lane] - 1 > forced + 64 + 64)
+                fail($sformatf("lane %0d: the first capture stopped at word %0d, %0d edges after the force request",
+                               lane, stop[lane], start + stop[lane] - 1 - forced));
+            foreach (spots[i])
+                if (spots[i] < stop[lane] - 2) begin
+                    read_memory_word(lane, MEM_SAMPLES, spots[i], word);
+                    check_captured(lane, start + spots[i], spots[i], word, "first capture");
+                end
+            for (int w = stop[lane] - 2; w < stop[lane]; w++) begin
+                read_memory_word(lane, MEM_SAMPLES, w, word);
+                check_captured(lane, start + w, w, word, "first capture");
+            end
+        end
+        resume_sources("capture");
+    endtask
+
     task automatic test_capture();
         logic [31:0] data;
         logic [8:0] stop;
         longint first, last, oldest, trigger_at, done_at;
         int depth, dec_mismatches;
+        int lane = 0;
 
         power_up();
-        for (int lane = 0; lane < LANES; lane++)
-            source_setup(lane, SOURCE_PRBS13, 0.01 * lane);
-        wait_lock(8'hFF, 8000, "capture");
+        for (int n = 0; n < LANES; n++)
+            source_setup(n, SOURCE_PRBS13, 0.01 * n);
+        write_reg(lane_address(TOP, TRIG_CTRL), 32'h000F0000);
+        first_captures();
         settle(8'hFF);
 
         // forced trigger, with every lane out of the trigger mask
-        write_reg(lane_address(TOP, TRIG_CTRL), 32'h000F0000);
-        write_reg(lane_address(3, CAP_CTRL), (256 << 16) | 1);
-        expect_reg(lane_address(3, STATUS), 32'h8, 32'h38, "armed capture");
-        set_window(3, MEM_SAMPLES, 10, 0);
-        read_reg(lane_address(3, WIN_DATA), data);
-        if (find_low_half(3, data) < 0)
-            fail("a sample buffer read during the capture returns no recent ADC word");
+        write_reg(lane_address(lane, CAP_CTRL), (256 << 16) | 1);
+        expect_reg(lane_address(lane, STATUS), 32'h8, 32'h38, "armed capture");
         wait_cycles(600);
+        set_window(lane, MEM_SAMPLES, 10, 0);
+        read_reg(lane_address(lane, WIN_DATA), data);
+        if (find_low_half(lane, data) < 0)
+            fail("a sample buffer read during the capture returns no recent ADC word");
         first = cycle;
-        write_reg(lane_address(3, CAP_CTRL), (256 << 16) | 2);
+        write_reg(lane_address(lane, CAP_CTRL), (256 << 16) | 2);
         last = cycle;
-        wait_capture(3, stop);
+        wait_capture(lane, stop);
         done_at = cycle;
-        record_history = 1'b0;
-        expect_reg(lane_address(3, STATUS), 32'h30, 32'h30, "capture triggered and done");
+        expect_reg(lane_address(lane, STATUS), 32'h30, 32'h30, "capture triggered and done");
 
-        slow_clock(1'b1);
-        set_window(3, MEM_SAMPLES, stop, 0);
+        pause_sources();
+        set_window(lane, MEM_SAMPLES, stop, 0);
         for (int w = 0; w < 512; w++) begin
             logic [31:0] low, high;
-            read_reg(lane_address(3, WIN_DATA), low);
-            read_reg(lane_address(3, WIN_DATA), high);
+            read_reg(lane_address(lane, WIN_DATA), low);
+            read_reg(lane_address(lane, WIN_DATA), high);
             captured[w] = {high, low};
         end
-        slow_clock(1'b0);
 
-        oldest = find_edge(3, captured[0][47:0], done_at);
+        oldest = find_edge(lane, captured[0][47:0], done_at);
         depth = 0;
         dec_mismatches = 0;
         if (oldest < 0) begin
@@ -871,9 +1043,9 @@
         end else begin
             for (int w = 0; w < 512; w++) begin
                 int slot = int'((oldest + w) % HISTORY);
-                if (word_at_edge[3][slot] != captured[w][47:0])
+                if (word_at_edge[lane][slot] != captured[w][47:0])
                     break;
-                if (dec_at_edge[3][int'((oldest + w + 1) % HISTORY)] != captured[w][63:48])
+                if (dec_at_edge[lane][int'((oldest + w + 1) % HISTORY)] != captured[w][63:48])
                     dec_mismatches++;
                 depth++;
             end
@@ -886,18 +1058,18 @@
                                oldest + 511 - first));
         end
         $display("FIGURE capture_depth_cycles %0d", depth);
-        record_history = 1'b1;
+        resume_sources("capture after the readout");
 
         // trigger by a bit error, with a second one ignored
         write_reg(lane_address(TOP, TRIG_CTRL), 32'h000F0002);
-        write_reg(lane_address(3, CAP_CTRL), (100 << 16) | 1);
-        expect_reg(lane_address(3, STATUS), 32'h8, 32'h38, "re-armed capture");
+        write_reg(lane_address(lane, CAP_CTRL), (100 << 16) | 1);
+        expect_reg(lane_address(lane, STATUS), 32'h8, 32'h38, "re-armed capture");
         wait_cycles(600);
         trigger_rises.delete();
         inject(1, 2'b01);
         wait_cycles(40);
         inject(1, 2'b01);
-        wait_capture(3, stop);
+        wait_capture(lane, stop);
         done_at = cycle;
         if (trigger_rises.size() < 1) begin
             fail("the injected error gave no trigger");
@@ -908,23 +1080,23 @@
         begin
             logic [63:0] newest_word, oldest_word;
             longint newest;
-            read_memory_word(3, MEM_SAMPLES, (stop + 511) % 512, newest_word);
-            read_memory_word(3, MEM_SAMPLES, stop, oldest_word);
-            newest = find_edge(3, newest_word[47:0], done_at);
+            read_memory_word(lane, MEM_SAMPLES, (stop + 511) % 512, newest_word);
+            read_memory_word(lane, MEM_SAMPLES, stop, oldest_word);
+            newest = find_edge(lane, newest_word[47:0], done_at);
             if (newest < 0)
                 fail("the newest captured word is not a recent ADC word");
             else begin
                 note($sformatf("the newest captured word is %0d edges after rx_trig", newest - trigger_at));
                 if (newest - trigger_at < 98 || newest - trigger_at > 102)
                     fail($sformatf("the capture ran %0d words past the trigger, post_count is 100", newest - trigger_at));
-                if (word_at_edge[3][int'((newest - 511) % HISTORY)] != oldest_word[47:0])
+                if (word_at_edge[lane][int'((newest - 511) % HISTORY)] != oldest_word[47:0])
                     fail("the oldest word is not 511 cycles before the newest");
             end
         end
         record_history = 1'b1;
-        write_reg(lane_address(3, CAP_CTRL), (100 << 16) | 1);
-        expect_reg(lane_address(3, STATUS), 32'h8, 32'h38, "re-arm clears triggered and done");
-        expect_reg(lane_address(3, CAP_STATUS), 0, 32'h10000, "re-arm clears done");
+        write_reg(lane_address(lane, CAP_CTRL), (100 << 16) | 1);
+        expect_reg(lane_address(lane, STATUS), 32'h8, 32'h38, "re-arm clears triggered and done");
+        expect_reg(lane_address(lane, CAP_STATUS), 0, 32'h10000, "re-arm clears done");
     endtask
 
     function automatic int find_low_half(int lane, logic [31:0] half);
@@ -1026,32 +1198,64 @@
     endtask
 
     // ERROR LOG
-    longint logged_cycle [$];
-    logic [15:0] logged_error [$];
+    longint logged_cycle [LANES][$];
+    logic [15:0] logged_error [LANES][$];
     bit log_watch = 1'b0;
 
     always @(negedge clk)
-        if (log_watch && rx_valid[5] && rx_lock[5] && rx_err[16 * 5 +: 16] != 0) begin
-            logged_cycle.push_back(cycle);
-            logged_error.push_back(rx_err[16 * 5 +: 16]);
+        if (log_watch)
+            for (int lane = 0; lane < LANES; lane++)
+                if (rx_valid[lane] && rx_lock[lane] && rx_err[16 * lane +: 16] != 0) begin
+                    logged_cycle[lane].push_back(cycle);
+                    logged_error[lane].push_back(rx_err[16 * lane +: 16]);
+                end
+
+    function automatic void log_forget();
+        for (int lane = 0; lane < LANES; lane++) begin
+            logged_cycle[lane].delete();
+            logged_error[lane].delete();
         end
+    endfunction
 
     task automatic errored_words(input int count, input int spacing);
         for (int i = 0; i < count; i++) begin
-            inject(5, random_mask());
+            for (int lane = 0; lane < LANES; lane++)
+                inject(lane, random_mask());
             wait_cycles(spacing);
         end
         wait_cycles(30);
     endtask
 
-    task automatic check_entry(input int index, input int queued, input longint base, input string what);
+    task automatic check_entry(input int lane, input int index, input int queued, input longint base, input string what);
         logic [63:0] entry;
-        read_memory_word(5, MEM_LOG, index, entry);
-        if (entry[63:48] != logged_error[queued])
-            fail($sformatf("%s: log entry %0d holds rx_err %h, the ports showed %h", what, index, entry[63:48], logged_error[queued]));
-        if (logged_cycle[queued] - longint'(entry[47:0]) != base)
-            fail($sformatf("%s: log entry %0d time stamp %0d is %0d cycles off", what, index, entry[47:0],
-                           logged_cycle[queued] - longint'(entry[47:0]) - base));
+        read_memory_word(lane, MEM_LOG, index, entry);
+        if (entry[63:48] != logged_error[lane][queued])
+            fail($sformatf("%s: lane %0d log entry %0d holds rx_err %h, the ports showed %h", what, lane, index, entry[63:48],
+                           logged_error[lane][queued]));
+        if (logged_cycle[lane][queued] - longint'(entry[47:0]) != base)
+            fail($sformatf("%s: lane %0d log entry %0d time stamp %0d is %0d cycles off", what, lane, index, entry[47:0],
+                           logged_cycle[lane][queued] - longint'(entry[47:0]) - base));
+    endtask
+
+    // Memory reads need no traffic, so the sources stand still and the checkers are restarted afterwards.
+    task automatic pause_sources();
+        @(negedge clk);
+        for (int lane = 0; lane < LANES; lane++)
+            source_run[lane] = 1'b0;
+        record_history = 1'b0;
+        wait_cycles(24);
+        slow_clock(1'b1);
+    endtask
+
+    task automatic resume_sources(input string what);
+        slow_clock(1'b0);
+        restart_checkers(8'hFF);
+        tracker_reset();
+        @(negedge clk);
+        for (int lane = 0; lane < LANES; lane++)
+            source_run[lane] = 1'b1;
+        record_history = 1'b1;
+        wait_lock(8'hFF, 3000, what);
     endtask
 
     task automatic test_log();
@@ -1062,70 +1266,86 @@
         power_up();
         for (int lane = 0; lane < LANES; lane++)
             source_setup(lane, SOURCE_PRBS13, 0.01 * lane);
-        write_reg(lane_address(5, LOCK_CTRL), 32 | (255 << 8) | (256 << 16));
+        write_reg(lane_address(BROADCAST, LOCK_CTRL), 32 | (255 << 8) | (256 << 16));
         wait_lock(8'hFF, 8000, "log");
         settle(8'hFF);
 
-        // a few entries
-        write_reg(lane_address(5, LOG_CTRL), 32'h1);
-        logged_cycle.delete();
-        logged_error.delete();
+        // a few entries in every lane
+        write_reg(lane_address(BROADCAST, LOG_CTRL), 32'h1);
+        log_forget();
         log_watch = 1'b1;
         errored_words(10, 8);
-        set_window(5, MEM_LOG, 0, 0);
-        read_reg(lane_address(5, WIN_DATA), data);
-        if (data != 0)
-            fail($sformatf("a log read during logging returned %h, not 0", data));
+        for (int lane = 0; lane < LANES; lane++) begin
+            set_window(lane, MEM_LOG, 0, 0);
+            read_reg(lane_address(lane, WIN_DATA), data);
+            if (data != 0)
+                fail($sformatf("lane %0d: a log read during logging returned %h, not 0", lane, data));
+        end
         log_watch = 1'b0;
-        write_reg(lane_address(5, LOG_CTRL), 32'h0);
-        expect_reg(lane_address(5, LOG_STATUS), logged_cycle.size() | (logged_cycle.size() << 16), 32'h7F01FF, "log status");
-        if (logged_cycle.size() != 10)
-            fail($sformatf("%0d errored words reached the ports for 10 injected", logged_cycle.size()));
-        read_memory_word(5, MEM_LOG, 0, entry);
-        base = logged_cycle[0] - longint'(entry[47:0]);
+        write_reg(lane_address(BROADCAST, LOG_CTRL), 32'h0);
+        pause_sources();
+        read_memory_word(0, MEM_LOG, 0, entry);
+        base = logged_cycle[0][0] - longint'(entry[47:0]);
         note($sformatf("log time stamps run %0d cycles behind the bench count, the core reset ended at %0d", base, core_reset_end));
         if (base < core_reset_end - 4 || base > core_reset_end + 24)
             fail($sformatf("log time stamp %0d does not count from the core reset", entry[47:0]));
-        for (int i = 0; i < 10 && i < logged_cycle.size(); i++)
-            check_entry(i, i, base, "first entries");
+        for (int lane = 0; lane < LANES; lane++) begin
+            expect_reg(lane_address(lane, LOG_STATUS), logged_cycle[lane].size() | (logged_cycle[lane].size() << 16),
+                       32'hFFFFFFFF, $sformatf("lane %0d log status", lane));
+            if (logged_cycle[lane].size() != 10)
+                fail($sformatf("lane %0d: %0d errored words reached the ports for 10 injected", lane, logged_cycle[lane].size()));
+            for (int i = 0; i < 10 && i < logged_cycle[lane].size(); i++)
+                check_entry(lane, i, i, base, "first entries");
+        end
+        resume_sources("log after the first entries");
 
         // stop when full
-        write_reg(lane_address(5, LOG_CTRL), 32'h4);
-        expect_reg(lane_address(5, LOG_STATUS), 0, 32'h1FF, "log after clear");
-        write_reg(lane_address(5, LOG_CTRL), 32'h1);
-        logged_cycle.delete();
-        logged_error.delete();
+        write_reg(lane_address(BROADCAST, LOG_CTRL), 32'h4);
+        write_reg(lane_address(BROADCAST, LOG_CTRL), 32'h1);
+        log_forget();
         log_watch = 1'b1;
         errored_words(140, 3);
         log_watch = 1'b0;
-        write_reg(lane_address(5, LOG_CTRL), 32'h0);
-        expect_reg(lane_address(5, LOG_STATUS), 128 | (1 << 8), 32'h1FF, "full log");
-        expect_reg(lane_address(5, STATUS), 32'h40, 32'h40, "log full flag");
-        if (logged_cycle.size() < 129)
-            fail($sformatf("only %0d errored words for the full log", logged_cycle.size()));
-        else begin
-            check_entry(0, 0, base, "full log");
-            check_entry(1, 1, base, "full log");
-            check_entry(126, 126, base, "full log");
-            check_entry(127, 127, base, "full log");
+        write_reg(lane_address(BROADCAST, LOG_CTRL), 32'h0);
+        pause_sources();
+        for (int lane = 0; lane < LANES; lane++) begin
+            expect_reg(lane_address(lane, LOG_STATUS), 128 | (1 << 8), 32'hFFFFFFFF, $sformatf("lane %0d full log", lane));
+            expect_reg(lane_address(lane, STATUS), 32'h40, 32'h40, $sformatf("lane %0d log full flag", lane));
+            if (logged_cycle[lane].size() < 129)
+                fail($sformatf("lane %0d: only %0d errored words for the full log", lane, logged_cycle[lane].size()));
+            else begin
+                check_entry(lane, 0, 0, base, "full log");
+                check_entry(lane, 1, 1, base, "full log");
+                check_entry(lane, 126, 126, base, "full log");
+                check_entry(lane, 127, 127, base, "full log");
+            end
         end
+        resume_sources("log after the full log");
 
         // wrap
-        write_reg(lane_address(5, LOG_CTRL), 32'h4);
-        write_reg(lane_address(5, LOG_CTRL), 32'h3);
-        logged_cycle.delete();
-        logged_error.delete();
+        write_reg(lane_address(BROADCAST, LOG_CTRL), 32'h4);
+        write_reg(lane_address(BROADCAST, LOG_CTRL), 32'h3);
+        log_forget();
         log_watch = 1'b1;
         errored_words(140, 3);
         log_watch = 1'b0;
-        write_reg(lane_address(5, LOG_CTRL), 32'h0);
-        if (logged_cycle.size() != 140)
-            fail($sformatf("%0d errored words for 140 injected", logged_cycle.size()));
-        else begin
-            expect_reg(lane_address(5, LOG_STATUS), 128 | (12 << 16), 32'h7F00FF, "wrapped log");
-            check_entry(11, 139, base, "wrapped log");
-            check_entry(12, 12, base, "wrapped log");
+        write_reg(lane_address(BROADCAST, LOG_CTRL), 32'h0);
+        pause_sources();
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (logged_cycle[lane].size() != 140)
+                fail($sformatf("lane %0d: %0d errored words for 140 injected", lane, logged_cycle[lane].size()));
+            else begin
+                expect_reg(lane_address(lane, LOG_STATUS), 128 | (12 << 16), 32'h7F00FF, $sformatf("lane %0d wrapped log", lane));
+                check_entry(lane, 11, 139, base, "wrapped log");
+                check_entry(lane, 12, 12, base, "wrapped log");
+            end
         end
+
+        // clear
+        write_reg(lane_address(BROADCAST, LOG_CTRL), 32'h4);
+        for (int lane = 0; lane < LANES; lane++)
+            expect_reg(lane_address(lane, LOG_STATUS), 0, 32'hFFFFFFFF, $sformatf("lane %0d log after clear", lane));
+        slow_clock(1'b0);
     endtask
 
     // REGISTERS AND READ LATENCIES
@@ -1133,6 +1353,7 @@
         logic [31:0] data;
         int taps;
         int register_latency, window_latency;
+        int pattern_lengths [4] = '{'h155, 'h0AA, 1, 512};
         logic [31:0] resets [19] = '{32'h1, 32'h0, 32'h01, 32'h44444, 32'h0, 32'h40, 32'h0, 32'h0, 32'h0,
                                      32'h0, 32'h01001020, 32'h0, 32'h01000000, 32'h0, 32'h0, 32'h0,
                                      32'h200, 32'h0, 32'h0};
@@ -1164,38 +1385,56 @@
         note($sformatf("LOOP_GAIN resets to %h", data));
         if (data[31:16] != 0)
             fail($sformatf("LOOP_GAIN reads %h", data));
-        expect_reg(lane_address(0, STATUS), 0, 32'h7F, "STATUS after reset");
+        for (int lane = 0; lane < LANES; lane++)
+            expect_reg(lane_address(lane, STATUS), 0, 32'hFFFFFFFF, $sformatf("lane %0d STATUS after reset", lane));
         if (taps < 4)
             expect_reg(lane_address(0, TAP_POST3), 0, 32'hFFFFFFFF, "missing tap");
 
-        // fields
-        write_reg(lane_address(6, LANE_CTRL), 32'hFFFFFFFF);
-        expect_reg(lane_address(6, LANE_CTRL), 32'h0F, 32'hFFFFFFFF, "LANE_CTRL fields");
-        write_reg(lane_address(6, LANE_CTRL), 32'h1);
-        write_reg(lane_address(6, LOOP_GAIN), 32'hFFFFA5C3);
-        expect_reg(lane_address(6, LOOP_GAIN), 32'hA5C3, 32'hFFFFFFFF, "LOOP_GAIN fields");
-        write_reg(lane_address(6, ADAPT_FREEZE), 32'hFFFFFFF5);
-        expect_reg(lane_address(6, ADAPT_FREEZE), 32'h15, 32'hFFFFFFFF, "ADAPT_FREEZE fields");
-        write_reg(lane_address(6, ADAPT_STEP), 32'hFFFB9A75);
-        expect_reg(lane_address(6, ADAPT_STEP), 32'hB9A75, 32'hFFFFFFFF, "ADAPT_STEP fields");
-        write_reg(lane_address(6, TAP_PRE), 32'hFFFFFF80);
-        expect_reg(lane_address(6, TAP_PRE), 32'h80, 32'hFFFFFFFF, "TAP_PRE fields");
-        write_reg(lane_address(6, TAP_H1), 32'h0000017F);
-        expect_reg(lane_address(6, TAP_H1), 32'h7F, 32'hFFFFFFFF, "TAP_H1 fields");
-        write_reg(lane_address(6, TAP_POST3), 32'h11);
-        expect_reg(lane_address(6, TAP_POST3), (taps >= 4) ? 32'h11 : 32'h0, 32'hFFFFFFFF, "TAP_POST3");
-        write_reg(lane_address(6, LOCK_CTRL), 32'h12345678);
-        expect_reg(lane_address(6, LOCK_CTRL), 32'h12345678, 32'hFFFFFFFF, "LOCK_CTRL fields");
-        write_reg(lane_address(6, CAP_CTRL), 32'hFFFE0000);
-        expect_reg(lane_address(6, CAP_CTRL), 32'h01FE0000, 32'hFFFFFFFE, "CAP_CTRL fields");
-        write_reg(lane_address(6, LOG_CTRL), 32'hFFFFFFFA);
-        expect_reg(lane_address(6, LOG_CTRL), 32'h2, 32'hFFFFFFFF, "LOG_CTRL fields");
-        write_reg(lane_address(6, PAT_LEN), 32'hFFFFF155);
-        expect_reg(lane_address(6, PAT_LEN), 32'h155, 32'hFFFFFFFF, "PAT_LEN fields");
-        write_reg(lane_address(6, WIN_ADDR), 32'hFFFFFFFF);
-        expect_reg(lane_address(6, WIN_ADDR), 32'h33FF, 32'hFFFFFFFF, "WIN_ADDR fields");
-        for (int index = 'h013; index < 'h1000; index = index * 2 + 1)
-            expect_reg(lane_address(6, index), 0, 32'hFFFFFFFF, "unused lane index");
+        // fields in every lane, each written with a pattern and its complement
+        for (int lane = 0; lane < LANES; lane++) begin
+            // LANE_CTRL comes last, because a disabled lane's taps take no writes.
+            int fields [13] = '{LOOP_GAIN, ADAPT_FREEZE, ADAPT_STEP, TAP_PRE, TAP_MAIN, TAP_POST2, TAP_POST3,
+                                TAP_H1, LOCK_CTRL, CAP_CTRL, LOG_CTRL, WIN_ADDR, LANE_CTRL};
+            logic [31:0] first [13] = '{32'hFFFFA5C3, 32'hFFFFFFF5, 32'hFFFB9A75, 32'hFFFFFFA5, 32'hFFFFFF5A,
+                                        32'h000001A5, 32'h0000015A, 32'h0000017F, 32'h12345678, 32'hFFFE0000,
+                                        32'hFFFFFFFA, 32'hFFFFFFFF, 32'hFFFFFFFF};
+            logic [31:0] first_read [13] = '{32'hA5C3, 32'h15, 32'hB9A75, 32'hA5, 32'h5A, 32'hA5, 32'h5A, 32'h7F,
+                                             32'h12345678, 32'h01FE0000, 32'h2, 32'h33FF, 32'h0F};
+            logic [31:0] second [13] = '{32'h00005A3C, 32'h0000000A, 32'h0004658A, 32'h0000005A,
+                                         32'h000000A5, 32'h0000005A, 32'h000000A5, 32'h00000080, 32'hEDCBA987,
+                                         32'h00010000, 32'h00000001, 32'h00000C00, 32'h00000014};
+            logic [31:0] second_read [13] = '{32'h5A3C, 32'h0A, 32'h4658A, 32'h5A, 32'hA5, 32'h5A, 32'hA5, 32'h80,
+                                              32'hEDCBA987, 32'h00010000, 32'h1, 32'h0, 32'h04};
+            slow_clock(1'b1);
+            for (int f = 0; f < 13; f++) begin
+                bit present = !((fields[f] == TAP_POST2 && taps < 3) || (fields[f] == TAP_POST3 && taps < 4));
+                // Each value is read twice, so a read that disturbs the register shows.
+                write_reg(lane_address(lane, fields[f]), first[f]);
+                for (int again = 0; again < 2; again++)
+                    expect_reg(lane_address(lane, fields[f]), present ? first_read[f] : 0,
+                               (fields[f] == CAP_CTRL) ? 32'hFFFFFFFE : 32'hFFFFFFFF,
+                               $sformatf("lane %0d fields of register %h", lane, fields[f]));
+                write_reg(lane_address(lane, fields[f]), second[f]);
+                for (int again = 0; again < 2; again++)
+                    expect_reg(lane_address(lane, fields[f]), present ? second_read[f] : 0,
+                               (fields[f] == CAP_CTRL) ? 32'hFFFFFFFE : 32'hFFFFFFFF,
+                               $sformatf("lane %0d fields of register %h", lane, fields[f]));
+            end
+            set_window(lane, MEM_LOG, 127, 0);
+            read_reg(lane_address(lane, WIN_DATA), data);
+            read_reg(lane_address(lane, WIN_DATA), data);
+            expect_reg(lane_address(lane, WIN_ADDR), MEM_LOG << 12, 32'hFFFFFFFF, $sformatf("lane %0d log window wrap", lane));
+            write_reg(lane_address(lane, LANE_CTRL), 32'h1);
+            write_reg(lane_address(lane, LOG_CTRL), 32'h0);
+            foreach (pattern_lengths[i]) begin
+                write_reg(lane_address(lane, PAT_LEN), 32'hFFFFF000 | pattern_lengths[i]);
+                expect_reg(lane_address(lane, PAT_LEN), pattern_lengths[i], 32'hFFFFFFFF,
+                           $sformatf("lane %0d PAT_LEN of %0d", lane, pattern_lengths[i]));
+            end
+            for (int index = 'h013; index < 'h1000; index = index * 2 + 1)
+                expect_reg(lane_address(lane, index), 0, 32'hFFFFFFFF, "unused lane index");
+            slow_clock(1'b0);
+        end
 
         // targets
         write_reg(lane_address(BROADCAST, LOCK_CTRL), 32'h00800810);
@@ -1212,14 +1451,41 @@
         expect_reg(lane_address(TOP, TRIG_CTRL), 32'h000F00FF, 32'hFFFFFFFF, "write to an unused target");
         write_reg(lane_address(TOP, TRIG_CTRL), 32'hFFFFFFFF);
         expect_reg(lane_address(TOP, TRIG_CTRL), 32'h001F01FF, 32'hFFFFFFFF, "TRIG_CTRL fields");
+        write_reg(lane_address(TOP, TRIG_CTRL), 32'h0);
+        expect_reg(lane_address(TOP, TRIG_CTRL), 32'h0, 32'hFFFFFFFF, "TRIG_CTRL fields");
         write_reg(lane_address(TOP, TRIG_CTRL), 32'h000F00FF);
         write_reg(lane_address(TOP, HIST_CTRL), 32'h0ABC08A5);
         expect_reg(lane_address(TOP, HIST_CTRL), 32'h0ABC08A5, 32'hFFFFFFFF, "HIST_CTRL fields");
+        write_reg(lane_address(TOP, HIST_CTRL), 32'h0543075A);
+        expect_reg(lane_address(TOP, HIST_CTRL), 32'h0543075A, 32'hFFFFFFFF, "HIST_CTRL fields");
+        write_reg(lane_address(TOP, HIST_CTRL), 32'h004406FF);
+        expect_reg(lane_address(TOP, HIST_CTRL), 32'h004406FF, 32'hFFFFFFFF, "HIST_CTRL RS symbol size 6");
         write_reg(lane_address(TOP, HIST_CTRL), 32'h004405FF);
         for (int index = 0; index < 'h40; index++)
             expect_reg(lane_address(TOP, COUNTERS + index), 0, 32'hFFFFFFFF, "counter after reset");
         for (int index = 0; index < 34; index++)
             expect_reg(lane_address(TOP, BINS + index), 0, 32'hFFFFFFFF, "bin after reset");
+
+        // every counter preset with a pattern and its complement, then cleared
+        slow_clock(1'b1);
+        for (int pass = 0; pass < 3; pass++) begin
+            for (int lane = 0; lane < LANES && pass < 2; lane++)
+                for (int kind = 0; kind < 3; kind++) begin
+                    logic [47:0] value = 48'hA5C3_96E1_5A3C ^ {lane[7:0], kind[7:0], 32'h0};
+                    if (pass == 1)
+                        value = ~value;
+                    write_reg(lane_address(TOP, COUNTERS + 8 * lane + 2 * kind + 1), {pass == 0, 15'h0, value[47:32]});
+                    write_reg(lane_address(TOP, COUNTERS + 8 * lane + 2 * kind), value[31:0]);
+                    tally[lane][kind] = longint'(value);
+                    tally_overflow[lane][kind] = (pass == 0);
+                end
+            if (pass == 2) begin
+                clear_counters();
+                tally_clear();
+            end
+            check_counters(8'hFF, (pass == 2) ? "clear after presets" : "presets in every counter");
+        end
+        slow_clock(1'b0);
 
         // window stepping
         set_window(4, MEM_PATTERN, 511, 0);
