@@ -6,7 +6,7 @@ Turaco-CDR sits between the ADCs in the west and the analysis and host logic in 
 Placement and pins
 ------------------
 
-- The block is a tall rectangle of 209.52 x 805.68 um. The ADC buses enter on the west edge, each lane's bus aligned with its lane. The lane outputs and ``rx_trig`` leave on the east edge. The register port, both resets and the scan ports are on the south edge.
+- The block is a tall rectangle of 209.52 x 822.96 um. The ADC buses enter on the west edge, each lane's bus aligned with its lane. The lane outputs and ``rx_trig`` leave on the east edge. The register port, both resets and the scan ports are on the south edge.
 - Signals use M1 to M7. M8 and M9 carry power only.
 
 Clocks and resets
@@ -27,7 +27,7 @@ Power
 -----
 
 - The static IR-drop limit of 2.5% per rail is shared out as 0.8% in the lane and 1.7% in the top.
-- The top's share holds only if the chip feeds both rails from bump sites about 50 um apart per rail on the M9 straps, with the VSS bumps half a pitch from the VDD bumps. We take this as the chip's bump map, and sign-off feeds the top there. The lane's own drop is 0.39% at its workload (lane sign-off run).
+- The top's share holds only if the chip feeds both rails from bump sites every 50 um in x and in y per rail, 16 um pads on the M9 straps, with the VSS bumps half a pitch along the same column from the VDD bumps and one column pair over the lanes' centre line (x = 92.88 um). We take this as the chip's bump map, and sign-off feeds the top there (``scripts/bump_sources.tcl``). The lane's own drop is 0.41% at its workload (lane sign-off run of commit ``dc99dbd``).
 - Each active 256x64 macro is taken as 4 mW and each 128x64 as 2 mW.
 
 Memories

@@ -288,7 +288,7 @@ The requirements estimate 28,000 cells per lane and 10,000 at the top. The first
 
 Two taps come nearest the estimate, so ``FFE_TAPS`` is 2. The top is 2.5 times its estimate, because the counters, bins and their snapshots alone hold about 4,000 flops. The planned size is therefore restated as 31,000 cells per lane and 25,000 at the top, about 273,000 in all. The locked limits (56,000 and 20,000 planned cells, with the sign-off's allowance of 1.5 times) still hold both levels.
 
-The lane outline follows from the macro row and the sizing rule: 176.26 x 90.72 um (a core of 15,389 um2 for 3,907 um2 of synthesized cells, 103 um2 of taps and 3,170 um2 of macros, with the interpolator of commit ``b4a418d``). The top is 209.52 x 805.68 um (3.85 to 1) with 10.8 um channels between lanes, which keep the rows and tracks aligned.
+The lane outline follows from the macro row and the sizing rule: 176.26 x 92.88 um (a core of 15,704 um2 for 4,041 um2 of synthesized cells, 103 um2 of taps and 3,170 um2 of macros, with the search for the eye of commit ``9b6c6b8``). The top is 209.52 x 822.96 um (3.93 to 1) with 10.8 um channels between lanes, which keep the rows and tracks aligned.
 
 Implementation
 --------------

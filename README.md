@@ -4,7 +4,7 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 <img src="doc/images/turaco_cdr.png" alt="turaco_cdr after routing" width="90"> <img src="doc/images/cdr_lane.png" alt="cdr_lane after routing" width="300">
 
-Left, the routed top (209.52 x 805.68 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 90.72 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
+Left, the routed top (209.52 x 822.96 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 92.88 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
 
 **The design is not signed off.** Both levels are routed to GDS with hand-off views. The lane's sign-off is OPEN on two testbench runs and what depends on them. The top's first whole run has open hold, clock, IR-drop and DRC items (below).
 
@@ -19,8 +19,11 @@ Figures from the runs named, on the RTL of commit `b4a418d` and the flow of comm
 | timing loop | at most 12 cycles | 11 | bench `loop` |
 | capture depth | 512 cycles | 512 | bench `capture` |
 | pattern length | 16,384 symbols | 16,384 | bench `pattern` |
-| jitter-transfer corner | 3.45 to 4.22 MHz | 3.886 MHz, printed before the run fails (open) | bench `jitter` |
-| acquisition | lock from any sampling phase | -3/16 to +3/8 UI only (open) | bench `dead` |
+| jitter-transfer corner | 3.45 to 4.22 MHz | 3.886 MHz, lanes that lock without a search | bench `jitter` |
+| largest adaptation steps | phase within 0.5 UI of lock | 0.031 UI | bench `jitter` |
+| acquisition | lock from any sampling phase | 0 to 7/8 UI in the bench (5/8 to 3/4 and 1/2 UI after a search); +7/16 UI never locks in the model (open) | bench `dead`, model `edges` |
+| coverage | 90% of lines and branches | top 99.2% lines, 98.2% branches; lane 98.8%, 97.3% | `signoff --only coverage` |
+| mutants | 26 of 30 and 14 of 20 caught | top 30 and 20; lane 25 (open) and 16 | `signoff --only mutants` |
 | register access | at most 8 `reg_clk` cycles (interface note) | 5 register, 6 window | bench `registers` |
 | model replay | every port line equal to the model | 5 of 5 cases | bench `model` |
 | reset | no control output unknown after reset | pass | `make reset-xcheck` |
@@ -32,7 +35,7 @@ Figures from the runs named, on the RTL of commit `b4a418d` and the flow of comm
 | lane DRC, LVS, routing | clean | clean | lane sign-off |
 | lane power (TT workload) | none | 35.1 mW, 26.9 mW of it SRAMs (estimate) | lane sign-off |
 | SLVT share | at most 35% | 0.18% of all cells (67 per lane, none at the top) | `make check-targets` |
-| top outline | about four to one | 209.52 x 805.68 um (3.85) | top floorplan |
+| top outline | about four to one | 209.52 x 822.96 um (3.93) | top floorplan |
 | channels | at most 12 um | 10.8 um | top floorplan |
 | top setup, SS with OCV | slack at least 0 | +211.1 ps (func), +865.7 ps (shift) | top sign-off |
 | top hold, SS and FF | slack at least 0 | -319.1 ps at SS, -258.9 ps at FF (open, no hold repair in this pass) | top sign-off |
