@@ -8,4 +8,5 @@ Every run that decided something has a record here. ``runs.csv`` holds the figur
 - ``loop_acquisition.rst``: the reference channel, the loop gain and the acquisition range.
 - ``bench.rst``: the state of the testbench runs.
 - ``full_pass.rst``: both levels from synthesis to GDS, with scan, clock trees, routing, views and a whole sign-off run of each.
+- ``second_pass.rst``: both levels rebuilt with the search for the eye, the lane signed off but for mutants, the top's new tree and grid.
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level, written by ``signoff run --record``.

@@ -109,6 +109,6 @@ This pass (commit ``dc99dbd``, lane views of the build above):
      - +14.7 ps
      - 48,297 (1,091 more)
 
-The setup misses are all in the flow mode, from the free ``scan_en`` and from ``reg_req`` into the ``reg_clk`` registers, which neither sign-off mode times. Detailed routing fell from 9,840 violations to 33 in seven iterations and then stayed at 33 through the stubborn-tile iterations, an hour and a half in. It was stopped before the session ended, so this pass has no routed top, no top views and no top sign-off. The top's last recorded sign-off is still the first full pass, on the earlier RTL.
+The setup misses are all in the flow mode, from the free ``scan_en`` and from ``reg_req`` into the ``reg_clk`` registers, which neither sign-off mode times. Detailed routing fell from 9,840 violations to 33 in seven iterations and then stayed at 33 through the stubborn-tile iterations, over an hour in. It was stopped before the session ended, so this pass has no routed top, no top views and no top sign-off. The top's last recorded sign-off is still the first full pass, on the earlier RTL.
 
 Not done in this pass: the top's sign-off, flat timing and the scan shift simulation on the new netlists, and the target checks on the new top.
