@@ -6,11 +6,11 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 Left, the routed top (209.52 x 822.96 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 92.88 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
 
-**The design is not signed off.** Both levels are routed to GDS with hand-off views. The lane's sign-off is OPEN on two testbench runs and what depends on them. The top's first whole run has open hold, clock, IR-drop and DRC items (below).
+**The design is not signed off.** The lane is routed to GDS with hand-off views, and its sign-off passes every check but mutants (25 of 30 caught against 26). The top's last whole sign-off is from the first full pass, on the earlier RTL, with open hold, clock, IR-drop and DRC items. The top was rebuilt with a new clock tree and power grid in the second pass, and its detailed routing did not converge (below). The pictures are from the first pass for the top and the second for the lane.
 
 ## Targets and results
 
-Figures from the runs named, on the RTL of commit `b4a418d` and the flow of commits `92d955b` to `1171a1f` (runs/full_pass.rst). Figures that rest on the SRAMs' typical-only Liberty are estimates.
+Bench, coverage, mutant and lane figures are from the second pass (RTL of commit `9b6c6b8`, testbench of `6847b1f`, lane flow of `dc99dbd`, runs/second_pass.rst). Top figures are from the first full pass (RTL `b4a418d`, runs/full_pass.rst) unless a row says otherwise. Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target | requirement | result | run |
 |---|---|---|---|
@@ -27,34 +27,38 @@ Figures from the runs named, on the RTL of commit `b4a418d` and the flow of comm
 | register access | at most 8 `reg_clk` cycles (interface note) | 5 register, 6 window | bench `registers` |
 | model replay | every port line equal to the model | 5 of 5 cases | bench `model` |
 | reset | no control output unknown after reset | pass | `make reset-xcheck` |
-| lane cells | about 28,000 | 29,908 logic cells, 33,788 placed | lane sign-off |
-| lane setup, SS with OCV | slack at least 0 | +24.1 ps (func), +4,450 ps (shift) | lane sign-off |
-| lane hold, FF | slack at least 0 | +9.9 ps (func and shift) | lane sign-off |
-| lane utilization | 53% | 47.5% routed | lane sign-off |
-| lane static IR drop | 0.8% of the 2.5% per rail | 0.39% | lane sign-off |
-| lane DRC, LVS, routing | clean | clean | lane sign-off |
-| lane power (TT workload) | none | 35.1 mW, 26.9 mW of it SRAMs (estimate) | lane sign-off |
+| lane cells | about 28,000 | 31,073 logic cells, 35,144 placed | lane sign-off |
+| lane setup, SS with OCV | slack at least 0 | +30.0 ps (func), +4,521 ps (shift) | lane sign-off |
+| lane hold, FF | slack at least 0 | +5.2 ps (func and shift) | lane sign-off |
+| lane clocks | slew at most 60 ps at TT | 36.2 ps, port skew 37.4 ps | lane sign-off |
+| lane utilization | 53% | 47.3% routed | lane sign-off |
+| lane static IR drop | 0.8% of the 2.5% per rail | 0.41% | lane sign-off |
+| lane DRC, LVS, routing, gate simulation | clean | clean | lane sign-off |
+| lane power (TT workload) | none | 35.2 mW, 26.9 mW of it SRAMs (estimate) | lane sign-off |
 | SLVT share | at most 35% | 0.18% of all cells (67 per lane, none at the top) | `make check-targets` |
 | top outline | about four to one | 209.52 x 822.96 um (3.93) | top floorplan |
 | channels | at most 12 um | 10.8 um | top floorplan |
 | top setup, SS with OCV | slack at least 0 | +211.1 ps (func), +865.7 ps (shift) | top sign-off |
 | top hold, SS and FF | slack at least 0 | -319.1 ps at SS, -258.9 ps at FF (open, no hold repair in this pass) | top sign-off |
 | top port skew | at most 62.5 ps | 228 ps (open) | top sign-off |
-| top static IR drop | 1.7% of the 2.5% per rail | 7.77% VDD, 6.06% VSS (open) | top sign-off |
-| top DRC | clean | 39,347 V6 spacing markers in the lane via arrays, 16 M4 (open); routing and LVS clean | top sign-off |
+| top static IR drop | 1.7% of the 2.5% per rail | 7.77% VDD, 6.06% VSS (open); 1.52% and 1.32% with the second pass's grid on a trial top | top sign-off, runs/second_pass.rst |
+| top DRC | clean | 39,347 V6 spacing markers in the strips' via stacks, 16 M4 inside the lane (open); no V6 marker with the second pass's grid on a trial top; routing and LVS clean | top sign-off, runs/second_pass.rst |
 | cells, all levels | about 234,000 | 261,931 logic cells | top sign-off |
 | scan | full scan, chains per clock | 37 chains, all shift the pattern through | `scripts/scan_shift_sim.py` |
 | 256x128 macros | none | none in any netlist or view | `scripts/check_no_256x128.sh` |
 
 ## Status
 
-Closed in this state: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench, constraints by mode, and the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views. The lane's sign-off passes 23 checks, among them timing in both modes at every corner, DRC, LVS, routing, clocks and IR drop. Its scan shift simulation passes through all four chains.
+Closed in this state: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench, constraints by mode, and the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views. Every bench run passes, and coverage passes at both levels. The lane's sign-off passes 26 checks, among them timing in both modes at every corner, clocks, DRC, LVS, routing, gate simulation and IR drop.
+
+The RTL is not frozen, because the top has not been signed off on it and the lane's mutant score is one short.
 
 Open, each with its figure in `signoff/pending`:
 
-- The loop locks from sampling phase offsets of -3/16 to +3/8 UI of the reference channel only. At 1/2, 5/8 and 3/4 UI no four-tap interpolation of baud-rate samples opens the eye at the detector's lock point (Turaco-CDR plan, Acquisition range). With the largest adaptation steps the phase moves 0.625 UI from its lock value against 0.5. A phase search with a lock-point offset was evaluated in the model and left out (runs/loop_acquisition.rst). Both bench runs fail, so coverage, mutants and the gate-level runs, which need every run to pass, are open too, and the RTL is not frozen.
-- The top was routed without hold repair. Its tree spreads the latency of the strip's registers by about 110 ps within a group and 228 ps at the east port registers, and hold misses by up to 319 ps. The top's IR drop is 7.8% on VDD against its 1.7% share, with the assumed 50 um bump map. Its via arrays to the lanes break the V6 spacing rule, and it was floorplanned with the abstract of the lane's previous route. Each item has its figure in `signoff/pending` and its cause in runs/full_pass.rst.
-- The flat timing and the target checks of `make own-checks` are listed with their figures in `signoff/pending`.
+- Mutants at the lane level: 25 of 30 caught against 26 (the top catches 30 of 30 and 20 of 20).
+- Acquisition: lanes lock from sampling phases -3/16 to +3/8 UI with the plain loop and from most of the rest after a search for the eye, but never at +7/16 UI, and lanes at the edges of the plain range drop their lock from time to time (Turaco-CDR plan, Acquisition). A lane that locked after a search loses lock under 0.1 UI of jitter at -1/2 UI, so the jitter-transfer requirement holds only for lanes that lock without a search. In the bench, the searched lane at -1/2 UI dropped its lock about 1,400 words after it started tracking.
+- The top: the second pass's tree and grid close hold at the tree (with 7,153 hold cells) and the drop on a trial top, but its detailed routing stayed at 33 violations and was stopped, so the top has no sign-off on the current RTL. The top's hold cells are mostly on scan paths that cross clock-gate branches, and the 16 M4 markers need a lane reroute.
+- Flat timing of the routed levels passes setup and fails hold at -278 ps at SS, the first pass's top misses, and the target checks of `make own-checks` were not rerun on the second pass.
 
 ## Use
 
@@ -76,7 +80,7 @@ It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` at bo
 | `make check-floorplan`, `make check-256x128` | floorplan, scan chain and settings checks, and no 256x128 in any netlist or view |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `python3 -m model vectors` | the replay cases in `tests/cases/` |
-| `python3 -m model gains`, `long`, `loop`, `search` | the loop gain derivation, the long model runs, the bench's loop runs in the model, the phase search study |
+| `python3 -m model gains`, `long`, `loop`, `edges` | the loop gain derivation, the long model runs, the bench's loop runs in the model, the edges of the acquisition range on a fine grid |
 
 ## Documents
 
