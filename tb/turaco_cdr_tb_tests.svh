@@ -420,6 +420,10 @@
         twin_of[4] = 0;
         for (int c = 0; c < 8000 + 1500; c++) begin
             @(negedge clk);
+            // Errors keep lane 5 unlocked on an open eye until its timeout, so its search must lock in the
+            // first dwell, on the coefficient set loaded at the entry.
+            if (first_lock[5] < 0 && unlocked_words[5] < 2048 + 16 && inject_at[5] < 0 && c % 8 == 0)
+                inject(5, 2'b01);
             for (int lane = 0; lane < LANES; lane++)
                 if (first_lock[lane] < 0) begin
                     if (rx_lock[lane])
@@ -463,6 +467,9 @@
             if (first_lock[lane] < 0)
                 fail($sformatf("lane %0d does not lock at a sampling phase of %0.3f UI", lane, phase_offset[lane]));
         end
+        if (first_lock[5] < 2048 || first_lock[5] > 2048 + 240)
+            fail($sformatf("lane 5 locked after %0d valid words, not in the first dwell of its search",
+                           first_lock[5]));
 
         // A searched lane tracks with the offset on once it has measured, the others with it off.
         // The plan's model shows searched lanes dropping lock once or twice, so only the others must keep it.
@@ -589,6 +596,7 @@
         set_checkers(8'h0F, 2);
         wait_lock(8'hFF, 8000, "trigger");
         settle(8'hFF);
+
         wait_cycles(100);
         trigger_check_on = 1'b1;
 
@@ -1195,6 +1203,24 @@
         if (lock_fall[6] < written)
             fail("lane 6 kept its lock after a PAT_LEN write");
         wait_lock(8'h40, 552 + 40, "relock after PAT_LEN");
+
+        // search that ends past the pattern end
+        // One errored word early in pattern word 511 drops the lock of lane 3. The scan then starts at word 0 and
+        // meets the reference only after 511 words, so the pointer lands 128 or more words past the end.
+        write_reg(lane_address(3, LOCK_CTRL), (1 << 16) | (1 << 8) | 32);
+        while (user_position[3] < 32 * 511 || user_position[3] >= 32 * 511 + 8)
+            @(negedge clk);
+        inject(3, 2'b01);
+        wait_cycles(16);
+        if (lock_fall[3] < cycle - 16)
+            fail("lane 3 kept its lock through an errored word with a loss count of 1");
+        wait_lock(8'h08, 552 + 8, "relock across the pattern end");
+        if (rx_lock[3])
+            note($sformatf("lane 3 relocked %0d cycles after a search that began in pattern word 511",
+                           cycle - lock_fall[3]));
+        if (cycle - lock_fall[3] > 552 + 2)
+            fail($sformatf("lane 3 relocked %0d cycles after its search began, the worst case is 552 words",
+                           cycle - lock_fall[3]));
     endtask
 
     // ERROR LOG

@@ -6,7 +6,7 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 Left, the routed top (209.52 x 822.96 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 92.88 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
 
-**The design is not signed off.** The lane is routed to GDS with hand-off views, and its sign-off passes every check but mutants (25 of 30 caught against 26). The top's last whole sign-off is from the first full pass, on the earlier RTL, with open hold, clock, IR-drop and DRC items. The top was rebuilt with a new clock tree and power grid in the second pass, and its detailed routing did not converge (below). The pictures are from the first pass for the top and the second for the lane.
+**The design is not signed off.** The lane is routed to GDS with hand-off views, and its sign-off passed every check but mutants, which the later testbench brings to 26 of 30 (26 needed). The top's last whole sign-off is from the first full pass, on the earlier RTL, with open hold, clock, IR-drop and DRC items. The top was rebuilt with a new clock tree and power grid in the second pass, and its detailed routing did not converge (below). The pictures are from the first pass for the top and the second for the lane.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ Bench, coverage, mutant and lane figures are from the second pass (RTL of commit
 | largest adaptation steps | phase within 0.5 UI of lock | 0.031 UI | bench `jitter` |
 | acquisition | lock from any sampling phase | 0 to 7/8 UI in the bench (5/8 to 3/4 and 1/2 UI after a search); +7/16 UI never locks in the model (open) | bench `dead`, model `edges` |
 | coverage | 90% of lines and branches | top 99.2% lines, 98.2% branches; lane 98.8%, 97.3% | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | top 30 and 20; lane 25 (open) and 16 | `signoff --only mutants` |
+| mutants | 26 of 30 and 14 of 20 caught | top 30 and 20; lane 26 and 16 | `signoff --only mutants` |
 | register access | at most 8 `reg_clk` cycles (interface note) | 5 register, 6 window | bench `registers` |
 | model replay | every port line equal to the model | 5 of 5 cases | bench `model` |
 | reset | no control output unknown after reset | pass | `make reset-xcheck` |
@@ -51,11 +51,11 @@ Bench, coverage, mutant and lane figures are from the second pass (RTL of commit
 
 Closed in this state: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench, constraints by mode, and the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views. Every bench run passes, and coverage passes at both levels. The lane's sign-off passes 26 checks, among them timing in both modes at every corner, clocks, DRC, LVS, routing, gate simulation and IR drop.
 
-The RTL is not frozen, because the top has not been signed off on it and the lane's mutant score is one short.
+The RTL is not frozen, because the top has not been signed off on it.
 
 Open, each with its figure in `signoff/pending`:
 
-- Mutants at the lane level: 25 of 30 caught against 26 (the top catches 30 of 30 and 20 of 20).
+- The lane's relock check for the user pattern (bench run `pattern`) passes within 3 cycles of its bound of 552 words, so a decision error of the lane there would fail it. Mutant 2 of the lane's draw (the search's first coefficient set) cannot be caught in Verilator, which masks the out-of-range index that the mutant makes.
 - Acquisition: lanes lock from sampling phases -3/16 to +3/8 UI with the plain loop and from most of the rest after a search for the eye, but never at +7/16 UI, and lanes at the edges of the plain range drop their lock from time to time (Turaco-CDR plan, Acquisition). A lane that locked after a search loses lock under 0.1 UI of jitter at -1/2 UI, so the jitter-transfer requirement holds only for lanes that lock without a search. In the bench, the searched lane at -1/2 UI dropped its lock about 1,400 words after it started tracking.
 - The top: the second pass's tree and grid close hold at the tree (with 7,153 hold cells) and the drop on a trial top, but its detailed routing stayed at 33 violations and was stopped, so the top has no sign-off on the current RTL. The top's hold cells are mostly on scan paths that cross clock-gate branches, and the 16 M4 markers need a lane reroute.
 - Flat timing of the routed levels passes setup and fails hold at -278 ps at SS, the first pass's top misses, and the target checks of `make own-checks` were not rerun on the second pass.
