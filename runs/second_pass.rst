@@ -74,7 +74,7 @@ The setup misses at the tree and at global route are the flow mode's ``scan_en``
      - 12 of 12, pass, pass
    * - mutants (all, control)
      - not run
-     - 22 and 14 of 30 and 20 at sign-off; 25 and 16 with the later testbench (open)
+     - 22 and 14 of 30 and 20 at sign-off; 26 and 16 with the testbench of commit 6847b1f and its successor (26 needed)
 
 Hold at FF is 5.2 ps, close to the 4 to 6 ps by which flat timing of a partition can read worse than the partition alone.
 
