@@ -177,7 +177,7 @@ The search for the eye and the limit on the step exponents changed the architect
      - medium
      - The offset stayed on until reset and could not be seen, so a lane moved to another channel locked at the old offset.
      - Any host write to the lane clears the offset, and ``STATUS`` shows the search state and whether the offset is on.
-     - Bench run ``registers`` reads ``STATUS`` with a mask that leaves these bits out, so none checks them yet
+     - Bench run ``dead`` (``STATUS`` [9:7] of every lane after the phase sweep, and the search's steps every 256 words)
    * - A9
      - medium
      - Turning the checker off or setting ``loop_freeze`` during a search left the lane stepping ``P`` and rewriting taps.
