@@ -5,5 +5,5 @@ synth-ffe4,cdr_lane,9c5a96a,synthesis,,,,,,3945,38683,FFE_TAPS 4 trial
 place-lane,cdr_lane,9c5a96a,global placement,22.3,0,3.1,not routed,not routed,3714,30797,FFE_TAPS 2
 place-top,turaco_cdr,9c5a96a,global placement,313.6,0,27.3,not routed,not routed,3440,24559,lanes as placed abstracts
 route-lane,cdr_lane,68520df,routed and signed off (OPEN),24.1,0,9.9,0,0,4216,33788,SRAM leaf buffers; sign-off figures at SS func and FF
-route-lane-2,cdr_lane,dc99dbd,routed and signed off (OPEN on mutants),30.0,0,5.2,0,0,4370,35144,search for the eye; 20 um leaf clusters; sign-off figures at SS func and FF
+route-lane-2,cdr_lane,dc99dbd,routed and signed off (PASS at 403e2ca),30.0,0,5.2,0,0,4370,35144,search for the eye; 20 um leaf clusters; sign-off figures at SS func and FF
 groute-top-2,turaco_cdr,dc99dbd,global route (detailed route stopped at 33 violations),-351.6,-119204.8,14.7,0,not routed,,48297,flow mode figures; new tree and grid; 8244 hold buffers

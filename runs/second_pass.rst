@@ -78,6 +78,15 @@ The setup misses at the tree and at global route are the flow mode's ``scan_en``
 
 Hold at FF is 5.2 ps, close to the 4 to 6 ps by which flat timing of a partition can read worse than the partition alone.
 
+With the testbench of commit ``403e2ca``, which catches 26 of the lane's 30 drawn mutants, a whole ``signoff run signoff/cdr_lane.toml`` of the same lane build gave SIGNOFF PASS: 29 checks passed, ``record`` matched the recorded figures, and frozen, antenna, rebuilt, levels and faults do not apply.
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 389 s
+    PASS  mutants      2 of 2 items passed, 470 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS cdr_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Top
 ---
 

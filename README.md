@@ -6,7 +6,7 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 Left, the routed top (209.52 x 822.96 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 92.88 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
 
-**The design is not signed off.** The lane is routed to GDS with hand-off views, and its sign-off passed every check but mutants, which the later testbench brings to 26 of 30 (26 needed). The top's last whole sign-off is from the first full pass, on the earlier RTL, with open hold, clock, IR-drop and DRC items. The top was rebuilt with a new clock tree and power grid in the second pass, and its detailed routing did not converge (below). The pictures are from the first pass for the top and the second for the lane.
+**The design is not signed off.** The lane is signed off: `signoff run signoff/cdr_lane.toml` gave SIGNOFF PASS at commit `403e2ca` (29 checks). The top's last whole sign-off is from the first full pass, on the earlier RTL, with open hold, clock, IR-drop and DRC items. The top was rebuilt with a new clock tree and power grid in the second pass, and its detailed routing did not converge (below). The pictures are from the first pass for the top and the second for the lane.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ Bench, coverage, mutant and lane figures are from the second pass (RTL of commit
 
 ## Status
 
-Closed in this state: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench, constraints by mode, and the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views. Every bench run passes, and coverage passes at both levels. The lane's sign-off passes 26 checks, among them timing in both modes at every corner, clocks, DRC, LVS, routing, gate simulation and IR drop.
+Closed in this state: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench, constraints by mode, and the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views. Every bench run passes, and coverage passes at both levels. The lane's sign-off passes all 29 of its checks (SIGNOFF PASS), among them timing in both modes at every corner, clocks, DRC, LVS, routing, gate simulation, mutants and IR drop.
 
 The RTL is not frozen, because the top has not been signed off on it.
 
