@@ -41,10 +41,11 @@ $(PLATFORM_DIR)/.ready: $(PLATFORM_DIR).stamp
 
 # BACKEND STAGES
 # One template serves both levels: $(1) results folder, $(2) SDC, $(3) name of
-# the settings variable, $(4) design name.
+# the settings variable, $(4) design name, $(5) the views of lower levels that
+# the stages read, whose content each stage's stamp holds as well.
 define backend_stages
 $(1)/stamps/5_cts: $(1)/4_place.odb FORCE
-	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/cts.tcl $(2) -- $$($(3))
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/cts.tcl $(2) $(5) -- $$($(3))
 
 $(1)/5_cts.odb: $(1)/stamps/5_cts
 	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/cts.tcl > $(1)/logs/5_cts.log 2>&1 \
@@ -52,7 +53,7 @@ $(1)/5_cts.odb: $(1)/stamps/5_cts
 	cat $(1)/reports/cts_summary.txt
 
 $(1)/stamps/6_1_groute: $(1)/5_cts.odb FORCE
-	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/groute.tcl $(2) -- $$($(3))
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/groute.tcl $(2) $(5) -- $$($(3))
 
 $(1)/6_1_groute.odb: $(1)/stamps/6_1_groute
 	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/groute.tcl > $(1)/logs/6_1_groute.log 2>&1 \
@@ -60,7 +61,7 @@ $(1)/6_1_groute.odb: $(1)/stamps/6_1_groute
 	cat $(1)/reports/groute_summary.txt
 
 $(1)/stamps/6_2_route: $(1)/6_1_groute.odb FORCE
-	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/droute.tcl -- $$($(3))
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/droute.tcl $(5) -- $$($(3))
 
 $(1)/6_2_route.odb: $(1)/stamps/6_2_route
 	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/droute.tcl > $(1)/logs/6_2_route.log 2>&1 \
@@ -68,7 +69,7 @@ $(1)/6_2_route.odb: $(1)/stamps/6_2_route
 
 # The ECO stage repairs what extraction shows on the routed database.
 $(1)/stamps/6_3_eco: $(1)/6_2_route.odb FORCE
-	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/extract.tcl $$(FLOW_DIR)/eco.tcl $(2) -- $$($(3))
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/extract.tcl $$(FLOW_DIR)/eco.tcl $(2) $(5) -- $$($(3))
 
 $(1)/6_3_eco.odb: $(1)/stamps/6_3_eco
 	env $$($(3)) EXTRACT_STAGE=6_2_route $$(OPENROAD) $$(FLOW_DIR)/extract.tcl > $(1)/logs/6_2_extract.log 2>&1 \
@@ -77,7 +78,7 @@ $(1)/6_3_eco.odb: $(1)/stamps/6_3_eco
 		|| { tail -20 $(1)/logs/6_3_eco.log; exit 1; }
 	cat $(1)/reports/eco_before.txt $(1)/reports/eco_after.txt
 
-$(1)/6_final.gds: $(1)/6_3_eco.odb $$(FLOW_DIR)/final.tcl scripts/write_gds.sh
+$(1)/6_final.gds: $(1)/6_3_eco.odb $$(FLOW_DIR)/final.tcl scripts/write_gds.sh $$($(3)_GDS)
 	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/final.tcl > $(1)/logs/6_final.log 2>&1 \
 		|| { tail -20 $(1)/logs/6_final.log; exit 1; }
 	env $$($(3)) MACRO_GDS="$$($(3)_GDS)" scripts/write_gds.sh $(1) $(4) > $(1)/logs/6_gds.log 2>&1 \
@@ -223,7 +224,10 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=1 \
 	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
-$(eval $(call backend_stages,$(TOP),$(TOP_SDC),TOP_ROUTE_ENV,turaco_cdr))
+# The top's stages read the lane's abstract and timing views, so a new lane
+# build redoes them from the clock tree on.
+TOP_LANE_VIEWS := $(LANE)/views/cdr_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/cdr_lane_$(corner).lib)
+$(eval $(call backend_stages,$(TOP),$(TOP_SDC),TOP_ROUTE_ENV,turaco_cdr,$(TOP_LANE_VIEWS)))
 
 top-cts: $(TOP)/5_cts.odb
 top-groute: $(TOP)/6_1_groute.odb
