@@ -96,7 +96,7 @@ Clock tree. The previous tree left the lane clock pins at 538 to 770 ps and spre
 
 Power grid. The drop came from the lanes' M6 pins, which sign-off loads at their midpoints on the lanes' centre line, while the nearest M7 straps stood 3.5 and 7.3 um away. One M7 pair now straddles that line, M8 and M9 are dense (pitch 5.4 and 6.4 um, since no signal uses them), and the M2-to-M7 stacks take the 78 nm cut pitch, which removes every V6 marker. The figures are in the plan (Power grids): 1.52% on VDD and 1.32% on VSS against 7.77% and 6.06%, and no V6 marker. Both come from a top built on the previous lane with an earlier version of the tree, in which 36 supply pins of hand-built clock buffers were left open, so they were read on a copy with those pins tied. The 16 M4 markers lie inside the lane, at a V4 landing by the mirrored pattern bank, and need a lane reroute.
 
-This pass (commit ``dc99dbd``, lane views of the build above):
+This pass (commit ``dc99dbd``). Its floorplan and tree read the views of the lane's first build on the new RTL, the one with 40 um leaves, because that lane's second build wrote its views eleven minutes after the top's tree had started, and the top's tree stamp did not hold the lane's views. The Makefile now stamps them.
 
 .. list-table::
    :header-rows: 1
