@@ -177,8 +177,11 @@ TOP_ENV = DESIGN=turaco_cdr RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FI
 TOP_SYNTH_ENV = $(TOP_ENV) RTL_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES=cdr_lane \
 	SYNTH_KEEP_MIN_COST=0 CLOCK_PERIOD=1250 MACRO_LIBS="$(RAM_LIBS)"
 TOP_PLACE_ENV = $(TOP_ENV) PLACE_DENSITY=$(TOP_DENSITY) PIN_HOR_LAYERS="M4 M6" PIN_VER_LAYERS="M5 M7" \
-	ALLOW_SLVT=0 SCAN_CHAINS="clk 32 4 reg_clk 36 1" SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)"
+	ALLOW_SLVT=0 SCAN_CHAINS="clk 32 4 reg_clk 36 1" SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" SCAN_GROUP_GATES=1
 # Synchronizer stages stay plain flops, so no chain passes through a crossing.
+# Chains take one clock gate's registers at a time, because chains stitched
+# by location alone crossed between the 45 gates' branches so often that
+# 3,870 of the tree's 5,872 hold buffers sat on scan inputs.
 TOP_SCAN_EXCLUDE := *sync*
 TOP_DENSITY ?= 0.60
 

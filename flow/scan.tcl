@@ -108,11 +108,41 @@ proc scan_output_net {inst} {
     return $net
 }
 
+# CLOCK GROUPS
+# With SCAN_GROUP_GATES=1 a band is walked one clock net at a time (one
+# clock gate's registers, or the ungated ones), groups in order of their mean
+# height. A chain then crosses between gated and ungated branches only where
+# one group ends, which spares the hold buffers that the skew between the
+# branches asks for on every crossing. Otherwise the band is one group.
+proc scan_groups {band} {
+    if {!([info exists ::env(SCAN_GROUP_GATES)] && $::env(SCAN_GROUP_GATES))} {
+        return [list $band]
+    }
+    set groups {}
+    foreach flop $band {
+        set net [[[lindex $flop 0] findITerm CLK] getNet]
+        dict lappend groups [$net getName] $flop
+    }
+    set ranked {}
+    dict for {name members} $groups {
+        set sum 0.0
+        foreach flop $members {
+            set sum [expr {$sum + [lindex $flop 2]}]
+        }
+        lappend ranked [list [expr {$sum / [llength $members]}] $name $members]
+    }
+    set result {}
+    foreach entry [lsort -real -index 0 $ranked] {
+        lappend result [lsort -real -index 2 [lindex $entry 2]]
+    }
+    return $result
+}
+
 # CHAIN STITCHING
 # Each clock's scan flops are split into bands of equal count from south to
-# north, one band a chain, and each band is walked in strips of 10 um that
-# alternate east to west and west to east. A flop's QN feeds the next SI, so
-# the chain inverts at every stage.
+# north, one band a chain, and each group of a band is walked in strips of
+# 10 um that alternate east to west and west to east. A flop's QN feeds the
+# next SI, so the chain inverts at every stage.
 proc scan_stitch {clock first count report} {
     set block [ord::get_db_block]
     set flops {}
@@ -141,15 +171,18 @@ proc scan_stitch {clock first count report} {
         set start [expr {$chain * $total / $count}]
         set end [expr {($chain + 1) * $total / $count - 1}]
         set band [lrange $flops $start $end]
-        set base [lindex $band 0 2]
         set ordered {}
-        set strips {}
-        foreach flop $band {
-            dict lappend strips [expr {int(([lindex $flop 2] - $base) / $strip)}] $flop
-        }
-        foreach index [lsort -integer [dict keys $strips]] {
-            set order [expr {$index % 2 ? "-increasing" : "-decreasing"}]
-            lappend ordered {*}[lsort -real $order -index 1 [dict get $strips $index]]
+        set groups [scan_groups $band]
+        foreach group $groups {
+            set base [lindex $group 0 2]
+            set strips {}
+            foreach flop $group {
+                dict lappend strips [expr {int(([lindex $flop 2] - $base) / $strip)}] $flop
+            }
+            foreach index [lsort -integer [dict keys $strips]] {
+                set order [expr {$index % 2 ? "-increasing" : "-decreasing"}]
+                lappend ordered {*}[lsort -real $order -index 1 [dict get $strips $index]]
+            }
         }
 
         set port_index [expr {$first + $chain}]
@@ -179,6 +212,10 @@ proc scan_stitch {clock first count report} {
                 odb::dbNet_destroy $old_net
             }
         }
-        puts $report "chain $port_index clock $clock flops [llength $ordered]"
+        set line "chain $port_index clock $clock flops [llength $ordered]"
+        if {[llength $groups] > 1} {
+            append line " clock groups [llength $groups]"
+        }
+        puts $report $line
     }
 }
