@@ -61,7 +61,7 @@ $(1)/6_1_groute.odb: $(1)/stamps/6_1_groute
 	cat $(1)/reports/groute_summary.txt
 
 $(1)/stamps/6_2_route: $(1)/6_1_groute.odb FORCE
-	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/droute.tcl $(5) -- $$($(3)) $$($(3)_DROUTE)
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/droute.tcl $$(FLOW_DIR)/reroute.tcl $(5) -- $$($(3)) $$($(3)_DROUTE)
 
 $(1)/6_2_route.odb: $(1)/stamps/6_2_route
 	env $$($(3)) $$($(3)_DROUTE) $$(OPENROAD) $$(FLOW_DIR)/droute.tcl > $(1)/logs/6_2_route.log 2>&1 \
@@ -69,12 +69,12 @@ $(1)/6_2_route.odb: $(1)/stamps/6_2_route
 
 # The ECO stage repairs what extraction shows on the routed database.
 $(1)/stamps/6_3_eco: $(1)/6_2_route.odb FORCE
-	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/extract.tcl $$(FLOW_DIR)/eco.tcl $(2) $(5) -- $$($(3))
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/extract.tcl $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/reroute.tcl $(2) $(5) -- $$($(3)) $$($(3)_DROUTE)
 
 $(1)/6_3_eco.odb: $(1)/stamps/6_3_eco
 	env $$($(3)) EXTRACT_STAGE=6_2_route $$(OPENROAD) $$(FLOW_DIR)/extract.tcl > $(1)/logs/6_2_extract.log 2>&1 \
 		|| { tail -20 $(1)/logs/6_2_extract.log; exit 1; }
-	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/eco.tcl > $(1)/logs/6_3_eco.log 2>&1 \
+	env $$($(3)) $$($(3)_DROUTE) $$(OPENROAD) $$(FLOW_DIR)/eco.tcl > $(1)/logs/6_3_eco.log 2>&1 \
 		|| { tail -20 $(1)/logs/6_3_eco.log; exit 1; }
 	cat $(1)/reports/eco_before.txt $(1)/reports/eco_after.txt
 
@@ -227,8 +227,9 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=1 \
 	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
-# Detailed routing stops after 10 iterations, by when the second pass had
-# reached its last 33 violations, and reroutes the nets that they touch once.
+# Detailed routing, in its own stage and in the ECO, stops after 10
+# iterations, by when the second pass had reached its last 33 violations, and
+# reroutes the nets that they touch once.
 TOP_ROUTE_ENV_DROUTE = DROUTE_END_ITER=10 DROUTE_REROUTE_ROUNDS=1
 # The top's stages read the lane's abstract and timing views, so a new lane
 # build redoes them from the clock tree on.

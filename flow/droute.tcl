@@ -7,73 +7,22 @@ choose_cells
 read_sdc $::env(SDC_FILE)
 
 # DETAILED ROUTE
-# DROUTE_END_ITER bounds the router's own iterations. The top's last few
-# violations stayed put through its stubborn-tile iterations, so the top
-# stops early and reroutes the nets that they touch.
+# The top's last few violations stayed put through the router's
+# stubborn-tile iterations, so the top bounds the iterations and reroutes
+# the nets that the violations touch.
+source $::env(FLOW_DIR)/reroute.tcl
 set top_layer $::env(TOP_ROUTING_LAYER)
-set end_iter 64
-if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
-    set end_iter $::env(DROUTE_END_ITER)
-}
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $reports/droute_drc.rpt \
-    -droute_end_iter $end_iter -verbose 1
-
-# LEFT VIOLATIONS
-# Each round takes the wires off every signal net that a marker names and
-# routes them again from their guides.
-proc marker_nets {} {
-    set block [ord::get_db_block]
-    set net_type [[lindex [$block getNets] 0] getObjectType]
-    set category [$block findMarkerCategory DRC]
-    set nets {}
-    if {$category eq "NULL"} {
-        return $nets
-    }
-    foreach marker [$category getAllMarkers] {
-        foreach source [$marker getSources] {
-            if {[$source getObjectType] == $net_type && ![$source isSpecial]} {
-                dict set nets [$source getName] $source
-            }
-        }
-    }
-    return [dict values $nets]
-}
-
-proc marker_count {} {
-    set category [[ord::get_db_block] findMarkerCategory DRC]
-    if {$category eq "NULL"} {
-        return 0
-    }
-    return [llength [$category getAllMarkers]]
-}
-
-set round 0
-set rounds [expr {[info exists ::env(DROUTE_REROUTE_ROUNDS)] ? $::env(DROUTE_REROUTE_ROUNDS) : 0}]
-while {$round < $rounds && [marker_count] > 0} {
-    incr round
-    set nets [marker_nets]
-    puts "droute: round $round, [marker_count] markers, rerouting [llength $nets] nets"
-    if {[llength $nets] == 0} {
-        break
-    }
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    detailed_route -output_drc $reports/droute_drc_round$round.rpt \
-        -droute_end_iter $end_iter -verbose 1
-}
-puts "droute: [marker_count] markers left"
+    -droute_end_iter [route_end_iter] -verbose 1
+reroute_marked_nets $reports/droute_drc
 
 # ANTENNAS
 # A repair after detailed routing adds diodes and reroutes their nets.
 if {[check_antennas -report_file $reports/droute_antenna.txt] > 0} {
     repair_antennas -iterations 3 -ratio_margin 10
     detailed_route -output_drc $reports/droute_drc_antenna.rpt \
-        -droute_end_iter $end_iter -verbose 1
+        -droute_end_iter [route_end_iter] -verbose 1
     check_antennas -report_file $reports/droute_antenna_final.txt
 }
 

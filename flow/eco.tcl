@@ -69,8 +69,10 @@ if {$setup_miss || $hold_miss} {
         }
     }
     global_route -end_incremental
+    source $::env(FLOW_DIR)/reroute.tcl
     detailed_route -output_drc $reports/eco_drc.rpt \
-        -droute_end_iter 64 -verbose 1
+        -droute_end_iter [route_end_iter] -verbose 1
+    reroute_marked_nets $reports/eco_drc
     filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
         DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
