@@ -301,7 +301,7 @@ Scan
 Synthesis maps every plain flop to ``DFFHQNx1``, because ``DFFHQx4`` has no scan twin. Before placement each of them is rebuilt as ``SDFHx1`` with the same name and nets, ``SE`` on ``scan_en``. The chains are stitched by location after a first global placement:
 
 - Lane: 4 chains on ``clk`` (``scan_in[3:0]`` to ``scan_out[3:0]``), each one band of flops from south to north, walked in 10 um strips.
-- Top: chains 0 to 31 pass through the lanes, 4 per lane. Chains 32 to 35 hold the top's ``clk`` flops and chain 36 its ``reg_clk`` flops.
+- Top: chains 0 to 31 pass through the lanes, 4 per lane. Chains 32 to 35 hold the top's ``clk`` flops and chain 36 its ``reg_clk`` flops. Within its band each top chain walks one clock net at a time (one clock gate's registers, or the ungated ones), nets in order of their mean height, so it crosses between clock-gate branches only where a net's registers end (13 to 30 nets a chain).
 - The stages of every synchronizer and the four flops with an asynchronous reset stay plain flops, so no chain crosses between clocks or ends on a synchronizer's first stage.
 
 ``SDFHx1`` has only ``QN``, so every stage inverts the shifted data. The flow times the scan controls as free signals (the SDC's ``flow`` mode), so that placement and repair see the shift paths and fix their hold. Sign-off holds them by case analysis in ``func`` and ``shift``.
@@ -352,7 +352,7 @@ With global-route parasitics the registers follow the lane pins by 434 to 461 ps
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps. The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, incremental routing, fill back).
+Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps. The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after 10 iterations, and the nets named by the violations left then lose their wires and are routed once more from their guides, because the second pass stayed at 33 violations through the router's later iterations. Most of those lay on M3 beside the M2-to-M7 supply stacks in the east strip. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, incremental routing, fill back).
 
 Power grids
 ~~~~~~~~~~~
