@@ -94,6 +94,10 @@ $(1)/views/$(4).lef: $(1)/6_final.gds $$(FLOW_DIR)/views.tcl $(2)
 			> $(1)/logs/views_$$$$corner.log 2>&1 || { tail -20 $(1)/logs/views_$$$$corner.log; exit 1; }; \
 	done
 	scripts/check_no_256x128.sh $(1)/views
+
+# The same sessions write the other views.
+$(1)/views/$(4).gds $(1)/views/$(4).v $(1)/views/$(4).spef $(1)/views/$(4).sdc \
+		$(foreach corner,SS TT FF,$(1)/views/$(4)_$(corner).lib): $(1)/views/$(4).lef ;
 endef
 
 # LANE SETTINGS
