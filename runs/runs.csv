@@ -7,3 +7,5 @@ place-top,turaco_cdr,9c5a96a,global placement,313.6,0,27.3,not routed,not routed
 route-lane,cdr_lane,68520df,routed and signed off (OPEN),24.1,0,9.9,0,0,4216,33788,SRAM leaf buffers; sign-off figures at SS func and FF
 route-lane-2,cdr_lane,dc99dbd,routed and signed off (PASS at 403e2ca),30.0,0,5.2,0,0,4370,35144,search for the eye; 20 um leaf clusters; sign-off figures at SS func and FF
 groute-top-2,turaco_cdr,dc99dbd,global route (detailed route stopped at 33 violations),-351.6,-119204.8,14.7,0,not routed,,48297,flow mode figures; new tree and grid; 8244 hold buffers
+route-lane-3,cdr_lane,18e2212,routed and signed off (PASS),30.0,0,4.6,0,0,4370,35144,rebuilt from an empty build folder; same figures as route-lane-2; hold at the ECO
+route-top-3,turaco_cdr,6c2a6af,detailed route (18 violations; ECO stopped on DRT-1231),-264.4,-23654.8,14.7,0,18,,45366,flow mode figures at global route; chains by clock group; 4621 and 703 hold buffers; 8 violations after iteration 6 and 18 after two rerouting rounds

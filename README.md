@@ -6,7 +6,7 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 Left, the routed top (209.52 x 822.96 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 92.88 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
 
-**The design is not signed off.** The lane is signed off: `signoff run signoff/cdr_lane.toml` gave SIGNOFF PASS at commit `403e2ca` (29 checks). The top's last whole sign-off is from the first full pass, on the earlier RTL, with open hold, clock, IR-drop and DRC items. The top was rebuilt with a new clock tree and power grid in the second pass, and its detailed routing did not converge (below). The pictures are from the first pass for the top and the second for the lane.
+**The design is not signed off.** The lane is signed off: `signoff run signoff/cdr_lane.toml` gave SIGNOFF PASS at commit `403e2ca` (29 checks), and again on the third pass's build from an empty build folder at commit `18e2212` (28 checks, runs/third_pass.rst). The top's last whole sign-off is from the first full pass, on the earlier RTL, with open hold, clock, IR-drop and DRC items. The top was rebuilt with a new clock tree and power grid in the second pass and with scan chains by clock group in the third, and neither reached GDS: detailed routing left violations on M3 beside the east strip's supply stacks, and the third pass's ECO stopped on a pin without access point (below). The pictures are from the first pass for the top and the second for the lane.
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ Open, each with its figure in `signoff/pending`:
 
 - The lane's relock check for the user pattern (bench run `pattern`) passes within 3 cycles of its bound of 552 words, so a decision error of the lane there would fail it. Mutant 2 of the lane's draw (the search's first coefficient set) cannot be caught in Verilator, which masks the out-of-range index that the mutant makes.
 - Acquisition: lanes lock from sampling phases -3/16 to +3/8 UI with the plain loop and from most of the rest after a search for the eye, but never at +7/16 UI, and lanes at the edges of the plain range drop their lock from time to time (Turaco-CDR plan, Acquisition). A lane that locked after a search loses lock under 0.1 UI of jitter at -1/2 UI, so the jitter-transfer requirement holds only for lanes that lock without a search. In the bench, the searched lane at -1/2 UI dropped its lock about 1,400 words after it started tracking.
-- The top: the second pass's tree and grid close hold at the tree (with 7,153 hold cells) and the drop on a trial top, but its detailed routing stayed at 33 violations and was stopped, so the top has no sign-off on the current RTL. The top's hold cells are mostly on scan paths that cross clock-gate branches, and the 16 M4 markers need a lane reroute.
+- The top has no sign-off on the current RTL. The second pass's tree and grid close hold at the tree and the drop on a trial top. In the third pass the chains stitched one clock group at a time cut the tree's hold buffers from 7,153 to 4,621; detailed routing ended at 8 M3 violations beside the east strip's M2-to-M7 supply stacks after iteration 6 and at 18 after two rerouting rounds, and the ECO stopped on DRT-1231 (a scan input without access point) before routing its 453 hold buffers. The 16 M4 markers of the first pass need a lane reroute.
 - Flat timing of the routed levels passes setup and fails hold at -278 ps at SS, the first pass's top misses, and the target checks of `make own-checks` were not rerun on the second pass.
 
 ## Use
