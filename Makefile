@@ -69,12 +69,12 @@ $(1)/6_2_route.odb: $(1)/stamps/6_2_route
 
 # The ECO stage repairs what extraction shows on the routed database.
 $(1)/stamps/6_3_eco: $(1)/6_2_route.odb FORCE
-	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/extract.tcl $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/reroute.tcl $(2) $(5) -- $$($(3)) $$($(3)_DROUTE)
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/extract.tcl $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/reroute.tcl $(2) $(5) -- $$($(3)) $$($(3)_DROUTE) $$($(3)_ECO)
 
 $(1)/6_3_eco.odb: $(1)/stamps/6_3_eco
 	env $$($(3)) EXTRACT_STAGE=6_2_route $$(OPENROAD) $$(FLOW_DIR)/extract.tcl > $(1)/logs/6_2_extract.log 2>&1 \
 		|| { tail -20 $(1)/logs/6_2_extract.log; exit 1; }
-	env $$($(3)) $$($(3)_DROUTE) $$(OPENROAD) $$(FLOW_DIR)/eco.tcl > $(1)/logs/6_3_eco.log 2>&1 \
+	env $$($(3)) $$($(3)_DROUTE) $$($(3)_ECO) $$(OPENROAD) $$(FLOW_DIR)/eco.tcl > $(1)/logs/6_3_eco.log 2>&1 \
 		|| { tail -20 $(1)/logs/6_3_eco.log; exit 1; }
 	cat $(1)/reports/eco_before.txt $(1)/reports/eco_after.txt
 
@@ -238,6 +238,9 @@ TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
 # grew to 36 GB in nine minutes without moving them (the second pass's stayed
 # at 33 for over an hour).
 TOP_ROUTE_ENV_DROUTE = DROUTE_END_ITER=6 DROUTE_REROUTE_ROUNDS=2
+# The ECO's routing does not reroute its marker nets: on the third pass both
+# rounds after the routing stage raised its violations (8, then 13 and 18).
+TOP_ROUTE_ENV_ECO = DROUTE_REROUTE_ROUNDS=0
 # The top's stages read the lane's abstract and timing views, so a new lane
 # build redoes them from the clock tree on.
 TOP_LANE_VIEWS := $(LANE)/views/cdr_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/cdr_lane_$(corner).lib)

@@ -32,6 +32,55 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/eco_before_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.txt
 
+# PINS WITHOUT ACCESS
+# The router can stop with DRT-1231 on the pin of a cell that the ECO did not
+# touch, when a new neighbour takes the pin's last access point from the
+# existing wires. The wires of the net on that pin come off and the router
+# runs again, at most ECO_ACCESS_RETRIES times (4 unless set); any
+# other error, or a DRT-1231 whose pin cannot be found in the log, stops the
+# stage.
+proc eco_detailed_route {drc_report} {
+    set block [ord::get_db_block]
+    set retries 4
+    if {[info exists ::env(ECO_ACCESS_RETRIES)] && $::env(ECO_ACCESS_RETRIES) ne ""} {
+        set retries $::env(ECO_ACCESS_RETRIES)
+    }
+    for {set attempt 0} {1} {incr attempt} {
+        set command [list detailed_route -output_drc $drc_report \
+            -droute_end_iter [route_end_iter] -verbose 1]
+        set route_log ""
+        if {![catch {tee -variable route_log $command} message]} {
+            return
+        }
+        if {![string match *DRT-1231* $message] || $attempt >= $retries} {
+            error "eco: detailed_route stopped: $message"
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {[llength $pins] == 0} {
+            error "eco: DRT-1231 without a pin name in the router's log"
+        }
+        foreach {line pin} $pins {
+            set cut [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: DRT-1231 names $pin, which is no cell of the block"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+            if {$iterm eq "NULL"} {
+                error "eco: DRT-1231 names $pin, which is no pin of its cell"
+            }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+                puts "eco: DRT-1231 on $pin, wires of [$net getName] removed"
+            }
+        }
+    }
+}
+
 # REPAIR
 # Misses left after routing are repaired on the routed database: fill comes
 # out, new and resized cells are legalized with the rest held in place, and
@@ -70,8 +119,7 @@ if {$setup_miss || $hold_miss} {
     }
     global_route -end_incremental
     source $::env(FLOW_DIR)/reroute.tcl
-    detailed_route -output_drc $reports/eco_drc.rpt \
-        -droute_end_iter [route_end_iter] -verbose 1
+    eco_detailed_route $reports/eco_drc.rpt
     reroute_marked_nets $reports/eco_drc
     filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
         DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
