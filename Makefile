@@ -232,15 +232,14 @@ TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUN
 	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
 # Detailed routing, in its own stage and in the ECO, stops after its six
-# optimization and guide iterations, and reroutes the nets that the violations
-# left then touch, in two rounds at most. The third pass reached its last 37
+# optimization and guide iterations. The third pass reached its last 37
 # violations at the fifth iteration, and the first stubborn-tile iteration
 # grew to 36 GB in nine minutes without moving them (the second pass's stayed
-# at 33 for over an hour).
-TOP_ROUTE_ENV_DROUTE = DROUTE_END_ITER=6 DROUTE_REROUTE_ROUNDS=2
-# The ECO's routing does not reroute its marker nets: on the third pass both
-# rounds after the routing stage raised its violations (8, then 13 and 18).
-TOP_ROUTE_ENV_ECO = DROUTE_REROUTE_ROUNDS=0
+# at 33 for over an hour). Neither reroutes the nets that the violations
+# left touch: on the third pass both rounds raised its 8 violations to 13
+# and 18.
+TOP_ROUTE_ENV_DROUTE = DROUTE_END_ITER=6 DROUTE_REROUTE_ROUNDS=0
+TOP_ROUTE_ENV_ECO =
 # The top's stages read the lane's abstract and timing views, so a new lane
 # build redoes them from the clock tree on.
 TOP_LANE_VIEWS := $(LANE)/views/cdr_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/cdr_lane_$(corner).lib)

@@ -25,8 +25,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1
 
 # Stacked V6 cuts stand 66 nm apart by default, which breaks the deck's
 # 45 nm spacing. The 78 nm pitch leaves 46 nm.
+# Each rail meets a strap through one cut a layer: seven cuts a layer made
+# 0.5 um long M3 bars across the vertical M3 tracks under every strap, every
+# 0.54 um, and the third pass's last routing violations and its ECO's pin
+# without access point all lay beside them. A crossing carries the rail
+# current of 10.8 um of one row, a few tens of microamperes.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 1
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
