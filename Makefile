@@ -239,7 +239,14 @@ TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
 # left touch: on the third pass both rounds raised its 8 violations to 13
 # and 18.
 TOP_ROUTE_ENV_DROUTE = DROUTE_END_ITER=6 DROUTE_REROUTE_ROUNDS=0
-TOP_ROUTE_ENV_ECO =
+# The top's ECO routes the whole block again from its guides after its hold
+# repair. Routing only around the new buffers did not converge: on the third
+# pass's routed top it ended at 431 violations after iteration 6, mostly M1
+# and M2 spacing of clock nets against the rails beside clock buffers, and on
+# the fourth pass's (643 hold buffers) it stood at 391 after two iterations
+# and stopped twice on DRT-1231, while the routing stage from the same guides
+# had ended at none.
+TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1
 # The top's stages read the lane's abstract and timing views, so a new lane
 # build redoes them from the clock tree on.
 TOP_LANE_VIEWS := $(LANE)/views/cdr_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/cdr_lane_$(corner).lib)

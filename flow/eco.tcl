@@ -119,6 +119,22 @@ if {$setup_miss || $hold_miss} {
     }
     global_route -end_incremental
     source $::env(FLOW_DIR)/reroute.tcl
+    # ECO_REROUTE_ALL=1 takes the wires off every signal and clock net and
+    # routes the whole block again from its guides, as the routing stage did.
+    if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        puts "eco: wires of $cleared nets removed; the block is routed again from its guides"
+    }
     eco_detailed_route $reports/eco_drc.rpt
     reroute_marked_nets $reports/eco_drc
     filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
