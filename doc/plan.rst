@@ -352,7 +352,7 @@ With global-route parasitics the registers follow the lane pins by 434 to 461 ps
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps. The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after its six optimization and guide iterations, and the nets named by the violations left then lose their wires and are routed again from their guides, in two rounds at most, because the second pass stayed at 33 violations through the router's stubborn-tile iterations for over an hour, and the third pass's first such iteration grew to 36 GB in nine minutes at 37. Most of those lay on M3 beside the M2-to-M7 supply stacks in the east strip. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, incremental routing, fill back).
+Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps. The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after its six optimization and guide iterations, because the second pass stayed at 33 violations through the router's stubborn-tile iterations for over an hour, and the third pass's first such iteration grew to 36 GB in nine minutes at 37. Those violations lay on M3 beside the M2-to-M7 supply stacks in the east strip, whose seven-cut M3 landings crossed the vertical tracks under every strap; with one cut a layer (Power grids) the fourth pass routed clean by iteration 6. Rerouting the nets that the violations named, round by round, raised the third pass's 8 violations to 18, so the top does not do it. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, fill back). The lane's ECO routes incrementally; the top's takes the wires off every net and routes the block again from its guides, because incremental routing around the fourth pass's 643 hold buffers did not converge. When the router stops on a pin without access point (DRT-1231), the ECO takes the wires off that pin's net and routes again, four times at most.
 
 Power grids
 ~~~~~~~~~~~
@@ -360,6 +360,7 @@ Power grids
 - Lane: rails on M1 and M2, M5 straps every 5.4 um and M6 straps every 5.4 um, which are the lane's supply pins. The SRAMs' M4 supply bars meet the M5 straps at every crossing.
 - Top: rails on M1 and M2 in the west column and east strip, M7 straps every 10.8 um, and 1.6 um straps on M8 every 5.4 um and on M9 every 6.4 um. M8 and M9 carry no signals, so they can be dense. One M7 pair straddles the lanes' centre line (x = 92.88 um), and the lanes' M6 pins meet the M7 straps at every crossing.
 - V6 cuts stand 78 nm apart, both over the lanes and in the M2-to-M7 stacks of the strips, which leaves the 45 nm that the DRC deck wants between cuts. V8 cuts stand 114 nm apart.
+- Each M2 rail meets an M7 strap through a stack of one cut a layer. A crossing carries the current of 10.8 um of one row, a few tens of microamperes. The first stacks had seven cuts a layer, whose 0.5 um M3 landings, one every 0.54 um under every strap, left the router's last violations beside them.
 - Sign-off feeds the top at the bump sites of the integration notes: per rail a bump every 50 um in x and in y, with the VSS bumps half a pitch along the same column from the VDD bumps and one column over the lanes' centre line. Each 16 um pad feeds every M9 strap of its rail that lies wholly under it (two or three), at seven points 2.5 um apart along each.
 
 Sign-off loads each lane at the midpoints of its M6 pins, all on the lanes' centre line. In the first grid the nearest M7 straps stood 3.5 um and 7.3 um from that line, so each lane's 50 mA ran along the pins to them and then 21 to 28 um along M8 to the nearest M9. Trials with sign-off's layer resistances on the first grid's ``3_pdn.odb`` put 44 of the 54 mV in M6: with M6 at no resistance the drop fell to 10 mV. The M7 pair on the centre line and dense M8 and M9 took the lanes' own worst point to 5.5 mV. In a trial with the old M7 offset, the same M8 and M9 still read 1.9% on VDD.
