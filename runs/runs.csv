@@ -9,3 +9,5 @@ route-lane-2,cdr_lane,dc99dbd,routed and signed off (PASS at 403e2ca),30.0,0,5.2
 groute-top-2,turaco_cdr,dc99dbd,global route (detailed route stopped at 33 violations),-351.6,-119204.8,14.7,0,not routed,,48297,flow mode figures; new tree and grid; 8244 hold buffers
 route-lane-3,cdr_lane,18e2212,routed and signed off (PASS),30.0,0,4.6,0,0,4370,35144,rebuilt from an empty build folder; same figures as route-lane-2; hold at the ECO
 route-top-3,turaco_cdr,6c2a6af,detailed route (18 violations; ECO stopped on DRT-1231),-264.4,-23654.8,14.7,0,18,,45366,flow mode figures at global route; chains by clock group; 4621 and 703 hold buffers; 8 violations after iteration 6 and 18 after two rerouting rounds
+route-top-4,turaco_cdr,8daab36,detailed route (0 violations),-302.7,-31752.9,15.0,0,0,,45259,flow mode figures at global route; one-cut supply stacks; 602 hold buffers at global route; clean after iteration 6
+eco-top-4,turaco_cdr,a9c3476,ECO routed again whole; GDS and views; sign-off FAIL (levels on a stale pending row; drc slack clocks electrical open),32.5,0,-8.0,0,0,,,sign-off figures: setup at SS and hold at FF; 643 hold buffers at the ECO; router clean; 18 M4 markers inside a lane at sign-off

@@ -6,11 +6,11 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 Left, the routed top (209.52 x 822.96 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 92.88 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
 
-**The design is not signed off.** The lane is signed off: `signoff run signoff/cdr_lane.toml` gave SIGNOFF PASS at commit `403e2ca` (29 checks), and again on the third pass's build from an empty build folder at commit `18e2212` (28 checks, runs/third_pass.rst). The top's last whole sign-off is from the first full pass, on the earlier RTL, with open hold, clock, IR-drop and DRC items. The top was rebuilt with a new clock tree and power grid in the second pass and with scan chains by clock group in the third, and neither reached GDS: detailed routing left violations on M3 beside the east strip's supply stacks, and the third pass's ECO stopped on a pin without access point (below). The pictures are from the first pass for the top and the second for the lane.
+**The design is not signed off.** The lane is signed off: `signoff run signoff/cdr_lane.toml` gave SIGNOFF PASS at commit `403e2ca` (29 checks), and again on the third pass's build from an empty build folder at commit `18e2212` (28 checks, runs/third_pass.rst). The top's whole sign-off on the current RTL (fourth pass, top of commit `a9c3476`, runs/fourth_pass.rst) passed 24 checks, among them LVS, routing, IR drop, macros, gate simulation and mutants, and gave SIGNOFF FAIL: `levels` failed on a stale pending row only (it passed once the row was removed), and `slack` (one hold path 8 ps short at FF), `clocks` (port skew and clock slew), `electrical` (slews on the register tree) and `drc` (18 M4 markers inside a lane) stay open. The RTL is frozen at commit `9b6c6b8`. The pictures are from the fourth pass for the top and the second for the lane.
 
 ## Targets and results
 
-Bench, coverage, mutant and lane figures are from the second pass (RTL of commit `9b6c6b8`, testbench of `6847b1f`, lane flow of `dc99dbd`, runs/second_pass.rst). Top figures are from the first full pass (RTL `b4a418d`, runs/full_pass.rst) unless a row says otherwise. Figures that rest on the SRAMs' typical-only Liberty are estimates.
+Bench, coverage, mutant and lane figures are from the second pass (RTL of commit `9b6c6b8`, testbench of `6847b1f`, lane flow of `dc99dbd`, runs/second_pass.rst). Top figures are from the fourth pass (RTL `9b6c6b8`, top flow of `a9c3476`, runs/fourth_pass.rst). Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target | requirement | result | run |
 |---|---|---|---|
@@ -38,12 +38,12 @@ Bench, coverage, mutant and lane figures are from the second pass (RTL of commit
 | SLVT share | at most 35% | 0.18% of all cells (67 per lane, none at the top) | `make check-targets` |
 | top outline | about four to one | 209.52 x 822.96 um (3.93) | top floorplan |
 | channels | at most 12 um | 10.8 um | top floorplan |
-| top setup, SS with OCV | slack at least 0 | +211.1 ps (func), +865.7 ps (shift) | top sign-off |
-| top hold, SS and FF | slack at least 0 | -319.1 ps at SS, -258.9 ps at FF (open, no hold repair in this pass) | top sign-off |
-| top port skew | at most 62.5 ps | 228 ps (open) | top sign-off |
-| top static IR drop | 1.7% of the 2.5% per rail | 7.77% VDD, 6.06% VSS (open); 1.52% and 1.32% with the second pass's grid on a trial top | top sign-off, runs/second_pass.rst |
-| top DRC | clean | 39,347 V6 spacing markers in the strips' via stacks, 16 M4 inside the lane (open); no V6 marker with the second pass's grid on a trial top; routing and LVS clean | top sign-off, runs/second_pass.rst |
-| cells, all levels | about 234,000 | 261,931 logic cells | top sign-off |
+| top setup, SS with OCV | slack at least 0 | +32.5 ps (both modes pass at every corner) | top sign-off |
+| top hold, SS and FF | slack at least 0 | -8.0 ps at FF on 1 of 12,725 endpoints (open); -17.7 ps on 8 in flat timing | top sign-off, `make flat-timing` |
+| top port skew | at most 62.5 ps | 289 ps at SS (open) | top sign-off |
+| top static IR drop | 1.7% of the 2.5% per rail | 1.63% VDD, 1.36% VSS; with the lane 2.03% and 1.77% | top sign-off, `make check-targets` |
+| top DRC | clean | 18 M4 spacing markers inside a lane (open); the top's router ended clean; LVS and routing clean | top sign-off |
+| cells, all levels | about 234,000 | 271,161 cells | top sign-off |
 | scan | full scan, chains per clock | 37 chains, all shift the pattern through | `scripts/scan_shift_sim.py` |
 | 256x128 macros | none | none in any netlist or view | `scripts/check_no_256x128.sh` |
 
@@ -51,14 +51,15 @@ Bench, coverage, mutant and lane figures are from the second pass (RTL of commit
 
 Closed in this state: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench, constraints by mode, and the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views. Every bench run passes, and coverage passes at both levels. The lane's sign-off passes all 29 of its checks (SIGNOFF PASS), among them timing in both modes at every corner, clocks, DRC, LVS, routing, gate simulation, mutants and IR drop.
 
-The RTL is not frozen, because the top has not been signed off on it.
+RTL freeze: the RTL is frozen at commit `9b6c6b8`, its last change, declared with the top's whole sign-off of the fourth pass, none of whose open items calls for an RTL change. Later RTL changes need a reason from a report, a review or a failing test.
 
 Open, each with its figure in `signoff/pending`:
 
 - The lane's relock check for the user pattern (bench run `pattern`) passes within 3 cycles of its bound of 552 words, so a decision error of the lane there would fail it. Mutant 2 of the lane's draw (the search's first coefficient set) cannot be caught in Verilator, which masks the out-of-range index that the mutant makes.
 - Acquisition: lanes lock from sampling phases -3/16 to +3/8 UI with the plain loop and from most of the rest after a search for the eye, but never at +7/16 UI, and lanes at the edges of the plain range drop their lock from time to time (Turaco-CDR plan, Acquisition). A lane that locked after a search loses lock under 0.1 UI of jitter at -1/2 UI, so the jitter-transfer requirement holds only for lanes that lock without a search. In the bench, the searched lane at -1/2 UI dropped its lock about 1,400 words after it started tracking.
-- The top has no sign-off on the current RTL. The second pass's tree and grid close hold at the tree and the drop on a trial top. In the third pass the chains stitched one clock group at a time cut the tree's hold buffers from 7,153 to 4,621; detailed routing ended at 8 M3 violations beside the east strip's M2-to-M7 supply stacks after iteration 6 and at 18 after two rerouting rounds, and the ECO stopped on DRT-1231 (a scan input without access point) before routing its 453 hold buffers. The 16 M4 markers of the first pass need a lane reroute.
-- Flat timing of the routed levels passes setup and fails hold at -278 ps at SS, the first pass's top misses, and the target checks of `make own-checks` were not rerun on the second pass.
+- The top's sign-off (fourth pass): one hold path from the register bus into lane 1 misses by 8 ps at FF (17.7 ps in flat timing, 8 endpoints), because the ECO's whole new route moved it by 13 ps past its 5 ps margin; the port skew is 289 ps against 62.5 ps and the register tree's clock pins see up to 165 ps of slew at TT against 60 ps, with a leaf buffer's input at 746 ps at SS; 18 M4 markers lie inside a lane, near where the first pass's lay on the mirrored pattern bank's pins and called for a lane reroute.
+- The top's `drc` ran on 349 of the die's 1,743 windows, as sign-off draws them; the other windows were not checked.
+- `make` runs the ECO stage of a level again on every call when that stage found no miss, because its copied database keeps the old date; its results do not change.
 
 ## Use
 
