@@ -4,7 +4,7 @@ Fourth pass: the top routed clean and signed off in full
 The top was taken from its grid to GDS and views again, 8 threads a stage, in the build folder of the third pass (the lane's stages and views kept), and ``signoff run signoff/turaco_cdr.toml --record -j 4`` was run on it in full at commit ``567981b``. Three changes made the route and the ECO finish:
 
 - ``2f4206f``: when the ECO's router stops on DRT-1231 (a pin without access point), the ECO takes the wires off that pin's net and routes again, four times at most, as the ASAP7 notes of ``signoff help closing`` advise. The top's ECO reroutes no marker nets.
-- ``8daab36``: each M2 rail meets an M7 strap through a stack of one cut a layer instead of seven. The seven-cut stacks put a 0.5 um M3 landing across the vertical M3 tracks under every strap, every 0.54 um, and every violation that the top's router left in the second and third passes lay beside them. The top's routing stage reroutes no marker nets either.
+- ``8daab36``: each M2 rail meets an M7 strap through a stack of one cut a layer instead of seven. The seven-cut stacks put a 0.5 um M3 landing across the vertical M3 tracks under every strap, every 0.54 um, and the third pass's last violations all lay beside them, as most of the second pass's did. The top's routing stage reroutes no marker nets either.
 - ``a9c3476``: after its hold repair the top's ECO takes the wires off every net and routes the whole block again from its guides (``ECO_REROUTE_ALL=1``).
 
 Lane
