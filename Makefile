@@ -228,8 +228,11 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 # registers hang on a trunk of one buffer, ahead of which the tree builder
 # adds the delay that the lanes' insertion delay asks for. Smaller clusters
 # than the lane's keep the strip's leaves within the clock slew limit.
+# After the tree, buffers hung on a far branch move to the nearest branch of
+# their level, and port registers more than 20 ps from the mean clock
+# arrival move to a nearby leaf that is nearer it (flow/cts.tcl).
 TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=1 \
-	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30
+	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 PORT_ALIGN_PS=20
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
 # Detailed routing, in its own stage and in the ECO, stops after its six
 # optimization and guide iterations. The third pass reached its last 37
@@ -246,7 +249,11 @@ TOP_ROUTE_ENV_DROUTE = DROUTE_END_ITER=6 DROUTE_REROUTE_ROUNDS=0
 # the fourth pass's (643 hold buffers) it stood at 391 after two iterations
 # and stopped twice on DRT-1231, while the routing stage from the same guides
 # had ended at none.
-TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1
+# Its hold repair keeps 25 ps of margin, for the new route's shift (13 ps in
+# the fourth pass) and flat timing's reading of paths into a lane (10 ps
+# worse than the lane's timing view), and it repairs the slews that routing
+# left over the limit.
+TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1 ECO_HOLD_MARGIN=25 ECO_REPAIR_DESIGN=1
 # The top's stages read the lane's abstract and timing views, so a new lane
 # build redoes them from the clock tree on.
 TOP_LANE_VIEWS := $(LANE)/views/cdr_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/cdr_lane_$(corner).lib)

@@ -316,7 +316,25 @@ Clock trees
 Top clock tree
 ~~~~~~~~~~~~~~
 
-A BUFx12 at the ``clk`` port drives the wire along the channel between lanes 3 and 4. From the strip's west edge a binary tree of BUFx12, with branches of equal length and a repeater every 110 um at most, reaches a BUFx8 beside each lane's clock pin. Its buffers are marked as the tree builder's own, so the builder and later repairs leave its nets alone. The strip's registers and clock gates hang on one BUFx4 beside the tree's root, and the builder puts its balancing delay ahead of it. Clusters of at most 16 sinks within 30 um, and a leaf buffer of its own for any register more than 25 um from its leaf, keep the clock slew within the limit.
+A BUFx12 at the ``clk`` port drives the wire along the channel between lanes 3 and 4. From the strip's west edge a binary tree of BUFx12, with branches of equal length and a repeater every 110 um at most, reaches a BUFx8 beside each lane's clock pin. Its buffers are marked as the tree builder's own, so the builder and later repairs leave its nets alone. The strip's registers and clock gates hang on one BUFx4 beside the tree's root, and the builder puts its balancing delay ahead of it. Clusters of at most 16 sinks within 30 um, and a buffer of its own for any group of registers more than 25 um from the buffer that drives them, keep the clock slew within the limit.
+
+The strip is forty times taller than it is wide, and the builder gathers the branch points of a level near its middle. In the fourth pass it hung 44 buffers on branches 60 to 411 um away: the leaf of lane 7's port registers sat 411 um from its branch, saw 746 ps of slew at its input and clocked its 16 registers 290 ps after the mean arrival. After the builder, any tree buffer more than 60 um from its driver moves to the branch of the same depth, under the same clock gate, whose driver is nearest. Then every port register more than 20 ps from the mean clock arrival of all registers moves to the leaf within 40 um, under the same gate, whose registers arrive nearest the mean (``PORT_ALIGN_PS``). On the fourth pass's placement, with placement parasitics at SS in ``func`` and no hold repair (runs ``tree-top-4`` and ``tree-top-5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth pass's tree
+     - with the moves
+   * - register arrivals
+     - 678 to 1,024 ps
+     - 653 to 804 ps
+   * - port registers off the mean
+     - 270 ps, 18 over 62.5 ps
+     - 47 ps, none over
+   * - worst clock slew at registers
+     - 270 ps, 34 pins over 60 ps
+     - 43 ps
 
 With placement parasitics, one corner a session, against the previous tree (lane pins on the port's net, registers behind four BUFx4) rebuilt on the same placement (run ``base``, no hold repair):
 
@@ -352,7 +370,7 @@ With global-route parasitics the registers follow the lane pins by 434 to 461 ps
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps. The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after its six optimization and guide iterations, because the second pass stayed at 33 violations through the router's stubborn-tile iterations for over an hour, and the third pass's first such iteration grew to 36 GB in nine minutes at 37. Those violations lay on M3 beside the M2-to-M7 supply stacks in the east strip, whose seven-cut M3 landings crossed the vertical tracks under every strap; with one cut a layer (Power grids) the fourth pass routed clean by iteration 6. Rerouting the nets that the violations named, round by round, raised the third pass's 8 violations to 18, so the top does not do it. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, fill back). The lane's ECO routes incrementally; the top's takes the wires off every net and routes the block again from its guides, because incremental routing around the fourth pass's 643 hold buffers did not converge. When the router stops on a pin without access point (DRT-1231), the ECO takes the wires off that pin's net and routes again, four times at most.
+Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps. The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after its six optimization and guide iterations, because the second pass stayed at 33 violations through the router's stubborn-tile iterations for over an hour, and the third pass's first such iteration grew to 36 GB in nine minutes at 37. Those violations lay on M3 beside the M2-to-M7 supply stacks in the east strip, whose seven-cut M3 landings crossed the vertical tracks under every strap; with one cut a layer (Power grids) the fourth pass routed clean by iteration 6. Rerouting the nets that the violations named, round by round, raised the third pass's 8 violations to 18, so the top does not do it. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, fill back). The lane's ECO routes incrementally; the top's takes the wires off every net and routes the block again from its guides, because incremental routing around the fourth pass's 643 hold buffers did not converge. When the router stops on a pin without access point (DRT-1231), the ECO takes the wires off that pin's net and routes again, four times at most. The top's ECO repairs hold to a margin of 25 ps, and treats any slack below it as a miss, because its new route moved a repaired path by 13 ps in the fourth pass and flat timing reads the paths into a lane about 10 ps worse than the lane's timing view. It also repairs the slews that routing left over the limit.
 
 Power grids
 ~~~~~~~~~~~

@@ -267,7 +267,7 @@ proc split_far_sinks {limit} {
     set block [ord::get_db_block]
     set split_count 0
     foreach net [$block getNets] {
-        if {![string match clknet_*leaf* [$net getName]]} {
+        if {![string match clknet_* [$net getName]]} {
             continue
         }
         set driver ""
@@ -275,7 +275,8 @@ proc split_far_sinks {limit} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
-            } elseif {[[$iterm getMTerm] getSigType] ne "POWER" && ![string match clkload* [[$iterm getInst] getName]]} {
+            } elseif {[[$iterm getMTerm] getSigType] ne "POWER" && ![string match clkload* [[$iterm getInst] getName]]
+                    && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
                 lappend sinks $iterm
             }
         }
@@ -328,8 +329,243 @@ proc split_far_sinks {limit} {
     return $split_count
 }
 
+# FAR BRANCHES
+# In the strip, which is forty times taller than it is wide, the builder's
+# branch points of one level gather near its middle, and it hangs some
+# buffers on a branch 100 to 400 um away (the fourth pass's leaf for lane 7's
+# port registers sat 411 um from its branch, with 746 ps of slew at its
+# input and its registers 290 ps after the mean arrival). Such a buffer moves
+# to the branch of the same level and under the same clock gate whose driver
+# is nearest, so that it keeps its depth.
+proc clock_levels {} {
+    # {net {depth gate}} for every net below the clk port, where depth counts
+    # the cells from the port and gate is the nearest clock gate above it.
+    set block [ord::get_db_block]
+    set levels {}
+    set queue [list [list [[$block findBTerm clk] getNet] 0 none]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net depth gate
+        if {[dict exists $levels [$net getName]]} {
+            continue
+        }
+        dict set levels [$net getName] [list $depth $gate]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                set next_gate $gate
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [[$inst findITerm GCLK] getNet]
+                set next_gate [$inst getName]
+            } else {
+                continue
+            }
+            if {$output ne "NULL"} {
+                lappend queue [list $output [expr {$depth + 1}] $next_gate]
+            }
+        }
+    }
+    return $levels
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc reparent_far_buffers {limit} {
+    set block [ord::get_db_block]
+    set levels [clock_levels]
+    # Branches by level: {depth gate} -> list of {net x y}
+    set branches {}
+    dict for {name entry} $levels {
+        set net [$block findNet $name]
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $driver in $::hand_built} {
+            continue
+        }
+        dict lappend branches $entry [list $net {*}[$driver getLocation]]
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {!([string match clkbuf_* $name] || [string match clock_split_* $name])} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set driver [net_driver $input]
+        if {$driver eq "" || ![dict exists $levels [$input getName]]
+                || ![dict exists $branches [dict get $levels [$input getName]]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $limit} {
+            continue
+        }
+        set best ""
+        set best_distance $distance
+        foreach branch [dict get $branches [dict get $levels [$input getName]]] {
+            lassign $branch net branch_x branch_y
+            set branch_distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+            if {$branch_distance < $best_distance - $limit / 4} {
+                set best $net
+                set best_distance $branch_distance
+            }
+        }
+        if {$best ne ""} {
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $best
+            puts "cts: $name moved from [$input getName] ([format %.0f [ord::dbu_to_microns $distance]] um) to [$best getName] ([format %.0f [ord::dbu_to_microns $best_distance]] um)"
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# PORT REGISTERS
+# Sign-off holds every register on a port within 62.5 ps of the mean clock
+# arrival of all registers. A port register further than PORT_ALIGN_PS from
+# it moves to the clock net under the same clock gate, within 40 um, whose
+# registers arrive nearest the mean.
+proc rising_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [$path arrival]
+}
+
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in {scan_en test_mode} || [$bterm getSigType] eq "CLOCK"} {
+            continue
+        }
+        set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+        set queue [list [list $net 0]]
+        while {[llength $queue]} {
+            set queue [lassign $queue entry]
+            lassign $entry net depth
+            if {$net eq "NULL" || $depth > 12} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {$direction eq "in" && [$iterm isInputSignal] || $direction eq "out" && [$iterm isOutputSignal]} {
+                    if {[regexp {^(BUF|INV|HB)} $master]} {
+                        set next [$inst findITerm [expr {$direction eq "in" ? "Y" : "A"}]]
+                        if {$next ne "NULL"} {
+                            lappend queue [list [$next getNet] [expr {$depth + 1}]]
+                        }
+                    } elseif {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master]} {
+                        dict set found [$inst getName] $inst
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc align_port_registers {limit reach} {
+    set block [ord::get_db_block]
+    set levels [clock_levels]
+    sta::worst_slack_cmd max
+    # Mean arrival of every register of clk, and each clock net's mean.
+    set sum 0.0
+    set count 0
+    set net_sum {}
+    set net_count {}
+    foreach inst [$block getInsts] {
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [$clock_iterm getNet]
+        if {$net eq "NULL" || ![dict exists $levels [$net getName]]} {
+            continue
+        }
+        set arrival [rising_arrival [sta::find_pin "[$inst getName]/CLK"]]
+        if {$arrival eq ""} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+        dict incr net_count [$net getName]
+        dict set net_sum [$net getName] [expr {([dict exists $net_sum [$net getName]] ? [dict get $net_sum [$net getName]] : 0.0) + $arrival}]
+    }
+    set mean [expr {$sum / $count}]
+    puts "cts: mean clk arrival [format %.1f [expr {$mean * 1e12}]] ps over $count registers"
+    set moved 0
+    foreach inst [port_registers] {
+        set clock_iterm [$inst findITerm CLK]
+        set net [$clock_iterm getNet]
+        if {![dict exists $levels [$net getName]]} {
+            continue
+        }
+        set arrival [rising_arrival [sta::find_pin "[$inst getName]/CLK"]]
+        if {$arrival eq "" || abs($arrival - $mean) <= $limit} {
+            continue
+        }
+        set gate [lindex [dict get $levels [$net getName]] 1]
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_off [expr {abs($arrival - $mean) - $limit / 2}]
+        dict for {name total} $net_sum {
+            if {$name eq [$net getName] || [lindex [dict get $levels $name] 1] ne $gate || [dict get $net_count $name] >= 32} {
+                continue
+            }
+            set candidate [$block findNet $name]
+            set driver [net_driver $candidate]
+            if {$driver eq ""} {
+                continue
+            }
+            lassign [$driver getLocation] driver_x driver_y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                continue
+            }
+            set off [expr {abs($total / [dict get $net_count $name] - $mean)}]
+            if {$off < $best_off} {
+                set best $candidate
+                set best_off $off
+            }
+        }
+        if {$best ne ""} {
+            $clock_iterm disconnect
+            $clock_iterm connect $best
+            dict incr net_count [$best getName]
+            incr moved
+            puts "cts: port register [$inst getName] at [format %+.1f [expr {($arrival - $mean) * 1e12}]] ps moved from [$net getName] to [$best getName] ([format %+.1f [expr {$best_off * 1e12}]] ps)"
+        } else {
+            puts "cts: port register [$inst getName] at [format %+.1f [expr {($arrival - $mean) * 1e12}]] ps has no nearer net"
+        }
+    }
+    return $moved
+}
+
 if {[llength $hand_built]} {
     puts "cts: [split_far_sinks [ord::microns_to_dbu 25]] far groups split from their leaves"
+    if {![info exists ::env(CTS_REPARENT)] || $::env(CTS_REPARENT)} {
+        puts "cts: [reparent_far_buffers [ord::microns_to_dbu 60]] far buffers moved to a nearer branch of their level"
+    }
+    if {[info exists ::env(PORT_ALIGN_PS)]} {
+        estimate_parasitics -placement
+        puts "cts: [align_port_registers [expr {$::env(PORT_ALIGN_PS) * 1e-12}] [ord::microns_to_dbu 40]] port registers moved"
+    }
 }
 
 detailed_placement

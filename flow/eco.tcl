@@ -88,8 +88,23 @@ proc eco_detailed_route {drc_report} {
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 # HOLD_REPAIR=0 leaves hold misses for a later pass.
 set hold_repair [expr {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)}]
-set hold_miss [expr {$hold_repair && [sta::worst_slack_cmd min] < 0}]
-if {$setup_miss || $hold_miss} {
+# ECO_HOLD_MARGIN (ps) is the hold margin of the repair, 5 unless set; when
+# set, slack below it counts as a miss. The top's whole new route after the
+# repair moved a repaired path by 13 ps in the fourth pass, and flat timing
+# reads paths into a lane about 10 ps worse than the lane's timing view does.
+set hold_margin 5
+set hold_floor 0
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+    set hold_floor [expr {$hold_margin * 1e-12}]
+}
+set hold_miss [expr {$hold_repair && [sta::worst_slack_cmd min] < $hold_floor}]
+# ECO_REPAIR_DESIGN=1 also repairs slew and capacitance misses that the
+# routed wires made.
+set design_miss [expr {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)
+    && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+puts "eco: setup miss $setup_miss, hold miss $hold_miss, slew or capacitance miss $design_miss"
+if {$setup_miss || $hold_miss || $design_miss} {
     set block [ord::get_db_block]
     remove_fillers
     set before {}
@@ -99,11 +114,14 @@ if {$setup_miss || $hold_miss} {
     set top_layer $::env(TOP_ROUTING_LAYER)
     set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
     global_route -start_incremental
+    if {$design_miss} {
+        repair_design
+    }
     if {$setup_miss} {
         repair_timing -setup -setup_margin 5
     }
-    if {$hold_repair && [sta::worst_slack_cmd min] < 0} {
-        repair_timing -hold -hold_margin 5 -allow_setup_violations
+    if {$hold_repair && [sta::worst_slack_cmd min] < $hold_floor} {
+        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     }
     foreach inst [$block getInsts] {
         set name [$inst getName]
