@@ -205,6 +205,7 @@ module turaco_cdr_tb;
     real         noise_rms [LANES];
     bit          source_run [LANES];           // the stream advances
     bit          valid_on [LANES];
+    bit          signal_lost [LANES];          // the ADC delivers its noise alone
     logic [12:0] prbs13_state [LANES];
     logic [30:0] prbs31_state [LANES];
     int          user_position [LANES];
@@ -361,6 +362,10 @@ module turaco_cdr_tb;
                 while (symbols_made[lane] <= j)
                     make_symbol(lane);
                 code = 8 * sent_level(lane, j);
+            end else if (signal_lost[lane]) begin
+                code = int'(quantize(noise_rms[lane] * gaussian()));
+                if (code > 31)
+                    code -= 64;
             end else begin
                 code = int'(quantize(channel_sample(lane, j)));
                 if (code > 31)
@@ -1015,6 +1020,7 @@ module turaco_cdr_tb;
         level[lane] = 3;
         source_run[lane] = 1'b1;
         valid_on[lane] = 1'b1;
+        signal_lost[lane] = 1'b0;
         prbs13_state[lane] = 13'h1 + 13'(lane * 977);
         prbs31_state[lane] = 31'h1 + 31'(lane * 104729);
         user_position[lane] = 0;

@@ -836,6 +836,15 @@
         real lock_value [LANES];
         int  worst_excursion = 0;
         longint drops [LANES];
+        int  lost_cycles = 8000;
+        int  relock_limit = 16 * 256 + 64;     // one sweep of the search and the PRBS13Q lock
+        int  hold_cycles = 4000;
+        int  wraps [LANES], early_wraps [LANES], last_phase [LANES];
+        int  relock [LANES], lock_phase [LANES], low_phase [LANES], high_phase [LANES];
+        int  held [LANES], errored [LANES], falls [LANES];
+        bit  was_locked [LANES];
+        int  worst_relock = 0;
+        bit  locked_on_noise [LANES];
 
         power_up();
         for (int lane = 0; lane < LANES; lane++)
@@ -911,6 +920,120 @@
         if (worst_excursion > 32)
             fail($sformatf("with the largest adaptation steps the phase moved %0d/64 UI from its lock value", worst_excursion));
         $display("FIGURE adapt_phase_excursion_ui %0.3f", real'(worst_excursion) / 64.0);
+
+        // long loss of signal
+        // The ADC delivers only 4 codes rms of noise, with every word valid, so the unlocked loop wanders and
+        // wraps, and then times out into the search for the eye. The lanes are still searching at the return.
+        write_reg(lane_address(BROADCAST, ADAPT_STEP), 32'h44444);
+        for (int lane = 0; lane < LANES; lane++) begin
+            jitter_ui[lane] = amplitude;
+            jitter_cycles[lane] = real'(periods[lane]);
+        end
+        wait_cycles(1600);
+        if (rx_lock != 8'hFF)
+            fail($sformatf("lanes %b not locked under jitter before the loss of signal", ~rx_lock));
+        @(negedge clk);
+        for (int lane = 0; lane < LANES; lane++) begin
+            drops[lane] = lock_drops[lane];
+            wraps[lane] = 0;
+            early_wraps[lane] = 0;
+            last_phase[lane] = $signed(rx_phase[8 * lane +: 8]);
+            locked_on_noise[lane] = 1'b0;
+            signal_lost[lane] = 1'b1;
+            noise_rms[lane] = 4.0;
+        end
+        for (int c = 0; c < lost_cycles; c++) begin
+            @(negedge clk);
+            for (int lane = 0; lane < LANES; lane++) begin
+                int phase = $signed(rx_phase[8 * lane +: 8]);
+                if (phase - last_phase[lane] > 32 || last_phase[lane] - phase > 32) begin
+                    wraps[lane]++;
+                    if (c < 2048)
+                        early_wraps[lane]++;
+                end
+                last_phase[lane] = phase;
+                if (c > 200 && rx_lock[lane] && !locked_on_noise[lane]) begin
+                    fail($sformatf("lane %0d locked on noise during the loss of signal", lane));
+                    locked_on_noise[lane] = 1'b1;
+                end
+            end
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            note($sformatf("lane %0d: %0d one-UI moves of rx_phase in %0d cycles without signal, %0d before the timeout",
+                           lane, wraps[lane], lost_cycles, early_wraps[lane]));
+            if (lock_drops[lane] == drops[lane])
+                fail($sformatf("lane %0d kept rx_lock through the loss of signal", lane));
+            if (early_wraps[lane] == 0)
+                fail($sformatf("lane %0d: the unlocked phase never wrapped before the timeout, so the case is not covered",
+                               lane));
+        end
+
+        // return with jitter
+        // Every lane must relock within one sweep of the search, at most 0.75 UI from the centre, and then hold
+        // its lock without an errored word for 4,000 cycles. Its phase must stay within 0.5 UI of the relock
+        // value until any loss of lock, after which the unlocked monitor takes over.
+        @(negedge clk);
+        for (int lane = 0; lane < LANES; lane++) begin
+            signal_lost[lane] = 1'b0;
+            noise_rms[lane] = 0.5;
+            relock[lane] = -1;
+            held[lane] = 0;
+            errored[lane] = 0;
+            falls[lane] = 0;
+        end
+        for (int c = 0; c < relock_limit + hold_cycles; c++) begin
+            bit done = 1'b1;
+            @(negedge clk);
+            for (int lane = 0; lane < LANES; lane++) begin
+                int phase = $signed(rx_phase[8 * lane +: 8]);
+                if (relock[lane] < 0 && c < relock_limit) begin
+                    done = 1'b0;
+                    if (rx_lock[lane]) begin
+                        relock[lane] = c;
+                        lock_phase[lane] = phase;
+                        low_phase[lane] = phase;
+                        high_phase[lane] = phase;
+                        held[lane] = 1;
+                        was_locked[lane] = 1'b1;
+                    end
+                end else if (relock[lane] >= 0 && held[lane] < hold_cycles) begin
+                    held[lane]++;
+                    done = 1'b0;
+                    if (was_locked[lane] && !rx_lock[lane])
+                        falls[lane]++;
+                    if (falls[lane] == 0 && phase < low_phase[lane])
+                        low_phase[lane] = phase;
+                    if (falls[lane] == 0 && phase > high_phase[lane])
+                        high_phase[lane] = phase;
+                    was_locked[lane] = rx_lock[lane];
+                    if (rx_valid[lane] && rx_err[16 * lane +: 16] != 16'h0)
+                        errored[lane]++;
+                end
+            end
+            if (done)
+                break;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (relock[lane] < 0) begin
+                fail($sformatf("lane %0d did not relock within %0d cycles of the signal's return", lane, relock_limit));
+                worst_relock = relock_limit;
+                continue;
+            end
+            note($sformatf("lane %0d at %0.3f MHz relocked after %0d cycles at %0d/64 UI, then %0d lock drops and %0d errored words in %0d cycles, rx_phase in lock %0d to %0d/64 UI",
+                           lane, frequency[lane], relock[lane], lock_phase[lane], falls[lane], errored[lane], held[lane],
+                           low_phase[lane], high_phase[lane]));
+            if (relock[lane] > worst_relock)
+                worst_relock = relock[lane];
+            if (lock_phase[lane] > 48 || lock_phase[lane] < -48)
+                fail($sformatf("lane %0d relocked at %0d/64 UI, more than 0.75 UI from the centre", lane, lock_phase[lane]));
+            if (falls[lane] != 0 || errored[lane] != 0)
+                fail($sformatf("lane %0d lost lock %0d times and had %0d errored words in %0d cycles after relocking under jitter",
+                               lane, falls[lane], errored[lane], hold_cycles));
+            if (high_phase[lane] - lock_phase[lane] > 32 || lock_phase[lane] - low_phase[lane] > 32)
+                fail($sformatf("lane %0d: rx_phase moved to %0d to %0d/64 UI in lock after relocking at %0d/64 UI", lane,
+                               low_phase[lane], high_phase[lane], lock_phase[lane]));
+        end
+        $display("FIGURE los_relock_cycles %0d", worst_relock);
     endtask
 
     // SAMPLE BUFFER
