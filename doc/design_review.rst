@@ -91,7 +91,7 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - medium
      - After a signal loss the loop could lock near the end of its phase range and then run out of range under jitter.
      - While unlocked the phase moves by exactly one UI whenever it passes plus or minus 0.75 UI.
-     - Bench run ``dead`` at 1/2 to 7/8 UI, where the model of the same case moves the phase by one UI 31 to 82 times in 8,000 cycles. The bench run of jitter tolerance after a long loss of signal is not written yet, open
+     - Bench run ``dead`` at 1/2 to 7/8 UI, where the model of the same case moves the phase by one UI 31 to 82 times in 8,000 cycles. Bench run ``jitter`` (8,000 cycles of noise, then 0.1 UI of jitter): every lane relocks within 0.75 UI of the centre, but four of eight relock through the search at +12 to +24/64 UI and then count errored words (cause not yet found), open
    * - S4
      - medium
      - The ``clk`` copy of ``reg_rst_n`` asserted asynchronously could reset some flops of a write in flight and not others.
