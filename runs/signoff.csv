@@ -1,7 +1,5 @@
 name,figure,value
-cdr_lane,bench_adapt_phase_excursion_ui,0.031
 cdr_lane,bench_capture_depth_cycles,512
-cdr_lane,bench_jitter_corner_mhz,3.886
 cdr_lane,bench_lane_symbols_per_cycle,8
 cdr_lane,bench_loop_latency_cycles,11
 cdr_lane,bench_model_cases,5
