@@ -8,16 +8,20 @@ choose_cells
 # repairs no path that only the flow mode's free scan controls create. The
 # flow mode already covered the shift paths' hold before routing.
 set ::env(SIGNOFF_MODE) func
+
+# PARASITICS
+# One extraction serves both corners, since the platform has one rule set.
+# The parasitics come before the SDC, whose port budgets take the register
+# nearest the mean clock arrival as it stands when the SDC is read. Read the
+# other way round, the fifth pass's top took a register 20 ps from the mean
+# at FF, and 62 inputs into the lanes missed hold at sign-off by up to 9.5 ps.
+foreach corner_name $::env(CORNERS) {
+    read_spef -corner $corner_name $results/6_2_route.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-
-# PARASITICS
-# One extraction serves both corners, since the platform has one rule set.
-foreach corner_name $::env(CORNERS) {
-    read_spef -corner $corner_name $results/6_2_route.spef
-}
 
 proc timing_summary {file} {
     set handle [open $file w]
@@ -114,8 +118,13 @@ if {$setup_miss || $hold_miss || $design_miss} {
     set top_layer $::env(TOP_ROUTING_LAYER)
     set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
     global_route -start_incremental
+    # The scan enable's tree is constant in the functional mode, and the
+    # repair leaves constant nets alone, while sign-off holds their slew to the
+    # limit too (49 scan enable pins of the fifth pass at up to 386 ps).
     if {$design_miss} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
         repair_design
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
     }
     if {$setup_miss} {
         repair_timing -setup -setup_margin 5
