@@ -13,3 +13,5 @@ route-top-4,turaco_cdr,8daab36,detailed route (0 violations),-302.7,-31752.9,15.
 eco-top-4,turaco_cdr,a9c3476,ECO routed again whole; GDS and views; sign-off FAIL (levels on a stale pending row; drc slack clocks electrical open),32.5,0,-8.0,0,0,,,sign-off figures: setup at SS and hold at FF; 643 hold buffers at the ECO; router clean; 18 M4 markers inside a lane at sign-off
 tree-top-4,turaco_cdr,f80b41a,clock tree only (no repair),,,,,,,,fourth pass's tree rebuilt on its placement; placement parasitics at SS func; registers 678 to 1024 ps; port registers up to 270 ps off the mean (18 over 62.5); clock slew up to 270 ps (34 pins over 60)
 tree-top-5,turaco_cdr,9c7f58b,clock tree only (no repair),,,,,,,,far buffers moved to the nearest branch of their depth (44) and port registers aligned (14); registers 653 to 804 ps; port registers up to 47 ps off the mean; clock slew up to 43 ps
+route-top-5,turaco_cdr,9c7f58b,detailed route (0 violations),-39.9,-2470.6,10.5,0,0,,45036,flow mode figures at global route; far tree buffers moved and port registers aligned; clean after iteration 6
+eco-top-5,turaco_cdr,9c7f58b,ECO routed again whole; GDS and views; sign-off FAIL (clocks on a stale pending row; bench coverage mutants gatesim goals levels slack electrical drc open),148.8,0,-9.5,0,0,5008.9,,sign-off figures: setup at SS and hold at FF; 4648 hold buffers at a 25 ps margin; port skew 54.1 ps; hold misses on port inputs only; 18 M4 markers inside a lane at sign-off

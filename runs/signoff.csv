@@ -21,9 +21,7 @@ cdr_lane,setup_slack_ns,0.029997
 cdr_lane,synth_cells,33589
 cdr_lane,timed_endpoints,10472
 cdr_lane,wire_length_um,192901
-turaco_cdr,bench_adapt_phase_excursion_ui,0.031
 turaco_cdr,bench_capture_depth_cycles,512
-turaco_cdr,bench_jitter_corner_mhz,3.886
 turaco_cdr,bench_lane_symbols_per_cycle,8
 turaco_cdr,bench_loop_latency_cycles,11
 turaco_cdr,bench_model_cases,5
@@ -33,16 +31,16 @@ turaco_cdr,bench_trigger_latency_cycles,12
 turaco_cdr,bench_trigger_latency_user_cycles,12
 turaco_cdr,bench_user_pattern_lock_cycles,406
 turaco_cdr,bench_window_read_cycles,6
-turaco_cdr,cell_area_um2,4726.81
+turaco_cdr,cell_area_um2,5008.9
 turaco_cdr,core_area_um2,170814
 turaco_cdr,die_area_um2,172427
 turaco_cdr,excepted_endpoints,368
 turaco_cdr,exceptions,10
-turaco_cdr,hold_slack_ns,-0.007992
+turaco_cdr,hold_slack_ns,-0.009484
 turaco_cdr,max_delays_ns,1.25
 turaco_cdr,period_ns,1.25
-turaco_cdr,power_mw,287.273
-turaco_cdr,setup_slack_ns,0.032513
+turaco_cdr,power_mw,287.109
+turaco_cdr,setup_slack_ns,0.14882
 turaco_cdr,synth_cells,24387
 turaco_cdr,timed_endpoints,26378
-turaco_cdr,wire_length_um,337915
+turaco_cdr,wire_length_um,341820
