@@ -6,11 +6,11 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 Left, the routed top (209.52 x 822.96 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 92.88 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
 
-**The design is not signed off.** The lane is signed off: `signoff run signoff/cdr_lane.toml` gave SIGNOFF PASS at commit `403e2ca` (29 checks), and again on the third pass's build from an empty build folder at commit `18e2212` (28 checks, runs/third_pass.rst). The top's whole sign-off on the current RTL (fourth pass, top of commit `a9c3476`, runs/fourth_pass.rst) passed 24 checks, among them LVS, routing, IR drop, macros, gate simulation and mutants, and gave SIGNOFF FAIL: `levels` failed on a stale pending row only (it passed once the row was removed), and `slack` (one hold path 8 ps short at FF), `clocks` (port skew and clock slew), `electrical` (slews on the register tree) and `drc` (18 M4 markers inside a lane) stay open. The RTL is frozen at commit `9b6c6b8`. The pictures are from the fourth pass for the top and the second for the lane.
+**The design is not signed off.** The bench's new check of jitter tolerance after a long loss of signal (in run `jitter`) fails on four of eight lanes, which relock through the search for the eye and then count errored words (runs/loss_of_signal.rst). With it, the lane's whole sign-off of its current build gives SIGNOFF OPEN (23 checks pass; bench, gate simulation, mutants, coverage and goals open), where the same layout gave SIGNOFF PASS with the earlier testbench (commits `403e2ca` and `18e2212`). The top's whole sign-off of the fifth pass (runs/fifth_pass.rst) passed port skew, clock slew, IR drop, LVS, routing and equivalence; `slack` then missed hold on port inputs by 9.5 ps, which the ECO of commit `fa179ab` repaired. Its sign-off is recorded in runs/fifth_pass.rst. Open at the top besides the bench: 3 slews at SS, 18 M4 markers inside every lane's own routing at a mirrored SRAM's pins, and `levels`, which follows the lane. The RTL is frozen at commit `9b6c6b8`. The pictures are from the sixth ECO of the top and the second pass of the lane.
 
 ## Targets and results
 
-Bench, coverage, mutant and lane figures are from the second pass (RTL of commit `9b6c6b8`, testbench of `6847b1f`, lane flow of `dc99dbd`, runs/second_pass.rst). Top figures are from the fourth pass (RTL `9b6c6b8`, top flow of `a9c3476`, runs/fourth_pass.rst). Figures that rest on the SRAMs' typical-only Liberty are estimates.
+Bench figures are from the second pass (RTL of commit `9b6c6b8`, testbench of `6847b1f`, runs/second_pass.rst), apart from the loss-of-signal row; coverage and mutants are read only while every run passes, so theirs are from the second pass too. Lane figures are from the lane's run of this build (runs/loss_of_signal.rst), top figures from the top's ECO of commit `fa179ab` (runs/fifth_pass.rst). Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target | requirement | result | run |
 |---|---|---|---|
@@ -21,9 +21,10 @@ Bench, coverage, mutant and lane figures are from the second pass (RTL of commit
 | pattern length | 16,384 symbols | 16,384 | bench `pattern` |
 | jitter-transfer corner | 3.45 to 4.22 MHz | 3.886 MHz, lanes that lock without a search | bench `jitter` |
 | largest adaptation steps | phase within 0.5 UI of lock | 0.031 UI | bench `jitter` |
+| jitter tolerance after a loss of signal | relock, then no errored word under 0.1 UI of jitter (design review S3) | every lane relocks within 1,801 cycles; lanes 1, 2, 4 and 5 then count 16 to 34 errored words (open) | bench `jitter` |
 | acquisition | lock from any sampling phase | 0 to 7/8 UI in the bench (5/8 to 3/4 and 1/2 UI after a search); +7/16 UI never locks in the model (open) | bench `dead`, model `edges` |
-| coverage | 90% of lines and branches | top 99.2% lines, 98.2% branches; lane 98.8%, 97.3% | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | top 30 and 20; lane 26 and 16 | `signoff --only mutants` |
+| coverage | 90% of lines and branches | top 99.2% lines, 98.2% branches; lane 98.8%, 97.3% (second pass; not read while run `jitter` fails) | `signoff --only coverage` |
+| mutants | 26 of 30 and 14 of 20 caught | top 30 and 20; lane 26 and 16 (second pass; not judged while run `jitter` fails) | `signoff --only mutants` |
 | register access | at most 8 `reg_clk` cycles (interface note) | 5 register, 6 window | bench `registers` |
 | model replay | every port line equal to the model | 5 of 5 cases | bench `model` |
 | reset | no control output unknown after reset | pass | `make reset-xcheck` |
@@ -38,27 +39,29 @@ Bench, coverage, mutant and lane figures are from the second pass (RTL of commit
 | SLVT share | at most 35% | 0.18% of all cells (67 per lane, none at the top) | `make check-targets` |
 | top outline | about four to one | 209.52 x 822.96 um (3.93) | top floorplan |
 | channels | at most 12 um | 10.8 um | top floorplan |
-| top setup, SS with OCV | slack at least 0 | +32.5 ps (both modes pass at every corner) | top sign-off |
-| top hold, SS and FF | slack at least 0 | -8.0 ps at FF on 1 of 12,725 endpoints (open); -17.7 ps on 8 in flat timing | top sign-off, `make flat-timing` |
-| top port skew | at most 62.5 ps | 289 ps at SS (open) | top sign-off |
-| top static IR drop | 1.7% of the 2.5% per rail | 1.63% VDD, 1.36% VSS; with the lane 2.03% and 1.77% | top sign-off, `make check-targets` |
-| top DRC | clean | 18 M4 spacing markers inside a lane (open); the top's router ended clean; LVS and routing clean | top sign-off |
+| top setup, SS with OCV | slack at least 0 | +139.3 ps (both modes pass at every corner) | top sign-off |
+| top hold, SS and FF | slack at least 0 | +7.2 ps at FF, +39.4 ps at SS; flat timing +3.1 ps (fifth pass) | top sign-off, `make flat-timing` |
+| top port skew | at most 62.5 ps | 54.1 ps at SS; clock slew 38.0 ps at TT (fifth pass) | top sign-off |
+| top static IR drop | 1.7% of the 2.5% per rail | 1.16% VDD, 0.95% VSS; with the lane 1.55% and 1.36% (fifth pass) | top sign-off, `make check-targets` |
+| top DRC | clean | 18 M4 spacing markers inside lane 1's own routing at a mirrored SRAM's pins (open); the top's router ended clean; LVS and routing clean | top sign-off |
 | cells, all levels | about 234,000 | 271,161 cells | top sign-off |
 | scan | full scan, chains per clock | 37 chains, all shift the pattern through | `scripts/scan_shift_sim.py` |
 | 256x128 macros | none | none in any netlist or view | `scripts/check_no_256x128.sh` |
 
 ## Status
 
-Closed in this state: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench, constraints by mode, and the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views. Every bench run passes, and coverage passes at both levels. The lane's sign-off passes all 29 of its checks (SIGNOFF PASS), among them timing in both modes at every corner, clocks, DRC, LVS, routing, gate simulation, mutants and IR drop.
+Closed in this state: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench, constraints by mode, and the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views. Eleven of the bench's twelve runs pass. The lane's sign-off passes 23 checks, among them timing in both modes at every corner, clocks, DRC on its drawn windows, LVS, routing and IR drop. The top's passes port skew, clock slew, timing, IR drop, LVS and routing.
 
-RTL freeze: the RTL is frozen at commit `9b6c6b8`, its last change, declared with the top's whole sign-off of the fourth pass, none of whose open items calls for an RTL change. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen at commit `9b6c6b8`, declared with the top's whole sign-off of the fourth pass. The loss-of-signal check that now fails is a reason for the next RTL change (runs/loss_of_signal.rst proposes one, which needs design review first).
 
 Open, each with its figure in `signoff/pending`:
 
+- Loss of signal: after 8,000 cycles of noise, lanes that relock through the search for the eye at +12 to +24/64 UI step past the eye's late edge and count 16 to 34 errored words (bench run `jitter`). The same fault shows in normal acquisition in the model. A loss shorter than the search's timeout raises the main tap on noise and also ends in errored words after the relock, which no bench run checks yet. Until the RTL is changed, the bench, gate simulation, mutants, coverage and goals stay open at both levels, and the top's `levels` with them.
 - The lane's relock check for the user pattern (bench run `pattern`) passes within 3 cycles of its bound of 552 words, so a decision error of the lane there would fail it. Mutant 2 of the lane's draw (the search's first coefficient set) cannot be caught in Verilator, which masks the out-of-range index that the mutant makes.
-- Acquisition: lanes lock from sampling phases -3/16 to +3/8 UI with the plain loop and from most of the rest after a search for the eye, but never at +7/16 UI, and lanes at the edges of the plain range drop their lock from time to time (Turaco-CDR plan, Acquisition). A lane that locked after a search loses lock under 0.1 UI of jitter at -1/2 UI, so the jitter-transfer requirement holds only for lanes that lock without a search. In the bench, the searched lane at -1/2 UI dropped its lock about 1,400 words after it started tracking.
-- The top's sign-off (fourth pass): one hold path from the register bus into lane 1 misses by 8 ps at FF (17.7 ps in flat timing, 8 endpoints), because the ECO's whole new route moved it by 13 ps past its 5 ps margin; the port skew is 289 ps against 62.5 ps and the register tree's clock pins see up to 165 ps of slew at TT against 60 ps, with a leaf buffer's input at 746 ps at SS; 18 M4 markers lie inside a lane, near where the first pass's lay on the mirrored pattern bank's pins and called for a lane reroute.
-- The top's `drc` ran on 349 of the die's 1,743 windows, as sign-off draws them; the other windows were not checked.
+- Acquisition: lanes lock from sampling phases -3/16 to +3/8 UI with the plain loop and from most of the rest after a search for the eye, but never at +7/16 UI, and lanes at the edges of the plain range drop their lock from time to time (Turaco-CDR plan, Acquisition). A lane that locked after a search loses lock under 0.1 UI of jitter at -1/2 UI, so the jitter-transfer requirement holds only for lanes that lock without a search. On two replay cases with a search, the RTL and the model differ by 1/64 UI in `rx_phase` once the detector offset is on; this was not traced.
+- DRC: 18 M4 spacing markers lie in lane 1's own routing, where VIA45 landings on the pins of the mirrored SRAM `u_pattern/u_bank1/u_ram` end 39 nm short of the pins' wires. Every lane has the same layout. The lane's sign-off draws 36 of its 180 windows, none over this spot, so its earlier PASS did not cover it. The top's `drc` ran on 349 of the die's 1,743 windows; the other windows were not checked.
+- The top's `electrical`: three BUFx2 placement buffers at the strip's west edge drive single loads at up to 344 ps at SS against 320 ps.
+- The flow's clock tree and global-route stages read the SDC before any parasitics, so their port budgets refer to a register chosen without wires; only the ECO reads the parasitics first.
 - `make` runs the ECO stage of a level again on every call when that stage found no miss, because its copied database keeps the old date; its results do not change.
 
 ## Use
