@@ -120,3 +120,10 @@ Sign-off of the top (commit ``1246c4d``)
 - ``bench``, ``gatesim``, ``mutants``, ``coverage``, ``goals`` and ``levels`` are open on the run jitter's loss-of-signal check (``loss_of_signal.rst``).
 
 The project's own checks on this build: ``make flat-timing`` passes every mode and corner (setup +33.1 ps at SS inside lane 3, hold +3.1 ps at FF on ``g_bus[1].u_stage`` into lane 1, +26.9 ps at SS), where the fourth pass missed hold by 17.7 ps; ``make scan-sim`` passes, all 37 top chains and the lane's 4; ``make check-targets`` passes, with total IR drop of 1.55% on VDD and 1.36% on VSS, and the top's ``clk`` tree at 457.8 ps of skew and 839.5 ps of insertion at SS.
+
+ECO with the parasitics read first (commit ``fa179ab``)
+-------------------------------------------------------
+
+The ECO stage ran again on the same routed top with the parasitics read before the SDC and the slew repair run with the scan controls free. The lane's ECO stage, which ran again for the new script, read hold +5.2 ps, as the lane's sign-off does, and found no miss.
+
+The top's ECO now read hold -20.9 ps (-391.0 ps total) where the fifth pass's had read -11.7 ps, because the port inputs into the lanes came out as sign-off sees them. The slew repair found 6 misses and inserted 3 buffers: freeing the scan controls did not make it see the scan enable's tree. The hold repair inserted 5,103 buffers at its 25 ps margin. The whole block routed again went from 9,667 violations to 1,033, 664, 3 and 0 at iteration 4, in 50 minutes at a peak of 22.0 GB, with 341,970 um of wire. The ECO then read setup +139.3 ps and hold +7.2 ps.
