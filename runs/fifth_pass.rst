@@ -127,3 +127,19 @@ ECO with the parasitics read first (commit ``fa179ab``)
 The ECO stage ran again on the same routed top with the parasitics read before the SDC and the slew repair run with the scan controls free. The lane's ECO stage, which ran again for the new script, read hold +5.2 ps, as the lane's sign-off does, and found no miss.
 
 The top's ECO now read hold -20.9 ps (-391.0 ps total) where the fifth pass's had read -11.7 ps, because the port inputs into the lanes came out as sign-off sees them. The slew repair found 6 misses and inserted 3 buffers: freeing the scan controls did not make it see the scan enable's tree. The hold repair inserted 5,103 buffers at its 25 ps margin. The whole block routed again went from 9,667 violations to 1,033, 664, 3 and 0 at iteration 4, in 50 minutes at a peak of 22.0 GB, with 341,970 um of wire. The ECO then read setup +139.3 ps and hold +7.2 ps.
+
+Its whole sign-off (at commit ``fa179ab``, whose pending list still had the slack row) ran in 76 minutes:
+
+::
+
+    FAIL  slack        36 of 37 items passed, 355 s
+            fail pending/*: nothing fails under the pending row turaco_cdr:slack: remove the row
+    SIGNOFF FAIL turaco_cdr (not signed off): 20 passed; failed: slack; open: bench, coverage, mutants, gatesim, drc, electrical, levels, goals
+
+- ``slack`` passes every item (setup +139.3 ps at SS, hold +7.2 ps at FF and +39.4 ps at SS) and failed only on its stale row, which is now removed.
+- ``clocks`` passes: port skew 58.8 ps at SS against 62.5 ps, which leaves 3.7 ps, and clock slew 41.0 ps at TT.
+- ``electrical``: 3 pins over 320 ps at SS only, the outputs of three BUFx2 placement buffers at the strip's west edge with one load each (``place5113`` 344 ps, ``place5074`` 336 ps, ``place5071`` 323 ps). The scan enable's tree now passes.
+- ``drc``: the same 18 markers inside lane 1, and none elsewhere in the windows checked.
+- IR drop 1.16% and 0.95%, power 287.2 mW, 341,970 um of wire.
+
+The project's own checks on this build: ``make flat-timing`` passes every mode and corner, with hold +0.2 ps at FF on ``g_bus[1].u_stage`` ``request_wdata_out[11]`` into lane 1, which leaves no margin; ``make check-targets`` passes (total IR drop 1.55% and 1.36%, the top's ``clk`` tree at 460.6 ps of skew and 839.8 ps of insertion at SS). The scan shift simulation was run on the fifth pass's netlist, before this ECO, and not again.

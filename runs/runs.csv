@@ -15,3 +15,4 @@ tree-top-4,turaco_cdr,f80b41a,clock tree only (no repair),,,,,,,,fourth pass's t
 tree-top-5,turaco_cdr,9c7f58b,clock tree only (no repair),,,,,,,,far buffers moved to the nearest branch of their depth (44) and port registers aligned (14); registers 653 to 804 ps; port registers up to 47 ps off the mean; clock slew up to 43 ps
 route-top-5,turaco_cdr,9c7f58b,detailed route (0 violations),-39.9,-2470.6,10.5,0,0,,45036,flow mode figures at global route; far tree buffers moved and port registers aligned; clean after iteration 6
 eco-top-5,turaco_cdr,9c7f58b,ECO routed again whole; GDS and views; sign-off FAIL (clocks on a stale pending row; bench coverage mutants gatesim goals levels slack electrical drc open),148.8,0,-9.5,0,0,5008.9,,sign-off figures: setup at SS and hold at FF; 4648 hold buffers at a 25 ps margin; port skew 54.1 ps; hold misses on port inputs only; 18 M4 markers inside a lane at sign-off
+eco-top-6,turaco_cdr,fa179ab,ECO with parasitics before the SDC; GDS and views; sign-off FAIL (slack on a stale pending row; bench coverage mutants gatesim goals levels electrical drc open),139.3,0,7.2,0,0,,,sign-off figures; 5103 hold buffers; port skew 58.8 ps; flat timing hold +0.2 ps at FF; 3 slews over 320 ps at SS; 18 M4 markers inside a lane

@@ -31,16 +31,16 @@ turaco_cdr,bench_trigger_latency_cycles,12
 turaco_cdr,bench_trigger_latency_user_cycles,12
 turaco_cdr,bench_user_pattern_lock_cycles,406
 turaco_cdr,bench_window_read_cycles,6
-turaco_cdr,cell_area_um2,5008.9
+turaco_cdr,cell_area_um2,5042.51
 turaco_cdr,core_area_um2,170814
 turaco_cdr,die_area_um2,172427
 turaco_cdr,excepted_endpoints,368
 turaco_cdr,exceptions,10
-turaco_cdr,hold_slack_ns,-0.009484
+turaco_cdr,hold_slack_ns,0.007178
 turaco_cdr,max_delays_ns,1.25
 turaco_cdr,period_ns,1.25
-turaco_cdr,power_mw,287.109
-turaco_cdr,setup_slack_ns,0.14882
+turaco_cdr,power_mw,287.198
+turaco_cdr,setup_slack_ns,0.139282
 turaco_cdr,synth_cells,24387
 turaco_cdr,timed_endpoints,26378
-turaco_cdr,wire_length_um,341820
+turaco_cdr,wire_length_um,341970

@@ -6,7 +6,7 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 Left, the routed top (209.52 x 822.96 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 92.88 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
 
-**The design is not signed off.** The bench's new check of jitter tolerance after a long loss of signal (in run `jitter`) fails on four of eight lanes, which relock through the search for the eye and then count errored words (runs/loss_of_signal.rst). With it, the lane's whole sign-off of its current build gives SIGNOFF OPEN (23 checks pass; bench, gate simulation, mutants, coverage and goals open), where the same layout gave SIGNOFF PASS with the earlier testbench (commits `403e2ca` and `18e2212`). The top's whole sign-off of the fifth pass (runs/fifth_pass.rst) passed port skew, clock slew, IR drop, LVS, routing and equivalence; `slack` then missed hold on port inputs by 9.5 ps, which the ECO of commit `fa179ab` repaired. Its sign-off is recorded in runs/fifth_pass.rst. Open at the top besides the bench: 3 slews at SS, 18 M4 markers inside every lane's own routing at a mirrored SRAM's pins, and `levels`, which follows the lane. The RTL is frozen at commit `9b6c6b8`. The pictures are from the sixth ECO of the top and the second pass of the lane.
+**The design is not signed off.** The bench's new check of jitter tolerance after a long loss of signal (in run `jitter`) fails on four of eight lanes, which relock through the search for the eye and then count errored words (runs/loss_of_signal.rst). With it, the lane's whole sign-off of its current build gives SIGNOFF OPEN (23 checks pass; bench, gate simulation, mutants, coverage and goals open), where the same layout gave SIGNOFF PASS with the earlier testbench (commits `403e2ca` and `18e2212`). The top's whole sign-off after the ECO of commit `fa179ab` (runs/fifth_pass.rst) passes timing in both modes at every corner, port skew, clock slew, IR drop, LVS, routing and equivalence (20 checks), and gave SIGNOFF FAIL only because its slack row in the pending list had become stale; that row is now removed. Open at the top besides the bench: 3 slews at SS, 18 M4 markers inside every lane's own routing at a mirrored SRAM's pins, and `levels`, which follows the lane. The RTL is frozen at commit `9b6c6b8`. The pictures are from the sixth ECO of the top and the second pass of the lane.
 
 ## Targets and results
 
@@ -40,9 +40,9 @@ Bench figures are from the second pass (RTL of commit `9b6c6b8`, testbench of `6
 | top outline | about four to one | 209.52 x 822.96 um (3.93) | top floorplan |
 | channels | at most 12 um | 10.8 um | top floorplan |
 | top setup, SS with OCV | slack at least 0 | +139.3 ps (both modes pass at every corner) | top sign-off |
-| top hold, SS and FF | slack at least 0 | +7.2 ps at FF, +39.4 ps at SS; flat timing +3.1 ps (fifth pass) | top sign-off, `make flat-timing` |
-| top port skew | at most 62.5 ps | 54.1 ps at SS; clock slew 38.0 ps at TT (fifth pass) | top sign-off |
-| top static IR drop | 1.7% of the 2.5% per rail | 1.16% VDD, 0.95% VSS; with the lane 1.55% and 1.36% (fifth pass) | top sign-off, `make check-targets` |
+| top hold, SS and FF | slack at least 0 | +7.2 ps at FF, +39.4 ps at SS; flat timing +0.2 ps at FF | top sign-off, `make flat-timing` |
+| top port skew | at most 62.5 ps | 58.8 ps at SS; clock slew 41.0 ps at TT | top sign-off |
+| top static IR drop | 1.7% of the 2.5% per rail | 1.16% VDD, 0.95% VSS; with the lane 1.55% and 1.36% | top sign-off, `make check-targets` |
 | top DRC | clean | 18 M4 spacing markers inside lane 1's own routing at a mirrored SRAM's pins (open); the top's router ended clean; LVS and routing clean | top sign-off |
 | cells, all levels | about 234,000 | 271,161 cells | top sign-off |
 | scan | full scan, chains per clock | 37 chains, all shift the pattern through | `scripts/scan_shift_sim.py` |
