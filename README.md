@@ -6,7 +6,7 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 Left, the routed top (209.52 x 822.96 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 92.88 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
 
-**The design is not signed off.** The bench's new check of jitter tolerance after a long loss of signal (in run `jitter`) fails on four of eight lanes, which relock through the search for the eye and then count errored words (runs/loss_of_signal.rst). With it, the lane's whole sign-off of its current build gives SIGNOFF OPEN (23 checks pass; bench, gate simulation, mutants, coverage and goals open), where the same layout gave SIGNOFF PASS with the earlier testbench (commits `403e2ca` and `18e2212`). The top's whole sign-off after the ECO of commit `fa179ab` (runs/fifth_pass.rst) passes timing in both modes at every corner, port skew, clock slew, IR drop, LVS, routing and equivalence (20 checks), and gave SIGNOFF FAIL only because its slack row in the pending list had become stale; that row is now removed. Open at the top besides the bench: 3 slews at SS, 18 M4 markers inside every lane's own routing at a mirrored SRAM's pins, and `levels`, which follows the lane. The RTL is frozen at commit `9b6c6b8`. The pictures are from the sixth ECO of the top and the second pass of the lane.
+**The design is not signed off.** The bench's new check of jitter tolerance after a long loss of signal (in run `jitter`) fails on four of eight lanes, which relock through the search for the eye and then count errored words (runs/loss_of_signal.rst). With it, the lane's whole sign-off of its current build gives SIGNOFF OPEN (23 checks pass; bench, gate simulation, mutants, coverage and goals open), where the same layout gave SIGNOFF PASS with the earlier testbench (commits `403e2ca` and `18e2212`). The top's whole sign-off after the ECO of commit `fa179ab` (runs/fifth_pass.rst) passes timing in both modes at every corner, port skew, clock slew, IR drop, LVS, routing and equivalence (20 checks), and gave SIGNOFF FAIL only because its slack row in the pending list had become stale; that row is now removed. Open at the top besides the bench: 3 slews at SS, 18 M4 markers inside every lane's own routing at a mirrored SRAM's pins, and `levels`, which follows the lane. The RTL is frozen at commit `9b6c6b8`. The pictures are from the top after the ECO of commit `fa179ab` and from the second pass of the lane.
 
 ## Targets and results
 
