@@ -67,7 +67,9 @@ $(1)/6_2_route.odb: $(1)/stamps/6_2_route
 	env $$($(3)) $$($(3)_DROUTE) $$(OPENROAD) $$(FLOW_DIR)/droute.tcl > $(1)/logs/6_2_route.log 2>&1 \
 		|| { tail -20 $(1)/logs/6_2_route.log; exit 1; }
 
-# The ECO stage repairs what extraction shows on the routed database.
+# The ECO stage repairs what extraction shows on the routed database. With no
+# miss it copies the routed database, whose date the copy keeps, so the
+# result is touched to stand newer than its stamp.
 $(1)/stamps/6_3_eco: $(1)/6_2_route.odb FORCE
 	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/extract.tcl $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/reroute.tcl $(2) $(5) -- $$($(3)) $$($(3)_DROUTE) $$($(3)_ECO)
 
@@ -76,6 +78,7 @@ $(1)/6_3_eco.odb: $(1)/stamps/6_3_eco
 		|| { tail -20 $(1)/logs/6_2_extract.log; exit 1; }
 	env $$($(3)) $$($(3)_DROUTE) $$($(3)_ECO) $$(OPENROAD) $$(FLOW_DIR)/eco.tcl > $(1)/logs/6_3_eco.log 2>&1 \
 		|| { tail -20 $(1)/logs/6_3_eco.log; exit 1; }
+	touch $$@
 	cat $(1)/reports/eco_before.txt $(1)/reports/eco_after.txt
 
 $(1)/6_final.gds: $(1)/6_3_eco.odb $$(FLOW_DIR)/final.tcl scripts/write_gds.sh $$($(3)_GDS)
@@ -117,10 +120,10 @@ LANE_SYNTH_ENV = $(LANE_ENV) RTL_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES="" \
 	SYNTH_KEEP_MIN_COST=$(LANE_KEEP_MIN_COST) CLOCK_PERIOD=1250
 LANE_KEEP_MIN_COST ?= 3000
 
-# Placement: the lane packs to the same density as its 53% target.
-LANE_PLACE_ENV = $(LANE_ENV) PLACE_DENSITY=$(LANE_DENSITY) PIN_HOR_LAYERS=M4 PIN_VER_LAYERS=M5 \
+# Placement: the lane spreads its cells over the free core (flow/place.tcl).
+LANE_PLACE_ENV = $(LANE_ENV) PLACE_DENSITY_ADDON=$(LANE_DENSITY_ADDON) PIN_HOR_LAYERS=M4 PIN_VER_LAYERS=M5 \
 	ALLOW_SLVT=$(LANE_SLVT) SCAN_CHAINS="clk 0 4" SCAN_EXCLUDE=
-LANE_DENSITY ?= 0.62
+LANE_DENSITY_ADDON ?= 0.10
 LANE_SLVT ?= 0
 
 # LANE STAGES
@@ -180,8 +183,11 @@ TOP_ENV = DESIGN=turaco_cdr RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FI
 	MACRO_LEFS="$(LANE)/views/cdr_lane.lef" MACRO_LIBS="$(LANE)/views/cdr_lane_@CORNER@.lib"
 TOP_SYNTH_ENV = $(TOP_ENV) RTL_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES=cdr_lane \
 	SYNTH_KEEP_MIN_COST=0 CLOCK_PERIOD=1250 MACRO_LIBS="$(RAM_LIBS)"
-TOP_PLACE_ENV = $(TOP_ENV) PLACE_DENSITY=$(TOP_DENSITY) PIN_HOR_LAYERS="M4 M6" PIN_VER_LAYERS="M5 M7" \
+TOP_PLACE_ENV = $(TOP_ENV) PLACE_DENSITY=$(TOP_DENSITY) PIN_HOR_LAYERS="M4 M6" PIN_VER_LAYERS="M5 M7" REPAIR_DESIGN_MARGIN=20 \
 	ALLOW_SLVT=0 SCAN_CHAINS="clk 32 4 reg_clk 36 1" SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" SCAN_GROUP_GATES=1
+# Repairs at the top keep slews and loads 20% inside their limits, because the
+# later routes lengthen the long scan and register nets along the strip (three
+# BUFx2 to lane scan inputs 200 um away ended at up to 344 ps against 320).
 # Synchronizer stages stay plain flops, so no chain passes through a crossing.
 # Chains take one clock gate's registers at a time, because chains stitched
 # by location alone crossed between the 45 gates' branches so often that
@@ -249,11 +255,14 @@ TOP_ROUTE_ENV_DROUTE = DROUTE_END_ITER=6 DROUTE_REROUTE_ROUNDS=0
 # the fourth pass's (643 hold buffers) it stood at 391 after two iterations
 # and stopped twice on DRT-1231, while the routing stage from the same guides
 # had ended at none.
-# Its hold repair keeps 25 ps of margin, for the new route's shift (13 ps in
-# the fourth pass) and flat timing's reading of paths into a lane (10 ps
-# worse than the lane's timing view), and it repairs the slews that routing
-# left over the limit.
-TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1 ECO_HOLD_MARGIN=25 ECO_REPAIR_DESIGN=1
+# Its hold repair keeps 10 ps of margin. Since the ECO reads the parasitics
+# before the constraints, its view of hold equals sign-off's (+7.2 ps at FF
+# on the ECO of fa179ab in both), and flat timing read the worst path into a
+# lane (g_bus[1] to lane 1's cfg_wdata register) 7.0 ps worse than that. The
+# earlier 25 ps added 5,103 hold buffers in the ECO of fa179ab, and 5,318 of
+# the top's chains of hold buffers end on scan inputs. It also repairs the slews that
+# routing left over the limit.
+TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1 ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1
 # The top's stages read the lane's abstract and timing views, so a new lane
 # build redoes them from the clock tree on.
 TOP_LANE_VIEWS := $(LANE)/views/cdr_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/cdr_lane_$(corner).lib)
@@ -310,11 +319,19 @@ ci-early: $(LANE)/4_place.odb $(TOP)/1_synth.v
 .PHONY: pictures
 pictures: doc/images/turaco_cdr.png doc/images/cdr_lane.png
 
-doc/images/turaco_cdr.png: $(TOP)/6_final.odb scripts/layout_picture.tcl
-	ODB=$< PNG=$@ SCALE=1.0 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+# Each picture shows the placement by unit, the SRAMs, the lanes and the pins.
+$(LANE)/reports/floorplan_dump.txt: $(LANE)/6_final.odb scripts/floorplan_dump.tcl
+	ODB=$< OUT=$@ $(OPENROAD) scripts/floorplan_dump.tcl > $(LANE)/logs/floorplan_dump.log 2>&1
 
-doc/images/cdr_lane.png: $(LANE)/6_final.odb scripts/layout_picture.tcl
-	ODB=$< PNG=$@ SCALE=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+$(TOP)/reports/floorplan_dump.txt: $(TOP)/6_final.odb scripts/floorplan_dump.tcl
+	ODB=$< OUT=$@ $(OPENROAD) scripts/floorplan_dump.tcl > $(TOP)/logs/floorplan_dump.log 2>&1
+
+doc/images/cdr_lane.png: $(LANE)/reports/floorplan_dump.txt scripts/floorplan_picture.py
+	python3 scripts/floorplan_picture.py $< $@ --scale 4 --legend doc/images/cdr_lane_units.txt
+
+doc/images/turaco_cdr.png: $(TOP)/reports/floorplan_dump.txt $(LANE)/reports/floorplan_dump.txt scripts/floorplan_picture.py
+	python3 scripts/floorplan_picture.py $< $@ --scale 1 --lane $(LANE)/reports/floorplan_dump.txt \
+		--legend doc/images/turaco_cdr_units.txt
 
 # RESET CHECK
 .PHONY: reset-xcheck
@@ -392,6 +409,9 @@ own-checks-fail:
 	$(EXPECT_FAIL) $(BAD)/targets_tight.log '^lane_utilization_pct +at most 40 +[0-9.]+ +MISS' \
 		env LANE_ODB=$(LANE)/4_place.odb LANE_PARASITICS=placement \
 		python3 scripts/check_targets.py --targets tests/checks/targets_tight.tsv --work $(BAD)/targets_tight
+	$(EXPECT_FAIL) $(BAD)/targets_skew.log '^register_skew_clk_ps_cdr_lane +at most 10 +[0-9.]+ +MISS' \
+		env LANE_ODB=$(LANE)/5_cts.odb LANE_PARASITICS=placement \
+		python3 scripts/check_targets.py --targets tests/checks/targets_tight.tsv --work $(BAD)/targets_skew
 	$(EXPECT_FAIL) $(BAD)/targets_ir.log '^ir_drop_total_VDD_pct +at most 2.5 +2.600 +MISS' \
 		env LANE_ODB=$(LANE)/4_place.odb LANE_PARASITICS=placement \
 		LANE_REPORT=tests/checks/cdr_lane_ir_report.json TOP_REPORT=tests/checks/turaco_cdr_ir_report.json \

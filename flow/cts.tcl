@@ -246,11 +246,13 @@ foreach entry $macro_clocks {
 }
 close $macro_report
 
-# Port budgets count from the mean clock arrival once the tree is built.
+# Port budgets count from the mean clock arrival once the tree is built,
+# with its wires estimated.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # At the top the root nets are the lane tree's, and the longest of them
 # crosses the channel, where no buffer can stand.
@@ -578,8 +580,12 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
 # HOLD_REPAIR=0 leaves hold misses for a later pass.
 set hold_repair [expr {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)}]
 # Setup at the slow corner and hold at the fast one, with the tree in place.
+# The constraints are read again, because the moves above changed the tree
+# that the port budgets count from.
 estimate_parasitics -placement
-repair_design
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+design_repair
 repair_timing -setup -setup_margin 0 -repair_tns 100
 if {$hold_repair} {
     # At the top most misses are scan shifts between registers of different

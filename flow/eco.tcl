@@ -123,7 +123,7 @@ if {$setup_miss || $hold_miss || $design_miss} {
     # limit too (49 scan enable pins of the fifth pass at up to 386 ps).
     if {$design_miss} {
         unset_case_analysis [get_ports {scan_en test_mode}]
-        repair_design
+        design_repair
         set_case_analysis 0 [get_ports {scan_en test_mode}]
     }
     if {$setup_miss} {

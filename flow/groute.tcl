@@ -4,10 +4,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 read_db $results/5_cts.odb
 choose_cells
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 
 # LAYERS
 # M1 carries the rails and cell pins only. Clock nets stay on M4 and above,
@@ -22,10 +19,15 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # REPAIR ON ROUTED ESTIMATES
+# The constraints follow the routes, so that the port budgets count from the
+# mean clock arrival with the routed wires, as in the ECO stage.
 # HOLD_REPAIR=0 leaves hold misses for a later pass.
 set hold_repair [expr {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)}]
 estimate_parasitics -global_routing
-repair_design
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+design_repair
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt

@@ -53,3 +53,14 @@ proc choose_cells {} {
 }
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# REPAIR_DESIGN_MARGIN (percent) tightens the slew and capacitance limits that
+# repair_design works to, so that later detours of the route stay within them.
+proc design_repair {} {
+    set margin 0
+    if {[info exists ::env(REPAIR_DESIGN_MARGIN)] && $::env(REPAIR_DESIGN_MARGIN) ne ""} {
+        set margin $::env(REPAIR_DESIGN_MARGIN)
+    }
+    repair_design -slew_margin $margin -cap_margin $margin
+}
+

@@ -14,7 +14,28 @@ scan_swap $::env(SCAN_EXCLUDE)
 # A first pass without pins gives the chain order. Then the pins follow their
 # logic along the faces that the floorplan gave them, and the placement is
 # redone with the port buffers.
-set density $::env(PLACE_DENSITY)
+# In the lane the density target follows the free core's utilization, so
+# that the cells spread over the whole core instead of forming a dense mass
+# in its middle. The top keeps a fixed target for its strip.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set free_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set free_area [expr {$free_area - $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {[info exists ::env(PLACE_DENSITY_ADDON)]} {
+    set density [expr {min(0.9, $cell_area / $free_area + $::env(PLACE_DENSITY_ADDON))}]
+} else {
+    set density $::env(PLACE_DENSITY)
+}
+puts [format "placement density %.3f for a free-core utilization of %.3f" $density [expr {$cell_area / $free_area}]]
 global_placement -skip_io -density $density
 
 # SCAN CHAINS
@@ -34,7 +55,7 @@ write_db $results/4_1_global.odb
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+design_repair
 
 # LEGALIZATION
 detailed_placement

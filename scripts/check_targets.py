@@ -129,9 +129,11 @@ def main():
         rows.append((f"pins_off_side_{level}", figure(level, "pins_off_side"),
                      f"of {figure(level, 'pins')} pins. {note(level, 'pins_off_side')}".strip(". ") if figure(level, "pins") else ""))
 
-    # The plan gives no bound on skew or insertion, so they stand as figures.
+    # The plan bounds the spread of register arrivals. Insertion and the
+    # skew of report_clock_skew, which counts clock gate enables, stand as
+    # figures.
     for level in LEVELS:
-        names = sorted(name for name in measured[level].get("figures", {}) if re.match(r"(latency|skew)_", name))
+        names = sorted(name for name in measured[level].get("figures", {}) if re.match(r"(latency|skew|register_skew)_", name))
         if not names:
             rows.append((f"clock_{level}", None, "no clock figure"))
         for name in names:
@@ -160,7 +162,7 @@ def main():
 
     # TABLE
     misses = 0
-    print(f"{'target':<34}{'limit':<16}{'measured':<12}{'status':<8}note")
+    print(f"{'target':<38}{'limit':<16}{'measured':<12}{'status':<8}note")
     for name, value, text in rows:
         low, high = limits.get(name, (None, None))
         limit = "figure only" if name not in limits else (
@@ -176,10 +178,10 @@ def main():
         else:
             status = "ok"
         misses += status != "ok"
-        print(f"{name:<34}{limit:<16}{'-' if value is None else str(value):<12}{status:<8}{text}")
+        print(f"{name:<38}{limit:<16}{'-' if value is None else str(value):<12}{status:<8}{text}")
     for name in limits:
         if name not in [row[0] for row in rows]:
-            print(f"{name:<34}{'':<16}{'-':<12}{'FAIL':<8}no measurement for this target")
+            print(f"{name:<38}{'':<16}{'-':<12}{'FAIL':<8}no measurement for this target")
             misses += 1
     for error in errors:
         print(f"check_targets: FAIL {error}")

@@ -191,9 +191,41 @@ foreach clock [all_clocks] {
         row error "report_clock_latency gave no latency for $name"
     }
     if {[regexp {(-?[0-9.]+) setup skew} [clock_block $skew_report $name] -> skew]} {
-        row skew_${name}_ps $skew "report_clock_skew -setup"
+        row skew_${name}_ps $skew "report_clock_skew -setup, clock gate enables included"
     } else {
         row error "report_clock_skew gave no skew for $name"
     }
+}
+
+# REGISTER SKEW
+# The spread of the rising arrival over the clock pins of flops and SRAMs.
+# Clock gates are left out, because they sit high in the tree by design and
+# their enables are timed as gating checks. So are the lanes' clock pins at
+# the top, whose registers lie behind the lane's own tree.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || $master eq "cdr_lane"} {
+        continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        continue
+    }
+    foreach clock [get_property $pin clocks] {
+        dict lappend arrivals [get_name $clock] [expr {[$path arrival] * 1e12}]
+    }
+}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $arrivals $name]} {
+        row error "no register arrival for $name"
+        continue
+    }
+    set times [dict get $arrivals $name]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    row register_skew_${name}_ps [format %.1f [expr {$high - $low}]] \
+        [format "%d register clock pins from %.1f to %.1f ps, %s" [llength $times] $low $high $parasitics_note]
 }
 close $rows

@@ -8,9 +8,10 @@ choose_cells
 read_sdc $::env(SDC_FILE)
 
 # CORE SIZE
-# The core is sized for the routed lane: scan, repair, hold buffers and the
-# clock tree add up to a quarter to the synthesized cell area, and the target
-# utilization of 53% counts cells, taps and macros.
+# The core is sized for the routed lane at the target utilization of 53%,
+# which counts cells, taps and macros. Scan, repair, hold buffers and the
+# clock tree added 8% to the synthesized cell area in the fifth pass
+# (4,040 to 4,370 um2).
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -34,7 +35,7 @@ set core_width [expr {$die_width - 2 * $margin}]
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [expr {[ord::dbu_to_microns [$tap_master getWidth]] * $row_height}]
 set tap_estimate [expr {(95.0 / $row_height) * (ceil($core_width / 25.0) + 2) * $tap_area}]
-set core_area [expr {(1.25 * $cell_area + $tap_estimate + $macro_area) / 0.53}]
+set core_area [expr {(1.08 * $cell_area + $tap_estimate + $macro_area) / 0.53}]
 set die_height [expr {ceil(($core_area / $core_width + 2 * $margin) / 2.16) * 2.16}]
 set core_height [expr {$die_height - 2 * $margin}]
 
@@ -42,7 +43,33 @@ set core_height [expr {$die_height - 2 * $margin}]
 # and an east channel for the log pins and the register interface.
 set ram_width 16.72
 set channel 9.0
-set macro_west 60.0
+
+# The M5 straps of the grid (pairs at 0.84 + 5.4k um, 0.312 um wide) must not
+# cross a RAM's pin edge. There the grid's VIA45 onto the RAM's supply bar
+# ends 39 nm from the router's M4 pin wires (M4.S.2). The row starts at the
+# first position east of 60 um, on the 48 nm M5 grid, that keeps every pin
+# edge 1 um clear of a strap pair.
+proc strap_clearance {x} {
+    set pitch 5.4
+    set low [expr {$x - 0.78 - floor(($x - 0.78) / $pitch) * $pitch}]
+    if {$low <= 0.312} {
+        return 0.0
+    }
+    return [expr {min($low - 0.312, $pitch - $low)}]
+}
+set macro_west ""
+for {set step 0} {$step < 120} {incr step} {
+    set west [expr {60.0 + $step * 0.048}]
+    set edges [list $west [expr {$west + 2 * $ram_width}] [expr {$west + 2 * $ram_width + $channel}] \
+        [expr {$west + 4 * $ram_width + $channel}] [expr {$west + 5 * $ram_width + 2 * $channel}]]
+    if {[tcl::mathfunc::min {*}[lmap edge $edges {strap_clearance $edge}]] >= 1.0} {
+        set macro_west $west
+        break
+    }
+}
+if {$macro_west eq ""} {
+    error "floorplan: no macro row position clears the M5 straps"
+}
 set macro_east [expr {$macro_west + 5 * $ram_width + 2 * $channel}]
 if {$macro_east + 6.0 > $margin + $core_width} {
     error "floorplan: the macro row needs [expr {$macro_east + 6.0}] um"
@@ -54,6 +81,7 @@ puts $report [format "macro area %.1f um2" $macro_area]
 puts $report [format "tap estimate %.1f um2" $tap_estimate]
 puts $report [format "core needed %.1f um2" $core_area]
 puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts $report [format "macro row from x = %.3f um" $macro_west]
 close $report
 
 initialize_floorplan -site asap7sc7p5t \

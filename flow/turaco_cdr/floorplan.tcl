@@ -11,13 +11,14 @@ read_sdc $::env(SDC_FILE)
 # West to east: a column of rows for the ADC and clock port buffers, the
 # lanes, and the strip with the shared logic. Lanes stack from north to
 # south with plain channels between them. All steps are multiples of 0.432
-# and 2.16 um, so the lanes' sites and tracks line up with the top's.
+# and 2.16 um, so the lanes' sites and tracks line up with the top's. The
+# margins north and south keep the die near four to one (3.62).
 set lane_master [[ord::get_db] findMaster cdr_lane]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 set lane_count 8
 set margin_x 0.432
-set margin_y 2.16
+set margin_y 4.32
 set column 4.32
 set strip 28.08
 set channel 10.8
