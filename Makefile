@@ -375,14 +375,14 @@ own-checks:
 # Each check runs on a bad input and must fail for the reason given. The
 # intact fixture must pass, so that each failure comes from its fault.
 BAD := $(CHECKS_DIR)/bad
-EXPECT_FAIL := tests/checks/expect_fail.sh
+EXPECT_FAIL := scripts/expect_fail.sh
 
 own-checks-fail:
 	rm -rf $(BAD)
 	mkdir -p $(BAD)
 	for variant in good:"" spef:--drop-net unlinked:--unlinked unclocked:--unclocked nohold:--no-hold \
 			broken:--break-chain stuck:--stuck-enable mixed:--mix-clocks; do \
-		python3 tests/checks/make_fixture.py $(BAD)/$${variant%%:*} $${variant#*:}; \
+		python3 scripts/make_fixture.py $(BAD)/$${variant%%:*} $${variant#*:}; \
 	done
 	LANE_OUT=$(BAD)/good/cdr_lane TOP_OUT=$(BAD)/good/turaco_cdr WORK_DIR=$(BAD)/flat_good scripts/flat_timing.sh
 	python3 scripts/scan_shift_sim.py --lane $(BAD)/good/cdr_lane/layout/final.v \
@@ -408,13 +408,13 @@ own-checks-fail:
 		--top $(BAD)/mixed/turaco_cdr/layout/final.v --work $(BAD)/scan_mixed
 	$(EXPECT_FAIL) $(BAD)/targets_tight.log '^lane_utilization_pct +at most 40 +[0-9.]+ +MISS' \
 		env LANE_ODB=$(LANE)/4_place.odb LANE_PARASITICS=placement \
-		python3 scripts/check_targets.py --targets tests/checks/targets_tight.tsv --work $(BAD)/targets_tight
+		python3 scripts/check_targets.py --targets tests/cases/own_checks/targets_tight.tsv --work $(BAD)/targets_tight
 	$(EXPECT_FAIL) $(BAD)/targets_skew.log '^register_skew_clk_ps_cdr_lane +at most 10 +[0-9.]+ +MISS' \
 		env LANE_ODB=$(LANE)/5_cts.odb LANE_PARASITICS=placement \
-		python3 scripts/check_targets.py --targets tests/checks/targets_tight.tsv --work $(BAD)/targets_skew
+		python3 scripts/check_targets.py --targets tests/cases/own_checks/targets_tight.tsv --work $(BAD)/targets_skew
 	$(EXPECT_FAIL) $(BAD)/targets_ir.log '^ir_drop_total_VDD_pct +at most 2.5 +2.600 +MISS' \
 		env LANE_ODB=$(LANE)/4_place.odb LANE_PARASITICS=placement \
-		LANE_REPORT=tests/checks/cdr_lane_ir_report.json TOP_REPORT=tests/checks/turaco_cdr_ir_report.json \
+		LANE_REPORT=tests/cases/own_checks/cdr_lane_ir_report.json TOP_REPORT=tests/cases/own_checks/turaco_cdr_ir_report.json \
 		python3 scripts/check_targets.py --work $(BAD)/targets_ir
 	@echo "own-checks-fail: every check failed on its bad input"
 

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 
-# Usage: tests/checks/expect_fail.sh LOG PATTERN COMMAND...
+# Usage: scripts/expect_fail.sh LOG PATTERN COMMAND...
 # Passes only when COMMAND fails and its output matches PATTERN, so that a
 # check which fails for another reason is not taken for the one expected.
 log=$1
