@@ -559,10 +559,89 @@ proc align_port_registers {limit reach} {
     return $moved
 }
 
+# LEAF BALANCE
+# The builder balances the 45 gated branches of the strip against each other
+# only coarsely: the fifth pass's registers arrived from 632 to 840 ps at SS.
+# A leaf whose registers arrive on average more than CLOCK_SPREAD_PS before
+# the latest register gets a delay buffer between its driver and its sinks,
+# placed beside the driver (a copy of it, or a BUFx4 after a clock gate), and
+# the pass repeats until no leaf is that early or a leaf has taken four.
+proc balance_leaves {spread} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set levels [clock_levels]
+        set latest 0.0
+        set leaves {}
+        foreach inst [$block getInsts] {
+            set clock_iterm [$inst findITerm CLK]
+            if {$clock_iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [$clock_iterm getNet]
+            if {$net eq "NULL" || ![dict exists $levels [$net getName]]} {
+                continue
+            }
+            set arrival [rising_arrival [sta::find_pin "[$inst getName]/CLK"]]
+            if {$arrival eq ""} {
+                continue
+            }
+            set latest [expr {max($latest, $arrival)}]
+            dict lappend leaves [$net getName] $arrival
+        }
+        set early {}
+        dict for {name arrivals} $leaves {
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            if {$latest - $mean > $spread} {
+                lappend early $name
+            }
+        }
+        puts "cts: balance pass $pass, latest register [format %.1f [expr {$latest * 1e12}]] ps, [llength $early] early leaves"
+        if {![llength $early]} {
+            break
+        }
+        foreach name $early {
+            set net [$block findNet $name]
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                continue
+            }
+            set master [$driver getMaster]
+            if {[string match ICG* [$master getName]]} {
+                set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+            } elseif {![string match BUF* [$master getName]]} {
+                continue
+            }
+            set buffer [odb::dbInst_create $block $master "clkdelay_${added}"]
+            set output [odb::dbNet_create $block "clkdelay_${added}_out"]
+            $output setSigType CLOCK
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER"} {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            lassign [$driver getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            $buffer setSourceType TIMING
+            incr added
+        }
+    }
+    return $added
+}
+
 if {[llength $hand_built]} {
     puts "cts: [split_far_sinks [ord::microns_to_dbu 25]] far groups split from their leaves"
     if {![info exists ::env(CTS_REPARENT)] || $::env(CTS_REPARENT)} {
         puts "cts: [reparent_far_buffers [ord::microns_to_dbu 60]] far buffers moved to a nearer branch of their level"
+    }
+    if {[info exists ::env(CLOCK_SPREAD_PS)]} {
+        puts "cts: [balance_leaves [expr {$::env(CLOCK_SPREAD_PS) * 1e-12}]] delay buffers on early leaves"
     }
     if {[info exists ::env(PORT_ALIGN_PS)]} {
         estimate_parasitics -placement
