@@ -262,7 +262,8 @@ if {![llength $hand_built]} {
 
 # FAR SINKS
 # The builder's clusters at the top reach over 100 um along the strip in
-# places, and such a leaf breaks the clock slew limit. Registers farther than
+# places, and in the lane it hung rx_phase[6] on a branch net 80 um away
+# (60.6 ps of clock slew at TT against 60). Such a leaf breaks the slew limit. Registers farther than
 # 25 um from their leaf buffer move to a buffer of their own beside them, fed
 # from the net that feeds the leaf buffer, so that they keep their depth.
 proc split_far_sinks {limit} {
@@ -635,8 +636,8 @@ proc balance_leaves {spread} {
     return $added
 }
 
+puts "cts: [split_far_sinks [ord::microns_to_dbu 25]] far groups split from their leaves"
 if {[llength $hand_built]} {
-    puts "cts: [split_far_sinks [ord::microns_to_dbu 25]] far groups split from their leaves"
     if {![info exists ::env(CTS_REPARENT)] || $::env(CTS_REPARENT)} {
         puts "cts: [reparent_far_buffers [ord::microns_to_dbu 60]] far buffers moved to a nearer branch of their level"
     }
