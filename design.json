@@ -17,10 +17,10 @@
     "plusargs": [
       "+test=workload",
       "+test=patterns",
-      "+test=dead",
+      "+test=dead +also=acquire,amplitude",
       "+test=trigger",
       "+test=loop",
-      "+test=jitter",
+      "+test=jitter +also=short_loss,searched_jitter",
       "+test=capture",
       "+test=pattern",
       "+test=log",

@@ -10,6 +10,10 @@ module turaco_cdr_tb;
     localparam real AMPLITUDE   = 8.0;    // codes per unit level at the peak
     localparam int  PULSE_SPAN  = 40;
 
+    // Input amplitude range relative to AMPLITUDE, taken from the model's amplitude runs
+    localparam real SWING_LOW  = 0.4;
+    localparam real SWING_HIGH = 1.9;
+
     // REGISTER MAP
     localparam int LANE_CTRL    = 'h000;
     localparam int LOOP_GAIN    = 'h001;
@@ -203,6 +207,7 @@ module turaco_cdr_tb;
     real         jitter_ui [LANES];
     real         jitter_cycles [LANES];        // jitter period in clk cycles
     real         noise_rms [LANES];
+    real         swing [LANES];                // input amplitude, 1.0 nominal
     bit          source_run [LANES];           // the stream advances
     bit          valid_on [LANES];
     bit          signal_lost [LANES];          // the ADC delivers its noise alone
@@ -337,7 +342,7 @@ module turaco_cdr_tb;
             sigma = (offset < 0.0) ? SIGMA_EARLY : SIGMA_LATE;
             sum += real'(sent_level(lane, first - k)) * $exp(-0.5 * (offset / sigma) * (offset / sigma));
         end
-        sum *= AMPLITUDE;
+        sum *= AMPLITUDE * swing[lane];
         if (noise_rms[lane] > 0.0)
             sum += noise_rms[lane] * gaussian();
         return sum;
@@ -609,6 +614,7 @@ module turaco_cdr_tb;
     longint lock_rise [LANES];
     longint lock_fall [LANES];
     int     errored_locked_words [LANES];
+    longint errored_count [LANES];             // every valid word with rx_err set, from the start
     int     errored_at_drop [LANES];
     bit     valid_fell_clean [LANES];
     longint gap_edge [LANES];                  // one at_edge driven with adc_valid at 0
@@ -673,6 +679,8 @@ module turaco_cdr_tb;
                 valid_fell_clean[lane] = was_locked && !out_lock[lane] && out_err[lane] == 16'h0;
             if (out_valid[lane] && out_lock[lane] && out_err[lane] != 16'h0)
                 errored_locked_words[lane]++;
+            if (out_valid[lane] && out_err[lane] != 16'h0)
+                errored_count[lane] += 1;
             if (out_valid[lane])
                 valid_words[lane]++;
 
@@ -1017,6 +1025,7 @@ module turaco_cdr_tb;
         jitter_ui[lane] = 0.0;
         jitter_cycles[lane] = 200.0;
         noise_rms[lane] = 0.5;
+        swing[lane] = 1.0;
         level[lane] = 3;
         source_run[lane] = 1'b1;
         valid_on[lane] = 1'b1;
@@ -1085,6 +1094,7 @@ module turaco_cdr_tb;
             lock_fall[lane] = 0;
             errored_locked_words[lane] = 0;
             errored_at_drop[lane] = 0;
+            errored_count[lane] = 0;
             valid_fell_clean[lane] = 1'b0;
             gap_edge[lane] = -1;
             first_edge[lane] = -1;
@@ -1104,23 +1114,45 @@ module turaco_cdr_tb;
         histogram_clear();
     end
 
+    // A run can name further tests with +also=A,B, which follow the first in the same simulation.
+    string later_tests [$];
+
     `include "turaco_cdr_tb_tests.svh"
 
+    function automatic real watchdog_of(string name);
+        case (name)
+            "workload":  return 120.0;
+            "resets":    return 200.0;
+            "pattern":   return 600.0;
+            "capture":   return 600.0;
+            "model":     return 900.0;
+            "registers": return 400.0;
+            "acquire":   return 300.0;
+            default:     return 150.0;
+        endcase
+    endfunction
+
     initial begin
-        string chosen;
+        string chosen, list, name;
         if ($value$plusargs("period_ns=%f", clk_period))
             clk_half = clk_period / 2.0;
         if ($value$plusargs("test=%s", chosen))
             test_name = chosen;
-        case (test_name)
-            "workload":  watchdog_us = 120.0;
-            "resets":    watchdog_us = 200.0;
-            "pattern":   watchdog_us = 600.0;
-            "capture":   watchdog_us = 600.0;
-            "model":     watchdog_us = 900.0;
-            "registers": watchdog_us = 400.0;
-            default:     watchdog_us = 150.0;
-        endcase
+        if ($value$plusargs("also=%s", list)) begin
+            name = "";
+            for (int i = 0; i <= list.len(); i++) begin
+                if (i == list.len() || list[i] == ",") begin
+                    if (name.len() > 0)
+                        later_tests.push_back(name);
+                    name = "";
+                end else begin
+                    name = {name, string'(list[i])};
+                end
+            end
+        end
+        watchdog_us = watchdog_of(test_name);
+        foreach (later_tests[i])
+            watchdog_us += watchdog_of(later_tests[i]);
         run_test();
     end
 

@@ -827,10 +827,63 @@
     endtask
 
     // JITTER TRANSFER AND LARGE ADAPTATION STEPS
-    task automatic test_jitter();
-        int  periods [LANES] = '{1600, 400, 320, 267, 229, 200, 160, 114};
-        real in_phase [LANES], quadrature [LANES], response [LANES], frequency [LANES];
+    localparam int JITTER_PERIODS [LANES] = '{1600, 400, 320, 267, 229, 200, 160, 114};   // clk cycles
+    localparam real CORNER_LOW  = 3.45;        // MHz, baud/1667 within 10%
+    localparam real CORNER_HIGH = 4.22;
+
+    // Sinusoidal jitter on every lane, each at its own frequency, 0 to turn it off.
+    function automatic void jitter_on(real amplitude);
+        for (int lane = 0; lane < LANES; lane++) begin
+            jitter_ui[lane] = amplitude;
+            jitter_cycles[lane] = real'(JITTER_PERIODS[lane]);
+        end
+    endfunction
+
+    // rx_phase response at each lane's jitter frequency, as a fraction of the jitter amplitude.
+    task automatic jitter_response(input real amplitude, output real response [LANES]);
+        real in_phase [LANES], quadrature [LANES];
         int  samples [LANES];
+        for (int lane = 0; lane < LANES; lane++) begin
+            in_phase[lane] = 0.0;
+            quadrature[lane] = 0.0;
+            samples[lane] = 0;
+        end
+        for (int c = 0; c < 1600; c++) begin
+            @(negedge clk);
+            for (int lane = 0; lane < LANES; lane++)
+                if (c < JITTER_PERIODS[lane] * (1600 / JITTER_PERIODS[lane])) begin
+                    real angle = 2.0 * 3.14159265358979 * real'(cycle) / real'(JITTER_PERIODS[lane]);
+                    real value = real'($signed(rx_phase[8 * lane +: 8]));
+                    in_phase[lane] += value * $sin(angle);
+                    quadrature[lane] += value * $cos(angle);
+                    samples[lane]++;
+                end
+        end
+        for (int lane = 0; lane < LANES; lane++)
+            response[lane] = 2.0 * $sqrt(in_phase[lane] ** 2 + quadrature[lane] ** 2) / real'(samples[lane])
+                             / (64.0 * amplitude);
+    endtask
+
+    // Frequency where the response falls to 0.707 of lane 0's, interpolated on a log scale.
+    function automatic real jitter_corner(real response [LANES], real frequency [LANES], string what);
+        for (int lane = 1; lane < LANES; lane++)
+            if (response[lane] / response[0] < 0.70711) begin
+                real high = response[lane] / response[0];
+                real low = response[lane - 1] / response[0];
+                real fraction = (low - 0.70711) / (low - high);
+                return $exp($ln(frequency[lane - 1]) + fraction * ($ln(frequency[lane]) - $ln(frequency[lane - 1])));
+            end
+        begin
+            real h = response[LANES - 1] / response[0];
+            if (h >= 1.0)
+                h = 0.999;
+            fail($sformatf("%sthe jitter response never fell to 0.707, so the corner is extrapolated", what));
+            return frequency[LANES - 1] * h / $sqrt(1.0 - h * h);
+        end
+    endfunction
+
+    task automatic test_jitter();
+        real response [LANES], frequency [LANES];
         real amplitude = 0.1;
         real corner = 0.0;
         real lock_value [LANES];
@@ -853,47 +906,19 @@
         wait_cycles(300);
         for (int lane = 0; lane < LANES; lane++) begin
             drops[lane] = lock_drops[lane];
-            jitter_ui[lane] = amplitude;
-            jitter_cycles[lane] = real'(periods[lane]);
-            frequency[lane] = 800.0 / real'(periods[lane]);
-            in_phase[lane] = 0.0;
-            quadrature[lane] = 0.0;
-            samples[lane] = 0;
+            frequency[lane] = 800.0 / real'(JITTER_PERIODS[lane]);
         end
+        jitter_on(amplitude);
         wait_cycles(600);
-        for (int c = 0; c < 1600; c++) begin
-            @(negedge clk);
-            for (int lane = 0; lane < LANES; lane++)
-                if (c < periods[lane] * (1600 / periods[lane])) begin
-                    real angle = 2.0 * 3.14159265358979 * real'(cycle) / real'(periods[lane]);
-                    real value = real'($signed(rx_phase[8 * lane +: 8]));
-                    in_phase[lane] += value * $sin(angle);
-                    quadrature[lane] += value * $cos(angle);
-                    samples[lane]++;
-                end
-        end
+        jitter_response(amplitude, response);
         for (int lane = 0; lane < LANES; lane++) begin
-            response[lane] = 2.0 * $sqrt(in_phase[lane] ** 2 + quadrature[lane] ** 2) / real'(samples[lane]) / (64.0 * amplitude);
             note($sformatf("jitter at %0.3f MHz: rx_phase follows %0.3f of it", frequency[lane], response[lane]));
             if (lock_drops[lane] != drops[lane])
                 fail($sformatf("lane %0d lost lock under jitter", lane));
         end
         if (response[0] < 0.8 || response[0] > 1.2)
             fail($sformatf("rx_phase follows %0.3f of slow jitter, not about 1", response[0]));
-        for (int lane = 1; lane < LANES && corner == 0.0; lane++)
-            if (response[lane] / response[0] < 0.70711) begin
-                real high = response[lane] / response[0];
-                real low = response[lane - 1] / response[0];
-                real fraction = (low - 0.70711) / (low - high);
-                corner = $exp($ln(frequency[lane - 1]) + fraction * ($ln(frequency[lane]) - $ln(frequency[lane - 1])));
-            end
-        if (corner == 0.0) begin
-            real h = response[LANES - 1] / response[0];
-            if (h >= 1.0)
-                h = 0.999;
-            corner = frequency[LANES - 1] * h / $sqrt(1.0 - h * h);
-            fail("the jitter response never fell to 0.707, so the corner is extrapolated");
-        end
+        corner = jitter_corner(response, frequency, "");
         $display("FIGURE jitter_corner_mhz %0.3f", corner);
 
         // largest adaptation steps
@@ -925,10 +950,7 @@
         // The ADC delivers only 4 codes rms of noise, with every word valid, so the unlocked loop wanders and
         // wraps, and then times out into the search for the eye. The lanes are still searching at the return.
         write_reg(lane_address(BROADCAST, ADAPT_STEP), 32'h44444);
-        for (int lane = 0; lane < LANES; lane++) begin
-            jitter_ui[lane] = amplitude;
-            jitter_cycles[lane] = real'(periods[lane]);
-        end
+        jitter_on(amplitude);
         wait_cycles(1600);
         if (rx_lock != 8'hFF)
             fail($sformatf("lanes %b not locked under jitter before the loss of signal", ~rx_lock));
@@ -1034,6 +1056,281 @@
                                low_phase[lane], high_phase[lane], lock_phase[lane]));
         end
         $display("FIGURE los_relock_cycles %0d", worst_relock);
+    endtask
+
+    // ACQUISITION AT THE ENDS OF THE PHASE AND AMPLITUDE RANGES
+    localparam int TIMEOUT_WORDS = 2048;
+    localparam int DWELL_PRBS    = 256;
+    localparam int DWELL_USER    = 1024;
+    localparam int SEARCH_STEPS  = 16;         // positions of P in one sweep
+    localparam int PRESET_SWEEPS = 3;          // sweeps until every position has met every preset
+    localparam int PORT_DELAY    = 16;         // lane input to rx_lock at the ports, with margin
+    localparam int HOLD_CYCLES   = 4000;
+    localparam int PHASE_SPAN    = 32;         // 0.5 UI in rx_phase steps
+
+    // Cycles from the first valid word to the lock, for a lane that the plain loop or the search must lock.
+    // A lock is always inside a dwell, because the checker restarts at every step.
+    function automatic int search_bound(int mode, int sweeps);
+        return TIMEOUT_WORDS + sweeps * SEARCH_STEPS * ((mode == 2) ? DWELL_USER : DWELL_PRBS) + PORT_DELAY;
+    endfunction
+
+    function automatic string pattern_name(int mode);
+        case (mode)
+            0: return "PRBS13Q";
+            1: return "PRBS31Q";
+            2: return "user pattern";
+            default: return "checker off";
+        endcase
+    endfunction
+
+    int watch_bound [LANES];                   // cycles allowed from the start of the watch to the lock
+    int watch_lock [LANES];                    // cycle of the first lock, -1 before it
+
+    // Each lane of the mask must lock within its watch_bound and then keep its lock for HOLD_CYCLES with
+    // no errored word. With span_check its rx_phase must also stay within 0.5 UI of the value at the lock.
+    task automatic watch_lanes(input logic [7:0] lanes, input bit span_check, input string what);
+        int lock_phase [LANES], low_phase [LANES], high_phase [LANES];
+        int held [LANES], errored [LANES], drops [LANES];
+        bit was_locked [LANES];
+        for (int lane = 0; lane < LANES; lane++) begin
+            watch_lock[lane] = -1;
+            held[lane] = 0;
+            errored[lane] = 0;
+            drops[lane] = 0;
+        end
+
+        for (int c = 0; ; c++) begin
+            bit busy = 1'b0;
+            @(negedge clk);
+            for (int lane = 0; lane < LANES; lane++) begin
+                int phase = $signed(rx_phase[8 * lane +: 8]);
+                if (!lanes[lane])
+                    continue;
+                if (watch_lock[lane] < 0) begin
+                    if (rx_lock[lane]) begin
+                        watch_lock[lane] = c;
+                        lock_phase[lane] = phase;
+                        low_phase[lane] = phase;
+                        high_phase[lane] = phase;
+                        was_locked[lane] = 1'b1;
+                        busy = 1'b1;
+                    end else if (c < watch_bound[lane]) begin
+                        busy = 1'b1;
+                    end
+                end else if (held[lane] < HOLD_CYCLES) begin
+                    busy = 1'b1;
+                    held[lane]++;
+                    if (was_locked[lane] && !rx_lock[lane])
+                        drops[lane]++;
+                    was_locked[lane] = rx_lock[lane];
+                    if (drops[lane] == 0 && phase < low_phase[lane])
+                        low_phase[lane] = phase;
+                    if (drops[lane] == 0 && phase > high_phase[lane])
+                        high_phase[lane] = phase;
+                    if (rx_valid[lane] && rx_err[16 * lane +: 16] != 16'h0)
+                        errored[lane]++;
+                end
+            end
+            if (!busy)
+                break;
+        end
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            string where;
+            if (!lanes[lane])
+                continue;
+            where = $sformatf("%s: lane %0d at %0.3f UI, %s, amplitude %0.2f", what, lane, phase_offset[lane],
+                              pattern_name(checker_mode[lane]), swing[lane]);
+            if (watch_lock[lane] < 0) begin
+                fail($sformatf("%s did not lock within %0d cycles", where, watch_bound[lane]));
+                continue;
+            end
+            note($sformatf("%s locked after %0d cycles at %0d/64 UI, then %0d lock drops and %0d errored words in %0d cycles, rx_phase in lock %0d to %0d/64 UI",
+                           where, watch_lock[lane], lock_phase[lane], drops[lane], errored[lane], held[lane],
+                           low_phase[lane], high_phase[lane]));
+            if (watch_lock[lane] > watch_bound[lane])
+                fail($sformatf("%s locked after %0d cycles, the bound is %0d", where, watch_lock[lane], watch_bound[lane]));
+            if (drops[lane] != 0 || errored[lane] != 0)
+                fail($sformatf("%s lost lock %0d times and had %0d errored words in the %0d cycles after the lock", where,
+                               drops[lane], errored[lane], HOLD_CYCLES));
+            if (span_check && (high_phase[lane] - lock_phase[lane] > PHASE_SPAN || lock_phase[lane] - low_phase[lane] > PHASE_SPAN))
+                fail($sformatf("%s: rx_phase moved to %0d to %0d/64 UI in lock after locking at %0d/64 UI", where,
+                               low_phase[lane], high_phase[lane], lock_phase[lane]));
+        end
+    endtask
+
+    // A test that follows another in the same run stops the old sources before the reset, so that no lane
+    // locks on them while it is being set up. The extra wait covers the ready flag of the register crossing,
+    // which a reset at an arbitrary phase of reg_clk can hold back past the first access.
+    task automatic fresh_start();
+        for (int lane = 0; lane < LANES; lane++) begin
+            source_run[lane] = 1'b0;
+            valid_on[lane] = 1'b0;
+            track_on[lane] = 1'b0;
+        end
+        power_up();
+        repeat (4) @(negedge reg_clk);
+    endtask
+
+    // Sets up every lane with its sources held, configures the checkers, then starts all lanes together,
+    // so that no host write lands after the first valid word.
+    task automatic start_round(input real phases [LANES], input int modes [LANES], input real swings [LANES],
+                               input int sweeps);
+        for (int lane = 0; lane < LANES; lane++) begin
+            int kind = (modes[lane] == 2) ? SOURCE_USER : (modes[lane] == 1) ? SOURCE_PRBS31 : SOURCE_PRBS13;
+            source_setup(lane, kind, phases[lane]);
+            source_run[lane] = 1'b0;
+            swing[lane] = swings[lane];
+            user_position[lane] = 32 * $urandom_range(user_words - 1, 0) + 8 * lane;
+            checker_mode[lane] = modes[lane];
+            watch_bound[lane] = search_bound(modes[lane], sweeps);
+            if (modes[lane] != 0)
+                set_checkers(8'h1 << lane, modes[lane]);
+        end
+        tracker_reset();
+        @(negedge clk);
+        for (int lane = 0; lane < LANES; lane++) begin
+            source_run[lane] = 1'b1;
+            track_on[lane] = 1'b1;
+        end
+    endtask
+
+    // Worst static sampling phases. The eye at +7/16 UI spans less than one position of the search,
+    // so the bound allows every preset at every position.
+    task automatic test_acquire();
+        real phases [LANES] = '{0.4375, -0.5, 0.40625, 0.46875, -0.46875, 0.4375, -0.5, 0.46875};
+        int  modes [LANES] = '{0, 0, 1, 0, 1, 1, 2, 2};
+        real swings [LANES] = '{1.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0};
+
+        fresh_start();
+        for (int w = 0; w < 512; w++)
+            user_pattern[w] = {$urandom, $urandom};
+        user_words = 138;
+        slow_clock(1'b1);
+        load_pattern(BROADCAST, 138);
+        write_reg(lane_address(BROADCAST, PAT_LEN), 138);
+        slow_clock(1'b0);
+        start_round(phases, modes, swings, PRESET_SWEEPS);
+        watch_lanes(8'hFF, 1'b0, "worst phase");
+    endtask
+
+    // Lowest and highest input amplitude. A lane below half amplitude locks only inside the plain range,
+    // because outside it the main tap would have to pass 255, so the low end is not tried at -1/2 UI.
+    task automatic test_amplitude();
+        real phases [LANES] = '{0.0, 0.25, -0.125, 0.3125, 0.0, 0.25, -0.5, -0.375};
+        int  modes [LANES] = '{0, 1, 0, 1, 0, 1, 0, 1};
+        real swings [LANES] = '{SWING_LOW, SWING_LOW, SWING_LOW, SWING_LOW, SWING_HIGH, SWING_HIGH, SWING_HIGH, SWING_HIGH};
+
+        fresh_start();
+        start_round(phases, modes, swings, PRESET_SWEEPS);
+        watch_lanes(8'hFF, 1'b0, "amplitude end");
+    endtask
+
+    // SHORT LOSS OF SIGNAL
+    // About half the timeout passes without signal, with every word valid, so no lane searches during the
+    // loss. The channel phases are inside the plain range, whose eye spans many positions, so a lane that
+    // does not relock before the rest of its timeout runs out must lock within one sweep of the search.
+    task automatic test_short_loss();
+        int     lost_cycles = 1000;
+        longint drops [LANES];
+        bit     locked_on_noise [LANES];
+        logic [31:0] status;
+
+        fresh_start();
+        for (int lane = 0; lane < LANES; lane++) begin
+            source_setup(lane, (lane % 2) ? SOURCE_PRBS31 : SOURCE_PRBS13, 0.01 * lane);
+            source_run[lane] = 1'b0;
+            checker_mode[lane] = lane % 2;
+        end
+        set_checkers(8'hAA, 1);
+        @(negedge clk);
+        for (int lane = 0; lane < LANES; lane++)
+            source_run[lane] = 1'b1;
+        wait_lock(8'hFF, 8000, "short loss");
+        wait_cycles(300);
+        jitter_on(0.1);
+        wait_cycles(1600);
+        if (rx_lock != 8'hFF)
+            fail($sformatf("lanes %b not locked under jitter before the short loss of signal", ~rx_lock));
+
+        // loss
+        @(negedge clk);
+        for (int lane = 0; lane < LANES; lane++) begin
+            drops[lane] = lock_drops[lane];
+            locked_on_noise[lane] = 1'b0;
+            signal_lost[lane] = 1'b1;
+            noise_rms[lane] = 4.0;
+        end
+        for (int c = 0; c < lost_cycles; c++) begin
+            @(negedge clk);
+            for (int lane = 0; lane < LANES; lane++)
+                if (c > 200 && rx_lock[lane] && !locked_on_noise[lane]) begin
+                    fail($sformatf("lane %0d locked on noise during the short loss of signal", lane));
+                    locked_on_noise[lane] = 1'b1;
+                end
+        end
+        for (int lane = 0; lane < LANES; lane++)
+            if (lock_drops[lane] == drops[lane])
+                fail($sformatf("lane %0d kept rx_lock through %0d cycles without signal", lane, lost_cycles));
+
+        // return with jitter
+        @(negedge clk);
+        for (int lane = 0; lane < LANES; lane++) begin
+            signal_lost[lane] = 1'b0;
+            noise_rms[lane] = 0.5;
+            watch_bound[lane] = search_bound(checker_mode[lane], 1) - int'(cycle - lock_fall[lane]);
+        end
+        watch_lanes(8'hFF, 1'b1, "short loss");
+        for (int lane = 0; lane < LANES; lane++) begin
+            read_reg(lane_address(lane, STATUS), status);
+            if (status[9:7] != 3'b000)
+                note($sformatf("short loss: lane %0d relocked through the search (STATUS %h)", lane, status));
+        end
+    endtask
+
+    // JITTER AFTER A SEARCH
+    // Every lane starts outside the plain range and locks through the search, so the corner and the error
+    // check of the jitter run are repeated on lanes that track with the detector offset on.
+    task automatic test_searched_jitter();
+        real    response [LANES], frequency [LANES];
+        real    amplitude = 0.1;
+        real    corner;
+        longint drops [LANES], errored [LANES];
+
+        fresh_start();
+        for (int lane = 0; lane < LANES; lane++) begin
+            source_setup(lane, SOURCE_PRBS13, -0.5 + 0.01 * lane);
+            frequency[lane] = 800.0 / real'(JITTER_PERIODS[lane]);
+        end
+        wait_lock(8'hFF, search_bound(0, PRESET_SWEEPS), "searched lanes");
+
+        // measuring takes 768 words after the lock
+        wait_cycles(1000);
+        for (int lane = 0; lane < LANES; lane++)
+            expect_reg(lane_address(lane, STATUS), 32'h204, 32'h384, $sformatf("lane %0d tracking with the offset", lane));
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            drops[lane] = lock_drops[lane];
+            errored[lane] = errored_count[lane];
+        end
+        jitter_on(amplitude);
+        wait_cycles(600);
+        jitter_response(amplitude, response);
+        for (int lane = 0; lane < LANES; lane++) begin
+            note($sformatf("searched lane %0d, jitter at %0.3f MHz: rx_phase follows %0.3f of it, %0d lock drops, %0d errored words",
+                           lane, frequency[lane], response[lane], lock_drops[lane] - drops[lane],
+                           errored_count[lane] - errored[lane]));
+            if (lock_drops[lane] != drops[lane] || errored_count[lane] != errored[lane])
+                fail($sformatf("searched lane %0d lost lock %0d times and had %0d errored words under jitter", lane,
+                               lock_drops[lane] - drops[lane], errored_count[lane] - errored[lane]));
+        end
+        if (response[0] < 0.8 || response[0] > 1.2)
+            fail($sformatf("searched lanes: rx_phase follows %0.3f of slow jitter, not about 1", response[0]));
+        corner = jitter_corner(response, frequency, "searched lanes: ");
+        if (corner < CORNER_LOW || corner > CORNER_HIGH)
+            fail($sformatf("searched lanes: the jitter corner is %0.3f MHz, outside %0.2f to %0.2f MHz", corner,
+                           CORNER_LOW, CORNER_HIGH));
+        $display("FIGURE searched_jitter_corner_mhz %0.3f", corner);
     endtask
 
     // SAMPLE BUFFER
@@ -2077,22 +2374,37 @@
         $display("FIGURE model_cases %0d", count);
     endtask
 
-    task automatic run_test();
-        case (test_name)
-            "workload":  test_workload();
-            "patterns":  test_patterns();
-            "dead":      test_dead();
-            "trigger":   test_trigger();
-            "loop":      test_loop();
-            "jitter":    test_jitter();
-            "capture":   test_capture();
-            "pattern":   test_pattern();
-            "log":       test_log();
-            "registers": test_registers();
-            "resets":    test_resets();
-            "model":     test_model();
-            default:     fail($sformatf("unknown test %s", test_name));
+    task automatic run_one(input string name);
+        test_name = name;
+        case (name)
+            "workload":        test_workload();
+            "patterns":        test_patterns();
+            "dead":            test_dead();
+            "trigger":         test_trigger();
+            "loop":            test_loop();
+            "jitter":          test_jitter();
+            "capture":         test_capture();
+            "pattern":         test_pattern();
+            "log":             test_log();
+            "registers":       test_registers();
+            "resets":          test_resets();
+            "model":           test_model();
+            "acquire":         test_acquire();
+            "amplitude":       test_amplitude();
+            "short_loss":      test_short_loss();
+            "searched_jitter": test_searched_jitter();
+            default:           fail($sformatf("unknown test %s", name));
         endcase
+    endtask
+
+    task automatic run_test();
+        string label = test_name;
+        run_one(test_name);
+        foreach (later_tests[i]) begin
+            run_one(later_tests[i]);
+            label = {label, "+", later_tests[i]};
+        end
+        test_name = label;
         wait_cycles(4);
         finish_run();
     endtask
