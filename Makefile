@@ -239,7 +239,7 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 # arrival move to a nearby leaf that is nearer it (flow/cts.tcl). Leaves
 # more than 70 ps ahead of the latest register get delay buffers: on the fifth
 # pass's placement that put the registers within 85 ps of each other at global
-# route (827 to 912 ps at SS), against 208 ps after routing without it.
+# route (827 to 912 ps at SS), against 174 ps without them (740 to 914 ps).
 TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=1 \
 	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 CLOCK_SPREAD_PS=70 PORT_ALIGN_PS=20
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
