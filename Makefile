@@ -89,17 +89,25 @@ $(1)/6_final.gds: $(1)/6_3_eco.odb $$(FLOW_DIR)/final.tcl scripts/write_gds.sh $
 	scripts/check_no_256x128.sh $(1)/6_final.v $(1)/6_final.gds
 
 # Views for the next level, one session a corner, because a session with
-# several corners writes the slow clock-to-output into every view.
+# several corners writes the slow clock-to-output into every view. The SDC of
+# each mode comes from a session of its own. The folder is emptied first, so
+# that no view of an older name ships.
 $(1)/views/$(4).lef: $(1)/6_final.gds $$(FLOW_DIR)/views.tcl $(2)
+	rm -rf $(1)/views
 	mkdir -p $(1)/views
 	for corner in SS TT FF; do \
 		env $$($(3)) CORNERS= SIGNOFF_MODE=func CORNER=$$$$corner $$(OPENROAD) $$(FLOW_DIR)/views.tcl \
 			> $(1)/logs/views_$$$$corner.log 2>&1 || { tail -20 $(1)/logs/views_$$$$corner.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+		env $$($(3)) CORNERS= CORNER=SS SIGNOFF_MODE=$$$$mode VIEWS=constraints $$(OPENROAD) $$(FLOW_DIR)/views.tcl \
+			> $(1)/logs/views_$$$$mode.log 2>&1 || { tail -20 $(1)/logs/views_$$$$mode.log; exit 1; }; \
+	done
 	scripts/check_no_256x128.sh $(1)/views
 
 # The same sessions write the other views.
-$(1)/views/$(4).gds $(1)/views/$(4).v $(1)/views/$(4).spef $(1)/views/$(4).sdc \
+$(1)/views/$(4).gds $(1)/views/$(4).v $(1)/views/$(4).spef \
+		$(foreach mode,func shift,$(1)/views/$(4)_$(mode).sdc) \
 		$(foreach corner,SS TT FF,$(1)/views/$(4)_$(corner).lib): $(1)/views/$(4).lef ;
 endef
 
@@ -279,7 +287,7 @@ top-views: $(TOP)/views/turaco_cdr.lef
 
 # CHECKS
 check-256x128:
-	scripts/check_no_256x128.sh $(wildcard $(LANE)/*.v $(LANE)/*.odb $(LANE)/views $(TOP)/*.v $(TOP)/*.odb)
+	scripts/check_no_256x128.sh $(wildcard $(LANE)/*.v $(LANE)/*.odb $(LANE)/views $(TOP)/*.v $(TOP)/*.odb $(TOP)/views)
 
 check-floorplan: $(LANE)/4_place.odb $(TOP)/4_place.odb
 	env $(LANE_PLACE_ENV) LEVEL=cdr_lane ODB=$(LANE)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -420,6 +428,29 @@ own-checks-fail:
 		LANE_REPORT=tests/cases/own_checks/cdr_lane_ir_report.json TOP_REPORT=tests/cases/own_checks/turaco_cdr_ir_report.json \
 		python3 scripts/check_targets.py --work $(BAD)/targets_ir
 	@echo "own-checks-fail: every check failed on its bad input"
+
+# VIEW CHECKS
+# Each level's views are read back as the level above or the chip reads them,
+# the lane's timing model is held against the lane's own timing at every
+# corner, and no view may name a 256x128 macro. The check reads the views as
+# they stand and fails on any that is missing, so it runs after lane-views and
+# top-views. All four steps run, whatever the first gives.
+.PHONY: views-check
+
+VIEWS_CHECK_DIR ?= $(CHECKS_DIR)/views
+
+views-check:
+	status=0; \
+	env PLATFORM_DIR=$(PLATFORM_DIR) WORK_DIR=$(VIEWS_CHECK_DIR)/cdr_lane \
+		MACRO_LEFS="$(RAM_LEFS)" MACRO_LIBS="$(RAM_LIBS)" \
+		scripts/readback_views.sh cdr_lane $(LANE)/views || status=1; \
+	env PLATFORM_DIR=$(PLATFORM_DIR) WORK_DIR=$(VIEWS_CHECK_DIR)/turaco_cdr \
+		MACRO_LEFS="$(LANE)/views/cdr_lane.lef" MACRO_LIBS="$(LANE)/views/cdr_lane_@CORNER@.lib" \
+		scripts/readback_views.sh turaco_cdr $(TOP)/views || status=1; \
+	python3 scripts/compare_lane_liberty.py --views $(LANE)/views --platform $(PLATFORM_DIR) \
+		--work $(VIEWS_CHECK_DIR)/lane_liberty || status=1; \
+	scripts/check_no_256x128.sh $(LANE)/views $(TOP)/views || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # Every level is rebuilt to GDS with its views, the lane is signed off before

@@ -43,7 +43,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The views for the chip are written without the driver, because the timing
+# model would count it into every arc (WRITE_VIEWS=1).
+if {!([info exists ::env(WRITE_VIEWS)] && $::env(WRITE_VIEWS))} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

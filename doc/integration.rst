@@ -38,4 +38,6 @@ The memories are ASAP7 fakeram macros with typical-only timing views. Every timi
 Hand-off views
 --------------
 
-``make lane-views`` and ``make top-views`` write each level's views under ``build/LEVEL/views/``: GDS, an abstract LEF, Liberty at SS, TT and FF, the netlist, SPEF and the SDC. Each Liberty file comes from a session of its own with one corner loaded and from the SDC without a driving cell, so that the clock-to-output and the clock tree latency are those of its corner. The lane's Liberty carries the lane's clock tree latency (257 to 412 ps at SS), which the top's tree allows for.
+``make lane-views`` and ``make top-views`` write each level's views under ``build/LEVEL/views/``, named by level, corner and mode: the GDS, an abstract LEF, Liberty at SS, TT and FF (``LEVEL_SS.lib``), the netlist without taps, fill and decaps, the SPEF, and one SDC per mode (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``). Each Liberty file comes from a session of its own with one corner loaded and from the functional SDC without driving cells, so that the clock-to-output and the clock tree latency are those of its corner. The lane's Liberty carries the lane's clock tree latency (257 to 412 ps at SS), which the top's tree allows for. Each SDC is the one that sign-off reads, with its BUFx4 driving cells and 4 fF loads, and its port budgets refer to a named register clock pin, so it reads without any helper script or setting. ``make views-check`` reads every view back in a fresh tool session.
+
+The timing models carry no derates and only the latest clock-to-output. The run record Hand-off views: read-back and the lane's timing model gives, for each corner, how far the lane's model lies from the lane's own timing. In shift mode the kit's clock gate Liberty must be read without the condition on its falling arc, as flat timing does, or every gated register goes untimed.

@@ -86,19 +86,22 @@ proc lane_pin_y {pin_name} {
     }
     error "floorplan: lane pin $pin_name has no shape"
 }
+# Pins are placed by their centre, so a 0.192 um pin stands 0.096 um in from
+# the west edge to stay inside the die.
+set pin_x 0.096
 for {set index 0} {$index < $lane_count} {incr index} {
     set base [lane_y $index]
     for {set bit 0} {$bit < 48} {incr bit} {
         place_pin -pin_name "adc_data\[[expr {48 * $index + $bit}]\]" -layer M4 \
-            -location [list 0 [expr {$base + [lane_pin_y "adc_data\[$bit\]"]}]] -pin_size {0.192 0.024}
+            -location [list $pin_x [expr {$base + [lane_pin_y "adc_data\[$bit\]"]}]] -pin_size {0.192 0.024}
     }
     place_pin -pin_name "adc_valid\[$index\]" -layer M4 \
-        -location [list 0 [expr {$base + [lane_pin_y adc_valid]}]] -pin_size {0.192 0.024}
+        -location [list $pin_x [expr {$base + [lane_pin_y adc_valid]}]] -pin_size {0.192 0.024}
 }
 
 # The clock enters at mid-height, in the channel between lanes 3 and 4.
 set clock_y [expr {[lane_y 3] - $channel / 2}]
-place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -pin_size {0.192 0.024}
+place_pin -pin_name clk -layer M4 -location [list $pin_x $clock_y] -pin_size {0.192 0.024}
 
 # EAST PORTS
 # Each lane's outputs leave beside that lane, the trigger at mid-height.
