@@ -288,7 +288,9 @@ The requirements estimate 28,000 cells per lane and 10,000 at the top. The first
 
 Two taps come nearest the estimate, so ``FFE_TAPS`` is 2. The top is 2.5 times its estimate, because the counters, bins and their snapshots alone hold about 4,000 flops. The planned size is therefore restated as 31,000 cells per lane and 25,000 at the top, about 273,000 in all. The locked limits (56,000 and 20,000 planned cells, with the sign-off's allowance of 1.5 times) still hold both levels.
 
-The lane outline follows from the macro row and the sizing rule: 176.26 x 92.88 um (a core of 15,704 um2 for 4,041 um2 of synthesized cells, 103 um2 of taps and 3,170 um2 of macros, with the search for the eye of commit ``9b6c6b8``). The top is 209.52 x 822.96 um (3.93 to 1) with 10.8 um channels between lanes, which keep the rows and tracks aligned.
+The lane outline follows from the macro row and the sizing rule. The core holds the routed lane at 53%, counting cells, taps and macros. Scan, repair, hold buffers and the clock tree added 8% to the synthesized cell area in the fifth pass (4,040 to 4,370 um2), so the core is (1.08 x cells + taps + macros) / 0.53, rounded up to whole 2.16 um steps of height. For the fifth pass's netlist (4,041 um2 of cells, 103 um2 of taps, 3,170 um2 of macros) that gives 176.26 x 84.24 um (14,848 um2, within the 14,900 um2 goal of the limits). The top is 209.52 x 758.16 um (158,850 um2, 3.62 to 1) with 10.8 um channels between lanes, which keep the rows and tracks aligned, and margins of 4.32 um north and south, which keep it near four to one.
+
+The macro row starts at the first x from 60 um, on the 48 nm M5 grid, at which every SRAM pin edge stands at least 1 um clear of the lane's M5 strap pairs (62.496 um). Where a strap crossed the mirrored ``u_pattern/u_bank1`` pin edge, the grid's VIA45 onto the SRAM's supply bar ended 39 nm from the router's M4 pin wires, which gave 18 M4.S.2 markers in every lane.
 
 Implementation
 --------------
@@ -312,6 +314,14 @@ Clock trees
 - Lane: one tree from the ``clk`` pin, built with BUFx4 to BUFx12 and clusters of up to 24 sinks, with the clock wires estimated on M5. The SRAM clock pins come off the net while the tree is built. Each then gets a leaf buffer of its own beside its pin, fed from the net that feeds the nearest register leaf, so that the SRAM is clocked at the depth of its neighbouring flops without loading their leaf.
 - Top: see Top clock tree below. ``reg_clk`` has its own tree.
 - Port budgets count from the mean clock arrival at the port registers once the tree is built.
+
+The skew budget comes from the port budgets and the hold margins:
+
+- Port registers stay within 62.5 ps of the mean arrival (the port skew limit of the sign-off configuration), so an integrator can use the port budgets as given.
+- A register-to-register path without logic, such as a scan shift, has about 27 ps of hold slack at FF with no skew (clock to ``QN`` 43 ps, hold 6 ps, uncertainty 10 ps, lane run of the fifth pass). Arrivals at FF are about 0.57 of those at SS, so chain neighbours within about 47 ps of each other at SS need no hold buffer. Chains are stitched by location and by clock gate, so neighbours mostly share a leaf.
+- Between any two registers of a clock the spread of arrival times at SS is at most 125 ps, a tenth of the period. Setup pays it once on the worst path, and a path without logic that crosses the whole spread needs about 44 ps of delay at FF, two delay cells.
+
+``make check-targets`` reads the spread at the clock pins of flops and SRAMs (``register_skew``), with clock gates left out, because they sit high in the tree by design and their enables are timed as gating checks. ``report_clock_skew`` counts those enables and reads 292 ps at the lane and 461 ps at the top, where the registers spread over 101 ps and 208 ps (fifth pass, extracted, SS). The lane meets the budget with the stock tree. At the top the builder balances the 45 gated branches of the strip only coarsely, so after it every leaf whose registers arrive on average more than 70 ps before the latest register gets a delay buffer beside its driver (``CLOCK_SPREAD_PS``, four rounds at most). On the fifth pass's placement 455 such buffers took the spread at global route from 174 ps (740 to 914 ps at SS) to 85 ps (827 to 912 ps), and the stage's instance count rose by only 309, because fewer hold buffers were needed. The spread of chain neighbours is not yet checked by a script.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -370,7 +380,7 @@ With global-route parasitics the registers follow the lane pins by 434 to 461 ps
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps. The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after its six optimization and guide iterations, because the second pass stayed at 33 violations through the router's stubborn-tile iterations for over an hour, and the third pass's first such iteration grew to 36 GB in nine minutes at 37. Those violations lay on M3 beside the M2-to-M7 supply stacks in the east strip, whose seven-cut M3 landings crossed the vertical tracks under every strap; with one cut a layer (Power grids) the fourth pass routed clean by iteration 6. Rerouting the nets that the violations named, round by round, raised the third pass's 8 violations to 18, so the top does not do it. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, fill back). The lane's ECO routes incrementally; the top's takes the wires off every net and routes the block again from its guides, because incremental routing around the fourth pass's 643 hold buffers did not converge. When the router stops on a pin without access point (DRT-1231), the ECO takes the wires off that pin's net and routes again, four times at most. The top's ECO repairs hold to a margin of 25 ps, and treats any slack below it as a miss, because its new route moved a repaired path by 13 ps in the fourth pass and flat timing reads the paths into a lane about 10 ps worse than the lane's timing view. It also repairs the slews that routing left over the limit, with the scan controls free, because the repair leaves the scan enable's tree alone while the functional mode holds it constant. The ECO reads the extracted parasitics before the SDC, so that the port budgets refer to the register nearest the mean clock arrival of the routed block, as at sign-off.
+Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps. The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after its six optimization and guide iterations, because the second pass stayed at 33 violations through the router's stubborn-tile iterations for over an hour, and the third pass's first such iteration grew to 36 GB in nine minutes at 37. Those violations lay on M3 beside the M2-to-M7 supply stacks in the east strip, whose seven-cut M3 landings crossed the vertical tracks under every strap; with one cut a layer (Power grids) the fourth pass routed clean by iteration 6. Rerouting the nets that the violations named, round by round, raised the third pass's 8 violations to 18, so the top does not do it. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, fill back). The lane's ECO routes incrementally; the top's takes the wires off every net and routes the block again from its guides, because incremental routing around the fourth pass's 643 hold buffers did not converge. When the router stops on a pin without access point (DRT-1231), the ECO takes the wires off that pin's net and routes again, four times at most. The ECO reads the extracted parasitics before the SDC, so that the port budgets refer to the register nearest the mean clock arrival of the routed block, as at sign-off, and the tree and global-route stages do the same with their estimates. With that order the ECO's view of hold equals sign-off's (+7.2 ps at FF on the ECO of ``fa179ab`` in both), and flat timing read the worst path into a lane (``g_bus[1]`` to lane 1's ``cfg_wdata`` register) 7.0 ps worse. The top's ECO therefore repairs hold to a margin of 10 ps and treats any slack below it as a miss. Its earlier margin of 25 ps had added 5,103 hold buffers. It also repairs the slews that routing left over the limit, with the scan controls free, because the repair leaves the scan enable's tree alone while the functional mode holds it constant. Every slew and load repair at the top works to limits 20% inside the library's, because the routes after it lengthen the long scan and register nets along the strip: three BUFx2 that drove lane scan inputs 200 um away ended at up to 344 ps against 320 ps.
 
 Power grids
 ~~~~~~~~~~~

@@ -1,18 +1,23 @@
-run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
-synth-ffe3,cdr_lane,e80b2d7,global placement,49.3,0,2.7,not routed,not routed,3457,34503,FFE_TAPS 3
-synth-ffe2,cdr_lane,9c5a96a,synthesis,,,,,,2997,30797,FFE_TAPS 2 trial
-synth-ffe4,cdr_lane,9c5a96a,synthesis,,,,,,3945,38683,FFE_TAPS 4 trial
-place-lane,cdr_lane,9c5a96a,global placement,22.3,0,3.1,not routed,not routed,3714,30797,FFE_TAPS 2
-place-top,turaco_cdr,9c5a96a,global placement,313.6,0,27.3,not routed,not routed,3440,24559,lanes as placed abstracts
-route-lane,cdr_lane,68520df,routed and signed off (OPEN),24.1,0,9.9,0,0,4216,33788,SRAM leaf buffers; sign-off figures at SS func and FF
-route-lane-2,cdr_lane,dc99dbd,routed and signed off (PASS at 403e2ca),30.0,0,5.2,0,0,4370,35144,search for the eye; 20 um leaf clusters; sign-off figures at SS func and FF
-groute-top-2,turaco_cdr,dc99dbd,global route (detailed route stopped at 33 violations),-351.6,-119204.8,14.7,0,not routed,,48297,flow mode figures; new tree and grid; 8244 hold buffers
-route-lane-3,cdr_lane,18e2212,routed and signed off (PASS),30.0,0,4.6,0,0,4370,35144,rebuilt from an empty build folder; same figures as route-lane-2; hold at the ECO
-route-top-3,turaco_cdr,6c2a6af,detailed route (18 violations; ECO stopped on DRT-1231),-264.4,-23654.8,14.7,0,18,,45366,flow mode figures at global route; chains by clock group; 4621 and 703 hold buffers; 8 violations after iteration 6 and 18 after two rerouting rounds
-route-top-4,turaco_cdr,8daab36,detailed route (0 violations),-302.7,-31752.9,15.0,0,0,,45259,flow mode figures at global route; one-cut supply stacks; 602 hold buffers at global route; clean after iteration 6
-eco-top-4,turaco_cdr,a9c3476,ECO routed again whole; GDS and views; sign-off FAIL (levels on a stale pending row; drc slack clocks electrical open),32.5,0,-8.0,0,0,,,sign-off figures: setup at SS and hold at FF; 643 hold buffers at the ECO; router clean; 18 M4 markers inside a lane at sign-off
-tree-top-4,turaco_cdr,f80b41a,clock tree only (no repair),,,,,,,,fourth pass's tree rebuilt on its placement; placement parasitics at SS func; registers 678 to 1024 ps; port registers up to 270 ps off the mean (18 over 62.5); clock slew up to 270 ps (34 pins over 60)
-tree-top-5,turaco_cdr,9c7f58b,clock tree only (no repair),,,,,,,,far buffers moved to the nearest branch of their depth (44) and port registers aligned (14); registers 653 to 804 ps; port registers up to 47 ps off the mean; clock slew up to 43 ps
-route-top-5,turaco_cdr,9c7f58b,detailed route (0 violations),-39.9,-2470.6,10.5,0,0,,45036,flow mode figures at global route; far tree buffers moved and port registers aligned; clean after iteration 6
-eco-top-5,turaco_cdr,9c7f58b,ECO routed again whole; GDS and views; sign-off FAIL (clocks on a stale pending row; bench coverage mutants gatesim goals levels slack electrical drc open),148.8,0,-9.5,0,0,5008.9,,sign-off figures: setup at SS and hold at FF; 4648 hold buffers at a 25 ps margin; port skew 54.1 ps; hold misses on port inputs only; 18 M4 markers inside a lane at sign-off
-eco-top-6,turaco_cdr,fa179ab,ECO with parasitics before the SDC; GDS and views; sign-off FAIL (slack on a stale pending row; bench coverage mutants gatesim goals levels electrical drc open),139.3,0,7.2,0,0,,,sign-off figures; 5103 hold buffers; port skew 58.8 ps; flat timing hold +0.2 ps at FF; 3 slews over 320 ps at SS; 18 M4 markers inside a lane
+run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note,hold_buffers
+synth-ffe3,cdr_lane,e80b2d7,global placement,49.3,0,2.7,not routed,not routed,3457,34503,FFE_TAPS 3,
+synth-ffe2,cdr_lane,9c5a96a,synthesis,,,,,,2997,30797,FFE_TAPS 2 trial,
+synth-ffe4,cdr_lane,9c5a96a,synthesis,,,,,,3945,38683,FFE_TAPS 4 trial,
+place-lane,cdr_lane,9c5a96a,global placement,22.3,0,3.1,not routed,not routed,3714,30797,FFE_TAPS 2,
+place-top,turaco_cdr,9c5a96a,global placement,313.6,0,27.3,not routed,not routed,3440,24559,lanes as placed abstracts,
+route-lane,cdr_lane,68520df,routed and signed off (OPEN),24.1,0,9.9,0,0,4216,33788,SRAM leaf buffers; sign-off figures at SS func and FF,
+route-lane-2,cdr_lane,dc99dbd,routed and signed off (PASS at 403e2ca),30.0,0,5.2,0,0,4370,35144,search for the eye; 20 um leaf clusters; sign-off figures at SS func and FF,
+groute-top-2,turaco_cdr,dc99dbd,global route (detailed route stopped at 33 violations),-351.6,-119204.8,14.7,0,not routed,,48297,flow mode figures; new tree and grid; 8244 hold buffers,
+route-lane-3,cdr_lane,18e2212,routed and signed off (PASS),30.0,0,4.6,0,0,4370,35144,rebuilt from an empty build folder; same figures as route-lane-2; hold at the ECO,2263
+route-top-3,turaco_cdr,6c2a6af,detailed route (18 violations; ECO stopped on DRT-1231),-264.4,-23654.8,14.7,0,18,,45366,flow mode figures at global route; chains by clock group; 4621 and 703 hold buffers; 8 violations after iteration 6 and 18 after two rerouting rounds,
+route-top-4,turaco_cdr,8daab36,detailed route (0 violations),-302.7,-31752.9,15.0,0,0,,45259,flow mode figures at global route; one-cut supply stacks; 602 hold buffers at global route; clean after iteration 6,
+eco-top-4,turaco_cdr,a9c3476,ECO routed again whole; GDS and views; sign-off FAIL (levels on a stale pending row; drc slack clocks electrical open),32.5,0,-8.0,0,0,,,sign-off figures: setup at SS and hold at FF; 643 hold buffers at the ECO; router clean; 18 M4 markers inside a lane at sign-off,
+tree-top-4,turaco_cdr,f80b41a,clock tree only (no repair),,,,,,,,fourth pass's tree rebuilt on its placement; placement parasitics at SS func; registers 678 to 1024 ps; port registers up to 270 ps off the mean (18 over 62.5); clock slew up to 270 ps (34 pins over 60),
+tree-top-5,turaco_cdr,9c7f58b,clock tree only (no repair),,,,,,,,far buffers moved to the nearest branch of their depth (44) and port registers aligned (14); registers 653 to 804 ps; port registers up to 47 ps off the mean; clock slew up to 43 ps,
+route-top-5,turaco_cdr,9c7f58b,detailed route (0 violations),-39.9,-2470.6,10.5,0,0,,45036,flow mode figures at global route; far tree buffers moved and port registers aligned; clean after iteration 6,
+eco-top-5,turaco_cdr,9c7f58b,ECO routed again whole; GDS and views; sign-off FAIL (clocks on a stale pending row; bench coverage mutants gatesim goals levels slack electrical drc open),148.8,0,-9.5,0,0,5008.9,,sign-off figures: setup at SS and hold at FF; 4648 hold buffers at a 25 ps margin; port skew 54.1 ps; hold misses on port inputs only; 18 M4 markers inside a lane at sign-off,
+eco-top-6,turaco_cdr,fa179ab,ECO with parasitics before the SDC; GDS and views; sign-off FAIL (slack on a stale pending row; bench coverage mutants gatesim goals levels electrical drc open),139.3,0,7.2,0,0,,,sign-off figures; 5103 hold buffers; port skew 58.8 ps; flat timing hold +0.2 ps at FF; 3 slews over 320 ps at SS; 18 M4 markers inside a lane,10093
+place-lane-6,cdr_lane,62ecac9,global placement,33.5,0,16.0,not routed,not routed,,34714,new outline 176.26 x 84.24 um on the fifth pass netlist (scratch build); density 0.475 from 0.375 free-core utilization; cells spread over the core,
+groute-lane-6,cdr_lane,62ecac9,global route,0.0,0,15.0,0,not routed,,36825,"flow mode figures; same netlist as route-lane-3, which read -35.1 ps here",
+eco-lane-6,cdr_lane,62ecac9,"ECO, GDS and views (scratch)",2.7,0,5.3,0,0,,,"ECO view; sign-off subset: slack, routing, ir, lvs, electrical pass; clocks fail on one register 80 um from its branch (60.6 ps of clock slew at TT), fixed in the tree stage since",
+groute-top-g0,turaco_cdr,62ecac9,clock tree and global route on the fifth pass placement (scratch),-85.1,-6014.7,11.3,0,not routed,,45064,flow mode figures (scan_en paths); register spread 740 to 914 ps at SS with global-route parasitics,
+groute-top-g70,turaco_cdr,51c511a,clock tree and global route on the fifth pass placement (scratch),-78.2,-5754.1,14.5,0,not routed,,45373,flow mode figures (scan_en paths); 455 delay buffers on early leaves; register spread 827 to 912 ps at SS with global-route parasitics,
