@@ -14,6 +14,7 @@
     "rtl/lane_timing_detector.v",
     "rtl/lane_loop_filter.v",
     "rtl/lane_acquisition.v",
+    "rtl/lane_signal_detector.v",
     "rtl/lane_adaptation.v",
     "rtl/lane_adapt_tap.v",
     "rtl/sram_256x64.v",
@@ -68,7 +69,7 @@
       "+test=log",
       "+test=registers",
       "+test=resets +verilator+rand+reset+2",
-      "+test=model +cases=prbs13_fast,prbs13_lock,prbs31_adapt,prbs31_locked,user_pattern"
+      "+test=model +cases=prbs13_fast,prbs13_lock,prbs31_adapt,prbs31_locked,user_pattern,plain_loss,search_loss"
     ]
   },
   "spec": "doc/plan.rst",

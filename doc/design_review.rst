@@ -91,7 +91,7 @@ The plan was reviewed against the requirements before the RTL was written, by wo
      - medium
      - After a signal loss the loop could lock near the end of its phase range and then run out of range under jitter.
      - While unlocked the phase moves by exactly one UI whenever it passes plus or minus 0.75 UI.
-     - Bench run ``dead`` at 1/2 to 7/8 UI, where the model of the same case moves the phase by one UI 31 to 82 times in 8,000 cycles. Bench run ``jitter`` (8,000 cycles of noise, then 0.1 UI of jitter): every lane relocks within 0.75 UI of the centre, but four of eight relock through the search at +12 to +24/64 UI and then count errored words (cause not yet found), open
+     - Bench run ``dead`` at 1/2 to 7/8 UI, where the model of the same case moves the phase by one UI 31 to 82 times in 8,000 cycles. Bench run ``jitter`` (8,000 cycles of noise, then 0.1 UI of jitter): the signal detector now holds the phase through the loss, and every lane relocks where it was without a search (R7 and R8 of the walk-back review below)
    * - S4
      - medium
      - The ``clk`` copy of ``reg_rst_n`` asserted asynchronously could reset some flops of a write in flight and not others.
@@ -152,12 +152,12 @@ The search for the eye and the limit on the step exponents changed the architect
      - high
      - A lane that locked after a search has a different detector gain and a fraction of the loop gain, so it misses the jitter-transfer corner.
      - None. The plan states that the corner is met only by lanes that lock without a search, and gives the model's jitter response after a search (unlocked in most cycles at -1/2 UI under 0.1 UI of jitter).
-     - Model ``loop`` (jitter after a search). Open
+     - Model ``loop`` (jitter after a search). Open, see R9 of the walk-back review below
    * - A4
      - high
      - The model never locks at +7/16 UI, and the width of that gap is unknown on a 1/16 UI grid.
      - A third preset of the reset taps was added (presets 64/0, 88/12, 128/20). The 1/32 UI grid of the model's ``edges`` shows +7/16 UI still without lock and lanes near it that drop their lock. Listed as a gap in the plan.
-     - Model ``edges``. Open
+     - Model ``edges``. +7/16 UI now locks with the presets of R10 of the walk-back review below, and the open range is +26/64 to +31/64 UI
    * - A5
      - medium-high
      - A dwell of 256 words is shorter than one user-pattern scan, so a reference from one position was matched at the next.
@@ -167,7 +167,7 @@ The search for the eye and the limit on the step exponents changed the architect
      - medium-high
      - A half-amplitude lane outside the plain range cannot lock, because the presets and a dwell do not reach the main tap it needs.
      - None. It would need a main tap above 255. The plan states the limit.
-     - Model ``long`` (amplitude runs at phase 0 only). Open
+     - Model ``long`` (amplitude runs at phase 0 only) and ``sweep`` at 0.8 and 1.2 of nominal. The plan now states an input range of 0.8 to 1.2 of nominal, and half amplitude lies outside it
    * - A7
      - medium
      - Each loss of lock in the measure state moved ``P`` a further 3/32 UI from the found point.
@@ -194,3 +194,79 @@ The search for the eye and the limit on the step exponents changed the architect
      - Any host write ends the search, so no later preset follows it, and the write wins.
      - None yet
 
+The walk back to the early edge, proposed after the loss-of-signal run, was reviewed in the same way before any RTL was changed, on a word-level model of the search rules. The review kept its own numbering, R1 to R13, which the table below follows. The acquisition that resolves it (a signal detector, a scan with five presets, a back walk and a width walk to the midpoint of the open positions) is in the plan's Acquisition section. The model commands are ``python3 -m model sweep``, ``loss`` and ``loop``, and the replay cases are those of the reference model note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The entry position was trusted in its first dwell, so a signal that returned then locked the lane wherever ``P`` was and stepped it +3/32 UI, as close as 0.031 UI to the late edge.
+     - No lock in the scan is taken. A lock starts a back walk with the same preset to the first closed position, then a width walk to the first closed position after the eye, and the lane tracks at the midpoint of the open positions. A loss never starts a search (R7).
+     - Model ``sweep`` (every phase on 1/64 UI, three patterns), replay case ``search_loss``, bench run ``dead`` (lane 5 meets an open eye at its entry position)
+   * - R2
+     - high
+     - The fixed +1/8 UI and +3/32 UI steps put the tracking point 5/32 to 7/32 UI after the early edge whatever the eye's width, beyond the late edge of the 0.1 UI eye at +7/16 UI.
+     - The lane tracks at the midpoint, ``(n + 1)/32`` UI back from the closed position after ``n`` open ones, with no step into the eye.
+     - Model ``sweep`` (sampling point of every run), replay case ``search_loss``
+   * - R3
+     - medium-high
+     - Once the early edge was found every later position was trusted, and a later preset could lock the lane near the late edge.
+     - The scan's preset is kept from its lock to the centre, so both edges belong to one preset. A closed centre dwell or a loss of lock while measuring resumes the scan with the next preset, and nothing found before is kept.
+     - Model ``sweep``
+   * - R4
+     - medium-high
+     - A dwell without signal counted as closed, so a second loss during the walk ended it at a false edge.
+     - While no signal is seen, every word clears the dwell, reloads the preset and restarts the checker, so a closed dwell always holds 256 words with a signal (1,024 for the user pattern).
+     - Model ``loss`` (200 and 2,000 words in each walk)
+   * - R5
+     - medium-high
+     - 0.1 UI of jitter during the search widened or narrowed the marked eye at each edge, which the fixed steps turned into a point near an edge.
+     - Both edges are found with the same preset and the lane tracks at their midpoint, which jitter moves by much less than either edge.
+     - Not run with jitter during the search. Open
+   * - R6
+     - medium
+     - With ``lock_run`` below 16 the checker locked before the eye was marked, which turned the change off.
+     - A lock in the scan or a walk only moves ``P``, whatever ``lock_run`` holds. ``rx_lock`` is high for one cycle at each such position, as the interface note states.
+     - Bench run ``dead`` (search steps 256 words apart until the first lock). Not run at ``lock_run`` 8 or 16
+   * - R7
+     - high
+     - After a loss longer than the timeout, lanes in the plain range relocked through the search and tracked at an eighth of the gain. A shorter loss raised the main tap on noise and could still reach the timeout.
+     - A signal detector counts words with a sample of 16 or more, or -17 or less, in blocks of 32. Without a signal the loop and every tap hold and the timeout is held at zero, so the lane relocks where it was after a loss of any length.
+     - Bench run ``jitter`` (8,000 cycles of noise: phase held, no search, relock in 43 to 74 cycles), model ``loss`` (1,000 to 8,000 words, corner 3.80 to 3.84 MHz after the relock), replay case ``plain_loss``
+   * - R8
+     - medium-high
+     - A searched lane kept tracking on noise with its offset on, so ``P`` drifted by up to 0.45 UI in 1,000 words and the lane could only come back through a new search.
+     - The loop, the integral and the taps hold without a signal whatever the state, and the offset stays on.
+     - Model ``loss`` (searched lanes, 500 to 2,000 words), replay case ``search_loss``
+   * - R9
+     - high
+     - A searched lane tracks at an eighth of the gain and misses the jitter-transfer corner and the jitter tolerance.
+     - None. Three attempts (the plain loop at its own zero, offset tracking at higher gains and without the integral path, the midpoint lock) are given in the plan. A searched lane misses 0.1 UI of jitter at every gain tried.
+     - Model ``loop`` (jitter after a search). Open
+   * - R10
+     - high
+     - +7/16 UI never locked, because its eye needs a main tap of about 160 and the presets reached 144.
+     - Presets of 168/28 and 208/36 were added, and the scan takes the next of the five presets at every position. +7/16 UI locks in 5 of 6 runs, 4 of them with 6 to 35 errored words. From +26/64 to +29/64 UI 7 of 24 runs do not lock, and most locks there count errored words.
+     - Model ``sweep``. Open from +26/64 to +31/64 UI
+   * - R11
+     - medium
+     - The recorded case of the loss-of-signal run was not rerun with the change.
+     - The run was repeated with the signal detector, and its record gives the figures before and after.
+     - Bench run ``jitter``, run record Loss of signal
+   * - R12
+     - low
+     - No bound on the time to a searched lock was stated, and the model's runs stopped short of the user pattern's case.
+     - The plan states the bound from the rules and the model's worst line per pattern, and the sweep runs to the bound.
+     - Model ``sweep``
+   * - R13
+     - low
+     - The walk back left open whether moves wrap, which preset a move loads and what ``STATUS`` shows.
+     - Every move wraps into -1/2 to +1/2 UI and loads the preset in use, which changes only when the scan goes on. ``STATUS`` reads search through the scan and both walks.
+     - Replay case ``search_loss`` (RTL against the model, line by line)

@@ -157,6 +157,8 @@ Every output is driven by a register in the top. ``rx_dec``, ``rx_err``, ``rx_va
 
 ``rx_err`` shows the differences of every word that was compared while the checker was locked, and is 0 otherwise. ``rx_lock`` is the checker state after the word, so the word that drops the lock shows its errors with ``rx_lock`` at 0. It can raise ``rx_trig`` but is not counted. While a lane is disabled or in reset, its ``rx_valid``, ``rx_err`` and ``rx_lock`` are 0. ``rx_trig`` is 0 during a core reset.
 
+During a search for the eye (``STATUS`` [8:7] = 1) the checker locks and is restarted at every open position that the search tries, so ``rx_lock`` is high there for one cycle with ``rx_err`` at 0, and a top counter counts that word. The lane has found its lock point only when ``STATUS`` [8:7] reads 2 (measure) or 0 with the offset on (Turaco-CDR plan, Acquisition).
+
 Register port
 -------------
 

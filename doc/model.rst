@@ -35,12 +35,14 @@ The commands are run from the repository root and use at most three processes:
 - ``python3 -m model long`` runs the long runs (``--quick`` cuts them to a tenth).
 - ``python3 -m model loop`` runs the loop under the testbench's conditions, at the reset ``LOOP_GAIN`` or at the word given after it.
 - ``python3 -m model edges`` runs the edges of the plain range on a grid of 1/32 UI (about half a minute).
+- ``python3 -m model sweep`` starts the lane from reset at every channel phase on a grid of 1/64 UI (PRBS13Q, PRBS31Q and the user pattern, two noise seeds) and reports the lock line, the errored words after the lock, the sampling point and the main tap of every run, and the worst lock lines and phases per pattern. ``patterns=``, ``seeds=``, ``gains=`` (input amplitude, 1 is nominal) and ``grid=`` narrow or widen it. The default run takes about two minutes.
+- ``python3 -m model loss`` runs losses of signal of plain and searched lanes and losses during the walks of the search (about ten minutes).
 - ``python3 -m model table`` prints the coefficient table in the form that ``rtl/lane_loop_filter.v`` holds. The RTL copy must be replaced with its output whenever the design of the table changes.
 
 Cases
 -----
 
-Each case folder holds ``adc.hex``, ``expected.hex`` and ``config.txt`` in the vector format of the testbench, plus ``counters.txt`` (the counter and histogram snapshot and the number of ``rx_trig`` cycles after the last line, with the same word on all eight lanes) and, for the user pattern, ``pattern.hex`` (512 words, symbol ``k`` in bits [2k+1:2k]). The first four lines of ``adc.hex`` are invalid. No case adds noise. The table gives the output of ``python3 -m model vectors``.
+Each case folder holds ``adc.hex``, ``expected.hex`` and ``config.txt`` in the vector format of the testbench, plus ``counters.txt`` (the counter and histogram snapshot and the number of ``rx_trig`` cycles after the last line, with the same word on all eight lanes) and, for the user pattern, ``pattern.hex`` (512 words, symbol ``k`` in bits [2k+1:2k]). The first four lines of ``adc.hex`` are invalid. No case adds channel noise, and the two loss cases replace a stretch of words with rounded noise of 4 codes rms, every word valid. The table gives the output of ``python3 -m model vectors``.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +83,20 @@ Each case folder holds ``adc.hex``, ``expected.hex`` and ``config.txt`` in the v
      - 1500
      - line 477
      - 1
+   * - ``plain_loss``
+     - PRBS13Q
+     - phase 0.1 UI, noise in words 600 to 3,199
+     - 4000
+     - line 47
+     - 16
+   * - ``search_loss``
+     - PRBS13Q
+     - phase -0.3125 UI, noise in words 6,000 to 8,599
+     - 10000
+     - line 2357
+     - 16
 
-The two cases away from phase 0 start inside the lock range (see Acquisition below), so they compare the pull-in of the loop and the adaptation bit by bit as well as the checker, the errors and the counters.
+The cases away from phase 0 compare the pull-in of the loop and the adaptation bit by bit as well as the checker, the errors and the counters. ``plain_loss`` loses the signal for longer than the timeout and relocks without a search. ``search_loss`` searches for the eye (its first ``rx_lock`` is a scan position, the centre lock comes at line 3,582 and the offset turns on at line 4,350), tracks with the offset on, loses the signal and relocks at the held phase. Their errored words are those that drop the lock when the noise arrives.
 
 Gain derivation
 ---------------
@@ -242,7 +256,7 @@ Lock times are counted in two ways. The first lock from reset includes the loop 
 Acquisition
 -----------
 
-``python3 -m model loop`` starts the lane from reset at channel phases of -1/2 to +1/2 UI in steps of 1/16 UI, with 0.5 codes of noise, PRBS13Q and three noise seeds, for 20,000 cycles, and reports the first lock, the drops of lock after it, whether the lock came after a search for the eye, and the lock at line 8000. The results are given in the Turaco-CDR plan (Acquisition). The same command prints the residual ISI of the best balanced four-tap set at each phase, 0.11 to 0.39 of the main cursor from -1/2 to -5/16 UI and 0.05 or less from -3/16 to +3/8 UI, and the jitter response of lanes at -1/2, -3/8 and -1/4 UI after a search. ``python3 -m model edges`` repeats the sweep near the edges of the plain range on a grid of 1/32 UI, with PRBS13Q and PRBS31Q, for 30,000 cycles.
+``python3 -m model sweep`` gives the acquisition figures of the Turaco-CDR plan (Acquisition). ``python3 -m model loop`` starts the lane from reset at channel phases of -1/2 to +1/2 UI in steps of 1/16 UI, with 0.5 codes of noise, PRBS13Q and three noise seeds, for 20,000 cycles, and reports the first lock, the drops of lock after it, whether the lock came after a search for the eye, and the lock at line 8000. The same command prints the residual ISI of the best balanced four-tap set at each phase, 0.11 to 0.39 of the main cursor from -1/2 to -5/16 UI and 0.05 or less from -3/16 to +3/8 UI, and the jitter response of lanes at -1/2, -3/8 and -1/4 UI after a search. ``python3 -m model edges`` repeats the sweep near the edges of the plain range on a grid of 1/32 UI, with PRBS13Q and PRBS31Q, for 30,000 cycles. ``python3 -m model loss`` gives the loss-of-signal figures of the plan.
 
 Decisions
 ---------
@@ -268,4 +282,4 @@ Not covered
 
 The model has no register port, reset crossing, sample buffer or error log. The user-pattern scan runs from the ``LANE_CTRL`` write, which the testbench makes before it loads ``pattern.hex``, so the model is given the number of search cycles before line 0 (``search_cycles`` in ``Config``). The ``user_pattern`` case uses 34,380, the count that the testbench's register sequence gives. A change to that sequence moves the first lock of the case.
 
-The search for the eye is modelled at word level, and it differs from the RTL in three cycles that no case reaches, because every case locks without a search. The RTL leaves out the first detector word after the measure state, where the model uses it with the new offset. The model applies the proportional term held from before the search once when tracking resumes, and the RTL applies none. A checker restart at a search step clears the RTL's lock at once, and the model's one word later. The model has no register port, so a host write during a search is not modelled.
+The search for the eye and the signal detector are modelled cycle by cycle and compared with the RTL by the cases ``search_loss`` and ``plain_loss``. A restart of the checker by the search wins over the word that the checker takes in the same cycle, as in the RTL, so that word is neither checked nor counted. A detector word reaches the loop only if the lane tracked a signal both when the word was summed and in the next cycle. The model has no register port, so a host write during a search is not modelled.

@@ -44,7 +44,7 @@ Edges are counted from the edge that registers the ADC word at the lane input (e
      - ``adc_data`` and ``adc_valid`` registered, no logic in front. The previous word is kept beside it, giving a 16-sample window
    * - 1
      - interpolator products
-     - base select and 32 products of a 6-bit sample by an 8-bit coefficient
+     - base select and 32 products of a 6-bit sample by an 8-bit coefficient. The signal detector counts the input word
    * - 2
      - interpolator sum
      - four products summed, rounded and saturated to the 8-bit output ``y``
@@ -162,29 +162,138 @@ The received signal is ``r(t) = 8 * sum over n of a(n) g(t - n)`` in ADC codes, 
 Acquisition
 ~~~~~~~~~~~
 
-The plain loop locks at the detector's zero from channel phases of -3/16 to +3/8 UI (in steps of 1/16 UI with 0.5 codes of noise, within 430 cycles, ``python3 -m model loop``). From the rest of the UI the zero falls midway between two baud-rate samples, where no four-tap set leaves an open eye with a balanced detector (the model's ``residual_isi`` gives 0.18 to 0.39 of the main cursor at -1/2 to -3/8 UI). The eye is open there at sampling points about 0.25 to 0.55 UI before the pulse peak, where the first post-cursor is 0.6 to 1.4 times the main cursor and the DFE cancels it. The lane reaches those points with a search for the eye, which starts only when the plain loop has not locked in 2,048 valid words.
+The plain loop locks at the detector's zero from channel phases of -3/16 to +3/8 UI. From the rest of the UI the zero falls midway between two baud-rate samples, where no four-tap set leaves an open eye with a balanced detector (the model's ``residual_isi`` gives 0.18 to 0.39 of the main cursor at -1/2 to -3/8 UI). The eye is open there at sampling points about 0.25 to 0.55 UI before the pulse peak, where the first post-cursor is 0.6 to 1.4 times the main cursor and the DFE cancels it. The lane reaches those points with a search for the eye, which starts only when the plain loop has not locked in 2,048 valid words. A signal detector holds the loop, the taps and the timeout while the input carries no signal, so that a loss of signal neither moves a locked lane nor sends it into the search.
 
-The search has three states beside normal tracking. Its counters count the valid words that reach the detector (edge 7), and every decision below is taken on such a word.
+Signal detector
+^^^^^^^^^^^^^^^
 
-- Track: the loop runs as above. A timeout counter counts the words in which the checker is unlocked. It is held at zero while the checker is locked or off and while ``loop_freeze`` is 1. When it reaches 2,048 it clears and the lane enters the search. Lock in the same word wins.
-- Search: ``P`` and ``integ`` hold. On entry ``P`` is rounded to the nearest multiple of 1/16 UI (``P = (P + 2^17) & ~(2^18 - 1)``) and wrapped into -1/2 to +1/2 UI (one UI is added below -1/2 UI or subtracted at +1/2 UI and above, which suffices because an unlocked ``P`` stays within 0.75 UI), and the position count is cleared. The dwell is 256 words for PRBS13Q and PRBS31Q and 1,024 for the user pattern, whose scan alone takes 512 cycles. After each dwell ``P`` steps by +1/16 UI with the same wrap, and the position count advances modulo 48. On entry and at each step the checker is restarted, and the main tap and ``h1`` accumulators are loaded with a preset, as by a host write. The position count modulo 3 selects it: 0 gives main 64 and ``h1`` 0 (the reset taps), 1 gives main 88 and ``h1`` 12, and 2 gives main 128 and ``h1`` 20. Each position of ``P`` therefore meets every preset within three sweeps, and any three neighbouring positions within one. While searching, the main tap and ``h1`` adapt with step exponent 5 whatever ``ADAPT_STEP`` holds. Every other rule of the adaptation stays (freeze bits, the precursor rule, the unlocked main-tap rule). When the checker locks, ``P`` steps by +3/32 UI into the open eye, with the same wrap, and the lane enters the measure state.
-- Measure: ``P`` and ``integ`` hold, and every tap adapts under the normal rules. The first 512 words are skipped and the raw TED of the next 256 is summed. The offset is the sum shifted right by 8 (floor). The lane then clears ``integ``, turns the offset on and returns to tracking. A loss of lock in this state ends the dwell at the found position: ``P`` steps back by 3/32 UI and on by 1/16 UI, and the search goes on from the next position as after a dwell.
+The detector looks at the raw ADC word in the input register (edge 0) and counts valid words in blocks of 32. A word is high when any of its eight samples is 16 or more, or -17 or less (bits 5 and 4 of the sample differ). The signal is present from reset. It is lost at the end of a block with fewer than 8 high words, and it returns in the word that brings the count of its block to 8. A loss is therefore seen 32 to 64 valid words after it starts, and a return within 8 to 40 words.
 
-With the offset on, the detector word that reaches the loop gain is ``(TED - offset) >>> 3``, so the loop has an eighth of its normal gain. The large ``h1`` and main tap of these points amplify the detector noise, and the open eye around the found point is narrow, so the full gain would walk the phase out of it (run records, Loop acquisition and gain). The subtraction and the shift are made where the detector sum is registered (edge 8), so the loop keeps its stages. The moves of ``P`` in the search are loaded into the phase register (edge 10) while the loop is held.
+At 0.8 of the nominal amplitude the model gives at least 14 high words in every block at every channel phase, and at least 25 at nominal amplitude. Noise of 4 codes rms gives at most one high word in a block of 32 (200,000 words tried) and noise of 5 codes rms at most four, so the detector takes input noise of up to 5 codes rms with no signal as a loss.
 
-A later timeout searches again, and the next measure replaces the offset. The lane reset and every host write to the lane, to a register or a memory window (for example a pattern change or load, a checker restart, ``loop_freeze`` or a lane disable), return the lane to tracking with the offset off and the counters cleared, so a lane being configured never searches. A host write to the main tap or ``h1`` therefore also ends a search. The checker and everything behind it (``rx_lock``, ``rx_err``, counters, log) work as usual in every state. ``STATUS`` shows the state and whether the offset is on.
+While the signal is lost:
 
-The presets and the raised step exist because sign-sign adaptation does not open a closed eye by itself. From the reset taps, with the loop frozen at any point of the -1/2 UI channel, the checker never locked in the model. The main tap is unsigned for the same reason (0 to 255, 64 = 1.0), since the points before the peak need up to about 2.2 times the normal gain. The lane therefore has no polarity control, and a swapped pair must be corrected ahead of the lane.
+- ``P`` and ``integ`` hold, as with ``loop_freeze``.
+- No tap adapts.
+- The timeout is held at zero.
+- In the search, every word reloads the position's preset, restarts the checker and clears the dwell, so a dwell is judged only on words with a signal.
+- In the measure state the word count and the sum hold.
 
-The model (``python3 -m model loop``, 17 channel phases from -1/2 to +1/2 UI, PRBS13Q at nominal amplitude, no jitter, three noise seeds, 20,000 cycles) gives these results:
+The detector reads the ADC samples, not the equalized ones, so a lane whose main tap starts at half of its value (design review S1) still sees the signal, and the unlocked main-tap rule acts as before. The checker works as usual, and it loses its lock after ``loss_count`` errored words on noise. When the signal returns, a lane that was locked relocks at the phase and taps that it held. With the channel unchanged, a lane relocks within 128 valid words of the signal's return with PRBS13Q or PRBS31Q, and within 128 + ``PAT_LEN`` + ``lock_run`` + 8 valid words with the user pattern. Before the loss is seen the loop runs on noise for up to 64 words, which moves ``P`` by up to 4/64 UI in the model and the testbench.
 
-- -3/16 to +3/8 UI: plain lock as before, and the search never starts.
-- -1/2 to -1/4 UI and +1/2 UI: lock after a search, at lines 2,357 to 3,127. In 7 of these 18 runs the lock dropped once or twice and came back.
-- +7/16 UI: no lock. The open eye there spans only about 0.1 UI and needs a main tap of about 160, which a dwell does not reach from any preset. This is a gap in the acquisition range.
+Search for the eye
+^^^^^^^^^^^^^^^^^^
 
-The edges of the plain range on a grid of 1/32 UI (``python3 -m model edges``, PRBS13Q and PRBS31Q, three seeds, 30,000 cycles) are weaker still. +7/16 UI never locks. +13/32 UI locks without a search but drops its lock 4 to 32 times, and some PRBS31Q lanes at -11/32, -1/4 and +15/32 UI drop it 8 to 23 times. Every other point locks after a search and drops its lock at most four times, mostly while the taps settle.
+The search finds the early and the late edge of an open eye with one preset of the taps and tracks at their midpoint. Its counters count the valid words that reach the detector (edge 7), and every decision below is taken on such a word with the signal present. A position is open when the checker locks there within a dwell, and closed when a whole dwell passes without a lock. The dwell is 256 words for PRBS13Q and PRBS31Q and 1,024 for the user pattern, whose scan alone takes 512 cycles.
 
-A lane that locked after a search follows jitter poorly. Under 0.1 UI of sinusoidal jitter (the jitter run's conditions, seed 1) it is unlocked in most cycles at -1/2 UI and in up to three quarters of them at -3/8 UI. At -1/4 UI it stays locked in most cycles, with a corner near 0.9 MHz. The jitter-transfer requirement is therefore met only by lanes that lock without a search (-3/16 to +3/8 UI). A lane at half amplitude outside that range cannot lock, because it would need a main tap above 255.
+The presets are loaded into the main tap and ``h1`` accumulators as by a host write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - preset
+     - main tap
+     - ``h1``
+   * - 0 (the reset taps)
+     - 64
+     - 0
+   * - 1
+     - 88
+     - 12
+   * - 2
+     - 128
+     - 20
+   * - 3
+     - 168
+     - 28
+   * - 4
+     - 208
+     - 36
+
+Every move of ``P`` below is loaded into the phase register (edge 10) while the loop is held, wraps into -1/2 to +1/2 UI (one UI is added below -1/2 UI or subtracted at +1/2 UI and above), restarts the checker, clears the dwell and loads the preset in use. While searching, the main tap and ``h1`` adapt with step exponent 5 whatever ``ADAPT_STEP`` holds, and every other rule of the adaptation stays.
+
+- Track: the loop runs as above. A timeout counter counts the words in which the checker is unlocked. It is held at zero while the checker is locked or off, while ``loop_freeze`` is 1 and while no signal is seen. When it reaches 2,048 it clears and the lane enters the scan with preset 0. ``P`` is rounded to the nearest multiple of 1/16 UI (``P = (P + 2^17) & ~(2^18 - 1)``) and wrapped. Lock in the same word wins.
+- Scan: after a closed dwell ``P`` steps by +1/16 UI and the next preset (modulo 5) is loaded. Because 16 positions are one more than a multiple of 5, every position meets every preset within five sweeps and any five neighbouring positions within one. A lock goes to the back walk with the same preset. A lock in the scan is never taken as the lock point, whatever ``lock_run`` holds.
+- Back walk: ``P`` steps by -1/16 UI after each lock. The first closed dwell marks the position before the early edge, and the lane goes to the width walk.
+- Width walk: ``P`` steps by +1/16 UI, and each lock adds one to the count of open positions and steps on. At the first closed dwell after ``n`` open positions (``n`` at least 1) ``P`` moves back by ``(n + 1)/32`` UI to the midpoint of the open positions, and the lane goes to the centre dwell. A closed dwell with no open position yet sends the lane back to the scan with the next preset.
+- Centre dwell: a lock enters the measure state with ``P`` where it is. A closed dwell steps ``P`` by +1/16 UI and resumes the scan with the next preset.
+- Measure: ``P`` and ``integ`` hold, and every tap adapts under the normal rules. The first 512 words are skipped and the raw TED of the next 256 is summed. The offset is the sum shifted right by 8 (floor). The lane then clears ``integ``, turns the offset on and returns to tracking. A loss of lock steps ``P`` by +1/16 UI and resumes the scan with the next preset.
+
+Either walk ends after 14 open positions without a closed one, the back walk by going to the width walk and the width walk by the centre move. The checker locks and restarts at every open position of the scan and the walks, so ``rx_lock`` is high there for exactly one cycle. ``rx_err`` stays 0, because the word after a lock is the restart.
+
+With the offset on, the detector word that reaches the loop gain is ``(TED - offset) >>> 3``, so the loop has an eighth of its normal gain. The large ``h1`` and main tap of these points amplify the detector noise, and the open eye around the found point is narrow, so the full gain would walk the phase out of it (run records, Loop acquisition and gain). The subtraction and the shift are made where the detector sum is registered (edge 8), so the loop keeps its stages.
+
+A later timeout searches again, and the next measure replaces the offset. The lane reset and every host write to the lane, to a register or a memory window (for example a pattern change or load, a checker restart, ``loop_freeze`` or a lane disable), return the lane to tracking with the offset off and the counters cleared, so a lane being configured never searches. A host write to the main tap or ``h1`` therefore also ends a search. ``STATUS`` shows the state (the scan and both walks read as search) and whether the offset is on.
+
+The presets and the raised step exist because sign-sign adaptation does not open a closed eye by itself. From the reset taps, with the loop frozen at any point of the -1/2 UI channel, the checker never locked in the model. The main tap is unsigned for the same reason (0 to 255, 64 = 1.0), since the points before the peak need up to about 2.7 times the normal gain. The lane therefore has no polarity control, and a swapped pair must be corrected ahead of the lane.
+
+Acquisition figures
+^^^^^^^^^^^^^^^^^^^
+
+The lane accepts input amplitudes of 0.8 to 1.2 of nominal, so that an outer symbol peaks at 19 to 29 codes. Above that the post-cursor of the searched points drives the ADC into its limits, and below it the detector and the presets lose their margins. With 0.5 codes rms of noise and no jitter, a lane that locks has ``rx_lock`` high from a line no later than these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern
+     - bound from the rules (valid words)
+     - worst in the model sweep (lines)
+   * - PRBS13Q, PRBS31Q
+     - 31,232
+     - 20,538 (nominal), 12,827 (0.8), 19,492 (1.2)
+   * - user pattern (``PAT_LEN`` 512)
+     - 116,480
+     - 41,828 (nominal)
+
+The bound from the rules assumes that the eye opens with one of the presets where the scan meets it. It adds the timeout, five sweeps of 16 dwells, two walks of 14 open positions and a closed dwell each, the centre dwell and the measure state. The model's figures are for the phases at which the lock is clean (the table below).
+
+``python3 -m model sweep`` runs the lane from reset at every channel phase on a grid of 1/64 UI, with PRBS13Q, PRBS31Q and the user pattern, two noise seeds and 0.5 codes of noise, and asks that the lock holds for 5,000 cycles with no errored word after its first 1,000. With ``gains=0.8,1.2`` it runs the ends of the amplitude range (PRBS13Q and PRBS31Q, one seed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel phase (1/64 UI)
+     - nominal amplitude (6 runs a phase)
+     - 0.8 and 1.2 (2 runs a phase each)
+   * - -32 to -15
+     - clean lock after a search, 2 runs with 11 and 13 errored words at -32 and -30
+     - clean after a search except 1 to 5 errored words in 4 runs at -32, -31 and -28
+   * - -14 to -11
+     - plain lock with 1 to 44 errored words in 18 of 24 runs
+     - plain lock with 1 to 98 errored words
+   * - -10 to +21
+     - clean plain lock within 681 lines
+     - clean plain lock, except 1 and 4 errored words at -10
+   * - +22 to +25
+     - plain lock with 1 to 34 errored words in 15 of 24 runs
+     - plain lock with 1 to 15 errored words
+   * - +26 to +31
+     - lock after a search in 29 of 36 runs, 24 of them with 1 to 35 errored words. No lock in 7 runs at +26 to +29
+     - lock in 10 of 12 runs, with 1 to 115 errored words
+
+The lane therefore locks cleanly from -1/2 to -15/64 UI and from -10/64 to +21/64 UI. At the edges of the plain range the plain loop locks at the detector's zero, where the interpolated eye is narrow, and its errored words come at a rate of about one in 500 words. From +26/64 to +31/64 UI the open eye lies about 0.4 to 0.5 UI before the peak, needs a main tap of 140 to 180 and spans only 0.1 to 0.2 UI, so a static lane there sees errored words and some runs find no eye. These are the limits of the four-tap interpolator on the reference channel, and they stay open.
+
+Loss of signal
+^^^^^^^^^^^^^^
+
+``python3 -m model loss`` runs three cases of a loss (noise of 4 codes rms, every word valid):
+
+- With plain lanes at 0.01 k UI under 0.1 UI of jitter at the testbench's eight frequencies and losses of 1,000 to 8,000 words (two seeds), every lane relocks 43 to 50 words after the return, none starts a search, and the corner after the relock is 3.80 to 3.95 MHz. The lanes at 5 and 7 MHz count 0 to 3 errored words in the 4,000 cycles after the relock, at the rate at which they count them with no loss at all (2 to 5 in 40,000 cycles).
+- With lanes that tracked after a search at -1/2, -3/8 and -1/4 UI and losses of 500 to 2,000 words (two seeds), every lane relocks 43 to 74 words after the return without a search, with no errored word in 4,000 cycles, and ``P`` ends within 0.023 UI of its value before the loss.
+- After a loss of 200 or 2,000 words in the back walk, the width walk or the centre dwell at -1/2 and -3/8 UI, the lane tracks within 0.052 UI of the point that it finds without a loss. Three of the 24 runs count 2 errored words in 4,000 cycles.
+
+Under 0.1 UI of jitter at 5 and 7 MHz, above the corner, a plain lane's sampling point swings by up to 0.13 UI about its lock point, and it counts about one errored word in 10,000 cycles at the eye's late edge (model, 2 to 5 in 40,000 cycles at lanes 6 and 7 of the jitter run, none at 4 MHz and below). This is so with or without a loss, and it is the plain loop's own jitter tolerance, which stays open. The testbench's check of 4,000 cycles with no errored word after the relock fails now and then on those lanes for that reason.
+
+Jitter after a search
+^^^^^^^^^^^^^^^^^^^^^
+
+A lane that tracks after a search follows jitter poorly. With 0.1 UI of sinusoidal jitter at the testbench's eight frequencies, turned on 1,000 cycles after a static searched lock (model, seed 1), a lane at -1/2 UI is unlocked in 3,568 to 4,273 of 4,500 cycles, a lane at -3/8 UI counts 103 to 624 errored words, and a lane at -1/4 UI stays locked with a corner near 0.85 MHz but counts 1 to 146 errored words. The jitter-transfer requirement and the tolerance of 0.1 UI of jitter are therefore met only by lanes that lock without a search (-10/64 to +21/64 UI cleanly). We tried three ways to close this:
+
+- The plain loop started at its own zero at -1/2, -7/16, -3/8 and +7/16 UI never locked, because the interpolated eye is closed there.
+- Offset tracking at a quarter, a half and the full gain (shifts of 2, 1 and 0) and with the integral path off. At -1/4 UI the full gain raises the corner to 2.7 MHz, but every gain leaves 15 to 600 errored words in 4,500 cycles, and at -1/2 and -3/8 UI the lane is unlocked in most cycles.
+- The midpoint of both edges instead of a fixed step into the eye. It removed most errored words of a static searched lock (2 of 108 runs from -1/2 to -15/64 UI still count 11 and 13), but not those under jitter.
+
+The detector's mean at the searched points has a slope close to that of the plain lock (about 800 TED units per UI at -3/8 UI) but a linear range of only about 0.25 UI, and beyond it the mean turns back. With 0.1 UI of jitter the residual phase error leaves that range and the eye, which is 0.2 to 0.5 UI wide there. Meeting the requirement at these phases would take an interpolator that gives an open eye at the detector's zero, which four taps do not on this channel.
 
 Gain derivation
 ~~~~~~~~~~~~~~~
@@ -205,7 +314,7 @@ The main tap's accumulator is unsigned and saturates at 0 and ``2^20 - 1``, the 
 
 The main tap has one more rule while the checker is unlocked. If at most one of the eight decisions of the word is an outer level (plus or minus 3), ``v`` is +8. If at least seven are, ``v`` is -8. Otherwise the LMS vote applies. Without it a lane whose levels start near half amplitude settles there, because inner and outer symbols then pull the main tap equally hard in opposite directions and every decision is an inner level.
 
-A host write to a tap register sets its accumulator to ``{value, 12'b0}``.
+No tap adapts while the signal detector sees no signal (Acquisition). A host write to a tap register sets its accumulator to ``{value, 12'b0}``.
 
 Step exponents run from 0 to 9, and larger values act as 9. At 9 a tap moves by at most one coefficient step a cycle. At 10 and 11 the main tap and ``h1`` dithered by two and four steps a cycle, which kept the checker unlocked and let the phase walk by up to 0.6 UI, against the 0.5 UI allowed at the largest steps (run records, Loop acquisition and gain).
 

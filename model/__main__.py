@@ -21,6 +21,12 @@ def main():
     elif command == "edges":
         from .loop import edges
         edges()
+    elif command == "loss":
+        from .loss import main as run
+        run()
+    elif command == "sweep":
+        from .sweep import main as run
+        return run(sys.argv[2:])
     elif command == "table":
         from .interpolator import main as run
         run()
@@ -29,7 +35,7 @@ def main():
         import generate
         generate.main()
     else:
-        print("usage: python3 -m model gains | long [--quick] | loop [LOOP_GAIN] | edges | table | vectors")
+        print("usage: python3 -m model gains | long [--quick] | loop [LOOP_GAIN] | edges | loss | sweep [patterns=..] [seeds=..] [gains=..] [grid=..] | table | vectors")
         return 1
     return 0
 

@@ -84,7 +84,7 @@ def pulse(t):
     return np.exp(-0.5 * (offset / sigma) ** 2)
 
 
-def sample(levels, first, count, phase=0.0, jitter=0.0, jitter_hz=0.0, noise=0.0, rng=None):
+def sample(levels, first, count, phase=0.0, jitter=0.0, jitter_hz=0.0, noise=0.0, rng=None, gain=1.0):
     j = np.arange(first, first + count, dtype=np.float64)
     t = j + phase
     if jitter:
@@ -96,7 +96,7 @@ def sample(levels, first, count, phase=0.0, jitter=0.0, jitter_hz=0.0, noise=0.0
         inside = (n >= 0) & (n < len(levels))
         a = np.where(inside, levels[np.clip(n, 0, len(levels) - 1)], 0)
         r += a * pulse(t - n)
-    r *= AMPLITUDE
+    r *= AMPLITUDE * gain
     if noise:
         r += rng.normal(0.0, noise, count)
     return np.clip(np.floor(r + 0.5), -32, 31).astype(np.int64)
@@ -105,8 +105,11 @@ def sample(levels, first, count, phase=0.0, jitter=0.0, jitter_hz=0.0, noise=0.0
 class Source:
     """ADC words of one lane, generated in blocks."""
 
-    def __init__(self, levels, phase=0.0, jitter=0.0, jitter_hz=0.0, noise=0.0, seed=1):
+    def __init__(self, levels, phase=0.0, jitter=0.0, jitter_hz=0.0, noise=0.0, seed=1, gain=1.0, loss=None):
         self.levels = levels
+        self.gain = gain
+        self.loss = loss                 # (first word, words, noise in codes rms) of a loss of signal
+        self.loss_rng = np.random.default_rng(seed + 1000)
         self.phase = phase
         self.jitter = jitter
         self.jitter_hz = jitter_hz
@@ -116,9 +119,17 @@ class Source:
 
     def words(self, count):
         samples = sample(self.levels, 8 * self.word, 8 * count, self.phase, self.jitter,
-                         self.jitter_hz, self.noise, self.rng)
+                         self.jitter_hz, self.noise, self.rng, self.gain)
+        words = samples.reshape(count, 8)
+        if self.loss:
+            first, length, rms = self.loss
+            low = max(first - self.word, 0)
+            high = min(first + length - self.word, count)
+            if low < high:
+                noise = self.loss_rng.normal(0.0, rms, (high - low, 8))
+                words[low:high] = np.clip(np.floor(noise + 0.5), -32, 31).astype(np.int64)
         self.word += count
-        return samples.reshape(count, 8)
+        return words
 
 
 def pack_word(samples):

@@ -28,9 +28,14 @@ DWELL_WORDS_USER = 1024
 SETTLE_WORDS = 512
 MEASURE_WORDS = 256
 SEARCH_STEP = 5
-INWARD = 3 * (UI >> 5)                   # step into the eye on lock
 OFFSET_SHIFT = 3                         # detector word after a search
-PRESETS = ((64, 0), (88, 12), (128, 20))  # main, h1
+PRESETS = ((64, 0), (88, 12), (128, 20), (168, 28), (208, 36))  # main, h1, one per scan position in turn
+WALK_LIMIT = 14                          # open positions that end a walk without a closed one
+SCAN, BACK, WIDTH, CENTRE = 0, 1, 2, 3
+
+# signal detector
+BLOCK_WORDS = 32
+HIGH_WORDS = 8                           # high words in a block that show a signal
 
 
 COEFFICIENTS = coefficient_table()
@@ -278,7 +283,7 @@ class Checker:
             self.window_errors += 1
         if self.window_errors >= loss_count:
             self.restart()
-            return 0
+            return diff
         if self.window_words >= loss_window:
             self.window_words = 0
             self.window_errors = 0
@@ -306,16 +311,24 @@ class Lane:
         self.acc = [(config.taps[k] if self.enabled_taps[k] else 0) << 12 for k in range(5)]
         self.checker = Checker(config)
         self.locked = 0
+        self.restarted = False
 
         # search for the eye
         self.acquisition = TRACK
+        self.walk = SCAN
         self.timeout = 0
         self.dwell = 0
-        self.position = 0
+        self.preset_index = 0
+        self.width = 0
         self.measured = 0
         self.ted_sum = 0
         self.offset = 0
         self.offset_on = False
+
+        # signal detector
+        self.signal = True
+        self.block = 0
+        self.high = 0
 
         # input register and window
         self.in_word = [0] * 8
@@ -337,6 +350,7 @@ class Lane:
         self.last_z, self.last_d = 0, -3
         self.ted7, self.v7 = 0, 0
         self.ted8, self.v8 = 0, 0
+        self.run8 = 0
         self.dec7, self.err7, self.lock7 = 0, 0, 0
         self.out = (0, 0, 0, 0)          # dec, err, valid, lock at edge 8
         self.port = (0, 0, 0, 0)         # edge 9
@@ -358,6 +372,8 @@ class Lane:
 
     def restart(self):
         self.checker.restart()
+        self.locked = 0
+        self.restarted = True
 
     def step(self, samples, valid):
         config = self.config
@@ -365,7 +381,9 @@ class Lane:
         old_taps = [a >> 12 for a in self.acc]
         old_locked = self.locked
         old_ted, old_ted_valid = self.ted8, self.v8
-        frozen = config.loop_freeze or self.acquisition != TRACK
+        old_signal = self.signal
+        run = self.acquisition == TRACK and self.signal
+        frozen = config.loop_freeze or not run
 
         # TOP PORT REGISTERS
         self.port = self.out
@@ -386,15 +404,18 @@ class Lane:
             self.phase = p
 
         # LOOP GAIN (edge 9)
-        self.v9 = self.v8
-        if self.v8 and not frozen:
+        # A detector word reaches the loop only if the lane tracked a signal
+        # both when it was summed and now.
+        self.v9 = self.run8 and run
+        if self.run8:
             word = (self.ted8 - self.offset) >> OFFSET_SHIFT if self.offset_on else self.ted8
             self.prop9 = word * self.kp
-            integ = self.integ + word * self.ki
-            self.integ = INT32_MIN if integ < INT32_MIN else INT32_MAX if integ > INT32_MAX else integ
+            if not frozen:
+                integ = self.integ + word * self.ki
+                self.integ = INT32_MIN if integ < INT32_MIN else INT32_MAX if integ > INT32_MAX else integ
 
         # ADAPTATION ACCUMULATORS (edge 8)
-        if self.v7:
+        if self.v7 and self.signal:
             for k in range(5):
                 if not self.enabled_taps[k] or (config.adapt_freeze >> k) & 1:
                     continue
@@ -407,9 +428,11 @@ class Lane:
 
         # DETECTOR SUM AND LANE OUTPUTS (edge 8)
         self.ted8, self.v8 = self.ted7, self.v7
+        self.run8 = self.v7 and run
         self.out = (self.dec7, self.err7, self.v7, self.lock7)
 
         # DETECTOR, CHECKER, VOTES (edge 7)
+        checker_before = dict(self.checker.__dict__)
         self.v7 = self.v6
         if self.v6:
             z, d, e = self.z6, self.d6, self.e6
@@ -479,6 +502,18 @@ class Lane:
         self.y_prev, self.y_prev_valid = self.y, self.y_valid
         self.y, self.y_valid = self.s1_y, self.s1_valid
 
+        # SIGNAL DETECTOR (edge 1)
+        if self.in_valid:
+            high = any(((x & 63) >> 4) in (1, 2) for x in self.in_word)
+            count = min(self.high + (1 if high else 0), HIGH_WORDS)
+            if self.block == BLOCK_WORDS - 1:
+                self.signal = count >= HIGH_WORDS
+                self.high = 0
+            else:
+                self.high = count
+                self.signal = self.signal or count >= HIGH_WORDS
+            self.block = (self.block + 1) % BLOCK_WORDS
+
         # INTERPOLATOR PRODUCTS (edge 1)
         self.s1_valid = self.in_valid and self.in_prev_valid
         if self.s1_valid:
@@ -497,7 +532,15 @@ class Lane:
         self.in_word = list(samples)
         self.in_valid = 1 if valid else 0
 
-        self.search_step(old_ted_valid, old_locked, old_ted)
+        self.restarted = False
+        self.search_step(old_ted_valid, old_locked, old_ted, old_signal)
+
+        # A restart by the search wins over the checker's word of the same edge.
+        if self.restarted:
+            self.checker.__dict__.update(checker_before)
+            self.checker.restart()
+            self.lock7 = 0
+            self.err7 = 0
 
         dec, err, v, lock = self.port
         return dec, err, self.phase_port, v, lock
@@ -505,7 +548,7 @@ class Lane:
     # SEARCH FOR THE EYE
 
     def preset(self):
-        main, h1 = PRESETS[self.position % 3]
+        main, h1 = PRESETS[self.preset_index]
         self.acc[MAIN] = main << 12
         self.acc[H1] = h1 << 12
 
@@ -517,46 +560,78 @@ class Lane:
             return p + UI
         return p
 
-    def search_step(self, valid, locked, ted):
+    def move(self, amount):
+        self.phase = self.half_wrap(self.phase + amount)
+        self.dwell = 0
+        self.preset()
+        self.restart()
+
+    def scan_on(self):
+        self.walk = SCAN
+        self.preset_index = (self.preset_index + 1) % len(PRESETS)
+        self.move(UI >> 4)
+
+    def centre(self):
+        self.walk = CENTRE
+        self.move(-((self.width + 1) * (UI >> 5)))
+
+    def search_step(self, valid, locked, ted, signal):
         if not valid:
             return
         dwell_words = DWELL_WORDS_USER if self.checker.mode == 2 else DWELL_WORDS
         if self.acquisition == TRACK:
-            if locked or self.config.loop_freeze or self.checker.mode == 3:
+            if locked or self.config.loop_freeze or self.checker.mode == 3 or not signal:
                 self.timeout = 0
             else:
                 self.timeout += 1
                 if self.timeout == TIMEOUT_WORDS:
                     self.timeout = 0
                     self.phase = self.half_wrap((self.phase + (1 << 17)) & ~((1 << 18) - 1))
-                    self.position = 0
+                    self.preset_index = 0
+                    self.walk = SCAN
                     self.dwell = 0
                     self.preset()
-                    self.checker.restart()
+                    self.restart()
                     self.acquisition = EYE_SEARCH
         elif self.acquisition == EYE_SEARCH:
-            if locked:
-                self.phase = self.half_wrap(self.phase + INWARD)
-                self.measured = 0
-                self.ted_sum = 0
-                self.acquisition = MEASURE
+            if not signal:
+                self.dwell = 0
+                self.preset()
+                self.restart()
+            elif locked:
+                if self.walk == CENTRE:
+                    self.measured = 0
+                    self.ted_sum = 0
+                    self.acquisition = MEASURE
+                elif self.walk == SCAN:
+                    self.walk = BACK
+                    self.width = 0
+                    self.move(-(UI >> 4))
+                elif self.width == WALK_LIMIT and self.walk == BACK:
+                    self.walk = WIDTH
+                    self.width = 0
+                    self.move(UI >> 4)
+                elif self.width == WALK_LIMIT:
+                    self.centre()
+                else:
+                    self.width += 1
+                    self.move(-(UI >> 4) if self.walk == BACK else UI >> 4)
             else:
                 self.dwell += 1
                 if self.dwell == dwell_words:
-                    self.dwell = 0
-                    self.phase = self.half_wrap(self.phase + (UI >> 4))
-                    self.position = (self.position + 1) % 48
-                    self.preset()
-                    self.checker.restart()
+                    if self.walk == BACK:
+                        self.walk = WIDTH
+                        self.width = 0
+                        self.move(UI >> 4)
+                    elif self.walk == WIDTH and self.width:
+                        self.centre()
+                    else:
+                        self.scan_on()
         else:
             if not locked:
-                self.phase = self.half_wrap(self.phase - INWARD + (UI >> 4))
-                self.dwell = 0
-                self.position = (self.position + 1) % 48
-                self.preset()
-                self.checker.restart()
                 self.acquisition = EYE_SEARCH
-            else:
+                self.scan_on()
+            elif signal:
                 self.measured += 1
                 if self.measured > SETTLE_WORDS:
                     self.ted_sum += ted

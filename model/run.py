@@ -7,11 +7,11 @@ LEAD_IN = 4
 
 
 def make_source(pattern="prbs13", words=4096, phase=0.0, jitter=0.0, jitter_hz=0.0, noise=0.0,
-                errors=(), pattern_words=None, seed=1):
+                errors=(), pattern_words=None, seed=1, gain=1.0, loss=None):
     levels = pattern_levels(pattern, 8 * words + 64, pattern_words)
     if errors:
         levels = inject_errors(levels, errors)
-    return Source(levels, phase, jitter, jitter_hz, noise, seed)
+    return Source(levels, phase, jitter, jitter_hz, noise, seed, gain, loss)
 
 
 def run_lane(lane, source, cycles, block=4096, record=True, on_cycle=None):

@@ -8,27 +8,35 @@ module lane_acquisition (
     input  wire               loop_freeze,
     input  wire [1:0]         pattern,
     input  wire               host_write,      // any write to the lane
+    input  wire               signal,
     output reg                searching,
     output reg                measuring,
     output wire               track,
     output reg                offset_on,
     output reg  signed [13:0] offset_negative,
     output wire               search_entry,
-    output wire               search_step,
-    output wire               search_lock,
-    output wire               search_resume,   // lock lost while measuring
+    output wire               search_step,     // +1/16 UI
+    output wire               search_back,     // -1/16 UI
+    output wire               search_centre,   // back by (width + 1)/32 UI
+    output reg  [3:0]         width,           // open positions walked
     output wire               integral_clear,
     output wire               checker_restart,
     output wire               preset,
-    output wire [1:0]         preset_select    // 0 reset taps, 1 main 88 and h1 12, 2 main 128 and h1 20
+    output wire [2:0]         preset_select
 );
 
     localparam [1:0] USER = 2'd2;
     localparam [1:0] OFF  = 2'd3;
 
+    localparam [1:0] SCAN   = 2'd0;
+    localparam [1:0] BACK   = 2'd1;
+    localparam [1:0] WIDTH  = 2'd2;
+    localparam [1:0] CENTRE = 2'd3;
+
     reg        [10:0] timeout;
     reg        [9:0]  dwell;
-    reg        [1:0]  position;        // the position count modulo 3
+    reg        [1:0]  walk;
+    reg        [2:0]  preset_index;    // 0 to 4
     reg        [9:0]  measure_count;
     reg signed [21:0] measure_sum;
 
@@ -39,22 +47,42 @@ module lane_acquisition (
     // overrides them all.
     wire word = ted_valid && !host_write;
 
-    wire timeout_hold  = locked || loop_freeze || (pattern == OFF);
+    wire timeout_hold  = locked || loop_freeze || (pattern == OFF) || !signal;
     wire dwell_end     = (pattern == USER) ? (dwell == 10'd1023) : (dwell == 10'd255);
     wire measure_start = measure_count[9];
     wire measure_end   = (measure_count == 10'd767);
 
+    wire search_word = word && searching && signal;
+    wire idle        = word && searching && !signal;
+    wire open        = search_word && locked;
+    wire closed      = search_word && !locked && dwell_end;
+    wire walk_full   = (width == 4'd14);
+
+    wire centred      = open && (walk == CENTRE);
+    wire scan_found   = open && (walk == SCAN);
+    wire back_full    = open && (walk == BACK) && walk_full;
+    wire width_full   = open && (walk == WIDTH) && walk_full;
+    wire back_open    = open && (walk == BACK) && !walk_full;
+    wire width_open   = open && (walk == WIDTH) && !walk_full;
+    wire back_closed  = closed && (walk == BACK);
+    wire width_closed = closed && (walk == WIDTH) && (width != 4'd0);
+    wire scan_next    = closed && !back_closed && !width_closed;
+    wire resume       = word && measuring && !locked;
+
+    wire to_width    = back_full || back_closed;
+    wire next_preset = scan_next || resume;
+
     assign search_entry   = word && track && !timeout_hold && (timeout == 11'd2047);
-    assign search_lock    = word && searching && locked;
-    assign search_step    = word && searching && !locked && dwell_end;
-    assign search_resume  = word && measuring && !locked;
-    assign integral_clear = word && measuring && locked && measure_end;
+    assign search_step    = to_width || width_open || next_preset;
+    assign search_back    = scan_found || back_open;
+    assign search_centre  = width_full || width_closed;
+    assign integral_clear = word && measuring && locked && signal && measure_end;
 
     // PRESETS
-    wire [1:0] next_position = (position == 2'd2) ? 2'd0 : position + 2'd1;
+    wire [2:0] preset_after = (preset_index == 3'd4) ? 3'd0 : preset_index + 3'd1;
 
-    assign preset          = search_entry || search_step || search_resume;
-    assign preset_select   = search_entry ? 2'd0 : next_position;
+    assign preset          = search_entry || search_step || search_back || search_centre || idle;
+    assign preset_select   = search_entry ? 3'd0 : next_preset ? preset_after : preset_index;
     assign checker_restart = preset;
 
     // STATE
@@ -62,10 +90,10 @@ module lane_acquisition (
         if (reset || host_write) begin
             searching <= 1'b0;
             measuring <= 1'b0;
-        end else if (search_entry || search_resume) begin
+        end else if (search_entry || resume) begin
             searching <= 1'b1;
             measuring <= 1'b0;
-        end else if (search_lock) begin
+        end else if (centred) begin
             searching <= 1'b0;
             measuring <= 1'b1;
         end else if (integral_clear) begin
@@ -81,19 +109,38 @@ module lane_acquisition (
             timeout <= timeout_hold ? 11'd0 : timeout + 11'd1;
     end
 
-    // DWELL AND POSITION
+    // DWELL
     always @(posedge clk) begin
-        if (reset || host_write || search_entry || search_step || search_resume)
+        if (reset || host_write || preset)
             dwell <= 10'd0;
-        else if (word && searching && !locked)
+        else if (search_word && !locked)
             dwell <= dwell + 10'd1;
+    end
+
+    // WALK ACROSS THE EYE
+    always @(posedge clk) begin
+        if (reset || host_write || search_entry || next_preset)
+            walk <= SCAN;
+        else if (scan_found)
+            walk <= BACK;
+        else if (to_width)
+            walk <= WIDTH;
+        else if (search_centre)
+            walk <= CENTRE;
+    end
+
+    always @(posedge clk) begin
+        if (reset || host_write || scan_found || to_width)
+            width <= 4'd0;
+        else if (back_open || width_open)
+            width <= width + 4'd1;
     end
 
     always @(posedge clk) begin
         if (reset || host_write || search_entry)
-            position <= 2'd0;
-        else if (search_step || search_resume)
-            position <= next_position;
+            preset_index <= 3'd0;
+        else if (next_preset)
+            preset_index <= preset_after;
     end
 
     // MEASURE
@@ -102,10 +149,10 @@ module lane_acquisition (
     wire signed [13:0] mean          = measure_total[21:8];
 
     always @(posedge clk) begin
-        if (reset || host_write || search_lock) begin
+        if (reset || host_write || centred) begin
             measure_count <= 10'd0;
             measure_sum   <= 22'sd0;
-        end else if (word && measuring && locked) begin
+        end else if (word && measuring && locked && signal) begin
             measure_count <= measure_count + 10'd1;
             if (measure_start)
                 measure_sum <= measure_total;

@@ -9,6 +9,7 @@ module lane_adaptation #(
     input  wire [63:0] error,
     input  wire        decision_valid,
     input  wire        locked,
+    input  wire        signal,         // taps hold while no signal is seen
     input  wire        loop_freeze,
     input  wire [4:0]  adapt_freeze,   // pre, main, post2, post3, h1
     input  wire [19:0] adapt_step,
@@ -16,7 +17,7 @@ module lane_adaptation #(
     input  wire [7:0]  tap_wdata,
     input  wire        searching,
     input  wire        preset,
-    input  wire [1:0]  preset_select,  // 0 reset taps, 1 main 88 and h1 12, 2 main 128 and h1 20
+    input  wire [2:0]  preset_select,
     output wire [7:0]  tap_pre,
     output wire [7:0]  tap_main,
     output wire [7:0]  tap_post2,
@@ -113,17 +114,25 @@ module lane_adaptation #(
 
     always @(*) begin
         case (preset_select)
-            2'd1: begin
+            3'd0: begin
+                preset_main = 8'd64;
+                preset_h1   = 8'd0;
+            end
+            3'd1: begin
                 preset_main = 8'd88;
                 preset_h1   = 8'd12;
             end
-            2'd2: begin
+            3'd2: begin
                 preset_main = 8'd128;
                 preset_h1   = 8'd20;
             end
+            3'd3: begin
+                preset_main = 8'd168;
+                preset_h1   = 8'd28;
+            end
             default: begin
-                preset_main = 8'd64;
-                preset_h1   = 8'd0;
+                preset_main = 8'd208;
+                preset_h1   = 8'd36;
             end
         endcase
     end
@@ -140,7 +149,7 @@ module lane_adaptation #(
         .clk                (clk),
         .reset              (reset),
         .scan_en            (scan_en),
-        .adapt              (count_valid && !adapt_freeze[0] && loop_freeze),
+        .adapt              (count_valid && signal && !adapt_freeze[0] && loop_freeze),
         .votes              (count_pre),
         .step               (adapt_step[3:0]),
         .write              (tap_write[0]),
@@ -153,7 +162,7 @@ module lane_adaptation #(
         .clk                (clk),
         .reset              (reset),
         .scan_en            (scan_en),
-        .adapt              (count_valid && !adapt_freeze[1]),
+        .adapt              (count_valid && signal && !adapt_freeze[1]),
         .votes              (count_main),
         .step               (main_step),
         .write              (main_write),
@@ -173,7 +182,7 @@ module lane_adaptation #(
                 .clk                (clk),
                 .reset              (reset),
                 .scan_en            (scan_en),
-                .adapt              (count_valid && !adapt_freeze[2]),
+                .adapt              (count_valid && signal && !adapt_freeze[2]),
                 .votes              (count),
                 .step               (adapt_step[11:8]),
                 .write              (tap_write[2]),
@@ -195,7 +204,7 @@ module lane_adaptation #(
                 .clk                (clk),
                 .reset              (reset),
                 .scan_en            (scan_en),
-                .adapt              (count_valid && !adapt_freeze[3]),
+                .adapt              (count_valid && signal && !adapt_freeze[3]),
                 .votes              (count),
                 .step               (adapt_step[15:12]),
                 .write              (tap_write[3]),
@@ -212,7 +221,7 @@ module lane_adaptation #(
         .clk                (clk),
         .reset              (reset),
         .scan_en            (scan_en),
-        .adapt              (count_valid && !adapt_freeze[4]),
+        .adapt              (count_valid && signal && !adapt_freeze[4]),
         .votes              (count_h1),
         .step               (h1_step),
         .write              (h1_write),

@@ -52,11 +52,14 @@ module lane_datapath #(
     wire [13:0] offset_negative;
     wire        search_entry;
     wire        search_step;
-    wire        search_lock;
-    wire        search_resume;
+    wire        search_back;
+    wire        search_centre;
+    wire [3:0]  centre_width;
     wire        integral_clear;
     wire        preset;
-    wire [1:0]  preset_select;
+    wire [2:0]  preset_select;
+    wire        signal;
+    wire        loop_track;
 
     // INTERPOLATOR
     lane_interpolator u_interpolator (
@@ -100,14 +103,27 @@ module lane_datapath #(
         .decision_valid (dec_valid)
     );
 
+    // SIGNAL DETECTOR
+    lane_signal_detector u_signal (
+        .clk        (clk),
+        .reset      (reset),
+        .word       (adc_word),
+        .word_valid (adc_word_valid),
+        .signal     (signal)
+    );
+
     // TIMING LOOP
+    // Without a signal the loop holds its phase and integral as it does
+    // outside tracking.
+    assign loop_track = track & signal;
+
     lane_timing_detector u_detector (
         .clk             (clk),
         .reset           (reset),
         .z               (z_aligned),
         .decision        (dec_bits),
         .decision_valid  (dec_valid),
-        .track           (track),
+        .track           (loop_track),
         .offset_on       (offset_on),
         .offset_negative (offset_negative),
         .ted             (ted),
@@ -126,11 +142,12 @@ module lane_datapath #(
         .ki_shift       (ki_shift),
         .loop_freeze    (loop_freeze),
         .locked         (locked),
-        .track          (track),
+        .track          (loop_track),
         .search_entry   (search_entry),
         .search_step    (search_step),
-        .search_lock    (search_lock),
-        .search_resume  (search_resume),
+        .search_back    (search_back),
+        .search_centre  (search_centre),
+        .centre_width   (centre_width),
         .integral_clear (integral_clear),
         .phase          (phase_acc),
         .coefficients   (coefficients)
@@ -146,6 +163,7 @@ module lane_datapath #(
         .loop_freeze     (loop_freeze),
         .pattern         (pattern),
         .host_write      (host_write),
+        .signal          (signal),
         .searching       (searching),
         .measuring       (measuring),
         .track           (track),
@@ -153,8 +171,9 @@ module lane_datapath #(
         .offset_negative (offset_negative),
         .search_entry    (search_entry),
         .search_step     (search_step),
-        .search_lock     (search_lock),
-        .search_resume   (search_resume),
+        .search_back     (search_back),
+        .search_centre   (search_centre),
+        .width           (centre_width),
         .integral_clear  (integral_clear),
         .checker_restart (search_restart),
         .preset          (preset),
@@ -174,6 +193,7 @@ module lane_datapath #(
         .error          (error),
         .decision_valid (dec_valid),
         .locked         (locked),
+        .signal         (signal),
         .loop_freeze    (loop_freeze),
         .adapt_freeze   (adapt_freeze),
         .adapt_step     (adapt_step),

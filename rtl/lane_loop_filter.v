@@ -10,11 +10,12 @@ module lane_loop_filter (
     input  wire [3:0]         ki_shift,
     input  wire               loop_freeze,
     input  wire               locked,
-    input  wire               track,          // the loop runs only while tracking
+    input  wire               track,          // the loop runs only while tracking a signal
     input  wire               search_entry,   // round to 1/16 UI
     input  wire               search_step,    // +1/16 UI
-    input  wire               search_lock,    // +3/32 UI
-    input  wire               search_resume,  // -3/32 UI and +1/16 UI
+    input  wire               search_back,    // -1/16 UI
+    input  wire               search_centre,  // back by (centre_width + 1)/32 UI
+    input  wire [3:0]         centre_width,
     input  wire               integral_clear,
     output reg  signed [23:0] phase,
     output reg  [31:0]        coefficients     // c(-1) in [7:0] to c(2) in [31:24]
@@ -161,16 +162,10 @@ module lane_loop_filter (
     wire [21:0] entry_integral = prop_valid ? integral_part[21:0] : 22'd0;
     wire [21:0] entry_sum      = phase[21:0] + entry_prop + entry_integral + 22'h020000;
 
-    reg [21:0] move;
-
-    always @(*) begin
-        if (search_step)
-            move = 22'h040000;
-        else if (search_lock)
-            move = 22'h060000;
-        else
-            move = 22'h3e0000;
-    end
+    // The centre move is -(centre_width + 1)/32 UI, so its top five bits are
+    // the complement of the width.
+    wire [21:0] back = {~{1'b0, centre_width}, 17'd0};
+    wire [21:0] move = search_centre ? back : search_back ? 22'h3c0000 : 22'h040000;
 
     wire [21:0] moved_fraction  = phase[21:0] + move;
     wire [21:0] entry_fraction  = {entry_sum[21:18], 18'd0};
@@ -181,7 +176,7 @@ module lane_loop_filter (
     wire [31:0] entry_set   = TABLE[128 * entry_sum[21:18] +: 32];
     wire [31:0] moved_set   = TABLE[32 * moved_fraction[21:16] +: 32];
     wire [31:0] search_set  = search_entry ? entry_set : moved_set;
-    wire        search_move = search_entry | search_step | search_lock | search_resume;
+    wire        search_move = search_entry | search_step | search_back | search_centre;
 
     // The loop's own update comes first, so that its sum passes one select only.
     wire loop_move = prop_valid && track && !loop_freeze && !search_entry;

@@ -120,3 +120,43 @@ In a scratch copy, with the proposed change:
      - 13 of 66
 
 Open points: the 1,000-cycle loss is not fixed by it; a ``lock_run`` below 16 bypasses it; and on two new replay cases with a search, the frozen RTL and the model differ by 1/64 UI in ``rx_phase`` from the moment the offset turns on (with or without the change), which was not traced. The bench's five replay cases come out the same from the changed model.
+
+Fix
+---
+
+The walk back was reviewed before it was applied and not taken (design review, the rows of the walk-back review). The lane now has a signal detector and a new search for the eye (Turaco-CDR plan, Acquisition):
+
+- The detector counts words with a sample of 16 or more, or -17 or less, in blocks of 32 valid words. With fewer than 8 such words in a block the signal is lost, and the loop, the taps and the timeout hold until a block reaches 8 again. A loss of any length therefore leaves the lane where it was, and no lane enters the search because of it. The short loss that raised the main tap on noise is covered by the same hold.
+- The search no longer locks where the checker first locks. It walks back with the same preset to the first closed position, walks forward to the first closed position after the eye and tracks at the midpoint. The scan takes the next of five presets (up to a main tap of 208) at every position, which also lets +7/16 UI lock.
+
+The detector is 10 flops, the search keeps 7 more than before, and the two together are roughly 100 gates (about 16 um2, 0.4% of the lane's cells, estimated by hand, not synthesized). No new path reaches the phase register or the DFE loop: the detector's output is a register, and the new moves of ``P`` are a select on the existing move multiplexer.
+
+The bench's loss-of-signal check was changed with the plan. It asked that the unlocked phase wrap before the timeout, which the detector now prevents. It now asks that ``rx_phase`` holds from 128 cycles into the loss to its end, within 4/64 UI of its value before the loss, that no lane is searching at the end, and that every lane relocks within the plan's 128 words. Run against the frozen RTL (seed 1), it fails on every lane: ``rx_phase`` moves in 7,574 to 7,851 of the 7,872 cycles, every lane is searching at the end of the loss, and none relocks within 128 cycles. Two replay cases, ``plain_loss`` and ``search_loss``, compare the detector and the search with the model line by line. Because a searched lane now locks for one cycle at every position that the search tries, the first lock that run ``dead`` records is a position of the scan. The run now also asks that every searched lane tracks with the offset on and ``rx_lock`` high within the plan's lock bound of 31,232 words, and with an impossible state asked instead, the check fails on all five searched lanes.
+
+Bench run ``jitter`` (Verilator, scratch build of the bench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - frozen RTL
+     - signal detector and new search
+   * - 1
+     - 4 checks fail (lanes 1, 2, 4, 5 relock through the search and count 16 to 34 errored words)
+     - pass, every lane relocks after 43 cycles at its held phase, no errored word
+   * - 2
+     - 2 checks fail
+     - 1 check fails: lane 7 (7 MHz) counts 2 errored words after relocking in 43 cycles
+   * - 3
+     - 4 checks fail
+     - pass
+   * - 4
+     - 2 checks fail
+     - 2 checks fail: lanes 6 and 7 count 1 errored word each
+   * - 5
+     - not run
+     - 1 check fails: lane 6 counts 1 errored word
+
+The remaining errors are not caused by the loss. With no loss at all, the model's lanes 6 and 7 of this run (5 and 7 MHz, 0.1 UI) count 2 to 5 errored words in 40,000 cycles, at the late edge of the eye, where the residual jitter above the corner carries the sampling point. With the frozen RTL, lane 7 of seed 2 also counted 5. This is the plain loop's jitter tolerance, and it stays open. The other eleven runs pass at seeds 1 and 2, the searched lanes of run ``dead`` track with the offset on by cycle 5,382 to 5,638 of its phase sweep, and the model run replays all seven cases with no mismatching line.
+
+Not run: synthesis, timing, gate-level simulation, mutants, coverage and the sign-off of either level. The pending list still describes the frozen RTL.

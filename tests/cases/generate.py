@@ -22,7 +22,12 @@ CASES = [
          cycles=2000, errors=[8 * 800 + 9, 8 * 1200 + 100, 8 * 1200 + 101, 8 * 1600 + 2]),
     dict(name="user_pattern", pattern="user", mode=2, phase=0.0, cycles=1500,
          errors=[8 * 1300 + 12], search_cycles=34380),
+    dict(name="plain_loss", pattern="prbs13", mode=0, phase=0.1, cycles=4000, loss=(600, 2600, 4.0)),
+    dict(name="search_loss", pattern="prbs13", mode=0, phase=-0.3125, cycles=10000, loss=(6000, 2600, 4.0)),
 ]
+
+# A loss replaces the words from the first given for the count given with rounded
+# Gaussian noise of the rms given, every word valid.
 
 # The testbench loads pattern.hex after the LANE_CTRL write, and the user-pattern scan
 # runs from that write, so search_cycles is the count its register sequence gives.
@@ -36,7 +41,7 @@ def write_case(case):
     lane = Lane(config)
     source = make_source(case["pattern"], words=case["cycles"] + 64, phase=case["phase"],
                          jitter=case.get("jitter", 0.0), jitter_hz=case.get("jitter_hz", 0.0),
-                         errors=case.get("errors", ()), pattern_words=words)
+                         errors=case.get("errors", ()), pattern_words=words, loss=case.get("loss"))
     stream = run_lane(lane, source, case["cycles"])
 
     with open(os.path.join(folder, "adc.hex"), "w") as adc, \
@@ -60,6 +65,9 @@ def write_case(case):
         out.write(f"case {case['name']}\n")
         out.write(f"channel {case['pattern']} phase {case['phase']} UI jitter {case.get('jitter', 0.0)} UI "
                   f"at {case.get('jitter_hz', 0.0) / 1e6:.2f} MHz noise 0 errors at symbols {case.get('errors', [])}\n")
+        if case.get("loss"):
+            first, length, rms = case["loss"]
+            out.write(f"loss of signal: words {first} to {first + length - 1} are noise of {rms} codes rms\n")
         out.write("register writes to every lane before line 0 (broadcast, target 8):\n" if writes else
                   "register writes: none, every register at its reset value\n")
         for name, index, value in writes:

@@ -6,7 +6,7 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 Left, the routed top (209.52 x 822.96 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 92.88 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
 
-**The design is not signed off.** The bench's new check of jitter tolerance after a long loss of signal (in run `jitter`) fails on four of eight lanes, which relock through the search for the eye and then count errored words (runs/loss_of_signal.rst). With it, the lane's whole sign-off of its current build gives SIGNOFF OPEN (23 checks pass; bench, gate simulation, mutants, coverage and goals open), where the same layout gave SIGNOFF PASS with the earlier testbench (commits `403e2ca` and `18e2212`). The top's whole sign-off after the ECO of commit `fa179ab` (runs/fifth_pass.rst) passes timing in both modes at every corner, port skew, clock slew, IR drop, LVS, routing and equivalence (20 checks), and gave SIGNOFF FAIL only because its slack row in the pending list had become stale; that row is now removed. Open at the top besides the bench: 3 slews at SS, 18 M4 markers inside every lane's own routing at a mirrored SRAM's pins, and `levels`, which follows the lane. The RTL is frozen at commit `9b6c6b8`. The pictures are from the top after the ECO of commit `fa179ab` and from the second pass of the lane.
+**The design is not signed off.** The lane's RTL has changed since the figures below: a signal detector and a new search for the eye fix the loss-of-signal fault (runs/loss_of_signal.rst), and neither level has been synthesized, laid out or signed off with it. Before that change the bench's check of jitter tolerance after a long loss of signal (in run `jitter`) failed on four of eight lanes, which relocked through the search for the eye and then counted errored words. With it, the lane's whole sign-off of its current build gives SIGNOFF OPEN (23 checks pass; bench, gate simulation, mutants, coverage and goals open), where the same layout gave SIGNOFF PASS with the earlier testbench (commits `403e2ca` and `18e2212`). The top's whole sign-off after the ECO of commit `fa179ab` (runs/fifth_pass.rst) passes timing in both modes at every corner, port skew, clock slew, IR drop, LVS, routing and equivalence (20 checks), and gave SIGNOFF FAIL only because its slack row in the pending list had become stale; that row is now removed. Open at the top besides the bench: 3 slews at SS, 18 M4 markers inside every lane's own routing at a mirrored SRAM's pins, and `levels`, which follows the lane. The RTL is frozen at commit `9b6c6b8`. The pictures are from the top after the ECO of commit `fa179ab` and from the second pass of the lane.
 
 ## Targets and results
 
@@ -21,12 +21,12 @@ Bench figures are from the second pass (RTL of commit `9b6c6b8`, testbench of `6
 | pattern length | 16,384 symbols | 16,384 | bench `pattern` |
 | jitter-transfer corner | 3.45 to 4.22 MHz | 3.886 MHz, lanes that lock without a search | bench `jitter` |
 | largest adaptation steps | phase within 0.5 UI of lock | 0.031 UI | bench `jitter` |
-| jitter tolerance after a loss of signal | relock, then no errored word under 0.1 UI of jitter (design review S3) | every lane relocks within 1,801 cycles; lanes 1, 2, 4 and 5 then count 16 to 34 errored words (open) | bench `jitter` |
-| acquisition | lock from any sampling phase | 0 to 7/8 UI in the bench (5/8 to 3/4 and 1/2 UI after a search); +7/16 UI never locks in the model (open) | bench `dead`, model `edges` |
+| jitter tolerance after a loss of signal | relock, then no errored word under 0.1 UI of jitter (design review S3) | every lane relocks after 43 to 74 cycles at its held phase without a search; the lanes at 5 and 7 MHz count 1 to 2 errored words in 4,000 cycles at seeds 2, 4 and 5, as they do with no loss (open, scratch build of the changed RTL) | bench `jitter` |
+| acquisition | lock from any sampling phase | 0 to 7/8 UI in the bench; in the model, clean from -32/64 to -15/64 and -10/64 to +21/64 UI, errored words at -14/64 to -11/64 and +22/64 to +31/64 UI, no lock in 7 of 24 runs at +26/64 to +29/64 UI (open) | bench `dead`, model `sweep` |
 | coverage | 90% of lines and branches | top 99.2% lines, 98.2% branches; lane 98.8%, 97.3% (second pass; not read while run `jitter` fails) | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | top 30 and 20; lane 26 and 16 (second pass; not judged while run `jitter` fails) | `signoff --only mutants` |
 | register access | at most 8 `reg_clk` cycles (interface note) | 5 register, 6 window | bench `registers` |
-| model replay | every port line equal to the model | 5 of 5 cases | bench `model` |
+| model replay | every port line equal to the model | 7 of 7 cases (scratch build of the changed RTL) | bench `model` |
 | reset | no control output unknown after reset | pass | `make reset-xcheck` |
 | lane cells | about 28,000 | 31,073 logic cells, 35,144 placed | lane sign-off |
 | lane setup, SS with OCV | slack at least 0 | +30.0 ps (func), +4,521 ps (shift) | lane sign-off |
@@ -56,9 +56,9 @@ RTL freeze: the RTL is frozen at commit `9b6c6b8`, declared with the top's whole
 
 Open, each with its figure in `signoff/pending`:
 
-- Loss of signal: after 8,000 cycles of noise, lanes that relock through the search for the eye at +12 to +24/64 UI step past the eye's late edge and count 16 to 34 errored words (bench run `jitter`). The same fault shows in normal acquisition in the model. A loss shorter than the search's timeout raises the main tap on noise and also ends in errored words after the relock, which no bench run checks yet. Until the RTL is changed, the bench, gate simulation, mutants, coverage and goals stay open at both levels, and the top's `levels` with them.
+- Loss of signal: the signal detector and the new search are in the RTL and the model, and the bench's twelve runs pass at seed 1 with them (scratch build). Run `jitter` fails at seeds 2, 4 and 5 on one or two errored words of the lanes at 5 and 7 MHz, which is the plain loop's own jitter tolerance (Turaco-CDR plan, Acquisition). Synthesis, layout, gate simulation, mutants, coverage and sign-off of the changed lane have not been run, so the pending rows still describe the frozen RTL.
 - The lane's relock check for the user pattern (bench run `pattern`) passes within 3 cycles of its bound of 552 words, so a decision error of the lane there would fail it. Mutant 2 of the lane's draw (the search's first coefficient set) cannot be caught in Verilator, which masks the out-of-range index that the mutant makes.
-- Acquisition: lanes lock from sampling phases -3/16 to +3/8 UI with the plain loop and from most of the rest after a search for the eye, but never at +7/16 UI, and lanes at the edges of the plain range drop their lock from time to time (Turaco-CDR plan, Acquisition). A lane that locked after a search loses lock under 0.1 UI of jitter at -1/2 UI, so the jitter-transfer requirement holds only for lanes that lock without a search. On two replay cases with a search, the RTL and the model differ by 1/64 UI in `rx_phase` once the detector offset is on; this was not traced.
+- Acquisition: lanes lock cleanly from -1/2 to -15/64 UI after a search and from -10/64 to +21/64 UI with the plain loop. At the plain loop's edges and from +22/64 to +31/64 UI they count errored words, and from +26/64 to +29/64 UI some runs find no eye. A lane that locked after a search misses the jitter-transfer corner and loses lock or counts errored words under 0.1 UI of jitter (Turaco-CDR plan, Acquisition).
 - DRC: 18 M4 spacing markers lie in lane 1's own routing, where VIA45 landings on the pins of the mirrored SRAM `u_pattern/u_bank1/u_ram` end 39 nm short of the pins' wires. Every lane has the same layout. The lane's sign-off draws 36 of its 180 windows, none over this spot, so its earlier PASS did not cover it. The top's `drc` ran on 349 of the die's 1,743 windows; the other windows were not checked.
 - The top's `electrical`: three BUFx2 placement buffers at the strip's west edge drive single loads at up to 344 ps at SS against 320 ps.
 - The flow's clock tree and global-route stages read the SDC before any parasitics, so their port budgets refer to a register chosen without wires; only the ECO reads the parasitics first.
