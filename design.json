@@ -19,7 +19,7 @@
       "+test=patterns",
       "+test=dead +also=acquire,amplitude",
       "+test=trigger",
-      "+test=loop",
+      "+test=loop +also=search_disturb",
       "+test=jitter +also=short_loss,searched_jitter",
       "+test=capture",
       "+test=pattern",

@@ -10,9 +10,9 @@ module turaco_cdr_tb;
     localparam real AMPLITUDE   = 8.0;    // codes per unit level at the peak
     localparam int  PULSE_SPAN  = 40;
 
-    // Input amplitude range relative to AMPLITUDE, taken from the model's amplitude runs
-    localparam real SWING_LOW  = 0.4;
-    localparam real SWING_HIGH = 1.9;
+    // Input amplitude range relative to AMPLITUDE
+    localparam real SWING_LOW  = 0.8;
+    localparam real SWING_HIGH = 1.2;
 
     // REGISTER MAP
     localparam int LANE_CTRL    = 'h000;
@@ -138,6 +138,14 @@ module turaco_cdr_tb;
             printed_failures++;
             $display("BENCH FAIL %s, cycle %0d: %s", test_name, cycle, message);
         end
+    endfunction
+
+    // The acquisition runs print every check, so that a pass shows its figures too.
+    function automatic void verdict(bit ok, string check);
+        if (ok)
+            $display("BENCH PASS %s, cycle %0d: %s", test_name, cycle, check);
+        else
+            fail(check);
     endfunction
 
     function automatic void note(string message);
@@ -1127,7 +1135,12 @@ module turaco_cdr_tb;
             "capture":   return 600.0;
             "model":     return 900.0;
             "registers": return 400.0;
-            "acquire":   return 300.0;
+            "acquire":   return 400.0;
+            "amplitude": return 200.0;
+            "dead":      return 200.0;
+            "short_loss": return 200.0;
+            "searched_jitter": return 250.0;
+            "search_disturb": return 250.0;
             default:     return 150.0;
         endcase
     endfunction

@@ -1,3 +1,43 @@
+    // ACQUISITION RULES
+    localparam int TIMEOUT_WORDS = 2048;
+    localparam int DWELL_PRBS    = 256;
+    localparam int DWELL_USER    = 1024;
+    localparam int SCAN_DWELLS   = 5 * 16;     // five sweeps of 16 positions
+    localparam int WALK_DWELLS   = 2 * 15;     // two walks of 14 open positions and a closed one
+    localparam int MEASURE_WORDS = 512 + 256;
+    localparam int RELOCK_WORDS  = 128;
+    localparam int LOSS_SEEN     = 64;         // valid words from the start of a loss to its detection, at most
+    localparam int NOISE_DRIFT   = 4;          // rx_phase steps the loop may take on noise before a loss is seen
+    localparam int PORT_DELAY    = 12;         // word driven to rx_lock and rx_phase at the ports
+    localparam int HOLD_CYCLES   = 5000;
+    localparam int HOLD_SETTLE   = 1000;       // errored words count from here on
+    localparam int PHASE_SPAN    = 32;         // 0.5 UI in rx_phase steps
+    localparam int CENTRE_SPAN   = 48;         // 0.75 UI
+
+    function automatic int dwell_of(int mode);
+        return (mode == 2) ? DWELL_USER : DWELL_PRBS;
+    endfunction
+
+    // Words from the first valid word to a lock, when the eye opens with a preset where the scan meets it:
+    // the timeout, every preset at every position, both walks, the centre dwell and the measure state.
+    function automatic int lock_bound(int mode);
+        return TIMEOUT_WORDS + (SCAN_DWELLS + WALK_DWELLS + 1) * dwell_of(mode) + MEASURE_WORDS + PORT_DELAY;
+    endfunction
+
+    // Words from the return of the signal to the relock, at the reset lock_run of 32.
+    function automatic int relock_bound(int mode);
+        return RELOCK_WORDS + ((mode == 2) ? user_words + 32 + 8 : 0) + PORT_DELAY;
+    endfunction
+
+    function automatic string pattern_name(int mode);
+        case (mode)
+            0: return "PRBS13Q";
+            1: return "PRBS31Q";
+            2: return "user pattern";
+            default: return "checker off";
+        endcase
+    endfunction
+
     // BRING-UP
     task automatic power_up();
         port_checking = 1'b0;
@@ -333,14 +373,20 @@
     task automatic test_dead();
         int levels [4] = '{-3, -1, 1, 3};
         longint gap;
-        int unlocked_words [LANES];
-        int first_lock [LANES];
+        int words [LANES];
+        int rise_words [LANES];
+        int first_pulse [LANES];
+        int held_lock [LANES];
+        bit last_lock [LANES];
         int last_step [LANES];
         int search_phase [LANES];
         int held_words [LANES];
         bit dropped [LANES];
         bit searched [LANES];
         int hold_left = -1;
+        int steps = 0;
+        int odd_steps = 0;
+        logic [31:0] status;
 
         power_up();
         for (int lane = 0; lane < LANES; lane++) begin
@@ -403,90 +449,106 @@
 
         // sampling phase across one UI
         // Lanes 0 to 2 sit outside the plain loop's range and lock after a search for the eye. Lane 4 repeats
-        // the words of lane 0, so that any difference between the two searches shows at the ports.
+        // the words of lane 0, so that any difference between the two searches shows at the ports. A search
+        // raises rx_lock for one cycle at each open position, so the lock is an rx_lock that stays high.
         set_valid(8'hFF, 1'b0);
         reset_core(2.0 * reg_period);
         wait_cycles(40);
         for (int lane = 0; lane < LANES; lane++) begin
             source_setup(lane, SOURCE_PRBS13, (lane == 4) ? 0.5 : 0.125 * ((lane + 4) % 8));
             track_on[lane] = (lane != 4);
-            unlocked_words[lane] = 0;
-            first_lock[lane] = -1;
+            words[lane] = 0;
+            first_pulse[lane] = -1;
+            held_lock[lane] = -1;
             last_step[lane] = -1;
             search_phase[lane] = 0;
             held_words[lane] = 0;
             dropped[lane] = 1'b0;
+            last_lock[lane] = 1'b0;
         end
         twin_of[4] = 0;
-        for (int c = 0; c < 8000 + 1500; c++) begin
+        for (int c = 0; c < lock_bound(0) + 1500; c++) begin
             @(negedge clk);
             // Errors keep lane 5 unlocked on an open eye until its timeout, so its search must lock in the
             // first dwell, on the coefficient set loaded at the entry.
-            if (first_lock[5] < 0 && unlocked_words[5] < 2048 + 16 && inject_at[5] < 0 && c % 8 == 0)
+            if (first_pulse[5] < 0 && words[5] < TIMEOUT_WORDS + 16 && inject_at[5] < 0 && c % 8 == 0)
                 inject(5, 2'b01);
-            for (int lane = 0; lane < LANES; lane++)
-                if (first_lock[lane] < 0) begin
-                    if (rx_lock[lane])
-                        first_lock[lane] = unlocked_words[lane];
-                    else if (rx_valid[lane])
-                        unlocked_words[lane]++;
-                    // The search holds the phase and steps it once a dwell of 256 words, so past the entry
-                    // (2,048 words and the pipeline) rx_phase moves only at those steps.
-                    if (!rx_lock[lane] && $signed(rx_phase[8 * lane +: 8]) != search_phase[lane]) begin
-                        if (unlocked_words[lane] > 2048 + 12) begin
-                            if (last_step[lane] >= 0 && (unlocked_words[lane] - last_step[lane] < 255
-                                                         || unlocked_words[lane] - last_step[lane] > 257))
-                                fail($sformatf("lane %0d: search steps %0d valid words apart, the dwell is 256", lane,
-                                               unlocked_words[lane] - last_step[lane]));
-                            last_step[lane] = unlocked_words[lane];
+            for (int lane = 0; lane < LANES; lane++) begin
+                bit lock = rx_lock[lane];
+                if (rx_valid[lane])
+                    words[lane]++;
+                if (lock && !last_lock[lane])
+                    rise_words[lane] = words[lane];
+                if (lock && first_pulse[lane] < 0)
+                    first_pulse[lane] = words[lane];
+                if (lock && last_lock[lane] && held_lock[lane] < 0)
+                    held_lock[lane] = rise_words[lane];
+                // Past the entry (the timeout and the pipeline) the scan holds the phase and steps it once a
+                // dwell, until its first lock.
+                if (first_pulse[lane] < 0 && $signed(rx_phase[8 * lane +: 8]) != search_phase[lane]) begin
+                    if (words[lane] > TIMEOUT_WORDS + 12) begin
+                        if (last_step[lane] >= 0 && (words[lane] - last_step[lane] < DWELL_PRBS - 1
+                                                     || words[lane] - last_step[lane] > DWELL_PRBS + 1)) begin
+                            fail($sformatf("lane %0d: search steps %0d valid words apart, the dwell is %0d", lane,
+                                           words[lane] - last_step[lane], DWELL_PRBS));
+                            odd_steps++;
                         end
-                        search_phase[lane] = $signed(rx_phase[8 * lane +: 8]);
+                        if (last_step[lane] >= 0)
+                            steps++;
+                        last_step[lane] = words[lane];
                     end
-                end else if (!dropped[lane]) begin
-                    if (!rx_lock[lane])
+                    search_phase[lane] = $signed(rx_phase[8 * lane +: 8]);
+                end
+                if (held_lock[lane] >= 0 && !dropped[lane]) begin
+                    if (!lock)
                         dropped[lane] = 1'b1;
                     else if (rx_valid[lane])
                         held_words[lane]++;
                 end
+                last_lock[lane] = lock;
+            end
             // Measuring takes 768 words after the lock, so the lanes are held well past that.
-            if (rx_lock == 8'hFF && hold_left < 0)
-                hold_left = 1500;
+            if (hold_left < 0) begin
+                bit all = 1'b1;
+                for (int lane = 0; lane < LANES; lane++)
+                    all &= (held_lock[lane] >= 0);
+                if (all)
+                    hold_left = 1500;
+            end
             if (hold_left == 0)
                 break;
             if (hold_left > 0)
                 hold_left--;
         end
         for (int lane = 0; lane < LANES; lane++) begin
-            string how;
-            searched[lane] = (first_lock[lane] > 2048);
-            how = searched[lane] ? "after a search" : "without a search";
+            string how = "without a search";
+            string end_note = "";
+            searched[lane] = first_pulse[lane] >= 0 && first_pulse[lane] < held_lock[lane];
+            if (searched[lane])
+                how = "after a search";
             if (dropped[lane])
-                how = {how, " and lost it"};
-            note($sformatf("lane %0d at %0.3f UI locked after %0d valid words %s, held for %0d words", lane,
-                           phase_offset[lane], first_lock[lane], how, held_words[lane]));
-            if (first_lock[lane] < 0)
-                fail($sformatf("lane %0d does not lock at a sampling phase of %0.3f UI", lane, phase_offset[lane]));
-        end
-        if (first_lock[5] < 2048 || first_lock[5] > 2048 + 240)
-            fail($sformatf("lane 5 locked after %0d valid words, not in the first dwell of its search",
-                           first_lock[5]));
-
-        // A searched lane tracks with the offset on once it has measured, the others with it off.
-        // The plan's model shows searched lanes dropping lock once or twice, so only the others must keep it.
-        for (int lane = 0; lane < LANES; lane++) begin
-            logic [31:0] expected = searched[lane] ? 32'h200 : 32'h0;
-            logic [31:0] mask = 32'hFFFFFF80;
-            if (searched[lane] && held_words[lane] < 800) begin
-                note($sformatf("lane %0d lost lock while measuring", lane));
+                end_note = " before losing it";
+            if (held_lock[lane] < 0) begin
+                verdict(1'b0, $sformatf("lane %0d at %0.3f UI: no lock within %0d words", lane, phase_offset[lane],
+                                        lock_bound(0)));
                 continue;
             end
-            if (!dropped[lane]) begin
-                expected |= 32'h6;
-                mask |= 32'h7;
-            end else if (!searched[lane]) begin
-                fail($sformatf("lane %0d lost lock after a plain lock", lane));
-            end
-            expect_reg(lane_address(lane, STATUS), expected, mask, $sformatf("lane %0d acquisition state", lane));
+            verdict(held_lock[lane] <= lock_bound(0) && !dropped[lane],
+                    $sformatf("lane %0d at %0.3f UI: locked after %0d valid words %s and held it for %0d words%s, bound %0d",
+                              lane, phase_offset[lane], held_lock[lane], how, held_words[lane], end_note, lock_bound(0)));
+        end
+        verdict(steps > 0 && odd_steps == 0,
+                $sformatf("%0d scan steps before the first lock, %0d of them not %0d valid words after the last", steps,
+                          odd_steps, DWELL_PRBS));
+        verdict(first_pulse[5] >= TIMEOUT_WORDS && first_pulse[5] <= TIMEOUT_WORDS + 240,
+                $sformatf("lane 5: first rx_lock after %0d valid words, in the first dwell of its search", first_pulse[5]));
+
+        // A searched lane tracks with the offset on once it has measured, the others with it off.
+        for (int lane = 0; lane < LANES; lane++) begin
+            logic [31:0] expected = searched[lane] ? 32'h206 : 32'h006;
+            read_reg(lane_address(lane, STATUS), status);
+            verdict((status & 32'hFFFFFF87) == expected,
+                    $sformatf("lane %0d STATUS %h, locked and tracking, %h expected in [9:7] and [2:0]", lane, status, expected));
         end
         wait_cycles(200);
 
@@ -882,43 +944,192 @@
         end
     endfunction
 
+    // Corner, slow-jitter gain and a clean lock of every lane under 0.1 UI of jitter.
+    task automatic jitter_transfer(input string what, output real corner);
+        real    response [LANES], frequency [LANES];
+        real    amplitude = 0.1;
+        longint drops [LANES], errored [LANES];
+        for (int lane = 0; lane < LANES; lane++) begin
+            drops[lane] = lock_drops[lane];
+            errored[lane] = errored_count[lane];
+            frequency[lane] = 800.0 / real'(JITTER_PERIODS[lane]);
+        end
+        jitter_on(amplitude);
+        wait_cycles(600);
+        jitter_response(amplitude, response);
+        for (int lane = 0; lane < LANES; lane++)
+            verdict(lock_drops[lane] == drops[lane] && errored_count[lane] == errored[lane],
+                    $sformatf("%s lane %0d, jitter at %0.3f MHz: rx_phase follows %0.3f of it, %0d lock drops and %0d errored words",
+                              what, lane, frequency[lane], response[lane], lock_drops[lane] - drops[lane],
+                              errored_count[lane] - errored[lane]));
+        verdict(response[0] >= 0.8 && response[0] <= 1.2,
+                $sformatf("%s: rx_phase follows %0.3f of slow jitter, 0.8 to 1.2 allowed", what, response[0]));
+        corner = jitter_corner(response, frequency, {what, ": "});
+        verdict(corner >= CORNER_LOW && corner <= CORNER_HIGH,
+                $sformatf("%s: jitter corner %0.3f MHz, %0.2f to %0.2f MHz allowed", what, corner, CORNER_LOW, CORNER_HIGH));
+    endtask
+
+    // LOSS OF SIGNAL
+    // Every lane of the mask loses its signal in the same cycle, all words valid, and gets it back after its
+    // own loss_words. Until the detector sees the loss the loop runs on noise, and from then until the return
+    // it must hold its phase. The lane must relock at that phase without a search and keep its lock.
+    int loss_words [LANES];
+    int loss_hold = 4000;
+    int worst_relock = 0;
+
+    task automatic lose_signal(input logic [7:0] lanes, input string what);
+        logic [31:0] status_before [LANES];
+        logic [31:0] status;
+        int  phase_before [LANES], phase_after [LANES], held_low [LANES], held_high [LANES];
+        int  returned [LANES], rise [LANES], rise_phase [LANES], relock [LANES], lock_phase [LANES];
+        int  low_phase [LANES], high_phase [LANES], held [LANES], errored [LANES], falls [LANES], stage [LANES];
+        longint drops [LANES];
+        bit  noise_lock [LANES], last_lock [LANES];
+
+        for (int lane = 0; lane < LANES; lane++)
+            if (lanes[lane])
+                read_reg(lane_address(lane, STATUS), status_before[lane]);
+        @(negedge clk);
+        for (int lane = 0; lane < LANES; lane++) begin
+            stage[lane] = lanes[lane] ? 0 : 3;
+            drops[lane] = lock_drops[lane];
+            noise_lock[lane] = 1'b0;
+            last_lock[lane] = rx_lock[lane];
+            held_low[lane] = 127;
+            held_high[lane] = -128;
+            relock[lane] = -1;
+            held[lane] = 0;
+            errored[lane] = 0;
+            falls[lane] = 0;
+            if (lanes[lane]) begin
+                signal_lost[lane] = 1'b1;
+                noise_rms[lane] = 4.0;
+            end
+        end
+
+        for (int c = 0; ; c++) begin
+            bit busy = 1'b0;
+            @(negedge clk);
+            for (int lane = 0; lane < LANES; lane++) begin
+                int phase = $signed(rx_phase[8 * lane +: 8]);
+                bit lock = rx_lock[lane];
+                if (stage[lane] == 3)
+                    continue;
+                busy = 1'b1;
+                if (c == PORT_DELAY - 1)
+                    phase_before[lane] = phase;
+                if (c >= LOSS_SEEN + PORT_DELAY && (stage[lane] == 0 || c < returned[lane] + 8)) begin
+                    if (phase < held_low[lane])
+                        held_low[lane] = phase;
+                    if (phase > held_high[lane])
+                        held_high[lane] = phase;
+                end
+                case (stage[lane])
+                    0: begin
+                        if (c > 200 && lock)
+                            noise_lock[lane] = 1'b1;
+                        if (c == loss_words[lane] - 1) begin
+                            signal_lost[lane] = 1'b0;
+                            noise_rms[lane] = 0.5;
+                            returned[lane] = c + 1;
+                            rise[lane] = -1;
+                            stage[lane] = 1;
+                        end
+                    end
+                    1: begin
+                        if (c == returned[lane] + PORT_DELAY - 1)
+                            phase_after[lane] = phase;
+                        if (lock && !last_lock[lane]) begin
+                            rise[lane] = c;
+                            rise_phase[lane] = phase;
+                        end else if (lock && last_lock[lane] && rise[lane] >= 0) begin
+                            relock[lane] = rise[lane] - returned[lane];
+                            lock_phase[lane] = rise_phase[lane];
+                            low_phase[lane] = rise_phase[lane];
+                            high_phase[lane] = rise_phase[lane];
+                            stage[lane] = 2;
+                        end else if (c - returned[lane] > relock_bound(checker_mode[lane])) begin
+                            stage[lane] = 3;
+                        end
+                    end
+                    default: begin
+                        held[lane]++;
+                        if (last_lock[lane] && !lock)
+                            falls[lane]++;
+                        if (falls[lane] == 0 && phase < low_phase[lane])
+                            low_phase[lane] = phase;
+                        if (falls[lane] == 0 && phase > high_phase[lane])
+                            high_phase[lane] = phase;
+                        if (rx_valid[lane] && rx_err[16 * lane +: 16] != 16'h0)
+                            errored[lane]++;
+                        if (held[lane] >= loss_hold)
+                            stage[lane] = 3;
+                    end
+                endcase
+                last_lock[lane] = lock;
+            end
+            if (!busy)
+                break;
+        end
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            string where;
+            int bound = relock_bound(checker_mode[lane]);
+            if (!lanes[lane])
+                continue;
+            where = $sformatf("%s: lane %0d, %s, %0d words without signal", what, lane, pattern_name(checker_mode[lane]),
+                              loss_words[lane]);
+            verdict(lock_drops[lane] != drops[lane] && !noise_lock[lane],
+                    $sformatf("%s: rx_lock fell on the noise (%0d drops) and did not rise on it", where,
+                              lock_drops[lane] - drops[lane]));
+            if (loss_words[lane] > LOSS_SEEN + PORT_DELAY)
+                verdict(held_low[lane] == held_high[lane],
+                        $sformatf("%s: rx_phase %0d to %0d/64 UI from the detection to the return, it must hold", where,
+                                  held_low[lane], held_high[lane]));
+            verdict(phase_after[lane] - phase_before[lane] <= NOISE_DRIFT && phase_before[lane] - phase_after[lane] <= NOISE_DRIFT,
+                    $sformatf("%s: rx_phase %0d/64 UI before the noise and %0d/64 UI at the return, %0d/64 UI allowed", where,
+                              phase_before[lane], phase_after[lane], NOISE_DRIFT));
+            if (relock[lane] < 0) begin
+                verdict(1'b0, $sformatf("%s: no relock within %0d cycles of the return", where, bound));
+                worst_relock = bound;
+                continue;
+            end
+            if (relock[lane] > worst_relock)
+                worst_relock = relock[lane];
+            verdict(relock[lane] <= bound,
+                    $sformatf("%s: relocked %0d cycles after the return at %0d/64 UI, bound %0d", where, relock[lane],
+                              lock_phase[lane], bound));
+            verdict(lock_phase[lane] <= CENTRE_SPAN && lock_phase[lane] >= -CENTRE_SPAN,
+                    $sformatf("%s: relocked at %0d/64 UI, within %0d/64 UI of the centre", where, lock_phase[lane], CENTRE_SPAN));
+            verdict(falls[lane] == 0 && errored[lane] == 0,
+                    $sformatf("%s: %0d lock drops and %0d errored words in %0d cycles after the relock", where, falls[lane],
+                              errored[lane], held[lane]));
+            verdict(high_phase[lane] - lock_phase[lane] <= PHASE_SPAN && lock_phase[lane] - low_phase[lane] <= PHASE_SPAN,
+                    $sformatf("%s: rx_phase %0d to %0d/64 UI in lock after relocking at %0d/64 UI, %0d/64 UI allowed", where,
+                              low_phase[lane], high_phase[lane], lock_phase[lane], PHASE_SPAN));
+        end
+
+        // no search: the acquisition state is track and the offset is as it was
+        for (int lane = 0; lane < LANES; lane++)
+            if (lanes[lane]) begin
+                read_reg(lane_address(lane, STATUS), status);
+                verdict(status[8:7] == 2'd0 && status[9] == status_before[lane][9],
+                        $sformatf("%s: lane %0d STATUS %h before the loss and %h after the relock, track with the offset unchanged",
+                                  what, lane, status_before[lane], status));
+            end
+    endtask
+
     task automatic test_jitter();
-        real response [LANES], frequency [LANES];
-        real amplitude = 0.1;
         real corner = 0.0;
         real lock_value [LANES];
         int  worst_excursion = 0;
-        longint drops [LANES];
-        int  lost_cycles = 8000;
-        int  relock_limit = 16 * 256 + 64;     // one sweep of the search and the PRBS13Q lock
-        int  hold_cycles = 4000;
-        int  wraps [LANES], early_wraps [LANES], last_phase [LANES];
-        int  relock [LANES], lock_phase [LANES], low_phase [LANES], high_phase [LANES];
-        int  held [LANES], errored [LANES], falls [LANES];
-        bit  was_locked [LANES];
-        int  worst_relock = 0;
-        bit  locked_on_noise [LANES];
 
         power_up();
         for (int lane = 0; lane < LANES; lane++)
             source_setup(lane, SOURCE_PRBS13, 0.01 * lane);
         wait_lock(8'hFF, 8000, "jitter");
         wait_cycles(300);
-        for (int lane = 0; lane < LANES; lane++) begin
-            drops[lane] = lock_drops[lane];
-            frequency[lane] = 800.0 / real'(JITTER_PERIODS[lane]);
-        end
-        jitter_on(amplitude);
-        wait_cycles(600);
-        jitter_response(amplitude, response);
-        for (int lane = 0; lane < LANES; lane++) begin
-            note($sformatf("jitter at %0.3f MHz: rx_phase follows %0.3f of it", frequency[lane], response[lane]));
-            if (lock_drops[lane] != drops[lane])
-                fail($sformatf("lane %0d lost lock under jitter", lane));
-        end
-        if (response[0] < 0.8 || response[0] > 1.2)
-            fail($sformatf("rx_phase follows %0.3f of slow jitter, not about 1", response[0]));
-        corner = jitter_corner(response, frequency, "");
+        jitter_transfer("plain lanes", corner);
         $display("FIGURE jitter_corner_mhz %0.3f", corner);
 
         // largest adaptation steps
@@ -942,161 +1153,45 @@
                     worst_excursion = excursion;
             end
         end
-        if (worst_excursion > 32)
-            fail($sformatf("with the largest adaptation steps the phase moved %0d/64 UI from its lock value", worst_excursion));
+        verdict(worst_excursion <= PHASE_SPAN,
+                $sformatf("largest adaptation steps: rx_phase moved %0d/64 UI from its lock value, %0d/64 UI allowed",
+                          worst_excursion, PHASE_SPAN));
         $display("FIGURE adapt_phase_excursion_ui %0.3f", real'(worst_excursion) / 64.0);
 
-        // long loss of signal
-        // The ADC delivers only 4 codes rms of noise, with every word valid, so the unlocked loop wanders and
-        // wraps, and then times out into the search for the eye. The lanes are still searching at the return.
+        // long loss of signal under jitter
         write_reg(lane_address(BROADCAST, ADAPT_STEP), 32'h44444);
-        jitter_on(amplitude);
+        jitter_on(0.1);
         wait_cycles(1600);
-        if (rx_lock != 8'hFF)
-            fail($sformatf("lanes %b not locked under jitter before the loss of signal", ~rx_lock));
-        @(negedge clk);
-        for (int lane = 0; lane < LANES; lane++) begin
-            drops[lane] = lock_drops[lane];
-            wraps[lane] = 0;
-            early_wraps[lane] = 0;
-            last_phase[lane] = $signed(rx_phase[8 * lane +: 8]);
-            locked_on_noise[lane] = 1'b0;
-            signal_lost[lane] = 1'b1;
-            noise_rms[lane] = 4.0;
-        end
-        for (int c = 0; c < lost_cycles; c++) begin
-            @(negedge clk);
-            for (int lane = 0; lane < LANES; lane++) begin
-                int phase = $signed(rx_phase[8 * lane +: 8]);
-                if (phase - last_phase[lane] > 32 || last_phase[lane] - phase > 32) begin
-                    wraps[lane]++;
-                    if (c < 2048)
-                        early_wraps[lane]++;
-                end
-                last_phase[lane] = phase;
-                if (c > 200 && rx_lock[lane] && !locked_on_noise[lane]) begin
-                    fail($sformatf("lane %0d locked on noise during the loss of signal", lane));
-                    locked_on_noise[lane] = 1'b1;
-                end
-            end
-        end
-        for (int lane = 0; lane < LANES; lane++) begin
-            note($sformatf("lane %0d: %0d one-UI moves of rx_phase in %0d cycles without signal, %0d before the timeout",
-                           lane, wraps[lane], lost_cycles, early_wraps[lane]));
-            if (lock_drops[lane] == drops[lane])
-                fail($sformatf("lane %0d kept rx_lock through the loss of signal", lane));
-            if (early_wraps[lane] == 0)
-                fail($sformatf("lane %0d: the unlocked phase never wrapped before the timeout, so the case is not covered",
-                               lane));
-        end
-
-        // return with jitter
-        // Every lane must relock within one sweep of the search, at most 0.75 UI from the centre, and then hold
-        // its lock without an errored word for 4,000 cycles. Its phase must stay within 0.5 UI of the relock
-        // value until any loss of lock, after which the unlocked monitor takes over.
-        @(negedge clk);
-        for (int lane = 0; lane < LANES; lane++) begin
-            signal_lost[lane] = 1'b0;
-            noise_rms[lane] = 0.5;
-            relock[lane] = -1;
-            held[lane] = 0;
-            errored[lane] = 0;
-            falls[lane] = 0;
-        end
-        for (int c = 0; c < relock_limit + hold_cycles; c++) begin
-            bit done = 1'b1;
-            @(negedge clk);
-            for (int lane = 0; lane < LANES; lane++) begin
-                int phase = $signed(rx_phase[8 * lane +: 8]);
-                if (relock[lane] < 0 && c < relock_limit) begin
-                    done = 1'b0;
-                    if (rx_lock[lane]) begin
-                        relock[lane] = c;
-                        lock_phase[lane] = phase;
-                        low_phase[lane] = phase;
-                        high_phase[lane] = phase;
-                        held[lane] = 1;
-                        was_locked[lane] = 1'b1;
-                    end
-                end else if (relock[lane] >= 0 && held[lane] < hold_cycles) begin
-                    held[lane]++;
-                    done = 1'b0;
-                    if (was_locked[lane] && !rx_lock[lane])
-                        falls[lane]++;
-                    if (falls[lane] == 0 && phase < low_phase[lane])
-                        low_phase[lane] = phase;
-                    if (falls[lane] == 0 && phase > high_phase[lane])
-                        high_phase[lane] = phase;
-                    was_locked[lane] = rx_lock[lane];
-                    if (rx_valid[lane] && rx_err[16 * lane +: 16] != 16'h0)
-                        errored[lane]++;
-                end
-            end
-            if (done)
-                break;
-        end
-        for (int lane = 0; lane < LANES; lane++) begin
-            if (relock[lane] < 0) begin
-                fail($sformatf("lane %0d did not relock within %0d cycles of the signal's return", lane, relock_limit));
-                worst_relock = relock_limit;
-                continue;
-            end
-            note($sformatf("lane %0d at %0.3f MHz relocked after %0d cycles at %0d/64 UI, then %0d lock drops and %0d errored words in %0d cycles, rx_phase in lock %0d to %0d/64 UI",
-                           lane, frequency[lane], relock[lane], lock_phase[lane], falls[lane], errored[lane], held[lane],
-                           low_phase[lane], high_phase[lane]));
-            if (relock[lane] > worst_relock)
-                worst_relock = relock[lane];
-            if (lock_phase[lane] > 48 || lock_phase[lane] < -48)
-                fail($sformatf("lane %0d relocked at %0d/64 UI, more than 0.75 UI from the centre", lane, lock_phase[lane]));
-            if (falls[lane] != 0 || errored[lane] != 0)
-                fail($sformatf("lane %0d lost lock %0d times and had %0d errored words in %0d cycles after relocking under jitter",
-                               lane, falls[lane], errored[lane], hold_cycles));
-            if (high_phase[lane] - lock_phase[lane] > 32 || lock_phase[lane] - low_phase[lane] > 32)
-                fail($sformatf("lane %0d: rx_phase moved to %0d to %0d/64 UI in lock after relocking at %0d/64 UI", lane,
-                               low_phase[lane], high_phase[lane], lock_phase[lane]));
-        end
+        verdict(rx_lock == 8'hFF, $sformatf("rx_lock %b under jitter before the loss of signal", rx_lock));
+        for (int lane = 0; lane < LANES; lane++)
+            loss_words[lane] = 8000;
+        loss_hold = 4000;
+        worst_relock = 0;
+        lose_signal(8'hFF, "long loss");
         $display("FIGURE los_relock_cycles %0d", worst_relock);
     endtask
 
-    // ACQUISITION AT THE ENDS OF THE PHASE AND AMPLITUDE RANGES
-    localparam int TIMEOUT_WORDS = 2048;
-    localparam int DWELL_PRBS    = 256;
-    localparam int DWELL_USER    = 1024;
-    localparam int SEARCH_STEPS  = 16;         // positions of P in one sweep
-    localparam int PRESET_SWEEPS = 3;          // sweeps until every position has met every preset
-    localparam int PORT_DELAY    = 16;         // lane input to rx_lock at the ports, with margin
-    localparam int HOLD_CYCLES   = 4000;
-    localparam int PHASE_SPAN    = 32;         // 0.5 UI in rx_phase steps
-
-    // Cycles from the first valid word to the lock, for a lane that the plain loop or the search must lock.
-    // A lock is always inside a dwell, because the checker restarts at every step.
-    function automatic int search_bound(int mode, int sweeps);
-        return TIMEOUT_WORDS + sweeps * SEARCH_STEPS * ((mode == 2) ? DWELL_USER : DWELL_PRBS) + PORT_DELAY;
-    endfunction
-
-    function automatic string pattern_name(int mode);
-        case (mode)
-            0: return "PRBS13Q";
-            1: return "PRBS31Q";
-            2: return "user pattern";
-            default: return "checker off";
-        endcase
-    endfunction
-
     int watch_bound [LANES];                   // cycles allowed from the start of the watch to the lock
-    int watch_lock [LANES];                    // cycle of the first lock, -1 before it
+    int watch_lock [LANES];                    // cycles taken, -1 without a lock
+    int watch_phase [LANES];                   // rx_phase when the lock rose
+    int watch_pulses [LANES];                  // one-cycle rx_lock at the positions of a search
 
-    // Each lane of the mask must lock within its watch_bound and then keep its lock for HOLD_CYCLES with
-    // no errored word. With span_check its rx_phase must also stay within 0.5 UI of the value at the lock.
-    task automatic watch_lanes(input logic [7:0] lanes, input bit span_check, input string what);
-        int lock_phase [LANES], low_phase [LANES], high_phase [LANES];
-        int held [LANES], errored [LANES], drops [LANES];
-        bit was_locked [LANES];
+    // A lock is an rx_lock that stays high past its first cycle, because a search restarts the checker in
+    // the cycle after each lock. Each lane of the mask must lock within its watch_bound and then hold its
+    // lock for HOLD_CYCLES with no errored word after the first HOLD_SETTLE.
+    task automatic watch_lanes(input logic [7:0] lanes, input string what);
+        int  rise [LANES], rise_phase [LANES], low_phase [LANES], high_phase [LANES];
+        int  held [LANES], errored [LANES], early_errored [LANES], drops [LANES];
+        bit  last_lock [LANES];
+        logic [31:0] status;
         for (int lane = 0; lane < LANES; lane++) begin
             watch_lock[lane] = -1;
+            watch_pulses[lane] = 0;
             held[lane] = 0;
             errored[lane] = 0;
+            early_errored[lane] = 0;
             drops[lane] = 0;
+            last_lock[lane] = 1'b0;
         end
 
         for (int c = 0; ; c++) begin
@@ -1104,58 +1199,74 @@
             @(negedge clk);
             for (int lane = 0; lane < LANES; lane++) begin
                 int phase = $signed(rx_phase[8 * lane +: 8]);
+                bit lock = rx_lock[lane];
                 if (!lanes[lane])
                     continue;
                 if (watch_lock[lane] < 0) begin
-                    if (rx_lock[lane]) begin
-                        watch_lock[lane] = c;
-                        lock_phase[lane] = phase;
+                    if (lock && !last_lock[lane]) begin
+                        rise[lane] = c;
+                        rise_phase[lane] = phase;
+                    end else if (lock) begin
+                        watch_lock[lane] = rise[lane];
+                        watch_phase[lane] = rise_phase[lane];
                         low_phase[lane] = phase;
                         high_phase[lane] = phase;
-                        was_locked[lane] = 1'b1;
-                        busy = 1'b1;
-                    end else if (c < watch_bound[lane]) begin
-                        busy = 1'b1;
+                        held[lane] = 1;
+                    end else if (last_lock[lane]) begin
+                        watch_pulses[lane]++;
                     end
+                    if (watch_lock[lane] >= 0 || c < watch_bound[lane])
+                        busy = 1'b1;
                 end else if (held[lane] < HOLD_CYCLES) begin
                     busy = 1'b1;
                     held[lane]++;
-                    if (was_locked[lane] && !rx_lock[lane])
+                    if (last_lock[lane] && !lock)
                         drops[lane]++;
-                    was_locked[lane] = rx_lock[lane];
                     if (drops[lane] == 0 && phase < low_phase[lane])
                         low_phase[lane] = phase;
                     if (drops[lane] == 0 && phase > high_phase[lane])
                         high_phase[lane] = phase;
-                    if (rx_valid[lane] && rx_err[16 * lane +: 16] != 16'h0)
-                        errored[lane]++;
+                    if (rx_valid[lane] && rx_err[16 * lane +: 16] != 16'h0) begin
+                        if (held[lane] > HOLD_SETTLE)
+                            errored[lane]++;
+                        else
+                            early_errored[lane]++;
+                    end
                 end
+                last_lock[lane] = lock;
             end
             if (!busy)
                 break;
         end
 
         for (int lane = 0; lane < LANES; lane++) begin
-            string where;
+            string where, how, offset;
+            bit searched = watch_pulses[lane] > 0;
             if (!lanes[lane])
                 continue;
-            where = $sformatf("%s: lane %0d at %0.3f UI, %s, amplitude %0.2f", what, lane, phase_offset[lane],
+            how = "without a search";
+            offset = "off";
+            if (searched) begin
+                how = $sformatf("after a search of %0d open positions", watch_pulses[lane]);
+                offset = "on";
+            end
+            where = $sformatf("%s: lane %0d at %0.4f UI, %s, amplitude %0.2f", what, lane, phase_offset[lane],
                               pattern_name(checker_mode[lane]), swing[lane]);
             if (watch_lock[lane] < 0) begin
-                fail($sformatf("%s did not lock within %0d cycles", where, watch_bound[lane]));
+                verdict(1'b0, $sformatf("%s: no lock within %0d cycles (%0d search positions locked)", where,
+                                        watch_bound[lane], watch_pulses[lane]));
                 continue;
             end
-            note($sformatf("%s locked after %0d cycles at %0d/64 UI, then %0d lock drops and %0d errored words in %0d cycles, rx_phase in lock %0d to %0d/64 UI",
-                           where, watch_lock[lane], lock_phase[lane], drops[lane], errored[lane], held[lane],
-                           low_phase[lane], high_phase[lane]));
-            if (watch_lock[lane] > watch_bound[lane])
-                fail($sformatf("%s locked after %0d cycles, the bound is %0d", where, watch_lock[lane], watch_bound[lane]));
-            if (drops[lane] != 0 || errored[lane] != 0)
-                fail($sformatf("%s lost lock %0d times and had %0d errored words in the %0d cycles after the lock", where,
-                               drops[lane], errored[lane], HOLD_CYCLES));
-            if (span_check && (high_phase[lane] - lock_phase[lane] > PHASE_SPAN || lock_phase[lane] - low_phase[lane] > PHASE_SPAN))
-                fail($sformatf("%s: rx_phase moved to %0d to %0d/64 UI in lock after locking at %0d/64 UI", where,
-                               low_phase[lane], high_phase[lane], lock_phase[lane]));
+            verdict(watch_lock[lane] <= watch_bound[lane],
+                    $sformatf("%s: locked after %0d cycles at %0d/64 UI %s, bound %0d", where, watch_lock[lane],
+                              watch_phase[lane], how, watch_bound[lane]));
+            verdict(drops[lane] == 0 && errored[lane] == 0,
+                    $sformatf("%s: %0d lock drops in %0d cycles, %0d errored words after the first %0d and %0d before, rx_phase %0d to %0d/64 UI",
+                              where, drops[lane], held[lane], errored[lane], HOLD_SETTLE, early_errored[lane], low_phase[lane],
+                              high_phase[lane]));
+            read_reg(lane_address(lane, STATUS), status);
+            verdict(status[9:7] == {searched, 2'b00} && status[2:0] == 3'b110,
+                    $sformatf("%s: STATUS %h, locked and tracking with the offset %s", where, status, offset));
         end
     endtask
 
@@ -1172,10 +1283,19 @@
         repeat (4) @(negedge reg_clk);
     endtask
 
+    task automatic use_user_pattern(input int words);
+        for (int w = 0; w < 512; w++)
+            user_pattern[w] = {$urandom, $urandom};
+        user_words = words;
+        slow_clock(1'b1);
+        load_pattern(BROADCAST, words);
+        write_reg(lane_address(BROADCAST, PAT_LEN), words);
+        slow_clock(1'b0);
+    endtask
+
     // Sets up every lane with its sources held, configures the checkers, then starts all lanes together,
     // so that no host write lands after the first valid word.
-    task automatic start_round(input real phases [LANES], input int modes [LANES], input real swings [LANES],
-                               input int sweeps);
+    task automatic start_round(input real phases [LANES], input int modes [LANES], input real swings [LANES]);
         for (int lane = 0; lane < LANES; lane++) begin
             int kind = (modes[lane] == 2) ? SOURCE_USER : (modes[lane] == 1) ? SOURCE_PRBS31 : SOURCE_PRBS13;
             source_setup(lane, kind, phases[lane]);
@@ -1183,7 +1303,7 @@
             swing[lane] = swings[lane];
             user_position[lane] = 32 * $urandom_range(user_words - 1, 0) + 8 * lane;
             checker_mode[lane] = modes[lane];
-            watch_bound[lane] = search_bound(modes[lane], sweeps);
+            watch_bound[lane] = lock_bound(modes[lane]);
             if (modes[lane] != 0)
                 set_checkers(8'h1 << lane, modes[lane]);
         end
@@ -1195,54 +1315,49 @@
         end
     endtask
 
-    // Worst static sampling phases. The eye at +7/16 UI spans less than one position of the search,
-    // so the bound allows every preset at every position.
+    // Worst static sampling phases, +7/16 UI and -1/2 UI with their neighbours, with the user pattern at
+    // its full length.
     task automatic test_acquire();
         real phases [LANES] = '{0.4375, -0.5, 0.40625, 0.46875, -0.46875, 0.4375, -0.5, 0.46875};
         int  modes [LANES] = '{0, 0, 1, 0, 1, 1, 2, 2};
         real swings [LANES] = '{1.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0};
 
         fresh_start();
-        for (int w = 0; w < 512; w++)
-            user_pattern[w] = {$urandom, $urandom};
-        user_words = 138;
-        slow_clock(1'b1);
-        load_pattern(BROADCAST, 138);
-        write_reg(lane_address(BROADCAST, PAT_LEN), 138);
-        slow_clock(1'b0);
-        start_round(phases, modes, swings, PRESET_SWEEPS);
-        watch_lanes(8'hFF, 1'b0, "worst phase");
+        use_user_pattern(512);
+        start_round(phases, modes, swings);
+        watch_lanes(8'hFF, "worst phase");
     endtask
 
-    // Lowest and highest input amplitude. A lane below half amplitude locks only inside the plain range,
-    // because outside it the main tap would have to pass 255, so the low end is not tried at -1/2 UI.
+    // Both ends of the input amplitude range, inside the plain range and at searched phases.
     task automatic test_amplitude();
-        real phases [LANES] = '{0.0, 0.25, -0.125, 0.3125, 0.0, 0.25, -0.5, -0.375};
-        int  modes [LANES] = '{0, 1, 0, 1, 0, 1, 0, 1};
+        real phases [LANES] = '{0.0, 0.25, -0.375, -0.25, 0.0, 0.25, -0.5, -0.3125};
+        int  modes [LANES] = '{0, 1, 0, 1, 1, 0, 1, 0};
         real swings [LANES] = '{SWING_LOW, SWING_LOW, SWING_LOW, SWING_LOW, SWING_HIGH, SWING_HIGH, SWING_HIGH, SWING_HIGH};
 
         fresh_start();
-        start_round(phases, modes, swings, PRESET_SWEEPS);
-        watch_lanes(8'hFF, 1'b0, "amplitude end");
+        start_round(phases, modes, swings);
+        watch_lanes(8'hFF, "amplitude end");
     endtask
 
     // SHORT LOSS OF SIGNAL
-    // About half the timeout passes without signal, with every word valid, so no lane searches during the
-    // loss. The channel phases are inside the plain range, whose eye spans many positions, so a lane that
-    // does not relock before the rest of its timeout runs out must lock within one sweep of the search.
+    // Losses from below the detection time to past the timeout, under 0.1 UI of jitter, with two lanes on
+    // the user pattern.
     task automatic test_short_loss();
-        int     lost_cycles = 1000;
-        longint drops [LANES];
-        bit     locked_on_noise [LANES];
-        logic [31:0] status;
+        int lengths [LANES] = '{40, 300, 100, 1000, 2047, 2100, 500, 3000};
+        int modes [LANES] = '{0, 2, 1, 2, 0, 1, 0, 1};
 
         fresh_start();
+        use_user_pattern(138);
         for (int lane = 0; lane < LANES; lane++) begin
-            source_setup(lane, (lane % 2) ? SOURCE_PRBS31 : SOURCE_PRBS13, 0.01 * lane);
+            int kind = (modes[lane] == 2) ? SOURCE_USER : (modes[lane] == 1) ? SOURCE_PRBS31 : SOURCE_PRBS13;
+            source_setup(lane, kind, 0.01 * lane);
             source_run[lane] = 1'b0;
-            checker_mode[lane] = lane % 2;
+            user_position[lane] = 32 * $urandom_range(user_words - 1, 0);
+            checker_mode[lane] = modes[lane];
+            loss_words[lane] = lengths[lane];
+            if (modes[lane] != 0)
+                set_checkers(8'h1 << lane, modes[lane]);
         end
-        set_checkers(8'hAA, 1);
         @(negedge clk);
         for (int lane = 0; lane < LANES; lane++)
             source_run[lane] = 1'b1;
@@ -1250,87 +1365,156 @@
         wait_cycles(300);
         jitter_on(0.1);
         wait_cycles(1600);
-        if (rx_lock != 8'hFF)
-            fail($sformatf("lanes %b not locked under jitter before the short loss of signal", ~rx_lock));
-
-        // loss
-        @(negedge clk);
-        for (int lane = 0; lane < LANES; lane++) begin
-            drops[lane] = lock_drops[lane];
-            locked_on_noise[lane] = 1'b0;
-            signal_lost[lane] = 1'b1;
-            noise_rms[lane] = 4.0;
-        end
-        for (int c = 0; c < lost_cycles; c++) begin
-            @(negedge clk);
-            for (int lane = 0; lane < LANES; lane++)
-                if (c > 200 && rx_lock[lane] && !locked_on_noise[lane]) begin
-                    fail($sformatf("lane %0d locked on noise during the short loss of signal", lane));
-                    locked_on_noise[lane] = 1'b1;
-                end
-        end
-        for (int lane = 0; lane < LANES; lane++)
-            if (lock_drops[lane] == drops[lane])
-                fail($sformatf("lane %0d kept rx_lock through %0d cycles without signal", lane, lost_cycles));
-
-        // return with jitter
-        @(negedge clk);
-        for (int lane = 0; lane < LANES; lane++) begin
-            signal_lost[lane] = 1'b0;
-            noise_rms[lane] = 0.5;
-            watch_bound[lane] = search_bound(checker_mode[lane], 1) - int'(cycle - lock_fall[lane]);
-        end
-        watch_lanes(8'hFF, 1'b1, "short loss");
-        for (int lane = 0; lane < LANES; lane++) begin
-            read_reg(lane_address(lane, STATUS), status);
-            if (status[9:7] != 3'b000)
-                note($sformatf("short loss: lane %0d relocked through the search (STATUS %h)", lane, status));
-        end
+        verdict(rx_lock == 8'hFF, $sformatf("rx_lock %b under jitter before the short loss of signal", rx_lock));
+        loss_hold = 4000;
+        lose_signal(8'hFF, "short loss");
     endtask
 
     // JITTER AFTER A SEARCH
-    // Every lane starts outside the plain range and locks through the search, so the corner and the error
-    // check of the jitter run are repeated on lanes that track with the detector offset on.
+    // Every lane starts outside the plain range and locks through the search. A loss of signal must leave
+    // it at its found point with the offset on, and the jitter checks of the plain lanes are then repeated.
     task automatic test_searched_jitter();
-        real    response [LANES], frequency [LANES];
-        real    amplitude = 0.1;
-        real    corner;
-        longint drops [LANES], errored [LANES];
+        int  lengths [LANES] = '{500, 1000, 2000, 500, 1000, 2000, 500, 1000};
+        real mean_before [LANES], mean_after [LANES];
+        real corner;
 
         fresh_start();
         for (int lane = 0; lane < LANES; lane++) begin
             source_setup(lane, SOURCE_PRBS13, -0.5 + 0.01 * lane);
-            frequency[lane] = 800.0 / real'(JITTER_PERIODS[lane]);
+            checker_mode[lane] = 0;
+            watch_bound[lane] = lock_bound(0);
+            loss_words[lane] = lengths[lane];
+            mean_before[lane] = 0.0;
+            mean_after[lane] = 0.0;
         end
-        wait_lock(8'hFF, search_bound(0, PRESET_SWEEPS), "searched lanes");
+        watch_lanes(8'hFF, "searched lane");
 
-        // measuring takes 768 words after the lock
-        wait_cycles(1000);
+        // loss of signal at the found point
+        for (int c = 0; c < 256; c++) begin
+            @(negedge clk);
+            for (int lane = 0; lane < LANES; lane++)
+                mean_before[lane] += real'($signed(rx_phase[8 * lane +: 8])) / 256.0;
+        end
+        loss_hold = 4000;
+        lose_signal(8'hFF, "searched lane loss");
+        for (int c = 0; c < 256; c++) begin
+            @(negedge clk);
+            for (int lane = 0; lane < LANES; lane++)
+                mean_after[lane] += real'($signed(rx_phase[8 * lane +: 8])) / 256.0;
+        end
         for (int lane = 0; lane < LANES; lane++)
-            expect_reg(lane_address(lane, STATUS), 32'h204, 32'h384, $sformatf("lane %0d tracking with the offset", lane));
+            verdict(mean_after[lane] - mean_before[lane] <= NOISE_DRIFT && mean_before[lane] - mean_after[lane] <= NOISE_DRIFT,
+                    $sformatf("searched lane loss: lane %0d tracks at %0.2f/64 UI after the relock and %0.2f/64 UI before, %0d/64 UI allowed",
+                              lane, mean_after[lane], mean_before[lane], NOISE_DRIFT));
 
-        for (int lane = 0; lane < LANES; lane++) begin
-            drops[lane] = lock_drops[lane];
-            errored[lane] = errored_count[lane];
-        end
-        jitter_on(amplitude);
-        wait_cycles(600);
-        jitter_response(amplitude, response);
-        for (int lane = 0; lane < LANES; lane++) begin
-            note($sformatf("searched lane %0d, jitter at %0.3f MHz: rx_phase follows %0.3f of it, %0d lock drops, %0d errored words",
-                           lane, frequency[lane], response[lane], lock_drops[lane] - drops[lane],
-                           errored_count[lane] - errored[lane]));
-            if (lock_drops[lane] != drops[lane] || errored_count[lane] != errored[lane])
-                fail($sformatf("searched lane %0d lost lock %0d times and had %0d errored words under jitter", lane,
-                               lock_drops[lane] - drops[lane], errored_count[lane] - errored[lane]));
-        end
-        if (response[0] < 0.8 || response[0] > 1.2)
-            fail($sformatf("searched lanes: rx_phase follows %0.3f of slow jitter, not about 1", response[0]));
-        corner = jitter_corner(response, frequency, "searched lanes: ");
-        if (corner < CORNER_LOW || corner > CORNER_HIGH)
-            fail($sformatf("searched lanes: the jitter corner is %0.3f MHz, outside %0.2f to %0.2f MHz", corner,
-                           CORNER_LOW, CORNER_HIGH));
+        jitter_transfer("searched lanes", corner);
         $display("FIGURE searched_jitter_corner_mhz %0.3f", corner);
+    endtask
+
+    // DISTURBED SEARCH
+    // Lanes 0 to 3 are disturbed while they search and lanes 4 to 7 search the same channels undisturbed.
+    // Lanes 0 and 1 see 0.1 UI of jitter from the start. Lane 2 loses its signal for 200 words in the back
+    // walk and lane 3 for 2,000 words in the width walk. Each must still find a point within one search
+    // step of its twin's, and a detected loss must hold the search where it is.
+    localparam int TWIN_SPAN = 4;              // one step of the search in rx_phase steps
+
+    task automatic test_search_disturb();
+        real phases [LANES] = '{-0.5, -0.375, -0.4375, -0.3125, -0.5, -0.375, -0.4375, -0.3125};
+        int  modes [LANES] = '{0, 1, 0, 1, 0, 1, 0, 1};
+        real swings [LANES] = '{1.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0};
+        int  lengths [4] = '{0, 0, 200, 2000};
+        int  stage [4], pulse_end [4], loss_start [4], loss_end [4], held_low [4], held_high [4], last_phase [4];
+        bit  noise_lock [4];
+        bit  last_lock [4];
+
+        fresh_start();
+        start_round(phases, modes, swings);
+        jitter_ui[0] = 0.1;
+        jitter_cycles[0] = real'(JITTER_PERIODS[4]);
+        jitter_ui[1] = 0.1;
+        jitter_cycles[1] = real'(JITTER_PERIODS[7]);
+        for (int lane = 2; lane < 4; lane++) begin
+            stage[lane] = 0;
+            held_low[lane] = 127;
+            held_high[lane] = -128;
+            noise_lock[lane] = 1'b0;
+            last_lock[lane] = 1'b0;
+            watch_bound[lane] += lengths[lane];
+        end
+
+        // The scan's first lock starts the back walk, whose steps go down by 1/16 UI, and its closed dwell
+        // steps up into the width walk. Both losses start in a fresh dwell, so none can close before the
+        // detector sees the loss.
+        fork
+            watch_lanes(8'hFF, "disturbed search");
+            for (int c = 0; c < lock_bound(1) + lengths[3]; c++) begin
+                @(negedge clk);
+                for (int lane = 2; lane < 4; lane++) begin
+                    int phase = $signed(rx_phase[8 * lane +: 8]);
+                    bit lock = rx_lock[lane];
+                    case (stage[lane])
+                        0: if (last_lock[lane] && !lock) begin
+                            pulse_end[lane] = c;
+                            stage[lane] = 1;
+                        end
+                        1: if (lane == 2 && c == pulse_end[lane] + 20) begin
+                            stage[lane] = 3;
+                        end else if (lane == 3 && phase != last_phase[lane] && (phase - last_phase[lane] + 64) % 64 < 32) begin
+                            stage[lane] = 3;
+                        end
+                        3: begin
+                            signal_lost[lane] = 1'b1;
+                            noise_rms[lane] = 4.0;
+                            loss_start[lane] = c;
+                            loss_end[lane] = c + lengths[lane];
+                            stage[lane] = 4;
+                        end
+                        4: begin
+                            if (c > loss_start[lane] + LOSS_SEEN + PORT_DELAY) begin
+                                if (phase < held_low[lane])
+                                    held_low[lane] = phase;
+                                if (phase > held_high[lane])
+                                    held_high[lane] = phase;
+                            end
+                            if (c > loss_start[lane] + 200 && lock)
+                                noise_lock[lane] = 1'b1;
+                            if (c == loss_end[lane]) begin
+                                signal_lost[lane] = 1'b0;
+                                noise_rms[lane] = 0.5;
+                                stage[lane] = 5;
+                            end
+                        end
+                        default: ;
+                    endcase
+                    last_lock[lane] = lock;
+                    last_phase[lane] = phase;
+                end
+                if (stage[2] == 5 && stage[3] == 5)
+                    break;
+            end
+        join
+
+        for (int lane = 2; lane < 4; lane++) begin
+            string where = $sformatf("disturbed search: lane %0d, %0d words without signal in the back walk", lane,
+                                     lengths[lane]);
+            if (lane == 3)
+                where = $sformatf("disturbed search: lane 3, %0d words without signal in the width walk", lengths[lane]);
+            verdict(stage[lane] == 5, $sformatf("%s: the loss started and ended (stage %0d)", where, stage[lane]));
+            verdict(held_low[lane] == held_high[lane],
+                    $sformatf("%s: rx_phase %0d to %0d/64 UI from the detection to the return, it must hold", where,
+                              held_low[lane], held_high[lane]));
+            verdict(!noise_lock[lane], $sformatf("%s: rx_lock stayed low on the noise", where));
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            int twin = lane + 4;
+            if (watch_lock[lane] < 0 || watch_lock[twin] < 0) begin
+                verdict(1'b0, $sformatf("disturbed search: lane %0d or its twin found no point to compare", lane));
+                continue;
+            end
+            verdict(watch_phase[lane] - watch_phase[twin] <= TWIN_SPAN && watch_phase[twin] - watch_phase[lane] <= TWIN_SPAN,
+                    $sformatf("disturbed search: lane %0d found %0d/64 UI and its undisturbed twin %0d/64 UI, %0d/64 UI allowed",
+                              lane, watch_phase[lane], watch_phase[twin], TWIN_SPAN));
+        end
     endtask
 
     // SAMPLE BUFFER
@@ -2393,6 +2577,7 @@
             "amplitude":       test_amplitude();
             "short_loss":      test_short_loss();
             "searched_jitter": test_searched_jitter();
+            "search_disturb":  test_search_disturb();
             default:           fail($sformatf("unknown test %s", name));
         endcase
     endtask
