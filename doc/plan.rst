@@ -406,6 +406,11 @@ Implementation
 
 Both levels go through one flow of our own (Yosys, then OpenROAD stage by stage), with a database after every stage. The lane is built first and the top reads its abstract and its timing models at SS, TT and FF.
 
+.. image:: images/cdr_lane.png
+   :alt: cdr_lane placement by unit
+
+The routed lane (``make pictures``): the SRAMs in dark grey along the north edge (capture pair, pattern pair, error log), and the cells coloured by the unit whose registers they feed. The interpolator (orange) and the FFE (brown) fill the west half, the DFE (cyan), the detector (olive), the loop filter (light orange), the adaptation (light blue) and the acquisition (pink) the middle, and the checker (blue) and the register interface (purple) the east, beside the east pins (red). Clock buffers are black, cells that feed only ports grey.
+
 Scan
 ~~~~
 
@@ -523,4 +528,4 @@ The worst point is now a clock buffer of the east strip at x = 181.5 um, next to
      - 16
      - 16, inside the lanes
 
-The first grid's figures are from the top sign-off of the first full pass (see the run record "First full pass to GDS"). This grid's are from the top built with it to GDS (scan, tree, routing and ECO as in that pass) and signed off with ``--only ir,drc,grid``, at the same 286 mW workload, with the lanes at 35.2 mW each from the lane's own sign-off. The tree stage leaves the supply pins of its 18 do-not-touch clock buffers unconnected, which fails ``grid`` on the routed database, so ``ir`` and ``grid`` ran on a copy with those pins tied and the lane power given as ``macro_mw`` (``grid`` then passed). The M4 markers lie on the right-hand pins of the mirrored ``u_pattern/u_bank1/u_ram``, where a V4 landing stops 39 nm short of a pin wire, so they belong to the lane's routing.
+The first grid's figures are from the top sign-off of the first full pass (see the run record "First full pass to GDS"). This grid's are from the top built with it to GDS (scan, tree, routing and ECO as in that pass) and signed off with ``--only ir,drc,grid``, at the same 286 mW workload, with the lanes at 35.2 mW each from the lane's own sign-off. The tree stage leaves the supply pins of its 18 do-not-touch clock buffers unconnected, which fails ``grid`` on the routed database, so ``ir`` and ``grid`` ran on a copy with those pins tied and the lane power given as ``macro_mw`` (``grid`` then passed). The M4 markers lay on the right-hand pins of the mirrored ``u_pattern/u_bank1/u_ram``, where the lane grid's VIA45 onto the SRAM's supply bar, under an M5 strap that crossed the pin edge, stopped 39 nm short of a pin wire. The macro row now keeps every pin edge 1 um clear of the straps (Sizes). The flow's KLayout deck, run with its M4 and V4 rules on the lane's macro row (x from 55 um, BEOL layers), gives 18 M4.S.2 markers on the earlier lane and none on the lane of the new outline (run record Sixth pass).

@@ -14,6 +14,7 @@ Every run that decided something has a record here. ``runs.csv`` holds the figur
 - ``fifth_pass.rst``: the top's register tree without far branches, port skew and clock slew passing, the top's whole sign-off and the project's own checks on it.
 - ``views_readback.rst``: the hand-off views of both levels read back in fresh tool sessions, and the lane's timing model held against the lane's own timing at every corner.
 - ``loss_of_signal.rst``: the bench's check of jitter tolerance after a long loss of signal, which fails on four lanes, its cause and a proposed change of the search.
-- ``excerpts/search_walk_back.diff``: that proposed change of the plan, the model and the lane RTL, not applied.
+- ``excerpts/search_walk_back.diff``: that proposed change of the plan, the model and the lane RTL, which the design review turned down.
+- ``sixth_pass.rst``: the lane's new outline and placement, the M4 markers at the mirrored SRAM, the top's leaf balance, and the acquisition redesign after two design reviews.
 - ``excerpts/third_pass_top_droute_drc.rpt``: the router's own violation report of the third pass's top after iteration 6, copied from the build.
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level, written by ``signoff run --record``.

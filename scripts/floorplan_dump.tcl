@@ -1,4 +1,3 @@
-# Writes the boxes of a database for floorplan_picture.py: env ODB, OUT.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set out [open $::env(OUT) w]

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Draw a floorplan picture from the dump of scripts/floorplan_dump.tcl.
-
-Usage: floorplan_picture.py DUMP PNG [--scale PX_PER_UM] [--lane LANE_DUMP]
-
-With --lane, each cdr_lane macro of DUMP is drawn with the lane's own
-placement inside it.
-"""
 import argparse
 import collections
 import re
@@ -169,11 +162,11 @@ def draw_cells(canvas, design, colors, offset=(0.0, 0.0)):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Floorplan picture from the dump of floorplan_dump.tcl")
     parser.add_argument("dump")
     parser.add_argument("png")
     parser.add_argument("--scale", type=float, default=4.0)
-    parser.add_argument("--lane")
+    parser.add_argument("--lane", help="the lane's dump, drawn inside each cdr_lane macro")
     parser.add_argument("--legend", help="file that lists each unit's colour and cell count")
     args = parser.parse_args()
 

@@ -1,0 +1,95 @@
+Sixth pass: new outline, leaf balance and the acquisition redesign
+==================================================================
+
+This pass works the closure list on three fronts at once: the lane's outline, placement and DRC, the top's register tree and repair margins, and the acquisition, which the loss-of-signal check had shown to be wrong. The physical changes were judged on scratch builds of the fifth pass's netlist, because the RTL was being redesigned at the same time. Each run below names the flow commit and the netlist it used.
+
+Lane outline and placement
+--------------------------
+
+The limits now give the lane at most 14,900 um2 and the top at most 160,000 um2. The floorplan sized the core with 25% of growth from synthesis to routing, where the fifth pass grew 8% (4,040 to 4,370 um2), so the routed lane held 47.3% of its core. With the measured growth the lane is 176.26 x 84.24 um (14,848 um2), and the top 209.52 x 758.16 um (3.62 to 1) with 4.32 um margins north and south.
+
+The placer packed the lane's cells to its fixed density of 0.62 in the middle of the core and left bands along the west, east and south edges empty. The density target now follows the free core's utilization plus 0.10 (0.475 for 0.375). Scratch build of the fifth pass's netlist with the flow of ``62ecac9`` (runs ``place-lane-6`` to ``eco-lane-6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth pass (92.88 um tall, density 0.62)
+     - new outline (84.24 um, density 0.475)
+   * - global route, setup WNS (flow mode)
+     - -35.1 ps, TNS -932.6 ps
+     - 0.0 ps
+   * - global route, hold WNS
+     - +13.9 ps
+     - +15.0 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - instances after global route
+     - 37,474
+     - 36,825
+   * - detailed route violations
+     - 0
+     - 0
+   * - ECO view, setup / hold
+     - +30.0 / +4.6 ps
+     - +2.7 / +5.3 ps
+
+A sign-off run of that scratch lane with ``--only`` the layout and timing checks passed 15 checks, among them slack (36 items), electrical, routing, IR, LVS and DRC (sampled windows), and failed ``clocks`` on one pin: ``rx_phase[6]`` at 60.6 ps of clock slew at TT against 60 ps. The tree builder had hung that register on a branch net whose driver stood 80 um away. The step that gives far registers a buffer of their own, until now run at the top only, now runs at both levels (``d2d3e9e``); on the same placement it split one group.
+
+M4 markers at the mirrored SRAM
+-------------------------------
+
+The lane's M5 strap pairs stand every 5.4 um from x = 0.78 um. The mirrored ``u_pattern/u_bank1/u_ram`` had its pin edge at x = 135.88 um, under the VDD strap at 135.78 to 135.90 um, and the grid's VIA45 onto the SRAM's supply bar there ended 39 nm from the router's M4 wire on the neighbouring signal pin (M4.S.2, 40 nm). The macro row now starts at the first x from 60 um on the M5 grid at which every SRAM pin edge stands 1 um clear of a strap pair (62.496 um).
+
+The flow's KLayout deck (the ASAP7 platform's ``asap7.lydrc``) ran with its M4 and V4 rules only, on a clip of each lane's GDS from x = 55 um to the east edge over the macro row, with the front-end layers removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - lane of the fifth pass
+     - lane of the new outline
+   * - M4.S.2
+     - 18
+     - 0
+
+The whole deck on the whole lane did not finish in 80 minutes on this machine and was stopped. Other M4 and V4 classes appear in both clips (M4.S.5, V4.M5.AUX.2 and others, among them the clip's own cut edges), and sign-off judges them by class.
+
+Top register tree
+-----------------
+
+Run ``groute-top-g0`` built the top's tree and global route on the fifth pass's placement with the flow of ``62ecac9``; ``groute-top-g70`` did the same with delay buffers on every leaf more than 70 ps ahead of the latest register (``CLOCK_SPREAD_PS``). Register arrivals with global-route parasitics at SS in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without balance
+     - with balance
+   * - register arrivals
+     - 740 to 914 ps (174 ps)
+     - 827 to 912 ps (85 ps)
+   * - delay buffers added
+     - 0
+     - 455
+   * - instances after global route
+     - 45,064
+     - 45,373
+   * - worst hold after the stage's repair, SS
+     - +28.5 ps
+     - -0.9 ps
+
+Raising the early registers moves the strip's mean later against the lanes, so paths from the lanes' outputs into the strip lose hold; the ECO repairs them. The plan's skew budget (125 ps, Clock trees) is checked by ``make check-targets``, which read 101.1 ps in the lane and 207.7 ps at the top of the fifth pass.
+
+Acquisition
+-----------
+
+The proposed walk back to the early edge went to a reviewer who had only the requirements and the plan. The review (rows R1 to R13 of the design review) found that it could still lock near the late edge (entry position trusted, fixed steps past the edge), that a loss sent plain-range lanes through the search, that the offset kept moving the phase during a loss, and that +7/16 UI still could not lock. Two designs were then worked in parallel:
+
+- The walk back as proposed, with the taps and integral held after a loss of lock and a slower main tap while unlocked. It fixed both losses in the model, but the review's findings stood, and a plain lane's coverage of the phase wrap in run ``jitter`` failed. It was not taken.
+- A signal detector on the raw ADC words, which holds the phase, integrator and taps and the timeout during a loss, and a search that takes no lock during its scan, walks back and forward over the open positions with five presets and tracks at their midpoint (``f516fe4``). It was taken.
+
+A second review of the taken design (rows Q1 to Q11) agreed to go ahead with changes: a user pattern of inner levels alone never reaches the detector's threshold, the detector would see 50 to 100 false losses a second at 0.8 of nominal amplitude, and several rules are unstated. The requirement of lock from every phase, and of the jitter corner and no errored word after a searched lock, is still not met by the model (Turaco-CDR plan, Acquisition). The bench's new runs, written from the plan by an engineer who did not write the RTL, show the same.
+
+The 1/64 UI difference of ``rx_phase`` between the RTL and the model on searched replay cases was traced to the model: on the first tracking cycle after the measure state it added a stale proportional term and fed the loop a word registered while measuring. The RTL follows the plan. The model is fixed, and the searched replay case ``search_loss`` matches line for line.
