@@ -45,7 +45,7 @@ $(PLATFORM_DIR)/.ready: $(PLATFORM_DIR).stamp
 # the stages read, whose content each stage's stamp holds as well.
 define backend_stages
 $(1)/stamps/5_cts: $(1)/4_place.odb FORCE
-	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/cts.tcl $(2) $(5) -- $$($(3))
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/cts.tcl $$(FLOW_DIR)/clock_tree.tcl $(2) $(5) -- $$($(3))
 
 $(1)/5_cts.odb: $(1)/stamps/5_cts
 	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/cts.tcl > $(1)/logs/5_cts.log 2>&1 \

@@ -1,0 +1,376 @@
+# FAR SINKS
+# The builder's clusters at the top reach over 100 um along the strip in
+# places, and in the lane it hung rx_phase[6] on a branch net 80 um away
+# (60.6 ps of clock slew at TT against 60). Such a leaf breaks the slew
+# limit. Registers farther than 25 um from their leaf buffer move to a buffer
+# of their own beside them, fed from the net that feeds the leaf buffer, so
+# that they keep their depth.
+proc split_far_sinks {limit} {
+    set block [ord::get_db_block]
+    set split_count 0
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]]} {
+            continue
+        }
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getSigType] ne "POWER" && ![string match clkload* [[$iterm getInst] getName]]
+                    && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set far {}
+        foreach iterm $sinks {
+            set box [$iterm getBBox]
+            if {abs([$box xMin] - $driver_x) + abs([$box yMin] - $driver_y) > $limit} {
+                lappend far [list [$box yMin] [$box xMin] $iterm]
+            }
+        }
+        set groups {}
+        set group {}
+        foreach entry [lsort -integer -index 0 $far] {
+            if {[llength $group] && [lindex $entry 0] - [lindex $group 0 0] > $limit} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $entry
+        }
+        if {[llength $group]} {
+            lappend groups $group
+        }
+        set parent [[$driver findITerm A] getNet]
+        foreach group $groups {
+            set x 0
+            set y 0
+            foreach entry $group {
+                incr y [lindex $entry 0]
+                incr x [lindex $entry 1]
+            }
+            set name clock_split_[incr split_count]
+            set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+            set output_net [odb::dbNet_create $block ${name}_leaf]
+            $output_net setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $output_net
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            foreach entry $group {
+                set iterm [lindex $entry 2]
+                $iterm disconnect
+                $iterm connect $output_net
+            }
+        }
+    }
+    return $split_count
+}
+
+# FAR BRANCHES
+# In the strip, which is forty times taller than it is wide, the builder's
+# branch points of one level gather near its middle, and it hangs some
+# buffers on a branch 100 to 400 um away (the fourth pass's leaf for lane 7's
+# port registers sat 411 um from its branch, with 746 ps of slew at its
+# input and its registers 290 ps after the mean arrival). Such a buffer moves
+# to the branch of the same level and under the same clock gate whose driver
+# is nearest, so that it keeps its depth.
+proc clock_levels {} {
+    # {net {depth gate}} for every net below the clk port, where depth counts
+    # the cells from the port and gate is the nearest clock gate above it.
+    set block [ord::get_db_block]
+    set levels {}
+    set queue [list [list [[$block findBTerm clk] getNet] 0 none]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net depth gate
+        if {[dict exists $levels [$net getName]]} {
+            continue
+        }
+        dict set levels [$net getName] [list $depth $gate]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                set next_gate $gate
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [[$inst findITerm GCLK] getNet]
+                set next_gate [$inst getName]
+            } else {
+                continue
+            }
+            if {$output ne "NULL"} {
+                lappend queue [list $output [expr {$depth + 1}] $next_gate]
+            }
+        }
+    }
+    return $levels
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc reparent_far_buffers {limit} {
+    set block [ord::get_db_block]
+    set levels [clock_levels]
+    # Branches by level: {depth gate} -> list of {net x y}
+    set branches {}
+    dict for {name entry} $levels {
+        set net [$block findNet $name]
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $driver in $::hand_built} {
+            continue
+        }
+        dict lappend branches $entry [list $net {*}[$driver getLocation]]
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {!([string match clkbuf_* $name] || [string match clock_split_* $name])} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set driver [net_driver $input]
+        if {$driver eq "" || ![dict exists $levels [$input getName]]
+                || ![dict exists $branches [dict get $levels [$input getName]]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $limit} {
+            continue
+        }
+        set best ""
+        set best_distance $distance
+        foreach branch [dict get $branches [dict get $levels [$input getName]]] {
+            lassign $branch net branch_x branch_y
+            set branch_distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+            if {$branch_distance < $best_distance - $limit / 4} {
+                set best $net
+                set best_distance $branch_distance
+            }
+        }
+        if {$best ne ""} {
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $best
+            puts "cts: $name moved from [$input getName] ([format %.0f [ord::dbu_to_microns $distance]] um) to [$best getName] ([format %.0f [ord::dbu_to_microns $best_distance]] um)"
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# PORT REGISTERS
+# Sign-off holds every register on a port within 62.5 ps of the mean clock
+# arrival of all registers. A port register further than PORT_ALIGN_PS from
+# it moves to the clock net under the same clock gate, within 40 um, whose
+# registers arrive nearest the mean.
+proc rising_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [$path arrival]
+}
+
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in {scan_en test_mode} || [$bterm getSigType] eq "CLOCK"} {
+            continue
+        }
+        set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+        set queue [list [list $net 0]]
+        while {[llength $queue]} {
+            set queue [lassign $queue entry]
+            lassign $entry net depth
+            if {$net eq "NULL" || $depth > 12} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {$direction eq "in" && [$iterm isInputSignal] || $direction eq "out" && [$iterm isOutputSignal]} {
+                    if {[regexp {^(BUF|INV|HB)} $master]} {
+                        set next [$inst findITerm [expr {$direction eq "in" ? "Y" : "A"}]]
+                        if {$next ne "NULL"} {
+                            lappend queue [list [$next getNet] [expr {$depth + 1}]]
+                        }
+                    } elseif {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master]} {
+                        dict set found [$inst getName] $inst
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc align_port_registers {limit reach} {
+    set block [ord::get_db_block]
+    set levels [clock_levels]
+    sta::worst_slack_cmd max
+    # Mean arrival of every register of clk, and each clock net's mean.
+    set sum 0.0
+    set count 0
+    set net_sum {}
+    set net_count {}
+    foreach inst [$block getInsts] {
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [$clock_iterm getNet]
+        if {$net eq "NULL" || ![dict exists $levels [$net getName]]} {
+            continue
+        }
+        set arrival [rising_arrival [sta::find_pin "[$inst getName]/CLK"]]
+        if {$arrival eq ""} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+        dict incr net_count [$net getName]
+        dict set net_sum [$net getName] [expr {([dict exists $net_sum [$net getName]] ? [dict get $net_sum [$net getName]] : 0.0) + $arrival}]
+    }
+    set mean [expr {$sum / $count}]
+    puts "cts: mean clk arrival [format %.1f [expr {$mean * 1e12}]] ps over $count registers"
+    set moved 0
+    foreach inst [port_registers] {
+        set clock_iterm [$inst findITerm CLK]
+        set net [$clock_iterm getNet]
+        if {![dict exists $levels [$net getName]]} {
+            continue
+        }
+        set arrival [rising_arrival [sta::find_pin "[$inst getName]/CLK"]]
+        if {$arrival eq "" || abs($arrival - $mean) <= $limit} {
+            continue
+        }
+        set gate [lindex [dict get $levels [$net getName]] 1]
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_off [expr {abs($arrival - $mean) - $limit / 2}]
+        dict for {name total} $net_sum {
+            if {$name eq [$net getName] || [lindex [dict get $levels $name] 1] ne $gate || [dict get $net_count $name] >= 32} {
+                continue
+            }
+            set candidate [$block findNet $name]
+            set driver [net_driver $candidate]
+            if {$driver eq ""} {
+                continue
+            }
+            lassign [$driver getLocation] driver_x driver_y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                continue
+            }
+            set off [expr {abs($total / [dict get $net_count $name] - $mean)}]
+            if {$off < $best_off} {
+                set best $candidate
+                set best_off $off
+            }
+        }
+        if {$best ne ""} {
+            $clock_iterm disconnect
+            $clock_iterm connect $best
+            dict incr net_count [$best getName]
+            incr moved
+            puts "cts: port register [$inst getName] at [format %+.1f [expr {($arrival - $mean) * 1e12}]] ps moved from [$net getName] to [$best getName] ([format %+.1f [expr {$best_off * 1e12}]] ps)"
+        } else {
+            puts "cts: port register [$inst getName] at [format %+.1f [expr {($arrival - $mean) * 1e12}]] ps has no nearer net"
+        }
+    }
+    return $moved
+}
+
+# LEAF BALANCE
+# The builder balances the 45 gated branches of the strip against each other
+# only coarsely: the fifth pass's registers arrived from 632 to 840 ps at SS.
+# A leaf whose registers arrive on average more than CLOCK_SPREAD_PS before
+# the latest register gets a delay buffer between its driver and its sinks,
+# placed beside the driver (a copy of it, or a BUFx4 after a clock gate), and
+# the pass repeats until no leaf is that early or a leaf has taken four.
+proc balance_leaves {spread} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set levels [clock_levels]
+        set latest 0.0
+        set leaves {}
+        foreach inst [$block getInsts] {
+            set clock_iterm [$inst findITerm CLK]
+            if {$clock_iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [$clock_iterm getNet]
+            if {$net eq "NULL" || ![dict exists $levels [$net getName]]} {
+                continue
+            }
+            set arrival [rising_arrival [sta::find_pin "[$inst getName]/CLK"]]
+            if {$arrival eq ""} {
+                continue
+            }
+            set latest [expr {max($latest, $arrival)}]
+            dict lappend leaves [$net getName] $arrival
+        }
+        set early {}
+        dict for {name arrivals} $leaves {
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            if {$latest - $mean > $spread} {
+                lappend early $name
+            }
+        }
+        puts "cts: balance pass $pass, latest register [format %.1f [expr {$latest * 1e12}]] ps, [llength $early] early leaves"
+        if {![llength $early]} {
+            break
+        }
+        foreach name $early {
+            set net [$block findNet $name]
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                continue
+            }
+            set master [$driver getMaster]
+            if {[string match ICG* [$master getName]]} {
+                set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+            } elseif {![string match BUF* [$master getName]]} {
+                continue
+            }
+            set buffer [odb::dbInst_create $block $master "clkdelay_${added}"]
+            set output [odb::dbNet_create $block "clkdelay_${added}_out"]
+            $output setSigType CLOCK
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER"} {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            lassign [$driver getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            $buffer setSourceType TIMING
+            incr added
+        }
+    }
+    return $added
+}
