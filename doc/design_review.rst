@@ -270,3 +270,70 @@ The walk back to the early edge, proposed after the loss-of-signal run, was revi
      - The walk back left open whether moves wrap, which preset a move loads and what ``STATUS`` shows.
      - Every move wraps into -1/2 to +1/2 UI and loads the preset in use, which changes only when the scan goes on. ``STATUS`` reads search through the scan and both walks.
      - Replay case ``search_loss`` (RTL against the model, line by line)
+
+A second review of the acquisition worked the plan's Acquisition section with a sample-level model of the signal detector and a word-level model of the search rules, and numbered its findings Q1 to Q11. The fixes are in the plan (Signal detector, Search for the eye, Acquisition figures, Limits after a search), the interface note, the model and the RTL. They add 21 flops and an estimated 170 gates to the lane, about 0.6% of its cells (estimated, not synthesized), and leave the timing loop at 11 edges and the trigger at 12, because the detector and the search sit beside the loop's data path. The rows name the model commands and replay cases that show each fix, and the bench checks that the plan now asks of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - Q1
+     - high
+     - The requirements are met only from -10/64 to +21/64 UI. A searched lane tracks at an eighth of the gain and misses the corner and the 0.1 UI tolerance, the plain lock at -14/64 to -11/64 and +22/64 to +25/64 UI counts errored words, some runs at +26/64 to +29/64 UI never lock, and plain lanes count 2 to 5 errored words in 40,000 cycles at 5 and 7 MHz.
+     - None in the lane. The plan's Limits after a search gives the clean, errored and searched ranges with their corner and errored words for the customer's decision. The grid offset of Q7 leaves 2 of the 7 runs at +26/64 UI without a lock (nominal amplitude).
+     - Model ``sweep`` and ``loop``, bench run ``jitter`` (``searched_jitter``, corner 2.18 and 1.03 MHz at seeds 1 and 2). Open
+   * - Q2
+     - high
+     - The detector counted only words with an outer level, so a user pattern of inner levels never showed a signal and the lane never tracked.
+     - The detector counts samples of 6 or more, or -7 or less, over 64-word blocks and their halves. Random inner levels give at least 0.428 of such samples at 0.8 of nominal, where a block needs 0.273 and a half block 0.219.
+     - Replay case ``user_inner`` (inner levels only, locks at line 477; the previous RTL holds its phase and mismatches in 1,456 lines), model ``detector``
+   * - Q3
+     - medium
+     - At 0.8 of nominal and -27/64 UI, PRBS31Q gave 50 to 100 false losses a second.
+     - The same detector, which takes a loss on a half block below 56 or a block below 140. At 0.8 of nominal PRBS gives no false loss (below 10^-20 an hour), random inner levels one in about 16 hours at their worst phase, and 4 codes rms of noise a false return below once in 10^4 hours. A loss is still seen within 32 to 64 words.
+     - Model ``detector`` (binomial on the measured rates) and ``loss`` (no search, relock 43 to 69 words after the return and ``P`` back within 0.041 UI on searched lanes). The 10^9-word detector run and a bench count of losses are not run, because no port or register shows the detector
+   * - Q4
+     - medium
+     - The noise assumed during a loss was not stated, and 5 or 6 codes rms gave false returns that moved a searched lane out of its eye.
+     - The interface note requires at most 4 codes rms at the ADC during a loss. The plan gives the false returns above it (about 8 a second at 4.5 codes rms, one block in 60 at 5).
+     - Model ``loss`` (searched lanes at -1/2 and -3/8 UI under 100,000 words of 5 and 6 codes rms: the lanes at -1/2 UI search again at 5 codes rms and every lane at 6, as the plan states for noise above the limit)
+   * - Q5
+     - medium
+     - A loss in the measure state stepped ``P`` on and rescanned, because the checker unlocks before the detector sees the loss.
+     - A loss of lock in the measure state returns the lane to the centre dwell at the same ``P`` and preset, once per centre position, and the measure starts again there.
+     - Replay case ``measure_loss``, model ``loss`` (24 runs at -1/2 and -3/8 UI, losses of 200 and 2,000 words from measure words 0, 300 and 600: every run turns the offset on at the same ``P`` with no scan and no errored word)
+   * - Q6
+     - medium
+     - Words interpolated before a move reached the checker as the reference or the lock run of the new position, so the user-pattern scan could miss an open position and a small ``lock_run`` could lock a closed one.
+     - The first 8 words of every dwell restart the checker and reload the preset. A search needs ``lock_run`` of 240 or less.
+     - Every search in the replay cases (``search_loss``, ``measure_loss``, ``search_no_eye``). A run at ``lock_run`` 4 and the user pattern at 50 seeds are not run
+   * - Q7
+     - medium
+     - An eye narrower than a position could fall between the positions and the scan never ended.
+     - The 80th scan step is +3/32 UI, so the next five sweeps visit the midpoints. At the 160th the search gives up, loads preset 0, returns to tracking and sets ``STATUS`` [12].
+     - Replay case ``search_no_eye`` (shifted step at line 22,542, give-up at line 43,022, new search at 45,070), model ``sweep`` (no lock in 7 of 384 runs before, 2 after, at nominal amplitude). Eyes of 0.03 and 0.05 UI are not run
+   * - Q8
+     - medium
+     - The lock-time bound held only for positions that answer the same every time. A marginal scan lock followed by a closed width-walk start or centre dwell sent the lane back to the scan.
+     - Each position gets one second dwell (the width walk's first, the centre dwell, or a return from the measure state). The plan's bound covers both grids and two walk cycles, and the give-up bounds every search.
+     - Model ``sweep`` (worst lock in the clean ranges 20,730 lines against the bound of 63,488 words). The bench's ``acquire`` takes the first ``rx_lock`` pulse of the scan as the lock and fails on it; the plan now states the lock that the bench must time
+   * - Q9
+     - low
+     - The midpoint lies on the 1/32 UI grid, so the margin to an edge is below half the eye.
+     - None. A refinement of each edge costs two dwells and a finer move, and the static searched locks are clean in the sweep from -32/64 to -15/64 UI (two seeds at -32 and -30/64 UI excepted). The margin under jitter is Q1.
+     - Model ``sweep``
+   * - Q10
+     - low
+     - The offset is measured with the taps near the preset and not scaled when the main tap adapts further.
+     - The plan states the rule and keeps the single measure. Tracking 100,000 words after a search moves the main tap by at most 1 and ``P`` by at most 0.058 UI, without a drop of lock.
+     - Model tracking runs at -3/8 UI (two seeds) and -1/2 UI (offsets 430 and 798)
+   * - Q11
+     - low
+     - The step after an empty width walk, the start of the width walk after 14 open positions and the unit of the sweep's lock times were not stated, and ``STATUS`` read every walk as search.
+     - The plan states each rule and gives lock times in valid words. ``STATUS`` [11:10] gives the walk while searching.
+     - Replay cases ``search_loss`` and ``measure_loss`` (the rules). No bench run reads ``STATUS`` [11:10] yet

@@ -157,7 +157,12 @@ Every output is driven by a register in the top. ``rx_dec``, ``rx_err``, ``rx_va
 
 ``rx_err`` shows the differences of every word that was compared while the checker was locked, and is 0 otherwise. ``rx_lock`` is the checker state after the word, so the word that drops the lock shows its errors with ``rx_lock`` at 0. It can raise ``rx_trig`` but is not counted. While a lane is disabled or in reset, its ``rx_valid``, ``rx_err`` and ``rx_lock`` are 0. ``rx_trig`` is 0 during a core reset.
 
-During a search for the eye (``STATUS`` [8:7] = 1) the checker locks and is restarted at every open position that the search tries, so ``rx_lock`` is high there for one cycle with ``rx_err`` at 0, and a top counter counts that word. The lane has found its lock point only when ``STATUS`` [8:7] reads 2 (measure) or 0 with the offset on (Turaco-CDR plan, Acquisition).
+During a search for the eye (``STATUS`` [8:7] = 1) the checker locks and is restarted at every open position that the search tries, so ``rx_lock`` is high there for one cycle with ``rx_err`` at 0, and a top counter counts that word. The lane has found its lock point only when ``STATUS`` [8:7] reads 2 (measure) or 0 with the offset on (Turaco-CDR plan, Acquisition). A search can find an open position only with ``lock_run`` of 240 or less.
+
+Input requirements
+~~~~~~~~~~~~~~~~~~
+
+The lane takes input amplitudes of 0.8 to 1.2 of nominal (outer symbols peaking at 19 to 29 codes) and any PRBS13Q, PRBS31Q or user pattern in which at least 0.42 of the samples are 6 or more, or -7 or less, at every channel phase. Random inner levels alone give at least 0.428 at 0.8 of nominal, and alternating inner levels fall short. While the signal is lost, the noise at the ADC must stay at or below 4 codes rms. Above that the lane's signal detector takes some blocks of noise as a signal and runs the loop and the taps on them (Turaco-CDR plan, Signal detector).
 
 Register port
 -------------
@@ -273,7 +278,7 @@ Fields not listed read as 0 and ignore writes. RW registers read back what the l
    * - 0x00B
      - ``STATUS``
      - RO
-     - [1:0] checker state, [2] lock, [3] capture armed, [4] capture triggered, [5] capture done, [6] log full, [8:7] acquisition state (0 track, 1 search, 2 measure), [9] TED offset on
+     - [1:0] checker state, [2] lock, [3] capture armed, [4] capture triggered, [5] capture done, [6] log full, [8:7] acquisition state (0 track, 1 search, 2 measure), [9] TED offset on, [11:10] walk while searching (0 scan, 1 back walk, 2 width walk, 3 centre dwell), [12] search gave up without an eye
      -
      - checker state 0 search, 1 check, 2 locked
    * - 0x00C

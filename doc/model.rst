@@ -42,7 +42,7 @@ The commands are run from the repository root and use at most three processes:
 Cases
 -----
 
-Each case folder holds ``adc.hex``, ``expected.hex`` and ``config.txt`` in the vector format of the testbench, plus ``counters.txt`` (the counter and histogram snapshot and the number of ``rx_trig`` cycles after the last line, with the same word on all eight lanes) and, for the user pattern, ``pattern.hex`` (512 words, symbol ``k`` in bits [2k+1:2k]). The first four lines of ``adc.hex`` are invalid. No case adds channel noise, and the two loss cases replace a stretch of words with rounded noise of 4 codes rms, every word valid. The table gives the output of ``python3 -m model vectors``.
+Each case folder holds ``adc.hex``, ``expected.hex`` and ``config.txt`` in the vector format of the testbench, plus ``counters.txt`` (the counter and histogram snapshot and the number of ``rx_trig`` cycles after the last line, with the same word on all eight lanes) and, for the user pattern, ``pattern.hex`` (512 words, symbol ``k`` in bits [2k+1:2k]). The first four lines of ``adc.hex`` are invalid. No case adds channel noise, and the three loss cases replace a stretch of words with rounded noise of 4 codes rms, every word valid. The table gives the output of ``python3 -m model vectors``.
 
 .. list-table::
    :header-rows: 1
@@ -93,10 +93,28 @@ Each case folder holds ``adc.hex``, ``expected.hex`` and ``config.txt`` in the v
      - PRBS13Q
      - phase -0.3125 UI, noise in words 6,000 to 8,599
      - 10000
-     - line 2357
+     - line 2361
      - 16
+   * - ``measure_loss``
+     - PRBS13Q
+     - phase -0.5 UI, noise in words 3,880 to 4,479
+     - 6500
+     - line 2617
+     - 16
+   * - ``search_no_eye``
+     - PRBS31Q sent, checker set to PRBS13Q
+     - phase 0
+     - 45500
+     - none
+     - 0
+   * - ``user_inner``
+     - user pattern of inner levels only (``LANE_CTRL`` = 0x5)
+     - phase 0
+     - 1500
+     - line 477
+     - 0
 
-The cases away from phase 0 compare the pull-in of the loop and the adaptation bit by bit as well as the checker, the errors and the counters. ``plain_loss`` loses the signal for longer than the timeout and relocks without a search. ``search_loss`` searches for the eye (its first ``rx_lock`` is a scan position, the centre lock comes at line 3,582 and the offset turns on at line 4,350), tracks with the offset on, loses the signal and relocks at the held phase. Their errored words are those that drop the lock when the noise arrives.
+The cases away from phase 0 compare the pull-in of the loop and the adaptation bit by bit as well as the checker, the errors and the counters. ``plain_loss`` loses the signal for longer than the timeout and relocks without a search. ``search_loss`` searches for the eye (its first ``rx_lock`` is a scan position, the centre lock comes at line 3,758 and the offset turns on at line 4,526), tracks with the offset on, loses the signal and relocks at the held phase. Their errored words are those that drop the lock when the noise arrives. ``measure_loss`` loses the signal 300 words into the measure state (centre lock at line 3,582). The checker unlocks at line 3,907 and the lane returns to the centre dwell at the same ``P``. The detector sees the loss at line 3,940, and the lane relocks at the centre at line 4,553, 69 lines after the signal returns. The offset turns on at line 5,321. ``search_no_eye`` never locks. Its 80th scan step (line 22,542) moves by 3/32 UI, the search gives up at line 43,022 and the next search starts at line 45,070. ``user_inner`` has no outer level in its pattern, and it locks as ``user_pattern`` does. The bench replays ``search_no_eye`` in a run of its own, because its length would pass the watchdog of the common replay run.
 
 Gain derivation
 ---------------
@@ -256,7 +274,7 @@ Lock times are counted in two ways. The first lock from reset includes the loop 
 Acquisition
 -----------
 
-``python3 -m model sweep`` gives the acquisition figures of the Turaco-CDR plan (Acquisition). ``python3 -m model loop`` starts the lane from reset at channel phases of -1/2 to +1/2 UI in steps of 1/16 UI, with 0.5 codes of noise, PRBS13Q and three noise seeds, for 20,000 cycles, and reports the first lock, the drops of lock after it, whether the lock came after a search for the eye, and the lock at line 8000. The same command prints the residual ISI of the best balanced four-tap set at each phase, 0.11 to 0.39 of the main cursor from -1/2 to -5/16 UI and 0.05 or less from -3/16 to +3/8 UI, and the jitter response of lanes at -1/2, -3/8 and -1/4 UI after a search. ``python3 -m model edges`` repeats the sweep near the edges of the plain range on a grid of 1/32 UI, with PRBS13Q and PRBS31Q, for 30,000 cycles. ``python3 -m model loss`` gives the loss-of-signal figures of the plan.
+``python3 -m model sweep`` gives the acquisition figures of the Turaco-CDR plan (Acquisition). ``python3 -m model loop`` starts the lane from reset at channel phases of -1/2 to +1/2 UI in steps of 1/16 UI, with 0.5 codes of noise, PRBS13Q and three noise seeds, for 20,000 cycles, and reports the first lock, the drops of lock after it, whether the lock came after a search for the eye, and the lock at line 8000. The same command prints the residual ISI of the best balanced four-tap set at each phase, 0.11 to 0.39 of the main cursor from -1/2 to -5/16 UI and 0.05 or less from -3/16 to +3/8 UI, and the jitter response of lanes at -1/2, -3/8 and -1/4 UI after a search. ``python3 -m model edges`` repeats the sweep near the edges of the plain range on a grid of 1/32 UI, with PRBS13Q and PRBS31Q, for 30,000 cycles. ``python3 -m model loss`` gives the loss-of-signal figures of the plan, and ``python3 -m model detector`` the signal detector's rates of large samples and false decisions.
 
 Decisions
 ---------
@@ -282,4 +300,4 @@ Not covered
 
 The model has no register port, reset crossing, sample buffer or error log. The user-pattern scan runs from the ``LANE_CTRL`` write, which the testbench makes before it loads ``pattern.hex``, so the model is given the number of search cycles before line 0 (``search_cycles`` in ``Config``). The ``user_pattern`` case uses 34,380, the count that the testbench's register sequence gives. A change to that sequence moves the first lock of the case.
 
-The search for the eye and the signal detector are modelled cycle by cycle and compared with the RTL by the cases ``search_loss`` and ``plain_loss``. A restart of the checker by the search wins over the word that the checker takes in the same cycle, as in the RTL, so that word is neither checked nor counted. A detector word reaches the loop only if the lane tracked a signal both when the word was summed and in the next cycle. The model has no register port, so a host write during a search is not modelled.
+The search for the eye and the signal detector are modelled cycle by cycle and compared with the RTL by the cases ``search_loss``, ``plain_loss``, ``measure_loss``, ``search_no_eye`` and ``user_inner``. A restart of the checker by the search wins over the word that the checker takes in the same cycle, as in the RTL, so that word is neither checked nor counted. A detector word reaches the loop only if the lane tracked a signal both when the word was summed and in the next cycle. The model has no register port, so a host write during a search is not modelled.

@@ -167,9 +167,39 @@ The plain loop locks at the detector's zero from channel phases of -3/16 to +3/8
 Signal detector
 ^^^^^^^^^^^^^^^
 
-The detector looks at the raw ADC word in the input register (edge 0) and counts valid words in blocks of 32. A word is high when any of its eight samples is 16 or more, or -17 or less (bits 5 and 4 of the sample differ). The signal is present from reset. It is lost at the end of a block with fewer than 8 high words, and it returns in the word that brings the count of its block to 8. A loss is therefore seen 32 to 64 valid words after it starts, and a return within 8 to 40 words.
+The detector looks at the raw ADC word in the input register (edge 0) and counts large samples, those of 6 or more or of -7 or less. It counts them over blocks of 64 valid words (512 samples) and over each half of a block. The signal is present from reset. It returns in the word that brings the count of its block to 140. It is lost at the end of a half block with fewer than 56 large samples, and at the end of a block with fewer than 140. A loss is therefore seen 32 to 64 valid words after it starts, and a return within 18 to 104 words (the longer figure at the lowest rate of large samples below).
 
-At 0.8 of the nominal amplitude the model gives at least 14 high words in every block at every channel phase, and at least 25 at nominal amplitude. Noise of 4 codes rms gives at most one high word in a block of 32 (200,000 words tried) and noise of 5 codes rms at most four, so the detector takes input noise of up to 5 codes rms with no signal as a loss.
+The detector counts samples rather than words with an outer level, so that a user pattern of inner levels only is seen. Such a pattern peaks at about 8 codes at 0.8 of the nominal amplitude. A threshold of 6 lies above six in seven samples of 4 codes rms of noise and below more than two in five samples of random inner levels at every channel phase. The counts are close to binomial, and ``python3 -m model detector`` gives the lowest rate of large samples over the UI (1/64 UI grid, 0.5 codes rms of channel noise) and the rates of false decisions that follow from it, with 12.5 million blocks and 25 million half blocks a second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - large samples (lowest over the UI)
+     - false decisions
+   * - PRBS13Q or PRBS31Q at 0.8 of nominal
+     - 0.620
+     - losses: none (below 10^-20 an hour)
+   * - random inner levels at 0.8 of nominal
+     - 0.428 (at +19/64 UI)
+     - losses: about one in 16 hours
+   * - one outer symbol in 16 at 0.8 of nominal
+     - 0.465
+     - losses: below one in 10^5 hours
+   * - noise of 4 codes rms
+     - 0.137
+     - returns: below one in 10^4 hours. A half block misses the loss with probability 2 x 10^-4
+   * - noise of 4.5 codes rms
+     - 0.185
+     - returns: about 8 a second
+   * - noise of 5 codes rms
+     - 0.232
+     - returns: about one block in 60. A half block misses the loss in 7 of 10
+   * - noise of 6 codes rms
+     - 0.319
+     - returns in 99% of blocks, and every half block misses the loss
+
+The detector therefore assumes at most 4 codes rms of noise at the ADC while the signal is lost, which the interface note states as a requirement on the front end. Above that, false returns grow quickly. Each one runs the loop and the taps on noise until the next half block or block that misses its count, 32 to 64 words later. A user pattern is seen with false losses below one an hour when at least 0.42 of its samples are large at every channel phase. A pattern with fewer large samples is seen with more frequent false losses, and one below about 0.27 (140 of 512) is mostly taken as lost, so the lane holds. Alternating inner levels are such a pattern, with no large sample at -1/2 UI.
 
 While the signal is lost:
 
@@ -179,12 +209,14 @@ While the signal is lost:
 - In the search, every word reloads the position's preset, restarts the checker and clears the dwell, so a dwell is judged only on words with a signal.
 - In the measure state the word count and the sum hold.
 
-The detector reads the ADC samples, not the equalized ones, so a lane whose main tap starts at half of its value (design review S1) still sees the signal, and the unlocked main-tap rule acts as before. The checker works as usual, and it loses its lock after ``loss_count`` errored words on noise. When the signal returns, a lane that was locked relocks at the phase and taps that it held. With the channel unchanged, a lane relocks within 128 valid words of the signal's return with PRBS13Q or PRBS31Q, and within 128 + ``PAT_LEN`` + ``lock_run`` + 8 valid words with the user pattern. Before the loss is seen the loop runs on noise for up to 64 words, which moves ``P`` by up to 4/64 UI in the model and the testbench.
+The detector reads the ADC samples, not the equalized ones, so a lane whose main tap starts at half of its value (design review S1) still sees the signal, and the unlocked main-tap rule acts as before. The checker works as usual, and it loses its lock after ``loss_count`` errored words on noise. When the signal returns, a lane that was locked relocks at the phase and taps that it held. With the channel unchanged, a lane relocks within 160 valid words of the signal's return with PRBS13Q or PRBS31Q, and within 160 + ``PAT_LEN`` + ``lock_run`` + 8 valid words with the user pattern. Before the loss is seen the loop runs on noise for 32 to 64 words. On a plain lane that moves ``P`` by up to 4/64 UI. On a searched lane the offset, which noise no longer balances, drives ``P`` by about 0.1 UI at -1/2 UI (model), and the loop pulls it back after the relock.
 
 Search for the eye
 ^^^^^^^^^^^^^^^^^^
 
 The search finds the early and the late edge of an open eye with one preset of the taps and tracks at their midpoint. Its counters count the valid words that reach the detector (edge 7), and every decision below is taken on such a word with the signal present. A position is open when the checker locks there within a dwell, and closed when a whole dwell passes without a lock. The dwell is 256 words for PRBS13Q and PRBS31Q and 1,024 for the user pattern, whose scan alone takes 512 cycles.
+
+The first 8 words of every dwell restart the checker and reload the preset, as a word without signal does, and they count toward the dwell. Up to seven words between the input register and the detector were interpolated before the move, and a checker that took them as its reference or its lock run would judge the old position. The dwell then leaves 248 words for the PRBS checker and 1,016 for the user pattern. The PRBS checker needs one or two words to seed and ``lock_run`` words to lock, so a search can find an open position only with ``lock_run`` of 240 or less. The user-pattern checker needs two reference words, ``PAT_LEN`` scan cycles and ``lock_run`` words, which fits every ``PAT_LEN`` and ``lock_run``.
 
 The presets are loaded into the main tap and ``h1`` accumulators as by a host write:
 
@@ -213,87 +245,161 @@ The presets are loaded into the main tap and ``h1`` accumulators as by a host wr
 Every move of ``P`` below is loaded into the phase register (edge 10) while the loop is held, wraps into -1/2 to +1/2 UI (one UI is added below -1/2 UI or subtracted at +1/2 UI and above), restarts the checker, clears the dwell and loads the preset in use. While searching, the main tap and ``h1`` adapt with step exponent 5 whatever ``ADAPT_STEP`` holds, and every other rule of the adaptation stays.
 
 - Track: the loop runs as above. A timeout counter counts the words in which the checker is unlocked. It is held at zero while the checker is locked or off, while ``loop_freeze`` is 1 and while no signal is seen. When it reaches 2,048 it clears and the lane enters the scan with preset 0. ``P`` is rounded to the nearest multiple of 1/16 UI (``P = (P + 2^17) & ~(2^18 - 1)``) and wrapped. Lock in the same word wins.
-- Scan: after a closed dwell ``P`` steps by +1/16 UI and the next preset (modulo 5) is loaded. Because 16 positions are one more than a multiple of 5, every position meets every preset within five sweeps and any five neighbouring positions within one. A lock goes to the back walk with the same preset. A lock in the scan is never taken as the lock point, whatever ``lock_run`` holds.
-- Back walk: ``P`` steps by -1/16 UI after each lock. The first closed dwell marks the position before the early edge, and the lane goes to the width walk.
-- Width walk: ``P`` steps by +1/16 UI, and each lock adds one to the count of open positions and steps on. At the first closed dwell after ``n`` open positions (``n`` at least 1) ``P`` moves back by ``(n + 1)/32`` UI to the midpoint of the open positions, and the lane goes to the centre dwell. A closed dwell with no open position yet sends the lane back to the scan with the next preset.
-- Centre dwell: a lock enters the measure state with ``P`` where it is. A closed dwell steps ``P`` by +1/16 UI and resumes the scan with the next preset.
-- Measure: ``P`` and ``integ`` hold, and every tap adapts under the normal rules. The first 512 words are skipped and the raw TED of the next 256 is summed. The offset is the sum shifted right by 8 (floor). The lane then clears ``integ``, turns the offset on and returns to tracking. A loss of lock steps ``P`` by +1/16 UI and resumes the scan with the next preset.
+- Scan: after a closed dwell the lane takes a scan step: ``P`` steps by +1/16 UI and the next preset (modulo 5) is loaded. Because 16 positions are one more than a multiple of 5, every position meets every preset within five sweeps and any five neighbouring positions within one. A lock goes to the back walk with the same preset. A lock in the scan is never taken as the lock point, whatever ``lock_run`` holds.
+- Back walk: ``P`` steps by -1/16 UI after each lock. The first closed dwell marks the position before the early edge, and the lane goes to the width walk with a step of +1/16 UI.
+- Width walk: ``P`` steps by +1/16 UI, and each lock adds one to the count of open positions and steps on. At the first closed dwell after ``n`` open positions (``n`` at least 1) ``P`` moves back by ``(n + 1)/32`` UI to the midpoint of the open positions, and the lane goes to the centre dwell. A closed first dwell is repeated once at the same position. If the repeat is closed too, the lane takes a scan step from that position.
+- Centre dwell: a lock enters the measure state with ``P`` where it is. A closed dwell is repeated once at the same position, and a second closed dwell takes a scan step.
+- Measure: ``P`` and ``integ`` hold, and every tap adapts under the normal rules. The first 512 words are skipped and the raw TED of the next 256 is summed. The offset is the sum shifted right by 8 (floor). The lane then clears ``integ``, turns the offset on and returns to tracking. A loss of lock returns the lane to the centre dwell at the same ``P`` and preset, where a lock starts the measure again from word 0.
 
-Either walk ends after 14 open positions without a closed one, the back walk by going to the width walk and the width walk by the centre move. The checker locks and restarts at every open position of the scan and the walks, so ``rx_lock`` is high there for exactly one cycle. ``rx_err`` stays 0, because the word after a lock is the restart.
+A position gets at most one second dwell. The repeat of a closed dwell and the return from the measure state both use it, and every move of ``P`` makes it available again. So a loss of lock in the measure state after a repeated centre dwell, or a second one, takes a scan step instead. The measure state leaves on a loss of lock whether or not the detector has seen the loss yet. The checker unlocks after ``loss_count`` errored words, usually before the loss is seen, and in the centre dwell every word without signal holds the dwell at zero until the signal returns.
+
+Either walk ends after 14 open positions without a closed one. The back walk then steps +1/16 UI and starts the width walk, which leaves out the last position that it found open, so the width walk counts from the fourteenth. The width walk ends at its fifteenth open position and moves back by 15/32 UI to the midpoint of the first fourteen. The checker locks and restarts at every open position of the scan and the walks, so ``rx_lock`` is high there for exactly one cycle. ``rx_err`` stays 0, because the word after a lock is the restart.
+
+Eyes narrower than a position can fall between the positions of the scan. The lane therefore counts its scan steps from the search entry. The 80th step, which ends the fifth sweep, is +3/32 UI instead of +1/16 UI, so the next five sweeps visit the midpoints between the first five sweeps' positions. At the 160th step the search gives up: the lane loads preset 0, returns to tracking with the offset off and sets ``STATUS`` [12], and the timeout starts a new search 2,048 words later. A scan step comes from a closed scan dwell, a closed repeat of the first width-walk dwell, a closed repeat of the centre dwell and a loss of lock in the measure state without a second dwell left. ``STATUS`` [12] clears at the next lock outside the search, at a host write and at reset.
 
 With the offset on, the detector word that reaches the loop gain is ``(TED - offset) >>> 3``, so the loop has an eighth of its normal gain. The large ``h1`` and main tap of these points amplify the detector noise, and the open eye around the found point is narrow, so the full gain would walk the phase out of it (run records, Loop acquisition and gain). The subtraction and the shift are made where the detector sum is registered (edge 8), so the loop keeps its stages.
 
-A later timeout searches again, and the next measure replaces the offset. The lane reset and every host write to the lane, to a register or a memory window (for example a pattern change or load, a checker restart, ``loop_freeze`` or a lane disable), return the lane to tracking with the offset off and the counters cleared, so a lane being configured never searches. A host write to the main tap or ``h1`` therefore also ends a search. ``STATUS`` shows the state (the scan and both walks read as search) and whether the offset is on.
+A later timeout searches again, and the next measure replaces the offset. The lane reset and every host write to the lane, to a register or a memory window (for example a pattern change or load, a checker restart, ``loop_freeze`` or a lane disable), return the lane to tracking with the offset off and the counters cleared, so a lane being configured never searches. A host write to the main tap or ``h1`` therefore also ends a search. ``STATUS`` shows the state in [8:7] (0 track, 1 search, 2 measure), the offset in [9], the walk in [11:10] while the state is search (0 scan, 1 back walk, 2 width walk, 3 centre dwell, including its repeat) and a search that gave up in [12].
+
+The offset is measured once, with the taps 512 to 768 words after the centre lock, and it is not scaled when the main tap adapts further. A change of the main tap by a tenth moves the loop's zero by a tenth of the offset divided by ``K_d``, about 0.0125 UI for an offset of 100 TED units. We keep the single measure, because the drift is small against the eye. In the model, 100,000 words of tracking after a search at -3/8 UI (two seeds, offset 430) and -1/2 UI (offset 798) moved the main tap by at most 1 and ``P`` by at most 0.058 UI, with no drop of lock and 0 to 2 errored words.
 
 The presets and the raised step exist because sign-sign adaptation does not open a closed eye by itself. From the reset taps, with the loop frozen at any point of the -1/2 UI channel, the checker never locked in the model. The main tap is unsigned for the same reason (0 to 255, 64 = 1.0), since the points before the peak need up to about 2.7 times the normal gain. The lane therefore has no polarity control, and a swapped pair must be corrected ahead of the lane.
 
 Acquisition figures
 ^^^^^^^^^^^^^^^^^^^
 
-The lane accepts input amplitudes of 0.8 to 1.2 of nominal, so that an outer symbol peaks at 19 to 29 codes. Above that the post-cursor of the searched points drives the ADC into its limits, and below it the detector and the presets lose their margins. With 0.5 codes rms of noise and no jitter, a lane that locks has ``rx_lock`` high from a line no later than these bounds:
+The lane accepts input amplitudes of 0.8 to 1.2 of nominal, so that an outer symbol peaks at 19 to 29 codes. Above that the post-cursor of the searched points drives the ADC into its limits, and below it the presets lose their margins.
+
+A lane has locked when ``rx_lock`` rises and stays high. After a search that is the lock at the centre position, and the one-cycle locks of the scan and the walks do not count. Lock times are counted in valid words from the first valid word after reset or after the host's last write. A line of the model's sweep is one valid word plus the four invalid words before it. With 0.5 codes rms of noise and no jitter, the rules give these bounds:
 
 .. list-table::
    :header-rows: 1
 
-   * - pattern
-     - bound from the rules (valid words)
-     - worst in the model sweep (lines)
-   * - PRBS13Q, PRBS31Q
+   * - search
+     - PRBS13Q, PRBS31Q (valid words)
+     - user pattern (valid words)
+   * - eye found on the first grid, every position answering the same
      - 31,232
-     - 20,538 (nominal), 12,827 (0.8), 19,492 (1.2)
-   * - user pattern (``PAT_LEN`` 512)
      - 116,480
-     - 41,828 (nominal)
+   * - both grids and two walk cycles (the stated bound)
+     - 63,488
+     - 238,592
+   * - every search ends, locked or given up, within
+     - 1,640,448
+     - 5,818,368
 
-The bound from the rules assumes that the eye opens with one of the presets where the scan meets it. It adds the timeout, five sweeps of 16 dwells, two walks of 14 open positions and a closed dwell each, the centre dwell and the measure state. The model's figures are for the phases at which the lock is clean (the table below).
+The first row adds the timeout, five sweeps of 16 dwells, two walks of 14 open positions and a closed dwell each, the centre dwell and the measure state. The stated bound adds the timeout, 160 closed scan dwells and two walk cycles. A walk cycle is the scan lock, the back walk, the width walk with its repeated first dwell, the centre dwell with its second dwell and two measures, 34 dwells and 1,536 words in all. The last row lets each of the 160 scan steps end a walk cycle. Every bound counts words with the signal present, because a word without signal holds the search.
 
-``python3 -m model sweep`` runs the lane from reset at every channel phase on a grid of 1/64 UI, with PRBS13Q, PRBS31Q and the user pattern, two noise seeds and 0.5 codes of noise, and asks that the lock holds for 5,000 cycles with no errored word after its first 1,000. With ``gains=0.8,1.2`` it runs the ends of the amplitude range (PRBS13Q and PRBS31Q, one seed).
+``python3 -m model sweep`` runs the lane from reset at every channel phase on a grid of 1/64 UI, with PRBS13Q, PRBS31Q and the user pattern, two noise seeds and 0.5 codes of noise, and asks that the lock holds for 5,000 cycles with no errored word after its first 1,000. Each run lasts up to 61,500 lines for PRBS and 235,100 for the user pattern, plus the hold. With ``gains=0.8,1.2`` it runs the ends of the amplitude range (PRBS13Q and PRBS31Q, one seed). The table gives the runs before and after the changes for the second review (1/64 UI):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel phase
+     - nominal amplitude, before
+     - nominal amplitude, now
+     - 0.8 and 1.2, before
+     - 0.8 and 1.2, now
+   * - -32 to -15
+     - clean lock after a search, 11 and 13 errored words at -32 and -30
+     - the same, 5 to 11 errored words in 3 runs at -32 and -30
+     - clean after a search except 1 to 5 errored words in 4 runs, no lock in 2 runs at -32 (0.8)
+     - clean after a search except 1 to 16 errored words in 6 runs at -32 to -28
+   * - -14 to -11
+     - plain lock, 1 to 44 errored words in 18 of 24 runs
+     - unchanged
+     - plain lock with 1 to 98 errored words
+     - unchanged
+   * - -10 to +21
+     - clean plain lock within 681 lines
+     - unchanged
+     - clean, except 1 and 4 errored words at -10
+     - unchanged
+   * - +22 to +25
+     - plain lock, 1 to 34 errored words in 15 of 24 runs
+     - unchanged
+     - 1 to 15 errored words, no lock in 4 runs at +24 and +25 (0.8)
+     - 1 to 15 errored words, no lock in 2 runs at +25 (0.8)
+   * - +26 to +31
+     - lock in 29 of 36 runs, 24 of them with 1 to 35 errored words
+     - lock in 33 of 36 runs, 23 of them with 1 to 91 errored words
+     - lock in 10 of 24 runs, most with 1 to 115 errored words
+     - lock in 17 of 24 runs, 12 of them with 1 to 115 errored words
+
+The worst lock in the clean ranges is 20,730 lines for PRBS and 20,430 for the user pattern at nominal amplitude, 20,318 at 0.8 and 6,577 at 1.2. Only PRBS31Q at 0.8 and -32/64 UI, which locked in neither run before, now locks after 55,574 lines with 14 errored words. In the band from +22/64 to +31/64 UI the search often needs more than two walk cycles, and locks come up to 66,502 lines (PRBS31Q at +26/64 UI, nominal). The bound is therefore given for the clean ranges.
+
+The lane therefore locks cleanly from -1/2 to -15/64 UI and from -10/64 to +21/64 UI. At the edges of the plain range the plain loop locks at the detector's zero, where the interpolated eye is narrow, and its errored words come at a rate of about one in 500 words. From +26/64 to +31/64 UI the open eye lies about 0.4 to 0.5 UI before the peak, needs a main tap of 140 to 180 and spans only 0.1 to 0.2 UI, so a static lane there sees errored words. With the grid offset, 3 of the 36 nominal runs there find no eye, against 7 before. These are the limits of the four-tap interpolator on the reference channel (Limits after a search).
+
+Loss of signal
+^^^^^^^^^^^^^^
+
+``python3 -m model loss`` runs these cases of a loss (noise of 4 codes rms, every word valid, unless stated):
+
+- Plain lanes at 0.01 k UI under 0.1 UI of jitter at the testbench's eight frequencies, with losses of 1,000 to 8,000 words (two seeds). Every lane relocks 43 to 61 words after the return, none starts a search, and the corner after the relock is 3.80 to 3.96 MHz. The lanes at 5 and 7 MHz count 0 to 2 errored words in the 4,000 cycles after the relock, at the rate at which they count them with no loss at all.
+- Lanes that tracked after a search at -1/2, -3/8 and -1/4 UI, with losses of 500 to 2,000 words (two seeds). Every lane relocks 43 to 69 words after the return without a search, with no errored word in 4,000 cycles, and ``P`` ends within 0.041 UI of its value before the loss.
+- A loss of 200 or 2,000 words in the back walk, the width walk or the centre dwell at -1/2 and -3/8 UI (two seeds). The lane tracks within 0.039 UI of the point that it finds without a loss, and 2 of the 24 runs with a loss count 2 errored words in 4,000 cycles.
+- A loss of 200 or 2,000 words starting at word 0, 300 or 600 of the measure state at -1/2 and -3/8 UI (two seeds). Every lane returns to the centre dwell, measures again at the same ``P`` and turns its offset on, with no scan and no errored word in 4,000 cycles.
+- Noise of 5 and 6 codes rms for 100,000 words on lanes that tracked after a search at -1/2 and -3/8 UI (two seeds), above the noise that the detector assumes. At 5 codes rms the detector takes 1.2% to 1.6% of the words as a signal, and the loop runs on them. ``P`` moves by 0.03 to 0.80 UI during the loss, both lanes at -1/2 UI search again after the return (relock after 2,897 and 2,959 words), and the lanes at -3/8 UI relock without a search after 67 and 1,098 words. At 6 codes rms 99% of the words pass as a signal, and every lane searches during the loss and relocks 310 to 2,166 words after the return.
+
+Under 0.1 UI of jitter at 5 and 7 MHz, above the corner, a plain lane's sampling point swings by up to 0.13 UI about its lock point, and it counts about one errored word in 10,000 cycles at the eye's late edge (model, 2 to 5 in 40,000 cycles at lanes 6 and 7 of the jitter run, none at 4 MHz and below). This is so with or without a loss, and it is the plain loop's own jitter tolerance, which stays open. The testbench's check of 4,000 cycles with no errored word after the relock fails now and then on those lanes for that reason.
+
+Limits after a search
+^^^^^^^^^^^^^^^^^^^^^
+
+The jitter-transfer corner of 3.45 to 4.22 MHz and the tolerance of 0.1 UI of sinusoidal jitter with no errored word hold only where the plain loop locks cleanly, which is half the UI. We found no sound fix in the lane for the other half, so the customer has to accept the ranges below in writing or ask for a different interpolator. Static figures are from the sweep (Acquisition figures), the jitter figures from the model's jitter runs and the testbench's searched-lane run.
 
 .. list-table::
    :header-rows: 1
 
    * - channel phase (1/64 UI)
-     - nominal amplitude (6 runs a phase)
-     - 0.8 and 1.2 (2 runs a phase each)
-   * - -32 to -15
-     - clean lock after a search, 2 runs with 11 and 13 errored words at -32 and -30
-     - clean after a search except 1 to 5 errored words in 4 runs at -32, -31 and -28
-   * - -14 to -11
-     - plain lock with 1 to 44 errored words in 18 of 24 runs
-     - plain lock with 1 to 98 errored words
+     - lock
+     - corner under 0.1 UI of jitter
+     - errored words under 0.1 UI of jitter
+     - errored words with no jitter
    * - -10 to +21
-     - clean plain lock within 681 lines
-     - clean plain lock, except 1 and 4 errored words at -10
-   * - +22 to +25
-     - plain lock with 1 to 34 errored words in 15 of 24 runs
-     - plain lock with 1 to 15 errored words
+     - plain, at the detector's zero
+     - 3.79 to 3.94 MHz (model), 3.886 MHz (testbench)
+     - none at 4 MHz and below, 2 to 5 in 40,000 cycles at 5 and 7 MHz
+     - none
+   * - -14 to -11 and +22 to +25
+     - plain, at the edge of a narrow eye
+     - not measured
+     - not measured
+     - about one word in 500
+   * - -32 to -15
+     - after a search, offset tracking at an eighth of the gain
+     - 0.85 MHz at -1/4 UI (model), 2.18 and 1.03 MHz for lanes at -1/2 to -0.43 UI (testbench, seeds 1 and 2)
+     - -1/2 UI unlocked in 3,568 to 4,273 of 4,500 cycles, -3/8 UI 103 to 624, -1/4 UI 1 to 146 (model). 16 to 304 a lane in 4,000 cycles (testbench)
+     - none, except 5 to 11 in 3 of 108 runs at -32 and -30
    * - +26 to +31
-     - lock after a search in 29 of 36 runs, 24 of them with 1 to 35 errored words. No lock in 7 runs at +26 to +29
-     - lock in 10 of 12 runs, with 1 to 115 errored words
+     - after a search, eye of 0.1 to 0.2 UI
+     - not measured
+     - not measured
+     - 1 to 91 in 23 of 36 runs, no lock in 3
 
-The lane therefore locks cleanly from -1/2 to -15/64 UI and from -10/64 to +21/64 UI. At the edges of the plain range the plain loop locks at the detector's zero, where the interpolated eye is narrow, and its errored words come at a rate of about one in 500 words. From +26/64 to +31/64 UI the open eye lies about 0.4 to 0.5 UI before the peak, needs a main tap of 140 to 180 and spans only 0.1 to 0.2 UI, so a static lane there sees errored words and some runs find no eye. These are the limits of the four-tap interpolator on the reference channel, and they stay open.
+Two things limit the lane. Above the corner, at 5 and 7 MHz, the plain loop no longer follows the jitter, and its sampling point swings by up to 0.13 UI about the lock point. It then counts about one errored word in 10,000 cycles at the eye's late edge, because the eye at the detector's zero leaves less than 0.13 UI to that edge. The requirement fixes the corner, so only a wider eye at the lock point would remove these words. After a search, the detector's mean has a slope close to that of the plain lock (about 800 TED units per UI at -3/8 UI) but a linear range of only about 0.25 UI, and beyond it the mean turns back. With 0.1 UI of jitter the residual phase error at an eighth of the gain leaves that range and the eye, which is 0.2 to 0.5 UI wide there. Both come from the four-tap interpolator's eye on the reference channel.
 
-Loss of signal
-^^^^^^^^^^^^^^
-
-``python3 -m model loss`` runs three cases of a loss (noise of 4 codes rms, every word valid):
-
-- With plain lanes at 0.01 k UI under 0.1 UI of jitter at the testbench's eight frequencies and losses of 1,000 to 8,000 words (two seeds), every lane relocks 43 to 50 words after the return, none starts a search, and the corner after the relock is 3.80 to 3.95 MHz. The lanes at 5 and 7 MHz count 0 to 3 errored words in the 4,000 cycles after the relock, at the rate at which they count them with no loss at all (2 to 5 in 40,000 cycles).
-- With lanes that tracked after a search at -1/2, -3/8 and -1/4 UI and losses of 500 to 2,000 words (two seeds), every lane relocks 43 to 74 words after the return without a search, with no errored word in 4,000 cycles, and ``P`` ends within 0.023 UI of its value before the loss.
-- After a loss of 200 or 2,000 words in the back walk, the width walk or the centre dwell at -1/2 and -3/8 UI, the lane tracks within 0.052 UI of the point that it finds without a loss. Three of the 24 runs count 2 errored words in 4,000 cycles.
-
-Under 0.1 UI of jitter at 5 and 7 MHz, above the corner, a plain lane's sampling point swings by up to 0.13 UI about its lock point, and it counts about one errored word in 10,000 cycles at the eye's late edge (model, 2 to 5 in 40,000 cycles at lanes 6 and 7 of the jitter run, none at 4 MHz and below). This is so with or without a loss, and it is the plain loop's own jitter tolerance, which stays open. The testbench's check of 4,000 cycles with no errored word after the relock fails now and then on those lanes for that reason.
-
-Jitter after a search
-^^^^^^^^^^^^^^^^^^^^^
-
-A lane that tracks after a search follows jitter poorly. With 0.1 UI of sinusoidal jitter at the testbench's eight frequencies, turned on 1,000 cycles after a static searched lock (model, seed 1), a lane at -1/2 UI is unlocked in 3,568 to 4,273 of 4,500 cycles, a lane at -3/8 UI counts 103 to 624 errored words, and a lane at -1/4 UI stays locked with a corner near 0.85 MHz but counts 1 to 146 errored words. The jitter-transfer requirement and the tolerance of 0.1 UI of jitter are therefore met only by lanes that lock without a search (-10/64 to +21/64 UI cleanly). We tried three ways to close this:
+We tried three ways to close the gap after a search:
 
 - The plain loop started at its own zero at -1/2, -7/16, -3/8 and +7/16 UI never locked, because the interpolated eye is closed there.
 - Offset tracking at a quarter, a half and the full gain (shifts of 2, 1 and 0) and with the integral path off. At -1/4 UI the full gain raises the corner to 2.7 MHz, but every gain leaves 15 to 600 errored words in 4,500 cycles, and at -1/2 and -3/8 UI the lane is unlocked in most cycles.
 - The midpoint of both edges instead of a fixed step into the eye. It removed most errored words of a static searched lock (2 of 108 runs from -1/2 to -15/64 UI still count 11 and 13), but not those under jitter.
 
-The detector's mean at the searched points has a slope close to that of the plain lock (about 800 TED units per UI at -3/8 UI) but a linear range of only about 0.25 UI, and beyond it the mean turns back. With 0.1 UI of jitter the residual phase error leaves that range and the eye, which is 0.2 to 0.5 UI wide there. Meeting the requirement at these phases would take an interpolator that gives an open eye at the detector's zero, which four taps do not on this channel.
+Meeting the requirement at these phases would take an interpolator that gives an open eye at the detector's zero, which four taps do not on this channel.
+
+Testbench checks
+^^^^^^^^^^^^^^^^
+
+The testbench checks the acquisition against these rules. Cycles are counted at the lane input, and 16 cycles are allowed from there to the ports.
+
+- Lock: the cycle in which ``rx_lock`` rises and then stays high. For a searched lane that is the centre lock, which ``STATUS`` shows as measure ([8:7] = 2) in the cycles after it. The one-cycle ``rx_lock`` pulses of the scan and the walks are not a lock and are not drops of a lock.
+- Lock time: within the stated bound of Acquisition figures (63,488 valid words for PRBS, 238,592 for the user pattern), at channel phases in the clean ranges (-32/64 to -15/64 and -10/64 to +21/64 UI) and at amplitudes of 0.8 to 1.2 of nominal. Amplitudes outside that range, such as 0.4 and 1.9, are outside the specification.
+- Hold: after the lock no drop and no errored word for 4,000 cycles, in the clean ranges only. A searched lane turns its offset on 768 words after the centre lock, or after a second centre dwell and measure (up to 2,048 words with signal for PRBS, 3,840 for the user pattern) when it lost its lock in the measure state. The testbench therefore polls ``STATUS`` for track with the offset on ([9:7] = 4) within that time instead of reading it once.
+- Loss of signal (noise of 4 codes rms, every word valid): no search (``STATUS`` [8:7] stays 0 on a tracking lane), ``PHASE`` holds from 80 cycles after the loss starts (112 in the rare case, 2 x 10^-4, that a half block misses the loss), so an unlocked lane no longer wraps its phase during the loss, and the lane relocks within 160 cycles of the return with PRBS. A searched lane's ``P`` ends within 1/16 UI of its value before the loss.
+- Measure state: a loss during the measure state ends with the offset on at the same ``P`` and with no scan (``STATUS`` [11:10] never reads 0 while [8:7] reads 1 after the loss).
+- No eye: a lane whose checker expects a pattern other than the one sent sets ``STATUS`` [12] and reads [8:7] = 0 between 2,048 + 160 x 256 and 2,048 + 160 x 256 + 16 cycles after its first valid word (PRBS), and its next search starts 2,048 words later.
+- Walks: while searching, ``STATUS`` [11:10] reads the walk, and ``rx_lock`` pulses at every open position.
+- Jitter on searched lanes, and errored words in the band from +22/64 to +31/64 UI and at -14/64 to -11/64 UI, are open (Limits after a search). Those checks are expected to fail until the customer decides.
 
 Gain derivation
 ~~~~~~~~~~~~~~~

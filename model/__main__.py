@@ -9,6 +9,9 @@ def main():
     if command == "gains":
         from .gains import main as run
         run()
+    elif command == "detector":
+        from .detector import main as run
+        run()
     elif command == "long":
         from .long import main as run
         run(quick="--quick" in sys.argv)
@@ -35,7 +38,7 @@ def main():
         import generate
         generate.main()
     else:
-        print("usage: python3 -m model gains | long [--quick] | loop [LOOP_GAIN] | edges | loss | sweep [patterns=..] [seeds=..] [gains=..] [grid=..] | table | vectors")
+        print("usage: python3 -m model gains | detector | long [--quick] | loop [LOOP_GAIN] | edges | loss | sweep [patterns=..] [seeds=..] [gains=..] [grid=..] | table | vectors")
         return 1
     return 0
 

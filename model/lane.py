@@ -31,11 +31,16 @@ SEARCH_STEP = 5
 OFFSET_SHIFT = 3                         # detector word after a search
 PRESETS = ((64, 0), (88, 12), (128, 20), (168, 28), (208, 36))  # main, h1, one per scan position in turn
 WALK_LIMIT = 14                          # open positions that end a walk without a closed one
+SKIP_WORDS = 8                           # words of a dwell that the checker never sees
+GRID_STEPS = 80                          # scan steps on one grid, five sweeps
 SCAN, BACK, WIDTH, CENTRE = 0, 1, 2, 3
 
 # signal detector
-BLOCK_WORDS = 32
-HIGH_WORDS = 8                           # high words in a block that show a signal
+BLOCK_WORDS = 64
+HALF_WORDS = 32
+LARGE_SAMPLE = 6                         # magnitude, -7 and below or 6 and above
+SIGNAL_SAMPLES = 140                     # large samples in a block that show a signal
+HALF_SAMPLES = 56                        # large samples in a half block that keep it
 
 
 COEFFICIENTS = coefficient_table()
@@ -324,11 +329,16 @@ class Lane:
         self.ted_sum = 0
         self.offset = 0
         self.offset_on = False
+        self.retried = False
+        self.scan_steps = 0
+        self.shifted = False
+        self.no_eye = False
 
         # signal detector
         self.signal = True
         self.block = 0
         self.high = 0
+        self.half = 0
 
         # input register and window
         self.in_word = [0] * 8
@@ -504,14 +514,19 @@ class Lane:
 
         # SIGNAL DETECTOR (edge 1)
         if self.in_valid:
-            high = any(((x & 63) >> 4) in (1, 2) for x in self.in_word)
-            count = min(self.high + (1 if high else 0), HIGH_WORDS)
+            large = sum(1 for x in self.in_word if (x if x >= 0 else -x - 1) >= LARGE_SAMPLE)
+            count = min(self.high + large, SIGNAL_SAMPLES)
+            half = min(self.half + large, HALF_SAMPLES)
+            present = self.signal or count >= SIGNAL_SAMPLES
+            if self.block % HALF_WORDS == HALF_WORDS - 1:
+                present = present and half >= HALF_SAMPLES
+                half = 0
             if self.block == BLOCK_WORDS - 1:
-                self.signal = count >= HIGH_WORDS
-                self.high = 0
-            else:
-                self.high = count
-                self.signal = self.signal or count >= HIGH_WORDS
+                present = present and count >= SIGNAL_SAMPLES
+                count = 0
+            self.signal = present
+            self.high = count
+            self.half = half
             self.block = (self.block + 1) % BLOCK_WORDS
 
         # INTERPOLATOR PRODUCTS (edge 1)
@@ -562,6 +577,14 @@ class Lane:
 
     def move(self, amount):
         self.phase = self.half_wrap(self.phase + amount)
+        self.retried = False
+        self.dwell = 0
+        self.preset()
+        self.restart()
+
+    def hold(self):
+        # a second dwell at the same position
+        self.retried = True
         self.dwell = 0
         self.preset()
         self.restart()
@@ -569,7 +592,24 @@ class Lane:
     def scan_on(self):
         self.walk = SCAN
         self.preset_index = (self.preset_index + 1) % len(PRESETS)
-        self.move(UI >> 4)
+        if self.scan_steps == GRID_STEPS - 1:
+            self.scan_steps = 0
+            if self.shifted:
+                self.give_up()
+                return
+            self.shifted = True
+            self.move((UI >> 4) + (UI >> 5))
+        else:
+            self.scan_steps += 1
+            self.move(UI >> 4)
+
+    def give_up(self):
+        self.acquisition = TRACK
+        self.no_eye = True
+        self.walk = SCAN
+        self.preset_index = 0
+        self.preset()
+        self.restart()
 
     def centre(self):
         self.walk = CENTRE
@@ -579,6 +619,8 @@ class Lane:
         if not valid:
             return
         dwell_words = DWELL_WORDS_USER if self.checker.mode == 2 else DWELL_WORDS
+        if locked and self.acquisition != EYE_SEARCH:
+            self.no_eye = False
         if self.acquisition == TRACK:
             if locked or self.config.loop_freeze or self.checker.mode == 3 or not signal:
                 self.timeout = 0
@@ -590,6 +632,9 @@ class Lane:
                     self.preset_index = 0
                     self.walk = SCAN
                     self.dwell = 0
+                    self.retried = False
+                    self.scan_steps = 0
+                    self.shifted = False
                     self.preset()
                     self.restart()
                     self.acquisition = EYE_SEARCH
@@ -617,6 +662,10 @@ class Lane:
                     self.width += 1
                     self.move(-(UI >> 4) if self.walk == BACK else UI >> 4)
             else:
+                # The first words of a dwell were sampled before the move.
+                if self.dwell < SKIP_WORDS:
+                    self.preset()
+                    self.restart()
                 self.dwell += 1
                 if self.dwell == dwell_words:
                     if self.walk == BACK:
@@ -625,12 +674,17 @@ class Lane:
                         self.move(UI >> 4)
                     elif self.walk == WIDTH and self.width:
                         self.centre()
+                    elif self.walk in (WIDTH, CENTRE) and not self.retried:
+                        self.hold()
                     else:
                         self.scan_on()
         else:
             if not locked:
                 self.acquisition = EYE_SEARCH
-                self.scan_on()
+                if self.retried:
+                    self.scan_on()
+                else:
+                    self.hold()
             elif signal:
                 self.measured += 1
                 if self.measured > SETTLE_WORDS:

@@ -2,7 +2,7 @@ from multiprocessing import Pool
 
 import numpy as np
 
-from .lane import Lane, Config, UI, TRACK
+from .lane import Lane, Config, UI, TRACK, EYE_SEARCH, MEASURE, SCAN
 from .loop import PERIODS, bench_corner, signed_phase
 from .run import make_source, run_lane
 
@@ -14,9 +14,9 @@ HOLD = 4000
 class Runner:
     """One lane stepped word by word, so that a loss can start at any word."""
 
-    def __init__(self, phase, seed, jitter=0.0, period=0):
+    def __init__(self, phase, seed, jitter=0.0, period=0, words=60000):
         self.lane = Lane(Config())
-        self.source = make_source("prbs13", words=60000, phase=phase, noise=NOISE, seed=seed,
+        self.source = make_source("prbs13", words=words, phase=phase, noise=NOISE, seed=seed,
                                   jitter=jitter, jitter_hz=800e6 / period if period else 0.0)
         run_lane(self.lane, self.source, 4, record=False)
         self.line = 4
@@ -26,8 +26,8 @@ class Runner:
         self.line += 1
         return out
 
-    def lose(self, words):
-        self.source.loss = (self.source.word, words, LOSS_RMS)
+    def lose(self, words, rms=LOSS_RMS):
+        self.source.loss = (self.source.word, words, rms)
         for _ in range(words):
             self.step()
 
@@ -111,8 +111,53 @@ def walk_loss(args):
     return phase, seed, words, walk, point, errored, drops
 
 
+# LOSS IN THE MEASURE STATE
+
+def measure_loss(args):
+    phase, seed, words, start = args
+    runner = Runner(phase, seed)
+    for _ in range(40000):
+        runner.step()
+        if runner.lane.acquisition == MEASURE:
+            break
+    point = runner.lane.phase
+    for _ in range(start):
+        runner.step()
+    runner.source.loss = (runner.source.word, words, LOSS_RMS)
+    scanned = False
+    for _ in range(words + 4000):
+        runner.step()
+        lane = runner.lane
+        scanned = scanned or (lane.acquisition == EYE_SEARCH and lane.walk == SCAN)
+        if lane.acquisition == TRACK and lane.offset_on:
+            break
+    moved = (runner.lane.phase - point) / UI
+    errored, drops, _ = runner.hold()
+    return phase, seed, words, start, runner.lane.offset_on, scanned, moved, errored, drops
+
+
+# NOISE ABOVE THE STATED LIMIT
+
+def loud_loss(args):
+    phase, seed, rms, words = args
+    runner = Runner(phase, seed, words=words + 90000)
+    settle(runner)
+    before = runner.lane.phase
+    searched = False
+    lost = 0
+    runner.source.loss = (runner.source.word, words, rms)
+    for _ in range(words):
+        runner.step()
+        searched = searched or runner.lane.acquisition != TRACK
+        lost += 0 if runner.lane.signal else 1
+    moved_loss = (runner.lane.phase - before) / UI
+    took, relock_searched = runner.relock(40000)
+    moved = (runner.lane.phase - before) / UI
+    return phase, seed, rms, words, lost, searched or relock_searched, moved_loss, took, moved
+
+
 def main():
-    pool = Pool(3)
+    pool = Pool(2)
     print(f"loss of signal ({LOSS_RMS} codes rms, every word valid), plain lanes at 0.01 k UI under 0.1 UI of jitter "
           f"at the testbench's frequencies, PRBS13Q, {NOISE} codes of noise")
     for words in (1000, 2000, 5000, 8000):
@@ -139,4 +184,20 @@ def main():
         name = ("scan", "back walk", "width walk", "centre dwell")[walk]
         print(f"  phase {phase:+.3f} UI seed {seed} loss {words:4d} in the {name:12s}: point {point:+.3f}, "
               f"errored {errored}, unlocked {drops}")
+
+    print("loss of signal in the measure state: offset on, a scan after the loss, P at the end against the "
+          f"centre lock (UI), errored words and unlocked cycles in {HOLD} cycles")
+    jobs = [(phase, seed, words, start) for phase in (-0.5, -0.375) for seed in (1, 2) for words in (200, 2000)
+            for start in (0, 300, 600)]
+    for phase, seed, words, start, on, scanned, moved, errored, drops in pool.map(measure_loss, jobs):
+        print(f"  phase {phase:+.3f} UI seed {seed} loss {words:4d} from measure word {start:3d}: offset on {on}, "
+              f"scan {scanned}, P moved {moved:+.4f}, errored {errored}, unlocked {drops}")
+
+    print("noise above 4 codes rms on searched lanes: words seen as signal during the loss, search started, "
+          "P moved during the loss and after the relock (UI)")
+    jobs = [(phase, seed, rms, 100000) for phase in (-0.5, -0.375) for seed in (1, 2) for rms in (5.0, 6.0)]
+    for phase, seed, rms, words, lost, searched, moved_loss, took, moved in pool.map(loud_loss, jobs):
+        print(f"  phase {phase:+.3f} UI seed {seed} {rms:.0f} codes rms for {words} words: {words - lost} words with "
+              f"signal, search {searched}, P moved {moved_loss:+.4f} in the loss, relock {took}, "
+              f"P moved {moved:+.4f} at the relock")
     pool.close()

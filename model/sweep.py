@@ -10,7 +10,7 @@ from .run import make_source, run_lane
 NOISE = 0.5
 SETTLE = 1000                            # cycles after the lock in which the taps settle
 HOLD = 5000                              # cycles that a lock must hold, the last 4,000 with no errored word
-LIMITS = {"prbs13": 26000, "prbs31": 26000, "user": 96000}
+LIMITS = {"prbs13": 61500, "prbs31": 61500, "user": 235100}
 MODES = {"prbs13": 0, "prbs31": 1, "user": 2}
 
 

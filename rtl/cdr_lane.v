@@ -85,7 +85,7 @@ module cdr_lane #(
     wire [63:0] pat_rdata;
     wire [63:0] log_rdata;
     wire        host_write;
-    wire [1:0]  acquisition_state;
+    wire [4:0]  acquisition_state;
     wire        offset_on;
 
     cdr_lane_regs u_regs (

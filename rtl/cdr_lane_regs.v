@@ -35,7 +35,7 @@ module cdr_lane_regs (
     output reg  [15:0] loss_window,
     output reg  [8:0]  pat_last,
     input  wire [1:0]  checker_state,
-    input  wire [1:0]  acquisition_state,
+    input  wire [4:0]  acquisition_state,      // no eye, walk, measure, search
     input  wire        offset_on,
 
     // capture
@@ -327,7 +327,7 @@ module cdr_lane_regs (
             LOCK_CTRL:
                 read_data = {loss_window, loss_count, lock_run};
             STATUS:
-                read_data[9:0] = {offset_on, acquisition_state, log_full, cap_done, cap_triggered, cap_armed, checker_state == 2'd2, checker_state};
+                read_data[12:0] = {acquisition_state[4:2], offset_on, acquisition_state[1:0], log_full, cap_done, cap_triggered, cap_armed, checker_state == 2'd2, checker_state};
             CAP_CTRL:
                 read_data = {7'd0, post_count, 15'd0, cap_armed};
             CAP_STATUS:

@@ -16,13 +16,16 @@ module lane_acquisition (
     output reg  signed [13:0] offset_negative,
     output wire               search_entry,
     output wire               search_step,     // +1/16 UI
+    output wire               search_shift,    // with search_step, +3/32 UI
     output wire               search_back,     // -1/16 UI
     output wire               search_centre,   // back by (width + 1)/32 UI
     output reg  [3:0]         width,           // open positions walked
     output wire               integral_clear,
     output wire               checker_restart,
     output wire               preset,
-    output wire [2:0]         preset_select
+    output wire [2:0]         preset_select,
+    output wire [1:0]         walk_state,      // while searching
+    output reg                no_eye
 );
 
     localparam [1:0] USER = 2'd2;
@@ -37,6 +40,9 @@ module lane_acquisition (
     reg        [9:0]  dwell;
     reg        [1:0]  walk;
     reg        [2:0]  preset_index;    // 0 to 4
+    reg               retried;         // second dwell at this position taken
+    reg        [6:0]  scan_steps;      // 0 to 79
+    reg               shifted;         // grid offset by 1/32 UI
     reg        [9:0]  measure_count;
     reg signed [21:0] measure_sum;
 
@@ -58,6 +64,10 @@ module lane_acquisition (
     wire closed      = search_word && !locked && dwell_end;
     wire walk_full   = (width == 4'd14);
 
+    // The first 8 words of a dwell were sampled before the move, so they
+    // restart the checker and reload the preset as a word without signal does.
+    wire skip = search_word && !locked && (dwell[9:3] == 7'd0);
+
     wire centred      = open && (walk == CENTRE);
     wire scan_found   = open && (walk == SCAN);
     wire back_full    = open && (walk == BACK) && walk_full;
@@ -66,23 +76,32 @@ module lane_acquisition (
     wire width_open   = open && (walk == WIDTH) && !walk_full;
     wire back_closed  = closed && (walk == BACK);
     wire width_closed = closed && (walk == WIDTH) && (width != 4'd0);
-    wire scan_next    = closed && !back_closed && !width_closed;
-    wire resume       = word && measuring && !locked;
+    wire retry        = closed && !retried && (((walk == WIDTH) && (width == 4'd0)) || (walk == CENTRE));
+    wire scan_next    = closed && !back_closed && !width_closed && !retry;
+    wire unlock       = word && measuring && !locked;
+    wire measure_back = unlock && !retried;
+    wire resume       = unlock && retried;
 
     wire to_width    = back_full || back_closed;
     wire next_preset = scan_next || resume;
+    wire grid_end    = next_preset && (scan_steps == 7'd79);
+    wire give_up     = grid_end && shifted;
+    wire hold        = retry || measure_back;
 
     assign search_entry   = word && track && !timeout_hold && (timeout == 11'd2047);
-    assign search_step    = to_width || width_open || next_preset;
+    assign search_step    = to_width || width_open || (next_preset && !give_up);
+    assign search_shift   = grid_end && !shifted;
     assign search_back    = scan_found || back_open;
     assign search_centre  = width_full || width_closed;
     assign integral_clear = word && measuring && locked && signal && measure_end;
+    assign walk_state     = searching ? walk : SCAN;
 
     // PRESETS
     wire [2:0] preset_after = (preset_index == 3'd4) ? 3'd0 : preset_index + 3'd1;
+    wire       move         = search_entry || search_step || search_back || search_centre;
 
-    assign preset          = search_entry || search_step || search_back || search_centre || idle;
-    assign preset_select   = search_entry ? 3'd0 : next_preset ? preset_after : preset_index;
+    assign preset          = move || hold || give_up || idle || skip;
+    assign preset_select   = (search_entry || give_up) ? 3'd0 : next_preset ? preset_after : preset_index;
     assign checker_restart = preset;
 
     // STATE
@@ -90,7 +109,10 @@ module lane_acquisition (
         if (reset || host_write) begin
             searching <= 1'b0;
             measuring <= 1'b0;
-        end else if (search_entry || resume) begin
+        end else if (give_up) begin
+            searching <= 1'b0;
+            measuring <= 1'b0;
+        end else if (search_entry || unlock) begin
             searching <= 1'b1;
             measuring <= 1'b0;
         end else if (centred) begin
@@ -111,10 +133,39 @@ module lane_acquisition (
 
     // DWELL
     always @(posedge clk) begin
-        if (reset || host_write || preset)
+        if (reset || host_write || move || hold || idle)
             dwell <= 10'd0;
         else if (search_word && !locked)
             dwell <= dwell + 10'd1;
+    end
+
+    // RETRY AND GRID
+    always @(posedge clk) begin
+        if (reset || host_write || move)
+            retried <= 1'b0;
+        else if (hold)
+            retried <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (reset || host_write || search_entry) begin
+            scan_steps <= 7'd0;
+            shifted    <= 1'b0;
+        end else if (grid_end) begin
+            scan_steps <= 7'd0;
+            shifted    <= 1'b1;
+        end else if (next_preset) begin
+            scan_steps <= scan_steps + 7'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset || host_write)
+            no_eye <= 1'b0;
+        else if (give_up)
+            no_eye <= 1'b1;
+        else if (word && locked && !searching)
+            no_eye <= 1'b0;
     end
 
     // WALK ACROSS THE EYE
@@ -137,7 +188,7 @@ module lane_acquisition (
     end
 
     always @(posedge clk) begin
-        if (reset || host_write || search_entry)
+        if (reset || host_write || search_entry || give_up)
             preset_index <= 3'd0;
         else if (next_preset)
             preset_index <= preset_after;

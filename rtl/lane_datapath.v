@@ -31,7 +31,7 @@ module lane_datapath #(
     output wire [7:0]  tap_post3,
     output wire [7:0]  tap_h1,
     output wire        search_restart,
-    output wire [1:0]  acquisition_state,
+    output wire [4:0]  acquisition_state,      // no eye, walk, measure, search
     output wire        offset_on
 );
 
@@ -52,12 +52,15 @@ module lane_datapath #(
     wire [13:0] offset_negative;
     wire        search_entry;
     wire        search_step;
+    wire        search_shift;
     wire        search_back;
     wire        search_centre;
     wire [3:0]  centre_width;
     wire        integral_clear;
     wire        preset;
     wire [2:0]  preset_select;
+    wire [1:0]  walk_state;
+    wire        no_eye;
     wire        signal;
     wire        loop_track;
 
@@ -145,6 +148,7 @@ module lane_datapath #(
         .track          (loop_track),
         .search_entry   (search_entry),
         .search_step    (search_step),
+        .search_shift   (search_shift),
         .search_back    (search_back),
         .search_centre  (search_centre),
         .centre_width   (centre_width),
@@ -171,16 +175,19 @@ module lane_datapath #(
         .offset_negative (offset_negative),
         .search_entry    (search_entry),
         .search_step     (search_step),
+        .search_shift    (search_shift),
         .search_back     (search_back),
         .search_centre   (search_centre),
         .width           (centre_width),
         .integral_clear  (integral_clear),
         .checker_restart (search_restart),
         .preset          (preset),
-        .preset_select   (preset_select)
+        .preset_select   (preset_select),
+        .walk_state      (walk_state),
+        .no_eye          (no_eye)
     );
 
-    assign acquisition_state = {measuring, searching};
+    assign acquisition_state = {no_eye, walk_state, measuring, searching};
 
     assign phase_index = phase_acc[23:16];
 

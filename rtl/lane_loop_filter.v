@@ -13,6 +13,7 @@ module lane_loop_filter (
     input  wire               track,          // the loop runs only while tracking a signal
     input  wire               search_entry,   // round to 1/16 UI
     input  wire               search_step,    // +1/16 UI
+    input  wire               search_shift,   // with search_step, +3/32 UI
     input  wire               search_back,    // -1/16 UI
     input  wire               search_centre,  // back by (centre_width + 1)/32 UI
     input  wire [3:0]         centre_width,
@@ -165,7 +166,8 @@ module lane_loop_filter (
     // The centre move is -(centre_width + 1)/32 UI, so its top five bits are
     // the complement of the width.
     wire [21:0] back = {~{1'b0, centre_width}, 17'd0};
-    wire [21:0] move = search_centre ? back : search_back ? 22'h3c0000 : 22'h040000;
+    wire [21:0] step = {4'b0001, search_shift, 17'd0};
+    wire [21:0] move = search_centre ? back : search_back ? 22'h3c0000 : step;
 
     wire [21:0] moved_fraction  = phase[21:0] + move;
     wire [21:0] entry_fraction  = {entry_sum[21:18], 18'd0};

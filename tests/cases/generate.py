@@ -24,7 +24,14 @@ CASES = [
          errors=[8 * 1300 + 12], search_cycles=34380),
     dict(name="plain_loss", pattern="prbs13", mode=0, phase=0.1, cycles=4000, loss=(600, 2600, 4.0)),
     dict(name="search_loss", pattern="prbs13", mode=0, phase=-0.3125, cycles=10000, loss=(6000, 2600, 4.0)),
+    dict(name="measure_loss", pattern="prbs13", mode=0, phase=-0.5, cycles=6500, loss=(3880, 600, 4.0)),
+    dict(name="search_no_eye", pattern="prbs31", mode=0, phase=0.0, cycles=45500),
+    dict(name="user_inner", pattern="user", mode=2, phase=0.0, cycles=1500, inner=True, search_cycles=34380),
 ]
+
+# Symbol codes 1 and 3 are the inner levels, so setting bit 0 of every
+# symbol leaves a pattern without outer levels.
+INNER = 0x5555555555555555
 
 # A loss replaces the words from the first given for the count given with rounded
 # Gaussian noise of the rms given, every word valid.
@@ -37,6 +44,8 @@ def write_case(case):
     folder = os.path.join(HERE, case["name"])
     os.makedirs(folder, exist_ok=True)
     words = random_pattern(512, 21) if case["mode"] == 2 else None
+    if words and case.get("inner"):
+        words = [w | INNER for w in words]
     config = Config(pattern=case["mode"], pattern_words=words or [], search_cycles=case.get("search_cycles", 0))
     lane = Lane(config)
     source = make_source(case["pattern"], words=case["cycles"] + 64, phase=case["phase"],
