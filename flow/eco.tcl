@@ -104,9 +104,13 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
 }
 set hold_miss [expr {$hold_repair && [sta::worst_slack_cmd min] < $hold_floor}]
 # ECO_REPAIR_DESIGN=1 also repairs slew and capacitance misses that the
-# routed wires made.
+# routed wires made. With a repair margin it always repairs, because a net
+# inside the limit but not inside the margin can cross the limit once the
+# block is routed again (at the top, an AND4x1 93 um from its register read
+# 330 ps at that register after the reroute).
 set design_miss [expr {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)
-    && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+    && ([sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
+        || ([info exists ::env(REPAIR_DESIGN_MARGIN)] && $::env(REPAIR_DESIGN_MARGIN) > 0))}]
 puts "eco: setup miss $setup_miss, hold miss $hold_miss, slew or capacitance miss $design_miss"
 if {$setup_miss || $hold_miss || $design_miss} {
     set block [ord::get_db_block]

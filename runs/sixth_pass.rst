@@ -93,3 +93,41 @@ The proposed walk back to the early edge went to a reviewer who had only the req
 A second review of the taken design (rows Q1 to Q11) agreed to go ahead with changes: a user pattern of inner levels alone never reaches the detector's threshold, the detector would see 50 to 100 false losses a second at 0.8 of nominal amplitude, and several rules are unstated. The requirement of lock from every phase, and of the jitter corner and no errored word after a searched lock, is still not met by the model (Turaco-CDR plan, Acquisition). The bench's new runs, written from the plan by an engineer who did not write the RTL, show the same.
 
 The 1/64 UI difference of ``rx_phase`` between the RTL and the model on searched replay cases was traced to the model: on the first tracking cycle after the measure state it added a stale proportional term and fed the loop a word registered while measuring. The RTL follows the plan. The model is fixed, and the searched replay case ``search_loss`` matches line for line.
+
+The lane of the redesigned RTL
+------------------------------
+
+The lane of ``f516fe4`` was built from synthesis to views with the flow of that commit (run ``route-lane-6``) and signed off in whole (``signoff run signoff/cdr_lane.toml --record``, testbench of ``88fdc66``, 22 minutes at ``-j 4``): SIGNOFF OPEN, 23 checks passed, with bench, coverage, mutants, gate simulation and goals open on the function misses above. Synthesis gave 4,021 um2 of cells (4,041 before), so the outline is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth pass's lane (``route-lane-3``)
+     - ``route-lane-6``
+   * - outline
+     - 176.26 x 92.88 um, 16,370 um2
+     - 176.26 x 84.24 um, 14,848 um2
+   * - setup, SS func
+     - +30.0 ps
+     - +5.6 ps (``u_regs/loop_gain`` to the loop filter's integral)
+   * - hold, FF
+     - +4.6 ps
+     - +5.0 ps
+   * - clock slew at TT, port skew at SS
+     - 36.2 ps, 37.4 ps
+     - 34.5 ps, 32.7 ps
+   * - static IR drop, VDD
+     - 0.41%
+     - 0.41%
+   * - cell area (sign-off)
+     - 4,370 um2
+     - 4,323 um2
+   * - hold buffers
+     - 2,263
+     - 1,997
+   * - power, TT workload
+     - 35.2 mW
+     - 35.1 mW
+
+The setup slack fell to +5.6 ps on a path from a configuration register to the loop filter, which now spans the spread placement. It passes, but with little margin. The gate simulation ran every run on the synthesized and the final netlist from four starting states, and the nine runs that pass on the RTL pass on both netlists.
