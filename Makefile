@@ -171,7 +171,9 @@ $(LANE)/4_place.odb: $(LANE)/stamps/4_place
 # Lane signals stay on M2 to M6.
 # Leaf clusters span at most 20 um, because a 40 um leaf on the register
 # interface reached 100 ps of clock slew at TT.
-LANE_ROUTE_ENV = $(LANE_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M6 ALLOW_SLVT=1 CTS_CLUSTER_DIAMETER=20
+# Leaves more than 70 ps ahead of the latest register get delay at the lane
+# too: the register split off a far branch stays at that branch's depth.
+LANE_ROUTE_ENV = $(LANE_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M6 ALLOW_SLVT=1 CTS_CLUSTER_DIAMETER=20 CLOCK_SPREAD_PS=70
 $(eval $(call backend_stages,$(LANE),$(LANE_SDC),LANE_ROUTE_ENV,cdr_lane))
 
 lane-cts: $(LANE)/5_cts.odb

@@ -357,8 +357,12 @@ proc balance_leaves {spread} {
             set buffer [odb::dbInst_create $block $master "clkdelay_${added}"]
             set output [odb::dbNet_create $block "clkdelay_${added}_out"]
             $output setSigType CLOCK
+            # Only the registers move, so that a branch net that also feeds
+            # buffers below it keeps their timing.
             foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER"} {
+                set sink_master [[[$iterm getInst] getMaster] getName]
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER"
+                        && ![regexp {^(BUF|ICG|INV|CKINV)} $sink_master]} {
                     $iterm disconnect
                     $iterm connect $output
                 }

@@ -192,9 +192,23 @@ proc net_driver_location {net} {
     return ""
 }
 
+# Only leaves that clock flops count. The builder also names the short
+# leaves at the root, which feed the clock gates and the register trunk, and
+# an SRAM hung beside one of those was clocked 200 ps before the flops.
+proc clocks_flops {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"
+                && ![string match ICG* [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set leaf_nets {}
 foreach net [$block getNets] {
-    if {[string match clknet_*leaf* [$net getName]]} {
+    if {[string match clknet_*leaf* [$net getName]] && [clocks_flops $net]} {
         dict lappend leaf_nets [leaf_root $net] $net
     }
 }
@@ -262,17 +276,17 @@ if {![llength $hand_built]} {
 }
 
 # TREE CORRECTIONS
-# Far sinks split off at both levels. At the top, far buffers move to a nearer
-# branch, early leaves get delay, and port registers move nearer the mean
-# arrival.
+# Far sinks split off and early leaves get delay at both levels. At the top,
+# far buffers also move to a nearer branch, and port registers move nearer
+# the mean arrival.
 puts "cts: [split_far_sinks [ord::microns_to_dbu 25]] far groups split from their leaves"
+if {[llength $hand_built] && (![info exists ::env(CTS_REPARENT)] || $::env(CTS_REPARENT))} {
+    puts "cts: [reparent_far_buffers [ord::microns_to_dbu 60]] far buffers moved to a nearer branch of their level"
+}
+if {[info exists ::env(CLOCK_SPREAD_PS)]} {
+    puts "cts: [balance_leaves [expr {$::env(CLOCK_SPREAD_PS) * 1e-12}]] delay buffers on early leaves"
+}
 if {[llength $hand_built]} {
-    if {![info exists ::env(CTS_REPARENT)] || $::env(CTS_REPARENT)} {
-        puts "cts: [reparent_far_buffers [ord::microns_to_dbu 60]] far buffers moved to a nearer branch of their level"
-    }
-    if {[info exists ::env(CLOCK_SPREAD_PS)]} {
-        puts "cts: [balance_leaves [expr {$::env(CLOCK_SPREAD_PS) * 1e-12}]] delay buffers on early leaves"
-    }
     if {[info exists ::env(PORT_ALIGN_PS)]} {
         estimate_parasitics -placement
         puts "cts: [align_port_registers [expr {$::env(PORT_ALIGN_PS) * 1e-12}] [ord::microns_to_dbu 40]] port registers moved"
