@@ -131,3 +131,80 @@ The lane of ``f516fe4`` was built from synthesis to views with the flow of that 
      - 35.1 mW
 
 The setup slack fell to +5.6 ps on a path from a configuration register to the loop filter, which now spans the spread placement. It passes, but with little margin. The gate simulation ran every run on the synthesized and the final netlist from four starting states, and the nine runs that pass on the RTL pass on both netlists.
+
+Scratch top on the new outline
+------------------------------
+
+The top was built from its floorplan to views with the flow of ``e7dba02`` on the scratch lane above (fifth pass's netlist, new outline), in a build folder of its own (run ``eco-top-6s``, 8 threads a stage; about 2 hours 25 minutes, of which detailed route about 70 minutes and the ECO about 50, while the lane was routed beside it). Its sign-off ran with ``--only`` the layout and timing checks (the bench, coverage, mutants, gate simulation and levels were left out, because its lanes are not those of a commit's RTL): 17 checks passed, ``drc`` failed only because nothing fails under the pending row of the M4 markers any more, and ``clocks`` failed on port skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth pass (``eco-top-6``)
+     - ``eco-top-6s``
+   * - outline
+     - 209.52 x 822.96 um, 172,427 um2
+     - 209.52 x 758.16 um, 158,850 um2
+   * - setup, SS func
+     - +139.3 ps
+     - +208.1 ps
+   * - hold, FF / SS
+     - +7.2 / +39.4 ps
+     - +5.1 / +10.6 ps
+   * - port skew, SS / FF
+     - 58.8 ps / -
+     - 63.5 / 67.4 ps (2 and 9 of 344 over 62.5 ps)
+   * - register skew at SS (``make check-targets``)
+     - 207.7 ps
+     - 117.7 ps (759.2 to 876.8 ps)
+   * - clock slew at TT
+     - 41.0 ps
+     - 32.9 ps
+   * - slews over 320 ps at SS
+     - 3 (BUFx2 to lane scan inputs)
+     - 1 (an AND4x1 93 um from its register, 330 ps)
+   * - static IR drop, VDD / VSS (with the lane)
+     - 1.16 / 0.95% (1.55 / 1.36%)
+     - 1.17 / 1.28% (1.58 / 1.68%)
+   * - hold buffers (tree, global route, ECO)
+     - 10,093 (ECO 5,103)
+     - 7,401 (4,832, 1,044, 1,525)
+   * - scan inputs behind hold buffers
+     - 5,318
+     - 2,653
+   * - DRC markers outside the stock classes (320 of 1,596 windows)
+     - 18 (M4.S.2 in lane 1)
+     - 0
+   * - detailed route violations, ECO route
+     - 0, 0
+     - 0, 0
+
+The port registers came out late after the leaf balance: the latest, ``rx_phase[33]``, arrives 63.5 ps after the mean at SS. They were aligned to the mean with placement estimates, and the balance moved the mean later. The ECO's hold repair stopped at +5.1 ps in its own view, below its 10 ps margin, on a path inside the error counters; sign-off read the same. The tree stage still adds 4,832 hold buffers at its 15 ps margin, most on scan inputs. The ECO now repairs slews to its margin on every run (``d584fcf``), which this top did not have.
+
+Flat timing and the scan shift simulation were not run on this top, because its lanes' sign-off run kept no parasitics of its own and the lanes are scratch builds.
+
+The lane's tree on the new outline
+----------------------------------
+
+The scratch lane's register skew read 268.5 ps in ``make check-targets``: the SRAM ``u_capture/u_bank0`` was clocked at 151.9 ps, because its leaf buffer was fed beside the builder's short leaf at the root, which clocks only the clock gates and the register trunk. SRAM leaf buffers now hang only beside leaves that clock flops, and the lane's early leaves get delay as the top's do (``23d9ce7``). Tree-only runs on the scratch lane's placement, placement parasitics at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - earliest clock pin
+     - latest clock pin
+   * - ``d2d3e9e``
+     - 181.2 ps (the SRAM)
+     - 460.5 ps
+   * - ``23d9ce7``
+     - 369.4 ps (a flop)
+     - 478.5 ps
+
+Not run or unfinished
+---------------------
+
+- The lane of ``04309aa`` (the second review's changes) was started from synthesis with the flow of ``d584fcf``; global route read -17.0 ps (``u_regs/loop_gain`` to the loop filter, flow mode) and the ECO began at -16.6 ps of setup and -9.4 ps of hold. It had not finished when this record was written, and neither it nor any top on it was signed off.
+- No top was built on the lane of ``f516fe4`` or ``04309aa``.
+- The whole flow deck did not finish on the lane and was stopped (M4 section above).

@@ -2,67 +2,64 @@
 
 Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a BERT error detector, in ASAP7 at 800 MHz. Each lane takes eight 6-bit ADC samples per cycle (6.4 GBd), recovers the symbol timing with a four-tap polyphase interpolator and a Mueller-Muller timing loop, equalizes with an FFE and a one-tap DFE, slices to PAM4 and checks the symbols against PRBS13Q, PRBS31Q or a user pattern. The lane (`cdr_lane`) is hardened once and placed eight times under the top (`turaco_cdr`), whose shared logic counts errors, builds a histogram of errored RS symbols per block, raises the error-out trigger and serves a 100 MHz register port. Each lane holds four `fakeram_256x64` and one `fakeram7_128x64`, 40 macros in all, and no 256x128 macro.
 
-<img src="doc/images/turaco_cdr.png" alt="turaco_cdr after routing" width="90"> <img src="doc/images/cdr_lane.png" alt="cdr_lane after routing" width="300">
+<img src="doc/images/turaco_cdr.png" alt="turaco_cdr placement by unit" width="70">
 
-Left, the routed top (209.52 x 822.96 um): lanes 0 to 7 from north to south with plain 10.8 um channels, the east strip with the shared logic and the top's M7 to M9 grid. Right, the routed lane (176.26 x 92.88 um): the SRAM row along the north edge with the capture and pattern pairs and the error log, the datapath below it, the M6 supply straps across.
+The top of the sixth pass (run `eco-top-6s`, a scratch build of the flow of `e7dba02` with lanes of the fifth pass's netlist), drawn by `scripts/floorplan_picture.py`: eight lanes from north to south with their SRAMs (dark grey) and units in colour, 10.8 um channels, the east strip with the error counters (light green), the histogram (pink) and the register bus (green), and the ADC pins (red) on the west edge. The lane's own picture is in the plan.
 
-**The design is not signed off.** The lane's RTL has changed since the figures below: a signal detector and a new search for the eye fix the loss-of-signal fault (runs/loss_of_signal.rst), and neither level has been synthesized, laid out or signed off with it. Before that change the bench's check of jitter tolerance after a long loss of signal (in run `jitter`) failed on four of eight lanes, which relocked through the search for the eye and then counted errored words. With it, the lane's whole sign-off of its current build gives SIGNOFF OPEN (23 checks pass; bench, gate simulation, mutants, coverage and goals open), where the same layout gave SIGNOFF PASS with the earlier testbench (commits `403e2ca` and `18e2212`). The top's whole sign-off after the ECO of commit `fa179ab` (runs/fifth_pass.rst) passes timing in both modes at every corner, port skew, clock slew, IR drop, LVS, routing and equivalence (20 checks), and gave SIGNOFF FAIL only because its slack row in the pending list had become stale; that row is now removed. Open at the top besides the bench: 3 slews at SS, 18 M4 markers inside every lane's own routing at a mirrored SRAM's pins, and `levels`, which follows the lane. The RTL is frozen at commit `9b6c6b8`. The pictures are from the top after the ECO of commit `fa179ab` and from the second pass of the lane.
+**The design is not signed off.** The acquisition was redesigned in this pass (`f516fe4`: a signal detector and a search that tracks the middle of the eye) after two design reviews, and the bench, written from the plan, still fails three of its twelve runs on it: a lane that locked after a search misses the jitter-transfer corner and counts errored words under 0.1 UI of jitter, and lanes at +13/32 to +15/32 UI count errored words after the lock. The second review's findings (a user pattern of inner levels never reaching the signal detector, false losses at the low amplitude end and others) are answered in `04309aa`, which a scratch bench run passes but for the searched lanes under jitter and the +13/32 to +15/32 UI band. The RTL is not frozen. The lane of `f516fe4` on the new outline gives SIGNOFF OPEN with 23 checks passed, and the function checks (bench, gate simulation, mutants, coverage, goals) open. The top has not been built on that lane; the new outline, leaf balance and repair margins were checked on a scratch top with lanes of the fifth pass's netlist (runs/sixth_pass.rst).
 
 ## Targets and results
 
-Bench figures are from the second pass (RTL of commit `9b6c6b8`, testbench of `6847b1f`, runs/second_pass.rst), apart from the loss-of-signal row; coverage and mutants are read only while every run passes, so theirs are from the second pass too. Lane figures are from the lane's run of this build (runs/loss_of_signal.rst), top figures from the top's ECO of commit `fa179ab` (runs/fifth_pass.rst). Figures that rest on the SRAMs' typical-only Liberty are estimates.
+Bench and function figures are from the lane's sign-off of `f516fe4` with the testbench of `88fdc66` (run `route-lane-6`), unless a row names another run. Top figures come from the scratch top `eco-top-6s` and its sign-off with `--only` the layout and timing checks, and from the fifth pass's top (`eco-top-6`, ECO of `fa179ab`) where the row says so. Figures that rest on the SRAMs' typical-only Liberty and assumed power are estimates.
 
 | target | requirement | result | run |
 |---|---|---|---|
-| throughput | 8 symbols per lane per cycle | 8.000 | bench `workload` |
-| sample to trigger | at most 14 cycles | 12 (PRBS and user pattern) | bench `trigger` |
-| timing loop | at most 12 cycles | 11 | bench `loop` |
-| capture depth | 512 cycles | 512 | bench `capture` |
-| pattern length | 16,384 symbols | 16,384 | bench `pattern` |
-| jitter-transfer corner | 3.45 to 4.22 MHz | 3.886 MHz, lanes that lock without a search | bench `jitter` |
-| largest adaptation steps | phase within 0.5 UI of lock | 0.031 UI | bench `jitter` |
-| jitter tolerance after a loss of signal | relock, then no errored word under 0.1 UI of jitter (design review S3) | every lane relocks after 43 to 74 cycles at its held phase without a search; the lanes at 5 and 7 MHz count 1 to 2 errored words in 4,000 cycles at seeds 2, 4 and 5, as they do with no loss (open, scratch build of the changed RTL) | bench `jitter` |
-| acquisition | lock from any sampling phase | 0 to 7/8 UI in the bench; in the model, clean from -32/64 to -15/64 and -10/64 to +21/64 UI, errored words at -14/64 to -11/64 and +22/64 to +31/64 UI, no lock in 7 of 24 runs at +26/64 to +29/64 UI (open) | bench `dead`, model `sweep` |
-| coverage | 90% of lines and branches | top 99.2% lines, 98.2% branches; lane 98.8%, 97.3% (second pass; not read while run `jitter` fails) | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | top 30 and 20; lane 26 and 16 (second pass; not judged while run `jitter` fails) | `signoff --only mutants` |
-| register access | at most 8 `reg_clk` cycles (interface note) | 5 register, 6 window | bench `registers` |
-| model replay | every port line equal to the model | 7 of 7 cases (scratch build of the changed RTL) | bench `model` |
+| throughput | 8 symbols per lane per cycle | 8.000 | `route-lane-6`, bench `workload` |
+| sample to trigger | at most 14 cycles | 12 (PRBS and user pattern) | `route-lane-6`, bench `trigger` |
+| timing loop | at most 12 cycles | 11 (scratch bench of `f516fe4`); sign-off reads no figure while run `loop` fails its search test | bench `loop` |
+| jitter-transfer corner | 3.45 to 4.22 MHz | 3.886 MHz for lanes that lock without a search; 1.06 to 1.29 MHz after a search (open) | bench `jitter` |
+| acquisition | lock from any sampling phase | model of `04309aa`: clean from -1/2 to -15/64 UI and from -10/64 to +21/64 UI; errored words at -14/64 to -11/64 and +22/64 to +31/64 UI, and 3 of 384 runs at +26/64 and +29/64 UI find no lock (open) | model `sweep`, bench `dead` |
+| loss of signal | relock, then no errored word under 0.1 UI of jitter | `f516fe4`: plain lanes hold their phase and relock in 42 to 55 cycles, searched lanes drift 5 to 6/64 UI before detection (open); `04309aa` (scratch bench, seed 1): runs `jitter` and `short_loss` pass | bench `jitter` |
+| input amplitude | the plan's range, 0.8 to 1.2 of nominal | `f516fe4`: a lane at -1/2 UI and 1.2 did not lock within the bound (open); `04309aa` (scratch bench, seed 1): passes | bench `dead` |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | not read while three runs fail (last whole reading, second pass: lane 98.8% and 97.3%, top 99.2% and 98.2%; mutants lane 26 and 16, top 30 and 20) | sign-off |
+| register access | at most 8 `reg_clk` cycles | 5 register, 6 window | bench `registers` |
+| model replay | every port line equal to the model | 7 of 7 cases | `route-lane-6`, bench `model` |
 | reset | no control output unknown after reset | pass | `make reset-xcheck` |
-| lane cells | about 28,000 | 31,073 logic cells, 35,144 placed | lane sign-off |
-| lane setup, SS with OCV | slack at least 0 | +30.0 ps (func), +4,521 ps (shift) | lane sign-off |
-| lane hold, FF | slack at least 0 | +5.2 ps (func and shift) | lane sign-off |
-| lane clocks | slew at most 60 ps at TT | 36.2 ps, port skew 37.4 ps | lane sign-off |
-| lane utilization | 53% | 47.3% routed | lane sign-off |
-| lane static IR drop | 0.8% of the 2.5% per rail | 0.41% | lane sign-off |
-| lane DRC, LVS, routing, gate simulation | clean | clean | lane sign-off |
-| lane power (TT workload) | none | 35.2 mW, 26.9 mW of it SRAMs (estimate) | lane sign-off |
-| SLVT share | at most 35% | 0.18% of all cells (67 per lane, none at the top) | `make check-targets` |
-| top outline | about four to one | 209.52 x 822.96 um (3.93) | top floorplan |
-| channels | at most 12 um | 10.8 um | top floorplan |
-| top setup, SS with OCV | slack at least 0 | +139.3 ps (both modes pass at every corner) | top sign-off |
-| top hold, SS and FF | slack at least 0 | +7.2 ps at FF, +39.4 ps at SS; flat timing +0.2 ps at FF | top sign-off, `make flat-timing` |
-| top port skew | at most 62.5 ps | 58.8 ps at SS; clock slew 41.0 ps at TT | top sign-off |
-| top static IR drop | 1.7% of the 2.5% per rail | 1.16% VDD, 0.95% VSS; with the lane 1.55% and 1.36% | top sign-off, `make check-targets` |
-| top DRC | clean | 18 M4 spacing markers inside lane 1's own routing at a mirrored SRAM's pins (open); the top's router ended clean; LVS and routing clean | top sign-off |
-| cells, all levels | about 234,000 | 271,161 cells | top sign-off |
-| scan | full scan, chains per clock | 37 chains, all shift the pattern through | `scripts/scan_shift_sim.py` |
+| lane outline | at most 14,900 um2 | 176.26 x 84.24 um, 14,848 um2 | `route-lane-6` |
+| lane setup, SS with OCV | slack at least 0 | +5.6 ps (func), +4,584 ps (shift) | `route-lane-6` |
+| lane hold, FF | slack at least 0 | +5.0 ps | `route-lane-6` |
+| lane clocks | slew at most 60 ps at TT, port skew at most 62.5 ps | 34.5 ps, 32.7 ps | `route-lane-6` |
+| lane static IR drop | 0.8% of the 2.5% per rail | 0.41% | `route-lane-6` |
+| lane DRC, LVS, routing, equivalence | clean | clean (DRC on the sign-off's windows; the M4 markers at the mirrored SRAM are gone, runs/sixth_pass.rst) | `route-lane-6` |
+| lane power (TT workload) | none | 35.1 mW, most of it the SRAMs' assumed power (estimate) | `route-lane-6` |
+| lane hold buffers | none | 1,997 | `route-lane-6` |
+| top outline | at most 160,000 um2, about four to one | 209.52 x 758.16 um, 158,850 um2 (3.62 to 1) | `eco-top-6s` |
+| channels | at most 12 um | 10.8 um | `eco-top-6s` |
+| top setup, SS with OCV | slack at least 0 | +208.1 ps (func; shift +902.7 ps) | `eco-top-6s` |
+| top hold, FF | slack at least 0 | +5.1 ps at FF, +10.6 ps at SS | `eco-top-6s` |
+| top port skew | at most 62.5 ps | 63.5 ps at SS, 67.4 ps at FF (open; 58.8 ps in `eco-top-6`) | `eco-top-6s` |
+| top register skew | at most 125 ps (plan, Clock trees) | 117.7 ps (759.2 to 876.8 ps at SS); 207.7 ps in `eco-top-6` | `make check-targets` on `eco-top-6s` |
+| top static IR drop | 1.7% of the 2.5% per rail | 1.17% VDD, 1.28% VSS; with the lane 1.58% and 1.68% | `eco-top-6s` |
+| top slew | at most 320 ps | one register input at 330 ps at SS (open; the BUFx2 of `eco-top-6` are gone) | `eco-top-6s` |
+| top DRC, LVS, routing | clean | no marker outside the stock classes on 320 of 1,596 windows (18 M4 markers in `eco-top-6`); LVS and routing clean | `eco-top-6s` |
+| top hold buffers | none | 7,401 (10,093 in `eco-top-6`), 1,525 of them from the ECO (5,103) | `eco-top-6s` |
+| flat timing, scan shift | hold at least 0 at FF; every chain shifts | not run on `eco-top-6s` (its lanes are scratch builds); `eco-top-6`: flat hold +0.2 ps at FF, 37 chains shift | `make own-checks` |
 | 256x128 macros | none | none in any netlist or view | `scripts/check_no_256x128.sh` |
 
 ## Status
 
-Closed in this state: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench, constraints by mode, and the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views. Eleven of the bench's twelve runs pass. The lane's sign-off passes 23 checks, among them timing in both modes at every corner, clocks, DRC on its drawn windows, LVS, routing and IR drop. The top's passes port skew, clock slew, timing, IR drop, LVS and routing.
-
-RTL freeze: the RTL is frozen at commit `9b6c6b8`, declared with the top's whole sign-off of the fourth pass. The loss-of-signal check that now fails is a reason for the next RTL change (runs/loss_of_signal.rst proposes one, which needs design review first).
+Closed in this state: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back (`make views-check`), and the integration notes.
 
 Open, each with its figure in `signoff/pending`:
 
-- Loss of signal: the signal detector and the new search are in the RTL and the model, and the bench's twelve runs pass at seed 1 with them (scratch build). Run `jitter` fails at seeds 2, 4 and 5 on one or two errored words of the lanes at 5 and 7 MHz, which is the plain loop's own jitter tolerance (Turaco-CDR plan, Acquisition). Synthesis, layout, gate simulation, mutants, coverage and sign-off of the changed lane have not been run, so the pending rows still describe the frozen RTL.
-- The lane's relock check for the user pattern (bench run `pattern`) passes within 3 cycles of its bound of 552 words, so a decision error of the lane there would fail it. Mutant 2 of the lane's draw (the search's first coefficient set) cannot be caught in Verilator, which masks the out-of-range index that the mutant makes.
-- Acquisition: lanes lock cleanly from -1/2 to -15/64 UI after a search and from -10/64 to +21/64 UI with the plain loop. At the plain loop's edges and from +22/64 to +31/64 UI they count errored words, and from +26/64 to +29/64 UI some runs find no eye. A lane that locked after a search misses the jitter-transfer corner and loses lock or counts errored words under 0.1 UI of jitter (Turaco-CDR plan, Acquisition).
-- DRC: 18 M4 spacing markers lie in lane 1's own routing, where VIA45 landings on the pins of the mirrored SRAM `u_pattern/u_bank1/u_ram` end 39 nm short of the pins' wires. Every lane has the same layout. The lane's sign-off draws 36 of its 180 windows, none over this spot, so its earlier PASS did not cover it. The top's `drc` ran on 349 of the die's 1,743 windows; the other windows were not checked.
-- The top's `electrical`: three BUFx2 placement buffers at the strip's west edge drive single loads at up to 344 ps at SS against 320 ps.
-- The flow's clock tree and global-route stages read the SDC before any parasitics, so their port budgets refer to a register chosen without wires; only the ECO reads the parasitics first.
-- `make` runs the ECO stage of a level again on every call when that stage found no miss, because its copied database keeps the old date; its results do not change.
+- Acquisition: after a search a lane misses the jitter-transfer corner and counts errored words under 0.1 UI of jitter, and lanes from +22/64 to +31/64 UI count errored words or find no eye. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts each by two designers missed it.
+- The second design review (rows Q1 to Q11) found that a user pattern of inner levels alone never reached the signal detector, 50 to 100 false losses a second at 0.8 of nominal amplitude, and gaps in the search's rules. `04309aa` answers them in the plan, model and RTL (a scratch bench run passes `amplitude` and `short_loss` with it), but its lane has not been built or signed off, and its replay case `search_no_eye` is too long for the bench's runs and is not run by sign-off.
+- The bench's `loop` run carries the search test too, so while that test fails, sign-off reads no loop latency figure.
+- Function checks at both levels (bench, gate simulation, mutants, coverage, goals) and the top's `levels` stay open until the acquisition passes. The RTL freeze will be declared again then.
+- The top has not been built or signed off on the lane of `f516fe4`. The new outline, leaf balance and repair margins were checked on the scratch top `eco-top-6s` only.
+- The scratch top's port skew (63.5 ps at SS against 62.5 ps) and one register input at 330 ps at SS; the ECO now repairs to its slew margin on every run, which that top did not have.
+- The top's CTS stage still adds 4,832 hold buffers at its 15 ps margin, most on scan inputs; lockup latches between clock-gate branches were not added.
+- The lane's register skew on the new outline (268.5 ps on the scratch lane, an SRAM clocked beside a root leaf): `23d9ce7` fixes the SRAM's leaf and delays early leaves (369 to 479 ps, tree only), not yet built. The lane's setup slack of `f516fe4` is +5.6 ps, on a configuration register's path to the loop filter.
 
 ## Use
 
@@ -85,7 +82,7 @@ It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` at bo
 | `make check-floorplan`, `make check-256x128` | floorplan, scan chain and settings checks, and no 256x128 in any netlist or view |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `python3 -m model vectors` | the replay cases in `tests/cases/` |
-| `python3 -m model gains`, `long`, `loop`, `edges` | the loop gain derivation, the long model runs, the bench's loop runs in the model, the edges of the acquisition range on a fine grid |
+| `python3 -m model gains`, `long`, `loop`, `edges`, `sweep`, `loss`, `detector` | the loop gain derivation, the long model runs, the bench's loop runs in the model, the edges of the acquisition range, the sweep over the whole UI on a 1/64 UI grid, losses of signal, and the signal detector's decision rates |
 
 ## Documents
 
