@@ -71,7 +71,7 @@ $(1)/6_2_route.odb: $(1)/stamps/6_2_route
 # miss it copies the routed database, whose date the copy keeps, so the
 # result is touched to stand newer than its stamp.
 $(1)/stamps/6_3_eco: $(1)/6_2_route.odb FORCE
-	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/extract.tcl $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/reroute.tcl $(2) $(5) -- $$($(3)) $$($(3)_DROUTE) $$($(3)_ECO)
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/extract.tcl $$(FLOW_DIR)/eco.tcl $$(FLOW_DIR)/reroute.tcl $$($(3)_ECO_FILES) $(2) $(5) -- $$($(3)) $$($(3)_DROUTE) $$($(3)_ECO)
 
 $(1)/6_3_eco.odb: $(1)/stamps/6_3_eco
 	env $$($(3)) EXTRACT_STAGE=6_2_route $$(OPENROAD) $$(FLOW_DIR)/extract.tcl > $(1)/logs/6_2_extract.log 2>&1 \
@@ -275,7 +275,12 @@ TOP_ROUTE_ENV_DROUTE = DROUTE_END_ITER=6 DROUTE_REROUTE_ROUNDS=0
 # earlier 25 ps added 5,103 hold buffers in the ECO of fa179ab, and 5,318 of
 # the top's chains of hold buffers end on scan inputs. It also repairs the slews that
 # routing left over the limit.
-TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1 ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1
+# Port registers more than 30 ps from the mean clock arrival on the extracted
+# wires (late arrivals at SS, about 28 ps in sign-off's terms, against its
+# 62.5 ps) move to a nearby leaf nearer the mean; the step reads the tree's
+# procedures, which the stage's stamp therefore holds.
+TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1 ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1 ECO_PORT_ALIGN_PS=30
+TOP_ROUTE_ENV_ECO_FILES = $(FLOW_DIR)/clock_tree.tcl
 # The top's stages read the lane's abstract and timing views, so a new lane
 # build redoes them from the clock tree on.
 TOP_LANE_VIEWS := $(LANE)/views/cdr_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/cdr_lane_$(corner).lib)

@@ -238,7 +238,7 @@ Fields not listed read as 0 and ignore writes. RW registers read back what the l
      - RW
      - [3:0] ``kp_mant``, [7:4] ``kp_shift``, [11:8] ``ki_mant``, [15:12] ``ki_shift``
      - see plan
-     - loop gains, ``Kp = kp_mant << kp_shift`` and ``Ki = ki_mant << ki_shift``
+     - loop gains, ``Kp = kp_mant << kp_shift`` and ``Ki = ki_mant << ki_shift``; the loop filter reads a copy that follows the register one cycle later (Turaco-CDR plan, Timing loop latency)
    * - 0x002
      - ``ADAPT_FREEZE``
      - RW

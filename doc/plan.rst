@@ -83,7 +83,7 @@ Timing loop latency
 
 The loop closes when the coefficient registers that the interpolator multipliers read hold a value that depends on a sample registered at edge 0. For a sample that the interpolator uses in the cycle after edge 0 that is edge 10. The worst sample is used one cycle later. The last sample of a word (window index 15) is never used in its own cycle, and a sample that only interpolated symbol 7 uses reaches the FFE one cycle later because of the FFE framing below. Neither delay adds to the other, so the worst sample closes the loop at edge 11, one edge inside the 12 that the requirements allow.
 
-The margin comes from two choices. The product and sum of the detector stay apart, but the coefficient lookup shares stage 10 with the phase update (an adder, the wrap logic and a 64-entry table), and the loop gain multiply has its own stage 9 so that stage 10 stays short.
+The margin comes from two choices. The product and sum of the detector stay apart, but the coefficient lookup shares stage 10 with the phase update (an adder, the wrap logic and a 64-entry table), and the loop gain multiply has its own stage 9 so that stage 10 stays short. The multipliers of stage 9 read a copy of ``LOOP_GAIN`` that the loop filter registers beside them, so that the register block's wire and the gain bits' fanout stay off the integral's path (the lane of 04309aa missed setup by 16.6 ps on that path before its ECO). A new gain therefore reaches the loop one cycle after its write; the copy is outside the timing loop.
 
 ``rx_phase`` reports the index registered beside the coefficient registers and passes two output registers (the lane's at edge 11 and the top's at edge 12). The loop latency run replays the same stimulus with the worst-placed sample changed so that a decision flips, takes the first cycle at which ``rx_phase`` differs, and subtracts the two output registers.
 

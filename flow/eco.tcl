@@ -111,8 +111,19 @@ set hold_miss [expr {$hold_repair && [sta::worst_slack_cmd min] < $hold_floor}]
 set design_miss [expr {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)
     && ([sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
         || ([info exists ::env(REPAIR_DESIGN_MARGIN)] && $::env(REPAIR_DESIGN_MARGIN) > 0))}]
-puts "eco: setup miss $setup_miss, hold miss $hold_miss, slew or capacitance miss $design_miss"
-if {$setup_miss || $hold_miss || $design_miss} {
+# ECO_PORT_ALIGN_PS (ps, the top's): a port register whose clock arrives
+# further than that from the mean on the extracted wires moves to a nearby
+# leaf of its clock gate that arrives nearer the mean (flow/clock_tree.tcl).
+# The tree stage aligns them on placement estimates alone: on the scratch top
+# of the sixth pass, rx_phase[33] then stood 63.5 ps from the mean at
+# sign-off against 62.5 ps; on its extracted wires this step moves 15 port
+# registers, that one from +68.1 to +17.3 ps (late arrivals at SS).
+set port_align [expr {[info exists ::env(ECO_PORT_ALIGN_PS)] && $::env(ECO_PORT_ALIGN_PS) ne ""}]
+if {$port_align} {
+    source $::env(FLOW_DIR)/clock_tree.tcl
+}
+puts "eco: setup miss $setup_miss, hold miss $hold_miss, slew or capacitance miss $design_miss, port alignment $port_align"
+if {$setup_miss || $hold_miss || $design_miss || $port_align} {
     set block [ord::get_db_block]
     remove_fillers
     set before {}
@@ -122,6 +133,9 @@ if {$setup_miss || $hold_miss || $design_miss} {
     set top_layer $::env(TOP_ROUTING_LAYER)
     set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
     global_route -start_incremental
+    if {$port_align} {
+        puts "eco: [align_port_registers [expr {$::env(ECO_PORT_ALIGN_PS) * 1e-12}] [ord::microns_to_dbu 40]] port registers moved"
+    }
     # The scan enable's tree is constant in the functional mode, and the
     # repair leaves constant nets alone, while sign-off holds their slew to the
     # limit too (49 scan enable pins of the fifth pass at up to 386 ps).
@@ -130,8 +144,10 @@ if {$setup_miss || $hold_miss || $design_miss} {
         design_repair
         set_case_analysis 0 [get_ports {scan_en test_mode}]
     }
+    # Buffer removal stays off: on a routed block it only saves area, and its
+    # slew estimate crashed the ECO (signal 11) on the lane of 04309aa.
     if {$setup_miss} {
-        repair_timing -setup -setup_margin 5
+        repair_timing -setup -setup_margin 5 -skip_buffer_removal
     }
     if {$hold_repair && [sta::worst_slack_cmd min] < $hold_floor} {
         repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

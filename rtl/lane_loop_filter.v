@@ -101,12 +101,21 @@ module lane_loop_filter (
     localparam signed [34:0] PHASE_MIN  = -35'sd8388608;
 
     // LOOP GAIN
-    wire signed [4:0]  kp_value         = {1'b0, kp_mant};
-    wire signed [4:0]  ki_value         = {1'b0, ki_mant};
+    // The gain register stands in the register block. A copy beside the
+    // multipliers takes that wire and its fanout off the integral's path, so
+    // a new gain reaches the loop one cycle after its write. The copy needs
+    // no reset: it follows the register from the first cycle of reset.
+    reg [15:0] gain;
+
+    always @(posedge clk)
+        gain <= {ki_shift, ki_mant, kp_shift, kp_mant};
+
+    wire signed [4:0]  kp_value         = {1'b0, gain[3:0]};
+    wire signed [4:0]  ki_value         = {1'b0, gain[11:8]};
     wire signed [17:0] prop_product     = ted * kp_value;
     wire signed [17:0] integral_product = ted * ki_value;
-    wire signed [32:0] prop_term        = prop_product <<< kp_shift;
-    wire signed [32:0] integral_step    = integral_product <<< ki_shift;
+    wire signed [32:0] prop_term        = prop_product <<< gain[7:4];
+    wire signed [32:0] integral_step    = integral_product <<< gain[15:12];
 
     reg signed [32:0] prop;
     reg signed [31:0] integral;
