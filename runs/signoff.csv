@@ -1,25 +1,25 @@
 name,figure,value
 cdr_lane,bench_capture_depth_cycles,512
 cdr_lane,bench_lane_symbols_per_cycle,8
-cdr_lane,bench_model_cases,7
+cdr_lane,bench_model_cases,9
 cdr_lane,bench_pattern_length_symbols,16384
 cdr_lane,bench_register_read_cycles,5
 cdr_lane,bench_trigger_latency_cycles,12
 cdr_lane,bench_trigger_latency_user_cycles,12
 cdr_lane,bench_user_pattern_lock_cycles,406
 cdr_lane,bench_window_read_cycles,6
-cdr_lane,cell_area_um2,4322.81
+cdr_lane,cell_area_um2,4341.36
 cdr_lane,core_area_um2,14567.6
 cdr_lane,die_area_um2,14847.8
 cdr_lane,excepted_endpoints,0
 cdr_lane,exceptions,4
-cdr_lane,hold_slack_ns,0.005011
+cdr_lane,hold_slack_ns,0.006176
 cdr_lane,period_ns,1.25
-cdr_lane,power_mw,35.1319
-cdr_lane,setup_slack_ns,0.005631
-cdr_lane,synth_cells,33387
-cdr_lane,timed_endpoints,10548
-cdr_lane,wire_length_um,185270
+cdr_lane,power_mw,35.1105
+cdr_lane,setup_slack_ns,0.019775
+cdr_lane,synth_cells,33456
+cdr_lane,timed_endpoints,10688
+cdr_lane,wire_length_um,184926
 turaco_cdr,bench_capture_depth_cycles,512
 turaco_cdr,bench_lane_symbols_per_cycle,8
 turaco_cdr,bench_loop_latency_cycles,11
