@@ -60,9 +60,9 @@
     "plusargs": [
       "+test=workload",
       "+test=patterns",
-      "+test=dead +also=acquire,amplitude",
+      "+test=dead +also=acquire,amplitude,search_disturb",
       "+test=trigger",
-      "+test=loop +also=search_disturb",
+      "+test=loop",
       "+test=jitter +also=short_loss,searched_jitter",
       "+test=capture",
       "+test=pattern",

@@ -1,6 +1,7 @@
 name,figure,value
 cdr_lane,bench_capture_depth_cycles,512
 cdr_lane,bench_lane_symbols_per_cycle,8
+cdr_lane,bench_loop_latency_cycles,11
 cdr_lane,bench_model_cases,9
 cdr_lane,bench_pattern_length_symbols,16384
 cdr_lane,bench_register_read_cycles,5
