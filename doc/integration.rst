@@ -3,39 +3,26 @@ Turaco-CDR integration notes
 
 Turaco-CDR is one hard block, ``turaco_cdr``, that holds eight copies of the hardened lane ``cdr_lane`` and the shared logic beside them. It sits between the ADCs in the west and the analysis and host logic in the east. These notes give what the chip must provide and what it can rely on. The ports and registers themselves are in the Turaco-CDR interface note.
 
-The block is being rebuilt with a new outline. Its floorplan scripts now give a shorter lane and so a shorter top, but the build folder still holds the previous outline. We give both below:
-
-- Figures measured on the previous outline name the run that made them. The top's come from ``eco-top-6``, the ECO of commit ``fa179ab`` with its whole sign-off (run record Fifth pass: the top's register tree without far branches, section ECO with the parasitics read first). The lane's come from ``route-lane-3``, the lane layout of commit ``18e2212`` that the fifth pass kept unchanged, and from its latest sign-off (run record Loss of signal: relock through the search and the step into the eye).
-- Figures of the new outline are derived from the floorplan scripts and are marked as derived.
+Figures come from the build of commit ``a62d068`` and name the run that made them: ``route-lane-7`` for the lane and ``route-top-7`` for the top, each with its whole sign-off (run record Seventh pass: both levels on one RTL).
 
 Outline
 -------
 
-Lanes 0 to 7 are stacked from north to south with plain channels between them. A narrow column on the west edge holds the ADC and clock port buffers, and a strip on the east edge holds the shared logic, the register port and the top's clock tree. The widths in x do not change with the new outline.
+Lanes 0 to 7 are stacked from north to south with plain channels between them. A narrow column on the west edge holds the ADC and clock port buffers, and a strip on the east edge holds the shared logic, the register port and the top's clock tree.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - previous outline (measured)
-     - new outline (derived)
+     - value
    * - lane
-     - 176.256 x 92.88 um (``route-lane-3``)
-     - 176.256 x 84.24 um
+     - 176.256 x 84.24 um, 14,848 um2, against the goal of 14,900 um2 (``route-lane-7``)
    * - top
-     - 209.52 x 822.96 um, 3.93 to 1 (``eco-top-6``)
-     - 209.52 x 758.16 um, 3.62 to 1
-   * - top area
-     - 172,427 um2 (``eco-top-6``)
-     - 158,850 um2, against the goal of 160,000 um2
+     - 209.52 x 758.16 um, 158,850 um2, 3.62 to 1, against the goal of 160,000 um2 (``route-top-7``)
    * - north and south margins
-     - 2.16 um
      - 4.32 um
    * - south edge of lane ``n``
-     - y = 727.92 - 103.68 n um
      - y = 669.60 - 95.04 n um
-
-Common to both outlines:
 
 - The lanes span x = 4.752 to 181.008 um. West of them lie a 0.432 um margin and the 4.32 um port column.
 - The east strip is 28.08 um wide (x = 181.008 to 209.088 um), followed by a 0.432 um margin.
@@ -45,7 +32,7 @@ Common to both outlines:
 Pins
 ----
 
-Every signal pin is on the die edge. The west pins are fixed by the floorplan script, while the east and south pins are placed by the pin placer within a region that the script gives. The block routes signals on M1 to M7. M8 and M9 carry only the supply grid.
+Every signal pin is on the die edge. The west pins are fixed by the floorplan script, while the east and south pins are placed by the pin placer within a region that the script gives. The block routes signals on M1 to M7. M8 and M9 carry only the supply grid. The figures below are read from the LEF of ``route-top-7``.
 
 .. list-table::
    :header-rows: 1
@@ -54,103 +41,86 @@ Every signal pin is on the die edge. The west pins are fixed by the floorplan sc
      - pins
      - edge
      - layer
-     - previous outline, from the LEF of ``eco-top-6``
-     - new outline (derived)
+     - place
    * - ``adc_data[48n+47:48n]``, ``adc_valid[n]``
      - 49 per lane, 392
      - west
      - M4, 0.192 x 0.024 um
      - facing the lane's own pins, see the table below
-     - facing the rebuilt lane's own pins, which are placed when the lane is built
    * - ``clk``
      - 1
      - west
      - M4, 0.192 x 0.024 um
-     - y = 411.48 um
      - y = 379.08 um
    * - ``rx_dec``, ``rx_err``, ``rx_phase``, ``rx_valid``, ``rx_lock`` of lane ``n``
      - 42 per lane, 336
      - east
      - M4 and M6
      - beside lane ``n``, see the table below
-     - within lane ``n``'s height less 1 um at each end
    * - ``rx_trig``
      - 1
      - east
      - M4
-     - y = 406.81 um
-     - within y = 374.08 to 384.08 um
+     - y = 374.36 um
    * - ``rst_n``, ``reg_rst_n``, ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in[36:0]``, ``scan_out[36:0]``
      - 162
      - south
-     - M5 and M7
+     - M5 (90) and M7 (72)
      - x = 181.01 to 208.35 um
-     - within x = 181.008 to 208.52 um
    * - ``VDD``
      - 32 straps
      - top face
      - M9, 1.6 um wide
-     - x = 4.632 + 6.4 k um, y = 2.15 to 820.81 um
-     - same x, over the core's height (y = 4.32 to 753.84 um)
+     - centred at x = 4.632 + 6.4 k um, y = 4.31 to 753.85 um
    * - ``VSS``
      - 33 straps
      - top face
      - M9, 1.6 um wide
-     - x = 1.432 + 6.4 k um, y = 2.15 to 820.81 um
-     - same x, over the core's height (y = 4.32 to 753.84 um)
+     - centred at x = 1.432 + 6.4 k um, y = 4.31 to 753.85 um
 
-The previous LEF lists 892 signal ports: 393 on the west edge, 337 on the east edge and 162 on the south edge. Its west pins lie at x = -0.096 to 0.096 um, half outside the outline. The floorplan now places them at x = 0 to 0.192 um, which takes effect with the next top build.
+The LEF lists 892 signal ports: 393 on the west edge at x = 0 to 0.192 um, 337 on the east edge and 162 on the south edge.
 
-Each lane's ADC bus faces that lane across the west column, and its outputs leave on the east edge beside it. In the previous build the east pins of lanes 0 to 3 came out on M4 near the south end of the lane, and those of lanes 4 to 7 mostly on M6 near its north end.
+Each lane's ADC bus faces that lane across the west column, and its outputs leave on the east edge beside it. The east pins of lanes 0 to 3 come out on M4 near the south end of the lane, and those of lanes 4 to 7 on M4 and M6 (13 each) near its north end.
 
 .. list-table::
    :header-rows: 1
 
    * - lane
-     - ADC pins, previous (um)
-     - east pins, previous (um)
-     - lane, new (derived, um)
-     - east pin region, new (derived, um)
+     - lane (um)
+     - ADC pins (um)
+     - east pins (um)
    * - 0
-     - y = 769.93 to 779.15
-     - y = 729.18 to 737.05
      - y = 669.60 to 753.84
-     - y = 670.60 to 752.84
+     - y = 705.46 to 714.70
+     - y = 670.80 to 678.70
    * - 1
-     - y = 666.25 to 675.47
-     - y = 625.50 to 633.37
      - y = 574.56 to 658.80
-     - y = 575.56 to 657.80
+     - y = 610.42 to 619.66
+     - y = 575.76 to 583.66
    * - 2
-     - y = 562.57 to 571.79
-     - y = 521.82 to 529.69
      - y = 479.52 to 563.76
-     - y = 480.52 to 562.76
+     - y = 515.38 to 524.62
+     - y = 480.72 to 488.62
    * - 3
-     - y = 458.89 to 468.11
-     - y = 418.14 to 426.01
      - y = 384.48 to 468.72
-     - y = 385.48 to 467.72
+     - y = 420.34 to 429.58
+     - y = 385.68 to 393.58
    * - 4
-     - y = 355.21 to 364.43
-     - y = 397.21 to 404.94
      - y = 289.44 to 373.68
-     - y = 290.44 to 372.68
+     - y = 325.30 to 334.54
+     - y = 367.25 to 372.65
    * - 5
-     - y = 251.53 to 260.75
-     - y = 293.53 to 301.26
      - y = 194.40 to 278.64
-     - y = 195.40 to 277.64
+     - y = 230.26 to 239.50
+     - y = 272.21 to 277.61
    * - 6
-     - y = 147.85 to 157.07
-     - y = 189.85 to 197.58
      - y = 99.36 to 183.60
-     - y = 100.36 to 182.60
+     - y = 135.22 to 144.46
+     - y = 177.17 to 182.57
    * - 7
-     - y = 44.17 to 53.39
-     - y = 86.17 to 93.90
      - y = 4.32 to 88.56
-     - y = 5.32 to 87.56
+     - y = 40.18 to 49.42
+     - y = 82.13 to 87.53
 
 Power
 -----
@@ -168,16 +138,16 @@ The static IR-drop limit of 2.5% per rail is shared between the levels. Sign-off
      - run
    * - ``cdr_lane``
      - 0.8%
-     - 0.39% / 0.41%, fed over its 17 M6 pins per rail
-     - ``route-lane-3``
+     - 0.41% / 0.40%, fed over its 16 M6 pins per rail
+     - ``route-lane-7``
    * - ``turaco_cdr``
      - 1.7%
-     - 1.16% / 0.95% (8.11 mV at a clock buffer of the strip, 6.65 mV in ``u_lane3``)
-     - ``eco-top-6``
+     - 1.43% / 1.12% (9.99 mV at the clock buffer ``clock_lane0``, 7.87 mV at ``clock_lane1``, both in the strip)
+     - ``route-top-7``
    * - both
      - 2.5%
-     - 1.55% / 1.36%
-     - ``eco-top-6``, ``make check-targets``
+     - 1.83% / 1.52%
+     - ``route-top-7``, ``make check-targets``
 
 The top's share holds only with the feed points that sign-off assumes, and we take them as the chip's bump map:
 
@@ -185,9 +155,9 @@ The top's share holds only with the feed points that sign-off assumes, and we ta
 - The ``VDD`` bumps sit at y = 15 + 50 k um and the ``VSS`` bumps half a pitch along the same column, at y = 40 + 50 k um.
 - A pad is 16 um square and must lie wholly on the die. It feeds every M9 strap of its rail that lies wholly under it (two or three), at seven points 2.5 um apart along the strap.
 
-On the previous outline that is 64 pads per rail, which gave 1,008 ``VDD`` points and 1,120 ``VSS`` points in the sign-off of ``eco-top-6``. On the new outline the last row of each rail falls off the die, which leaves 60 pads per rail with 945 and 1,050 points. The feed points are written by ``scripts/bump_sources.tcl`` from the top's grid and copied into the top's sign-off settings, which now hold those of the new outline's grid.
+That is 60 pads per rail on this outline, with 945 ``VDD`` points and 1,050 ``VSS`` points. The feed points are written by ``scripts/bump_sources.tcl`` from the top's grid and copied into the top's sign-off settings.
 
-The drop and the power figures are estimates, because they rest on the SRAMs' assumed power (Estimates below). At the TT workload the lane draws 35.2 mW (``route-lane-3``) and the top 287.2 mW (``eco-top-6``), of which 281.8 mW is the eight lanes.
+The drop and the power figures are estimates, because they rest on the SRAMs' assumed power (Estimates below). At the TT workload the lane draws 35.1 mW (``route-lane-7``) and the top 286.8 mW (``route-top-7``), of which 280.9 mW is the eight lanes.
 
 Clocks
 ------
@@ -208,21 +178,19 @@ Both clocks come from the chip. The ``adc_*`` inputs are timed against ``clk``, 
      - 800 MHz
      - 100 MHz
      - asynchronous to ``reg_clk``
-     - 697.5 / 532.7 / 438.6 ps at the top's registers (``eco-top-6``)
+     - 673.3 / 508.0 / 414.4 ps at the top's registers (``route-top-7``)
    * - ``reg_clk``
      - south, M5
      - 100 MHz
      - 100 MHz
      - asynchronous to ``clk``
-     - 84.3 / 62.8 / 50.4 ps (``eco-top-6``)
+     - 70.1 / 52.3 / 42.0 ps (``route-top-7``)
 
-The SDC gives both clocks 30 ps of setup and 10 ps of hold uncertainty. The tree of ``clk`` enters at mid-height and runs along the channel between lanes 3 and 4 to the strip, where a balanced tree reaches every lane's clock pin and a buffer beside its root feeds the strip's registers (Turaco-CDR plan, Top clock tree). The figures of the previous outline are:
+The SDC gives both clocks 30 ps of setup and 10 ps of hold uncertainty. The tree of ``clk`` enters at mid-height and runs along the channel between lanes 3 and 4 to the strip, where a balanced tree reaches every lane's clock pin and a buffer beside its root feeds the strip's registers (Turaco-CDR plan, Top clock tree). The figures are:
 
-- The top's ``clk`` registers arrive up to 839.8 ps after the pin at SS, with 460.6 ps of skew as the timer reports it, clock gates included (``eco-top-6``, ``make check-targets``). Their rising arrivals spread over 207.7 ps at SS, against the plan's 125 ps (``eco-top-6``).
-- The port registers of ``clk`` lie within 58.8 ps of the mean at SS, against 62.5 ps, and those of ``reg_clk`` within 1.5 ps (``eco-top-6``). The worst clock slew is 41.0 ps at TT, against 60 ps (``eco-top-6``).
-- Inside a lane, the registers arrive 324.8 / 239.0 / 191.0 ps after the lane's clock pin at SS / TT / FF (``route-lane-3``). The lane's Liberty of the same layout gives a clock tree path of 263.2 to 349.9 ps at SS for the rising edge.
-
-Insertion delay, skew and slew have not been measured on the new outline.
+- The top's ``clk`` registers arrive 646.4 to 780.4 ps after the pin at SS, a spread of 134.1 ps against the plan's 125 ps (``route-top-7``, ``make check-targets``). The timer's own skew figure, clock gates included, is 493.5 ps. The latest registers stand at the south end of the strip, whose leaves all arrive 40 to 59 ps after the mean.
+- The port registers of ``clk`` lie within 61.4 ps of the mean at SS, 64.7 ps at TT and 65.5 ps at FF, against 62.5 ps, and those of ``reg_clk`` within 1.4 ps (``route-top-7``). The one over the limit is ``rx_dec[112]``, lane 7's output register at the strip's south end. The worst clock slew is 38.2 ps at TT, against 60 ps.
+- Inside a lane, the registers arrive on average 332.2 / 242.3 / 192.1 ps after the lane's clock pin at SS / TT / FF, and from 295.2 to 419.1 ps at SS (``route-lane-7``; 124.0 ps of spread against 125 ps).
 
 Port budgets
 ------------
@@ -274,7 +242,7 @@ In ``func`` the SDC holds ``scan_en`` and ``test_mode`` at 0, and in ``shift`` a
 Register port
 -------------
 
-The register port is a four-phase handshake on ``reg_clk`` (Turaco-CDR interface note, Register port). The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until it sees ``reg_ack``, and ``reg_rdata`` is valid while ``reg_ack`` is 1. The crossing to ``clk`` is inside the block, so the chip times the port against ``reg_clk`` alone, with half the period each way as in the table above. An access completes within 8 ``reg_clk`` cycles of the edge that first samples ``reg_req`` at 1. The bench measures 5 cycles for a register read and 6 for a memory window (bench run ``registers``, read in the sign-off of ``eco-top-6``).
+The register port is a four-phase handshake on ``reg_clk`` (Turaco-CDR interface note, Register port). The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until it sees ``reg_ack``, and ``reg_rdata`` is valid while ``reg_ack`` is 1. The crossing to ``clk`` is inside the block, so the chip times the port against ``reg_clk`` alone, with half the period each way as in the table above. An access completes within 8 ``reg_clk`` cycles of the edge that first samples ``reg_req`` at 1. The bench measures 5 cycles for a register read and 6 for a memory window (bench run ``registers``, read in the sign-off of ``route-top-7``).
 
 Resets
 ------
@@ -312,10 +280,15 @@ The block has 37 chains, each on one clock. They shift at 100 MHz with ``scan_en
      - clock
      - flops per chain
      - at ``scan_out``
-   * - 0 to 31
+   * - 0 to 31, ``k`` = 0 or 2
      - chain ``k`` of lane ``n`` on ``scan_in[4n+k]`` and ``scan_out[4n+k]``
      - ``clk``
-     - 598
+     - 611
+     - inverted
+   * - 0 to 31, ``k`` = 1 or 3
+     - chain ``k`` of lane ``n`` on ``scan_in[4n+k]`` and ``scan_out[4n+k]``
+     - ``clk``
+     - 612
      - as shifted in
    * - 32 and 34
      - ``scan_in[32]``, ``scan_in[34]`` and their outputs
@@ -333,7 +306,7 @@ The block has 37 chains, each on one clock. They shift at 100 MHz with ``scan_en
      - 84
      - as shifted in
 
-The lengths come from the scan reports of the previous build (``route-lane-3`` for the lane, ``eco-top-6`` for the top). They follow from the register count of the frozen RTL, so we expect the same lengths from the new outline, but they are not yet measured there. The stages of every synchronizer and the four flops with an asynchronous reset are not on any chain. Every chain shifted its pattern through in the scan shift simulation of the fifth pass's netlist, before the ECO of ``fa179ab``, and it was not run again after that ECO.
+The lengths are those that the scan shift simulation (``make scan-sim``) traced in the final netlists of ``route-lane-7`` and ``route-top-7``, and every chain shifted its pattern through at the traced length and polarity. The stages of every synchronizer and the four flops with an asynchronous reset are not on any chain.
 
 Estimates
 ---------
@@ -341,7 +314,7 @@ Estimates
 The memories are ASAP7 fakeram macros (four ``fakeram_256x64`` and one ``fakeram7_128x64`` per lane). Their Liberty is typical only, and sign-off counts each ``fakeram_256x64`` at 4 mW and each ``fakeram7_128x64`` at 2 mW on top of its Liberty power. The following figures rest on them and are estimates:
 
 - the lane's timing at SS and FF on every path through an SRAM, and so the lane's Liberty views at those corners and the top's timing through them
-- the lane's power of 35.2 mW at the TT workload, 26.9 mW of it in the SRAMs (``route-lane-3``), and the top's 287.2 mW (``eco-top-6``)
+- the lane's power of 35.1 mW at the TT workload, 26.9 mW of it in the SRAMs (``route-lane-7``), and the top's 286.8 mW (``route-top-7``)
 - the static IR drop of both levels
 
 No 256x128 macro is used, and the build fails if any netlist or view names one.
@@ -355,41 +328,34 @@ The kit has no sign-off deck, so sign-off runs the flow's KLayout deck of 258 ru
    :header-rows: 1
 
    * - level
-     - windows checked, previous outline
+     - windows checked
      - markers judged
-     - windows, new outline (derived)
    * - ``cdr_lane``
-     - 36 of 180 (``route-lane-3``)
+     - 36 of 162 (``route-lane-7``)
      - none, with the SRAMs taken as their LEF pins
-     - 36 of 162
    * - ``turaco_cdr``
-     - 349 of 1,743 (``eco-top-6``)
-     - 18 M4.S.2 inside lane 1
-     - 320 of 1,596
+     - 320 of 1,596 (``route-top-7``)
+     - none
 
-The lane's 36 windows do not cover the spot where the top's run found its 18 markers. The lane's own run also takes the SRAMs as their LEF pins, which the top's run of the lane's GDS does not.
+The lane's own run takes the SRAMs as their LEF pins, which the top's run of the lane's GDS does not. The M4 spacing markers that the fifth pass's top showed beside the mirrored SRAM were removed at their cause in the lane's floorplan and checked with the flow's deck on that region (run record Sixth pass: new outline, leaf balance and the acquisition redesign, section M4 markers at the mirrored SRAM).
 
 Known misses
 ------------
 
 The design is not signed off. Each item below is open in the sign-off pending list, in the Turaco-CDR README, Status, or in the run record named with it.
 
-- The bench's runs ``dead`` and ``jitter`` fail on the frozen RTL. After 8,000 cycles of noise, lanes 1, 2, 4 and 5 relock through the search for the eye at its late edge and count 16 to 34 errored words. A loss shorter than the search's timeout leaves 7 of 8 lanes with wrong taps (2 to 65 errored words). Until the RTL is changed, the bench, gate simulation, mutants, coverage and goals stay open at both levels, and the top's ``levels`` with them.
-- Acquisition has gaps. A lane at +7/16 UI never locks, no lane locks at the amplitude ends of 0.4 and 1.9, and a lane that locked after a search has a jitter-transfer corner of 0.928 MHz against 3.45 to 4.22 MHz. The requirement on the corner therefore holds only for lanes that lock without a search (Turaco-CDR plan, Acquisition).
-- On two replay cases with a search, the RTL and the reference model differ by 1/64 UI in ``rx_phase``. This was not traced.
-- The relock check for the user pattern passes within 3 cycles of its bound of 552 words. Mutant 2 of the lane's draw cannot be caught in Verilator.
-- Sign-off's DRC finds 18 M4.S.2 spacing markers at x = 140.6 um, y = 688 to 691 um, inside lane 1's own routing (``eco-top-6``). The router's VIA45 landings on the pins of the mirrored SRAM ``u_pattern/u_bank1/u_ram`` end 39 nm short of the pin wires. Every lane has the same layout. The new lane floorplan moves the SRAM row clear of the M5 straps to remove them, which is not yet checked.
-- Three BUFx2 placement buffers at the strip's west edge drive one load each at up to 344 ps at SS, against 320 ps (``place5113`` 344 ps, ``place5074`` 336 ps, ``place5071`` 323 ps, ``eco-top-6``).
-- The top's registers spread over 207.7 ps at SS against 125 ps (``eco-top-6``), and the lane's over 101.1 ps (``route-lane-3``), as ``make check-targets`` reads them. Delay buffers on early leaves brought the fifth pass's placement to 85 ps at global route, which is not yet routed or signed off.
-- The routed lane fills 47.3% of its core against 53% (``route-lane-3``). The new outline routed at 52.4% in a trial on the fifth pass's netlist, which is not the built lane.
-- Flat timing leaves +0.2 ps of hold at FF on a bus path into lane 1 (``eco-top-6``). Timed through the lane's model, the lanes' inputs meet setup up to 32.0 ps and hold up to 27.2 ps more easily at SS than in the lane's own timing (run record Hand-off views: read-back and the lane's timing model), so for the lanes' ports the flat timing is the hold check that counts.
-- In the build of ``eco-top-6`` the clock tree and global route stages read the SDC before the parasitics, and ``make`` ran a level's ECO again on every call. The flow has since changed both, and neither change has been through a full build.
+- Acquisition after a search: a lane that locked through the search for the eye follows jitter with a corner of 1.218 MHz against 3.45 to 4.22 MHz and counts 33 to 304 errored words under 0.1 UI of jitter. Lanes at +13/32 to +15/32 UI and at -15/32 UI count 2 to 152 errored words after the lock, a search disturbed by a register write ends with lock drops, and a lane that lost its signal briefly counted 1 errored word after the relock. The requirement on the corner therefore holds only for lanes that lock without a search (3.886 MHz). The Turaco-CDR plan, Acquisition, names the four-tap interpolator's linear range at the searched points as the limit, and the design review's row Q1 leaves the decision to the customer. The bench runs ``dead`` and ``jitter`` fail on it, and with them the bench, gate simulation, mutants, coverage and the jitter-corner goal at both levels, and the top's ``levels``.
+- Port skew: ``rx_dec[112]`` arrives 64.7 ps after the mean at TT and 65.5 ps at FF, against 62.5 ps (``route-top-7``). The leaves at the strip's south end all arrive late, because their branch hangs its split-off buffers on long wires (Clocks above).
+- The top's registers spread over 134.1 ps at SS against the plan's 125 ps (``route-top-7``, ``make check-targets``).
+- The routed lane fills 52.0% of its core against 53% (``route-lane-7``), on the outline of the 14,900 um2 goal.
+- Flat timing leaves +6.4 ps of hold at FF on a scan path inside the strip (``route-top-7``, ``make flat-timing``), the same path and slack as the top's own sign-off. Timed through the lane's model, the lanes' inputs meet setup up to 31.5 ps and hold up to 24.2 ps more easily at SS than in the lane's own timing (``scripts/compare_lane_liberty.py`` on the views of ``route-lane-7``), so for the lanes' ports the flat timing is the hold check that counts.
+- The top adds 5,632 hold buffers (4,508 in the tree stage, 604 at global route, 520 in the ECO), most of them on scan inputs between clock-gate branches. No lockup latches are used.
 
 Hand-off views
 --------------
 
-``make lane-views`` and ``make top-views`` write each level's views under ``build/LEVEL/views/``, named by level, corner and mode: the GDS, an abstract LEF, Liberty at SS, TT and FF (``LEVEL_SS.lib``), the netlist without taps, fill and decaps, the SPEF, and one SDC per mode (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``). Each Liberty file comes from a session of its own with one corner loaded and from the functional SDC without driving cells, so that the clock-to-output and the clock tree latency are those of its corner. The lane's Liberty carries the lane's clock tree latency (263.2 to 349.9 ps at SS for the rising edge, ``route-lane-3``), which the top's tree allows for. Each SDC is the one that sign-off reads, with its BUFx4 driving cells and 4 fF loads, and its port budgets refer to a named register clock pin, so it reads without any helper script or setting. ``make views-check`` reads every view back in a fresh tool session.
+``make lane-views`` and ``make top-views`` write each level's views under ``build/LEVEL/views/``, named by level, corner and mode: the GDS, an abstract LEF, Liberty at SS, TT and FF (``LEVEL_SS.lib``), the netlist without taps, fill and decaps, the SPEF, and one SDC per mode (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``). Each Liberty file comes from a session of its own with one corner loaded and from the functional SDC without driving cells, so that the clock-to-output and the clock tree latency are those of its corner. The lane's Liberty carries the lane's clock tree latency, which the top's tree allows for. Each SDC is the one that sign-off reads, with its BUFx4 driving cells and 4 fF loads, and its port budgets refer to a named register clock pin, so it reads without any helper script or setting.
 
-The views now in the build folder are those of the fifth pass and predate this naming. They hold one SDC per level, the top's Liberty counts a BUFx4 driver into every arc, and the top's west pins stand half outside its outline. The next build of each level writes them as described above.
+``make views-check`` read every view of ``route-lane-7`` and ``route-top-7`` back in fresh tool sessions (OpenSTA with LEF, Liberty, netlist, SPEF and SDC in both modes at every corner; the GDS in KLayout), compared the lane's Liberty against the lane's own timing of the same paths (1,086 arcs; the largest difference with the top's derates taken out is +32.1 ps, on the earliest register-to-output arc of ``rx_err[1]`` at SS), and found no 256x128 macro in any of the 18 view files.
 
 The timing models carry no derates and only the latest clock-to-output. The run record Hand-off views: read-back and the lane's timing model gives, for each corner, how far the lane's model lies from the lane's own timing. In shift mode the kit's clock gate Liberty must be read without the condition on its falling arc, as flat timing does, or every gated register goes untimed.

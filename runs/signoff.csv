@@ -24,23 +24,23 @@ cdr_lane,wire_length_um,184926
 turaco_cdr,bench_capture_depth_cycles,512
 turaco_cdr,bench_lane_symbols_per_cycle,8
 turaco_cdr,bench_loop_latency_cycles,11
-turaco_cdr,bench_model_cases,5
+turaco_cdr,bench_model_cases,9
 turaco_cdr,bench_pattern_length_symbols,16384
 turaco_cdr,bench_register_read_cycles,5
 turaco_cdr,bench_trigger_latency_cycles,12
 turaco_cdr,bench_trigger_latency_user_cycles,12
 turaco_cdr,bench_user_pattern_lock_cycles,406
 turaco_cdr,bench_window_read_cycles,6
-turaco_cdr,cell_area_um2,5042.51
-turaco_cdr,core_area_um2,170814
-turaco_cdr,die_area_um2,172427
+turaco_cdr,cell_area_um2,4841.74
+turaco_cdr,core_area_um2,156392
+turaco_cdr,die_area_um2,158850
 turaco_cdr,excepted_endpoints,368
 turaco_cdr,exceptions,10
-turaco_cdr,hold_slack_ns,0.007178
+turaco_cdr,hold_slack_ns,0.006436
 turaco_cdr,max_delays_ns,1.25
 turaco_cdr,period_ns,1.25
-turaco_cdr,power_mw,287.198
-turaco_cdr,setup_slack_ns,0.139282
-turaco_cdr,synth_cells,24387
+turaco_cdr,power_mw,286.848
+turaco_cdr,setup_slack_ns,0.138497
+turaco_cdr,synth_cells,24627
 turaco_cdr,timed_endpoints,26378
-turaco_cdr,wire_length_um,341970
+turaco_cdr,wire_length_um,323906
