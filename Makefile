@@ -275,11 +275,14 @@ TOP_ROUTE_ENV_DROUTE = DROUTE_END_ITER=6 DROUTE_REROUTE_ROUNDS=0
 # earlier 25 ps added 5,103 hold buffers in the ECO of fa179ab, and 5,318 of
 # the top's chains of hold buffers end on scan inputs. It also repairs the slews that
 # routing left over the limit.
-# Port registers more than 30 ps from the mean clock arrival on the extracted
-# wires (late arrivals at SS, about 28 ps in sign-off's terms, against its
-# 62.5 ps) move to a nearby leaf nearer the mean; the step reads the tree's
-# procedures, which the stage's stamp therefore holds.
-TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1 ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1 ECO_PORT_ALIGN_PS=30
+# Port registers more than 20 ps from the mean clock arrival on the extracted
+# wires (late arrivals at SS, against sign-off's 62.5 ps) move to a nearby
+# leaf nearer the mean; the step reads the tree's procedures, which the
+# stage's stamp therefore holds. A move needs a leaf at least half that limit
+# nearer the mean, so the smaller limit finds more leaves: at 30 ps the ECO
+# moved 10 registers and rx_dec[112] stayed 65.5 ps late at FF; at 20 ps it
+# moved 29, and the worst port register stood 59.9 ps from the mean at FF.
+TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1 ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1 ECO_PORT_ALIGN_PS=20
 TOP_ROUTE_ENV_ECO_FILES = $(FLOW_DIR)/clock_tree.tcl
 # The top's stages read the lane's abstract and timing views, so a new lane
 # build redoes them from the clock tree on.
