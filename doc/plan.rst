@@ -541,14 +541,14 @@ The skew budget comes from the port budgets and the hold margins:
 - A register-to-register path without logic, such as a scan shift, has about 27 ps of hold slack at FF with no skew (clock to ``QN`` 43 ps, hold 6 ps, uncertainty 10 ps, lane run of the fifth pass). Arrivals at FF are about 0.57 of those at SS, so chain neighbours within about 47 ps of each other at SS need no hold buffer. Chains are stitched by location and by clock gate, so neighbours mostly share a leaf.
 - Between any two registers of a clock the spread of arrival times at SS is at most 125 ps, a tenth of the period. Setup pays it once on the worst path, and a path without logic that crosses the whole spread needs about 44 ps of delay at FF, two delay cells.
 
-``make check-targets`` reads the spread at the clock pins of flops and SRAMs (``register_skew``), with clock gates left out, because they sit high in the tree by design and their enables are timed as gating checks. ``report_clock_skew`` counts those enables and reads 292 ps at the lane and 461 ps at the top, where the registers spread over 101 ps and 208 ps (fifth pass, extracted, SS). In the lane two registers broke it on the new outline: ``rx_phase[6]``, which the builder hung on a branch net 80 um away, and the SRAM ``u_capture/u_bank0``, whose leaf buffer was fed beside a leaf at the root that clocks only the clock gates and the register trunk (181 ps against 370 to 460 ps for the flops, tree only, placement parasitics). SRAM leaf buffers now hang only beside leaves that clock flops, and the lane's early leaves get delay like the top's, which gave 369 to 479 ps on the same placement. At the top the builder balances the 45 gated branches of the strip only coarsely, so after it every leaf whose registers arrive on average more than 70 ps before the latest register gets a delay buffer beside its driver (``CLOCK_SPREAD_PS``, four rounds at most). On the fifth pass's placement 455 such buffers took the spread at global route from 174 ps (740 to 914 ps at SS) to 85 ps (827 to 912 ps), and the stage's instance count rose by only 309, because fewer hold buffers were needed. The spread of chain neighbours is not yet checked by a script. On the seventh pass's build the lane's registers spread over 124.0 ps and the top's over 134.1 ps (646.4 to 780.4 ps, extracted, SS), so the top misses the budget: the leaves at the strip's south end all arrive 40 to 59 ps after the mean, because their branch hangs its split-off buffers on long wires from a heavily loaded buffer (run record Seventh pass: both levels on one RTL).
+``make check-targets`` reads the spread at the clock pins of flops and SRAMs (``register_skew``), with clock gates left out, because they sit high in the tree by design and their enables are timed as gating checks. ``report_clock_skew`` counts those enables and reads 292 ps at the lane and 461 ps at the top, where the registers spread over 101 ps and 208 ps (fifth pass, extracted, SS). In the lane two registers broke it on the new outline: ``rx_phase[6]``, which the builder hung on a branch net 80 um away, and the SRAM ``u_capture/u_bank0``, whose leaf buffer was fed beside a leaf at the root that clocks only the clock gates and the register trunk (181 ps against 370 to 460 ps for the flops, tree only, placement parasitics). SRAM leaf buffers now hang only beside leaves that clock flops, and the lane's early leaves get delay like the top's, which gave 369 to 479 ps on the same placement. At the top the builder balances the 45 gated branches of the strip only coarsely, so after it every leaf whose registers arrive on average more than 70 ps before the latest register gets a delay buffer beside its driver (``CLOCK_SPREAD_PS``, four rounds at most). On the fifth pass's placement 455 such buffers took the spread at global route from 174 ps (740 to 914 ps at SS) to 85 ps (827 to 912 ps), and the stage's instance count rose by only 309, because fewer hold buffers were needed. The spread of chain neighbours is not yet checked by a script. On the seventh pass's build the lane's registers spread over 124.0 ps and the top's over 134.7 ps (647.2 to 781.8 ps, extracted, SS), so the top misses the budget: the leaves at the strip's south end all arrive 40 to 59 ps after the mean, because their branch hangs its split-off buffers on long wires from a heavily loaded buffer (run record Seventh pass: both levels on one RTL).
 
 Top clock tree
 ~~~~~~~~~~~~~~
 
 A BUFx12 at the ``clk`` port drives the wire along the channel between lanes 3 and 4. From the strip's west edge a binary tree of BUFx12, with branches of equal length and a repeater every 110 um at most, reaches a BUFx8 beside each lane's clock pin. Its buffers are marked as the tree builder's own, so the builder and later repairs leave its nets alone. The strip's registers and clock gates hang on one BUFx4 beside the tree's root, and the builder puts its balancing delay ahead of it. Clusters of at most 16 sinks within 30 um, and a buffer of its own for any group of registers more than 25 um from the buffer that drives them, keep the clock slew within the limit.
 
-The strip is forty times taller than it is wide, and the builder gathers the branch points of a level near its middle. In the fourth pass it hung 44 buffers on branches 60 to 411 um away: the leaf of lane 7's port registers sat 411 um from its branch, saw 746 ps of slew at its input and clocked its 16 registers 290 ps after the mean arrival. After the builder, any tree buffer more than 60 um from its driver moves to the branch of the same depth, under the same clock gate, whose driver is nearest. Then every port register more than 20 ps from the mean clock arrival of all registers moves to the leaf within 40 um, under the same gate, whose registers arrive nearest the mean (``PORT_ALIGN_PS``). The ECO stage repeats that step on the extracted wires for port registers more than 30 ps from the mean (``ECO_PORT_ALIGN_PS``), because placement estimates left the sixth pass's scratch top with a port register 63.5 ps late at sign-off. On the fourth pass's placement, with placement parasitics at SS in ``func`` and no hold repair (runs ``tree-top-4`` and ``tree-top-5``):
+The strip is forty times taller than it is wide, and the builder gathers the branch points of a level near its middle. In the fourth pass it hung 44 buffers on branches 60 to 411 um away: the leaf of lane 7's port registers sat 411 um from its branch, saw 746 ps of slew at its input and clocked its 16 registers 290 ps after the mean arrival. After the builder, any tree buffer more than 60 um from its driver moves to the branch of the same depth, under the same clock gate, whose driver is nearest. Then every port register more than 20 ps from the mean clock arrival of all registers moves to the leaf within 40 um, under the same gate, whose registers arrive nearest the mean (``PORT_ALIGN_PS``). The ECO stage repeats that step on the extracted wires for port registers more than 20 ps from the mean (``ECO_PORT_ALIGN_PS``), because placement estimates left the sixth pass's scratch top with a port register 63.5 ps late at sign-off; on the seventh pass's top it moved 29 registers, and the worst stood 59.9 ps from the mean at FF. On the fourth pass's placement, with placement parasitics at SS in ``func`` and no hold repair (runs ``tree-top-4`` and ``tree-top-5``):
 
 .. list-table::
    :header-rows: 1

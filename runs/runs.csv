@@ -25,3 +25,4 @@ route-lane-6,cdr_lane,f516fe4,"routed, ECO, GDS and views; whole sign-off OPEN (
 eco-top-6s,turaco_cdr,e7dba02,"scratch top on the new outline, lanes of the fifth pass netlist; ECO routed again whole; GDS and views; sign-off --only layout and timing: FAIL (clocks port skew; drc on a stale pending row)",208.1,0,5.1,0,0,4932.4,34083,sign-off figures; 158850 um2 at 3.62 to 1; register skew 117.7 ps; port skew 63.5 ps SS 67.4 ps FF; one slew at 330 ps; IR 1.17/1.28%; no M4 markers,7401
 route-lane-7,cdr_lane,a62d068,"synthesis to GDS and views from the new RTL; whole sign-off OPEN (bench coverage mutants gatesim goals)",19.8,0,6.2,0,0,4341.4,36674,"sign-off figures: setup at SS func (u_regs/req_q to the loop filter coefficients), hold at FF (rst_n to the reset register); ECO found no miss (its view +19.8 / +6.4 ps); global route +0.1 ps flow mode; clock slew 40.7 ps at TT; port skew 31.4 ps; IR 0.41% VDD; 35.1 mW; cells counted after global route",1987
 route-top-7,turaco_cdr,a62d068,"synthesis to GDS and views on the lane of route-lane-7; whole sign-off FAIL (electrical on its stale pending row) and OPEN (bench coverage mutants gatesim clocks levels goals)",138.5,0,6.4,0,0,4841.7,44653,"sign-off figures: setup at SS func, hold at FF (a scan path inside the strip); port skew 61.4 / 64.7 / 65.5 ps at SS / TT / FF (rx_dec[112]); register skew 134.1 ps; clock slew 38.2 ps at TT; IR 1.43 / 1.12% (with the lane 1.83 / 1.52%); 286.8 mW; no slew over 320 ps; 10 port registers moved in the ECO; flat timing and scan shift pass; cells counted after global route",5632
+route-top-7b,turaco_cdr,5fbddad,"ECO of route-top-7 again with ECO_PORT_ALIGN_PS=20 (29 port registers moved), GDS and views; whole sign-off OPEN (bench coverage mutants gatesim levels goals), 22 passed",131.5,0,8.5,0,0,4841.4,44653,"sign-off figures: setup at SS func, hold at FF (bus path in the strip); port skew 55.4 / 58.4 / 59.9 ps at SS / TT / FF; register skew 134.7 ps; clock slew 37.0 ps at TT; IR 1.43 / 1.13% (with the lane 1.83 / 1.53%); 286.9 mW; flat timing setup +23.2 ps hold +7.0 ps; scan shift and views read-back pass; run from a worktree, where lock had no locked copy to compare (signoff lock passes in the project); cells counted after global route",5627

@@ -1,7 +1,7 @@
 Seventh pass: both levels on one RTL
 ====================================
 
-This pass builds both levels from the RTL of ``a62d068`` with one flow and signs each off in whole on the same build, so that every figure of the README comes from one commit. The acquisition is unchanged from ``04309aa``; its misses after a search stay open for the customer's decision (design review, row Q1).
+This pass builds both levels from the RTL of ``a62d068`` and signs each off in whole on the same build, so that every figure of the README comes from one RTL and one build. The top's ECO was run twice, the second time with the port alignment of ``5fbddad``, whose build is the final one. The acquisition is unchanged from ``04309aa``; its misses after a search stay open for the customer's decision (design review, row Q1).
 
 Changes before the build
 ------------------------
@@ -124,10 +124,55 @@ Sign-off: SIGNOFF FAIL with 21 checks passed. ``electrical`` failed only because
 
 The port register over the limit, ``rx_dec[112]``, sits at the strip's south end beside lane 7. Every leaf within 40 um of it under the same gate arrives 40 to 59 ps after the mean, so the ECO's alignment found no nearer leaf. Its clock path shows why: the branch buffer ``clkbuf_3_0_1_clock_trunk_net_0_regs`` drives 22 loads (50 fF), and the split-off leaf buffer ``clock_split_14`` hangs on it at the far end of a wire of 44 ps with 154 ps of slew. The split step places such a buffer at the centre of its far group and feeds it from the branch, so that branch's wire grows. The same end of the strip sets the register skew of 134.1 ps.
 
+The ECO again at 20 ps
+----------------------
+
+A move needs a leaf under the same gate, within 40 um, whose registers arrive at least half the limit nearer the mean. Around ``rx_dec[112]`` (+63.7 ps on the sign-off's extracted wires of ``route-top-7``) the nearest such leaves stood at +46.7 ps (``clock_split_61_leaf``, 9.3 um) and +48.4 ps (5.1 um): not near enough for a limit of 30 ps, near enough for 20. Run ``route-top-7b`` redid the ECO stage alone from the same routed database with ``ECO_PORT_ALIGN_PS`` = 20 (``5fbddad``), in a build folder of its own, while ``route-top-7`` was being signed off; its results then replaced that run's in the build folder, with the stamps that ``make`` finds up to date. The ECO moved 29 port registers (``rx_dec[112]`` from +61.2 to +46.8 ps in its view), added 515 hold buffers and routed the block again to 0 violations in 51 minutes.
+
+Its whole sign-off gives SIGNOFF OPEN with 22 checks passed; only the function checks, ``goals`` and ``levels`` are open. It ran from that build folder's worktree, outside the project's usual place, so ``lock`` found no locked copy to compare and was not applicable there; ``signoff lock`` in the project passes. A first run was stopped 10 minutes in, once ``clocks`` had failed only on its pending row, and started again with the row removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route-top-7`` (30 ps)
+     - ``route-top-7b`` (20 ps)
+   * - port registers moved by the ECO
+     - 10
+     - 29
+   * - port skew, SS / TT / FF
+     - 61.4 / 64.7 / 65.5 ps
+     - 55.4 / 58.4 / 59.9 ps (``rx_phase[63]``)
+   * - setup, SS func / shift
+     - +138.5 / +930.1 ps
+     - +131.5 / +945.3 ps
+   * - hold, FF / SS
+     - +6.4 / +33.2 ps
+     - +8.5 / +33.0 ps
+   * - register skew at SS (``make check-targets``)
+     - 134.1 ps
+     - 134.7 ps (647.2 to 781.8 ps)
+   * - clock slew at TT
+     - 38.2 ps
+     - 37.0 ps
+   * - static IR drop, VDD / VSS
+     - 1.43 / 1.12%
+     - 1.43 / 1.13%
+   * - hold buffers
+     - 5,632
+     - 5,627
+   * - power, TT workload
+     - 286.8 mW
+     - 286.9 mW
+
+The moves leave the register skew as it was: the late leaves at the strip's south end stay late, and the port registers there now hang on the earliest leaves nearby. The cause sits in the tree stage, which the next pass should fix.
+
 Own checks on the same build
 ----------------------------
 
-- ``make flat-timing`` (both netlists with each level's extracted parasitics, sta): PASS at every mode and corner. Setup at SS +23.2 ps (inside lane 5, ``u_regs/req_q`` to the loop filter's coefficients), hold at FF +6.4 ps (the same scan path inside the strip as the top's sign-off), hold at SS +33.2 ps.
+On the build of ``route-top-7b`` (the lane of ``route-lane-7``):
+
+- ``make flat-timing`` (both netlists with each level's extracted parasitics, sta): PASS at every mode and corner. Setup at SS +23.2 ps (inside lane 1, ``u_regs/req_q`` to the loop filter's coefficients), hold at FF +7.0 ps (inside lane 2, a register to an SRAM address pin), hold at SS +33.0 ps. On ``route-top-7`` it read +23.2 and +6.4 ps.
 - ``make scan-sim``: PASS; the lane's 4 chains (611 and 612 flops) and the top's 37 chains shifted their patterns at the traced lengths and polarities.
-- ``make check-targets``: FAIL on one target, the top's register skew (134.1 ps against 125). The lane's register skew is 124.0 ps (295.2 to 419.1 ps), the lane fills 52.0% of its core, the channels are 10.8 um, no pin is off its side, SLVT is 0.05% of the lane's cells, the total IR drop is 1.83% / 1.52%, and no file names a 256x128 macro.
-- ``make views-check``: PASS; every view of both levels read back, and 1,086 arcs of the lane's Liberty compared with its own timing (largest difference +32.1 ps without the top's derates).
+- ``make check-targets``: FAIL on one target, the top's register skew (134.7 ps against 125). The lane's register skew is 124.0 ps (295.2 to 419.1 ps), the lane fills 52.0% of its core, the channels are 10.8 um, no pin is off its side, SLVT is 0.05% of the lane's cells, the total IR drop is 1.83% / 1.53%, and no file names a 256x128 macro.
+- ``make views-check``: PASS; every view of both levels read back in fresh sessions (sta in both modes at every corner, the GDS in KLayout), 1,086 arcs of the lane's Liberty compared with its own timing (largest difference +32.1 ps without the top's derates, on the earliest register-to-output arc of ``rx_err[1]`` at SS), and no 256x128 macro in the 18 view files.

@@ -4,13 +4,13 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 <img src="doc/images/turaco_cdr.png" alt="turaco_cdr placement by unit" width="70">
 
-The top of run `route-top-7` (commit `a62d068`), drawn by `scripts/floorplan_picture.py`: eight lanes from north to south with their SRAMs (dark grey) and units in colour, 10.8 um channels, the east strip with the error counters (light green), the histogram (pink) and the register bus (green), and the ADC pins (red) on the west edge. The lane's own picture is in the plan.
+The top of run `route-top-7b` (commit `a62d068`, ECO of `5fbddad`), drawn by `scripts/floorplan_picture.py`: eight lanes from north to south with their SRAMs (dark grey) and units in colour, 10.8 um channels, the east strip with the error counters (light green), the histogram (pink) and the register bus (green), and the ADC pins (red) on the west edge. The lane's own picture is in the plan.
 
-**The design is not signed off.** Both levels were built from the RTL of `a62d068` and signed off in whole on that build (runs/seventh_pass.rst). Every layout, timing, power and equivalence check passes at the lane (SIGNOFF OPEN, 23 checks passed). The top gives SIGNOFF FAIL: 21 checks passed, `electrical` failed only on a pending row that no longer applies (removed since), and one port register stands 2 to 3 ps outside the port skew limit at TT and FF. At both levels the function checks stay open. A lane that locked through the search for the eye misses the jitter-transfer corner and counts errored words under jitter, which needs the customer's decision (design review, row Q1).
+**The design is not signed off.** Both levels were built from the RTL of `a62d068` and signed off in whole on that build (runs/seventh_pass.rst). Every layout, timing, clock, power and equivalence check passes at both levels: the lane gives SIGNOFF OPEN with 23 checks passed and the top SIGNOFF OPEN with 22. What stays open is the function. A lane that locked through the search for the eye misses the jitter-transfer corner and counts errored words under jitter, which needs the customer's decision (design review, row Q1), and with it the bench, gate simulation, mutants, coverage and the jitter-corner goal at both levels and the top's `levels`.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of `route-lane-7` and `route-top-7` (commit `a62d068`; testbench of `88fdc66` with the run list of `6807113`), from `make own-checks` and `make views-check` on the same build, or from the run named in the row. Figures that rest on the SRAMs' typical-only Liberty and assumed power are estimates.
+Figures come from the whole sign-off runs of `route-lane-7` and `route-top-7b` (commit `a62d068`, the top's ECO with the port alignment of `5fbddad`; testbench of `88fdc66` with the run list of `6807113`), from `make own-checks` and `make views-check` on the same build, or from the run named in the row. Figures that rest on the SRAMs' typical-only Liberty and assumed power are estimates.
 
 | target | requirement | result | run |
 |---|---|---|---|
@@ -31,28 +31,28 @@ Figures come from the whole sign-off runs of `route-lane-7` and `route-top-7` (c
 | lane static IR drop | 0.8% of the 2.5% per rail | 0.41% | `route-lane-7` |
 | lane DRC, LVS, routing, equivalence | clean | clean (DRC on 36 of 162 windows) | `route-lane-7` |
 | lane power (TT workload) | none | 35.1 mW, 26.9 mW of it the SRAMs' assumed power (estimate) | `route-lane-7` |
-| top outline | at most 160,000 um2, about four to one, channels at most 12 um | 209.52 x 758.16 um, 158,850 um2, 3.62 to 1, 10.8 um | `route-top-7` |
-| top setup / hold | slack at least 0 (SS with OCV / FF) | +138.5 ps / +6.4 ps (shift setup +930.1 ps) | `route-top-7` |
-| flat timing | slack at least 0, both modes, SS and FF | setup +23.2 ps, hold +6.4 ps | `make flat-timing` |
-| top port skew | at most 62.5 ps | 61.4 / 64.7 / 65.5 ps at SS / TT / FF, `rx_dec[112]` (open) | `route-top-7` |
-| top register skew | at most 125 ps (plan, Clock trees) | 134.1 ps, 646.4 to 780.4 ps at SS (open) | `make check-targets` |
-| top clock slew, electrical | 60 ps at TT; Liberty and SDC limits | 38.2 ps; no pin over | `route-top-7` |
-| top static IR drop | 1.7% of the 2.5% per rail | 1.43% VDD, 1.12% VSS; with the lane 1.83% and 1.52% | `route-top-7` |
-| top DRC, LVS, routing, equivalence | clean | clean (DRC on 320 of 1,596 windows) | `route-top-7` |
-| top power (TT workload) | none | 286.8 mW (estimate) | `route-top-7` |
-| hold buffers | none | lane 1,987; top 5,632 | `route-lane-7`, `route-top-7` |
+| top outline | at most 160,000 um2, about four to one, channels at most 12 um | 209.52 x 758.16 um, 158,850 um2, 3.62 to 1, 10.8 um | `route-top-7b` |
+| top setup / hold | slack at least 0 (SS with OCV / FF) | +131.5 ps / +8.5 ps (shift setup +945.3 ps) | `route-top-7b` |
+| flat timing | slack at least 0, both modes, SS and FF | setup +23.2 ps, hold +7.0 ps | `make flat-timing` |
+| top port skew | at most 62.5 ps | 55.4 / 58.4 / 59.9 ps at SS / TT / FF (61.4 / 64.7 / 65.5 ps in `route-top-7`) | `route-top-7b` |
+| top register skew | at most 125 ps (plan, Clock trees) | 134.7 ps, 647.2 to 781.8 ps at SS (open) | `make check-targets` |
+| top clock slew, electrical | 60 ps at TT; Liberty and SDC limits | 37.0 ps; no pin over | `route-top-7b` |
+| top static IR drop | 1.7% of the 2.5% per rail | 1.43% VDD, 1.13% VSS; with the lane 1.83% and 1.53% | `route-top-7b` |
+| top DRC, LVS, routing, equivalence | clean | clean (DRC on 320 of 1,596 windows) | `route-top-7b` |
+| top power (TT workload) | none | 286.9 mW (estimate) | `route-top-7b` |
+| hold buffers | none | lane 1,987; top 5,627 | `route-lane-7`, `route-top-7b` |
 | scan | every chain shifts | 37 chains at the top, 4 in the lane | `make scan-sim` |
 | hand-off views | read back as an integrator would | every view, both levels; lane Liberty within 32.1 ps of the lane's own timing | `make views-check` |
 | 256x128 macros | none | none in any netlist or view | `make check-targets` |
 
 ## Status
 
-Closed: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back, and the integration notes. The physical checks of sign-off pass at both levels but for the top's port skew.
+Closed: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back, and the integration notes. Every physical check of sign-off passes at both levels.
 
 Open, each with its figure in `signoff/pending`:
 
 - Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts each by two designers missed it, and the decision is the customer's. Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
-- The top's port skew (`rx_dec[112]` at 64.7 ps at TT and 65.5 ps at FF against 62.5 ps) and register skew (134.1 ps against 125 ps): the strip's south end is clocked late, because its branch hangs the split-off leaf buffers on long wires. The fix belongs in the tree stage.
+- The top's register skew, 134.7 ps against the plan's 125 ps (`make check-targets`): the strip's south end is clocked late, because its branch hangs the split-off leaf buffers on long wires. Sign-off's port skew passes only because the ECO moves the port registers there to earlier leaves (29 of them). The fix belongs in the tree stage.
 - The top's tree stage adds 4,508 hold buffers at its 15 ps margin, most on scan inputs; no lockup latches are used.
 - The lane fills 52.0% of its core against the 53% of the requirements, at the goal outline.
 
