@@ -85,12 +85,12 @@ Raising the early registers moves the strip's mean later against the lanes, so p
 Acquisition
 -----------
 
-The proposed walk back to the early edge went to a reviewer who had only the requirements and the plan. The review (rows R1 to R13 of the design review) found that it could still lock near the late edge (entry position trusted, fixed steps past the edge), that a loss sent plain-range lanes through the search, that the offset kept moving the phase during a loss, and that +7/16 UI still could not lock. Two designs were then worked in parallel:
+The proposed walk back to the early edge was reviewed with only the requirements and the plan as input. The review (rows R1 to R13 of the design review) found that it could still lock near the late edge (entry position trusted, fixed steps past the edge), that a loss sent plain-range lanes through the search, that the offset kept moving the phase during a loss, and that +7/16 UI still could not lock. Two designs were then worked in parallel:
 
 - The walk back as proposed, with the taps and integral held after a loss of lock and a slower main tap while unlocked. It fixed both losses in the model, but the review's findings stood, and a plain lane's coverage of the phase wrap in run ``jitter`` failed. It was not taken.
 - A signal detector on the raw ADC words, which holds the phase, integrator and taps and the timeout during a loss, and a search that takes no lock during its scan, walks back and forward over the open positions with five presets and tracks at their midpoint (``f516fe4``). It was taken.
 
-A second review of the taken design (rows Q1 to Q11) agreed to go ahead with changes: a user pattern of inner levels alone never reaches the detector's threshold, the detector would see 50 to 100 false losses a second at 0.8 of nominal amplitude, and several rules are unstated. The requirement of lock from every phase, and of the jitter corner and no errored word after a searched lock, is still not met by the model (Turaco-CDR plan, Acquisition). The bench's new runs, written from the plan by an engineer who did not write the RTL, show the same.
+A second review of the taken design (rows Q1 to Q11) agreed to go ahead with changes: a user pattern of inner levels alone never reaches the detector's threshold, the detector would see 50 to 100 false losses a second at 0.8 of nominal amplitude, and several rules are unstated. The requirement of lock from every phase, and of the jitter corner and no errored word after a searched lock, is still not met by the model (Turaco-CDR plan, Acquisition). The bench's new runs, written from the plan apart from the RTL, show the same.
 
 The 1/64 UI difference of ``rx_phase`` between the RTL and the model on searched replay cases was traced to the model: on the first tracking cycle after the measure state it added a stale proportional term and fed the loop a word registered while measuring. The RTL follows the plan. The model is fixed, and the searched replay case ``search_loss`` matches line for line.
 

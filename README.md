@@ -51,7 +51,7 @@ Closed: the specification, the reference model and its replay cases, the RTL of 
 
 Open, each with its figure in `signoff/pending`:
 
-- Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts each by two designers missed it, and the decision is the customer's. Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
+- Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts on each of two designs missed it (run records Loss of signal: relock through the search and the step into the eye, and Sixth pass: new outline, leaf balance and the acquisition redesign), and the decision is the customer's. Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
 - The top's register skew, 134.7 ps against the plan's 125 ps (`make check-targets`): the strip's south end is clocked late, because its branch hangs the split-off leaf buffers on long wires. Sign-off's port skew passes only because the ECO moves the port registers there to earlier leaves (29 of them). The fix belongs in the tree stage.
 - The top's tree stage adds 4,508 hold buffers at its 15 ps margin, most on scan inputs; no lockup latches are used.
 - The lane fills 52.0% of its core against the 53% of the requirements, at the goal outline.
