@@ -250,8 +250,10 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 # more than 70 ps ahead of the latest register get delay buffers: on the fifth
 # pass's placement that put the registers within 85 ps of each other at global
 # route (827 to 912 ps at SS), against 174 ps without them (740 to 914 ps).
+# Branch nets that reach over 60 um get a level of buffers of their own: the
+# seventh pass's strip had one BUFx12 driving 36 buffers over 130 um.
 TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=1 \
-	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 CLOCK_SPREAD_PS=70 PORT_ALIGN_PS=20
+	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 CLOCK_SPREAD_PS=70 PORT_ALIGN_PS=20 CLOCK_BRANCH_SPAN_UM=60
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
 # Detailed routing, in its own stage and in the ECO, stops after its six
 # optimization and guide iterations. The third pass reached its last 37
@@ -465,12 +467,17 @@ views-check:
 # SIGN-OFF
 # Every level is rebuilt to GDS with its views, the lane is signed off before
 # the top, and the project's own checks follow. A failure of one step does not
-# stop the next, and the target fails if any step failed.
-.PHONY: signoff
+# stop the next, and the target fails if any step failed. The release applies
+# sign-off's release bars, where nothing may be open, and records the figures.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff release
 signoff: $(LANE)/views/cdr_lane.lef $(TOP)/views/turaco_cdr.lef
 	status=0; \
-	signoff run signoff/cdr_lane.toml --out $(OUT)/signoff/cdr_lane || status=1; \
-	signoff run signoff/turaco_cdr.toml --out $(OUT)/signoff/turaco_cdr || status=1; \
+	signoff run signoff/cdr_lane.toml $(SIGNOFF_FLAGS) --out $(OUT)/signoff/cdr_lane || status=1; \
+	signoff run signoff/turaco_cdr.toml $(SIGNOFF_FLAGS) --out $(OUT)/signoff/turaco_cdr || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	exit $$status
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"

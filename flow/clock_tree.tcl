@@ -175,6 +175,128 @@ proc reparent_far_buffers {limit} {
     return $moved
 }
 
+# GATE OUTPUTS
+# A clock gate (ICGx1) that drives its branch's root buffer over a long wire
+# is the stage whose delay the estimates get most wrong: the seventh pass's
+# request gate of bus stage 1 drove 110 um, with 363 ps of slew at global
+# route and 223 ps once routed, so its registers, balanced on the estimate,
+# ended 33 ps before any other. The root buffer moves beside its gate, and
+# the long wire hangs on the buffer.
+proc roots_beside_gates {limit} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+            continue
+        }
+        set root [lindex $loads 0]
+        lassign [$inst getLocation] x y
+        lassign [$root getLocation] root_x root_y
+        if {abs($root_x - $x) + abs($root_y - $y) <= $limit} {
+            continue
+        }
+        $root setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+        incr moved
+    }
+    return $moved
+}
+
+# WIDE BRANCHES
+# Far buffers moved to the nearest branch of their level can pile onto one
+# net: on the seventh pass one BUFx12 in the strip drove 36 buffers over
+# 130 um, with 178 ps of slew at its far end, and its registers came 50 ps
+# after those of the other branches. A branch net that reaches farther than
+# SPAN gets one buffer for each group of its loads within SPAN / 2 of each
+# other, so every load keeps the same depth below the branch.
+proc split_wide_branches {span} {
+    set block [ord::get_db_block]
+    set wide {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $driver in $::hand_built} {
+            continue
+        }
+        set loads {}
+        set branch 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "POWER"} {
+                continue
+            }
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set branch 0
+                break
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $y $x $iterm]
+        }
+        if {!$branch || [llength $loads] < 4} {
+            continue
+        }
+        set ys [lmap load $loads {lindex $load 0}]
+        set xs [lmap load $loads {lindex $load 1}]
+        set reach [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]
+            + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        if {$reach > $span} {
+            lappend wide [list $net $loads $reach]
+        }
+    }
+
+    set added 0
+    foreach entry $wide {
+        lassign $entry net loads reach
+        set groups {}
+        set group {}
+        foreach load [lsort -integer -index 0 $loads] {
+            if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > $span / 2} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $load
+        }
+        lappend groups $group
+        foreach group $groups {
+            set x 0
+            set y 0
+            foreach load $group {
+                incr y [lindex $load 0]
+                incr x [lindex $load 1]
+            }
+            set name clock_branch_[incr added]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+            set output [odb::dbNet_create $block ${name}_out]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            $buffer setSourceType TIMING
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        puts "cts: [$net getName] reached [format %.0f [ord::dbu_to_microns $reach]] um, [llength $loads] loads in [llength $groups] branches"
+    }
+    return $added
+}
+
 # PORT REGISTERS
 # Sign-off holds every register on a port within 62.5 ps of the mean clock
 # arrival of all registers. A port register further than PORT_ALIGN_PS from
@@ -305,11 +427,13 @@ proc align_port_registers {limit reach} {
 # A leaf whose registers arrive on average more than CLOCK_SPREAD_PS before
 # the latest register gets a delay buffer between its driver and its sinks,
 # placed beside the driver (a copy of it, or a BUFx4 after a clock gate), and
-# the pass repeats until no leaf is that early or a leaf has taken four.
+# the pass repeats until no leaf is that early or a leaf has taken twelve.
+# With the gated roots beside their gates, some of the strip's gated leaves
+# needed seven.
 proc balance_leaves {spread} {
     set block [ord::get_db_block]
     set added 0
-    for {set pass 0} {$pass < 4} {incr pass} {
+    for {set pass 0} {$pass < 12} {incr pass} {
         estimate_parasitics -placement
         sta::worst_slack_cmd max
         set levels [clock_levels]

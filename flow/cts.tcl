@@ -276,12 +276,17 @@ if {![llength $hand_built]} {
 }
 
 # TREE CORRECTIONS
-# Far sinks split off and early leaves get delay at both levels. At the top,
-# far buffers also move to a nearer branch, and port registers move nearer
-# the mean arrival.
+# At both levels gated root buffers move beside their gates, far sinks split
+# off and early leaves get delay. At the top, far buffers also move to a
+# nearer branch, wide branch nets get a level of their own, and port
+# registers move nearer the mean arrival.
+puts "cts: [roots_beside_gates [ord::microns_to_dbu 10]] gated root buffers moved beside their gates"
 puts "cts: [split_far_sinks [ord::microns_to_dbu 25]] far groups split from their leaves"
 if {[llength $hand_built] && (![info exists ::env(CTS_REPARENT)] || $::env(CTS_REPARENT))} {
     puts "cts: [reparent_far_buffers [ord::microns_to_dbu 60]] far buffers moved to a nearer branch of their level"
+}
+if {[info exists ::env(CLOCK_BRANCH_SPAN_UM)]} {
+    puts "cts: [split_wide_branches [ord::microns_to_dbu $::env(CLOCK_BRANCH_SPAN_UM)]] branch buffers on wide branch nets"
 }
 if {[info exists ::env(CLOCK_SPREAD_PS)]} {
     puts "cts: [balance_leaves [expr {$::env(CLOCK_SPREAD_PS) * 1e-12}]] delay buffers on early leaves"

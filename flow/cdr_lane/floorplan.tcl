@@ -10,8 +10,8 @@ read_sdc $::env(SDC_FILE)
 # CORE SIZE
 # The core is sized for the routed lane at the target utilization of 53%,
 # which counts cells, taps and macros. Scan, repair, hold buffers and the
-# clock tree added 8% to the synthesized cell area in the fifth pass
-# (4,040 to 4,370 um2).
+# clock tree added 6.3% to the synthesized cell area in the seventh pass
+# (4,047 to about 4,300 um2), and the core allows for 6.5%.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -25,19 +25,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The width is set by the macro row, and the height follows from the area.
-# Die sides are multiples of 0.432 um and 2.16 um, so that sites, rows and
-# the M3 to M5 tracks of every lane copy line up with the top's.
+# The height holds 39 rows of 2.16 um, so that eight lanes and their
+# channels give the top its four to one, and the width follows from the
+# area. Die sides are multiples of 0.432 um and 2.16 um, so that sites, rows
+# and the M3 to M5 tracks of every lane copy line up with the top's.
 set row_height 0.27
 set margin 0.54
-set die_width 176.256
-set core_width [expr {$die_width - 2 * $margin}]
+set growth 1.065
+set die_height 84.24
+set core_height [expr {$die_height - 2 * $margin}]
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [expr {[ord::dbu_to_microns [$tap_master getWidth]] * $row_height}]
+set core_width [expr {($growth * $cell_area + $macro_area) / 0.53 / $core_height}]
 set tap_estimate [expr {(95.0 / $row_height) * (ceil($core_width / 25.0) + 2) * $tap_area}]
-set core_area [expr {(1.08 * $cell_area + $tap_estimate + $macro_area) / 0.53}]
-set die_height [expr {ceil(($core_area / $core_width + 2 * $margin) / 2.16) * 2.16}]
-set core_height [expr {$die_height - 2 * $margin}]
+set core_area [expr {($growth * $cell_area + $tap_estimate + $macro_area) / 0.53}]
+set die_width [expr {ceil(($core_area / $core_height + 2 * $margin) / 0.432) * 0.432}]
+set core_width [expr {$die_width - 2 * $margin}]
 
 # Macro row, west to east: sample pair, channel, pattern pair, channel, log,
 # and an east channel for the log pins and the register interface.
