@@ -503,7 +503,7 @@ The requirements estimate 28,000 cells per lane and 10,000 at the top. The first
 
 Two taps come nearest the estimate, so ``FFE_TAPS`` is 2. The top is 2.5 times its estimate, because the counters, bins and their snapshots alone hold about 4,000 flops. The planned size is therefore restated as 31,000 cells per lane and 25,000 at the top, about 273,000 in all. The locked limits (56,000 and 20,000 planned cells, with the sign-off's allowance of 1.5 times) still hold both levels.
 
-The lane outline follows from the macro row and the sizing rule. The core holds the routed lane at 53%, counting cells, taps and macros. Scan, repair, hold buffers and the clock tree added 8% to the synthesized cell area in the fifth pass (4,040 to 4,370 um2), so the core is (1.08 x cells + taps + macros) / 0.53, rounded up to whole 2.16 um steps of height. For the fifth pass's netlist (4,041 um2 of cells, 103 um2 of taps, 3,170 um2 of macros) that gives 176.26 x 84.24 um (14,848 um2, within the 14,900 um2 goal of the limits). The top is 209.52 x 758.16 um (158,850 um2, 3.62 to 1) with 10.8 um channels between lanes, which keep the rows and tracks aligned, and margins of 4.32 um north and south, which keep it near four to one.
+The lane outline follows from the sizing rule and the top's shape. The core holds the routed lane at 53%, counting cells, taps and macros. Scan, repair, hold buffers and the clock tree added 6.3% to the synthesized cell area in the seventh pass (4,047 to about 4,300 um2), so the core is (1.065 x cells + taps + macros) / 0.53. The height stays at 84.24 um (39 steps of 2.16 um), so that eight lanes and their channels keep the top near four to one, and the width is rounded up to whole steps of 0.432 um. For the netlist of ``a62d068`` (4,047 um2 of cells, 92 um2 of taps by the estimate, 3,170 um2 of macros) that gives 173.23 x 84.24 um (14,593 um2, within the 14,900 um2 goal of the limits), and the routed lane of run ``route-lane-8`` fills 52.96% of its core. The seventh pass's outline, 176.26 um wide from the fifth pass's growth of 8%, left the routed lane at 52.0%. The top is 206.50 x 758.16 um (156,557 um2, 3.67 to 1) with 10.8 um channels between lanes, which keep the rows and tracks aligned, and margins of 4.32 um north and south, which keep it near four to one.
 
 The macro row starts at the first x from 60 um, on the 48 nm M5 grid, at which every SRAM pin edge stands at least 1 um clear of the lane's M5 strap pairs (62.496 um). Where a strap crossed the mirrored ``u_pattern/u_bank1`` pin edge, the grid's VIA45 onto the SRAM's supply bar ended 39 nm from the router's M4 pin wires, which gave 18 M4.S.2 markers in every lane.
 

@@ -9,18 +9,18 @@ cdr_lane,bench_trigger_latency_cycles,12
 cdr_lane,bench_trigger_latency_user_cycles,12
 cdr_lane,bench_user_pattern_lock_cycles,406
 cdr_lane,bench_window_read_cycles,6
-cdr_lane,cell_area_um2,4341.36
-cdr_lane,core_area_um2,14567.6
-cdr_lane,die_area_um2,14847.8
+cdr_lane,cell_area_um2,4351.49
+cdr_lane,core_area_um2,14316.2
+cdr_lane,die_area_um2,14593.1
 cdr_lane,excepted_endpoints,0
 cdr_lane,exceptions,4
-cdr_lane,hold_slack_ns,0.006176
+cdr_lane,hold_slack_ns,0.003774
 cdr_lane,period_ns,1.25
-cdr_lane,power_mw,35.1105
-cdr_lane,setup_slack_ns,0.019775
+cdr_lane,power_mw,35.1048
+cdr_lane,setup_slack_ns,0.021639
 cdr_lane,synth_cells,33456
 cdr_lane,timed_endpoints,10688
-cdr_lane,wire_length_um,184926
+cdr_lane,wire_length_um,184361
 turaco_cdr,bench_capture_depth_cycles,512
 turaco_cdr,bench_lane_symbols_per_cycle,8
 turaco_cdr,bench_loop_latency_cycles,11
