@@ -9,15 +9,26 @@ set die_height [ord::dbu_to_microns [$die yMax]]
 
 # BUMP MAP
 # Each rail has a bump every 50 um in x and in y. VDD and VSS share their
-# columns, one of which stands over the lanes' centre line (x = 92.88 um),
-# and the VSS bumps sit half a pitch along the column from the VDD bumps.
+# columns, one of which stands over the lanes' centre line, and the VSS bumps
+# sit half a pitch along the column from the VDD bumps.
+set lane_center ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "cdr_lane"} {
+        set box [$inst getBBox]
+        set lane_center [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        break
+    }
+}
+if {$lane_center eq ""} {
+    error "bump_sources: no cdr_lane instance"
+}
 # Only pads that lie wholly on the die count. A pad is 16 um square and
 # feeds every strap of its rail that lies wholly under it, at seven points
 # 2.5 um apart along the strap's centre line.
 set pitch 50.0
 set half_pad 8.0
 set pad_points {-7.5 -5.0 -2.5 0.0 2.5 5.0 7.5}
-foreach {net_name x_start y_start} {VDD 92.88 15.0 VSS 92.88 40.0} {
+foreach {net_name x_start y_start} [list VDD $lane_center 15.0 VSS $lane_center 40.0] {
     set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
