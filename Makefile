@@ -284,7 +284,9 @@ TOP_ROUTE_ENV_DROUTE = DROUTE_END_ITER=6 DROUTE_REROUTE_ROUNDS=0
 # nearer the mean, so the smaller limit finds more leaves: at 30 ps the ECO
 # moved 10 registers and rx_dec[112] stayed 65.5 ps late at FF; at 20 ps it
 # moved 29, and the worst port register stood 59.9 ps from the mean at FF.
-TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1 ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1 ECO_PORT_ALIGN_PS=20
+# The ADC inputs into the lanes get 25 ps more hold in the repair, the lane
+# model's optimism at its inputs (flat timing of route-top-8: -4.0 ps at FF).
+TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1 ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1 ECO_PORT_ALIGN_PS=20 ECO_LANE_INPUT_HOLD_PS=25
 TOP_ROUTE_ENV_ECO_FILES = $(FLOW_DIR)/clock_tree.tcl
 # The top's stages read the lane's abstract and timing views, so a new lane
 # build redoes them from the clock tree on.

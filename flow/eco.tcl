@@ -149,8 +149,22 @@ if {$setup_miss || $hold_miss || $design_miss || $port_align} {
     if {$setup_miss} {
         repair_timing -setup -setup_margin 5 -skip_buffer_removal
     }
+    # LANE INPUT HOLD
+    # The lane's timing model meets hold at the ADC inputs more easily than
+    # the lane's netlist does: route-top-8 passed them here, and flat timing
+    # read 47 of them short at FF, by up to 4.0 ps. The hold repair sees those
+    # inputs ECO_LANE_INPUT_HOLD_PS earlier, and the budget is restored after.
+    set lane_input_hold [expr {[info exists ::env(ECO_LANE_INPUT_HOLD_PS)] && $::env(ECO_LANE_INPUT_HOLD_PS) ne ""}]
+    if {$lane_input_hold} {
+        set adc_inputs [get_ports {adc_data[*] adc_valid[*]}]
+        set adc_clock [at_mean_arrival clk]
+        set_input_delay {*}$adc_clock -min -add_delay [expr {-$::env(ECO_LANE_INPUT_HOLD_PS)}] $adc_inputs
+    }
     if {$hold_repair && [sta::worst_slack_cmd min] < $hold_floor} {
         repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    }
+    if {$lane_input_hold} {
+        set_input_delay {*}$adc_clock -min 0 $adc_inputs
     }
     foreach inst [$block getInsts] {
         set name [$inst getName]
