@@ -45,8 +45,8 @@ The plan was reviewed against the requirements before the RTL was written, by wo
    * - R7
      - medium-high
      - Sizing the lane to 53% from the synthesized area ends near 60% after scan, repair and the tree.
-     - The core is sized as (1.25 x synthesized cell area + taps + macros) / 0.53.
-     - Routed-utilization script, recorded in the run records
+     - The core is sized from the growth measured on the previous routed lane, (1.065 x synthesized cell area + taps + macros) / 0.53 at a fixed height of 84.24 um.
+     - ``make check-targets`` on the routed lane: 52.96% (run ``route-lane-8``, run record Eighth pass)
    * - R8
      - medium
      - A bits-compared counter wrapped after 6.1 hours, and a 32-bit log time stamp after 5.4 s.

@@ -3,7 +3,7 @@ Turaco-CDR integration notes
 
 Turaco-CDR is one hard block, ``turaco_cdr``, that holds eight copies of the hardened lane ``cdr_lane`` and the shared logic beside them. It sits between the ADCs in the west and the analysis and host logic in the east. These notes give what the chip must provide and what it can rely on. The ports and registers themselves are in the Turaco-CDR interface note.
 
-Figures come from the build of commit ``a62d068`` and name the run that made them: ``route-lane-7`` for the lane and ``route-top-7b`` for the top (its ECO with the port alignment of ``5fbddad``), each with its whole sign-off (run record Seventh pass: both levels on one RTL).
+Figures come from the build of the RTL of ``a62d068`` with the flow of the eighth pass and name the run that made them: ``route-lane-8`` for the lane (commit ``08aaef4``) and ``route-top-8b`` for the top (commit ``873fe36``), each with its whole sign-off (run record Eighth pass: the lane at 53% and the top's register skew).
 
 Outline
 -------
@@ -16,23 +16,23 @@ Lanes 0 to 7 are stacked from north to south with plain channels between them. A
    * - figure
      - value
    * - lane
-     - 176.256 x 84.24 um, 14,848 um2, against the goal of 14,900 um2 (``route-lane-7``)
+     - 173.232 x 84.24 um, 14,593 um2, against the goal of 14,900 um2 (``route-lane-8``)
    * - top
-     - 209.52 x 758.16 um, 158,850 um2, 3.62 to 1, against the goal of 160,000 um2 (``route-top-7b``)
+     - 206.496 x 758.16 um, 156,557 um2, 3.67 to 1, against the goal of 160,000 um2 (``route-top-8b``)
    * - north and south margins
      - 4.32 um
    * - south edge of lane ``n``
      - y = 669.60 - 95.04 n um
 
-- The lanes span x = 4.752 to 181.008 um. West of them lie a 0.432 um margin and the 4.32 um port column.
-- The east strip is 28.08 um wide (x = 181.008 to 209.088 um), followed by a 0.432 um margin.
+- The lanes span x = 4.752 to 177.984 um. West of them lie a 0.432 um margin and the 4.32 um port column.
+- The east strip is 28.08 um wide (x = 177.984 to 206.064 um), followed by a 0.432 um margin.
 - The channels between lanes are 10.8 um. They carry routing and power only and have no rows.
 - All steps are multiples of 0.432 um in x and 2.16 um in y, so the lanes' sites and tracks line up with the top's.
 
 Pins
 ----
 
-Every signal pin is on the die edge. The west pins are fixed by the floorplan script, while the east and south pins are placed by the pin placer within a region that the script gives. The block routes signals on M1 to M7. M8 and M9 carry only the supply grid. The figures below are read from the LEF of ``route-top-7b``.
+Every signal pin is on the die edge. The west pins are fixed by the floorplan script, while the east and south pins are placed by the pin placer within a region that the script gives. The block routes signals on M1 to M7. M8 and M9 carry only the supply grid. The figures below are read from the LEF of ``route-top-8b``.
 
 .. list-table::
    :header-rows: 1
@@ -65,15 +65,15 @@ Every signal pin is on the die edge. The west pins are fixed by the floorplan sc
    * - ``rst_n``, ``reg_rst_n``, ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in[36:0]``, ``scan_out[36:0]``
      - 162
      - south
-     - M5 (90) and M7 (72)
-     - x = 181.01 to 208.35 um
+     - M5 (72) and M7 (90)
+     - x = 177.98 to 205.42 um
    * - ``VDD``
      - 32 straps
      - top face
      - M9, 1.6 um wide
      - centred at x = 4.632 + 6.4 k um, y = 4.31 to 753.85 um
    * - ``VSS``
-     - 33 straps
+     - 32 straps
      - top face
      - M9, 1.6 um wide
      - centred at x = 1.432 + 6.4 k um, y = 4.31 to 753.85 um
@@ -139,25 +139,25 @@ The static IR-drop limit of 2.5% per rail is shared between the levels. Sign-off
    * - ``cdr_lane``
      - 0.8%
      - 0.41% / 0.40%, fed over its 16 M6 pins per rail
-     - ``route-lane-7``
+     - ``route-lane-8``
    * - ``turaco_cdr``
      - 1.7%
-     - 1.43% / 1.13% (9.98 mV at the clock buffer ``clock_lane0``, 7.89 mV at ``clock_lane1``, both in the strip)
-     - ``route-top-7b``
+     - 1.79% / 1.16% (12.5 mV and 8.1 mV at the lanes' load points on their centre line; VDD is over its share, an open miss)
+     - ``route-top-8b``
    * - both
      - 2.5%
-     - 1.83% / 1.53%
-     - ``route-top-7b``, ``make check-targets``
+     - 2.20% / 1.56%
+     - ``route-top-8b``, ``make check-targets``
 
 The top's share holds only with the feed points that sign-off assumes, and we take them as the chip's bump map:
 
-- Each rail has a bump every 50 um in x and in y, on the columns x = 42.88, 92.88, 142.88 and 192.88 um. One column stands over the lanes' centre line (x = 92.88 um).
+- Each rail has a bump every 50 um in x and in y, on the columns x = 41.368, 91.368, 141.368 and 191.368 um. One column stands over the lanes' centre line (x = 91.368 um).
 - The ``VDD`` bumps sit at y = 15 + 50 k um and the ``VSS`` bumps half a pitch along the same column, at y = 40 + 50 k um.
 - A pad is 16 um square and must lie wholly on the die. It feeds every M9 strap of its rail that lies wholly under it (two or three), at seven points 2.5 um apart along the strap.
 
-That is 60 pads per rail on this outline, with 945 ``VDD`` points and 1,050 ``VSS`` points. The feed points are written by ``scripts/bump_sources.tcl`` from the top's grid and copied into the top's sign-off settings.
+That is 60 pads per rail on this outline, with 840 ``VDD`` points and 945 ``VSS`` points. The feed points are written by ``scripts/bump_sources.tcl`` from the top's grid and copied into the top's sign-off settings.
 
-The drop and the power figures are estimates, because they rest on the SRAMs' assumed power (Estimates below). At the TT workload the lane draws 35.1 mW (``route-lane-7``) and the top 286.9 mW (``route-top-7b``), of which 280.9 mW is the eight lanes.
+The drop and the power figures are estimates, because they rest on the SRAMs' assumed power (Estimates below). At the TT workload the lane draws 35.1 mW (``route-lane-8``) and the top 286.9 mW (``route-top-8b``), of which 280.8 mW is the eight lanes.
 
 Clocks
 ------
@@ -178,19 +178,19 @@ Both clocks come from the chip. The ``adc_*`` inputs are timed against ``clk``, 
      - 800 MHz
      - 100 MHz
      - asynchronous to ``reg_clk``
-     - 674.0 / 508.6 / 414.9 ps at the top's registers (``route-top-7b``)
+     - 683.1 / 520.5 / 427.7 ps at the top's registers (``route-top-8b``)
    * - ``reg_clk``
      - south, M5
      - 100 MHz
      - 100 MHz
      - asynchronous to ``clk``
-     - 70.4 / 52.5 / 42.2 ps (``route-top-7b``)
+     - 83.9 / 61.7 / 49.1 ps (``route-top-8b``)
 
 The SDC gives both clocks 30 ps of setup and 10 ps of hold uncertainty. The tree of ``clk`` enters at mid-height and runs along the channel between lanes 3 and 4 to the strip, where a balanced tree reaches every lane's clock pin and a buffer beside its root feeds the strip's registers (Turaco-CDR plan, Top clock tree). The figures are:
 
-- The top's ``clk`` registers arrive 647.2 to 781.8 ps after the pin at SS, a spread of 134.7 ps against the plan's 125 ps (``route-top-7b``, ``make check-targets``). The timer's own skew figure, clock gates included, is 493.0 ps. The latest registers stand at the strip's south end, whose leaves all arrive 40 to 59 ps after the mean.
-- The port registers of ``clk`` lie within 55.4 / 58.4 / 59.9 ps of the mean at SS / TT / FF, against 62.5 ps, and those of ``reg_clk`` within 1.5 ps (``route-top-7b``). The ECO moved 29 port registers at the strip's south end to earlier leaves to reach this (Port budgets below). The worst clock slew is 37.0 ps at TT, against 60 ps.
-- Inside a lane, the registers arrive on average 332.2 / 242.3 / 192.1 ps after the lane's clock pin at SS / TT / FF, and from 295.2 to 419.1 ps at SS (``route-lane-7``; 124.0 ps of spread against 125 ps).
+- The top's ``clk`` registers arrive 694.1 to 784.6 ps after the pin at SS, a spread of 90.5 ps against the plan's 125 ps (``route-top-8b``, ``make check-targets``). The timer's own skew figure, clock gates included, is 457.4 ps.
+- The port registers of ``clk`` lie within 56.8 / 52.3 / 49.0 ps of the mean at SS / TT / FF, against 62.5 ps, and those of ``reg_clk`` within 1.3 ps (``route-top-8b``). The latest are at the strip's north end (``rx_dec[11]``). The ECO moved 45 port registers to leaves nearer the mean (Port budgets below). The worst clock slew is 39.8 ps at TT, against 60 ps.
+- Inside a lane, the registers arrive on average 328.4 / 239.1 / 188.9 ps after the lane's clock pin at SS / TT / FF, and from 292.7 to 416.7 ps at SS (``route-lane-8``; 123.9 ps of spread against 125 ps).
 
 Port budgets
 ------------
@@ -242,7 +242,7 @@ In ``func`` the SDC holds ``scan_en`` and ``test_mode`` at 0, and in ``shift`` a
 Register port
 -------------
 
-The register port is a four-phase handshake on ``reg_clk`` (Turaco-CDR interface note, Register port). The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until it sees ``reg_ack``, and ``reg_rdata`` is valid while ``reg_ack`` is 1. The crossing to ``clk`` is inside the block, so the chip times the port against ``reg_clk`` alone, with half the period each way as in the table above. An access completes within 8 ``reg_clk`` cycles of the edge that first samples ``reg_req`` at 1. The bench measures 5 cycles for a register read and 6 for a memory window (bench run ``registers``, read in the sign-off of ``route-top-7b``).
+The register port is a four-phase handshake on ``reg_clk`` (Turaco-CDR interface note, Register port). The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until it sees ``reg_ack``, and ``reg_rdata`` is valid while ``reg_ack`` is 1. The crossing to ``clk`` is inside the block, so the chip times the port against ``reg_clk`` alone, with half the period each way as in the table above. An access completes within 8 ``reg_clk`` cycles of the edge that first samples ``reg_req`` at 1. The bench measures 5 cycles for a register read and 6 for a memory window (bench run ``registers``, read in the sign-off of ``route-top-8b``).
 
 Resets
 ------
@@ -306,7 +306,7 @@ The block has 37 chains, each on one clock. They shift at 100 MHz with ``scan_en
      - 84
      - as shifted in
 
-The lengths are those that the scan shift simulation (``make scan-sim``) traced in the final netlists of ``route-lane-7`` and ``route-top-7b``, and every chain shifted its pattern through at the traced length and polarity. The stages of every synchronizer and the four flops with an asynchronous reset are not on any chain.
+The lengths are those that the scan shift simulation (``make scan-sim``) traced in the final netlists of ``route-lane-8`` and ``route-top-8b``, and every chain shifted its pattern through at the traced length and polarity. The stages of every synchronizer and the four flops with an asynchronous reset are not on any chain.
 
 Estimates
 ---------
@@ -314,7 +314,7 @@ Estimates
 The memories are ASAP7 fakeram macros (four ``fakeram_256x64`` and one ``fakeram7_128x64`` per lane). Their Liberty is typical only, and sign-off counts each ``fakeram_256x64`` at 4 mW and each ``fakeram7_128x64`` at 2 mW on top of its Liberty power. The following figures rest on them and are estimates:
 
 - the lane's timing at SS and FF on every path through an SRAM, and so the lane's Liberty views at those corners and the top's timing through them
-- the lane's power of 35.1 mW at the TT workload, 26.9 mW of it in the SRAMs (``route-lane-7``), and the top's 286.9 mW (``route-top-7b``)
+- the lane's power of 35.1 mW at the TT workload, 26.9 mW of it in the SRAMs (``route-lane-8``), and the top's 286.9 mW (``route-top-8b``)
 - the static IR drop of both levels
 
 No 256x128 macro is used, and the build fails if any netlist or view names one.
@@ -331,10 +331,10 @@ The kit has no sign-off deck, so sign-off runs the flow's KLayout deck of 258 ru
      - windows checked
      - markers judged
    * - ``cdr_lane``
-     - 36 of 162 (``route-lane-7``)
+     - 36 of 162 (``route-lane-8``)
      - none, with the SRAMs taken as their LEF pins
    * - ``turaco_cdr``
-     - 320 of 1,596 (``route-top-7b``)
+     - 320 of 1,596 (``route-top-8b``)
      - none
 
 The lane's own run takes the SRAMs as their LEF pins, which the top's run of the lane's GDS does not. The M4 spacing markers that the fifth pass's top showed beside the mirrored SRAM were removed at their cause in the lane's floorplan and checked with the flow's deck on that region (run record Sixth pass: new outline, leaf balance and the acquisition redesign, section M4 markers at the mirrored SRAM).
@@ -345,16 +345,16 @@ Known misses
 The design is not signed off. Each item below is open in the sign-off pending list, in the Turaco-CDR README, Status, or in the run record named with it.
 
 - Acquisition after a search: a lane that locked through the search for the eye follows jitter with a corner of 1.218 MHz against 3.45 to 4.22 MHz and counts 33 to 304 errored words under 0.1 UI of jitter. Lanes at +13/32 to +15/32 UI and at -15/32 UI count 2 to 152 errored words after the lock, a search disturbed by a register write ends with lock drops, and a lane that lost its signal briefly counted 1 errored word after the relock. The requirement on the corner therefore holds only for lanes that lock without a search (3.886 MHz). The Turaco-CDR plan, Acquisition, names the four-tap interpolator's linear range at the searched points as the limit, and the design review's row Q1 leaves the decision to the customer. The bench runs ``dead`` and ``jitter`` fail on it, and with them the bench, gate simulation, mutants, coverage and the jitter-corner goal at both levels, and the top's ``levels``.
-- The top's registers spread over 134.7 ps at SS against the plan's 125 ps (``route-top-7b``, ``make check-targets``). Their latest leaves, at the strip's south end, are late because their branch hangs its split-off buffers on long wires, and the port registers there pass the port skew limit only after the ECO's moves, with 2.6 ps to spare at FF.
-- The routed lane fills 52.0% of its core against 53% (``route-lane-7``), on the outline of the 14,900 um2 goal.
-- Flat timing leaves +7.0 ps of hold at FF on a path inside lane 2, from a register to an SRAM address pin (``route-top-7b``, ``make flat-timing``); the top's own sign-off reads +8.5 ps on a bus path in the strip. Timed through the lane's model, the lanes' inputs meet setup up to 31.5 ps and hold up to 24.2 ps more easily at SS than in the lane's own timing (``scripts/compare_lane_liberty.py`` on the views of ``route-lane-7``), so for the lanes' ports the flat timing is the hold check that counts.
-- The top adds 5,627 hold buffers (4,508 in the tree stage, 604 at global route, 515 in the ECO), most of them on scan inputs between clock-gate branches. No lockup latches are used.
+- The top's static IR drop on VDD is 1.79% against its 1.7% share (``route-top-8b``), 12.5 mV at the lanes' load points on their centre line, which the eighth pass's narrower lane moved 1.512 um west of the top's M7 strap pair. With the lane's own 0.41% the total, 2.20%, is inside the 2.5% per rail. The drop assumes the bump map above.
+- The lane's registers spread over 123.9 ps at SS, 1.1 ps inside the plan's 125 ps (``route-lane-8``, ``make check-targets``).
+- Flat timing leaves +5.0 ps of hold at FF on a scan path inside lane 0 (``route-top-8b``, ``make flat-timing``); the top's own sign-off reads +6.2 ps. Timed through the lane's model with the top's derates, the lanes' inputs meet setup up to 35.4 ps and hold up to 25.5 ps more easily at SS than in the lane's own timing (``scripts/compare_lane_liberty.py`` on the views of ``route-lane-8``), so for the lanes' ports the flat timing is the hold check that counts. On ``route-top-8`` it read 47 ADC inputs up to 4.0 ps short at FF, which the ECO's margin on those inputs removed.
+- The top holds 7,416 hold cells (4,961 from the tree stage's repair, the rest from global route and the ECO), most of them on scan inputs between clock-gate branches. No lockup latches are used.
 
 Hand-off views
 --------------
 
 ``make lane-views`` and ``make top-views`` write each level's views under ``build/LEVEL/views/``, named by level, corner and mode: the GDS, an abstract LEF, Liberty at SS, TT and FF (``LEVEL_SS.lib``), the netlist without taps, fill and decaps, the SPEF, and one SDC per mode (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``). Each Liberty file comes from a session of its own with one corner loaded and from the functional SDC without driving cells, so that the clock-to-output and the clock tree latency are those of its corner. The lane's Liberty carries the lane's clock tree latency, which the top's tree allows for. Each SDC is the one that sign-off reads, with its BUFx4 driving cells and 4 fF loads, and its port budgets refer to a named register clock pin, so it reads without any helper script or setting.
 
-``make views-check`` read every view of ``route-lane-7`` and ``route-top-7b`` back in fresh tool sessions (OpenSTA with LEF, Liberty, netlist, SPEF and SDC in both modes at every corner; the GDS in KLayout), compared the lane's Liberty against the lane's own timing of the same paths (1,086 arcs; the largest difference with the top's derates taken out is +32.1 ps, on the earliest register-to-output arc of ``rx_err[1]`` at SS), and found no 256x128 macro in any of the 18 view files.
+``make views-check`` read every view of ``route-lane-8`` and ``route-top-8b`` back in fresh tool sessions (OpenSTA with LEF, Liberty, netlist, SPEF and SDC in both modes at every corner; the GDS in KLayout), compared the lane's Liberty against the lane's own timing of the same paths (1,086 arcs; the largest difference with the top's derates taken out is +32.2 ps, on the earliest register-to-output arc of ``cfg_rdata[0]`` at SS), and found no 256x128 macro in any of the 18 view files.
 
 The timing models carry no derates and only the latest clock-to-output. The run record Hand-off views: read-back and the lane's timing model gives, for each corner, how far the lane's model lies from the lane's own timing. In shift mode the kit's clock gate Liberty must be read without the condition on its falling arc, as flat timing does, or every gated register goes untimed.

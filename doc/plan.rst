@@ -541,12 +541,12 @@ The skew budget comes from the port budgets and the hold margins:
 - A register-to-register path without logic, such as a scan shift, has about 27 ps of hold slack at FF with no skew (clock to ``QN`` 43 ps, hold 6 ps, uncertainty 10 ps, lane run of the fifth pass). Arrivals at FF are about 0.57 of those at SS, so chain neighbours within about 47 ps of each other at SS need no hold buffer. Chains are stitched by location and by clock gate, so neighbours mostly share a leaf.
 - Between any two registers of a clock the spread of arrival times at SS is at most 125 ps, a tenth of the period. Setup pays it once on the worst path, and a path without logic that crosses the whole spread needs about 44 ps of delay at FF, two delay cells.
 
-``make check-targets`` reads the spread at the clock pins of flops and SRAMs (``register_skew``), with clock gates left out, because they sit high in the tree by design and their enables are timed as gating checks. ``report_clock_skew`` counts those enables and reads 292 ps at the lane and 461 ps at the top, where the registers spread over 101 ps and 208 ps (fifth pass, extracted, SS). In the lane two registers broke it on the new outline: ``rx_phase[6]``, which the builder hung on a branch net 80 um away, and the SRAM ``u_capture/u_bank0``, whose leaf buffer was fed beside a leaf at the root that clocks only the clock gates and the register trunk (181 ps against 370 to 460 ps for the flops, tree only, placement parasitics). SRAM leaf buffers now hang only beside leaves that clock flops, and the lane's early leaves get delay like the top's, which gave 369 to 479 ps on the same placement. At the top the builder balances the 45 gated branches of the strip only coarsely, so after it every leaf whose registers arrive on average more than 70 ps before the latest register gets a delay buffer beside its driver (``CLOCK_SPREAD_PS``, four rounds at most). On the fifth pass's placement 455 such buffers took the spread at global route from 174 ps (740 to 914 ps at SS) to 85 ps (827 to 912 ps), and the stage's instance count rose by only 309, because fewer hold buffers were needed. The spread of chain neighbours is not yet checked by a script. On the seventh pass's build the lane's registers spread over 124.0 ps and the top's over 134.7 ps (647.2 to 781.8 ps, extracted, SS), so the top misses the budget: the leaves at the strip's south end all arrive 40 to 59 ps after the mean, because their branch hangs its split-off buffers on long wires from a heavily loaded buffer (run record Seventh pass: both levels on one RTL).
+``make check-targets`` reads the spread at the clock pins of flops and SRAMs (``register_skew``), with clock gates left out, because they sit high in the tree by design and their enables are timed as gating checks. ``report_clock_skew`` counts those enables and reads 292 ps at the lane and 461 ps at the top, where the registers spread over 101 ps and 208 ps (fifth pass, extracted, SS). In the lane two registers broke it on the new outline: ``rx_phase[6]``, which the builder hung on a branch net 80 um away, and the SRAM ``u_capture/u_bank0``, whose leaf buffer was fed beside a leaf at the root that clocks only the clock gates and the register trunk (181 ps against 370 to 460 ps for the flops, tree only, placement parasitics). SRAM leaf buffers now hang only beside leaves that clock flops, and the lane's early leaves get delay like the top's, which gave 369 to 479 ps on the same placement. At the top the builder balances the 45 gated branches of the strip only coarsely, so after it every leaf whose registers arrive on average more than 70 ps before the latest register gets a delay buffer beside its driver (``CLOCK_SPREAD_PS``, twelve rounds at most). On the fifth pass's placement 455 such buffers took the spread at global route from 174 ps (740 to 914 ps at SS) to 85 ps (827 to 912 ps), and the stage's instance count rose by only 309, because fewer hold buffers were needed. The spread of chain neighbours is not yet checked by a script. On the seventh pass's build the top's registers spread over 134.7 ps (647.2 to 781.8 ps, extracted, SS), because two stages of its tree were far from their estimate (run record Eighth pass: the lane at 53% and the top's register skew). On the eighth pass's build the lane's registers spread over 123.9 ps (292.7 to 416.7 ps) and the top's over 90.5 ps (694.1 to 784.6 ps, run ``route-top-8b``).
 
 Top clock tree
 ~~~~~~~~~~~~~~
 
-A BUFx12 at the ``clk`` port drives the wire along the channel between lanes 3 and 4. From the strip's west edge a binary tree of BUFx12, with branches of equal length and a repeater every 110 um at most, reaches a BUFx8 beside each lane's clock pin. Its buffers are marked as the tree builder's own, so the builder and later repairs leave its nets alone. The strip's registers and clock gates hang on one BUFx4 beside the tree's root, and the builder puts its balancing delay ahead of it. Clusters of at most 16 sinks within 30 um, and a buffer of its own for any group of registers more than 25 um from the buffer that drives them, keep the clock slew within the limit.
+A BUFx12 at the ``clk`` port drives the wire along the channel between lanes 3 and 4. From the strip's west edge a binary tree of BUFx12, with branches of equal length and a repeater every 110 um at most, reaches a BUFx8 beside each lane's clock pin. Its buffers are marked as the tree builder's own, so the builder and later repairs leave its nets alone. The strip's registers and clock gates hang on one BUFx4 beside the tree's root, and the builder puts its balancing delay ahead of it. Clusters of at most 16 sinks within 30 um, and a buffer of its own for any group of registers more than 25 um from the buffer that drives them, keep the clock slew within the limit. Each clock gate's branch has its root buffer beside the gate, so that the gate (``ICGx1``) drives a short wire and the root buffer the long one. After the far groups are split off, every branch net whose loads reach over 60 um gets a level of BUFx12 of its own, one for each group of loads within 30 um, so that no branch buffer drives a long, heavily loaded net.
 
 The strip is forty times taller than it is wide, and the builder gathers the branch points of a level near its middle. In the fourth pass it hung 44 buffers on branches 60 to 411 um away: the leaf of lane 7's port registers sat 411 um from its branch, saw 746 ps of slew at its input and clocked its 16 registers 290 ps after the mean arrival. After the builder, any tree buffer more than 60 um from its driver moves to the branch of the same depth, under the same clock gate, whose driver is nearest. Then every port register more than 20 ps from the mean clock arrival of all registers moves to the leaf within 40 um, under the same gate, whose registers arrive nearest the mean (``PORT_ALIGN_PS``). The ECO stage repeats that step on the extracted wires for port registers more than 20 ps from the mean (``ECO_PORT_ALIGN_PS``), because placement estimates left the sixth pass's scratch top with a port register 63.5 ps late at sign-off; on the seventh pass's top it moved 29 registers, and the worst stood 59.9 ps from the mean at FF. On the fourth pass's placement, with placement parasitics at SS in ``func`` and no hold repair (runs ``tree-top-4`` and ``tree-top-5``):
 
@@ -600,13 +600,13 @@ With global-route parasitics the registers follow the lane pins by 434 to 461 ps
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps. The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after its six optimization and guide iterations, because the second pass stayed at 33 violations through the router's stubborn-tile iterations for over an hour, and the third pass's first such iteration grew to 36 GB in nine minutes at 37. Those violations lay on M3 beside the M2-to-M7 supply stacks in the east strip, whose seven-cut M3 landings crossed the vertical tracks under every strap; with one cut a layer (Power grids) the fourth pass routed clean by iteration 6. Rerouting the nets that the violations named, round by round, raised the third pass's 8 violations to 18, so the top does not do it. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, fill back). The lane's ECO routes incrementally; the top's takes the wires off every net and routes the block again from its guides, because incremental routing around the fourth pass's 643 hold buffers did not converge. When the router stops on a pin without access point (DRT-1231), the ECO takes the wires off that pin's net and routes again, four times at most. The ECO reads the extracted parasitics before the SDC, so that the port budgets refer to the register nearest the mean clock arrival of the routed block, as at sign-off, and the tree and global-route stages do the same with their estimates. With that order the ECO's view of hold equals sign-off's (+7.2 ps at FF on the ECO of ``fa179ab`` in both), and flat timing read the worst path into a lane (``g_bus[1]`` to lane 1's ``cfg_wdata`` register) 7.0 ps worse. The top's ECO therefore repairs hold to a margin of 10 ps and treats any slack below it as a miss. Its earlier margin of 25 ps had added 5,103 hold buffers. It also repairs the slews that routing left over the limit, with the scan controls free, because the repair leaves the scan enable's tree alone while the functional mode holds it constant. Every slew and load repair at the top works to limits 20% inside the library's, because the routes after it lengthen the long scan and register nets along the strip: three BUFx2 that drove lane scan inputs 200 um away ended at up to 344 ps against 320 ps. With that margin the scratch top of the sixth pass had none of them, but an AND4x1 93 um from its register, inside the limit before the ECO, read 330 ps after the ECO's new route, so the top's ECO now repairs to the margin whether or not a net is over the limit.
+Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps. The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after its six optimization and guide iterations, because the second pass stayed at 33 violations through the router's stubborn-tile iterations for over an hour, and the third pass's first such iteration grew to 36 GB in nine minutes at 37. Those violations lay on M3 beside the M2-to-M7 supply stacks in the east strip, whose seven-cut M3 landings crossed the vertical tracks under every strap; with one cut a layer (Power grids) the fourth pass routed clean by iteration 6. Rerouting the nets that the violations named, round by round, raised the third pass's 8 violations to 18, so the top does not do it. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, fill back). The lane's ECO routes incrementally; the top's takes the wires off every net and routes the block again from its guides, because incremental routing around the fourth pass's 643 hold buffers did not converge. When the router stops on a pin without access point (DRT-1231), the ECO takes the wires off that pin's net and routes again, four times at most. The ECO reads the extracted parasitics before the SDC, so that the port budgets refer to the register nearest the mean clock arrival of the routed block, as at sign-off, and the tree and global-route stages do the same with their estimates. With that order the ECO's view of hold equals sign-off's (+7.2 ps at FF on the ECO of ``fa179ab`` in both), and flat timing read the worst path into a lane (``g_bus[1]`` to lane 1's ``cfg_wdata`` register) 7.0 ps worse. The top's ECO therefore repairs hold to a margin of 10 ps and treats any slack below it as a miss. Its earlier margin of 25 ps had added 5,103 hold buffers. It also repairs the slews that routing left over the limit, with the scan controls free, because the repair leaves the scan enable's tree alone while the functional mode holds it constant. Every slew and load repair at the top works to limits 20% inside the library's, because the routes after it lengthen the long scan and register nets along the strip: three BUFx2 that drove lane scan inputs 200 um away ended at up to 344 ps against 320 ps. With that margin the scratch top of the sixth pass had none of them, but an AND4x1 93 um from its register, inside the limit before the ECO, read 330 ps after the ECO's new route, so the top's ECO now repairs to the margin whether or not a net is over the limit. Its hold repair sees the ADC inputs 25 ps earlier than their budget, because the lane's timing model, with the top's derates, meets hold at the lane's inputs up to 14.6 ps more easily at FF than the lane's netlist does: the eighth pass's first top passed those inputs in its own sign-off while flat timing read 47 of them up to 4.0 ps short at FF (``ECO_LANE_INPUT_HOLD_PS``).
 
 Power grids
 ~~~~~~~~~~~
 
 - Lane: rails on M1 and M2, M5 straps every 5.4 um and M6 straps every 5.4 um, which are the lane's supply pins. The SRAMs' M4 supply bars meet the M5 straps at every crossing.
-- Top: rails on M1 and M2 in the west column and east strip, M7 straps every 10.8 um, and 1.6 um straps on M8 every 5.4 um and on M9 every 6.4 um. M8 and M9 carry no signals, so they can be dense. One M7 pair straddles the lanes' centre line (x = 92.88 um), and the lanes' M6 pins meet the M7 straps at every crossing.
+- Top: rails on M1 and M2 in the west column and east strip, M7 straps every 10.8 um, and 1.6 um straps on M8 every 5.4 um and on M9 every 6.4 um. M8 and M9 carry no signals, so they can be dense. One M7 pair straddles x = 92.88 um, the centre line of the seventh pass's lanes, and the lanes' M6 pins meet the M7 straps at every crossing. The eighth pass's narrower lane has its centre line at 91.368 um, 1.512 um west of that pair, and the top's drop on VDD rose from 1.43% to 1.79% (open, run record Eighth pass).
 - V6 cuts stand 78 nm apart, both over the lanes and in the M2-to-M7 stacks of the strips, which leaves the 45 nm that the DRC deck wants between cuts. V8 cuts stand 114 nm apart.
 - Each M2 rail meets an M7 strap through a stack of one cut a layer. A crossing carries the current of 10.8 um of one row, a few tens of microamperes. The first stacks had seven cuts a layer, whose 0.5 um M3 landings, one every 0.54 um under every strap, left the router's last violations beside them.
 - Sign-off feeds the top at the bump sites of the integration notes: per rail a bump every 50 um in x and in y, with the VSS bumps half a pitch along the same column from the VDD bumps and one column over the lanes' centre line. Each 16 um pad feeds every M9 strap of its rail that lies wholly under it (two or three), at seven points 2.5 um apart along each.

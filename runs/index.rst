@@ -18,5 +18,6 @@ Every run that decided something has a record here. ``runs.csv`` holds the figur
 - ``sixth_pass.rst``: the lane's new outline and placement, the M4 markers at the mirrored SRAM, the top's leaf balance, and the acquisition redesign after two design reviews.
 - ``second_acquisition_review.rst``: the signal detector and search rules after the second acquisition review, the detector's half-block rule, and the testbench runs before and after.
 - ``seventh_pass.rst``: both levels built from one RTL and signed off in whole on that build, the loop gain copy, the ECO's port alignment on extracted wires, and the project's own checks on the same build.
+- ``eighth_pass.rst``: the lane's outline at 53%, the top's tree with gated roots beside their gates and wide branches split, the top's register skew within its budget, its IR drop miss, and the ECO's hold margin on the ADC inputs.
 - ``excerpts/third_pass_top_droute_drc.rpt``: the router's own violation report of the third pass's top after iteration 6, copied from the build.
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level, written by ``signoff run --record``.

@@ -26,3 +26,6 @@ eco-top-6s,turaco_cdr,e7dba02,"scratch top on the new outline, lanes of the fift
 route-lane-7,cdr_lane,a62d068,"synthesis to GDS and views from the new RTL; whole sign-off OPEN (bench coverage mutants gatesim goals)",19.8,0,6.2,0,0,4341.4,36674,"sign-off figures: setup at SS func (u_regs/req_q to the loop filter coefficients), hold at FF (rst_n to the reset register); ECO found no miss (its view +19.8 / +6.4 ps); global route +0.1 ps flow mode; clock slew 40.7 ps at TT; port skew 31.4 ps; IR 0.41% VDD; 35.1 mW; cells counted after global route",1987
 route-top-7,turaco_cdr,a62d068,"synthesis to GDS and views on the lane of route-lane-7; whole sign-off FAIL (electrical on its stale pending row) and OPEN (bench coverage mutants gatesim clocks levels goals)",138.5,0,6.4,0,0,4841.7,44653,"sign-off figures: setup at SS func, hold at FF (a scan path inside the strip); port skew 61.4 / 64.7 / 65.5 ps at SS / TT / FF (rx_dec[112]); register skew 134.1 ps; clock slew 38.2 ps at TT; IR 1.43 / 1.12% (with the lane 1.83 / 1.52%); 286.8 mW; no slew over 320 ps; 10 port registers moved in the ECO; flat timing and scan shift pass; cells counted after global route",5632
 route-top-7b,turaco_cdr,5fbddad,"ECO of route-top-7 again with ECO_PORT_ALIGN_PS=20 (29 port registers moved), GDS and views; whole sign-off OPEN (bench coverage mutants gatesim levels goals), 22 passed",131.5,0,8.5,0,0,4841.4,44653,"sign-off figures: setup at SS func, hold at FF (bus path in the strip); port skew 55.4 / 58.4 / 59.9 ps at SS / TT / FF; register skew 134.7 ps; clock slew 37.0 ps at TT; IR 1.43 / 1.13% (with the lane 1.83 / 1.53%); 286.9 mW; flat timing setup +23.2 ps hold +7.0 ps; scan shift and views read-back pass; run from a worktree, where lock had no locked copy to compare (signoff lock passes in the project); cells counted after global route",5627
+route-lane-8,cdr_lane,08aaef4,"floorplan to GDS and views on the fixed-height outline (synthesis of a62d068 unchanged); whole sign-off OPEN (bench coverage mutants gatesim goals), 23 passed",21.6,0,3.8,0,0,4351.5,36720,"sign-off figures: setup at SS func (u_regs/adapt_step to the precursor tap accumulator), hold at FF (a scan neighbour into u_regs/req_q); ECO found no miss; utilization 52.96% of a 14,316 um2 core; register skew 98.1 ps (flow extraction, SS); clock slew 36.8 ps at TT; port skew 35.5 ps; IR 0.41% VDD; 35.1 mW; cells counted after global route",2102
+route-top-8,turaco_cdr,08aaef4,"floorplan to GDS and views on the lane of route-lane-8, with gated roots beside their gates, wide branches split and twelve balance rounds; whole sign-off FAIL (ir) and OPEN (bench coverage mutants gatesim levels goals), 22 passed",147.9,0,6.4,0,0,4960.5,46336,"sign-off figures: setup at SS func, hold at FF; register skew 89.6 ps; port skew 55.5 / 51.1 / 47.8 ps at SS / TT / FF; clock slew 37.5 ps at TT; IR 1.791 / 1.157% (feed points regenerated for the new outline, 1.783% before); flat timing hold -4.0 ps at FF on 47 ADC inputs, views read-back -1.0 ps; 286.8 mW; cells counted after global route",6770
+route-top-8b,turaco_cdr,873fe36,"ECO of route-top-8 again with the ADC inputs' hold margin (ECO_LANE_INPUT_HOLD_PS=25), GDS and views; whole sign-off OPEN (bench coverage mutants gatesim ir levels goals), 22 passed",154.0,0,6.2,0,0,5007.6,46336,"sign-off figures: setup at SS func, hold at FF (rx_err[64] to rx_err[65]); register skew 90.5 ps; port skew 56.8 / 52.3 / 49.0 ps; clock slew 39.8 ps at TT; IR 1.791 / 1.157% (with the lane 2.198 / 1.557%); flat timing setup +24.9 ps hold +5.0 ps; scan shift, views read-back and targets pass; 286.9 mW; 735 hold buffers added in the ECO; cells counted after global route",7416

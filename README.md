@@ -4,13 +4,13 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 <img src="doc/images/turaco_cdr.png" alt="turaco_cdr placement by unit" width="70">
 
-The top of run `route-top-7b` (commit `a62d068`, ECO of `5fbddad`), drawn by `scripts/floorplan_picture.py`: eight lanes from north to south with their SRAMs (dark grey) and units in colour, 10.8 um channels, the east strip with the error counters (light green), the histogram (pink) and the register bus (green), and the ADC pins (red) on the west edge. The lane's own picture is in the plan.
+The top of run `route-top-8b` (commit `873fe36`), drawn by `scripts/floorplan_picture.py`: eight lanes from north to south with their SRAMs (dark grey) and units in colour, 10.8 um channels, the east strip with the error counters (light green), the histogram (pink) and the register bus (green), and the ADC pins (red) on the west edge. The lane's own picture is in the plan.
 
-**The design is not signed off.** Both levels were built from the RTL of `a62d068` and signed off in whole on that build (runs/seventh_pass.rst). Every layout, timing, clock, power and equivalence check passes at both levels: the lane gives SIGNOFF OPEN with 23 checks passed and the top SIGNOFF OPEN with 22. What stays open is the function. A lane that locked through the search for the eye misses the jitter-transfer corner and counts errored words under jitter, which needs the customer's decision (design review, row Q1), and with it the bench, gate simulation, mutants, coverage and the jitter-corner goal at both levels and the top's `levels`.
+**The design is not signed off.** Both levels were built from the RTL of `a62d068` with the flow of this pass and signed off in whole on that build (runs/eighth_pass.rst). The lane gives SIGNOFF OPEN with 23 checks passed, and the top gives SIGNOFF OPEN with 22 checks passed. What stays open is the function: a lane that locked through the search for the eye misses the jitter-transfer corner and counts errored words under jitter, which needs the customer's decision (design review, row Q1), and with it the bench, gate simulation, mutants, coverage and the jitter-corner goal at both levels and the top's `levels`. At the top the static IR drop on VDD is open too (1.79% against its 1.7% share).
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of `route-lane-7` and `route-top-7b` (commit `a62d068`, the top's ECO with the port alignment of `5fbddad`; testbench of `88fdc66` with the run list of `6807113`), from `make own-checks` and `make views-check` on the same build, or from the run named in the row. Figures that rest on the SRAMs' typical-only Liberty and assumed power are estimates.
+Figures come from the whole sign-off runs of `route-lane-8` (commit `08aaef4`) and `route-top-8b` (commit `873fe36`), with the testbench of `88fdc66` and the run list of `6807113`, from the project's own checks on the same build, or from the run named in the row. Figures that rest on the SRAMs' typical-only Liberty and assumed power are estimates.
 
 | target | requirement | result | run |
 |---|---|---|---|
@@ -25,36 +25,35 @@ Figures come from the whole sign-off runs of `route-lane-7` and `route-top-7b` (
 | register access | at most 8 `reg_clk` cycles | 5 register, 6 window | bench `registers` |
 | model replay | every port line equal to the model | 9 of 9 cases in sign-off; `search_no_eye` (too long for sign-off's runs) matched in a scratch run | bench `model` |
 | reset | no control output unknown after reset | pass | `make reset-xcheck` |
-| lane outline | at most 14,900 um2 | 176.26 x 84.24 um, 14,848 um2; 52.0% utilization against 53% | `route-lane-7` |
-| lane setup / hold | slack at least 0 (SS with OCV / FF) | +19.8 ps / +6.2 ps | `route-lane-7` |
-| lane clocks | slew at most 60 ps at TT, port skew at most 62.5 ps, register skew at most 125 ps | 40.7 ps, 31.4 ps, 124.0 ps | `route-lane-7` |
-| lane static IR drop | 0.8% of the 2.5% per rail | 0.41% | `route-lane-7` |
-| lane DRC, LVS, routing, equivalence | clean | clean (DRC on 36 of 162 windows) | `route-lane-7` |
-| lane power (TT workload) | none | 35.1 mW, 26.9 mW of it the SRAMs' assumed power (estimate) | `route-lane-7` |
-| top outline | at most 160,000 um2, about four to one, channels at most 12 um | 209.52 x 758.16 um, 158,850 um2, 3.62 to 1, 10.8 um | `route-top-7b` |
-| top setup / hold | slack at least 0 (SS with OCV / FF) | +131.5 ps / +8.5 ps (shift setup +945.3 ps) | `route-top-7b` |
-| flat timing | slack at least 0, both modes, SS and FF | setup +23.2 ps, hold +7.0 ps | `make flat-timing` |
-| top port skew | at most 62.5 ps | 55.4 / 58.4 / 59.9 ps at SS / TT / FF (61.4 / 64.7 / 65.5 ps in `route-top-7`) | `route-top-7b` |
-| top register skew | at most 125 ps (plan, Clock trees) | 134.7 ps, 647.2 to 781.8 ps at SS (open) | `make check-targets` |
-| top clock slew, electrical | 60 ps at TT; Liberty and SDC limits | 37.0 ps; no pin over | `route-top-7b` |
-| top static IR drop | 1.7% of the 2.5% per rail | 1.43% VDD, 1.13% VSS; with the lane 1.83% and 1.53% | `route-top-7b` |
-| top DRC, LVS, routing, equivalence | clean | clean (DRC on 320 of 1,596 windows) | `route-top-7b` |
-| top power (TT workload) | none | 286.9 mW (estimate) | `route-top-7b` |
-| hold buffers | none | lane 1,987; top 5,627 | `route-lane-7`, `route-top-7b` |
+| lane outline, utilization | at most 14,900 um2; 53% | 173.23 x 84.24 um, 14,593 um2; 52.96% | `route-lane-8` |
+| lane setup / hold | slack at least 0 (SS with OCV / FF) | +21.6 ps / +3.8 ps | `route-lane-8` |
+| lane clocks | slew at most 60 ps at TT, port skew at most 62.5 ps, register skew at most 125 ps | 36.8 ps, 35.5 ps, 123.9 ps | `route-lane-8`, `make check-targets` |
+| lane static IR drop | 0.8% of the 2.5% per rail | 0.41% | `route-lane-8` |
+| lane DRC, LVS, routing, equivalence | clean | clean (DRC on 36 of 162 windows) | `route-lane-8` |
+| lane power (TT workload) | none | 35.1 mW, 26.9 mW of it the SRAMs' assumed power (estimate) | `route-lane-8` |
+| top outline | at most 160,000 um2, about four to one, channels at most 12 um | 206.50 x 758.16 um, 156,557 um2, 3.67 to 1, 10.8 um | `route-top-8b` |
+| top setup / hold | slack at least 0 (SS with OCV / FF) | +154.0 ps / +6.2 ps (shift setup +951.5 ps) | `route-top-8b` |
+| flat timing | slack at least 0, both modes, SS and FF | setup +24.9 ps, hold +5.0 ps (`route-top-8` before the ECO's ADC margin: -4.0 ps at FF) | `make flat-timing` |
+| top port skew | at most 62.5 ps | 56.8 / 52.3 / 49.0 ps at SS / TT / FF | `route-top-8b` |
+| top register skew | at most 125 ps (plan, Clock trees) | 90.5 ps, 694.1 to 784.6 ps at SS (134.7 ps in `route-top-7b`) | `make check-targets` |
+| top clock slew, electrical | 60 ps at TT; Liberty and SDC limits | 39.8 ps; no pin over | `route-top-8b` |
+| top static IR drop | 1.7% of the 2.5% per rail | 1.79% VDD (open), 1.16% VSS; with the lane 2.20% and 1.56% | `route-top-8b` |
+| top DRC, LVS, routing, equivalence | clean | clean (DRC on 320 of 1,596 windows) | `route-top-8b` |
+| top power (TT workload) | none | 286.9 mW (estimate) | `route-top-8b` |
+| hold buffers | none | lane 2,102; top 7,416 | `route-lane-8`, `route-top-8b` |
 | scan | every chain shifts | 37 chains at the top, 4 in the lane | `make scan-sim` |
-| hand-off views | read back as an integrator would | every view, both levels; lane Liberty within 32.1 ps of the lane's own timing | `make views-check` |
+| hand-off views | read back as an integrator would | every view, both levels; lane Liberty within 32.2 ps of the lane's own timing | `make views-check` |
 | 256x128 macros | none | none in any netlist or view | `make check-targets` |
 
 ## Status
 
-Closed: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back, and the integration notes. Every physical check of sign-off passes at both levels.
+Closed: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back, and the integration notes. The lane's outline now holds the routed lane at 53%, and the top's registers spread over 90.5 ps against the plan's 125 ps.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` or below:
 
 - Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts on each of two designs missed it (run records Loss of signal: relock through the search and the step into the eye, and Sixth pass: new outline, leaf balance and the acquisition redesign), and the decision is the customer's. Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
-- The top's register skew, 134.7 ps against the plan's 125 ps (`make check-targets`): the strip's south end is clocked late, because its branch hangs the split-off leaf buffers on long wires. Sign-off's port skew passes only because the ECO moves the port registers there to earlier leaves (29 of them). The fix belongs in the tree stage.
-- The top's tree stage adds 4,508 hold buffers at its 15 ps margin, most on scan inputs; no lockup latches are used.
-- The lane fills 52.0% of its core against the 53% of the requirements, at the goal outline.
+- The top's static IR drop on VDD, 1.79% against its 1.7% share. Sign-off loads each lane at its pins' midpoints, on the lanes' centre line, which the narrower lane moved 1.5 um west of the top's M7 strap pair. The sum with the lane's own drop (2.20%) stays inside the 2.5% per rail. The fix, an M7 pair placed from the lane's centre line, needs the top rebuilt from its grid and was not run.
+- The top's hold cells: 7,416 in the final database, most on scan inputs; no lockup latches are used.
 
 ## Use
 
