@@ -52,7 +52,7 @@ Closed: the specification, the reference model and its replay cases, the RTL of 
 Open, each with its figure in `signoff/pending` or below:
 
 - Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts on each of two designs missed it (run records Loss of signal: relock through the search and the step into the eye, and Sixth pass: new outline, leaf balance and the acquisition redesign), and the decision is the customer's. Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
-- The top's static IR drop on VDD, 1.79% against its 1.7% share. Sign-off loads each lane at its pins' midpoints, on the lanes' centre line, which the narrower lane moved 1.5 um west of the top's M7 strap pair. The sum with the lane's own drop (2.20%) stays inside the 2.5% per rail. The fix, an M7 pair placed from the lane's centre line, needs the top rebuilt from its grid and was not run.
+- The top's static IR drop on VDD, 1.79% against its 1.7% share. Sign-off loads each lane at its pins' midpoints, on the lanes' centre line, which the narrower lane moved 1.5 um west of the top's M7 strap pair. The sum with the lane's own drop (2.20%) stays inside the 2.5% per rail. An M7 pair placed from the lanes' centre line is the likely fix; it needs the top rebuilt from its grid and was not run, so the cause is not confirmed.
 - The top's hold cells: 7,416 in the final database, most on scan inputs; no lockup latches are used.
 
 ## Use
@@ -70,6 +70,7 @@ It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` at bo
 | `make lane-views`, `make top-views` | each level from synthesis to GDS (`build/LEVEL/6_final.*`) and its hand-off views (`build/LEVEL/views/`) |
 | `make lane-place`, `make lane-cts`, `make lane-groute`, `make lane-route`, `make lane-final` (and `top-` likewise) | the flow up to one stage; each stage is redone only when the content of its inputs changes |
 | `make signoff` | every level to GDS, `signoff run` of the lane and then the top, the project's own checks and the four-state reset check |
+| `make release` | `make signoff` with sign-off's release bars (`--release`, nothing may be open) and its figures recorded in `runs/signoff.csv` |
 | `make own-checks` | flat timing of the top with every lane (sta, both modes, SS and FF), the scan shift simulation through every chain, and the targets that `signoff` does not measure |
 | `make own-checks-fail` | each own check on a bad input, passing only if each one fails |
 | `make views-check` | every view of both levels read back in fresh sessions (sta, OpenROAD, KLayout), the lane's Liberty against the lane's own timing, and no 256x128 in any view; run after the views are built |
