@@ -180,7 +180,7 @@ proc reparent_far_buffers {limit} {
 # is the stage whose delay the estimates get most wrong: the seventh pass's
 # request gate of bus stage 1 drove 110 um, with 363 ps of slew at global
 # route and 223 ps once routed, so its registers, balanced on the estimate,
-# ended 33 ps before any other. The root buffer moves beside its gate, and
+# arrived up to 37.6 ps before any other once routed. The root buffer moves beside its gate, and
 # the long wire hangs on the buffer.
 proc roots_beside_gates {limit} {
     set block [ord::get_db_block]
