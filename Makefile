@@ -367,7 +367,7 @@ reset-xcheck:
 # OWN CHECKS
 # Flat timing, scan shift simulation and the targets that sign-off does not
 # judge. Each reads the final files and fails on any file that is missing.
-.PHONY: flat-timing scan-sim check-targets own-checks own-checks-fail
+.PHONY: flat-timing scan-sim check-targets own-checks own-checks-fail hold-cells hold-slack
 
 CHECKS_DIR ?= $(OUT)/checks
 SIGNOFF_OUT ?= $(OUT)/signoff
@@ -388,6 +388,28 @@ check-targets:
 		NO_256X128_PATHS="$(LANE)/1_synth.v $(LANE)/6_final.v $(LANE)/views $(TOP)/1_synth.v $(TOP)/6_final.v $(TOP)/views \
 			$(SIGNOFF_OUT)/cdr_lane/layout $(SIGNOFF_OUT)/turaco_cdr/layout" \
 		python3 scripts/check_targets.py --work $(CHECKS_DIR)/targets
+
+# Hold cells of each level's final database, by the pins where their chains
+# end and the cells where they begin (a report; it bounds nothing).
+hold-cells:
+	mkdir -p $(CHECKS_DIR)
+	DB=$(LANE)/6_final.odb OUT=$(CHECKS_DIR)/hold_cells_cdr_lane.txt $(OPENROAD) scripts/hold_cells.tcl
+	DB=$(TOP)/6_final.odb OUT=$(CHECKS_DIR)/hold_cells_turaco_cdr.txt $(OPENROAD) scripts/hold_cells.tcl
+	cat $(CHECKS_DIR)/hold_cells_cdr_lane.txt $(CHECKS_DIR)/hold_cells_turaco_cdr.txt
+
+# The top's hold slack at FF at three points of its flow: the tree before its
+# repair and after it (placement estimate), and the final database with its
+# extracted parasitics; the summaries give the slack bands before the repair
+# and how far the extracted slack moved from the estimate (a report).
+HOLD_SLACK := $(CHECKS_DIR)/hold_slack
+hold-slack:
+	mkdir -p $(HOLD_SLACK)
+	env $(TOP_ROUTE_ENV) DB=$(TOP)/5_1_tree.odb OUT=$(HOLD_SLACK)/tree.txt $(OPENROAD) scripts/hold_slack.tcl > $(HOLD_SLACK)/tree.log 2>&1
+	env $(TOP_ROUTE_ENV) DB=$(TOP)/5_cts.odb OUT=$(HOLD_SLACK)/cts.txt $(OPENROAD) scripts/hold_slack.tcl > $(HOLD_SLACK)/cts.log 2>&1
+	env $(TOP_ROUTE_ENV) DB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef OUT=$(HOLD_SLACK)/final.txt \
+		$(OPENROAD) scripts/hold_slack.tcl > $(HOLD_SLACK)/final.log 2>&1
+	python3 scripts/hold_slack_summary.py $(HOLD_SLACK)/tree.txt
+	python3 scripts/hold_slack_summary.py $(HOLD_SLACK)/cts.txt $(HOLD_SLACK)/final.txt
 
 # All three run, whatever the first gives.
 own-checks:
