@@ -19,5 +19,7 @@ Every run that decided something has a record here. ``runs.csv`` holds the figur
 - ``second_acquisition_review.rst``: the signal detector and search rules after the second acquisition review, the detector's half-block rule, and the testbench runs before and after.
 - ``seventh_pass.rst``: both levels built from one RTL and signed off in whole on that build, the loop gain copy, the ECO's port alignment on extracted wires, and the project's own checks on the same build.
 - ``eighth_pass.rst``: the lane's outline at 53%, the top's tree with gated roots beside their gates and wide branches split, the top's register skew within its budget, its IR drop miss, and the ECO's hold margin on the ADC inputs.
+- ``ninth_pass.rst``: the top rebuilt from its grid with the M7 pair on the lanes' centre line, which closes its IR drop; its hold cells counted by where they end, the tree stage's hold margin against its estimate, and a top with a 5 ps margin that failed flat timing.
+- ``excerpts/ninth_pass_snapshot_hold_path.rpt``: the hold path from a histogram bin counter to its snapshot register on the eighth pass's tree, copied from an OpenSTA session.
 - ``excerpts/third_pass_top_droute_drc.rpt``: the router's own violation report of the third pass's top after iteration 6, copied from the build.
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level, written by ``signoff run --record``.
