@@ -253,7 +253,7 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 # Branch nets that reach over 60 um get a level of buffers of their own: the
 # seventh pass's strip had one BUFx12 driving 36 buffers over 130 um.
 TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=1 \
-	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 CLOCK_SPREAD_PS=70 PORT_ALIGN_PS=20 CLOCK_BRANCH_SPAN_UM=60
+	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 CLOCK_SPREAD_PS=70 PORT_ALIGN_PS=20 CLOCK_BRANCH_SPAN_UM=60 TREE_HOLD_MARGIN=5
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
 # Detailed routing, in its own stage and in the ECO, stops after its six
 # optimization and guide iterations. The third pass reached its last 37

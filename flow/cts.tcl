@@ -307,6 +307,12 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
 # TIMING REPAIR
 # HOLD_REPAIR=0 leaves hold misses for a later pass.
 set hold_repair [expr {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)}]
+# TREE_HOLD_MARGIN (ps, 15 unless set) is the hold margin of the repair on
+# estimated parasitics; the ECO repairs what remains on the extracted ones.
+set tree_hold_margin 15
+if {[info exists ::env(TREE_HOLD_MARGIN)] && $::env(TREE_HOLD_MARGIN) ne ""} {
+    set tree_hold_margin $::env(TREE_HOLD_MARGIN)
+}
 # Setup at the slow corner and hold at the fast one, with the tree in place.
 # The constraints are read again, because the moves above changed the tree
 # that the port budgets count from.
@@ -322,7 +328,7 @@ if {$hold_repair} {
     if {[llength $hand_built]} {
         unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
     }
-    repair_timing -hold -hold_margin 15 -allow_setup_violations
+    repair_timing -hold -hold_margin $tree_hold_margin -allow_setup_violations
 }
 detailed_placement
 optimize_mirroring

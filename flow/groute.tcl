@@ -23,6 +23,12 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/groute_c
 # mean clock arrival with the routed wires, as in the ECO stage.
 # HOLD_REPAIR=0 leaves hold misses for a later pass.
 set hold_repair [expr {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)}]
+# TREE_HOLD_MARGIN (ps, 15 unless set) is the hold margin of the repair on
+# estimated parasitics; the ECO repairs what remains on the extracted ones.
+set tree_hold_margin 15
+if {[info exists ::env(TREE_HOLD_MARGIN)] && $::env(TREE_HOLD_MARGIN) ne ""} {
+    set tree_hold_margin $::env(TREE_HOLD_MARGIN)
+}
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -35,7 +41,7 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
 if {$hold_repair} {
-    repair_timing -hold -hold_margin 15 -allow_setup_violations
+    repair_timing -hold -hold_margin $tree_hold_margin -allow_setup_violations
 }
 global_route -start_incremental
 detailed_placement
