@@ -154,9 +154,17 @@ if {$setup_miss || $hold_miss || $design_miss || $port_align} {
     # the lane's netlist does: route-top-8 passed them here, and flat timing
     # read 47 of them short at FF, by up to 4.0 ps. The hold repair sees those
     # inputs ECO_LANE_INPUT_HOLD_PS earlier, and the budget is restored after.
+    # The scan inputs of clk get the same: chains 0 to 31 enter the lanes as
+    # the ADC words do, and flat timing takes its port reference among every
+    # register, the lanes' included, 15.1 ps earlier at SS than this view's
+    # (route-top-9 read scan_in[35] 4.8 ps short at SS there, +10.3 ps here).
     set lane_input_hold [expr {[info exists ::env(ECO_LANE_INPUT_HOLD_PS)] && $::env(ECO_LANE_INPUT_HOLD_PS) ne ""}]
     if {$lane_input_hold} {
-        set adc_inputs [get_ports {adc_data[*] adc_valid[*]}]
+        set input_names {adc_data[*] adc_valid[*]}
+        for {set chain 0} {$chain < 36} {incr chain} {
+            lappend input_names [format {scan_in[%d]} $chain]
+        }
+        set adc_inputs [get_ports $input_names]
         set adc_clock [at_mean_arrival clk]
         set_input_delay {*}$adc_clock -min -add_delay [expr {-$::env(ECO_LANE_INPUT_HOLD_PS)}] $adc_inputs
     }
