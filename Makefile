@@ -252,6 +252,10 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 # route (827 to 912 ps at SS), against 174 ps without them (740 to 914 ps).
 # Branch nets that reach over 60 um get a level of buffers of their own: the
 # seventh pass's strip had one BUFx12 driving 36 buffers over 130 um.
+# The tree and global-route stages repair hold to 5 ps (TREE_HOLD_MARGIN): at
+# 15 ps, 2,458 of the 4,740 endpoints that route-top-8b's tree stage repaired
+# missed only the margin, and the routed slack of its scan inputs stayed within
+# 3.6 ps of the estimate for 95% of them; the ECO takes the rest.
 TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=1 \
 	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 CLOCK_SPREAD_PS=70 PORT_ALIGN_PS=20 CLOCK_BRANCH_SPAN_UM=60 TREE_HOLD_MARGIN=5
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
@@ -285,7 +289,9 @@ TOP_ROUTE_ENV_DROUTE = DROUTE_END_ITER=6 DROUTE_REROUTE_ROUNDS=0
 # moved 10 registers and rx_dec[112] stayed 65.5 ps late at FF; at 20 ps it
 # moved 29, and the worst port register stood 59.9 ps from the mean at FF.
 # The ADC inputs into the lanes get 25 ps more hold in the repair, the lane
-# model's optimism at its inputs (flat timing of route-top-8: -4.0 ps at FF).
+# model's optimism at its inputs (flat timing of route-top-8: -4.0 ps at FF),
+# and the scan inputs of clk too, since flat timing starts every input 15.1 ps
+# earlier at SS (route-top-9: scan_in[35] -4.8 ps at SS).
 TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1 ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1 ECO_PORT_ALIGN_PS=20 ECO_LANE_INPUT_HOLD_PS=25
 TOP_ROUTE_ENV_ECO_FILES = $(FLOW_DIR)/clock_tree.tcl
 # The top's stages read the lane's abstract and timing views, so a new lane

@@ -4,13 +4,13 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 <img src="doc/images/turaco_cdr.png" alt="turaco_cdr placement by unit" width="70">
 
-The top of run `route-top-9a` (commit `67f3b78`), drawn by `scripts/floorplan_picture.py`: eight lanes from north to south with their SRAMs (dark grey) and units in colour, 10.8 um channels, the east strip with the error counters (light green), the histogram (pink) and the register bus (green), and the ADC pins (red) on the west edge. The lane's own picture is in the plan.
+The top of run `route-top-9b` (commit `3b3fcda`), drawn by `scripts/floorplan_picture.py`: eight lanes from north to south with their SRAMs (dark grey) and units in colour, 10.8 um channels, the east strip with the error counters (light green), the histogram (pink) and the register bus (green), and the ADC pins (red) on the west edge. The lane's own picture is in the plan.
 
 **The design is not signed off.** Both levels are built from the RTL of `a62d068`: the lane as in the eighth pass (runs/eighth_pass.rst), the top again from its power grid in the ninth (runs/ninth_pass.rst), and each was signed off in whole on this build. The lane gives SIGNOFF OPEN with 23 checks passed, and the top gives SIGNOFF OPEN with 23 checks passed. What stays open is the function: a lane that locked through the search for the eye misses the jitter-transfer corner and counts errored words under jitter, which needs the customer's decision (design review, row Q1), and with it the bench, gate simulation, mutants, coverage and the jitter-corner goal at both levels and the top's `levels`. Every physical check of both levels passes.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of `route-lane-8` (commit `08aaef4`) and `route-top-9a` (commit `67f3b78`), with the testbench of `88fdc66` and the run list of `6807113`, from the project's own checks on the same build, or from the run named in the row. Figures that rest on the SRAMs' typical-only Liberty and assumed power are estimates.
+Figures come from the whole sign-off runs of `route-lane-8` (commit `08aaef4`, signed off again on the GDS of `3b3fcda`) and `route-top-9b` (commit `3b3fcda`), with the testbench of `88fdc66` and the run list of `6807113`, from the project's own checks on the same build, or from the run named in the row. Figures that rest on the SRAMs' typical-only Liberty and assumed power are estimates.
 
 | target | requirement | result | run |
 |---|---|---|---|
@@ -31,29 +31,29 @@ Figures come from the whole sign-off runs of `route-lane-8` (commit `08aaef4`) a
 | lane static IR drop | 0.8% of the 2.5% per rail | 0.41% | `route-lane-8` |
 | lane DRC, LVS, routing, equivalence | clean | clean (DRC on 36 of 162 windows) | `route-lane-8` |
 | lane power (TT workload) | none | 35.1 mW, 26.9 mW of it the SRAMs' assumed power (estimate) | `route-lane-8` |
-| top outline | at most 160,000 um2, about four to one, channels at most 12 um | 206.50 x 758.16 um, 156,557 um2, 3.67 to 1, 10.8 um | `route-top-9a` |
-| top setup / hold | slack at least 0 (SS with OCV / FF) | +150.1 ps / +0.6 ps (shift setup +943.7 ps) | `route-top-9a` |
-| flat timing | slack at least 0, both modes, SS and FF | setup +24.8 ps, hold +0.6 ps at FF and +9.3 ps at SS (`route-top-9`, with a 5 ps tree-stage hold margin: -4.8 ps at SS) | `make flat-timing` |
-| top port skew | at most 62.5 ps | 55.3 / 51.4 / 48.4 ps at SS / TT / FF | `route-top-9a` |
-| top register skew | at most 125 ps (plan, Clock trees) | 96.0 ps, 680.2 to 776.2 ps at SS (134.7 ps in `route-top-7b`) | `make check-targets` |
-| top clock slew, electrical | 60 ps at TT; Liberty and SDC limits | 39.2 ps; no pin over | `route-top-9a` |
-| top static IR drop | 1.7% of the 2.5% per rail | 1.23% VDD, 1.09% VSS; with the lane 1.64% and 1.49% (1.79% VDD in `route-top-8b`) | `route-top-9a`, `make check-targets` |
-| top DRC, LVS, routing, equivalence | clean | clean (DRC on 320 of 1,596 windows) | `route-top-9a` |
-| top power (TT workload) | none | 286.8 mW (estimate) | `route-top-9a` |
-| hold cells | none | lane 2,102; top 7,046, of which 2,801 end on scan inputs (4,852 in `route-top-9`) | `make hold-cells` |
+| top outline | at most 160,000 um2, about four to one, channels at most 12 um | 206.50 x 758.16 um, 156,557 um2, 3.67 to 1, 10.8 um | `route-top-9b` |
+| top setup / hold | slack at least 0 (SS with OCV / FF) | +134.9 ps / +5.8 ps (shift setup +928.2 ps) | `route-top-9b` |
+| flat timing | slack at least 0, both modes, SS and FF | setup +24.9 ps, hold +4.9 ps at FF and +25.3 ps at SS (`route-top-9`, before the ECO covered the scan inputs: -4.8 ps at SS) | `make flat-timing` |
+| top port skew | at most 62.5 ps | 48.8 / 44.8 / 42.2 ps at SS / TT / FF | `route-top-9b` |
+| top register skew | at most 125 ps (plan, Clock trees) | 85.1 ps, 696.6 to 781.7 ps at SS (134.7 ps in `route-top-7b`) | `make check-targets` |
+| top clock slew, electrical | 60 ps at TT; Liberty and SDC limits | 49.1 ps; no pin over | `route-top-9b` |
+| top static IR drop | 1.7% of the 2.5% per rail | 1.23% VDD, 1.11% VSS; with the lane 1.64% and 1.51% (1.79% VDD in `route-top-8b`) | `route-top-9b`, `make check-targets` |
+| top DRC, LVS, routing, equivalence | clean | clean (DRC on 320 of 1,596 windows) | `route-top-9b` |
+| top power (TT workload) | none | 286.8 mW (estimate) | `route-top-9b` |
+| hold cells | none | lane 2,102; top 4,867, of which 854 end on scan inputs (7,416 in `route-top-8b`) | `make hold-cells` |
 | scan | every chain shifts | 37 chains at the top, 4 in the lane | `make scan-sim` |
 | hand-off views | read back as an integrator would | every view, both levels; lane Liberty within 32.2 ps of the lane's own timing | `make views-check` |
 | 256x128 macros | none | none in any netlist or view | `make check-targets` |
 
 ## Status
 
-Closed: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back, and the integration notes. The lane's outline holds the routed lane at 53%, the top's registers spread over 96.0 ps against the plan's 125 ps, and the top's M7 strap pair on the lanes' centre line holds its static IR drop at 1.23% against its 1.7% share.
+Closed: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back, and the integration notes. The lane's outline holds the routed lane at 53%, the top's registers spread over 85.1 ps against the plan's 125 ps, and the top's M7 strap pair on the lanes' centre line holds its static IR drop at 1.23% against its 1.7% share.
 
 Open, each with its figure in `signoff/pending` or below:
 
 - Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts on each of two designs missed it (run records Loss of signal: relock through the search and the step into the eye, and Sixth pass: new outline, leaf balance and the acquisition redesign), and the decision is the customer's. Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
-- The top's hold cells: 7,046 in the final database; 2,801 end on scan inputs, 718 on flop data inputs and 3,496 on other cell inputs (`make hold-cells`); no lockup latches are used. The tree stage's 15 ps hold margin is more than its estimate needs (runs/ninth_pass.rst): a top built with 5 ps had 4,852 and passed its own sign-off, but failed flat timing by 4.8 ps at SS on a scan input, whose port reference arrives 15.1 ps earlier in the flat view than in the top's and which the ECO, repairing hold at FF alone, left short. It is not the build.
-- Thin hold margins: the top's sign-off and flat timing read +0.6 ps at FF on a scan shift between two port registers of the strip (`rx_err[64]` to `rx_err[65]`), and the lane's registers spread over 123.9 ps, 1.1 ps inside 125 ps.
+- The top's hold cells: 4,867 in the final database (7,416 in the eighth pass); 854 end on scan inputs, 526 on flop data inputs and 3,405 on other cell inputs (`make hold-cells`); no lockup latches are used. Most of the rest are register copies across branches of the tree, such as the histogram's snapshot of its bins, whose leaves the leaf balance sets up to 62.8 ps apart at FF; a balance that keeps both ends of such copies together was not tried (runs/ninth_pass.rst).
+- The lane's registers spread over 123.9 ps, 1.1 ps inside 125 ps.
 
 ## Use
 
