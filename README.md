@@ -52,7 +52,7 @@ Closed: the specification, the reference model and its replay cases, the RTL of 
 Open, each with its figure in `signoff/pending` or below:
 
 - Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts on each of two designs missed it (run records Loss of signal: relock through the search and the step into the eye, and Sixth pass: new outline, leaf balance and the acquisition redesign), and the decision is the customer's. Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
-- The top's hold cells: 4,867 in the final database (7,416 in the eighth pass); 854 end on scan inputs, 526 on flop data inputs and 3,405 on other cell inputs (`make hold-cells`); no lockup latches are used. Most of the rest are register copies across branches of the tree, such as the histogram's snapshot of its bins, whose leaves the leaf balance sets up to 62.8 ps apart at FF; a balance that keeps both ends of such copies together was not tried (runs/ninth_pass.rst).
+- The top's hold cells: 4,867 in the final database (7,416 in the eighth pass); 854 end on scan inputs, 526 on flop data inputs and 3,405 on other cell inputs (`make hold-cells`); no lockup latches are used. Before any margin, 1,314 data inputs missed hold on the tree, 949 of them the snapshot registers of the histogram and the error counters, copies of registers on other branches whose leaves the leaf balance sets up to 62.8 ps apart at FF; a balance that keeps both ends of such copies together was not tried (runs/ninth_pass.rst).
 - The lane's registers spread over 123.9 ps, 1.1 ps inside 125 ps.
 
 ## Use
