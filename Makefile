@@ -252,12 +252,20 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 # route (827 to 912 ps at SS), against 174 ps without them (740 to 914 ps).
 # Branch nets that reach over 60 um get a level of buffers of their own: the
 # seventh pass's strip had one BUFx12 driving 36 buffers over 130 um.
+# Clock gates whose registers copy each other (the histogram's and counters'
+# snapshots) hang on one buffer of their own, the builder's delay nets get the
+# far-sink split too, and leaves that launch hold misses into other leaves get
+# delay while they stand more than 20 ps before the latest register: on the
+# placement of route-top-9 that cut the tree stage's hold endpoints from
+# 2,020 to 1,064 and its hold cells from 2,404 to 1,367, with 686 delay
+# buffers instead of 738.
 # The tree and global-route stages repair hold to 5 ps (TREE_HOLD_MARGIN): at
 # 15 ps, 2,458 of the 4,740 endpoints that route-top-8b's tree stage repaired
 # missed only the margin, and the routed slack of its scan inputs stayed within
 # 3.6 ps of the estimate for 95% of them; the ECO takes the rest.
 TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=1 \
-	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 CLOCK_SPREAD_PS=70 PORT_ALIGN_PS=20 CLOCK_BRANCH_SPAN_UM=60 TREE_HOLD_MARGIN=5
+	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 CLOCK_SPREAD_PS=70 PORT_ALIGN_PS=20 CLOCK_BRANCH_SPAN_UM=60 TREE_HOLD_MARGIN=5 \
+	CLOCK_COPY_GATES_UM=30 CLOCK_SPLIT_DELAY_NETS=1 CLOCK_PULL_PASSES=6
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
 # Detailed routing, in its own stage and in the ECO, stops after its six
 # optimization and guide iterations. The third pass reached its last 37

@@ -4,12 +4,21 @@
 # (60.6 ps of clock slew at TT against 60). Such a leaf breaks the slew
 # limit. Registers farther than 25 um from their leaf buffer move to a buffer
 # of their own beside them, fed from the net that feeds the leaf buffer, so
-# that they keep their depth.
-proc split_far_sinks {limit} {
+# that they keep their depth. The nets are the builder's leaves (clknet_*),
+# and at the top also its delay nets (delaynet_*), which drove clock gates up
+# to 70 um away: route-top-9b's request gate of bus stage 4 saw 63.6 ps of
+# slew at its clock pin at TT.
+proc split_far_sinks {limit {patterns {clknet_*}}} {
     set block [ord::get_db_block]
     set split_count 0
     foreach net [$block getNets] {
-        if {![string match clknet_* [$net getName]]} {
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$net getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
             continue
         }
         set driver ""
@@ -214,6 +223,152 @@ proc roots_beside_gates {limit} {
     return $moved
 }
 
+# COPY GATES
+# A register that copies a register under another clock gate, such as the
+# snapshot registers of the histogram and of the error counters, is clocked
+# through a path that parts from its source's just below the trunk, about
+# 350 ps from the port at FF, and the 5% derates apply to both sides of that
+# parting. The ninth pass's tree read 949 such copies short of hold before
+# any repair, most with their leaves within 25 ps of each other. The
+# clock gates whose registers copy each other (at least MIN_COPIES pairs)
+# therefore hang on one buffer of their own at their mean position, a copy of
+# the leaf buffer that drove the gate nearest that position, fed from the
+# same net, so that they keep their depth and share their path down to it.
+# A group whose gates lie farther than LIMIT from their mean position is left
+# as it is.
+proc register_gate {inst levels} {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+        return ""
+    }
+    set name [[$clock_iterm getNet] getName]
+    if {![dict exists $levels $name]} {
+        return ""
+    }
+    set gate [lindex [dict get $levels $name] 1]
+    return [expr {$gate eq "none" ? "" : $gate}]
+}
+
+proc copy_source {inst} {
+    # The register whose output reaches this register's D through at most
+    # one inverter or buffer.
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        return ""
+    }
+    set net [$data getNet]
+    for {set step 0} {$step < 2} {incr step} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[$driver findITerm CLK] ne "NULL" && ![string match ICG* $master]} {
+            return $driver
+        }
+        if {![regexp {^(INV|BUF)} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc gather_copy_gates {limit min_copies {dry_run 0}} {
+    set block [ord::get_db_block]
+    set levels [clock_levels]
+    set copies {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set source [copy_source $inst]
+        if {$source eq ""} {
+            continue
+        }
+        set capture [register_gate $inst $levels]
+        set launch [register_gate $source $levels]
+        if {$capture eq "" || $launch eq "" || $capture eq $launch} {
+            continue
+        }
+        dict incr copies [lsort [list $launch $capture]]
+    }
+    # Groups of gates joined by enough copies.
+    set group_of {}
+    dict for {pair count} $copies {
+        if {$count < $min_copies} {
+            continue
+        }
+        lassign $pair first second
+        set first_group [expr {[dict exists $group_of $first] ? [dict get $group_of $first] : [list $first]}]
+        set second_group [expr {[dict exists $group_of $second] ? [dict get $group_of $second] : [list $second]}]
+        set joined [lsort -unique [concat $first_group $second_group]]
+        foreach gate $joined {
+            dict set group_of $gate $joined
+        }
+    }
+    set groups [lsort -unique [dict values $group_of]]
+    set gathered 0
+    foreach group $groups {
+        set x 0
+        set y 0
+        set gates {}
+        foreach name $group {
+            set gate [$block findInst $name]
+            lappend gates $gate
+            lassign [$gate getLocation] gate_x gate_y
+            incr x $gate_x
+            incr y $gate_y
+        }
+        set x [expr {$x / [llength $gates]}]
+        set y [expr {$y / [llength $gates]}]
+        set reach 0
+        set nearest ""
+        set nearest_distance 1e12
+        foreach gate $gates {
+            lassign [$gate getLocation] gate_x gate_y
+            set reach [expr {max($reach, abs($gate_x - $x) + abs($gate_y - $y))}]
+            set driver [net_driver [[$gate findITerm CLK] getNet]]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                continue
+            }
+            lassign [$driver getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $driver
+                set nearest_distance $distance
+            }
+        }
+        set names [join [lmap gate $gates {$gate getName}] " "]
+        if {$reach > $limit || $nearest eq ""} {
+            puts "cts: copy gates left apart, reach [format %.0f [ord::dbu_to_microns $reach]] um: $names"
+            continue
+        }
+        puts "cts: copy gates gathered under a copy of [$nearest getName] at [format %.0f [ord::dbu_to_microns $nearest_distance]] um, reach [format %.0f [ord::dbu_to_microns $reach]] um: $names"
+        if {$dry_run} {
+            continue
+        }
+        set name clock_copies_[incr gathered]
+        set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+        set output [odb::dbNet_create $block ${name}_out]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer setSourceType TIMING
+        foreach gate $gates {
+            set clock_iterm [$gate findITerm CLK]
+            $clock_iterm disconnect
+            $clock_iterm connect $output
+        }
+    }
+    return $gathered
+}
+
 # WIDE BRANCHES
 # Far buffers moved to the nearest branch of their level can pile onto one
 # net: on the seventh pass one BUFx12 in the strip drove 36 buffers over
@@ -350,29 +505,17 @@ proc align_port_registers {limit reach} {
     set levels [clock_levels]
     sta::worst_slack_cmd max
     # Mean arrival of every register of clk, and each clock net's mean.
-    set sum 0.0
-    set count 0
+    lassign [leaf_arrivals] latest leaves
+    set all {}
     set net_sum {}
     set net_count {}
-    foreach inst [$block getInsts] {
-        set clock_iterm [$inst findITerm CLK]
-        if {$clock_iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [$clock_iterm getNet]
-        if {$net eq "NULL" || ![dict exists $levels [$net getName]]} {
-            continue
-        }
-        set arrival [rising_arrival [sta::find_pin "[$inst getName]/CLK"]]
-        if {$arrival eq ""} {
-            continue
-        }
-        set sum [expr {$sum + $arrival}]
-        incr count
-        dict incr net_count [$net getName]
-        dict set net_sum [$net getName] [expr {([dict exists $net_sum [$net getName]] ? [dict get $net_sum [$net getName]] : 0.0) + $arrival}]
+    dict for {name arrivals} $leaves {
+        lappend all {*}$arrivals
+        dict set net_sum $name [tcl::mathop::+ {*}$arrivals]
+        dict set net_count $name [llength $arrivals]
     }
-    set mean [expr {$sum / $count}]
+    set count [llength $all]
+    set mean [leaf_mean $all]
     puts "cts: mean clk arrival [format %.1f [expr {$mean * 1e12}]] ps over $count registers"
     set moved 0
     foreach inst [port_registers] {
@@ -430,35 +573,93 @@ proc align_port_registers {limit reach} {
 # the pass repeats until no leaf is that early or a leaf has taken twelve.
 # With the gated roots beside their gates, some of the strip's gated leaves
 # needed seven.
+proc leaf_arrivals {} {
+    # {latest {net {arrival ...}}} over the registers of clk, at SS.
+    set block [ord::get_db_block]
+    set levels [clock_levels]
+    set latest 0.0
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [$clock_iterm getNet]
+        if {$net eq "NULL" || ![dict exists $levels [$net getName]]} {
+            continue
+        }
+        set arrival [rising_arrival [sta::find_pin "[$inst getName]/CLK"]]
+        if {$arrival eq ""} {
+            continue
+        }
+        set latest [expr {max($latest, $arrival)}]
+        dict lappend leaves [$net getName] $arrival
+    }
+    return [list $latest $leaves]
+}
+
+proc leaf_mean {arrivals} {
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc delay_leaf {net name} {
+    # A delay buffer between the leaf's driver and its registers, beside the
+    # driver: a copy of it, or a BUFx4 after a clock gate.
+    set block [ord::get_db_block]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return 0
+    }
+    set master [$driver getMaster]
+    if {[string match ICG* [$master getName]]} {
+        set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    } elseif {![string match BUF* [$master getName]]} {
+        return 0
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_out"]
+    $output setSigType CLOCK
+    # Only the registers move, so that a branch net that also feeds
+    # buffers below it keeps their timing.
+    foreach iterm [$net getITerms] {
+        set sink_master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER"
+                && ![regexp {^(BUF|ICG|INV|CKINV)} $sink_master]} {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    return 1
+}
+
+proc delay_leaves {names prefix added} {
+    # Delays each named leaf, numbering the buffers from added on, and
+    # returns the next number.
+    set block [ord::get_db_block]
+    foreach name $names {
+        if {[delay_leaf [$block findNet $name] "${prefix}_${added}"]} {
+            incr added
+        }
+    }
+    return $added
+}
+
 proc balance_leaves {spread} {
     set block [ord::get_db_block]
     set added 0
     for {set pass 0} {$pass < 12} {incr pass} {
         estimate_parasitics -placement
         sta::worst_slack_cmd max
-        set levels [clock_levels]
-        set latest 0.0
-        set leaves {}
-        foreach inst [$block getInsts] {
-            set clock_iterm [$inst findITerm CLK]
-            if {$clock_iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
-                continue
-            }
-            set net [$clock_iterm getNet]
-            if {$net eq "NULL" || ![dict exists $levels [$net getName]]} {
-                continue
-            }
-            set arrival [rising_arrival [sta::find_pin "[$inst getName]/CLK"]]
-            if {$arrival eq ""} {
-                continue
-            }
-            set latest [expr {max($latest, $arrival)}]
-            dict lappend leaves [$net getName] $arrival
-        }
+        lassign [leaf_arrivals] latest leaves
         set early {}
         dict for {name arrivals} $leaves {
-            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-            if {$latest - $mean > $spread} {
+            if {$latest - [leaf_mean $arrivals] > $spread} {
                 lappend early $name
             }
         }
@@ -466,39 +667,61 @@ proc balance_leaves {spread} {
         if {![llength $early]} {
             break
         }
-        foreach name $early {
-            set net [$block findNet $name]
-            set driver [net_driver $net]
-            if {$driver eq ""} {
+        set added [delay_leaves $early clkdelay $added]
+    }
+    return $added
+}
+
+# LAUNCH LEAVES
+# The one-sided balance leaves a leaf anywhere within CLOCK_SPREAD_PS of the
+# latest register, and a small gated branch then launches into a large one
+# well before the large one captures: the histogram's 815 snapshot registers,
+# three buffer levels below their gate, were clocked 44 ps after the bin
+# counters that they copy (two levels), and every one of them missed hold at
+# FF before repair. A leaf that launches at least MIN_PATHS paths that miss
+# hold at FF into registers of other leaves gets a delay buffer, as above,
+# pass by pass, while its registers arrive more than ROOM before the latest
+# register, so that the latest arrival does not move.
+proc pull_launch_leaves {passes min_paths room} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        lassign [leaf_arrivals] latest leaves
+        set launches {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
+            set end_pin [$path pin]
+            if {[get_property $end_pin lib_pin_name] ne "D"} {
                 continue
             }
-            set master [$driver getMaster]
-            if {[string match ICG* [$master getName]]} {
-                set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-            } elseif {![string match BUF* [$master getName]]} {
+            set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+            set end [get_cells -quiet -of_objects $end_pin]
+            if {$start eq "" || $end eq ""} {
                 continue
             }
-            set buffer [odb::dbInst_create $block $master "clkdelay_${added}"]
-            set output [odb::dbNet_create $block "clkdelay_${added}_out"]
-            $output setSigType CLOCK
-            # Only the registers move, so that a branch net that also feeds
-            # buffers below it keeps their timing.
-            foreach iterm [$net getITerms] {
-                set sink_master [[[$iterm getInst] getMaster] getName]
-                if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER"
-                        && ![regexp {^(BUF|ICG|INV|CKINV)} $sink_master]} {
-                    $iterm disconnect
-                    $iterm connect $output
-                }
+            set start_clock [[sta::sta_to_db_inst $start] findITerm CLK]
+            set end_clock [[sta::sta_to_db_inst $end] findITerm CLK]
+            if {$start_clock eq "NULL" || $end_clock eq "NULL"
+                    || [$start_clock getNet] eq "NULL" || [$end_clock getNet] eq "NULL"} {
+                continue
             }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $output
-            lassign [$driver getLocation] x y
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            $buffer setSourceType TIMING
-            incr added
+            set launch [[$start_clock getNet] getName]
+            if {$launch ne [[$end_clock getNet] getName] && [dict exists $leaves $launch]} {
+                dict incr launches $launch
+            }
         }
+        set pulled {}
+        dict for {name count} $launches {
+            if {$count >= $min_paths && $latest - [leaf_mean [dict get $leaves $name]] > $room} {
+                lappend pulled $name
+            }
+        }
+        puts "cts: launch pass $pass, [dict size $launches] leaves launch hold misses, [llength $pulled] delayed"
+        if {![llength $pulled]} {
+            break
+        }
+        set added [delay_leaves $pulled clkpull $added]
     }
     return $added
 }

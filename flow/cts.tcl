@@ -277,11 +277,19 @@ if {![llength $hand_built]} {
 
 # TREE CORRECTIONS
 # At both levels gated root buffers move beside their gates, far sinks split
-# off and early leaves get delay. At the top, far buffers also move to a
-# nearer branch, wide branch nets get a level of their own, and port
-# registers move nearer the mean arrival.
+# off and early leaves get delay. At the top, clock gates whose registers copy
+# each other hang on a buffer of their own (CLOCK_COPY_GATES_UM), far buffers
+# move to a nearer branch, wide branch nets get a level of their own, and
+# port registers move nearer the mean arrival.
 puts "cts: [roots_beside_gates [ord::microns_to_dbu 10]] gated root buffers moved beside their gates"
-puts "cts: [split_far_sinks [ord::microns_to_dbu 25]] far groups split from their leaves"
+if {[info exists ::env(CLOCK_COPY_GATES_UM)]} {
+    puts "cts: [gather_copy_gates [ord::microns_to_dbu $::env(CLOCK_COPY_GATES_UM)] 4] groups of copy gates gathered"
+}
+set split_nets {clknet_*}
+if {[info exists ::env(CLOCK_SPLIT_DELAY_NETS)] && $::env(CLOCK_SPLIT_DELAY_NETS)} {
+    lappend split_nets delaynet_*
+}
+puts "cts: [split_far_sinks [ord::microns_to_dbu 25] $split_nets] far groups split from their leaves"
 if {[llength $hand_built] && (![info exists ::env(CTS_REPARENT)] || $::env(CTS_REPARENT))} {
     puts "cts: [reparent_far_buffers [ord::microns_to_dbu 60]] far buffers moved to a nearer branch of their level"
 }
@@ -290,6 +298,12 @@ if {[info exists ::env(CLOCK_BRANCH_SPAN_UM)]} {
 }
 if {[info exists ::env(CLOCK_SPREAD_PS)]} {
     puts "cts: [balance_leaves [expr {$::env(CLOCK_SPREAD_PS) * 1e-12}]] delay buffers on early leaves"
+}
+# At the top, leaves that launch hold misses into other leaves get delay in
+# up to CLOCK_PULL_PASSES passes (at least 4 misses a leaf, 20 ps of room
+# below the latest register).
+if {[info exists ::env(CLOCK_PULL_PASSES)]} {
+    puts "cts: [pull_launch_leaves $::env(CLOCK_PULL_PASSES) 4 20e-12] delay buffers on launching leaves"
 }
 if {[llength $hand_built]} {
     if {[info exists ::env(PORT_ALIGN_PS)]} {
