@@ -20,6 +20,8 @@ Every run that decided something has a record here. ``runs.csv`` holds the figur
 - ``seventh_pass.rst``: both levels built from one RTL and signed off in whole on that build, the loop gain copy, the ECO's port alignment on extracted wires, and the project's own checks on the same build.
 - ``eighth_pass.rst``: the lane's outline at 53%, the top's tree with gated roots beside their gates and wide branches split, the top's register skew within its budget, its IR drop miss, and the ECO's hold margin on the ADC inputs.
 - ``ninth_pass.rst``: the top rebuilt from its grid with the M7 pair on the lanes' centre line, which closes its IR drop; its hold cells counted by where they end, the tree stage's hold margin against its estimate, and a top with a 5 ps margin that failed flat timing.
+- ``tenth_pass.rst``: the top rebuilt from its tree with the clock gates of register copies on a buffer of their own and delay on leaves that launch hold misses, the clock slew at its clock gates, the traces of the ninth pass's register clock slew and of the lane's register spread, and a trial top with BUFx12 copy-gate buffers that missed hold.
+- ``excerpts/tenth_pass_snapshot_hold_path.rpt``: the hold path from a histogram bin counter to its snapshot register on the trees of the ninth and tenth passes, copied from OpenSTA sessions.
 - ``excerpts/ninth_pass_snapshot_hold_path.rpt``: the hold path from a histogram bin counter to its snapshot register on the eighth pass's tree, copied from an OpenSTA session.
 - ``excerpts/third_pass_top_droute_drc.rpt``: the router's own violation report of the third pass's top after iteration 6, copied from the build.
 - ``signoff.csv``: the main figures of the last recorded sign-off run of each level, written by ``signoff run --record``.
