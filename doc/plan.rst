@@ -593,7 +593,7 @@ With placement parasitics, one corner a session, against the previous tree (lane
      - not repaired
      - +16.8 / +11.8 ps, 5,872 HB4xp67
 
-The lanes' timing models give an insertion delay of 297, 222 and 180 ps at SS, TT and FF (mid of rise, early and late). The remaining setup miss (-50.9 ps at SS) is the flow mode's free ``scan_en`` reaching the clock gates' SE pins, which neither sign-off mode times. Of the hold cells, 3,870 drive scan inputs: the 45 clock gates each have a branch below the trunk, chains are stitched by location, and neighbouring stages of different gates lose 17 to 30 ps at FF to the derates on the clock path that they do not share (run ``t6``). Delay buffers that balanced every gate's branch did not help (run ``fD``: 5,925 hold cells). Chains now take one gate's registers at a time (Scan). On the eighth pass's tree, before its repair, 95 scan inputs and 1,314 data inputs missed hold at FF with the placement estimate; most of the data inputs are copies without logic between branches, such as the histogram's snapshot of its bin counters, whose snapshot leaf the leaf balance delays by six buffers while the bins' leaf gets one, so that the snapshot registers are clocked 62.8 ps after the counters at FF (placement estimate on the eighth pass's tree, run record Ninth pass). A tighter leaf balance (``CLOCK_SPREAD_PS`` of 45 ps) moved both sides and saved 78 hold cells for 357 more delay buffers. The leaf balance only raises leaves that are more than 70 ps early, so a small gated branch can still launch into a larger one well before the larger one captures. After the balance, a leaf that launches at least four paths that miss hold at FF into registers of other leaves therefore gets a delay buffer, pass by pass for up to six passes, while its registers arrive more than 20 ps before the latest register, so that the latest arrival stays where it is (``CLOCK_PULL_PASSES``). With both changes on the placement of the ninth pass, the histogram's snapshot register ``held[13]`` went from -7.3 ps to +15.0 ps of hold at FF before repair: its clock path now parts from its counter's 155 ps further from the port at FF, and the counter's leaf has two delay buffers (``excerpts/tenth_pass_snapshot_hold_path.rpt``). Before repair 385 data inputs and 149 scan inputs missed hold at FF (1,314 and 95 before), one of them a histogram snapshot register (815 before), and the tree stage repaired 1,064 endpoints with 1,367 hold cells, against 2,020 with 2,404, with 686 delay buffers on leaves instead of 738 (run record Tenth pass).
+The lanes' timing models give an insertion delay of 297, 222 and 180 ps at SS, TT and FF (mid of rise, early and late). The remaining setup miss (-50.9 ps at SS) is the flow mode's free ``scan_en`` reaching the clock gates' SE pins, which neither sign-off mode times. Of the hold cells, 3,870 drive scan inputs: the 45 clock gates each have a branch below the trunk, chains are stitched by location, and neighbouring stages of different gates lose 17 to 30 ps at FF to the derates on the clock path that they do not share (run ``t6``). Delay buffers that balanced every gate's branch did not help (run ``fD``: 5,925 hold cells). Chains now take one gate's registers at a time (Scan). On the eighth pass's tree, before its repair, 95 scan inputs and 1,314 data inputs missed hold at FF with the placement estimate; most of the data inputs are copies without logic between branches, such as the histogram's snapshot of its bin counters, whose snapshot leaf the leaf balance delays by six buffers while the bins' leaf gets one, so that the snapshot registers are clocked 62.8 ps after the counters at FF (placement estimate on the eighth pass's tree, run record Ninth pass). A tighter leaf balance (``CLOCK_SPREAD_PS`` of 45 ps) moved both sides and saved 78 hold cells for 357 more delay buffers. The leaf balance only raises leaves that are more than 70 ps early, so a small gated branch can still launch into a larger one well before the larger one captures. After the balance, a leaf that launches at least four paths that miss hold at FF into registers of other leaves therefore gets a delay buffer, pass by pass for up to six passes, while its registers arrive more than 20 ps before the latest register, so that the latest arrival stays where it is (``CLOCK_PULL_PASSES``). With both changes on the placement of the ninth pass, the histogram's snapshot register ``held[13]`` went from -7.3 ps to +15.0 ps of hold at FF before repair: its clock path now parts from its counter's 155 ps further from the port at FF, and the counter's leaf has two delay buffers (``excerpts/tenth_pass_snapshot_hold_path.rpt``). Before repair 385 data inputs and 149 scan inputs missed hold at FF (1,314 and 95 before), one of them a histogram snapshot register (513 before), and the tree stage repaired 1,064 endpoints with 1,367 hold cells, against 2,020 with 2,404, with 686 delay buffers on leaves instead of 738 (run record Tenth pass).
 
 With global-route parasitics the registers follow the lane pins by 434 to 461 ps at SS and 268 to 291 ps at FF, because the register tree is much slower there than its M5 estimate. The repair at global route added 1,720 buffers and stopped at -58.5 ps of hold, on paths from the lanes' outputs into the strip. At FF the lanes' models leave a window of roughly 110 to 185 ps for that lag (input hold up to 112 ps, clock to output from 238 ps), so the next tree should be judged at global route and aim below the lanes' insertion delay.
 

@@ -8,7 +8,7 @@ Register copies across clock gates
 
 The ninth pass found 949 of the 1,314 data inputs that missed hold on the top's tree, before any repair, to be snapshot registers of the histogram and of the error counters: each takes a register under another clock gate with only an inverter between them (run record Ninth pass). The path from ``u_histogram/g_bin[0].count[13]`` to its snapshot ``u_histogram/held[13]`` on the tree of ``route-top-9`` (``excerpts/tenth_pass_snapshot_hold_path.rpt``) shows two causes:
 
-- The two clock paths part at ``clkbuf_0_clock_trunk_net_0``, 183 ps from the port at FF, so the 5% derates act on about 220 ps of each side, and common path pessimism removal gives back only 22.5 ps.
+- The two clock paths part at ``clkbuf_0_clock_trunk_net_0``, 183 ps from the port at FF, so the 5% derates act on the 220 to 260 ps of each side below it, and common path pessimism removal gives back only 22.5 ps.
 - The snapshot register is clocked 62.8 ps after the counter at FF (466.6 against 403.8 ps). The histogram's 815 snapshot registers hang three buffer levels below their one clock gate, each bin's counters two levels below their own, and the leaf balance only raises leaves that arrive more than 70 ps before the latest register, so it leaves such a pair wherever the builder put it within that window.
 
 The path's hold slack before repair was -7.3 ps at FF, against 41.8 ps of clock to output and 6.1 ps of inverter.
@@ -28,7 +28,7 @@ The copy gates alone, tried first on the same placement and not built further, l
      - copy gates alone (not built)
      - ``route-top-10`` tree
    * - data inputs short before repair (of 5,914)
-     - 1,314, 815 of them histogram snapshots
+     - 1,314, 949 of them snapshots, 513 of the histogram
      - 1,175, 815 of them histogram snapshots
      - 385, 1 of them a histogram snapshot
    * - scan inputs short before repair (of 5,958)
@@ -69,7 +69,7 @@ Each Liberty view of the lane comes from a session with one corner loaded (``flo
 The top
 -------
 
-Run ``route-top-10`` (commit ``3b262f4``): the top from its tree to views on the placement of the ninth pass and the lane of ``route-lane-8``, built in a work tree and copied into the build, whose final stage then ran again with the build's lane GDS. The tree stage took 6 minutes, global route 8, detailed routing 34 (0 violations), the ECO 34. The tree stage gathered eleven groups of copy gates and gave 413 delay buffers to early leaves and 273 to launching leaves; global route repaired 680 hold endpoints (575 before), and the ECO 1,043 with 1,295 hold cells (1,003 with 1,151 before) and routed the block again to 0 violations. Its whole sign-off (``signoff run signoff/turaco_cdr.toml --record``, ``-j 8``) gave SIGNOFF OPEN with 23 checks passed, open on the same checks as before.
+Run ``route-top-10`` (commit ``3b262f4``): the top from its tree to views on the placement of the ninth pass and the lane of ``route-lane-8``, built in a work tree and copied into the build, whose final stage then ran again with the build's lane GDS. The tree stage took 6 minutes, global route 7, detailed routing 32 (0 violations), the ECO 38 and the final stage 4. The tree stage gathered eleven groups of copy gates and gave 413 delay buffers to early leaves and 273 to launching leaves; global route repaired 680 hold endpoints (575 before), and the ECO 1,043 with 1,295 hold cells (1,003 with 1,151 before) and routed the block again to 0 violations. Its whole sign-off (``signoff run signoff/turaco_cdr.toml --record``, ``-j 8``) gave SIGNOFF OPEN with 23 checks passed, open on the same checks as before.
 
 Its clock gates' clock pins were read as above: the histogram's buffer, a copy of its BUFx8 leaf buffer with a far leaf buffer also moved onto it, gave the histogram's 18 gates 55.7 to 62.8 ps at TT, 8 of them over 60 ps (one clock gate pin over 60 ps in ``route-top-9b``), while every other clock gate read 22.6 ps or less (63.6 and 50.6 ps before for the gates of bus stages 4 and 0). The registers' worst clock slew fell to 35.4 ps. A trial top (``route-top-10b``, branch ``copy-gates`` at ``c419487``, built in a work tree and not copied into the build) hung each group of copy gates on a BUFx12 of its own, fed from the net that feeds the nearest leaf buffer, and kept far buffers off its net. Its clock gates read 44.1 ps at most at TT, and it ended with 4,334 hold cells, but its ECO left a hold miss of -0.5 ps at FF in its own report after routing the block again: a scan shift from ``rx_dec[74]`` into ``rx_dec[70]``, port registers of the strip that the ECO's port alignment had moved to leaves 56 ps apart. It was not signed off, and ``route-top-10`` is the build. A hold repair after the ECO's port alignment on the routed block, which would close such a miss, is not written.
 
