@@ -55,6 +55,8 @@ Open, each with its figure in `signoff/pending` or below:
 - The top's hold cells: 4,378 in the final database (4,867 in the ninth pass, 7,416 in the eighth); 740 end on scan inputs, 613 on flop data inputs and 2,927 on other cell inputs (`make hold-cells`); no lockup latches are used. The clock gates whose registers copy each other now share a buffer and the leaves that launch hold misses get delay, which took the histogram's snapshot registers off the tree stage's misses (runs/tenth_pass.rst); the tree stage still repairs 1,064 endpoints and global route 680, and which pairs global route adds was not traced.
 - The lane's registers spread over 123.9 ps, 1.1 ps inside 125 ps: 94.6 ps among its flops and its SRAMs' clock pins 20 to 29 ps after the latest flop.
 - The histogram's 18 clock gates hang on a copy of a BUFx8 leaf buffer and read up to 62.8 ps of slew at their clock pins at TT (8 over 60 ps), which sign-off's clock slew check, on register clock pins, does not read. A trial top with a BUFx12 there read 44.1 ps but missed hold by 0.5 ps after its ECO and was not adopted (runs/tenth_pass.rst).
+- The top's hold at FF is +1.8 ps in its sign-off and in flat timing (+5.8 and +4.9 ps in the ninth pass), on a counter's snapshot register into its read register.
+- The top's tree stage is not bit-reproducible at 8 threads: run again on the same placement it wrote a database 30 bytes different from that of `route-top-10`, with the same figures (runs/tenth_pass.rst), so a rebuild from these files may differ from the recorded build in a few cells.
 
 ## Use
 
