@@ -23,6 +23,9 @@ RAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM
 
 export FLOW_DIR PLATFORM_DIR
 
+# The clock tree stage's procedures, one file for each correction.
+CLOCK_TREE_FILES := $(FLOW_DIR)/clock_tree.tcl $(sort $(wildcard $(FLOW_DIR)/clock/*.tcl))
+
 .PHONY: all platform lane top lane-synth lane-floorplan lane-pdn lane-place lane-views \
 	top-synth top-floorplan top-pdn top-place ci-lane check-floorplan check-256x128 clean-lane clean-top
 .PHONY: FORCE
@@ -45,7 +48,7 @@ $(PLATFORM_DIR)/.ready: $(PLATFORM_DIR).stamp
 # the stages read, whose content each stage's stamp holds as well.
 define backend_stages
 $(1)/stamps/5_cts: $(1)/4_place.odb FORCE
-	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/cts.tcl $$(FLOW_DIR)/clock_tree.tcl $(2) $(5) -- $$($(3))
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/cts.tcl $$(CLOCK_TREE_FILES) $(2) $(5) -- $$($(3))
 
 $(1)/5_cts.odb: $(1)/stamps/5_cts
 	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/cts.tcl > $(1)/logs/5_cts.log 2>&1 \
@@ -300,8 +303,13 @@ TOP_ROUTE_ENV_DROUTE = DROUTE_END_ITER=6 DROUTE_REROUTE_ROUNDS=0
 # model's optimism at its inputs (flat timing of route-top-8: -4.0 ps at FF),
 # and the scan inputs of clk too, since flat timing starts every input 15.1 ps
 # earlier at SS (route-top-9: scan_in[35] -4.8 ps at SS).
-TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1 ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1 ECO_PORT_ALIGN_PS=20 ECO_LANE_INPUT_HOLD_PS=25
-TOP_ROUTE_ENV_ECO_FILES = $(FLOW_DIR)/clock_tree.tcl
+# The whole new route moves the repaired paths again: route-top-10 ended at
+# +1.8 ps at FF after a repair to 10 ps, with 3 endpoints under 5 ps and 23
+# under 8 ps. A second hold round on that extraction, routing only the nets
+# that it touches, repairs the paths under 8 ps (ECO_LAST_HOLD_MARGIN).
+TOP_ROUTE_ENV_ECO = ECO_REROUTE_ALL=1 ECO_HOLD_MARGIN=10 ECO_LAST_HOLD_MARGIN=8 ECO_REPAIR_DESIGN=1 ECO_PORT_ALIGN_PS=20 \
+	ECO_LANE_INPUT_HOLD_PS=25
+TOP_ROUTE_ENV_ECO_FILES = $(CLOCK_TREE_FILES)
 # The top's stages read the lane's abstract and timing views, so a new lane
 # build redoes them from the clock tree on.
 TOP_LANE_VIEWS := $(LANE)/views/cdr_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/cdr_lane_$(corner).lib)

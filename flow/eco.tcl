@@ -113,7 +113,7 @@ set design_miss [expr {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPA
         || ([info exists ::env(REPAIR_DESIGN_MARGIN)] && $::env(REPAIR_DESIGN_MARGIN) > 0))}]
 # ECO_PORT_ALIGN_PS (ps, the top's): a port register whose clock arrives
 # further than that from the mean on the extracted wires moves to a nearby
-# leaf of its clock gate that arrives nearer the mean (flow/clock_tree.tcl).
+# leaf of its clock gate that arrives nearer the mean (flow/clock/port_registers.tcl).
 # The tree stage aligns them on placement estimates alone: on the scratch top
 # of the sixth pass, rx_phase[33] then stood 63.5 ps from the mean at
 # sign-off against 62.5 ps; on its extracted wires this step moves 15 port
@@ -122,42 +122,34 @@ set port_align [expr {[info exists ::env(ECO_PORT_ALIGN_PS)] && $::env(ECO_PORT_
 if {$port_align} {
     source $::env(FLOW_DIR)/clock_tree.tcl
 }
-puts "eco: setup miss $setup_miss, hold miss $hold_miss, slew or capacitance miss $design_miss, port alignment $port_align"
-if {$setup_miss || $hold_miss || $design_miss || $port_align} {
+
+# ROUND STEPS
+# A round takes the fill out, opens the global route for incremental use and
+# notes each cell's master, repairs, then legalizes the new and resized cells
+# with the rest held in place, routes and extracts the block again.
+proc eco_open {} {
     set block [ord::get_db_block]
     remove_fillers
-    set before {}
+    set ::eco_masters {}
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
+        dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
     }
     set top_layer $::env(TOP_ROUTING_LAYER)
     set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
     global_route -start_incremental
-    if {$port_align} {
-        puts "eco: [align_port_registers [expr {$::env(ECO_PORT_ALIGN_PS) * 1e-12}] [ord::microns_to_dbu 40]] port registers moved"
-    }
-    # The scan enable's tree is constant in the functional mode, and the
-    # repair leaves constant nets alone, while sign-off holds their slew to the
-    # limit too (49 scan enable pins of the fifth pass at up to 386 ps).
-    if {$design_miss} {
-        unset_case_analysis [get_ports {scan_en test_mode}]
-        design_repair
-        set_case_analysis 0 [get_ports {scan_en test_mode}]
-    }
-    # Buffer removal stays off: on a routed block it only saves area, and its
-    # slew estimate crashed the ECO (signal 11) on the lane of 04309aa.
-    if {$setup_miss} {
-        repair_timing -setup -setup_margin 5 -skip_buffer_removal
-    }
-    # LANE INPUT HOLD
-    # The lane's timing model meets hold at the ADC inputs more easily than
-    # the lane's netlist does: route-top-8 passed them here, and flat timing
-    # read 47 of them short at FF, by up to 4.0 ps. The hold repair sees those
-    # inputs ECO_LANE_INPUT_HOLD_PS earlier, and the budget is restored after.
-    # The scan inputs of clk get the same: chains 0 to 31 enter the lanes as
-    # the ADC words do, and flat timing takes its port reference among every
-    # register, the lanes' included, 15.1 ps earlier at SS than this view's
-    # (route-top-9 read scan_in[35] 4.8 ps short at SS there, +10.3 ps here).
+}
+
+# LANE INPUT HOLD
+# The lane's timing model meets hold at the ADC inputs more easily than
+# the lane's netlist does: route-top-8 passed them here, and flat timing
+# read 47 of them short at FF, by up to 4.0 ps. The hold repair sees those
+# inputs ECO_LANE_INPUT_HOLD_PS earlier, and the budget is restored after.
+# The scan inputs of clk get the same: chains 0 to 31 enter the lanes as
+# the ADC words do, and flat timing takes its port reference among every
+# register, the lanes' included, 15.1 ps earlier at SS than this view's
+# (route-top-9 read scan_in[35] 4.8 ps short at SS there, +10.3 ps here).
+# The repair runs when the worst hold slack is below FLOOR (seconds).
+proc eco_hold_repair {margin_ps floor} {
     set lane_input_hold [expr {[info exists ::env(ECO_LANE_INPUT_HOLD_PS)] && $::env(ECO_LANE_INPUT_HOLD_PS) ne ""}]
     if {$lane_input_hold} {
         set input_names {adc_data[*] adc_valid[*]}
@@ -168,18 +160,28 @@ if {$setup_miss || $hold_miss || $design_miss || $port_align} {
         set adc_clock [at_mean_arrival clk]
         set_input_delay {*}$adc_clock -min -add_delay [expr {-$::env(ECO_LANE_INPUT_HOLD_PS)}] $adc_inputs
     }
-    if {$hold_repair && [sta::worst_slack_cmd min] < $hold_floor} {
-        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    if {[sta::worst_slack_cmd min] < $floor} {
+        repair_timing -hold -hold_margin $margin_ps -allow_setup_violations
     }
     if {$lane_input_hold} {
         set_input_delay {*}$adc_clock -min 0 $adc_inputs
     }
+}
+
+proc eco_close {round reroute_all} {
+    set block [ord::get_db_block]
+    set results $::env(RESULTS_DIR)
+    set reports $::env(REPORTS_DIR)
+    set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
+        } else {
+            incr changed
         }
     }
+    puts "eco: round $round placed $changed new or resized cells"
     detailed_placement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -187,10 +189,7 @@ if {$setup_miss || $hold_miss || $design_miss || $port_align} {
         }
     }
     global_route -end_incremental
-    source $::env(FLOW_DIR)/reroute.tcl
-    # ECO_REROUTE_ALL=1 takes the wires off every signal and clock net and
-    # routes the whole block again from its guides, as the routing stage did.
-    if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    if {$reroute_all} {
         set cleared 0
         foreach net [$block getNets] {
             if {[$net isSpecial]} {
@@ -214,10 +213,57 @@ if {$setup_miss || $hold_miss || $design_miss || $port_align} {
 
     # The database is written first, because extraction drops the router's
     # patches.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $results/6_3_eco.spef
     foreach corner_name $::env(CORNERS) {
         read_spef -corner $corner_name $results/6_3_eco.spef
+    }
+}
+
+source $::env(FLOW_DIR)/reroute.tcl
+# ECO_REROUTE_ALL=1 takes the wires off every signal and clock net in the
+# first round and routes the whole block again from its guides, as the
+# routing stage did.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
+puts "eco: setup miss $setup_miss, hold miss $hold_miss, slew or capacitance miss $design_miss, port alignment $port_align"
+if {$setup_miss || $hold_miss || $design_miss || $port_align} {
+    eco_open
+    if {$port_align} {
+        puts "eco: [align_port_registers [expr {$::env(ECO_PORT_ALIGN_PS) * 1e-12}] [ord::microns_to_dbu 40]] port registers moved"
+    }
+    # The scan enable's tree is constant in the functional mode, and the
+    # repair leaves constant nets alone, while sign-off holds their slew to the
+    # limit too (49 scan enable pins of the fifth pass at up to 386 ps).
+    if {$design_miss} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        design_repair
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+    }
+    # Buffer removal stays off: on a routed block it only saves area, and its
+    # slew estimate crashed the ECO (signal 11) on the lane of 04309aa.
+    if {$setup_miss} {
+        repair_timing -setup -setup_margin 5 -skip_buffer_removal
+    }
+    if {$hold_repair} {
+        eco_hold_repair $hold_margin $hold_floor
+    }
+    eco_close 1 $reroute_all
+    timing_summary $reports/eco_round1.txt
+
+    # SECOND HOLD ROUND
+    # ECO_LAST_HOLD_MARGIN (ps), when set, gives a second hold repair on the
+    # extraction of the first round's result, for paths whose slack is below
+    # it. It routes only the nets that it touches, so the wires that its
+    # repair estimated change little. The first round's whole new route moved
+    # the worst hold path at FF from the repair's 10 ps of margin to +1.8 ps
+    # (route-top-10), and its port alignment moved two port registers on one
+    # scan chain 56 ps apart, which left -0.5 ps at FF (route-top-10b).
+    if {$hold_repair && [info exists ::env(ECO_LAST_HOLD_MARGIN)] && $::env(ECO_LAST_HOLD_MARGIN) ne ""
+            && [sta::worst_slack_cmd min] < $::env(ECO_LAST_HOLD_MARGIN) * 1e-12} {
+        puts "eco: second round, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps against a margin of $::env(ECO_LAST_HOLD_MARGIN) ps"
+        eco_open
+        eco_hold_repair $::env(ECO_LAST_HOLD_MARGIN) [expr {$::env(ECO_LAST_HOLD_MARGIN) * 1e-12}]
+        eco_close 2 0
     }
 } else {
     file copy -force $results/6_2_route.odb $results/6_3_eco.odb
