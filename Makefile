@@ -84,7 +84,13 @@ $(1)/6_3_eco.odb: $(1)/stamps/6_3_eco
 	touch $$@
 	cat $(1)/reports/eco_before.txt $(1)/reports/eco_after.txt
 
-$(1)/6_final.gds: $(1)/6_3_eco.odb $$(FLOW_DIR)/final.tcl scripts/write_gds.sh $$($(3)_GDS)
+# The final stage redoes on a change of the ECO's database or its scripts by
+# content, like the others, so an ECO that runs again and finds no miss
+# leaves the GDS and the views as they are.
+$(1)/stamps/6_final: $(1)/6_3_eco.odb FORCE
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/final.tcl scripts/write_gds.sh scripts/gds_fixed_dates.py $$($(3)_GDS) -- $$($(3))
+
+$(1)/6_final.gds: $(1)/stamps/6_final
 	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/final.tcl > $(1)/logs/6_final.log 2>&1 \
 		|| { tail -20 $(1)/logs/6_final.log; exit 1; }
 	env $$($(3)) MACRO_GDS="$$($(3)_GDS)" scripts/write_gds.sh $(1) $(4) > $(1)/logs/6_gds.log 2>&1 \

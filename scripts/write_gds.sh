@@ -44,3 +44,8 @@ GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$design" \
     -rd tech_file="$work/klayout.lyt" \
     -rd layer_map="" \
     -r "$FLOW_HOME/util/def2stream.py"
+
+# FIXED DATES
+# The file carries no time of writing, so the same database gives the same
+# bytes and a sign-off run of the file stays valid when the stage runs again.
+python3 scripts/gds_fixed_dates.py "$results/6_final.gds"
