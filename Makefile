@@ -56,10 +56,10 @@ $(1)/5_cts.odb: $(1)/stamps/5_cts
 	cat $(1)/reports/cts_summary.txt
 
 $(1)/stamps/6_1_groute: $(1)/5_cts.odb FORCE
-	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/groute.tcl $(2) $(5) -- $$($(3))
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/groute.tcl $(2) $(5) -- $$($(3)) $$($(3)_GROUTE)
 
 $(1)/6_1_groute.odb: $(1)/stamps/6_1_groute
-	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/groute.tcl > $(1)/logs/6_1_groute.log 2>&1 \
+	env $$($(3)) $$($(3)_GROUTE) $$(OPENROAD) $$(FLOW_DIR)/groute.tcl > $(1)/logs/6_1_groute.log 2>&1 \
 		|| { tail -20 $(1)/logs/6_1_groute.log; exit 1; }
 	cat $(1)/reports/groute_summary.txt
 
@@ -276,6 +276,15 @@ TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUN
 	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 CLOCK_SPREAD_PS=70 PORT_ALIGN_PS=20 CLOCK_BRANCH_SPAN_UM=60 TREE_HOLD_MARGIN=5 \
 	CLOCK_COPY_GATES_UM=30 CLOCK_SPLIT_DELAY_NETS=1 CLOCK_PULL_PASSES=6
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
+# The top's global-route stage leaves hold to the ECO, which repairs on
+# extracted wires. Global route's estimate puts the strip's registers 54 ps
+# later at FF on average than the placement estimate does (466 against
+# 412 ps), and the lanes' clock pins only 0 to 6 ps later, while extraction
+# after routing reads the registers 1.5 ps earlier than the placement
+# estimate (route-top-10). The repair there found 531 paths from lane outputs
+# into the strip's registers short by up to 55 ps, and its 1,716 hold cells
+# went mostly to them.
+TOP_ROUTE_ENV_GROUTE = HOLD_REPAIR=0
 # Detailed routing, in its own stage and in the ECO, stops after its six
 # optimization and guide iterations. The third pass reached its last 37
 # violations at the fifth iteration, and the first stubborn-tile iteration
