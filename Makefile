@@ -277,13 +277,15 @@ TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUN
 	CLOCK_COPY_GATES_UM=30 CLOCK_SPLIT_DELAY_NETS=1 CLOCK_PULL_PASSES=6
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
 # The top's global-route stage leaves hold to the ECO, which repairs on
-# extracted wires. Global route's estimate puts the strip's registers 54 ps
-# later at FF on average than the placement estimate does (466 against
-# 412 ps), and the lanes' clock pins only 0 to 6 ps later, while extraction
-# after routing reads the registers 1.5 ps earlier than the placement
-# estimate (route-top-10). The repair there found 531 paths from lane outputs
-# into the strip's registers short by up to 55 ps, and its 1,716 hold cells
-# went mostly to them.
+# extracted wires. On route-top-10's tree, global route's estimate put the
+# strip's registers 54.1 ps later at FF on average than the placement
+# estimate did (466.8 against 412.7 ps), 44 ps of it on the register trunk's
+# 174 um crossing from the west column to the strip (delaynet_40_clk), and
+# the lanes' clock pins -0.6 to +6.5 ps later. Extraction after routing read
+# the registers 1.5 ps earlier than the placement estimate on average. At
+# global route 498 hold endpoints read below 0 ps, 496 of them paths from
+# lane outputs into the strip's registers, up to 55.1 ps short, and the
+# repair added 1,716 hold cells at 680 endpoints (scripts/clock_estimates.tcl).
 TOP_ROUTE_ENV_GROUTE = HOLD_REPAIR=0
 # Detailed routing, in its own stage and in the ECO, stops after its six
 # optimization and guide iterations. The third pass reached its last 37

@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Compare clock arrivals written by scripts/clock_estimates.tcl.
+
+Usage: scripts/clock_estimates.py PREFIX ESTIMATE [ESTIMATE ...]
+
+Reads PREFIX_<estimate>.txt and PREFIX_<estimate>_hold.txt for each estimate
+and prints the hardened blocks' clock pin arrivals, the registers' range and
+mean, each estimate's difference from the first over the registers that all
+files list, and the hold endpoints below 0 ps by the kind of their start and
+end. A missing file or a line that does not parse stops it with an error.
+"""
+import collections
+import statistics
+import sys
+
+
+def read_arrivals(path):
+    arrivals = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 3:
+                raise SystemExit(f"clock_estimates: {path}:{number}: unparsed line")
+            arrivals[fields[0]] = float(fields[2])
+    if not arrivals:
+        raise SystemExit(f"clock_estimates: {path}: no arrivals")
+    return arrivals
+
+
+def read_hold(path):
+    counts = collections.Counter()
+    worst = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 3:
+                raise SystemExit(f"clock_estimates: {path}:{number}: unparsed line")
+            start, end, slack = fields[0], fields[1], float(fields[2])
+            if slack >= 0:
+                continue
+            if start.startswith("u_lane"):
+                start_kind = "lane output"
+            elif "/" not in start:
+                start_kind = "port"
+            else:
+                start_kind = "register"
+            if end.startswith("u_lane"):
+                end_kind = "lane input"
+            elif end.endswith("/SI"):
+                end_kind = "scan input"
+            elif "/" not in end:
+                end_kind = "port"
+            else:
+                end_kind = "register"
+            key = (start_kind, end_kind)
+            counts[key] += 1
+            worst[key] = min(worst.get(key, 0.0), slack)
+    return counts, worst
+
+
+def main():
+    if len(sys.argv) < 3:
+        raise SystemExit(__doc__)
+    prefix, estimates = sys.argv[1], sys.argv[2:]
+    arrivals = {name: read_arrivals(f"{prefix}_{name}.txt") for name in estimates}
+    blocks = sorted(name for name in arrivals[estimates[0]] if name.startswith("u_lane"))
+    registers = [name for name in arrivals[estimates[0]]
+                 if not name.startswith("u_lane") and all(name in arrivals[e] for e in estimates)]
+    print("clock arrivals at FF (ps): " + ", ".join(estimates))
+    for block in blocks:
+        print(f"  {block:10s} " + "  ".join(f"{arrivals[e][block]:7.1f}" for e in estimates))
+    print(f"  {len(registers)} registers:")
+    for estimate in estimates:
+        values = [arrivals[estimate][name] for name in registers]
+        print(f"    {estimate:10s} {min(values):6.1f} to {max(values):6.1f}, mean {statistics.mean(values):6.1f}")
+    for estimate in estimates[1:]:
+        differences = [arrivals[estimate][name] - arrivals[estimates[0]][name] for name in registers]
+        print(f"    {estimate} less {estimates[0]}: mean {statistics.mean(differences):+.1f}, "
+              f"{min(differences):+.1f} to {max(differences):+.1f}")
+    for estimate in estimates:
+        counts, worst = read_hold(f"{prefix}_{estimate}_hold.txt")
+        total = sum(counts.values())
+        print(f"  hold endpoints below 0 ps, {estimate}: {total}")
+        for key in sorted(counts):
+            print(f"    {key[0]} to {key[1]}: {counts[key]}, worst {worst[key]:.1f} ps")
+
+
+if __name__ == "__main__":
+    main()
