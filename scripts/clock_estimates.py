@@ -1,13 +1,8 @@
 #!/usr/bin/env python3
-"""Compare clock arrivals written by scripts/clock_estimates.tcl.
+"""Usage: scripts/clock_estimates.py PREFIX ESTIMATE [ESTIMATE ...]
 
-Usage: scripts/clock_estimates.py PREFIX ESTIMATE [ESTIMATE ...]
-
-Reads PREFIX_<estimate>.txt and PREFIX_<estimate>_hold.txt for each estimate
-and prints the hardened blocks' clock pin arrivals, the registers' range and
-mean, each estimate's difference from the first over the registers that all
-files list, and the hold endpoints below 0 ps by the kind of their start and
-end. A missing file or a line that does not parse stops it with an error.
+Compares the clock arrivals and hold endpoints that scripts/clock_estimates.tcl
+wrote for each estimate.
 """
 import collections
 import statistics

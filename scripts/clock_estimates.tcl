@@ -1,15 +1,8 @@
-# Clock arrivals at FF under the parasitic estimates of the stages.
-# Usage: env <the level's route settings> DB=<odb> OUT=<prefix> ESTIMATES="placement groute"
-#        [SPEF=<spef>] openroad -no_init -exit scripts/clock_estimates.tcl
-# For each estimate in ESTIMATES (placement: the tree stage's, with clock
-# wires at M5's RC; groute: global route's, routed as the global-route stage
-# routes; extracted: the parasitics in SPEF) it writes OUT_<estimate>.txt with
-# one line a register or hardened block: instance, clock net, earliest rising
-# arrival at its clock pin (ps, over the corners read, FF at the top), and
-# OUT_<estimate>_hold.txt with every hold endpoint under 5 ps: startpoint,
-# endpoint, slack (ps). scripts/clock_estimates.py compares the files.
-# PINS, when set, names pins whose earliest rising arrival each estimate also
-# prints.
+# Usage: env <the level's route settings> DB=<odb> OUT=<prefix> ESTIMATES="placement groute extracted"
+#        [SPEF=<spef>] [PINS=<pins>] openroad -no_init -exit scripts/clock_estimates.tcl
+# The placement estimate takes the clock wires at M5's RC, as the tree stage
+# does, and the groute estimate routes the block as the global-route stage
+# does, so both need the tree stage's database.
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(DB)
 choose_cells

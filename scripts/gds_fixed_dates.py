@@ -1,14 +1,8 @@
 #!/usr/bin/env python3
-"""Set every date of a GDS file to one fixed date, in place.
+"""Usage: scripts/gds_fixed_dates.py FILE.gds
 
-Usage: scripts/gds_fixed_dates.py FILE.gds
-
-The stream writer stamps the library and each structure with the time of
-writing (BGNLIB and BGNSTR records, 12 two-byte fields each). With those set
-to 2000-01-01 00:00:00 the file depends on the layout alone, so a final stage
-that runs again on the same database writes the same bytes, and a sign-off
-run of that file stays valid. Any record that does not parse stops the script
-with an error and leaves the file as it was.
+Sets the dates of the library and of every structure to 2000-01-01, in place,
+so that the same layout always streams to the same bytes.
 """
 import mmap
 import struct
