@@ -493,13 +493,14 @@ own-checks-fail:
 		python3 scripts/scan_shift_sim.py --lane $(BAD)/mixed/cdr_lane/layout/final.v \
 		--top $(BAD)/mixed/turaco_cdr/layout/final.v --work $(BAD)/scan_mixed
 	$(EXPECT_FAIL) $(BAD)/targets_tight.log '^lane_utilization_pct +at most 40 +[0-9.]+ +MISS' \
-		env LANE_ODB=$(LANE)/4_place.odb LANE_PARASITICS=placement \
+		env LANE_ODB=$(LANE)/4_place.odb LANE_PARASITICS=placement LANE_PARASITICS_TT=placement \
 		python3 scripts/check_targets.py --targets tests/cases/own_checks/targets_tight.tsv --work $(BAD)/targets_tight
 	$(EXPECT_FAIL) $(BAD)/targets_skew.log '^register_skew_clk_ps_cdr_lane +at most 10 +[0-9.]+ +MISS' \
-		env LANE_ODB=$(LANE)/5_cts.odb LANE_PARASITICS=placement \
+		env LANE_ODB=$(LANE)/5_cts.odb LANE_PARASITICS=placement LANE_PARASITICS_TT=placement \
 		python3 scripts/check_targets.py --targets tests/cases/own_checks/targets_tight.tsv --work $(BAD)/targets_skew
+	grep -E '^clock_gate_slew_ps_cdr_lane +at most 10 +[0-9.]+ +MISS' $(BAD)/targets_skew.log
 	$(EXPECT_FAIL) $(BAD)/targets_ir.log '^ir_drop_total_VDD_pct +at most 2.5 +2.600 +MISS' \
-		env LANE_ODB=$(LANE)/4_place.odb LANE_PARASITICS=placement \
+		env LANE_ODB=$(LANE)/4_place.odb LANE_PARASITICS=placement LANE_PARASITICS_TT=placement \
 		LANE_REPORT=tests/cases/own_checks/cdr_lane_ir_report.json TOP_REPORT=tests/cases/own_checks/turaco_cdr_ir_report.json \
 		python3 scripts/check_targets.py --work $(BAD)/targets_ir
 	@echo "own-checks-fail: every check failed on its bad input"

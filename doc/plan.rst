@@ -546,9 +546,9 @@ The skew budget comes from the port budgets and the hold margins:
 Top clock tree
 ~~~~~~~~~~~~~~
 
-A BUFx12 at the ``clk`` port drives the wire along the channel between lanes 3 and 4. From the strip's west edge a binary tree of BUFx12, with branches of equal length and a repeater every 110 um at most, reaches a BUFx8 beside each lane's clock pin. Its buffers are marked as the tree builder's own, so the builder and later repairs leave its nets alone. The strip's registers and clock gates hang on one BUFx4 beside the tree's root, and the builder puts its balancing delay ahead of it. Clusters of at most 16 sinks within 30 um, and a buffer of its own for any group of registers more than 25 um from the buffer that drives them, keep the clock slew within the limit. Each clock gate's branch has its root buffer beside the gate, so that the gate (``ICGx1``) drives a short wire and the root buffer the long one. After the far groups are split off, every branch net whose loads reach over 60 um gets a level of BUFx12 of its own, one for each group of loads within 30 um, so that no branch buffer drives a long, heavily loaded net. Clock gates whose registers copy each other without logic between them (at least four such pairs: the histogram's 16 bin gates with its snapshot gate, each error counter's counter gate with its snapshot gate, and three groups of register-bus gates) hang on one buffer of their own at their mean position, a copy of the leaf buffer nearest that position fed from the same net, when they lie within 30 um of it (``CLOCK_COPY_GATES_UM``). Their clock paths then part below that buffer instead of just below the trunk, so the derates apply to less of them. The split of far sinks also covers the builder's delay nets (``CLOCK_SPLIT_DELAY_NETS``), which drove clock gates up to 70 um away: the request gate of bus stage 4 saw 63.6 ps of slew at its clock pin at TT in run ``route-top-9b``, a pin that sign-off's clock slew check does not read. On the tenth pass's top the histogram's 18 gates read up to 62.8 ps at their clock pins at TT on their copy of a BUFx8 leaf buffer, 8 of them over 60 ps (run record Tenth pass).
+A BUFx12 at the ``clk`` port drives the wire along the channel between lanes 3 and 4. From the strip's west edge a binary tree of BUFx12, with branches of equal length and a repeater every 110 um at most, reaches a BUFx8 beside each lane's clock pin. Its buffers are marked as the tree builder's own, so the builder and later repairs leave its nets alone. The strip's registers and clock gates hang on one BUFx4 beside the tree's root, and the builder puts its balancing delay ahead of it. Clusters of at most 16 sinks within 30 um, and a buffer of its own for any group of registers more than 25 um from the buffer that drives them, keep the clock slew within the limit. Each clock gate's branch has its root buffer beside the gate, so that the gate (``ICGx1``) drives a short wire and the root buffer the long one. After the far groups are split off, every branch net whose loads reach over 60 um gets a level of BUFx12 of its own, one for each group of loads within 30 um, so that no branch buffer drives a long, heavily loaded net. Clock gates whose registers copy each other without logic between them (at least four such pairs: the histogram's 16 bin gates with its snapshot gate, each error counter's counter gate with its snapshot gate, and three groups of register-bus gates) hang on one BUFx12 of their own at their mean position, fed from the net that feeds the leaf buffer nearest that position, when they lie within 30 um of it (``CLOCK_COPY_GATES_UM``). No far buffer moves onto its net, because the tenth pass's copy of a BUFx8 leaf buffer, with a far leaf buffer moved onto it, gave the histogram's 18 gates up to 62.8 ps of slew at TT. Their clock paths then part below that buffer instead of just below the trunk, so the derates apply to less of them. The split of far sinks also covers the builder's delay nets (``CLOCK_SPLIT_DELAY_NETS``), which drove clock gates up to 70 um away: the request gate of bus stage 4 saw 63.6 ps of slew at its clock pin at TT in run ``route-top-9b``, a pin that sign-off's clock slew check does not read. On the tenth pass's top the histogram's 18 gates read up to 62.8 ps at their clock pins at TT on their copy of a BUFx8 leaf buffer, 8 of them over 60 ps (run record Tenth pass).
 
-The strip is forty times taller than it is wide, and the builder gathers the branch points of a level near its middle. In the fourth pass it hung 44 buffers on branches 60 to 411 um away: the leaf of lane 7's port registers sat 411 um from its branch, saw 746 ps of slew at its input and clocked its 16 registers 290 ps after the mean arrival. After the builder, any tree buffer more than 60 um from its driver moves to the branch of the same depth, under the same clock gate, whose driver is nearest. Then every port register more than 20 ps from the mean clock arrival of all registers moves to the leaf within 40 um, under the same gate, whose registers arrive nearest the mean (``PORT_ALIGN_PS``). The ECO stage repeats that step on the extracted wires for port registers more than 20 ps from the mean (``ECO_PORT_ALIGN_PS``), because placement estimates left the sixth pass's scratch top with a port register 63.5 ps late at sign-off; on the seventh pass's top it moved 29 registers, and the worst stood 59.9 ps from the mean at FF. On the fourth pass's placement, with placement parasitics at SS in ``func`` and no hold repair (runs ``tree-top-4`` and ``tree-top-5``):
+The strip is forty times taller than it is wide, and the builder gathers the branch points of a level near its middle. In the fourth pass it hung 44 buffers on branches 60 to 411 um away: the leaf of lane 7's port registers sat 411 um from its branch, saw 746 ps of slew at its input and clocked its 16 registers 290 ps after the mean arrival. After the builder, any tree buffer more than 60 um from its driver moves to the branch of the same depth, under the same clock gate, whose driver is nearest. Then every port register more than 20 ps from the mean clock arrival of all registers moves to the leaf within 40 um, under the same gate, whose registers arrive nearest the mean (``PORT_ALIGN_PS``). The ECO stage repeats that step on the extracted wires for port registers more than 20 ps from the mean (``ECO_PORT_ALIGN_PS``), because placement estimates left the sixth pass's scratch top with a port register 63.5 ps late at sign-off; on the seventh pass's top it moved 29 registers, and the worst stood 59.9 ps from the mean at FF. A move changes the clock of the moved register's scan neighbours too: in a trial of the tenth pass two port registers on one chain ended 56 ps apart and the shift between them missed hold by 0.5 ps at FF after the ECO's new route, so the ECO repairs hold again after its routing (Repair and routing). On the fourth pass's placement, with placement parasitics at SS in ``func`` and no hold repair (runs ``tree-top-4`` and ``tree-top-5``):
 
 .. list-table::
    :header-rows: 1
@@ -595,12 +595,12 @@ With placement parasitics, one corner a session, against the previous tree (lane
 
 The lanes' timing models give an insertion delay of 297, 222 and 180 ps at SS, TT and FF (mid of rise, early and late). The remaining setup miss (-50.9 ps at SS) is the flow mode's free ``scan_en`` reaching the clock gates' SE pins, which neither sign-off mode times. Of the hold cells, 3,870 drive scan inputs: the 45 clock gates each have a branch below the trunk, chains are stitched by location, and neighbouring stages of different gates lose 17 to 30 ps at FF to the derates on the clock path that they do not share (run ``t6``). Delay buffers that balanced every gate's branch did not help (run ``fD``: 5,925 hold cells). Chains now take one gate's registers at a time (Scan). On the eighth pass's tree, before its repair, 95 scan inputs and 1,314 data inputs missed hold at FF with the placement estimate; most of the data inputs are copies without logic between branches, such as the histogram's snapshot of its bin counters, whose snapshot leaf the leaf balance delays by six buffers while the bins' leaf gets one, so that the snapshot registers are clocked 62.8 ps after the counters at FF (placement estimate on the eighth pass's tree, run record Ninth pass). A tighter leaf balance (``CLOCK_SPREAD_PS`` of 45 ps) moved both sides and saved 78 hold cells for 357 more delay buffers. The leaf balance only raises leaves that are more than 70 ps early, so a small gated branch can still launch into a larger one well before the larger one captures. After the balance, a leaf that launches at least four paths that miss hold at FF into registers of other leaves therefore gets a delay buffer, pass by pass for up to six passes, while its registers arrive more than 20 ps before the latest register, so that the latest arrival stays where it is (``CLOCK_PULL_PASSES``). With both changes on the placement of the ninth pass, the histogram's snapshot register ``held[13]`` went from -7.3 ps to +15.0 ps of hold at FF before repair: its clock path now parts from its counter's 155 ps further from the port at FF, and the counter's leaf has two delay buffers (``excerpts/tenth_pass_snapshot_hold_path.rpt``). Before repair 385 data inputs and 149 scan inputs missed hold at FF (1,314 and 95 before), one of them a histogram snapshot register (513 before), and the tree stage repaired 1,064 endpoints with 1,367 hold cells, against 2,020 with 2,404, with 686 delay buffers on leaves instead of 738 (run record Tenth pass).
 
-With global-route parasitics the registers follow the lane pins by 434 to 461 ps at SS and 268 to 291 ps at FF, because the register tree is much slower there than its M5 estimate. The repair at global route added 1,720 buffers and stopped at -58.5 ps of hold, on paths from the lanes' outputs into the strip. At FF the lanes' models leave a window of roughly 110 to 185 ps for that lag (input hold up to 112 ps, clock to output from 238 ps), so the next tree should be judged at global route and aim below the lanes' insertion delay.
+With global route's parasitics the strip's registers read 54.1 ps later at FF on average than with the tree stage's placement estimate (466.8 against 412.7 ps on the tree of run ``route-top-10``), 44 ps of it on one net, the register trunk's 174 um crossing from the west column to the strip (``delaynet_40_clk``), while the lanes' clock pins move by -0.6 to +6.5 ps. Extraction after routing reads the registers 1.5 ps earlier than the placement estimate on average (-15.7 to +24.0 ps), so the placement estimate is the one that holds. Global route's repair had added 1,716 hold cells at 680 endpoints for this lag, on paths from the lanes' outputs into the strip that read up to 55.1 ps short there (``excerpts/eleventh_pass_clock_estimates.txt``, ``scripts/clock_estimates.tcl``). The top's global-route stage therefore leaves hold to the ECO, which sees extracted wires.
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps in the lane and 5 ps at the top (``TREE_HOLD_MARGIN``). At the top 15 ps was larger than the estimate needs: 2,458 of the 4,740 endpoints that the eighth pass's tree stage repaired missed only the margin, while the routed hold slack of its scan inputs stayed within 3.6 ps of the tree stage's estimate for 95% of them (median 1.2 ps worse). A top built with 5 ps alone (run ``route-top-9``) passed its own sign-off but failed flat timing by 4.8 ps at SS on a scan input into the first register of a top chain, because the flat view takes its port reference among all registers, the lanes' included, 15.1 ps earlier at SS than the top's own, and the ECO repairs hold at FF alone. The ECO now gives the scan inputs of ``clk`` the extra hold that it gives the ADC inputs (below), and the top of run ``route-top-9b`` has 4,867 hold cells instead of 7,046, those on scan inputs 854 instead of 2,801 (run record Ninth pass). With the copy gates and launching leaves of the tenth pass, the top of run ``route-top-10`` has 4,378 (run record Tenth pass). The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after its six optimization and guide iterations, because the second pass stayed at 33 violations through the router's stubborn-tile iterations for over an hour, and the third pass's first such iteration grew to 36 GB in nine minutes at 37. Those violations lay on M3 beside the M2-to-M7 supply stacks in the east strip, whose seven-cut M3 landings crossed the vertical tracks under every strap; with one cut a layer (Power grids) the fourth pass routed clean by iteration 6. Rerouting the nets that the violations named, round by round, raised the third pass's 8 violations to 18, so the top does not do it. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, fill back). The lane's ECO routes incrementally; the top's takes the wires off every net and routes the block again from its guides, because incremental routing around the fourth pass's 643 hold buffers did not converge. When the router stops on a pin without access point (DRT-1231), the ECO takes the wires off that pin's net and routes again, four times at most. The ECO reads the extracted parasitics before the SDC, so that the port budgets refer to the register nearest the mean clock arrival of the routed block, as at sign-off, and the tree and global-route stages do the same with their estimates. With that order the ECO's view of hold equals sign-off's (+7.2 ps at FF on the ECO of ``fa179ab`` in both), and flat timing read the worst path into a lane (``g_bus[1]`` to lane 1's ``cfg_wdata`` register) 7.0 ps worse. The top's ECO therefore repairs hold to a margin of 10 ps and treats any slack below it as a miss. Its earlier margin of 25 ps had added 5,103 hold buffers. It also repairs the slews that routing left over the limit, with the scan controls free, because the repair leaves the scan enable's tree alone while the functional mode holds it constant. Every slew and load repair at the top works to limits 20% inside the library's, because the routes after it lengthen the long scan and register nets along the strip: three BUFx2 that drove lane scan inputs 200 um away ended at up to 344 ps against 320 ps. With that margin the scratch top of the sixth pass had none of them, but an AND4x1 93 um from its register, inside the limit before the ECO, read 330 ps after the ECO's new route, so the top's ECO now repairs to the margin whether or not a net is over the limit. Its hold repair sees the ADC inputs 25 ps earlier than their budget, because the lane's timing model, with the top's derates, meets hold at the lane's inputs up to 14.6 ps more easily at FF than the lane's netlist does: the eighth pass's first top passed those inputs in its own sign-off while flat timing read 47 of them up to 4.0 ps short at FF (``ECO_LANE_INPUT_HOLD_PS``). The scan inputs of ``clk`` get the same, because chains 0 to 31 enter the lanes as the ADC words do, and flat timing starts every input 15.1 ps earlier at SS than the top's own view (run record Ninth pass).
+Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps in the lane and 5 ps at the top (``TREE_HOLD_MARGIN``). At the top only the tree stage repairs hold before routing (above). At the top 15 ps was larger than the estimate needs: 2,458 of the 4,740 endpoints that the eighth pass's tree stage repaired missed only the margin, while the routed hold slack of its scan inputs stayed within 3.6 ps of the tree stage's estimate for 95% of them (median 1.2 ps worse). A top built with 5 ps alone (run ``route-top-9``) passed its own sign-off but failed flat timing by 4.8 ps at SS on a scan input into the first register of a top chain, because the flat view takes its port reference among all registers, the lanes' included, 15.1 ps earlier at SS than the top's own, and the ECO repairs hold at FF alone. The ECO now gives the scan inputs of ``clk`` the extra hold that it gives the ADC inputs (below), and the top of run ``route-top-9b`` has 4,867 hold cells instead of 7,046, those on scan inputs 854 instead of 2,801 (run record Ninth pass). With the copy gates and launching leaves of the tenth pass, the top of run ``route-top-10`` has 4,378 (run record Tenth pass). The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after its six optimization and guide iterations, because the second pass stayed at 33 violations through the router's stubborn-tile iterations for over an hour, and the third pass's first such iteration grew to 36 GB in nine minutes at 37. Those violations lay on M3 beside the M2-to-M7 supply stacks in the east strip, whose seven-cut M3 landings crossed the vertical tracks under every strap; with one cut a layer (Power grids) the fourth pass routed clean by iteration 6. Rerouting the nets that the violations named, round by round, raised the third pass's 8 violations to 18, so the top does not do it. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, fill back). The lane's ECO routes incrementally; the top's takes the wires off every net and routes the block again from its guides, because incremental routing around the fourth pass's 643 hold buffers did not converge. When the router stops on a pin without access point (DRT-1231), the ECO takes the wires off that pin's net and routes again, four times at most. The ECO reads the extracted parasitics before the SDC, so that the port budgets refer to the register nearest the mean clock arrival of the routed block, as at sign-off, and the tree and global-route stages do the same with their estimates. With that order the ECO's view of hold equals sign-off's (+7.2 ps at FF on the ECO of ``fa179ab`` in both), and flat timing read the worst path into a lane (``g_bus[1]`` to lane 1's ``cfg_wdata`` register) 7.0 ps worse. The top's ECO therefore repairs hold to a margin of 10 ps and treats any slack below it as a miss. Its earlier margin of 25 ps had added 5,103 hold buffers. It also repairs the slews that routing left over the limit, with the scan controls free, because the repair leaves the scan enable's tree alone while the functional mode holds it constant. Every slew and load repair at the top works to limits 20% inside the library's, because the routes after it lengthen the long scan and register nets along the strip: three BUFx2 that drove lane scan inputs 200 um away ended at up to 344 ps against 320 ps. With that margin the scratch top of the sixth pass had none of them, but an AND4x1 93 um from its register, inside the limit before the ECO, read 330 ps after the ECO's new route, so the top's ECO now repairs to the margin whether or not a net is over the limit. Its hold repair sees the ADC inputs 25 ps earlier than their budget, because the lane's timing model, with the top's derates, meets hold at the lane's inputs up to 14.6 ps more easily at FF than the lane's netlist does: the eighth pass's first top passed those inputs in its own sign-off while flat timing read 47 of them up to 4.0 ps short at FF (``ECO_LANE_INPUT_HOLD_PS``). The scan inputs of ``clk`` get the same, because chains 0 to 31 enter the lanes as the ADC words do, and flat timing starts every input 15.1 ps earlier at SS than the top's own view (run record Ninth pass).
 
 Power grids
 ~~~~~~~~~~~

@@ -18,23 +18,24 @@ def setting(name, default):
     return os.environ.get(name) or default
 
 
-def measure(level, work, timeout):
+def measure(level, work, timeout, script="check_targets", corner="SS"):
     """Figures of one level's database, from an OpenROAD session of its own."""
-    rows = work / f"{level}.tsv"
+    rows = work / f"{level}_{script}.tsv"
     rows.unlink(missing_ok=True)
     upper = "LANE" if level == "cdr_lane" else "TOP"
-    environment = dict(os.environ, LEVEL=level, ROWS=str(rows), FLOW_DIR="flow",
+    suffix = "" if corner == "SS" else f"_{corner}"
+    environment = dict(os.environ, LEVEL=level, ROWS=str(rows), FLOW_DIR="flow", CORNER=corner,
                        PLATFORM_DIR=setting("PLATFORM_DIR", "build/platform"),
                        ODB=setting(f"{upper}_ODB", f"build/{level}/6_final.odb"),
-                       PARASITICS=setting(f"{upper}_PARASITICS", f"build/signoff/{level}/parasitics/SS.spef"),
+                       PARASITICS=setting(f"{upper}_PARASITICS{suffix}", f"build/signoff/{level}/parasitics/{corner}.spef"),
                        SDC_FILE=f"constraints/{level}.sdc", THREADS=setting("THREADS", "4"))
     if level == "cdr_lane":
         environment |= {"MACRO_LEFS": RAM_LEFS, "MACRO_LIBS": RAM_LIBS}
     else:
         environment |= {"MACRO_LEFS": setting("LANE_LEF", "build/cdr_lane/views/cdr_lane.lef"),
                         "MACRO_LIBS": setting("LANE_LIB", "build/cdr_lane/views/cdr_lane_@CORNER@.lib")}
-    log = work / f"{level}.log"
-    command = shlex.split(setting("OPENROAD", "openroad -no_init -no_splash -exit")) + ["scripts/check_targets.tcl"]
+    log = work / f"{level}_{script}.log"
+    command = shlex.split(setting("OPENROAD", "openroad -no_init -no_splash -exit")) + [f"scripts/{script}.tcl"]
     try:
         with open(log, "w") as stream:
             code = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout).returncode
@@ -100,6 +101,10 @@ def main():
     for level in LEVELS:
         measured[level], level_errors = measure(level, work, args.timeout)
         errors += level_errors
+        slews, level_errors = measure(level, work, args.timeout, "clock_gate_slew", "TT")
+        errors += level_errors
+        for key in ("figures", "notes"):
+            measured[level].setdefault(key, {}).update(slews.get(key, {}))
 
     rows = []                               # (target, value, note)
 
@@ -138,6 +143,10 @@ def main():
             rows.append((f"clock_{level}", None, "no clock figure"))
         for name in names:
             rows.append((f"{name}_{level}", figure(level, name), note(level, name)))
+
+    # Sign-off reads the clock slew at register clock pins only.
+    for level in LEVELS:
+        rows.append((f"clock_gate_slew_ps_{level}", figure(level, "clock_gate_slew_ps"), note(level, "clock_gate_slew_ps")))
 
     drops = {level: ir_drops(level, errors) for level in LEVELS}
     for rail in ("VDD", "VSS"):

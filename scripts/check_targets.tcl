@@ -1,12 +1,7 @@
 # Run as: LEVEL=cdr_lane|turaco_cdr ODB=FILE ROWS=FILE openroad -exit scripts/check_targets.tcl
 # Writes one line a figure to ROWS: name, value and a note, tab-separated.
+source scripts/targets_common.tcl
 set level $::env(LEVEL)
-set rows [open $::env(ROWS) w]
-
-proc row {name value {note ""}} {
-    puts $::rows "$name\t$value\t$note"
-    flush $::rows
-}
 
 proc um {value} {
     return [ord::dbu_to_microns $value]
@@ -134,29 +129,7 @@ if {$level eq "turaco_cdr"} {
 # CLOCKS
 # Skew and insertion at SS in functional mode, with the clocks propagated
 # through the built tree.
-set parasitics $::env(PARASITICS)
-if {$parasitics eq "placement"} {
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
-    set parasitics_note "placement estimate"
-} elseif {[file isfile $parasitics]} {
-    set divider /
-    set handle [open $parasitics]
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-            break
-        }
-    }
-    close $handle
-    sta::set_path_divider $divider
-    read_spef $parasitics
-    sta::set_path_divider /
-    set parasitics_note "extracted, [file tail $parasitics]"
-} else {
-    row error "missing parasitics $parasitics"
-    close $rows
-    exit 1
-}
+set parasitics_note [read_level_parasitics $::env(PARASITICS)]
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
