@@ -7,13 +7,6 @@ proc um {value} {
     return [ord::dbu_to_microns $value]
 }
 
-if {![file isfile $::env(ODB)]} {
-    row error "missing $::env(ODB)"
-    close $rows
-    exit 1
-}
-source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(ODB)
 set block [ord::get_db_block]
 row source $::env(ODB)
 

@@ -9,8 +9,7 @@ import statistics
 import sys
 
 
-def read_arrivals(path):
-    arrivals = {}
+def rows(path):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if line.startswith("#"):
@@ -18,7 +17,13 @@ def read_arrivals(path):
             fields = line.split()
             if len(fields) != 3:
                 raise SystemExit(f"clock_estimates: {path}:{number}: unparsed line")
-            arrivals[fields[0]] = float(fields[2])
+            yield fields
+
+
+def read_arrivals(path):
+    arrivals = {}
+    for instance, _, arrival in rows(path):
+        arrivals[instance] = float(arrival)
     if not arrivals:
         raise SystemExit(f"clock_estimates: {path}: no arrivals")
     return arrivals
@@ -27,33 +32,27 @@ def read_arrivals(path):
 def read_hold(path):
     counts = collections.Counter()
     worst = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if line.startswith("#"):
-                continue
-            fields = line.split()
-            if len(fields) != 3:
-                raise SystemExit(f"clock_estimates: {path}:{number}: unparsed line")
-            start, end, slack = fields[0], fields[1], float(fields[2])
-            if slack >= 0:
-                continue
-            if start.startswith("u_lane"):
-                start_kind = "lane output"
-            elif "/" not in start:
-                start_kind = "port"
-            else:
-                start_kind = "register"
-            if end.startswith("u_lane"):
-                end_kind = "lane input"
-            elif end.endswith("/SI"):
-                end_kind = "scan input"
-            elif "/" not in end:
-                end_kind = "port"
-            else:
-                end_kind = "register"
-            key = (start_kind, end_kind)
-            counts[key] += 1
-            worst[key] = min(worst.get(key, 0.0), slack)
+    for start, end, slack in rows(path):
+        slack = float(slack)
+        if slack >= 0:
+            continue
+        if start.startswith("u_lane"):
+            start_kind = "lane output"
+        elif "/" not in start:
+            start_kind = "port"
+        else:
+            start_kind = "register"
+        if end.startswith("u_lane"):
+            end_kind = "lane input"
+        elif end.endswith("/SI"):
+            end_kind = "scan input"
+        elif "/" not in end:
+            end_kind = "port"
+        else:
+            end_kind = "register"
+        key = (start_kind, end_kind)
+        counts[key] += 1
+        worst[key] = min(worst.get(key, 0.0), slack)
     return counts, worst
 
 

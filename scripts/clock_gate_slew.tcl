@@ -3,13 +3,6 @@
 # Sign-off reads the clock slew at register clock pins. The clock gates' own
 # clock pins are held to the same limit here.
 source scripts/targets_common.tcl
-if {![file isfile $::env(ODB)]} {
-    row error "missing $::env(ODB)"
-    close $rows
-    exit 1
-}
-source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(ODB)
 set parasitics_note [read_level_parasitics $::env(PARASITICS)]
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-# Rows and parasitics shared by scripts/check_targets.tcl and
+# Rows, database and parasitics shared by scripts/check_targets.tcl and
 # scripts/clock_gate_slew.tcl.
 set rows [open $::env(ROWS) w]
 
@@ -6,6 +6,14 @@ proc row {name value {note ""}} {
     puts $::rows "$name\t$value\t$note"
     flush $::rows
 }
+
+if {![file isfile $::env(ODB)]} {
+    row error "missing $::env(ODB)"
+    close $rows
+    exit 1
+}
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(ODB)
 
 # PARASITICS
 # PARASITICS is a SPEF file or "placement". Sign-off's SPEF may use another
