@@ -57,3 +57,79 @@ The lane
 --------
 
 The lane's whole sign-off ran again on its GDS with fixed dates (``signoff run signoff/cdr_lane.toml --record``, ``-j 4``, 26 minutes): SIGNOFF OPEN with 23 checks passed, open on bench, coverage, mutants, gate simulation and goals as before, with the same figures in ``signoff.csv``.
+
+The top
+-------
+
+Run ``route-top-11`` (commit ``0da1a25``): the top from its tree to views on the placement of the ninth pass and the lane of ``route-lane-8``, in the build. The tree stage took 4 minutes, global route 4, detailed routing 34 (0 violations), the ECO 62 and the final stage and views 2. At the landing commit ``make top-views`` redoes nothing on this build.
+
+The tree stage gathered the same eleven groups of copy gates as before, now each on a BUFx12, and repaired 1,086 hold endpoints with 1,389 cells, with 368 delay buffers on early leaves and 292 on launching leaves. Its figures equal those of the trial ``route-top-10b`` on the same scripts (40,956 instances, hold +1.9 ps on its estimate). Global route repaired setup and slews only and ended at -49.0 ps of hold on its own estimate. The ECO's port alignment moved 31 port registers, its first round repaired 1,338 endpoints with 1,502 hold cells and routed the block again to 0 violations in 37 minutes, and its extraction read +1.4 ps at FF. The second round repaired the 44 endpoints under 8 ps with 44 cells and routed them in 24 minutes. Its router's first iteration ended at 457 violations and its fourth at 0. The ECO script writes its database before extraction because extraction drops the router's patches from the database in memory, so the second round starts without the first round's patches, which is the likely source of most of those violations; it was not traced. The ECO's own report after it reads +8.0 ps at FF.
+
+The whole sign-off (``signoff run signoff/turaco_cdr.toml --record``, ``-j 8``, 35 minutes) gave SIGNOFF OPEN with 23 checks passed, open on the same checks as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route-top-10``
+     - ``route-top-11`` (the build)
+   * - setup, SS func / shift
+     - +144.4 / +922.5 ps
+     - +149.3 / +929.2 ps
+   * - hold, FF / SS
+     - +1.8 / +23.6 ps
+     - +8.0 / +17.6 ps (FF: ``g_counters[2]`` snapshot ``held[133]`` into ``read_word[3]``)
+   * - port skew, SS / TT / FF
+     - 33.9 / 34.4 / 34.6 ps
+     - 54.2 / 50.6 / 47.7 ps (``rx_dec[11]``)
+   * - register skew at SS (``make check-targets``)
+     - 86.1 ps (700.7 to 786.8 ps)
+     - 108.8 ps (672.5 to 781.3 ps)
+   * - clock slew at TT, registers / clock gates
+     - 35.4 / 62.8 ps (8 gates over 60 ps)
+     - 40.8 / 43.9 ps
+   * - static IR drop, VDD / VSS
+     - 1.23 / 1.14%
+     - 1.23 / 1.09%
+   * - flat timing, setup SS / hold FF / hold SS
+     - +24.9 / +1.8 / +23.6 ps
+     - +24.8 / +3.0 / +17.6 ps
+   * - hold cells in the final database (``make hold-cells``)
+     - 4,378 (tree 1,367, global route 1,716, ECO 1,295)
+     - 2,935 (tree 1,389, ECO 1,546)
+   * - hold cells on lane outputs' paths (chains from a lane output)
+     - 469
+     - 111
+   * - cell area (sign-off)
+     - 4,689.2 um2
+     - 4,579.5 um2
+   * - power, TT workload
+     - 287.0 mW
+     - 286.8 mW
+   * - DRC (320 of 1,596 windows), LVS, routing
+     - clean
+     - clean
+
+The hold cells end on 779 scan inputs, 183 flop data inputs, 1 lane input and 1,972 other cell inputs (740, 613, 98 and 2,927 before). Leaving hold to the ECO cost it 251 cells more than before and saved 1,716 at global route.
+
+Two margins are thinner. At FF the registers arrive 18.6 ps earlier on average than in ``route-top-10`` (392.6 against 411.2 ps, extracted, ``scripts/clock_estimates.tcl``), and 19.1 ps of that lies on the trunk's crossing net ``delaynet_40_clk``, which the ECO's whole new route made faster (62.1 against 81.2 ps from ``delaybuf_40_clk/Y`` to ``delaybuf_41_clk/Y``). The histogram's registers moved 22.8 ps, the error counters' 16.0 to 19.5 ps, and the port registers ``rx_dec`` and ``rx_err`` only 12.4 and 13.3 ps. At SS the mean moved 25.3 ps earlier (682.4 against 707.7 ps) and the earliest register 28.2 ps, while the latest port register stayed near its place (``rx_dec[11]`` at 736.6 against 741.6 ps for ``rx_err[74]``). Port skew therefore rose to 54.2 ps against 62.5 ps, and the register spread to 108.8 ps against 125 ps. The ECO's port alignment found no leaf nearer the mean for ``rx_dec[0]``, ``rx_dec[10]`` and other port registers of the strip's ungated tree. Why ``rx_dec[11]``'s leaf moved less than the rest was not traced. Flat timing reads the worst hold at FF from ``u_lane1/u_regs/cfg_rdata[1]`` into ``g_bus[1].u_stage/response_rdata_out[1]`` at +3.0 ps, 5 ps below the ECO's view, because the lane's timing model carries only its latest clock to output.
+
+Own checks on the final build
+-----------------------------
+
+On the build of ``route-top-11`` and ``route-lane-8``:
+
+- ``make flat-timing``: PASS at every mode and corner. Setup at SS +24.8 ps (inside lane 1), hold at FF +3.0 ps and at SS +17.6 ps.
+- ``make scan-sim``: PASS, the lane's 4 chains and the top's 37 chains.
+- ``make check-targets``: PASS. The top's registers spread over 108.8 ps, the lane's over 123.9 ps, the clock gates read 43.9 ps at the top and 9.7 ps in the lane at TT, and the total IR drop is 1.640% / 1.494%.
+- ``make views-check``: PASS, every view of both levels read back, the lane's Liberty compared on 1,086 arcs, and no 256x128 macro in the 18 view files.
+- ``make own-checks-fail``: every check failed on its bad input, the new clock gate row among them (11.2 ps against a 10 ps limit on the lane's tree).
+- ``make hold-cells``: 2,935 at the top, 2,102 in the lane.
+
+Not run
+-------
+
+- The lane was not rebuilt. Its tree stage ran again on the split scripts and wrote the same database, and its ECO ran again on the new ECO script, found no miss and wrote the same database.
+- The acquisition: nothing changed in the RTL, the model or the testbench, and the bench, gate simulation, mutants and coverage fail as before.
+- The second ECO round was tried first on a scratch copy of ``route-top-10``'s routed top, and that run was stopped in its first round's routing to keep memory free for the build. The build's ECO is its only complete run.
+- The header of ``flow/clock_tree.tcl`` lists the files that it reads, which the style of the flow scripts does not ask for. Any edit of it runs the top's tree stage again, so it waits for the next rebuild of the tree.

@@ -29,8 +29,9 @@ route-top-7b,turaco_cdr,5fbddad,"ECO of route-top-7 again with ECO_PORT_ALIGN_PS
 route-lane-8,cdr_lane,08aaef4,"floorplan to GDS and views on the fixed-height outline (synthesis of a62d068 unchanged); whole sign-off OPEN (bench coverage mutants gatesim goals), 23 passed",21.6,0,3.8,0,0,4351.5,36720,"sign-off figures: setup at SS func (u_regs/adapt_step to the precursor tap accumulator), hold at FF (a scan neighbour into u_regs/req_q); ECO found no miss; utilization 52.96% of a 14,316 um2 core; register skew 98.1 ps (flow extraction, SS); clock slew 36.8 ps at TT; port skew 35.5 ps; IR 0.41% VDD; 35.1 mW; cells counted after global route",2102
 route-top-8,turaco_cdr,08aaef4,"floorplan to GDS and views on the lane of route-lane-8, with gated roots beside their gates, wide branches split and twelve balance rounds; whole sign-off FAIL (ir) and OPEN (bench coverage mutants gatesim levels goals), 22 passed",147.9,0,6.4,0,0,4960.5,46336,"sign-off figures: setup at SS func, hold at FF; register skew 89.6 ps; port skew 55.5 / 51.1 / 47.8 ps at SS / TT / FF; clock slew 37.5 ps at TT; IR 1.791 / 1.157% (feed points regenerated for the new outline, 1.783% before); flat timing hold -4.0 ps at FF on 47 ADC inputs, views read-back -1.0 ps; 286.8 mW; cells counted after global route",6770
 route-top-8b,turaco_cdr,873fe36,"ECO of route-top-8 again with the ADC inputs' hold margin (ECO_LANE_INPUT_HOLD_PS=25), GDS and views; whole sign-off OPEN (bench coverage mutants gatesim ir levels goals), 22 passed",154.0,0,6.2,0,0,5007.6,46336,"sign-off figures: setup at SS func, hold at FF (rx_err[64] to rx_err[65]); register skew 90.5 ps; port skew 56.8 / 52.3 / 49.0 ps; clock slew 39.8 ps at TT; IR 1.791 / 1.157% (with the lane 2.198 / 1.557%); flat timing setup +24.9 ps hold +5.0 ps; scan shift, views read-back and targets pass; 286.9 mW; 735 hold buffers added in the ECO; cells counted after global route",7416
-route-top-9a,turaco_cdr,67f3b78,"grid to GDS and views on the lane of route-lane-8, with the M7 pair on the lanes' centre line; whole sign-off OPEN (bench coverage mutants gatesim levels goals), 23 passed",150.1,0,0.6,0,0,4982.4,46366,"sign-off figures: setup at SS func, hold at FF (rx_err[64] to rx_err[65]); IR 1.233 / 1.094% (with the lane 1.640 / 1.493%); register skew 96.0 ps; port skew 55.3 / 51.4 / 48.4 ps; clock slew 39.2 ps at TT; flat timing setup +24.8 ps hold +0.6 ps; scan shift, views read-back and targets pass; 286.8 mW; 340 hold cells added in the ECO; cells counted after global route",7046
+route-top-9a,turaco_cdr,67f3b78,"grid to GDS and views on the lane of route-lane-8, with the M7 pair on the lanes' centre line; whole sign-off OPEN (bench coverage mutants gatesim levels goals), 23 passed",150.1,0,0.6,0,0,4982.4,46366,"sign-off figures: setup at SS func, hold at FF (rx_err[64] to rx_err[65]); IR 1.233 / 1.094% (with the lane 1.640 / 1.494%); register skew 96.0 ps; port skew 55.3 / 51.4 / 48.4 ps; clock slew 39.2 ps at TT; flat timing setup +24.8 ps hold +0.6 ps; scan shift, views read-back and targets pass; 286.8 mW; 340 hold cells added in the ECO; cells counted after global route",7046
 route-top-9,turaco_cdr,8524f04,"tree to GDS and views from the placement of route-top-9a with the tree and global-route hold margin at 5 ps (TREE_HOLD_MARGIN), built in a work tree at 9bbba0d; whole sign-off OPEN (bench coverage mutants gatesim levels goals), 23 passed; not the build",135.6,0,5.7,0,0,4747.4,43373,"sign-off figures: setup at SS func, hold at FF; hold at SS +10.3 ps; IR 1.233 / 1.113%; port skew 49.2 / 45.3 / 42.6 ps; clock slew 50.1 ps at TT; flat timing FAIL hold -4.8 ps at SS (scan_in[35] into g_counters[4].u_counters/held[38]); scan shift and views read-back pass; 1,136 hold cells added in the ECO; cells counted after global route; margin reverted in 1565cb6",4852
 route-top-9b,turaco_cdr,3b3fcda,"ECO of route-top-9 again with the scan inputs of clk in the ECO's input hold margin (ECO_LANE_INPUT_HOLD_PS=25), GDS and views; whole sign-off OPEN (bench coverage mutants gatesim levels goals), 23 passed; the build",134.9,0,5.8,0,0,4748.5,43373,"sign-off figures: setup at SS func, hold at FF (g_bus[3] response_count_out[1] into rx_lock[5]); hold at SS +25.3 ps; IR 1.233 / 1.112% (with the lane 1.640 / 1.511%); register skew 85.1 ps; port skew 48.8 / 44.8 / 42.2 ps; clock slew 49.1 ps at TT; flat timing setup +24.9 ps hold +4.9 ps at FF and +25.3 ps at SS; scan shift, views read-back and targets pass; 286.8 mW; 1,151 hold cells added in the ECO; cells counted after global route",4867
-route-top-10,turaco_cdr,3b262f4,"tree to GDS and views on the placement of route-top-9 and the lane of route-lane-8, with copy gates on a buffer of their own, the far-sink split on the builder's delay nets and delay on leaves that launch hold misses; whole sign-off OPEN (bench coverage mutants gatesim levels goals), 23 passed; the build",144.4,0,1.8,0,0,4689.2,42697,"sign-off figures: setup at SS func, hold at FF (g_counters[2] held[81] into read_word[0]); hold at SS +23.6 ps; IR 1.233 / 1.144% (with the lane 1.640 / 1.543%); register skew 86.1 ps; port skew 33.9 / 34.4 / 34.6 ps; clock slew 35.4 ps at TT at registers, 62.8 ps at the histogram's clock gates; flat timing setup +24.9 ps hold +1.8 ps at FF and +23.6 ps at SS; scan shift, views read-back and targets pass; 287.0 mW; tree stage 1,064 hold endpoints with 1,367 cells and 686 delay buffers; 1,295 hold cells added in the ECO; cells counted after global route",4378
+route-top-10,turaco_cdr,3b262f4,"tree to GDS and views on the placement of route-top-9 and the lane of route-lane-8, with copy gates on a buffer of their own, the far-sink split on the builder's delay nets and delay on leaves that launch hold misses; whole sign-off OPEN (bench coverage mutants gatesim levels goals), 23 passed; the build until route-top-11 (check-targets added later reads its clock gates at 62.8 ps against 60)",144.4,0,1.8,0,0,4689.2,42697,"sign-off figures: setup at SS func, hold at FF (g_counters[2] held[81] into read_word[0]); hold at SS +23.6 ps; IR 1.233 / 1.144% (with the lane 1.640 / 1.543%); register skew 86.1 ps; port skew 33.9 / 34.4 / 34.6 ps; clock slew 35.4 ps at TT at registers, 62.8 ps at the histogram's clock gates; flat timing setup +24.9 ps hold +1.8 ps at FF and +23.6 ps at SS; scan shift, views read-back and targets pass; 287.0 mW; tree stage 1,064 hold endpoints with 1,367 cells and 686 delay buffers; 1,295 hold cells added in the ECO; cells counted after global route",4378
 route-top-10b,turaco_cdr,c419487,"tree to GDS and views as route-top-10 with each group of copy gates on a BUFx12 and no far buffer moved onto its net, built in a work tree on branch copy-gates; not signed off; not the build",154.4,0,-0.5,0,,,42887,"ECO's own report after routing: hold -0.5 ps at FF on a scan shift from rx_dec[74] into rx_dec[70], port registers that the ECO's port alignment moved to leaves 56 ps apart; clock gates' clock slew 44.1 ps at TT at most; tree stage 1,086 hold endpoints with 1,389 cells and 660 delay buffers; 1,035 hold cells added in the ECO; cells counted after global route",4334
+route-top-11,turaco_cdr,0da1a25,"tree to GDS and views on the placement of route-top-9 and the lane of route-lane-8, with each group of copy gates on a BUFx12, no hold repair at global route and a second ECO hold round; whole sign-off OPEN (bench coverage mutants gatesim levels goals), 23 passed; the build",149.3,0,8.0,0,0,4579.5,40975,"sign-off figures: setup at SS func, hold at FF (g_counters[2] held[133] into read_word[3]); hold at SS +17.6 ps; IR 1.233 / 1.094% (with the lane 1.640 / 1.494%); register skew 108.8 ps; port skew 54.2 / 50.6 / 47.7 ps (rx_dec[11]); clock slew 40.8 ps at TT at registers, 43.9 ps at clock gates; flat timing setup +24.8 ps hold +3.0 ps at FF and +17.6 ps at SS; scan shift, views read-back and targets pass; 286.8 mW; tree stage 1,086 hold endpoints with 1,389 cells and 660 delay buffers; ECO 1,338 endpoints with 1,502 cells, then 44 endpoints under 8 ps with 44 cells; cells counted after global route",2935

@@ -4,13 +4,13 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 <img src="doc/images/turaco_cdr.png" alt="turaco_cdr placement by unit" width="70">
 
-The top of run `route-top-10` (commit `3b262f4`), drawn by `scripts/floorplan_picture.py`: eight lanes from north to south with their SRAMs (dark grey) and units in colour, 10.8 um channels, the east strip with the error counters (light green), the histogram (pink) and the register bus (green), and the ADC pins (red) on the west edge. The lane's own picture is in the plan.
+The top of run `route-top-11` (commit `0da1a25`), drawn by `scripts/floorplan_picture.py`: eight lanes from north to south with their SRAMs (dark grey) and units in colour, 10.8 um channels, the east strip with the error counters (light green), the histogram (pink) and the register bus (green), and the ADC pins (red) on the west edge. The lane's own picture is in the plan.
 
-**The design is not signed off.** Both levels are built from the RTL of `a62d068`: the lane as in the eighth pass (runs/eighth_pass.rst), the top's grid as in the ninth (runs/ninth_pass.rst) and its clock tree and routing again in the tenth (runs/tenth_pass.rst), and each was signed off in whole on this build. The lane gives SIGNOFF OPEN with 23 checks passed, and the top gives SIGNOFF OPEN with 23 checks passed. What stays open is the function: a lane that locked through the search for the eye misses the jitter-transfer corner and counts errored words under jitter, which needs the customer's decision (design review, row Q1), and with it the bench, gate simulation, mutants, coverage and the jitter-corner goal at both levels and the top's `levels`. Every physical check of both levels passes.
+**The design is not signed off.** Both levels are built from the RTL of `a62d068`: the lane as in the eighth pass (runs/eighth_pass.rst), the top's grid as in the ninth (runs/ninth_pass.rst) and its clock tree and routing again in the eleventh (runs/eleventh_pass.rst), and each was signed off in whole on this build. The lane gives SIGNOFF OPEN with 23 checks passed, and the top gives SIGNOFF OPEN with 23 checks passed. What stays open is the function: a lane that locked through the search for the eye misses the jitter-transfer corner and counts errored words under jitter, which needs the customer's decision (design review, row Q1), and with it the bench, gate simulation, mutants, coverage and the jitter-corner goal at both levels and the top's `levels`. Every physical check of both levels passes.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of `route-lane-8` (commit `08aaef4`, signed off again on the GDS of `3b3fcda`, which the build still holds) and `route-top-10` (commit `3b262f4`), with the testbench of `88fdc66` and the run list of `6807113`, from the project's own checks on the same build, or from the run named in the row. Figures that rest on the SRAMs' typical-only Liberty and assumed power are estimates.
+Figures come from the whole sign-off runs of `route-lane-8` (commit `08aaef4`, signed off again on its GDS with fixed dates, which the build holds) and `route-top-11` (commit `0da1a25`), with the testbench of `88fdc66` and the run list of `6807113`, from the project's own checks on the same build, or from the run named in the row. Figures that rest on the SRAMs' typical-only Liberty and assumed power are estimates.
 
 | target | requirement | result | run |
 |---|---|---|---|
@@ -31,32 +31,33 @@ Figures come from the whole sign-off runs of `route-lane-8` (commit `08aaef4`, s
 | lane static IR drop | 0.8% of the 2.5% per rail | 0.41% | `route-lane-8` |
 | lane DRC, LVS, routing, equivalence | clean | clean (DRC on 36 of 162 windows) | `route-lane-8` |
 | lane power (TT workload) | none | 35.1 mW, 26.9 mW of it the SRAMs' assumed power (estimate) | `route-lane-8` |
-| top outline | at most 160,000 um2, about four to one, channels at most 12 um | 206.50 x 758.16 um, 156,557 um2, 3.67 to 1, 10.8 um | `route-top-10` |
-| top setup / hold | slack at least 0 (SS with OCV / FF) | +144.4 ps / +1.8 ps (shift setup +922.5 ps) | `route-top-10` |
-| flat timing | slack at least 0, both modes, SS and FF | setup +24.9 ps, hold +1.8 ps at FF and +23.6 ps at SS | `make flat-timing` |
-| top port skew | at most 62.5 ps | 33.9 / 34.4 / 34.6 ps at SS / TT / FF | `route-top-10` |
-| top register skew | at most 125 ps (plan, Clock trees) | 86.1 ps, 700.7 to 786.8 ps at SS (134.7 ps in `route-top-7b`) | `make check-targets` |
-| top clock slew, electrical | 60 ps at TT; Liberty and SDC limits | 35.4 ps at the registers; no pin over (the histogram's clock gates read up to 62.8 ps at their clock pins, which sign-off does not read) | `route-top-10` |
-| top static IR drop | 1.7% of the 2.5% per rail | 1.23% VDD, 1.14% VSS; with the lane 1.64% and 1.54% (1.79% VDD in `route-top-8b`) | `route-top-10`, `make check-targets` |
-| top DRC, LVS, routing, equivalence | clean | clean (DRC on 320 of 1,596 windows) | `route-top-10` |
-| top power (TT workload) | none | 287.0 mW (estimate) | `route-top-10` |
-| hold cells | none | lane 2,102; top 4,378, of which 740 end on scan inputs (4,867 in `route-top-9b`, 7,416 in `route-top-8b`) | `make hold-cells` |
+| top outline | at most 160,000 um2, about four to one, channels at most 12 um | 206.50 x 758.16 um, 156,557 um2, 3.67 to 1, 10.8 um | `route-top-11` |
+| top setup / hold | slack at least 0 (SS with OCV / FF) | +149.3 ps / +8.0 ps (shift setup +929.2 ps) | `route-top-11` |
+| flat timing | slack at least 0, both modes, SS and FF | setup +24.8 ps, hold +3.0 ps at FF and +17.6 ps at SS | `make flat-timing` |
+| top port skew | at most 62.5 ps | 54.2 / 50.6 / 47.7 ps at SS / TT / FF | `route-top-11` |
+| top register skew | at most 125 ps (plan, Clock trees) | 108.8 ps, 672.5 to 781.3 ps at SS (134.7 ps in `route-top-7b`) | `make check-targets` |
+| top clock slew, electrical | 60 ps at TT; Liberty and SDC limits | 40.8 ps at the registers and 43.9 ps at the clock gates (62.8 ps in `route-top-10`); no pin over | `route-top-11`, `make check-targets` |
+| top static IR drop | 1.7% of the 2.5% per rail | 1.23% VDD, 1.09% VSS; with the lane 1.64% and 1.49% (1.79% VDD in `route-top-8b`) | `route-top-11`, `make check-targets` |
+| top DRC, LVS, routing, equivalence | clean | clean (DRC on 320 of 1,596 windows) | `route-top-11` |
+| top power (TT workload) | none | 286.8 mW (estimate) | `route-top-11` |
+| hold cells | none | lane 2,102; top 2,935, of which 779 end on scan inputs (4,378 in `route-top-10`, 7,416 in `route-top-8b`) | `make hold-cells` |
 | scan | every chain shifts | 37 chains at the top, 4 in the lane | `make scan-sim` |
 | hand-off views | read back as an integrator would | every view, both levels; lane Liberty within 32.2 ps of the lane's own timing | `make views-check` |
 | 256x128 macros | none | none in any netlist or view | `make check-targets` |
 
 ## Status
 
-Closed: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back, and the integration notes. The lane's outline holds the routed lane at 53%, the top's registers spread over 86.1 ps against the plan's 125 ps, and the top's M7 strap pair on the lanes' centre line holds its static IR drop at 1.23% against its 1.7% share.
+Closed: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back, and the integration notes. The lane's outline holds the routed lane at 53%, the top's registers spread over 108.8 ps against the plan's 125 ps, and the top's M7 strap pair on the lanes' centre line holds its static IR drop at 1.23% against its 1.7% share.
 
 Open, each with its figure in `signoff/pending` or below:
 
 - Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts on each of two designs missed it (run records Loss of signal: relock through the search and the step into the eye, and Sixth pass: new outline, leaf balance and the acquisition redesign), and the decision is the customer's. Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
-- The top's hold cells: 4,378 in the final database (4,867 in the ninth pass, 7,416 in the eighth); 740 end on scan inputs, 613 on flop data inputs and 2,927 on other cell inputs (`make hold-cells`); no lockup latches are used. The clock gates whose registers copy each other now share a buffer and the leaves that launch hold misses get delay, which took the histogram's snapshot registers off the tree stage's misses (runs/tenth_pass.rst); the tree stage still repairs 1,064 endpoints and global route 680, and which pairs global route adds was not traced.
+- The top's hold cells: 2,935 in the final database (4,378 in the tenth pass, 7,416 in the eighth); 779 end on scan inputs, 183 on flop data inputs and 1,972 on other cell inputs (`make hold-cells`); no lockup latches are used. Global route no longer repairs hold, because its estimate of the register tree was traced 54 ps slow at FF, and the ECO repairs hold a second time after its new route (runs/eleventh_pass.rst).
 - The lane's registers spread over 123.9 ps, 1.1 ps inside 125 ps: 94.6 ps among its flops and its SRAMs' clock pins 20 to 29 ps after the latest flop.
-- The histogram's 18 clock gates hang on a copy of a BUFx8 leaf buffer and read up to 62.8 ps of slew at their clock pins at TT (8 over 60 ps), which sign-off's clock slew check, on register clock pins, does not read. A trial top with a BUFx12 there read 44.1 ps but missed hold by 0.5 ps after its ECO and was not adopted (runs/tenth_pass.rst).
-- The top's hold at FF is +1.8 ps in its sign-off and in flat timing (+5.8 and +4.9 ps in the ninth pass), on a counter's snapshot register into its read register.
-- The top's tree stage is not bit-reproducible at 8 threads: run again on the same placement it wrote a database 30 bytes different from that of `route-top-10`, with the same figures (runs/tenth_pass.rst), so a rebuild from these files may differ from the recorded build in a few cells.
+- The top's port skew is 54.2 ps against 62.5 ps and its register spread 108.8 ps against 125 ps (33.9 and 86.1 ps in the tenth pass). The ECO's new route made the trunk's crossing 19 ps faster at FF, which moved most registers earlier, while the latest port register stayed near its place; why its leaf moved less was not traced (runs/eleventh_pass.rst).
+- Flat timing reads the top's worst hold at FF at +3.0 ps, on a lane output into a bus stage register, 5 ps below the top's own view, because the lane's timing model carries only its latest clock to output.
+- The ECO's second hold round starts its routing from about 450 violations, most likely because extraction dropped the first round's router patches from the database in memory; it routed clean, in 24 minutes for 44 cells.
+- The top's tree stage is not bit-reproducible at 8 threads: run again on the same placement it wrote a database 30 bytes different from that of `route-top-10`, with the same figures (runs/tenth_pass.rst), so a rebuild from these files may differ from the recorded build in a few cells. In the eleventh pass it gave the same figures as the trial `route-top-10b` on the same scripts.
 
 ## Use
 
