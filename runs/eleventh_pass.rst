@@ -50,7 +50,7 @@ Other changes
 
 - Copy gates: each group hangs on a BUFx12 of its own, and no far buffer moves onto its net, as in ``route-top-10b``.
 - The tree stage's procedures are split into one file for each correction (``flow/clock/``), with their bodies unchanged. The lane's tree stage ran again and wrote the same database.
-- The final stage redoes by the content of its inputs, and GDS files carry one fixed date (``scripts/gds_fixed_dates.py``, commit ``d6756a9``). The lane's ECO ran again when its script changed, found no miss and wrote the same database, and the final stage then wrote a GDS that differed from the signed-off one only in its dates (678 bytes). The lane's GDS with fixed dates was signed off again (below), and a second run of its final stage wrote the same bytes.
+- The final stage redoes by the content of its inputs, and GDS files carry one fixed date (``scripts/gds_fixed_dates.py``, commit ``d6756a9``). The lane's ECO ran again when its script changed, found no miss and wrote the same database, and the final stage then wrote a GDS that differed from an earlier write of the same database only in its dates (678 bytes). The lane's GDS with fixed dates was signed off again (below), and a second run of its final stage wrote the same bytes.
 - ``make check-targets`` holds the clock gates' clock pins to 60 ps at TT (``scripts/clock_gate_slew.tcl``), since sign-off reads register clock pins only. On ``route-top-10`` it reads 62.8 ps at ``u_histogram/g_bin[10].u_bin_gate/u_icg/CLK``, 8 of 45 gates over, and 9.7 ps in the lane. On the lane's tree with a 10 ps limit it fails (``make own-checks-fail``).
 
 The lane
