@@ -54,7 +54,7 @@ Open, each with its figure in `signoff/pending` or below:
 - Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts on each of two designs missed it (run records Loss of signal: relock through the search and the step into the eye, and Sixth pass: new outline, leaf balance and the acquisition redesign), and the decision is the customer's. Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
 - The top holds 2,935 hold cells (4,378 in the tenth pass, 7,416 in the eighth). Of these, 779 end on scan inputs, 183 on flop data inputs and 1,972 on other cell inputs (`make hold-cells`), and no lockup latches are used. Global route no longer repairs hold, because its estimate of the register tree was traced 54 ps slow at FF, and the ECO repairs hold a second time after its new route (runs/eleventh_pass.rst).
 - The lane's registers spread over 123.9 ps, 1.1 ps inside 125 ps: 94.6 ps among its flops and its SRAMs' clock pins 20 to 29 ps after the latest flop.
-- The top's port skew is 54.2 ps against 62.5 ps and its register spread 108.8 ps against 125 ps (33.9 and 86.1 ps in the tenth pass). The ECO's new route made the trunk's crossing 19 ps faster at FF, which moved most registers earlier, while the latest port register stayed near its place; why its leaf moved less was not traced (runs/eleventh_pass.rst).
+- The top's port skew is 54.2 ps against 62.5 ps and its register spread 108.8 ps against 125 ps (33.9 and 86.1 ps in the tenth pass). The ECO's new route made the trunk's crossing 19 ps faster at FF, which moved most registers earlier, but it also made the branch of the latest port register's leaf slower, and the ECO aligns port registers before that route, not after it (runs/eleventh_pass.rst).
 - Flat timing reads the top's worst hold at FF at +3.0 ps, on a lane output into a bus stage register, 5 ps below the top's own view, because the lane's timing model carries only its latest clock to output.
 - The ECO's second hold round routed clean, but it took 24 minutes for 44 cells, because its router's first iteration ended at 457 violations. The likely source is the first round's extraction, which drops the router's patches from the database in memory. This was not traced.
 - The top's tree stage is not bit-reproducible at 8 threads: run again on the same placement it wrote a database 30 bytes different from that of `route-top-10`, with the same figures (runs/tenth_pass.rst), so a rebuild from these files may differ from the recorded build in a few cells. In the eleventh pass it gave the same figures as the trial `route-top-10b` on the same scripts.
