@@ -112,7 +112,7 @@ The whole sign-off (``signoff run signoff/turaco_cdr.toml --record``, ``-j 8``, 
 
 The hold cells end on 779 scan inputs, 183 flop data inputs, 1 lane input and 1,972 other cell inputs (740, 613, 98 and 2,927 before). Leaving hold to the ECO cost it 251 cells more than before and saved 1,716 at global route.
 
-Two margins are thinner. At FF the registers arrive 18.6 ps earlier on average than in ``route-top-10`` (392.6 against 411.2 ps, extracted, ``scripts/clock_estimates.tcl``), and 19.1 ps of that lies on the trunk's crossing net ``delaynet_40_clk``, which the ECO's whole new route made faster (62.1 against 81.2 ps from ``delaybuf_40_clk/Y`` to ``delaybuf_41_clk/Y``). The histogram's registers moved 22.8 ps, the error counters' 16.0 to 19.5 ps, and the port registers ``rx_dec`` and ``rx_err`` only 12.4 and 13.3 ps. At SS the mean moved 25.3 ps earlier (682.4 against 707.7 ps) and the earliest register 28.2 ps, while the latest port register stayed near its place (``rx_dec[11]`` at 736.6 against 741.6 ps for ``rx_err[74]``). Port skew therefore rose to 54.2 ps against 62.5 ps, and the register spread to 108.8 ps against 125 ps. The ECO's port alignment found no leaf nearer the mean for ``rx_dec[0]``, ``rx_dec[10]`` and other port registers of the strip's ungated tree. ``rx_dec[11]`` and the 15 other registers of its leaf (``clknet_leaf_44_clock_trunk_net_0_regs``) arrive at FF only 4.7 ps earlier than in ``route-top-10`` (444.2 against 448.9 ps), On its capture clock path at FF (a hold report to ``rx_dec[11]``, late-derated), the crossing's stage is 21.1 ps faster than in ``route-top-10``, but the ECO's new route made the stages of its branch below the trunk slower (``clkbuf_1_1_2_clock_trunk_net_0_regs`` +7.4 ps, ``clkbuf_3_5_1_clock_trunk_net_0_regs`` +3.8 ps, five others +0.9 to +1.5 ps), which took back 15.9 ps of it. Nothing in the flow balances port registers after that new route, since the ECO aligns them before it. Flat timing reads the worst hold at FF from ``u_lane1/u_regs/cfg_rdata[1]`` into ``g_bus[1].u_stage/response_rdata_out[1]`` at +3.0 ps, 5 ps below the ECO's view, because the lane's timing model carries only its latest clock to output.
+Two margins are thinner. At FF the registers arrive 18.6 ps earlier on average than in ``route-top-10`` (392.6 against 411.2 ps, extracted, ``scripts/clock_estimates.tcl``), and 19.1 ps of that lies on the trunk's crossing net ``delaynet_40_clk``, which the ECO's whole new route made faster (62.1 against 81.2 ps from ``delaybuf_40_clk/Y`` to ``delaybuf_41_clk/Y``). The histogram's registers moved 22.8 ps, the error counters' 16.0 to 19.5 ps, and the port registers ``rx_dec`` and ``rx_err`` only 12.4 and 13.3 ps. At SS the mean moved 25.3 ps earlier (682.4 against 707.7 ps) and the earliest register 28.2 ps, while the latest port register stayed near its place (``rx_dec[11]`` at 736.6 against 741.6 ps for ``rx_err[74]``). Port skew therefore rose to 54.2 ps against 62.5 ps, and the register spread to 108.8 ps against 125 ps. The ECO's port alignment found no leaf nearer the mean for ``rx_dec[0]``, ``rx_dec[10]`` and other port registers of the strip's ungated tree. ``rx_dec[11]`` and the 15 other registers of its leaf (``clknet_leaf_44_clock_trunk_net_0_regs``) arrive at FF only 4.7 ps earlier than in ``route-top-10`` (444.2 against 448.9 ps), On its capture clock path at FF (a hold report to ``rx_dec[11]``, late-derated), the crossing's stage is 21.1 ps faster than in ``route-top-10``, but the ECO's new route made later stages of the path slower (``clkbuf_1_1_2_clock_trunk_net_0_regs`` +7.4 ps, ``clkbuf_3_5_1_clock_trunk_net_0_regs`` +3.8 ps, four others +0.9 to +1.5 ps), and together the stages after the crossing took back 15.9 ps of it. Nothing in the flow balances port registers after that new route, since the ECO aligns them before it. Flat timing reads the worst hold at FF from ``u_lane1/u_regs/cfg_rdata[1]`` into ``g_bus[1].u_stage/response_rdata_out[1]`` at +3.0 ps, 5 ps below the ECO's view, because the lane's timing model carries only its latest clock to output.
 
 Own checks on the final build
 -----------------------------
