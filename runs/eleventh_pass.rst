@@ -63,7 +63,7 @@ The top
 
 Run ``route-top-11`` (commit ``0da1a25``): the top from its tree to views on the placement of the ninth pass and the lane of ``route-lane-8``, in the build. The tree stage took 4 minutes, global route 4, detailed routing 34 (0 violations), the ECO 62 and the final stage and views 2. At the landing commit ``make top-views`` redoes nothing on this build.
 
-The tree stage gathered the same eleven groups of copy gates as before, now each on a BUFx12, and repaired 1,086 hold endpoints with 1,389 cells, with 368 delay buffers on early leaves and 292 on launching leaves. Its figures equal those of the trial ``route-top-10b`` on the same scripts (40,956 instances, hold +1.9 ps on its estimate). Global route repaired setup and slews only and ended at -49.0 ps of hold on its own estimate. The ECO's port alignment moved 31 port registers, its first round repaired 1,338 endpoints with 1,502 hold cells and routed the block again to 0 violations in 37 minutes, and its extraction read +1.4 ps at FF. The second round repaired the 44 endpoints under 8 ps with 44 cells and routed them in 24 minutes. Its router's first iteration ended at 457 violations and its fourth at 0. The ECO script writes its database before extraction because extraction drops the router's patches from the database in memory, so the second round starts without the first round's patches, which is the likely source of most of those violations; it was not traced. The ECO's own report after it reads +8.0 ps at FF.
+The tree stage gathered the same eleven groups of copy gates as before, now each on a BUFx12, and repaired 1,086 hold endpoints with 1,389 cells, with 368 delay buffers on early leaves and 292 on launching leaves. Its figures equal those of the trial ``route-top-10b`` on the same scripts (40,956 instances, hold +1.9 ps on its estimate). Global route repaired setup and slews only and ended at -49.0 ps of hold on its own estimate. The ECO's port alignment moved 31 port registers, its first round repaired 1,338 endpoints with 1,502 hold cells and routed the block again to 0 violations in 37 minutes, and its extraction read +1.4 ps at FF. The second round repaired the 44 endpoints under 8 ps with 44 cells and routed them in 24 minutes. Its router's first iteration ended at 457 violations and its fourth at 0. Two scratch runs on the ECO's database of ``route-top-11`` looked for the source. Fill out, the incremental global route opened and closed with no change, and one detailed route ended its first iteration at 355 violations, so most of the 457 come with any new detailed route over the whole block, not from the second round's cells. The same steps after an extraction stopped with ``checkConnectivity break`` on 3,398 nets, which fits the ECO script's note that extraction drops the router's patches from the database in memory. Where the 355 violations lie was not read. The ECO's own report after it reads +8.0 ps at FF.
 
 The whole sign-off (``signoff run signoff/turaco_cdr.toml --record``, ``-j 8``, 35 minutes) gave SIGNOFF OPEN with 23 checks passed, open on the same checks as before.
 

@@ -56,7 +56,7 @@ Open, each with its figure in `signoff/pending` or below:
 - The lane's registers spread over 123.9 ps, 1.1 ps inside 125 ps: 94.6 ps among its flops and its SRAMs' clock pins 20 to 29 ps after the latest flop.
 - The top's port skew is 54.2 ps against 62.5 ps and its register spread 108.8 ps against 125 ps (33.9 and 86.1 ps in the tenth pass). The ECO's new route made the trunk's crossing 19 ps faster at FF, which moved most registers earlier, but it also made the branch of the latest port register's leaf slower, and the ECO aligns port registers before that route, not after it (runs/eleventh_pass.rst).
 - Flat timing reads the top's worst hold at FF at +3.0 ps, on a lane output into a bus stage register, 5 ps below the top's own view, because the lane's timing model carries only its latest clock to output.
-- The ECO's second hold round routed clean, but it took 24 minutes for 44 cells, because its router's first iteration ended at 457 violations. The likely source is the first round's extraction, which drops the router's patches from the database in memory. This was not traced.
+- The ECO's second hold round routed clean, but it took 24 minutes for 44 cells, because its router's first iteration ended at 457 violations. A detailed route of the routed top with no change at all ended its first iteration at 355, and where those lie was not read (runs/eleventh_pass.rst).
 - The top's tree stage is not bit-reproducible at 8 threads: run again on the same placement it wrote a database 30 bytes different from that of `route-top-10`, with the same figures (runs/tenth_pass.rst), so a rebuild from these files may differ from the recorded build in a few cells. In the eleventh pass it gave the same figures as the trial `route-top-10b` on the same scripts.
 
 ## Use
