@@ -532,7 +532,9 @@ views-check:
 # Every level is rebuilt to GDS with its views, the lane is signed off before
 # the top, and the project's own checks follow. A failure of one step does not
 # stop the next, and the target fails if any step failed. The release applies
-# sign-off's release bars, where nothing may be open, and records the figures.
+# sign-off's release bars, where nothing may be open, and compares the figures
+# with those in runs/signoff.csv, which a run of its own writes beforehand
+# (make signoff SIGNOFF_FLAGS=--record), since sign-off refuses both at once.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff release
 signoff: $(LANE)/views/cdr_lane.lef $(TOP)/views/turaco_cdr.lef
@@ -544,4 +546,4 @@ signoff: $(LANE)/views/cdr_lane.lef $(TOP)/views/turaco_cdr.lef
 	exit $$status
 
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -74,7 +74,7 @@ It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` at bo
 | `make lane-views`, `make top-views` | each level from synthesis to GDS (`build/LEVEL/6_final.*`) and its hand-off views (`build/LEVEL/views/`) |
 | `make lane-place`, `make lane-cts`, `make lane-groute`, `make lane-route`, `make lane-final` (and `top-` likewise) | the flow up to one stage; each stage is redone only when the content of its inputs changes |
 | `make signoff` | every level to GDS, `signoff run` of the lane and then the top, the project's own checks and the four-state reset check |
-| `make release` | `make signoff` with sign-off's release bars (`--release`, nothing may be open) and its figures recorded in `runs/signoff.csv` |
+| `make release` | `make signoff` with sign-off's release bars (`--release`, nothing may be open), whose figures are compared with those in `runs/signoff.csv`; `make signoff SIGNOFF_FLAGS=--record` writes that record |
 | `make own-checks` | flat timing of the top with every lane (sta, both modes, SS and FF), the scan shift simulation through every chain, and the targets that `signoff` does not measure |
 | `make own-checks-fail` | each own check on a bad input, passing only if each one fails |
 | `make views-check` | every view of both levels read back in fresh sessions (sta, OpenROAD, KLayout), the lane's Liberty against the lane's own timing, and no 256x128 in any view; run after the views are built |
