@@ -101,6 +101,9 @@ Own checks
 - ``make check-targets``: PASS. The lane's registers spread over 123.9 ps against 125, 1.1 ps inside, as in ``route-lane-8``.
 - ``make reset-xcheck``: PASS.
 - ``make views-check``: PASS, every view of both levels read back, 1,086 arcs of the lane's Liberty compared, and no 256x128 macro in the 18 view files.
+- ``make own-checks-fail``: every check failed on its bad input, as it must (21 minutes).
+
+After the release run, ``signoff run signoff/turaco_cdr.toml --record -j 8`` ran on the same build into a folder of its own (36 minutes) and gave SIGNOFF OPEN with 23 checks passed, open on the same six. It renewed the top's rows of ``signoff.csv`` (setup, hold, cell area, power and wire length) with the release's figures. The lane's rows were already those of its identical build.
 
 Router markers on the routed top
 --------------------------------
@@ -113,5 +116,4 @@ Not run
 -------
 
 - ``make release`` and ``make signoff`` were not run as one command, for the reasons above. Their steps ran one at a time on the same build.
-- ``make own-checks-fail`` did not run again on this build. Its fixtures and scripts are those of ``route-top-11``, where every check failed on its bad input.
-- CI ran on the tagged commit (README, Use).
+- CI (``bash .ci/run`` in a fresh clone with an empty HOME, 4 threads) passed on commit ``b3b0552``, which holds this record's first version, in 11.5 minutes. Later commits change only the records.
