@@ -41,6 +41,8 @@ Rebuild against the build of the eleventh pass
 
 The lane came out bit for bit the same as ``route-lane-8`` at every stage, from the synthesized netlist to the GDS, LEF, Liberty and netlist views. Only the SPEF view differs, in its date line. The top's netlist, floorplan, grid, placement and the tree builder's database are the same as those of ``route-top-11``. The tree stage's database differs, because one detailed placement in it ended at 284,025.9 um of HPWL against 284,025.0 um, so routing and the ECO differ slightly from there on. Every stage's stamp of the rebuild equals that of the build of ``route-top-11`` but for the hash of its input database from the tree stage on, so the flow's files and settings were the same.
 
+The tree stage ran twice more on the release's placement at 8 threads, in a scratch folder. The first run wrote the release's database byte for byte, and the second differed. Their logs differ in one line only, the HPWL after ``optimize_mirroring`` (284,025.9 against 284,025.5 um, after the same 11,544 mirrored cells and the same HPWL before). ``optimize_mirroring`` run four times on one fixed database, twice at 8 threads and twice at 1, gave the same result each time. So the variation starts before it, in the hold repair or its legalization, where a difference leaves the HPWL unchanged at the 0.1 um that the log prints. It was not traced further.
+
 .. list-table::
    :header-rows: 1
 
@@ -116,4 +118,4 @@ Not run
 -------
 
 - ``make release`` and ``make signoff`` were not run as one command, for the reasons above. Their steps ran one at a time on the same build.
-- CI (``bash .ci/run`` in a fresh clone with an empty HOME, 4 threads) passed on commit ``b3b0552``, which holds this record's first version, in 11.5 minutes. Later commits change only the records.
+- CI (``bash .ci/run`` in a fresh clone with an empty HOME, 4 threads) passed on commit ``b3b0552``, which holds this record's first version, in 11.5 minutes, and again on ``e5c2185`` with the renewed record in 12.5 minutes. Later commits change only the documents.
