@@ -541,7 +541,7 @@ The skew budget comes from the port budgets and the hold margins:
 - A register-to-register path without logic, such as a scan shift, has about 27 ps of hold slack at FF with no skew (clock to ``QN`` 43 ps, hold 6 ps, uncertainty 10 ps, lane run of the fifth pass). Arrivals at FF are about 0.57 of those at SS, so chain neighbours within about 47 ps of each other at SS need no hold buffer. Chains are stitched by location and by clock gate, so neighbours mostly share a leaf.
 - Between any two registers of a clock the spread of arrival times at SS is at most 125 ps, a tenth of the period. Setup pays it once on the worst path, and a path without logic that crosses the whole spread needs about 44 ps of delay at FF, two delay cells.
 
-``make check-targets`` reads the spread at the clock pins of flops and SRAMs (``register_skew``), with clock gates left out, because they sit high in the tree by design and their enables are timed as gating checks. ``report_clock_skew`` counts those enables and reads 292 ps at the lane and 461 ps at the top, where the registers spread over 101 ps and 208 ps (fifth pass, extracted, SS). In the lane two registers broke it on the new outline: ``rx_phase[6]``, which the builder hung on a branch net 80 um away, and the SRAM ``u_capture/u_bank0``, whose leaf buffer was fed beside a leaf at the root that clocks only the clock gates and the register trunk (181 ps against 370 to 460 ps for the flops, tree only, placement parasitics). SRAM leaf buffers now hang only beside leaves that clock flops, and the lane's early leaves get delay like the top's, which gave 369 to 479 ps on the same placement. At the top the builder balances the 45 gated branches of the strip only coarsely, so after it every leaf whose registers arrive on average more than 70 ps before the latest register gets a delay buffer beside its driver (``CLOCK_SPREAD_PS``, twelve rounds at most). On the fifth pass's placement 455 such buffers took the spread at global route from 174 ps (740 to 914 ps at SS) to 85 ps (827 to 912 ps), and the stage's instance count rose by only 309, because fewer hold buffers were needed. The spread of chain neighbours is not yet checked by a script. On the seventh pass's build the top's registers spread over 134.7 ps (647.2 to 781.8 ps, extracted, SS), because two stages of its tree were far from their estimate (run record Eighth pass: the lane at 53% and the top's register skew). On the eighth pass's build the lane's registers spread over 123.9 ps (292.7 to 416.7 ps) and the top's over 90.5 ps (694.1 to 784.6 ps, run ``route-top-8b``). On the ninth pass's top, rebuilt from its grid on the same tree, they spread over 85.1 ps (696.6 to 781.7 ps, run ``route-top-9b``). On the tenth pass's top, with its new tree, they spread over 86.1 ps (700.7 to 786.8 ps, run ``route-top-10``). On the eleventh pass's top they spread over 108.8 ps (672.5 to 781.3 ps, run ``route-top-11``), because the ECO's new route made the trunk's crossing 19 ps faster at FF and most registers moved earlier with it, while the latest port register stayed near its place. Release 1.0, rebuilt from the same files with one detailed placement of the tree stage 0.9 um of HPWL apart, spread them over 103.2 ps (667.8 to 771.0 ps, run ``release-1.0``). The lane's 123.9 ps is 94.6 ps among its flops (292.7 ps at the adaptation's tap accumulators, behind their clock gates, to 387.3 ps at the checker) and its SRAMs' clock pins at 407.0 to 416.7 ps.
+``make check-targets`` reads the spread at the clock pins of flops and SRAMs (``register_skew``), with clock gates left out, because they sit high in the tree by design and their enables are timed as gating checks. ``report_clock_skew`` counts those enables and reads 292 ps at the lane and 461 ps at the top, where the registers spread over 101 ps and 208 ps (fifth pass, extracted, SS). In the lane two registers broke it on the new outline: ``rx_phase[6]``, which the builder hung on a branch net 80 um away, and the SRAM ``u_capture/u_bank0``, whose leaf buffer was fed beside a leaf at the root that clocks only the clock gates and the register trunk (181 ps against 370 to 460 ps for the flops, tree only, placement parasitics). SRAM leaf buffers now hang only beside leaves that clock flops, and the lane's early leaves get delay like the top's, which gave 369 to 479 ps on the same placement. At the top the builder balances the 45 gated branches of the strip only coarsely, so after it every leaf whose registers arrive on average more than 70 ps before the latest register gets a delay buffer beside its driver (``CLOCK_SPREAD_PS``, twelve rounds at most). On the fifth pass's placement 455 such buffers took the spread at global route from 174 ps (740 to 914 ps at SS) to 85 ps (827 to 912 ps), and the stage's instance count rose by only 309, because fewer hold buffers were needed. The spread of chain neighbours is not yet checked by a script. On the seventh pass's build the top's registers spread over 134.7 ps (647.2 to 781.8 ps, extracted, SS), because two stages of its tree were far from their estimate (run record Eighth pass: the lane at 53% and the top's register skew). On the eighth pass's build the lane's registers spread over 123.9 ps (292.7 to 416.7 ps) and the top's over 90.5 ps (694.1 to 784.6 ps, run ``route-top-8b``). On the ninth pass's top, rebuilt from its grid on the same tree, they spread over 85.1 ps (696.6 to 781.7 ps, run ``route-top-9b``). On the tenth pass's top, with its new tree, they spread over 86.1 ps (700.7 to 786.8 ps, run ``route-top-10``). On the eleventh pass's top they spread over 108.8 ps (672.5 to 781.3 ps, run ``route-top-11``), because the ECO's new route made the trunk's crossing 19 ps faster at FF and most registers moved earlier with it, while the latest port register stayed near its place. Release 1.0, rebuilt from the same files with the tree stage's mirroring step 0.9 um of HPWL apart, spread them over 103.2 ps (667.8 to 771.0 ps, run ``release-1.0``). The lane's 123.9 ps is 94.6 ps among its flops (292.7 ps at the adaptation's tap accumulators, behind their clock gates, to 387.3 ps at the checker) and its SRAMs' clock pins at 407.0 to 416.7 ps.
 
 Top clock tree
 ~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ Release 1.0: both levels from a clean checkout
 
 Release 1.0 is built from a fresh clone of commit ``2ca425d`` with an empty build folder. The design is not signed off. The acquisition after a search for the eye misses the jitter-transfer corner and the jitter tolerance, three well-founded attempts have missed it, and the ranges it leaves need the customer's decision (design review, row Q1). The release therefore goes on from this build, and every miss stays listed in ``signoff/pending`` and the README.
 
-Later commits up to the tag ``v1.0`` change only the ``make release`` target (below), the documents, the run records and the layout picture. The stamps of every stage are the same at the tag, so ``make`` there redoes nothing on this build.
+Later commits up to the tag ``v1.0`` change only the ``make release`` target (below), the documents, the run records and the layout picture. The stamps of every stage are the same at the tag, and ``make top-views`` there ran no stage on this build.
 
 Steps and timings
 -----------------
@@ -39,9 +39,9 @@ The sign-off and the checks ran from a second clone of the same commit on the sa
 Rebuild against the build of the eleventh pass
 ----------------------------------------------
 
-The lane came out bit for bit the same as ``route-lane-8`` at every stage, from the synthesized netlist to the GDS, LEF, Liberty and netlist views. Only the SPEF view differs, in its date line. The top's netlist, floorplan, grid, placement and the tree builder's database are the same as those of ``route-top-11``. The tree stage's database differs, because one detailed placement in it ended at 284,025.9 um of HPWL against 284,025.0 um, so routing and the ECO differ slightly from there on. Every stage's stamp of the rebuild equals that of the build of ``route-top-11`` but for the hash of its input database from the tree stage on, so the flow's files and settings were the same.
+The lane came out bit for bit the same as ``route-lane-8`` at every stage, from the synthesized netlist to the GDS, LEF, Liberty and netlist views. Only the SPEF view differs, in its date line. The top's netlist, floorplan, grid, placement and the tree builder's database are the same as those of ``route-top-11``. The tree stage's database differs, because its last step, ``optimize_mirroring``, ended at 284,025.9 um of HPWL against 284,025.0 um, so routing and the ECO differ slightly from there on. Every stage's stamp of the rebuild equals that of the build of ``route-top-11`` but for the hash of its input database from the tree stage on, so the flow's files and settings were the same.
 
-The tree stage ran four more times on the release's placement at 8 threads, in a scratch folder. One run wrote the release's database byte for byte, and the others differed. Their logs differ in one line only, the HPWL after ``optimize_mirroring`` (284,024.6, 284,025.0, 284,025.5 and 284,025.9 um, the last the release's, each after the same 11,544 mirrored cells; ``route-top-11`` read 284,025.0 um). In two of the runs the stage also wrote its database before the repairs, after each repair and after the detailed placement, and each of those was the same bytes in both runs. ``optimize_mirroring`` run on that last database in a fresh session, twice at 8 threads and twice at 1, wrote the same database each time, at 284,025.3 um, unlike any run of the stage. So the step depends on state inside the stage's session that the database does not carry. Running it in a session of its own, or leaving it out, would make the stage repeat. Either change reruns the top from its tree, so it waits for the next rebuild of the tree.
+The tree stage ran four more times on the release's placement at 8 threads, in a scratch folder. One run wrote the release's database byte for byte, and the others differed. Their logs differ in one line only, the HPWL after ``optimize_mirroring`` (284,024.6, 284,025.0, 284,025.5 and 284,025.9 um, the last the release's, each after the same 11,544 mirrored cells; ``route-top-11`` read 284,025.0 um). In two of the runs the stage also wrote its database before the repairs, after each repair and after the detailed placement, and each of those was the same bytes in both runs. ``optimize_mirroring`` run on that last database in a fresh session, twice at 8 threads and twice at 1, wrote the same database each time, at 284,025.3 um, unlike any run of the stage. So the step depends on state inside the stage's session that the database does not carry. Running it in a session of its own, or leaving it out, is the change to try next. Either reruns the top from its tree, so it waits for the next rebuild of the tree.
 
 .. list-table::
    :header-rows: 1

@@ -54,10 +54,10 @@ Open, each with its figure in `signoff/pending` or below:
 - Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts on each of two designs missed it (run records Loss of signal: relock through the search and the step into the eye, and Sixth pass: new outline, leaf balance and the acquisition redesign), and the decision is the customer's. Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
 - The top holds 2,987 hold cells (4,378 in the tenth pass, 7,416 in the eighth). Of these, 748 end on scan inputs, 147 on flop data inputs, 143 on lane inputs and 1,949 on other cell inputs (`make hold-cells`), and no lockup latches are used. Global route no longer repairs hold, because its estimate of the register tree was traced 54 ps slow at FF, and the ECO repairs hold a second time after its new route (runs/eleventh_pass.rst).
 - The lane's registers spread over 123.9 ps, 1.1 ps inside 125 ps: 94.6 ps among its flops and its SRAMs' clock pins 20 to 29 ps after the latest flop.
-- Port skew and register spread at the top move with the ECO's whole new route. The release reads 41.9 ps against 62.5 ps and 103.2 ps against 125 ps, and `route-top-11`, built from the same files but for one detailed placement, read 54.2 and 108.8 ps. The trunk's 174 um crossing to the strip is routed anew each time, and the ECO aligns port registers before that route, not after it (runs/eleventh_pass.rst).
+- Port skew and register spread at the top move with the ECO's whole new route. The release reads 41.9 ps against 62.5 ps and 103.2 ps against 125 ps, and `route-top-11`, built from the same files, read 54.2 and 108.8 ps. The trunk's 174 um crossing to the strip is routed anew each time, and the ECO aligns port registers before that route, not after it (runs/eleventh_pass.rst).
 - Flat timing reads the top's worst hold at FF at +2.5 ps, on a lane output into a bus stage register, 5.5 ps below the top's own view, because the lane's timing model carries only its latest clock to output.
 - The ECO's second hold round takes over 20 minutes for a few cells (21 minutes for 13 in the release), because its router first meets markers of its own rules. A detailed route of the routed top with no change at all finds 355 on M1 and M2, all on the strip's clock nets, and the router's checker finds 275 on the database as read from disk. The flow's KLayout deck found none of them in the GDS at 24 spots checked (runs/release_1_0.rst).
-- The top's tree stage is not bit-reproducible at 8 threads. In the release's rebuild one detailed placement inside it ended 0.9 um of HPWL apart from that of `route-top-11`, and routing and the ECO differed from there on. Four more runs on the same placement were traced to the stage's last step, `optimize_mirroring`. It depends on state in the stage's session that the database does not carry, and it repeats exactly when run in a session of its own (runs/release_1_0.rst). The lane and every stage of the top before the tree rebuilt bit for bit.
+- The top's tree stage is not bit-reproducible at 8 threads. In the release's rebuild its mirroring step ended 0.9 um of HPWL apart from that of `route-top-11`, and routing and the ECO differed from there on. Four more runs on the same placement were traced to the stage's last step, `optimize_mirroring`. It depends on state in the stage's session that the database does not carry, and it repeats exactly when run in a session of its own (runs/release_1_0.rst). The lane and every stage of the top before the tree rebuilt bit for bit.
 
 ## Use
 
