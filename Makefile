@@ -48,11 +48,15 @@ $(PLATFORM_DIR)/.ready: $(PLATFORM_DIR).stamp
 # the stages read, whose content each stage's stamp holds as well.
 define backend_stages
 $(1)/stamps/5_cts: $(1)/4_place.odb FORCE
-	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/cts.tcl $$(CLOCK_TREE_FILES) $(2) $(5) -- $$($(3))
+	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/cts.tcl $$(FLOW_DIR)/cts_mirror.tcl $$(CLOCK_TREE_FILES) $(2) $(5) -- $$($(3))
 
+# Two sessions: the tree and its repairs, then the cells' mirroring, which
+# repeats exactly only in a session of its own (flow/cts_mirror.tcl).
 $(1)/5_cts.odb: $(1)/stamps/5_cts
 	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/cts.tcl > $(1)/logs/5_cts.log 2>&1 \
 		|| { tail -20 $(1)/logs/5_cts.log; exit 1; }
+	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/cts_mirror.tcl > $(1)/logs/5_cts_mirror.log 2>&1 \
+		|| { tail -20 $(1)/logs/5_cts_mirror.log; exit 1; }
 	cat $(1)/reports/cts_summary.txt
 
 $(1)/stamps/6_1_groute: $(1)/5_cts.odb FORCE

@@ -345,20 +345,9 @@ if {$hold_repair} {
     repair_timing -hold -hold_margin $tree_hold_margin -allow_setup_violations
 }
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-write_db $results/5_cts.odb
-
-# REPORTS
-estimate_parasitics -placement
-report_clock_skew > $reports/cts_skew.txt
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/cts_setup.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/cts_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
-set handle [open $reports/cts_summary.txt w]
-puts $handle "wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
-puts $handle "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
-puts $handle "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
-puts $handle "instances [llength [$block getInsts]]"
-close $handle
+# The cells are mirrored in a session of their own (flow/cts_mirror.tcl),
+# which also checks the placement and writes the stage's reports. In this
+# session, after the repairs, optimize_mirroring gave a different result
+# from run to run on the same database, and in a session of its own the
+# same result every time.
+write_db $results/5_2_repair.odb
