@@ -274,7 +274,7 @@ Lock times are counted in two ways. The first lock from reset includes the loop 
 Acquisition
 -----------
 
-``python3 -m model sweep`` gives the acquisition figures of the Turaco-CDR plan (Acquisition). ``python3 -m model loop`` starts the lane from reset at channel phases of -1/2 to +1/2 UI in steps of 1/16 UI, with 0.5 codes of noise, PRBS13Q and three noise seeds, for 20,000 cycles, and reports the first lock, the drops of lock after it, whether the lock came after a search for the eye, and the lock at line 8000. The same command prints the residual ISI of the best balanced four-tap set at each phase, 0.11 to 0.39 of the main cursor from -1/2 to -5/16 UI and 0.05 or less from -3/16 to +3/8 UI, and the jitter response of lanes at -1/2, -3/8 and -1/4 UI after a search. ``python3 -m model edges`` repeats the sweep near the edges of the plain range on a grid of 1/32 UI, with PRBS13Q and PRBS31Q, for 30,000 cycles. ``python3 -m model loss`` gives the loss-of-signal figures of the plan, and ``python3 -m model detector`` the signal detector's rates of large samples and false decisions.
+``python3 -m model sweep`` gives the acquisition figures of the Turaco-CDR plan (Acquisition). ``python3 -m model loop`` starts the lane from reset at channel phases of -1/2 to +1/2 UI in steps of 1/16 UI, with 0.5 codes of noise, PRBS13Q and three noise seeds, for 20,000 cycles, and reports the first lock, the drops of lock after it, whether the lock came after a search for the eye, and the lock at line 8000. The same command prints the residual ISI of the best balanced four-tap set at each phase, 0.11 to 0.39 of the main cursor from -1/2 to -5/16 UI and 0.05 or less from -3/16 to +3/8 UI, and the jitter response of lanes at -1/2, -3/8 and -1/4 UI after a search. ``python3 -m model edges`` repeats the sweep near the edges of the plain range on a grid of 1/32 UI, with PRBS13Q and PRBS31Q, for 30,000 cycles. ``python3 -m model loss`` gives the loss-of-signal figures of the plan, and ``python3 -m model detector`` the signal detector's rates of large samples and false decisions. ``python3 -m model isi`` gives the same residual ISI for balanced linear equalizers on 4, 6 and 9 baud-rate taps at 1/16 UI steps, where the nine taps contain every interpolator and FFE in series: at -7/16 UI they leave 0.393, 0.323 and 0.254 of the main cursor, at -1/2 UI 0.179, 0.092 and 0.046, and 0.039 or less from -5/16 to +7/16 UI with six taps or more.
 
 Decisions
 ---------

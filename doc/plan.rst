@@ -162,7 +162,7 @@ The received signal is ``r(t) = 8 * sum over n of a(n) g(t - n)`` in ADC codes, 
 Acquisition
 ~~~~~~~~~~~
 
-The plain loop locks at the detector's zero from channel phases of -3/16 to +3/8 UI. From the rest of the UI the zero falls midway between two baud-rate samples, where no four-tap set leaves an open eye with a balanced detector (the model's ``residual_isi`` gives 0.18 to 0.39 of the main cursor at -1/2 to -3/8 UI). The eye is open there at sampling points about 0.25 to 0.55 UI before the pulse peak, where the first post-cursor is 0.6 to 1.4 times the main cursor and the DFE cancels it. The lane reaches those points with a search for the eye, which starts only when the plain loop has not locked in 2,048 valid words. A signal detector holds the loop, the taps and the timeout while the input carries no signal, so that a loss of signal neither moves a locked lane nor sends it into the search.
+The plain loop locks at the detector's zero from channel phases of -3/16 to +3/8 UI. From the rest of the UI the zero falls midway between two baud-rate samples, where no four-tap set leaves an open eye with a balanced detector (the model's ``residual_isi`` gives 0.18 to 0.39 of the main cursor at -1/2 to -3/8 UI). A longer equalizer does not remove the gap: ``python3 -m model isi`` gives the residual ISI of the best balanced linear equalizer on 4, 6 and 9 baud-rate taps (the last contains every interpolator and FFE in series), and at -7/16 UI it is 0.393, 0.323 and 0.254 of the main cursor. There the baud-rate samples carry two neighbouring symbols at about equal weight, and no linear filter of them with a balanced detector leaves an open eye. The eye is open there at sampling points about 0.25 to 0.55 UI before the pulse peak, where the first post-cursor is 0.6 to 1.4 times the main cursor and the DFE cancels it. The lane reaches those points with a search for the eye, which starts only when the plain loop has not locked in 2,048 valid words. A signal detector holds the loop, the taps and the timeout while the input carries no signal, so that a loss of signal neither moves a locked lane nor sends it into the search.
 
 Signal detector
 ^^^^^^^^^^^^^^^
@@ -385,7 +385,7 @@ We tried three ways to close the gap after a search:
 - Offset tracking at a quarter, a half and the full gain (shifts of 2, 1 and 0) and with the integral path off. At -1/4 UI the full gain raises the corner to 2.7 MHz, but every gain leaves 15 to 600 errored words in 4,500 cycles, and at -1/2 and -3/8 UI the lane is unlocked in most cycles.
 - The midpoint of both edges instead of a fixed step into the eye. It removed most errored words of a static searched lock (2 of 108 runs from -1/2 to -15/64 UI still count 11 and 13), but not those under jitter.
 
-Meeting the requirement at these phases would take an interpolator that gives an open eye at the detector's zero, which four taps do not on this channel.
+Meeting the requirement at these phases would take an interpolator that gives an open eye at the detector's zero, which four taps do not on this channel. Nor would more taps at the same sample rate, since nine general baud-rate taps still leave 0.254 of the main cursor at -7/16 UI (``python3 -m model isi``).
 
 Testbench checks
 ^^^^^^^^^^^^^^^^

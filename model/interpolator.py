@@ -21,18 +21,19 @@ def round_away(value):
 def solve(response, error_rows, target, constraints, values):
     regularization = NOISE_VARIANCE / (SYMBOL_VARIANCE * AMPLITUDE ** 2)
     error = response[error_rows]
-    size = len(TAPS) + len(constraints)
+    taps = response.shape[1]
+    size = taps + len(constraints)
     system = np.zeros((size, size))
-    system[:len(TAPS), :len(TAPS)] = error.T @ error + regularization * np.eye(len(TAPS))
-    system[:len(TAPS), len(TAPS):] = np.array(constraints).T
-    system[len(TAPS):, :len(TAPS)] = np.array(constraints)
+    system[:taps, :taps] = error.T @ error + regularization * np.eye(taps)
+    system[:taps, taps:] = np.array(constraints).T
+    system[taps:, :taps] = np.array(constraints)
     right = np.concatenate([error.T @ target[error_rows], values])
-    return np.linalg.solve(system, right)[:len(TAPS)]
+    return np.linalg.solve(system, right)[:taps]
 
 
-def sample_response(phase):
+def sample_response(phase, taps=TAPS):
     cursors = np.array(CURSORS, dtype=float)
-    return np.array([pulse(cursors + k + phase) for k in TAPS]).T
+    return np.array([pulse(cursors + k + phase) for k in taps]).T
 
 
 def wiener_weights():
@@ -53,14 +54,14 @@ def wiener_weights():
     return np.array(weights)
 
 
-def residual_isi(phase):
-    # Smallest ISI that any four weights leave at this channel phase with the detector
-    # balanced, over every placement of the main cursor. The DFE takes the first
-    # post-cursor, so only the other cursors count.
+def residual_isi(phase, taps=TAPS):
+    # Smallest ISI that any weights on the given baud-rate taps leave at this channel
+    # phase with the detector balanced, over every placement of the main cursor. The
+    # DFE takes the first post-cursor, so only the other cursors count.
     best = None
-    for main_cursor in (-1, 0, 1, 2, 3):
+    for main_cursor in range(min(taps), max(taps) + 2):
         main = list(CURSORS).index(main_cursor)
-        response = sample_response(phase)
+        response = sample_response(phase, taps)
         level = float(pulse(np.array(1.0 + LOCK_OFFSET)))
         rows = np.delete(np.arange(len(CURSORS)), [main, main + 1])
         constraints = [response[main], response[main + 1] - response[main - 1]]
@@ -91,3 +92,16 @@ def verilog(table):
 
 def main():
     print(verilog(coefficient_table()), end="")
+
+
+def isi_main():
+    # The residual ISI of the best balanced linear equalizer on 4, 6 and 9 baud-rate
+    # taps. Four is the interpolator alone; the longer ones stand for any interpolator
+    # and FFE in series, whose combined response they contain.
+    lengths = {4: TAPS, 6: tuple(range(-2, 4)), 9: tuple(range(-4, 5))}
+    print("residual ISI of the best balanced linear equalizer, relative to the main cursor")
+    print("(one-tap DFE on the first post-cursor, 0.5 codes rms of noise and ADC rounding)")
+    print("channel phase (UI)  " + "  ".join(f"{n} taps" for n in lengths))
+    for step in range(-8, 8):
+        phase = step / 16
+        print(f"  {phase:+.4f}          " + "  ".join(f"{residual_isi(phase, taps):6.3f}" for taps in lengths.values()))

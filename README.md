@@ -82,7 +82,7 @@ It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` at bo
 | `make check-floorplan`, `make check-256x128` | floorplan, scan chain and settings checks, and no 256x128 in any netlist or view |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `python3 -m model vectors` | the replay cases in `tests/cases/` |
-| `python3 -m model gains`, `long`, `loop`, `edges`, `sweep`, `loss`, `detector` | the loop gain derivation, the long model runs, the bench's loop runs in the model, the edges of the acquisition range, the sweep over the whole UI on a 1/64 UI grid, losses of signal, and the signal detector's decision rates |
+| `python3 -m model gains`, `long`, `loop`, `edges`, `sweep`, `loss`, `detector`, `isi` | the loop gain derivation, the long model runs, the bench's loop runs in the model, the edges of the acquisition range, the sweep over the whole UI on a 1/64 UI grid, losses of signal, the signal detector's decision rates, and the residual ISI of balanced linear equalizers of 4, 6 and 9 taps over the UI |
 
 ## Documents
 
