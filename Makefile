@@ -278,7 +278,10 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place
 # 3.6 ps of the estimate for 95% of them; the ECO takes the rest.
 TOP_ROUTE_ENV = $(TOP_PLACE_ENV) CORNERS="SS FF" TOP_ROUTING_LAYER=M7 CLOCK_TRUNK_BUFFERS=1 \
 	CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=30 CLOCK_SPREAD_PS=70 PORT_ALIGN_PS=20 CLOCK_BRANCH_SPAN_UM=60 TREE_HOLD_MARGIN=5 \
-	CLOCK_COPY_GATES_UM=30 CLOCK_SPLIT_DELAY_NETS=1 CLOCK_PULL_PASSES=6
+	CLOCK_COPY_GATES_UM=30 CLOCK_SPLIT_DELAY_NETS=1 CLOCK_PULL_PASSES=6 CTS_MIRROR=0
+# The top's tree stage mirrors no cells (CTS_MIRROR=0): its result moved with
+# the folder that the flow ran from (flow/cts_mirror.tcl), and it shortened
+# the wires by 1.1% of HPWL.
 TOP_ROUTE_ENV_GDS = $(LANE)/views/cdr_lane.gds
 # The top's global-route stage leaves hold to the ECO, which repairs on
 # extracted wires. On route-top-10's tree, global route's estimate put the

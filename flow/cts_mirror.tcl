@@ -2,8 +2,8 @@
 # the stage's reports, on the database that flow/cts.tcl wrote after its
 # repairs. optimize_mirroring runs here, in a session of its own, because in
 # the repair session its result depended on state that the database does not
-# carry: the same database in gave a different HPWL from run to run, and
-# read in a fresh session it gave the same result every time.
+# carry: the same database in gave a different HPWL from run to run, while
+# read in a fresh session from one folder it gave the same result every time.
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 source $::env(FLOW_DIR)/libraries.tcl
 set results $::env(RESULTS_DIR)
@@ -12,7 +12,14 @@ read_db $results/5_2_repair.odb
 choose_cells
 
 # MIRRORING
-optimize_mirroring
+# CTS_MIRROR=0 leaves it out. At the top the result still moved with the
+# folder that the flow ran from: the same database in gave 284,024.6 um of
+# HPWL in two runs from a scratch folder and 284,025.0 um from a clean
+# checkout elsewhere. The cause inside the tool was not traced. The lane's
+# gave the same database from each of the three folders that built it.
+if {![info exists ::env(CTS_MIRROR)] || $::env(CTS_MIRROR)} {
+    optimize_mirroring
+}
 check_placement -verbose
 global_connect
 write_db $results/5_cts.odb
