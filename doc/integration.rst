@@ -3,7 +3,7 @@ Turaco-CDR integration notes
 
 Turaco-CDR is one hard block, ``turaco_cdr``, that holds eight copies of the hardened lane ``cdr_lane`` and the shared logic beside them. It sits between the ADCs in the west and the analysis and host logic in the east. These notes give what the chip must provide and what it can rely on. The ports and registers themselves are in the Turaco-CDR interface note.
 
-Figures come from release 1.0, built from a clean checkout of commit ``2ca425d`` from the RTL of ``a62d068`` (run record Release 1.0: both levels from a clean checkout), and name the run that made them. The release run ``release-1.0`` signed both levels off with the release bars. The lane of the release is bit for bit that of ``route-lane-8`` (run record Eighth pass: the lane at 53% and the top's register skew), and the top was built from the same files as ``route-top-11`` (run record Eleventh pass: global route's clock estimate and a second ECO hold round), whose figures it follows within 2%.
+Figures come from release 1.1, built by ``make release`` from a clean checkout of commit ``803b581`` from the RTL of ``a62d068`` (run record Release 1.1: a repeatable tree stage), and name the run that made them. The release run ``release-1.1`` signed both levels off with the release bars. The lane of the release is bit for bit that of release 1.0 and of ``route-lane-8`` (run record Eighth pass: the lane at 53% and the top's register skew). The top differs from release 1.0 only in its tree stage, which no longer mirrors cells, and follows release 1.0's recorded figures within 2%.
 
 Outline
 -------
@@ -16,9 +16,9 @@ Lanes 0 to 7 are stacked from north to south with plain channels between them. A
    * - figure
      - value
    * - lane
-     - 173.232 x 84.24 um, 14,593 um2, against the goal of 14,900 um2 (``release-1.0``)
+     - 173.232 x 84.24 um, 14,593 um2, against the goal of 14,900 um2 (``release-1.1``)
    * - top
-     - 206.496 x 758.16 um, 156,557 um2, 3.67 to 1, against the goal of 160,000 um2 (``release-1.0``)
+     - 206.496 x 758.16 um, 156,557 um2, 3.67 to 1, against the goal of 160,000 um2 (``release-1.1``)
    * - north and south margins
      - 4.32 um
    * - south edge of lane ``n``
@@ -32,7 +32,7 @@ Lanes 0 to 7 are stacked from north to south with plain channels between them. A
 Pins
 ----
 
-Every signal pin is on the die edge. The west pins are fixed by the floorplan script, while the east and south pins are placed by the pin placer within a region that the script gives. The block routes signals on M1 to M7. M8 and M9 carry only the supply grid. The figures below are read from the LEF of ``route-top-8b``; the pins of release 1.0 are the same, because its floorplan and pin placement are unchanged.
+Every signal pin is on the die edge. The west pins are fixed by the floorplan script, while the east and south pins are placed by the pin placer within a region that the script gives. The block routes signals on M1 to M7. M8 and M9 carry only the supply grid. The figures below are read from the LEF of ``route-top-8b``; the pins of release 1.1 are the same (every signal pin's shapes in its LEF equal those of release 1.0), because its floorplan and pin placement are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +139,15 @@ The static IR-drop limit of 2.5% per rail is shared between the levels. Sign-off
    * - ``cdr_lane``
      - 0.8%
      - 0.41% / 0.40%, fed over its 16 M6 pins per rail
-     - ``release-1.0``
+     - ``release-1.1``
    * - ``turaco_cdr``
      - 1.7%
-     - 1.23% / 1.12% (8.6 mV at the lanes' load points on their centre line, 7.9 mV at a clock repeater beside the strip)
-     - ``release-1.0``
+     - 1.23% / 1.09% (8.6 mV and 7.6 mV, both at the lanes' load points on their centre line)
+     - ``release-1.1``
    * - both
      - 2.5%
-     - 1.64% / 1.52%
-     - ``release-1.0``, ``make check-targets``
+     - 1.64% / 1.49%
+     - ``release-1.1``, ``make check-targets``
 
 The top's share holds only with the feed points that sign-off assumes, and we take them as the chip's bump map:
 
@@ -157,7 +157,7 @@ The top's share holds only with the feed points that sign-off assumes, and we ta
 
 That is 60 pads per rail on this outline, with 840 ``VDD`` points and 945 ``VSS`` points. The feed points are written by ``scripts/bump_sources.tcl`` from the top's grid and copied into the top's sign-off settings.
 
-The drop and the power figures are estimates, because they rest on the SRAMs' assumed power (Estimates below). At the TT workload the lane draws 35.1 mW (``release-1.0``) and the top 286.9 mW (``release-1.0``), of which 280.8 mW is the eight lanes.
+The drop and the power figures are estimates, because they rest on the SRAMs' assumed power (Estimates below). At the TT workload the lane draws 35.1 mW (``release-1.1``) and the top 286.9 mW (``release-1.1``), of which 280.8 mW is the eight lanes.
 
 Clocks
 ------
@@ -178,19 +178,19 @@ Both clocks come from the chip. The ``adc_*`` inputs are timed against ``clk``, 
      - 800 MHz
      - 100 MHz
      - asynchronous to ``reg_clk``
-     - 684.8 / 520.1 / 426.4 ps at the top's registers (``release-1.0``)
+     - 696.8 / 531.1 / 436.6 ps at the top's registers (``release-1.1``)
    * - ``reg_clk``
      - south, M5
      - 100 MHz
      - 100 MHz
      - asynchronous to ``clk``
-     - 83.9 / 61.7 / 49.2 ps (``release-1.0``)
+     - 83.9 / 61.7 / 49.2 ps (``release-1.1``)
 
 The SDC gives both clocks 30 ps of setup and 10 ps of hold uncertainty. The tree of ``clk`` enters at mid-height and runs along the channel between lanes 3 and 4 to the strip, where a balanced tree reaches every lane's clock pin and a buffer beside its root feeds the strip's registers (Turaco-CDR plan, Top clock tree). The figures are:
 
-- The top's ``clk`` registers arrive 667.8 to 771.0 ps after the pin at SS, a spread of 103.2 ps against the plan's 125 ps (``release-1.0``, ``make check-targets``). The timer's own skew figure, clock gates included, is 464.7 ps.
-- The port registers of ``clk`` lie within 41.9 / 41.8 / 40.8 ps of the mean at SS / TT / FF, against 62.5 ps, and those of ``reg_clk`` within 1.1 ps (``release-1.0``). The latest is a decision output (``rx_dec[11]``). The ECO moved 32 port registers to leaves nearer the mean (Port budgets below). The worst clock slew at a register is 38.6 ps at TT, against 60 ps, and at a clock gate's clock pin 45.1 ps (``make check-targets``, which holds the clock gates to the same 60 ps, since sign-off's clock slew check reads register clock pins only).
-- Inside a lane, the registers arrive on average 328.4 / 239.1 / 188.9 ps after the lane's clock pin at SS / TT / FF, and from 292.7 to 416.7 ps at SS (``release-1.0``; 123.9 ps of spread against 125 ps).
+- The top's ``clk`` registers arrive 692.8 to 798.2 ps after the pin at SS, a spread of 105.5 ps against the plan's 125 ps (``release-1.1``, ``make check-targets``). The timer's own skew figure, clock gates included, is 486.7 ps.
+- The port registers of ``clk`` lie within 56.0 / 53.4 / 50.8 ps of the mean at SS / TT / FF, against 62.5 ps, and those of ``reg_clk`` within 1.2 ps (``release-1.1``). The latest is a decision output (``rx_dec[11]``). The ECO moved 39 port registers to leaves nearer the mean (Port budgets below). The worst clock slew at a register is 39.1 ps at TT, against 60 ps, and at a clock gate's clock pin 48.6 ps (``make check-targets``, which holds the clock gates to the same 60 ps, since sign-off's clock slew check reads register clock pins only).
+- Inside a lane, the registers arrive on average 328.4 / 239.1 / 188.9 ps after the lane's clock pin at SS / TT / FF, and from 292.7 to 416.7 ps at SS (``release-1.1``; 123.9 ps of spread against 125 ps).
 
 Port budgets
 ------------
@@ -306,7 +306,7 @@ The block has 37 chains, each on one clock. They shift at 100 MHz with ``scan_en
      - 84
      - as shifted in
 
-The lengths are those that the scan shift simulation (``make scan-sim``) traced in the final netlists of release 1.0 (the same lengths as in ``route-top-8b``), and every chain shifted its pattern through at the traced length and polarity. The stages of every synchronizer and the four flops with an asynchronous reset are not on any chain.
+The lengths are those that the scan shift simulation (``make scan-sim``) traced in the final netlists of release 1.1 (the same lengths as in ``route-top-8b``), and every chain shifted its pattern through at the traced length and polarity. The stages of every synchronizer and the four flops with an asynchronous reset are not on any chain.
 
 Estimates
 ---------
@@ -314,7 +314,7 @@ Estimates
 The memories are ASAP7 fakeram macros (four ``fakeram_256x64`` and one ``fakeram7_128x64`` per lane). Their Liberty is typical only, and sign-off counts each ``fakeram_256x64`` at 4 mW and each ``fakeram7_128x64`` at 2 mW on top of its Liberty power. The following figures rest on them and are estimates:
 
 - the lane's timing at SS and FF on every path through an SRAM, and so the lane's Liberty views at those corners and the top's timing through them
-- the lane's power of 35.1 mW at the TT workload, 26.9 mW of it in the SRAMs (``release-1.0``), and the top's 286.9 mW (``release-1.0``)
+- the lane's power of 35.1 mW at the TT workload, 26.9 mW of it in the SRAMs (``release-1.1``), and the top's 286.9 mW (``release-1.1``)
 - the static IR drop of both levels
 
 No 256x128 macro is used, and the build fails if any netlist or view names one.
@@ -331,10 +331,10 @@ The kit has no sign-off deck, so sign-off runs the flow's KLayout deck of 258 ru
      - windows checked
      - markers judged
    * - ``cdr_lane``
-     - 36 of 162 (``release-1.0``)
+     - 36 of 162 (``release-1.1``)
      - none, with the SRAMs taken as their LEF pins
    * - ``turaco_cdr``
-     - 320 of 1,596 (``release-1.0``)
+     - 320 of 1,596 (``release-1.1``)
      - none
 
 The lane's own run takes the SRAMs as their LEF pins, which the top's run of the lane's GDS does not. The M4 spacing markers that the fifth pass's top showed beside the mirrored SRAM were removed at their cause in the lane's floorplan and checked with the flow's deck on that region (run record Sixth pass: new outline, leaf balance and the acquisition redesign, section M4 markers at the mirrored SRAM).
@@ -345,16 +345,16 @@ Known misses
 The design is not signed off. Each item below is open in the sign-off pending list, in the Turaco-CDR README, Status, or in the run record named with it.
 
 - Acquisition after a search: a lane that locked through the search for the eye follows jitter with a corner of 1.218 MHz against 3.45 to 4.22 MHz and counts 33 to 304 errored words under 0.1 UI of jitter. Lanes at +13/32 to +15/32 UI and at -15/32 UI count 2 to 152 errored words after the lock, a search disturbed by a register write ends with lock drops, and a lane that lost its signal briefly counted 1 errored word after the relock. The requirement on the corner therefore holds only for lanes that lock without a search (3.886 MHz). The Turaco-CDR plan, Acquisition, names the four-tap interpolator's linear range at the searched points as the limit, and the design review's row Q1 leaves the decision to the customer. The bench runs ``dead`` and ``jitter`` fail on it, and with them the bench, gate simulation, mutants, coverage and the jitter-corner goal at both levels, and the top's ``levels``.
-- The lane's registers spread over 123.9 ps at SS, 1.1 ps inside the plan's 125 ps (``release-1.0``, ``make check-targets``).
-- The top's hold at FF is +8.0 ps in its own sign-off, on a path from a counter into its snapshot register (``g_counters[5]``, ``count[28]`` into ``held[28]``), and +2.5 ps in flat timing, on a lane output into a bus stage register (``u_lane0/u_regs/cfg_rdata[8]`` into ``g_bus[0].u_stage/response_rdata_out[8]``), ``release-1.0``. The lane's timing model carries only its latest clock to output, so hold from the lanes' outputs reads looser at the top than flat. Timed through the lane's model with the top's derates, the lanes' inputs meet setup up to 35.4 ps and hold up to 25.5 ps more easily at SS than in the lane's own timing (``scripts/compare_lane_liberty.py`` on the views of ``route-lane-8``), so for the lanes' ports the flat timing is the hold check that counts; the top's ECO repairs the ADC and scan inputs with 25 ps of extra hold for that reason. Flat timing takes its port reference among all registers, the lanes' included, which at SS arrives 15.1 ps earlier than the top's own reference (run record Ninth pass), so a chip that times the block flat reads input hold that much tighter.
-- The top's port skew and register spread move with the ECO's whole new route. The release reads 41.9 ps against 62.5 ps and 103.2 ps against 125 ps, while ``route-top-11``, built from the same files, read 54.2 ps and 108.8 ps (run records Eleventh pass and Release 1.0).
-- The top holds 2,987 hold cells: 748 end on scan inputs, 147 on flop data inputs, 143 on lane inputs and 1,949 on other cell inputs (``make hold-cells``). The tree stage added 1,389 of them and the ECO the rest. No lockup latches are used.
+- The lane's registers spread over 123.9 ps at SS, 1.1 ps inside the plan's 125 ps (``release-1.1``, ``make check-targets``).
+- The top's hold at FF is +8.1 ps in its own sign-off, on a scan shift from the histogram into the register file (``u_histogram/block_end`` into the scan input of ``u_top_registers/control_word[23]``), and +2.5 ps in flat timing, on a lane output into a top port register (``u_lane1/rx_dec[13]`` into ``rx_dec[29]``), ``release-1.1``. The lane's timing model carries only its latest clock to output, so hold from the lanes' outputs reads looser at the top than flat. Timed through the lane's model with the top's derates, the lanes' inputs meet setup up to 35.4 ps and hold up to 25.5 ps more easily at SS than in the lane's own timing (``scripts/compare_lane_liberty.py`` on the views of ``route-lane-8``), so for the lanes' ports the flat timing is the hold check that counts; the top's ECO repairs the ADC and scan inputs with 25 ps of extra hold for that reason. Flat timing takes its port reference among all registers, the lanes' included, which at SS arrives 15.1 ps earlier than the top's own reference (run record Ninth pass), so a chip that times the block flat reads input hold that much tighter.
+- The top's port skew and register spread move with the tree and the ECO's whole new route. Release 1.1 reads 56.0 ps against 62.5 ps and 105.5 ps against 125 ps, release 1.0 read 41.9 ps and 103.2 ps, and ``route-top-11``, built from the same files as release 1.0, read 54.2 ps and 108.8 ps (run records Eleventh pass, Release 1.0 and Release 1.1).
+- The top holds 3,519 hold cells: 792 end on scan inputs, 348 on flop data inputs, none on lane inputs and 2,379 on other cell inputs (``make hold-cells``). The tree stage added 1,389 of them, as in release 1.0, and the ECO the other 2,130, against 1,598 in release 1.0; which paths took the extra cells was not traced. No lockup latches are used.
 
 Hand-off views
 --------------
 
 ``make lane-views`` and ``make top-views`` write each level's views under ``build/LEVEL/views/``, named by level, corner and mode: the GDS, an abstract LEF, Liberty at SS, TT and FF (``LEVEL_SS.lib``), the netlist without taps, fill and decaps, the SPEF, and one SDC per mode (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``). Each Liberty file comes from a session of its own with one corner loaded and from the functional SDC without driving cells, so that the clock-to-output and the clock tree latency are those of its corner. The lane's Liberty carries the lane's clock tree latency, which the top's tree allows for. Each SDC is the one that sign-off reads, with its BUFx4 driving cells and 4 fF loads, and its port budgets refer to a named register clock pin, so it reads without any helper script or setting.
 
-``make views-check`` read every view of release 1.0 back in fresh tool sessions (OpenSTA with LEF, Liberty, netlist, SPEF and SDC in both modes at every corner; the GDS in KLayout), compared the lane's Liberty against the lane's own timing of the same paths (1,086 arcs; the largest difference with the top's derates taken out is +32.2 ps, on the earliest register-to-output arc of ``cfg_rdata[0]`` at SS), and found no 256x128 macro in any of the 18 view files.
+``make views-check`` read every view of release 1.1 back in fresh tool sessions (OpenSTA with LEF, Liberty, netlist, SPEF and SDC in both modes at every corner; the GDS in KLayout), compared the lane's Liberty against the lane's own timing of the same paths (1,086 arcs; the largest difference with the top's derates taken out is +32.2 ps, on the earliest register-to-output arc of ``cfg_rdata[0]`` at SS), and found no 256x128 macro in any of the 18 view files.
 
 The timing models carry no derates and only the latest clock-to-output. The run record Hand-off views: read-back and the lane's timing model gives, for each corner, how far the lane's model lies from the lane's own timing. In shift mode the kit's clock gate Liberty must be read without the condition on its falling arc, as flat timing does, or every gated register goes untimed.

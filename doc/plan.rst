@@ -541,7 +541,7 @@ The skew budget comes from the port budgets and the hold margins:
 - A register-to-register path without logic, such as a scan shift, has about 27 ps of hold slack at FF with no skew (clock to ``QN`` 43 ps, hold 6 ps, uncertainty 10 ps, lane run of the fifth pass). Arrivals at FF are about 0.57 of those at SS, so chain neighbours within about 47 ps of each other at SS need no hold buffer. Chains are stitched by location and by clock gate, so neighbours mostly share a leaf.
 - Between any two registers of a clock the spread of arrival times at SS is at most 125 ps, a tenth of the period. Setup pays it once on the worst path, and a path without logic that crosses the whole spread needs about 44 ps of delay at FF, two delay cells.
 
-``make check-targets`` reads the spread at the clock pins of flops and SRAMs (``register_skew``), with clock gates left out, because they sit high in the tree by design and their enables are timed as gating checks. ``report_clock_skew`` counts those enables and reads 292 ps at the lane and 461 ps at the top, where the registers spread over 101 ps and 208 ps (fifth pass, extracted, SS). In the lane two registers broke it on the new outline: ``rx_phase[6]``, which the builder hung on a branch net 80 um away, and the SRAM ``u_capture/u_bank0``, whose leaf buffer was fed beside a leaf at the root that clocks only the clock gates and the register trunk (181 ps against 370 to 460 ps for the flops, tree only, placement parasitics). SRAM leaf buffers now hang only beside leaves that clock flops, and the lane's early leaves get delay like the top's, which gave 369 to 479 ps on the same placement. At the top the builder balances the 45 gated branches of the strip only coarsely, so after it every leaf whose registers arrive on average more than 70 ps before the latest register gets a delay buffer beside its driver (``CLOCK_SPREAD_PS``, twelve rounds at most). On the fifth pass's placement 455 such buffers took the spread at global route from 174 ps (740 to 914 ps at SS) to 85 ps (827 to 912 ps), and the stage's instance count rose by only 309, because fewer hold buffers were needed. The spread of chain neighbours is not yet checked by a script. On the seventh pass's build the top's registers spread over 134.7 ps (647.2 to 781.8 ps, extracted, SS), because two stages of its tree were far from their estimate (run record Eighth pass: the lane at 53% and the top's register skew). On the eighth pass's build the lane's registers spread over 123.9 ps (292.7 to 416.7 ps) and the top's over 90.5 ps (694.1 to 784.6 ps, run ``route-top-8b``). On the ninth pass's top, rebuilt from its grid on the same tree, they spread over 85.1 ps (696.6 to 781.7 ps, run ``route-top-9b``). On the tenth pass's top, with its new tree, they spread over 86.1 ps (700.7 to 786.8 ps, run ``route-top-10``). On the eleventh pass's top they spread over 108.8 ps (672.5 to 781.3 ps, run ``route-top-11``), because the ECO's new route made the trunk's crossing 19 ps faster at FF and most registers moved earlier with it, while the latest port register stayed near its place. Release 1.0, rebuilt from the same files with the tree stage's mirroring step 0.9 um of HPWL apart, spread them over 103.2 ps (667.8 to 771.0 ps, run ``release-1.0``). The lane's 123.9 ps is 94.6 ps among its flops (292.7 ps at the adaptation's tap accumulators, behind their clock gates, to 387.3 ps at the checker) and its SRAMs' clock pins at 407.0 to 416.7 ps.
+``make check-targets`` reads the spread at the clock pins of flops and SRAMs (``register_skew``), with clock gates left out, because they sit high in the tree by design and their enables are timed as gating checks. ``report_clock_skew`` counts those enables and reads 292 ps at the lane and 461 ps at the top, where the registers spread over 101 ps and 208 ps (fifth pass, extracted, SS). In the lane two registers broke it on the new outline: ``rx_phase[6]``, which the builder hung on a branch net 80 um away, and the SRAM ``u_capture/u_bank0``, whose leaf buffer was fed beside a leaf at the root that clocks only the clock gates and the register trunk (181 ps against 370 to 460 ps for the flops, tree only, placement parasitics). SRAM leaf buffers now hang only beside leaves that clock flops, and the lane's early leaves get delay like the top's, which gave 369 to 479 ps on the same placement. At the top the builder balances the 45 gated branches of the strip only coarsely, so after it every leaf whose registers arrive on average more than 70 ps before the latest register gets a delay buffer beside its driver (``CLOCK_SPREAD_PS``, twelve rounds at most). On the fifth pass's placement 455 such buffers took the spread at global route from 174 ps (740 to 914 ps at SS) to 85 ps (827 to 912 ps), and the stage's instance count rose by only 309, because fewer hold buffers were needed. The spread of chain neighbours is not yet checked by a script. On the seventh pass's build the top's registers spread over 134.7 ps (647.2 to 781.8 ps, extracted, SS), because two stages of its tree were far from their estimate (run record Eighth pass: the lane at 53% and the top's register skew). On the eighth pass's build the lane's registers spread over 123.9 ps (292.7 to 416.7 ps) and the top's over 90.5 ps (694.1 to 784.6 ps, run ``route-top-8b``). On the ninth pass's top, rebuilt from its grid on the same tree, they spread over 85.1 ps (696.6 to 781.7 ps, run ``route-top-9b``). On the tenth pass's top, with its new tree, they spread over 86.1 ps (700.7 to 786.8 ps, run ``route-top-10``). On the eleventh pass's top they spread over 108.8 ps (672.5 to 781.3 ps, run ``route-top-11``), because the ECO's new route made the trunk's crossing 19 ps faster at FF and most registers moved earlier with it, while the latest port register stayed near its place. Release 1.0, rebuilt from the same files with the tree stage's mirroring step 0.9 um of HPWL apart, spread them over 103.2 ps (667.8 to 771.0 ps, run ``release-1.0``). Release 1.1, whose top mirrors no cells in the tree stage, spreads them over 105.5 ps (692.8 to 798.2 ps, run ``release-1.1``). The lane's 123.9 ps is 94.6 ps among its flops (292.7 ps at the adaptation's tap accumulators, behind their clock gates, to 387.3 ps at the checker) and its SRAMs' clock pins at 407.0 to 416.7 ps.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -599,6 +599,8 @@ With global route's parasitics the strip's registers read 54.1 ps later at FF on
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
+
+The tree stage runs in two sessions. The first builds and corrects the tree and repairs timing. The second mirrors cells where that shortens their wires (``optimize_mirroring``), checks the placement and writes the stage's reports. Run in the first session, the mirroring gave a different database from run to run on the same input, which every earlier step of the stage had written as the same bytes. In a session of its own it repeats exactly from a given folder, and in the lane from every folder that built it, but at the top it still moved with the folder: 284,024.6 um of HPWL from one and 284,025.0 um from another. The top therefore mirrors no cells in this stage (``CTS_MIRROR=0``), at a cost of 1.1% of HPWL, and its tree and global-route databases are then the same bytes from both folders (run record Release 1.1: a repeatable tree stage).
 
 Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps in the lane and 5 ps at the top (``TREE_HOLD_MARGIN``). At the top only the tree stage repairs hold before routing (above). At the top 15 ps was larger than the estimate needs: 2,458 of the 4,740 endpoints that the eighth pass's tree stage repaired missed only the margin, while the routed hold slack of its scan inputs stayed within 3.6 ps of the tree stage's estimate for 95% of them (median 1.2 ps worse). A top built with 5 ps alone (run ``route-top-9``) passed its own sign-off but failed flat timing by 4.8 ps at SS on a scan input into the first register of a top chain, because the flat view takes its port reference among all registers, the lanes' included, 15.1 ps earlier at SS than the top's own, and the ECO repairs hold at FF alone. The ECO now gives the scan inputs of ``clk`` the extra hold that it gives the ADC inputs (below), and the top of run ``route-top-9b`` has 4,867 hold cells instead of 7,046, those on scan inputs 854 instead of 2,801 (run record Ninth pass). With the copy gates and launching leaves of the tenth pass, the top of run ``route-top-10`` has 4,378 (run record Tenth pass). Without hold repair at global route (Top clock tree), the top of run ``route-top-11`` has 2,935 (run record Eleventh pass). The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after its six optimization and guide iterations, because the second pass stayed at 33 violations through the router's stubborn-tile iterations for over an hour, and the third pass's first such iteration grew to 36 GB in nine minutes at 37. Those violations lay on M3 beside the M2-to-M7 supply stacks in the east strip, whose seven-cut M3 landings crossed the vertical tracks under every strap; with one cut a layer (Power grids) the fourth pass routed clean by iteration 6. Rerouting the nets that the violations named, round by round, raised the third pass's 8 violations to 18, so the top does not do it. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, fill back). The lane's ECO routes incrementally; the top's takes the wires off every net and routes the block again from its guides, because incremental routing around the fourth pass's 643 hold buffers did not converge. When the router stops on a pin without access point (DRT-1231), the ECO takes the wires off that pin's net and routes again, four times at most. The ECO reads the extracted parasitics before the SDC, so that the port budgets refer to the register nearest the mean clock arrival of the routed block, as at sign-off, and the tree and global-route stages do the same with their estimates. With that order the ECO's view of hold equals sign-off's (+7.2 ps at FF on the ECO of ``fa179ab`` in both), and flat timing read the worst path into a lane (``g_bus[1]`` to lane 1's ``cfg_wdata`` register) 7.0 ps worse. The top's ECO therefore repairs hold to a margin of 10 ps and treats any slack below it as a miss. Its new route moves the repaired paths again (+1.8 ps at FF on ``route-top-10``), so it then extracts the block and repairs any hold slack under 8 ps a second time, routing only the nets that this touches (``ECO_LAST_HOLD_MARGIN``): on ``route-top-11`` 44 endpoints took 44 cells and the worst hold at FF rose from +1.4 to +8.0 ps. Its earlier margin of 25 ps had added 5,103 hold buffers. It also repairs the slews that routing left over the limit, with the scan controls free, because the repair leaves the scan enable's tree alone while the functional mode holds it constant. Every slew and load repair at the top works to limits 20% inside the library's, because the routes after it lengthen the long scan and register nets along the strip: three BUFx2 that drove lane scan inputs 200 um away ended at up to 344 ps against 320 ps. With that margin the scratch top of the sixth pass had none of them, but an AND4x1 93 um from its register, inside the limit before the ECO, read 330 ps after the ECO's new route, so the top's ECO now repairs to the margin whether or not a net is over the limit. Its hold repair sees the ADC inputs 25 ps earlier than their budget, because the lane's timing model, with the top's derates, meets hold at the lane's inputs up to 14.6 ps more easily at FF than the lane's netlist does: the eighth pass's first top passed those inputs in its own sign-off while flat timing read 47 of them up to 4.0 ps short at FF (``ECO_LANE_INPUT_HOLD_PS``). The scan inputs of ``clk`` get the same, because chains 0 to 31 enter the lanes as the ADC words do, and flat timing starts every input 15.1 ps earlier at SS than the top's own view (run record Ninth pass).
 

@@ -4,13 +4,13 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 <img src="doc/images/turaco_cdr.png" alt="turaco_cdr placement by unit" width="70">
 
-The top of release 1.0 (built at commit `2ca425d`), drawn by `scripts/floorplan_picture.py`: eight lanes from north to south with their SRAMs (dark grey) and units in colour, 10.8 um channels, the east strip with the error counters (light green), the histogram (pink) and the register bus (green), and the ADC pins (red) on the west edge. The lane's own picture is in the plan.
+The top of release 1.1 (built at commit `803b581`), drawn by `scripts/floorplan_picture.py`: eight lanes from north to south with their SRAMs (dark grey) and units in colour, 10.8 um channels, the east strip with the error counters (light green), the histogram (pink) and the register bus (green), and the ADC pins (red) on the west edge. The lane's own picture is in the plan.
 
-**Release 1.0 is not signed off.** It was built from a clean checkout of commit `2ca425d` with an empty build folder, both levels from the RTL of `a62d068` (runs/release_1_0.rst), and it carries the tag `v1.0`. Sign-off with its release bars gives SIGNOFF FAIL at both levels, with 24 checks passed at each and every failure on the list of open items. What stays open is the function: a lane that locked through the search for the eye misses the jitter-transfer corner and counts errored words under jitter. Three well-founded attempts have missed it, and the ranges it leaves need the customer's decision (design review, row Q1). With it the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, and the top's `levels` too. Every physical check of both levels passes, and so do the project's own checks on the same build.
+**Release 1.1 is not signed off.** It was built by `make -j2 release`, as one command, in a clean checkout of commit `803b581` with an empty build folder, both levels from the RTL of `a62d068` (runs/release_1_1.rst), and it carries the tag `v1.1`. It differs from release 1.0 (tag `v1.0`, runs/release_1_0.rst) in the clock tree stage alone, which now repeats exactly from any folder, so the top's layout and figures changed and the lane's did not. Sign-off with its release bars gives SIGNOFF FAIL at both levels, with 24 checks passed at each and every failure on the list of open items. What stays open is the function: a lane that locked through the search for the eye misses the jitter-transfer corner and counts errored words under jitter. Three well-founded attempts have missed it, and the ranges it leaves need the customer's decision (design review, row Q1). With it the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, and the top's `levels` too. Every physical check of both levels passes, and so do the project's own checks on the same build.
 
 ## Targets and results
 
-Figures come from the release run `release-1.0` (sign-off with its release bars at both levels, commit `2ca425d`), with the testbench of `88fdc66` and the run list of `6807113`, from the project's own checks on the same build, or from the run named in the row. The lane of the release is bit for bit that of `route-lane-8`. Figures that rest on the SRAMs' typical-only Liberty and assumed power are estimates.
+Figures come from the release run `release-1.1` (sign-off with its release bars at both levels, commit `803b581`), with the testbench of `88fdc66` and the run list of `6807113`, from the project's own checks on the same build, or from the run named in the row. The lane of the release is bit for bit that of `route-lane-8` and release 1.0. Figures that rest on the SRAMs' typical-only Liberty and assumed power are estimates.
 
 | target | requirement | result | run |
 |---|---|---|---|
@@ -25,39 +25,39 @@ Figures come from the release run `release-1.0` (sign-off with its release bars 
 | register access | at most 8 `reg_clk` cycles | 5 register, 6 window | bench `registers` |
 | model replay | every port line equal to the model | 9 of 9 cases in sign-off; `search_no_eye` (too long for sign-off's runs) matched in a scratch run | bench `model` |
 | reset | no control output unknown after reset | pass | `make reset-xcheck` |
-| lane outline, utilization | at most 14,900 um2; 53% | 173.23 x 84.24 um, 14,593 um2; 52.96% | `release-1.0` |
-| lane setup / hold | slack at least 0 (SS with OCV / FF) | +21.6 ps / +3.8 ps | `release-1.0` |
-| lane clocks | slew at most 60 ps at TT, port skew at most 62.5 ps, register skew at most 125 ps | 36.8 ps, 35.5 ps, 123.9 ps | `release-1.0`, `make check-targets` |
-| lane static IR drop | 0.8% of the 2.5% per rail | 0.41% | `release-1.0` |
-| lane DRC, LVS, routing, equivalence | clean | clean (DRC on 36 of 162 windows) | `release-1.0` |
-| lane power (TT workload) | none | 35.1 mW, 26.9 mW of it the SRAMs' assumed power (estimate) | `release-1.0` |
-| top outline | at most 160,000 um2, about four to one, channels at most 12 um | 206.50 x 758.16 um, 156,557 um2, 3.67 to 1, 10.8 um | `release-1.0` |
-| top setup / hold | slack at least 0 (SS with OCV / FF) | +138.6 ps / +8.0 ps (shift setup +914.7 ps) | `release-1.0` |
-| flat timing | slack at least 0, both modes, SS and FF | setup +24.8 ps, hold +2.5 ps at FF and +21.3 ps at SS | `make flat-timing` |
-| top port skew | at most 62.5 ps | 41.9 / 41.8 / 40.8 ps at SS / TT / FF (54.2 ps in `route-top-11`) | `release-1.0` |
-| top register skew | at most 125 ps (plan, Clock trees) | 103.2 ps, 667.8 to 771.0 ps at SS (134.7 ps in `route-top-7b`) | `make check-targets` |
-| top clock slew, electrical | 60 ps at TT; Liberty and SDC limits | 38.6 ps at the registers and 45.1 ps at the clock gates (62.8 ps in `route-top-10`); no pin over | `release-1.0`, `make check-targets` |
-| top static IR drop | 1.7% of the 2.5% per rail | 1.23% VDD, 1.12% VSS; with the lane 1.64% and 1.52% (1.79% VDD in `route-top-8b`) | `release-1.0`, `make check-targets` |
-| top DRC, LVS, routing, equivalence | clean | clean (DRC on 320 of 1,596 windows) | `release-1.0` |
-| top power (TT workload) | none | 286.9 mW (estimate) | `release-1.0` |
-| hold cells | none | lane 2,102; top 2,987, of which 748 end on scan inputs (4,378 in `route-top-10`, 7,416 in `route-top-8b`) | `make hold-cells` |
+| lane outline, utilization | at most 14,900 um2; 53% | 173.23 x 84.24 um, 14,593 um2; 52.96% | `release-1.1` |
+| lane setup / hold | slack at least 0 (SS with OCV / FF) | +21.6 ps / +3.8 ps | `release-1.1` |
+| lane clocks | slew at most 60 ps at TT, port skew at most 62.5 ps, register skew at most 125 ps | 36.8 ps, 35.5 ps, 123.9 ps | `release-1.1`, `make check-targets` |
+| lane static IR drop | 0.8% of the 2.5% per rail | 0.41% | `release-1.1` |
+| lane DRC, LVS, routing, equivalence | clean | clean (DRC on 36 of 162 windows) | `release-1.1` |
+| lane power (TT workload) | none | 35.1 mW, 26.9 mW of it the SRAMs' assumed power (estimate) | `release-1.1` |
+| top outline | at most 160,000 um2, about four to one, channels at most 12 um | 206.50 x 758.16 um, 156,557 um2, 3.67 to 1, 10.8 um | `release-1.1` |
+| top setup / hold | slack at least 0 (SS with OCV / FF) | +130.5 ps / +8.1 ps (shift setup +925.8 ps) | `release-1.1` |
+| flat timing | slack at least 0, both modes, SS and FF | setup +24.7 ps, hold +2.5 ps at FF and +23.8 ps at SS | `make flat-timing` |
+| top port skew | at most 62.5 ps | 56.0 / 53.4 / 50.8 ps at SS / TT / FF (41.9 ps in `release-1.0`, 54.2 ps in `route-top-11`) | `release-1.1` |
+| top register skew | at most 125 ps (plan, Clock trees) | 105.5 ps, 692.8 to 798.2 ps at SS (103.2 ps in `release-1.0`, 134.7 ps in `route-top-7b`) | `make check-targets` |
+| top clock slew, electrical | 60 ps at TT; Liberty and SDC limits | 39.1 ps at the registers and 48.6 ps at the clock gates (62.8 ps in `route-top-10`); no pin over | `release-1.1`, `make check-targets` |
+| top static IR drop | 1.7% of the 2.5% per rail | 1.23% VDD, 1.09% VSS; with the lane 1.64% and 1.49% (1.79% VDD in `route-top-8b`) | `release-1.1`, `make check-targets` |
+| top DRC, LVS, routing, equivalence | clean | clean (DRC on 320 of 1,596 windows) | `release-1.1` |
+| top power (TT workload) | none | 286.9 mW (estimate) | `release-1.1` |
+| hold cells | none | lane 2,102; top 3,519, of which 792 end on scan inputs (2,987 in `release-1.0`, 4,378 in `route-top-10`, 7,416 in `route-top-8b`) | `make hold-cells` |
 | scan | every chain shifts | 37 chains at the top, 4 in the lane | `make scan-sim` |
 | hand-off views | read back as an integrator would | every view, both levels; lane Liberty within 32.2 ps of the lane's own timing | `make views-check` |
 | 256x128 macros | none | none in any netlist or view | `make check-targets` |
 
 ## Status
 
-Closed: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back, and the integration notes. A clean checkout rebuilds both levels with `make` (runs/release_1_0.rst). The lane's outline holds the routed lane at 53%, the top's registers spread over 103.2 ps against the plan's 125 ps, and the top's M7 strap pair on the lanes' centre line holds its static IR drop at 1.23% against its 1.7% share.
+Closed: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back, and the integration notes. A clean checkout rebuilds both levels and signs them off with `make release`, one command of 192 minutes, and the clock tree stage repeats exactly from any folder (runs/release_1_1.rst). The lane's outline holds the routed lane at 53%, the top's registers spread over 105.5 ps against the plan's 125 ps, and the top's M7 strap pair on the lanes' centre line holds its static IR drop at 1.23% against its 1.7% share.
 
 Open, each with its figure in `signoff/pending` or below:
 
 - Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts on each of two designs missed it (run records Loss of signal: relock through the search and the step into the eye, and Sixth pass: new outline, leaf balance and the acquisition redesign), and the decision is the customer's. Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
-- The top holds 2,987 hold cells (4,378 in the tenth pass, 7,416 in the eighth). Of these, 748 end on scan inputs, 147 on flop data inputs, 143 on lane inputs and 1,949 on other cell inputs (`make hold-cells`), and no lockup latches are used. Global route no longer repairs hold, because its estimate of the register tree was traced 54 ps slow at FF, and the ECO repairs hold a second time after its new route (runs/eleventh_pass.rst).
+- The top holds 3,519 hold cells (2,987 in release 1.0, 4,378 in the tenth pass, 7,416 in the eighth). Of these, 792 end on scan inputs, 348 on flop data inputs, none on lane inputs and 2,379 on other cell inputs (`make hold-cells`), and no lockup latches are used. The ECO placed 2,074 new or resized cells in its first round against 1,606 in release 1.0, on the tree without mirroring; which paths took the extra cells was not traced. Global route no longer repairs hold, because its estimate of the register tree was traced 54 ps slow at FF, and the ECO repairs hold a second time after its new route (runs/eleventh_pass.rst).
 - The lane's registers spread over 123.9 ps, 1.1 ps inside 125 ps: 94.6 ps among its flops and its SRAMs' clock pins 20 to 29 ps after the latest flop.
-- Port skew and register spread at the top move with the ECO's whole new route. The release reads 41.9 ps against 62.5 ps and 103.2 ps against 125 ps, and `route-top-11`, built from the same files, read 54.2 and 108.8 ps. The trunk's 174 um crossing to the strip is routed anew each time, and the ECO aligns port registers before that route, not after it (runs/eleventh_pass.rst).
-- Flat timing reads the top's worst hold at FF at +2.5 ps, on a lane output into a bus stage register, 5.5 ps below the top's own view, because the lane's timing model carries only its latest clock to output.
-- The ECO's second hold round takes over 20 minutes for a few cells (21 minutes for 13 in the release), because its router first meets markers of its own rules. A detailed route of the routed top with no change at all finds 355 on M1 and M2, all on the strip's clock nets, and the router's checker finds 275 on the database as read from disk. The flow's KLayout deck found none of them in the GDS at 24 spots checked (runs/release_1_0.rst).
-- The top's tree stage is not bit-reproducible at 8 threads. In the release's rebuild its mirroring step ended 0.9 um of HPWL apart from that of `route-top-11`, and routing and the ECO differed from there on. Four more runs on the same placement were traced to the stage's last step, `optimize_mirroring`. It depends on state in the stage's session that the database does not carry, and it repeats exactly when run in a session of its own (runs/release_1_0.rst). The lane and every stage of the top before the tree rebuilt bit for bit.
+- Port skew and register spread at the top move with the tree and the ECO's whole new route. Release 1.1 reads 56.0 ps against 62.5 ps and 105.5 ps against 125 ps, release 1.0 read 41.9 and 103.2 ps, and `route-top-11`, built from the same files as release 1.0, read 54.2 and 108.8 ps. The trunk's 174 um crossing to the strip is routed anew each time, and the ECO aligns port registers before that route, not after it (runs/eleventh_pass.rst).
+- Flat timing reads the top's worst hold at FF at +2.5 ps, on a lane output into a top port register, 5.6 ps below the top's own view, because the lane's timing model carries only its latest clock to output.
+- The ECO's second hold round takes about 20 minutes for a few cells (20 minutes for 80 in release 1.1, 21 for 13 in release 1.0), because its router first meets markers of its own rules. A detailed route of the routed top with no change at all finds 355 on M1 and M2, all on the strip's clock nets, and the router's checker finds 275 on the database as read from disk. The flow's KLayout deck found none of them in the GDS at 24 spots checked (runs/release_1_0.rst).
+- Repeatability: the tree stage now mirrors cells in a session of its own, and the top mirrors none there, because the mirroring still moved with the folder the flow ran from. The top's tree and global-route databases were then the same bytes from two folders, and the lane rebuilt bit for bit again. The top's placement databases of the two releases differ in 6 bytes, which the tree stage's database does not show, and the top's detailed routing and ECO were not run twice on the same input (runs/release_1_1.rst).
 
 ## Use
 
