@@ -10,7 +10,7 @@ The top was taken from its grid to GDS and views again, 8 threads a stage, in th
 Lane
 ----
 
-The lane's ECO stage ran again because ``flow/eco.tcl`` changed; it found no miss (setup +30.0 ps, hold +4.6 ps) and copied the routed database, so its final database and views stayed as they were, and the top's stamps of the lane's abstract and Liberty did not change. The lane's recorded sign-off (SIGNOFF PASS, commit ``18e2212``, runs/third_pass.rst) stands for this build.
+The lane's ECO stage ran again because ``flow/eco.tcl`` changed; it found no miss (setup +30.0 ps, hold +4.6 ps) and copied the routed database, so its final database and views stayed as they were, and the top's stamps of the lane's abstract and Liberty did not change. The lane's recorded sign-off (SIGNOFF PASS, commit ``18e2212``, run record Third pass: both levels from an empty build folder) stands for this build.
 
 Routing on the third pass's route (commit ``2f4206f``)
 -------------------------------------------------------

@@ -128,6 +128,8 @@ Own checks
 - ``make own-checks-fail``: every check failed on its bad input, as it must.
 - ``make hold-cells``: the top's 3,519 hold cells end on scan inputs (792), flop data inputs (348), lane inputs (none) and other cell inputs (2,379); release 1.0's 2,987 ended on 748, 147, 143 and 1,949. Which paths took the extra cells was not traced.
 
+The excerpts folder beside the run records holds this run's sign-off verdicts, ECO summary, flat timing, targets and hold-cell lines, taken unchanged from its logs.
+
 Not run
 -------
 

@@ -6,7 +6,7 @@ Turaco-CDR is the eight-lane PAM4 clock-recovery and equalization receiver of a 
 
 The top of release 1.1 (built at commit `803b581`), drawn by `scripts/floorplan_picture.py`: eight lanes from north to south with their SRAMs (dark grey) and units in colour, 10.8 um channels, the east strip with the error counters (light green), the histogram (pink) and the register bus (green), and the ADC pins (red) on the west edge. The lane's own picture is in the plan.
 
-**Release 1.1 is not signed off.** It was built by `make -j2 release`, as one command, in a clean checkout of commit `803b581` with an empty build folder, both levels from the RTL of `a62d068` (runs/release_1_1.rst), and it carries the tag `v1.1`. It differs from release 1.0 (tag `v1.0`, runs/release_1_0.rst) in the clock tree stage alone, which now repeats exactly from any folder, so the top's layout and figures changed and the lane's did not. Sign-off with its release bars gives SIGNOFF FAIL at both levels, with 24 checks passed at each and every failure on the list of open items. What stays open is the function: a lane that locked through the search for the eye misses the jitter-transfer corner and counts errored words under jitter. Three well-founded attempts have missed it, and the ranges it leaves need the customer's decision (design review, row Q1). With it the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, and the top's `levels` too. Every physical check of both levels passes, and so do the project's own checks on the same build.
+**Release 1.1 is not signed off.** It was built by `make -j2 release`, as one command, in a clean checkout of commit `803b581` with an empty build folder, both levels from the RTL of `a62d068` (run record Release 1.1: a repeatable tree stage), and it carries the tag `v1.1`. It differs from release 1.0 (tag `v1.0`, run record Release 1.0: both levels from a clean checkout) in the clock tree stage alone, which now repeats exactly from any folder, so the top's layout and figures changed and the lane's did not. Sign-off with its release bars gives SIGNOFF FAIL at both levels, with 24 checks passed at each and every failure on the list of open items. What stays open is the function: a lane that locked through the search for the eye misses the jitter-transfer corner and counts errored words under jitter. Three well-founded attempts have missed it, and the ranges it leaves need the customer's decision (design review, row Q1). With it the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, and the top's `levels` too. Every physical check of both levels passes, and so do the project's own checks on the same build.
 
 ## Targets and results
 
@@ -47,17 +47,17 @@ Figures come from the release run `release-1.1` (sign-off with its release bars 
 
 ## Status
 
-Closed: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back, and the integration notes. A clean checkout rebuilds both levels and signs them off with `make release`, one command of 192 minutes, and the clock tree stage repeats exactly from any folder (runs/release_1_1.rst). The lane's outline holds the routed lane at 53%, the top's registers spread over 105.5 ps against the plan's 125 ps, and the top's M7 strap pair on the lanes' centre line holds its static IR drop at 1.23% against its 1.7% share.
+Closed: the specification, the reference model and its replay cases, the RTL of both levels at full size, the testbench written from the plan, constraints by mode, the flow of both levels to GDS with scan chains, clock trees, routing, an ECO stage and hand-off views named by level, corner and mode, their read-back, and the integration notes. A clean checkout rebuilds both levels and signs them off with `make release`, one command of 192 minutes, and the clock tree stage repeats exactly from any folder (run record Release 1.1: a repeatable tree stage). The lane's outline holds the routed lane at 53%, the top's registers spread over 105.5 ps against the plan's 125 ps, and the top's M7 strap pair on the lanes' centre line holds its static IR drop at 1.23% against its 1.7% share.
 
 Open, each with its figure in `signoff/pending` or below:
 
 - Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit; three attempts on each of two designs missed it (run records Loss of signal: relock through the search and the step into the eye, and Sixth pass: new outline, leaf balance and the acquisition redesign), and the decision is the customer's. Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
-- The top holds 3,519 hold cells (2,987 in release 1.0, 4,378 in the tenth pass, 7,416 in the eighth). Of these, 792 end on scan inputs, 348 on flop data inputs, none on lane inputs and 2,379 on other cell inputs (`make hold-cells`), and no lockup latches are used. The ECO placed 2,074 new or resized cells in its first round against 1,606 in release 1.0, on the tree without mirroring; which paths took the extra cells was not traced. Global route no longer repairs hold, because its estimate of the register tree was traced 54 ps slow at FF, and the ECO repairs hold a second time after its new route (runs/eleventh_pass.rst).
+- The top holds 3,519 hold cells (2,987 in release 1.0, 4,378 in the tenth pass, 7,416 in the eighth). Of these, 792 end on scan inputs, 348 on flop data inputs, none on lane inputs and 2,379 on other cell inputs (`make hold-cells`), and no lockup latches are used. The ECO placed 2,074 new or resized cells in its first round against 1,606 in release 1.0, on the tree without mirroring; which paths took the extra cells was not traced. Global route no longer repairs hold, because its estimate of the register tree was traced 54 ps slow at FF, and the ECO repairs hold a second time after its new route (run record Eleventh pass: global route's clock estimate and a second ECO hold round).
 - The lane's registers spread over 123.9 ps, 1.1 ps inside 125 ps: 94.6 ps among its flops and its SRAMs' clock pins 20 to 29 ps after the latest flop.
-- Port skew and register spread at the top move with the tree and the ECO's whole new route. Release 1.1 reads 56.0 ps against 62.5 ps and 105.5 ps against 125 ps, release 1.0 read 41.9 and 103.2 ps, and `route-top-11`, built from the same files as release 1.0, read 54.2 and 108.8 ps. The trunk's 174 um crossing to the strip is routed anew each time, and the ECO aligns port registers before that route, not after it (runs/eleventh_pass.rst).
+- Port skew and register spread at the top move with the tree and the ECO's whole new route. Release 1.1 reads 56.0 ps against 62.5 ps and 105.5 ps against 125 ps, release 1.0 read 41.9 and 103.2 ps, and `route-top-11`, built from the same files as release 1.0, read 54.2 and 108.8 ps. The trunk's 174 um crossing to the strip is routed anew each time, and the ECO aligns port registers before that route, not after it (run record Eleventh pass: global route's clock estimate and a second ECO hold round).
 - Flat timing reads the top's worst hold at FF at +2.5 ps, on a lane output into a top port register, 5.6 ps below the top's own view, because the lane's timing model carries only its latest clock to output.
-- The ECO's second hold round takes about 20 minutes for a few cells (20 minutes for 80 in release 1.1, 21 for 13 in release 1.0), because its router first meets markers of its own rules. A detailed route of the routed top with no change at all finds 355 on M1 and M2, all on the strip's clock nets, and the router's checker finds 275 on the database as read from disk. The flow's KLayout deck found none of them in the GDS at 24 spots checked (runs/release_1_0.rst).
-- Repeatability: the tree stage now mirrors cells in a session of its own, and the top mirrors none there, because the mirroring still moved with the folder the flow ran from. The top's tree and global-route databases were then the same bytes from two folders, and the lane rebuilt bit for bit again. The top's placement databases of the two releases differ in 6 bytes, which the tree stage's database does not show, and the top's detailed routing and ECO were not run twice on the same input (runs/release_1_1.rst).
+- The ECO's second hold round takes about 20 minutes for a few cells (20 minutes for 80 in release 1.1, 21 for 13 in release 1.0), because its router first meets markers of its own rules. A detailed route of the routed top with no change at all finds 355 on M1 and M2, all on the strip's clock nets, and the router's checker finds 275 on the database as read from disk. The flow's KLayout deck found none of them in the GDS at 24 spots checked (run record Release 1.0: both levels from a clean checkout).
+- Repeatability: the tree stage now mirrors cells in a session of its own, and the top mirrors none there, because the mirroring still moved with the folder the flow ran from. The top's tree and global-route databases were then the same bytes from two folders, and the lane rebuilt bit for bit again. The top's placement databases of the two releases differ in 6 bytes, which the tree stage's database does not show, and the top's detailed routing and ECO were not run twice on the same input (run record Release 1.1: a repeatable tree stage).
 
 ## Use
 
