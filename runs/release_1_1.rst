@@ -128,10 +128,11 @@ Own checks
 - ``make own-checks-fail``: every check failed on its bad input, as it must.
 - ``make hold-cells``: the top's 3,519 hold cells end on scan inputs (792), flop data inputs (348), lane inputs (none) and other cell inputs (2,379); release 1.0's 2,987 ended on 748, 147, 143 and 1,949. Which paths took the extra cells was not traced.
 
+After the release run, ``signoff run signoff/turaco_cdr.toml --record -j 8`` ran on the same build into a folder of its own (35 minutes) and gave SIGNOFF OPEN with 23 checks passed, open on the same six. It renewed the top's rows of ``signoff.csv`` (setup, hold, cell area, power and wire length) with this release's figures. The lane's rows were already those of its identical build.
+
 The excerpts folder beside the run records holds this run's sign-off verdicts, ECO summary, flat timing, targets and hold-cell lines, taken unchanged from its logs.
 
 Not run
 -------
 
 - The top's detailed routing and ECO were not repeated on the same input (above).
-- ``signoff run --record`` was not run on this build, so ``runs/signoff.csv`` keeps the figures of release 1.0, which the release run's ``record`` check found within 2%.
