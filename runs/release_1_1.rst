@@ -3,7 +3,7 @@ Release 1.1: a repeatable tree stage
 
 Release 1.1 is built with ``make -j2 release``, as one command, in a fresh clone of commit ``803b581`` with an empty build folder. It differs from release 1.0 in the clock tree stage alone, which now repeats exactly from any folder. The design is not signed off, for the reason that release 1.0 gave: the acquisition after a search for the eye misses the jitter-transfer corner and the jitter tolerance, three well-founded attempts have missed it, and the ranges it leaves need the customer's decision (design review, row Q1). Every miss stays listed in ``signoff/pending`` and the README.
 
-Later commits up to the tag ``v1.1`` change only the documents, the run records, the layout picture and the model's ``isi`` report, which neither the bench nor sign-off reads.
+Later commits up to the tag ``v1.1`` change only the documents, the run records, the layout picture and the model's ``isi`` report, which neither the bench nor sign-off reads. At the tag, ``make top-views`` on this build runs no stage. CI (``bash .ci/run`` in a fresh clone with an empty HOME, 4 threads) passed on ``f07307c`` in 10.3 minutes, on ``803b581`` in 11.9 and on ``96783f0``, which holds this record with the renewed sign-off figures, in 10.2.
 
 The change
 ----------
