@@ -387,6 +387,70 @@ We tried three ways to close the gap after a search:
 
 Meeting the requirement at these phases would take an interpolator that gives an open eye at the detector's zero, which four taps do not on this channel. Nor would more taps at the same sample rate, since nine general baud-rate taps still leave 0.254 of the main cursor at -7/16 UI (``python3 -m model isi``).
 
+A detector on the first precursor alone, which leaves the post-cursor to the DFE, would remove that ISI. Four-tap sets with the precursor at zero leave 0.010 of the main cursor or less from -1/2 to +1/4 UI and at most 0.074 elsewhere (``python3 -m model bound``). We did not take it, because the precursor of this pulse is flat where those sets are needed. Its slope is 0.03 to 0.08 main cursors per UI from -1/2 to -1/4 UI, against 0.28 at 0 and 1.71 at +3/8 UI, so the loop gain would change about fifty-fold with the channel phase.
+
+The jitter sets a bound of its own for a lane of this kind, with baud-rate samples, an equalizer that holds its taps over a jitter period and a loop of one integration. Such a loop at the highest corner that the requirement allows (4.22 MHz), with the lane's 11 cycles of delay, leaves 0.046 UI of 0.1 UI of jitter at 2 MHz, 0.085 UI at 4 MHz and 0.122 UI at 7 MHz. For each channel phase and each jitter frequency of the testbench, ``python3 -m model bound`` designs the nine-tap FFE and one-tap DFE that suit that tracking error best, holds them over the jitter period and gives the errored symbols expected in the 4,000 cycles that the testbench checks, with 0.5 codes rms of noise and the ADC rounding. The loop's own noise, coefficient rounding and adaptation are left out, so the figures favour the lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel phase (UI)
+     - 3 MHz
+     - 4 MHz
+     - 5 MHz
+     - 7 MHz
+     - 7 MHz at 0.05 UI
+   * - -1/2
+     - 9.2
+     - 110
+     - 360
+     - 880
+     - 3.6
+   * - -7/16
+     - 0.53
+     - 19
+     - 120
+     - 500
+     - 0.11
+   * - -3/8
+     - 0.004
+     - 0.43
+     - 7.4
+     - 130
+     - below 0.001
+   * - -5/16
+     - below 0.001
+     - 0.006
+     - 0.41
+     - 24
+     - below 0.001
+   * - -1/4 to +1/4
+     - below 0.001
+     - below 0.001
+     - below 0.001
+     - 0.45 or less
+     - below 0.001
+   * - +5/16
+     - below 0.001
+     - 0.013
+     - 1.3
+     - 55
+     - below 0.001
+   * - +3/8
+     - 0.020
+     - 5.2
+     - 60
+     - 330
+     - 0.002
+   * - +7/16
+     - 3.5
+     - 73
+     - 260
+     - 750
+     - 0.75
+
+With 0.1 UI of amplitude, as this plan and the testbench read the tolerance, the phases from +5/16 UI through 1/2 UI to -5/16 UI cannot be free of errored words at 7 MHz, nor most of them at 4 and 5 MHz, whatever interpolator or detector feeds the equalizer. The baud-rate samples there carry two neighbouring symbols at nearly equal weight, and a small phase error moves that weight between them. A loop of higher order could follow the jitter more closely above the corner only with a shaped transfer that the requirement does not describe. Read as 0.1 UI peak to peak (0.05 UI amplitude), the bound leaves every phase clean except -1/2 and +7/16 UI at 7 MHz (3.6 and 0.75 expected) and -1/2 UI at 5 MHz (0.29). The customer's choices are therefore to accept the ranges above, to set each lane's ADC sampling phase to within about 1/4 UI of the pulse peak (a phase step on the ADC clock, outside this block), or to state the tolerance as peak to peak, after which the tracking after a search needs a new design measured against this bound.
+
 Testbench checks
 ^^^^^^^^^^^^^^^^
 

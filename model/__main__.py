@@ -36,12 +36,15 @@ def main():
     elif command == "isi":
         from .interpolator import isi_main as run
         run()
+    elif command == "bound":
+        from .bound import main as run
+        run()
     elif command == "vectors":
         sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
         import generate
         generate.main()
     else:
-        print("usage: python3 -m model gains | detector | long [--quick] | loop [LOOP_GAIN] | edges | loss | sweep [patterns=..] [seeds=..] [gains=..] [grid=..] | table | isi | vectors")
+        print("usage: python3 -m model gains | detector | long [--quick] | loop [LOOP_GAIN] | edges | loss | sweep [patterns=..] [seeds=..] [gains=..] [grid=..] | table | isi | bound | vectors")
         return 1
     return 0
 
