@@ -26,6 +26,7 @@ Every run that decided something has a record here. ``runs.csv`` holds the figur
 - ``release_1_1.rst``: release 1.1, built and signed off by ``make release`` as one command from a clean checkout, with the tree stage's mirroring in a session of its own and left out at the top, so that the stage repeats exactly from any folder.
 - ``release_1_2.rst``: release 1.2, built and signed off by ``make release`` from a clean checkout, the same layout as release 1.1 to the byte, with views that repeat to the byte.
 - ``trunk_routes.rst``: the top's hold cells of release 1.1 traced to the routes of its register trunk, a trial of twice the spacing on the trunk judged at global route, and the top's detailed routing and ECO repeated from release 1.1's input in another folder.
+- ``placement_mirroring.rst``: the top's two placement databases traced to a tie in the mirroring of two chained repeaters, which a session of its own does not settle.
 - ``excerpts/clock_spacing_trial.diff``: that trial's change of the flow, which was not carried on.
 - ``excerpts/eleventh_pass_clock_estimates.txt``: clock arrivals at FF on ``route-top-10`` with the placement estimate, global route's estimate and extracted wires, written by ``scripts/clock_estimates.py``.
 - ``excerpts/tenth_pass_snapshot_hold_path.rpt``: the hold path from a histogram bin counter to its snapshot register on the trees of the ninth and tenth passes, copied from OpenSTA sessions.

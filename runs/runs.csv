@@ -42,3 +42,4 @@ release-top-1.1,turaco_cdr,803b581,"release 1.1: make release as one command fro
 trial-clock-spacing-top,turaco_cdr,2b48992,"global route (trial, not carried on)",-6.9,-218.4,-66.5,0,not routed,,40976,flow mode figures at global route on release-top-1.1's tree stage with twice the spacing on M4 and above for the 767 clock nets above the leaves (runs/excerpts/clock_spacing_trial.diff); the trunk's crossing delaynet_40_clk took 231.4 um of M4 guides against 180.7 um and its arc 197.0 ps at SS against 159.4 ps; release-top-1.1 read +1.7 ps TNS 0 and hold -48.1 ps at the same stage,
 release-lane-1.2,cdr_lane,3dac6bd,"release 1.2: make release as one command from a clean checkout with an empty build folder; every database and view is the same bytes as release-lane-1.1 (the extractions but for their date line); sign-off with the release bars FAIL on bench coverage mutants gatesim goals only, 24 passed, record within 2%",21.6,0,3.8,0,0,4351.5,36720,sign-off report's figures all equal to release-lane-1.1's; flow 22 minutes at 8 threads; sign-off 8 minutes; cells counted after global route,2102
 release-top-1.2,turaco_cdr,3dac6bd,"release 1.2: make release as one command from a clean checkout on the lane of release-lane-1.2; every database and view is the same bytes as release-top-1.1 but the detailed placement database, which is release-top-1.0's, 6 bytes apart, and gives the same tree stage; sign-off with the release bars FAIL on bench coverage mutants gatesim levels goals only, 24 passed, record within 2%",130.5,0,8.1,0,0,4621.8,40975,sign-off report's figures all equal to release-top-1.1's; flow 103 minutes after the lane's views at 8 threads; cells counted after global route,3519
+trial-place-mirror-top,turaco_cdr,1399a4c,"placement (trial, not carried on)",304.1,0,35.5,not routed,not routed,,,"flow mode figures at placement with the mirroring in a session of its own; from one legalized database three sessions in a scratch folder wrote release-top-1.2's 4_place.odb and one in the checkout's build release-top-1.1's; 37,821 instances",
