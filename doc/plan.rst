@@ -385,7 +385,7 @@ We tried three ways to close the gap after a search:
 - Offset tracking at a quarter, a half and the full gain (shifts of 2, 1 and 0) and with the integral path off. At -1/4 UI the full gain raises the corner to 2.7 MHz, but every gain leaves 15 to 600 errored words in 4,500 cycles, and at -1/2 and -3/8 UI the lane is unlocked in most cycles.
 - The midpoint of both edges instead of a fixed step into the eye. It removed most errored words of a static searched lock (2 of 108 runs from -1/2 to -15/64 UI still count 11 and 13), but not those under jitter.
 
-Meeting the requirement at these phases would take an interpolator that gives an open eye at the detector's zero, which four taps do not on this channel. Nor would more taps at the same sample rate, since nine general baud-rate taps still leave 0.254 of the main cursor at -7/16 UI (``python3 -m model isi``).
+A plain lock at these phases would need an interpolator that gives an open eye at the detector's zero, which four taps do not on this channel. Nor would more taps at the same sample rate, since nine general baud-rate taps still leave 0.254 of the main cursor at -7/16 UI (``python3 -m model isi``).
 
 A detector on the first precursor alone, which leaves the post-cursor to the DFE, would remove that ISI. Four-tap sets with the precursor at zero leave 0.010 of the main cursor or less from -1/2 to +1/4 UI and at most 0.074 elsewhere (``python3 -m model bound``). We did not take it, because the precursor of this pulse is flat where those sets are needed. Its slope is 0.03 to 0.08 main cursors per UI from -1/2 to -1/4 UI, against 0.28 at 0 and 1.71 at +3/8 UI, so the loop gain would change about fifty-fold with the channel phase.
 
