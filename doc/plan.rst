@@ -449,7 +449,7 @@ The jitter sets a bound of its own for a lane of this kind, with baud-rate sampl
      - 750
      - 0.75
 
-With 0.1 UI of amplitude, as this plan and the testbench read the tolerance, the phases from +5/16 UI through 1/2 UI to -5/16 UI cannot be free of errored words at 7 MHz, nor most of them at 4 and 5 MHz, whatever interpolator or detector feeds the equalizer. The baud-rate samples there carry two neighbouring symbols at nearly equal weight, and a small phase error moves that weight between them. A loop of higher order could follow the jitter more closely above the corner only with a shaped transfer that the requirement does not describe. Read as 0.1 UI peak to peak (0.05 UI amplitude), the bound leaves every phase clean except -1/2 and +7/16 UI at 7 MHz (3.6 and 0.75 expected) and -1/2 UI at 5 MHz (0.29). The customer's choices are therefore to accept the ranges above, to set each lane's ADC sampling phase inside the clean plain range of -10/64 to +21/64 UI (a phase step on the ADC clock, outside this block), which the lane meets as it stands, or to state the tolerance as peak to peak, after which the tracking after a search needs a new design measured against this bound.
+With 0.1 UI of amplitude, as this plan and the testbench read the tolerance, the phases from +5/16 UI through 1/2 UI to -5/16 UI cannot be free of errored words at 7 MHz, nor most of them at 4 and 5 MHz, whatever interpolator or detector feeds the equalizer. The baud-rate samples there carry two neighbouring symbols at nearly equal weight, and a small phase error moves that weight between them. A loop of higher order could follow the jitter more closely above the corner only with a shaped transfer that the requirement does not describe. Read as 0.1 UI peak to peak (0.05 UI amplitude), the bound leaves every phase clean except -1/2 and +7/16 UI at 7 MHz (3.6 and 0.75 expected) and -1/2 UI at 5 MHz (0.29). The customer's choices are therefore to accept the ranges above, to set each lane's ADC sampling phase inside the clean plain range of -10/64 to +21/64 UI (a phase step on the ADC clock, outside this block), where the lane as it stands meets the corner and counts errored words under jitter only above it, about one in 10,000 cycles, or to state the tolerance as peak to peak, after which the tracking after a search needs a new design measured against this bound.
 
 Testbench checks
 ^^^^^^^^^^^^^^^^
