@@ -38,7 +38,7 @@ The commands are run from the repository root and use at most three processes:
 - ``python3 -m model loop`` runs the loop under the testbench's conditions, at the reset ``LOOP_GAIN`` or at the word given after it.
 - ``python3 -m model edges`` runs the edges of the plain range on a grid of 1/32 UI (about half a minute).
 - ``python3 -m model sweep`` starts the lane from reset at every channel phase on a grid of 1/64 UI (PRBS13Q, PRBS31Q and the user pattern, two noise seeds) and reports the lock line, the errored words after the lock, the sampling point and the main tap of every run, and the worst lock lines and phases per pattern. ``patterns=``, ``seeds=``, ``gains=`` (input amplitude, 1 is nominal) and ``grid=`` narrow or widen it. The default run takes about two minutes.
-- ``python3 -m model bound`` gives the bound of the plan (Limits after a search) at 0.1 and 0.05 UI of jitter, and the four-tap sets with the first precursor at zero (under a minute).
+- ``python3 -m model bound`` gives the bound of the plan (Limits after a search) at 0.1 and 0.05 UI of jitter, simulates four of its cases symbol by symbol against the expected counts, and gives the four-tap sets with the first precursor at zero (about a minute and a half).
 - ``python3 -m model loss`` runs losses of signal of plain and searched lanes and losses during the walks of the search (about ten minutes).
 - ``python3 -m model table`` prints the coefficient table in the form that ``rtl/lane_loop_filter.v`` holds. The RTL copy must be replaced with its output whenever the design of the table changes.
 

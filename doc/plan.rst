@@ -389,7 +389,7 @@ A plain lock at these phases would need an interpolator that gives an open eye a
 
 A detector on the first precursor alone, which leaves the post-cursor to the DFE, would remove that ISI. Four-tap sets with the precursor at zero leave 0.010 of the main cursor or less from -1/2 to +1/4 UI and at most 0.074 elsewhere (``python3 -m model bound``). We did not take it, because the precursor of this pulse is flat where those sets are needed. Its slope is 0.03 to 0.08 main cursors per UI from -1/2 to -1/4 UI, against 0.28 at 0 and 1.71 at +3/8 UI, so the loop gain would change about fifty-fold with the channel phase.
 
-The jitter sets a bound of its own for a lane of this kind, with baud-rate samples, an equalizer that holds its taps over a jitter period and a loop of one integration. Such a loop at the highest corner that the requirement allows (4.22 MHz), with the lane's 11 cycles of delay, leaves 0.046 UI of 0.1 UI of jitter at 2 MHz, 0.085 UI at 4 MHz and 0.122 UI at 7 MHz. For each channel phase and each jitter frequency of the testbench, ``python3 -m model bound`` designs the nine-tap FFE and one-tap DFE that suit that tracking error best, holds them over the jitter period and gives the errored symbols expected in the 4,000 cycles that the testbench checks, with 0.5 codes rms of noise and the ADC rounding. The loop's own noise, coefficient rounding and adaptation are left out, so the figures favour the lane:
+The jitter sets a bound of its own for a lane of this kind, with baud-rate samples, an equalizer that holds its taps over a jitter period and a loop of one integration. Such a loop at the highest corner that the requirement allows (4.22 MHz), with the lane's 11 cycles of delay, leaves 0.046 UI of 0.1 UI of jitter at 2 MHz, 0.085 UI at 4 MHz and 0.122 UI at 7 MHz. For each channel phase and each jitter frequency of the testbench, ``python3 -m model bound`` fits a nine-tap FFE and a one-tap DFE to that tracking error by least squares, holds them over the jitter period with the slicer levels where they are, and gives the errored symbols expected in the 4,000 cycles that the testbench checks, with 0.5 codes rms of noise and the ADC rounding. A time-domain simulation of the same equalizers gives the same counts within a fifth (four cases, two seeds each). The loop's own noise, coefficient rounding and adaptation are left out, so the figures favour the lane:
 
 .. list-table::
    :header-rows: 1
@@ -399,57 +399,89 @@ The jitter sets a bound of its own for a lane of this kind, with baud-rate sampl
      - 4 MHz
      - 5 MHz
      - 7 MHz
+     - 5 MHz at 0.05 UI
      - 7 MHz at 0.05 UI
    * - -1/2
-     - 9.2
-     - 110
-     - 360
-     - 880
-     - 3.6
+     - 42
+     - 250
+     - 580
+     - 1,200
+     - 2.0
+     - 18
    * - -7/16
-     - 0.53
-     - 19
-     - 120
-     - 500
-     - 0.11
+     - 36
+     - 300
+     - 730
+     - 1,500
+     - 0.88
+     - 13
    * - -3/8
-     - 0.004
-     - 0.43
-     - 7.4
-     - 130
-     - below 0.001
+     - 20
+     - 270
+     - 660
+     - 1,400
+     - 0.13
+     - 5.0
    * - -5/16
+     - 0.70
+     - 67
+     - 290
+     - 820
      - below 0.001
-     - 0.006
-     - 0.41
-     - 24
+     - 0.079
+   * - -1/4
      - below 0.001
-   * - -1/4 to +1/4
+     - 1.4
+     - 45
+     - 310
+     - below 0.001
+     - below 0.001
+   * - -3/16
+     - below 0.001
+     - below 0.001
+     - 0.25
+     - 38
+     - below 0.001
+     - below 0.001
+   * - -1/8 to +3/16
      - below 0.001
      - below 0.001
      - below 0.001
-     - 0.45 or less
+     - 0.073 or less
+     - below 0.001
+     - below 0.001
+   * - +1/4
+     - below 0.001
+     - below 0.001
+     - 0.023
+     - 5.7
+     - below 0.001
      - below 0.001
    * - +5/16
      - below 0.001
-     - 0.013
-     - 1.3
-     - 55
+     - 0.067
+     - 3.8
+     - 80
+     - below 0.001
      - below 0.001
    * - +3/8
-     - 0.020
-     - 5.2
-     - 60
-     - 330
+     - 0.027
+     - 5.9
+     - 63
+     - 340
+     - below 0.001
      - 0.002
    * - +7/16
-     - 3.5
-     - 73
-     - 260
-     - 750
-     - 0.75
+     - 4.1
+     - 82
+     - 290
+     - 810
+     - 0.015
+     - 0.90
 
-With 0.1 UI of amplitude, as this plan and the testbench read the tolerance, the phases from +5/16 UI through 1/2 UI to -5/16 UI cannot be free of errored words at 7 MHz, nor most of them at 4 and 5 MHz, whatever interpolator or detector feeds the equalizer. The baud-rate samples there carry two neighbouring symbols at nearly equal weight, and a small phase error moves that weight between them. A loop of higher order could follow the jitter more closely above the corner only with a shaped transfer that the requirement does not describe. Read as 0.1 UI peak to peak (0.05 UI amplitude), the bound leaves every phase clean except -1/2 and +7/16 UI at 7 MHz (3.6 and 0.75 expected) and -1/2 UI at 5 MHz (0.29). The customer's choices are therefore to accept the ranges above, to set each lane's ADC sampling phase inside the clean plain range of -10/64 to +21/64 UI (a phase step on the ADC clock, outside this block), where the lane as it stands meets the corner and counts errored words under jitter only above it, about one in 10,000 cycles, or to state the tolerance as peak to peak, after which the tracking after a search needs a new design measured against this bound.
+With 0.1 UI of amplitude, as this plan and the testbench read the tolerance, only the phases from about -1/8 to +3/16 UI can be free of errored words at 7 MHz, and from about -3/16 to +1/4 UI at 5 MHz, whatever interpolator or detector feeds the equalizer. The baud-rate samples elsewhere carry two neighbouring symbols at nearly equal weight, and a small phase error moves that weight between them. A loop of higher order could follow the jitter more closely above the corner only with a shaped transfer that the requirement does not describe. Read as 0.1 UI peak to peak (0.05 UI amplitude), the bound leaves -5/16 to +3/8 UI clean and still counts errored words from -3/8 UI through 1/2 UI to +7/16 UI at 7 MHz.
+
+No reading of the tolerance therefore makes every phase clean. The customer's choices are to accept the ranges above, or to set each lane's ADC sampling phase to within about -1/8 to +3/16 UI of the pulse peak (a phase step on the ADC clock, outside this block), or to give the lane a second sample per UI, which the requirement does not provide. Inside that phase range the lane as it stands locks without a search and meets the corner, and it counts errored words under 0.1 UI of jitter only at 5 and 7 MHz, about one in 10,000 cycles.
 
 Testbench checks
 ^^^^^^^^^^^^^^^^

@@ -4,7 +4,7 @@ from math import erfc, sqrt
 import numpy as np
 
 from .interpolator import CURSORS, NOISE_VARIANCE, SYMBOL_VARIANCE, TAPS, sample_response, solve
-from .channel import AMPLITUDE
+from .channel import AMPLITUDE, BAUD_HZ, pulse
 from .loop import PERIODS
 
 LONG_TAPS = tuple(range(-4, 5))
@@ -49,9 +49,11 @@ def robust_weights(phase, main_cursor, swing):
 
 
 def symbol_error_rate(phase, weights, feedback, main, offset):
-    # The four largest ISI terms are counted exactly, the rest and the noise as Gaussian.
+    # The slicer levels stay where the taps put them at no offset, so a change of the
+    # main cursor counts as an error too. The four largest ISI terms are counted
+    # exactly, the rest and the noise as Gaussian.
     output = sample_response(phase + offset, LONG_TAPS) @ weights * AMPLITUDE
-    distance = output[main]
+    main_cursor = output[main]
     isi = output.copy()
     isi[main] = 0.0
     isi[main + 1] -= feedback * AMPLITUDE
@@ -61,10 +63,13 @@ def symbol_error_rate(phase, weights, feedback, main, offset):
     rate = 0.0
     for levels in itertools.product(LEVELS, repeat=4):
         shift = float(np.dot(large, levels))
-        upper = 0.5 * erfc((distance - shift) / (sigma * sqrt(2)))
-        lower = 0.5 * erfc((distance + shift) / (sigma * sqrt(2)))
-        rate += (3 * upper + 3 * lower) / 4
-    return rate / 4 ** 4
+        for level in LEVELS:
+            centre = main_cursor * level + shift
+            if level < 3:
+                rate += 0.5 * erfc(((level + 1) * AMPLITUDE - centre) / (sigma * sqrt(2)))
+            if level > -3:
+                rate += 0.5 * erfc((centre - (level - 1) * AMPLITUDE) / (sigma * sqrt(2)))
+    return rate / (len(LEVELS) * 4 ** 4)
 
 
 def expected_errors(phase, swing):
@@ -75,6 +80,40 @@ def expected_errors(phase, swing):
         rate = np.mean([symbol_error_rate(phase, weights, feedback, main, swing * np.sin(a)) for a in angles])
         best = rate if best is None else min(best, rate)
     return best * 8 * CYCLES
+
+
+# TIME-DOMAIN CHECK
+# Symbols through the channel with the tracking error as a sampling offset, the
+# fixed equalizer and the DFE on the true previous symbol.
+def simulate(phase, frequency, amplitude, seed, symbols=8 * CYCLES):
+    rng = np.random.default_rng(seed)
+    swing = residual_swing(frequency, amplitude)
+    best = None
+    for main_cursor in range(-3, 5):
+        weights, feedback, main = robust_weights(phase, main_cursor, swing)
+        rate = np.mean([symbol_error_rate(phase, weights, feedback, main, swing * np.sin(a))
+                        for a in np.linspace(0, 2 * np.pi, 32, endpoint=False)])
+        if best is None or rate < best[0]:
+            best = (rate, weights, feedback, main_cursor)
+    rate, weights, feedback, main_cursor = best
+
+    margin = 60
+    count = symbols + 2 * margin
+    levels = rng.choice(np.array(LEVELS), size=count)
+    j = np.arange(count)
+    t = j + phase + swing * np.sin(2 * np.pi * frequency * j / BAUD_HZ + rng.uniform(0, 2 * np.pi))
+    samples = np.zeros(count)
+    for back in range(-3, 41):
+        n = np.floor(t).astype(int) - back
+        inside = (n >= 0) & (n < count)
+        samples[inside] += AMPLITUDE * levels[n[inside]] * pulse(t[inside] - n[inside])
+    samples = np.clip(np.floor(samples + rng.normal(0, 0.5, count) + 0.5), -32, 31)
+
+    symbol = np.arange(margin, margin + symbols)
+    output = sum(w * samples[symbol + main_cursor + k] for w, k in zip(weights, LONG_TAPS)) / AMPLITUDE
+    output -= feedback * levels[symbol - 1]
+    decisions = np.array(LEVELS)[np.argmin(np.abs(output[:, None] - np.array(LEVELS)[None, :]), axis=1)]
+    return int(np.sum(decisions != levels[symbol])), rate * symbols
 
 
 # DETECTOR ON THE FIRST PRECURSOR ALONE
@@ -99,13 +138,19 @@ def main():
         print(f"tracking error of a first-order loop at {CORNER_HZ / 1e6:.2f} MHz with {LOOP_DELAY} cycles of delay, "
               f"sinusoidal jitter of {amplitude} UI amplitude")
         print("  " + "  ".join(f"{f / 1e6:.2f} MHz {residual_swing(f, amplitude):.3f} UI" for f in frequencies))
-        print(f"errored symbols expected in {CYCLES} cycles with the best fixed nine-tap FFE and one-tap DFE for that error")
+        print(f"errored symbols expected in {CYCLES} cycles with the nine-tap FFE and one-tap DFE fitted to that error by least squares")
         print("(0.5 codes rms of noise and ADC rounding, ADC limits ignored)")
         print("channel phase (UI)  " + " ".join(f"{f / 1e6:8.2f}" for f in frequencies))
         for step in range(-8, 8):
             phase = step / 16
             cells = " ".join(f"{expected_errors(phase, residual_swing(f, amplitude)):8.2g}" for f in frequencies)
             print(f"  {phase:+.4f}          {cells}", flush=True)
+    print(f"the same cases simulated, {8 * CYCLES} symbols, ADC limits included, against the expected count")
+    for phase, frequency, amplitude in ((-0.5, 4e6, 0.1), (-0.4375, 3e6, 0.1), (-0.25, 5e6, 0.1), (-0.4375, 7e6, 0.05)):
+        for seed in (1, 2):
+            errors, expected = simulate(phase, frequency, amplitude, seed)
+            print(f"  {phase:+.4f} UI, {frequency / 1e6:.2f} MHz, {amplitude} UI, seed {seed}: "
+                  f"{errors} errored symbols, {expected:.3g} expected")
     print("four-tap sets with the first precursor at zero (post-cursor to the DFE)")
     print("channel phase (UI)  residual ISI  post-cursor  precursor slope (main cursors per UI)")
     for step in range(-8, 8):
