@@ -285,7 +285,7 @@ A second review of the acquisition worked the plan's Acquisition section with a 
    * - Q1
      - high
      - The requirements are met only from -10/64 to +21/64 UI. A searched lane tracks at an eighth of the gain and misses the corner and the 0.1 UI tolerance, the plain lock at -14/64 to -11/64 and +22/64 to +25/64 UI counts errored words, some runs at +26/64 to +29/64 UI never lock, and plain lanes count 2 to 5 errored words in 40,000 cycles at 5 and 7 MHz.
-     - None in the lane. The plan's Limits after a search gives the clean, errored and searched ranges with their corner and errored words for the customer's decision. No longer linear equalizer at the baud rate would close the gap: nine taps with a balanced detector still leave 0.254 of the main cursor at -7/16 UI. The grid offset of Q7 leaves 2 of the 7 runs at +26/64 UI without a lock (nominal amplitude). Under 0.1 UI of jitter a fixed baud-rate FFE and one-tap DFE, tracked by a first-order loop at 4.22 MHz, can be free of errored words at 7 MHz only from about -1/8 to +3/16 UI, and at 0.1 UI peak to peak only from -5/16 to +3/8 UI, so the choice between the ranges and a set ADC sampling phase is the customer's.
+     - None in the lane. The plan's Limits after a search gives the clean, errored and searched ranges with their corner and errored words for the customer's decision. No longer linear equalizer at the baud rate would close the gap: nine taps with a balanced detector still leave 0.254 of the main cursor at -7/16 UI. The grid offset of Q7 leaves 2 of the 7 runs at +26/64 UI without a lock (nominal amplitude). The model estimates that under 0.1 UI of jitter a fixed baud-rate FFE and one-tap DFE, tracked by a first-order loop at 4.22 MHz, can be free of errored words at 7 MHz only from about -1/8 to +3/16 UI, and at 0.1 UI peak to peak only from -5/16 to +3/8 UI, so the choice between the ranges and a set ADC sampling phase is the customer's.
      - Model ``sweep``, ``loop``, ``isi`` and ``bound``, bench run ``jitter`` (``searched_jitter``, corner 2.18 and 1.03 MHz at seeds 1 and 2). Open
    * - Q2
      - high

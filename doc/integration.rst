@@ -344,7 +344,7 @@ Known misses
 
 The design is not signed off. Each item below is open in the sign-off pending list, in the Turaco-CDR README, Status, or in the run record named with it.
 
-- Acquisition after a search: a lane that locked through the search for the eye follows jitter with a corner of 1.218 MHz against 3.45 to 4.22 MHz and counts 33 to 304 errored words under 0.1 UI of jitter. Lanes at +13/32 to +15/32 UI and at -15/32 UI count 2 to 152 errored words after the lock, a search disturbed by a register write ends with lock drops, and a lane that lost its signal briefly counted 1 errored word after the relock. The requirement on the corner therefore holds only for lanes that lock without a search (3.886 MHz). The Turaco-CDR plan, Acquisition, names the four-tap interpolator's linear range at the searched points as the limit, and the design review's row Q1 leaves the decision to the customer. The plan's bound (Limits after a search) shows that with 0.1 UI of jitter amplitude a baud-rate FFE and one-tap DFE can be free of errored words at 7 MHz only from about -1/8 to +3/16 UI. A chip that sets each ADC's sampling phase inside that band keeps every lane out of the search, and such a lane meets the corner and counts errored words under 0.1 UI of jitter only at 5 and 7 MHz, about one in 10,000 cycles. The bench runs ``dead`` and ``jitter`` fail on it, and with them the bench, gate simulation, mutants, coverage and the jitter-corner goal at both levels, and the top's ``levels``.
+- Acquisition after a search: a lane that locked through the search for the eye follows jitter with a corner of 1.218 MHz against 3.45 to 4.22 MHz and counts 33 to 304 errored words under 0.1 UI of jitter. Lanes at +13/32 to +15/32 UI and at -15/32 UI count 2 to 152 errored words after the lock, a search disturbed by a register write ends with lock drops, and a lane that lost its signal briefly counted 1 errored word after the relock. The requirement on the corner therefore holds only for lanes that lock without a search (3.886 MHz). The Turaco-CDR plan, Acquisition, names the four-tap interpolator's linear range at the searched points as the limit, and the design review's row Q1 leaves the decision to the customer. The plan's bound (Limits after a search) estimates that with 0.1 UI of jitter amplitude a baud-rate FFE and one-tap DFE can be free of errored words at 7 MHz only from about -1/8 to +3/16 UI. A chip that sets each ADC's sampling phase inside that band keeps every lane out of the search, and such a lane meets the corner and counts errored words under 0.1 UI of jitter only at 5 and 7 MHz, about one in 10,000 cycles. The bench runs ``dead`` and ``jitter`` fail on it, and with them the bench, gate simulation, mutants, coverage and the jitter-corner goal at both levels, and the top's ``levels``.
 - The lane's registers spread over 123.9 ps at SS, 1.1 ps inside the plan's 125 ps (``release-1.1``, ``make check-targets``).
 - The top's hold at FF is +8.1 ps in its own sign-off, on a scan shift from the histogram into the register file (``u_histogram/block_end`` into the scan input of ``u_top_registers/control_word[23]``), and +2.5 ps in flat timing, on a lane output into a top port register (``u_lane1/rx_dec[13]`` into ``rx_dec[29]``), ``release-1.1``. The lane's timing model carries only its latest clock to output, so hold from the lanes' outputs reads looser at the top than flat. Timed through the lane's model with the top's derates, the lanes' inputs meet setup up to 35.4 ps and hold up to 25.5 ps more easily at SS than in the lane's own timing (``scripts/compare_lane_liberty.py`` on the views of ``route-lane-8``), so for the lanes' ports the flat timing is the hold check that counts; the top's ECO repairs the ADC and scan inputs with 25 ps of extra hold for that reason. Flat timing takes its port reference among all registers, the lanes' included, which at SS arrives 15.1 ps earlier than the top's own reference (run record Ninth pass), so a chip that times the block flat reads input hold that much tighter.
 - The top's port skew and register spread move with the tree and the ECO's whole new route. Release 1.1 reads 56.0 ps against 62.5 ps and 105.5 ps against 125 ps, release 1.0 read 41.9 ps and 103.2 ps, and ``route-top-11``, built from the same files as release 1.0, read 54.2 ps and 108.8 ps (run records Eleventh pass, Release 1.0 and Release 1.1).

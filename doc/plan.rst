@@ -389,7 +389,7 @@ A plain lock at these phases would need an interpolator that gives an open eye a
 
 A detector on the first precursor alone, which leaves the post-cursor to the DFE, would remove that ISI. Four-tap sets with the precursor at zero leave 0.010 of the main cursor or less from -1/2 to +1/4 UI and at most 0.074 elsewhere (``python3 -m model bound``). We did not take it, because the precursor of this pulse is flat where those sets are needed. Its slope is 0.03 to 0.08 main cursors per UI from -1/2 to -1/4 UI, against 0.28 at 0 and 1.71 at +3/8 UI, so the loop gain would change about fifty-fold with the channel phase.
 
-The jitter sets a bound of its own for a lane of this kind, with baud-rate samples, an equalizer that holds its taps over a jitter period and a loop of one integration. Such a loop at the highest corner that the requirement allows (4.22 MHz), with the lane's 11 cycles of delay, leaves 0.046 UI of 0.1 UI of jitter at 2 MHz, 0.085 UI at 4 MHz and 0.122 UI at 7 MHz. For each channel phase and each jitter frequency of the testbench, ``python3 -m model bound`` fits a nine-tap FFE and a one-tap DFE to that tracking error by least squares, holds them over the jitter period with the slicer levels where they are, and gives the errored symbols expected in the 4,000 cycles that the testbench checks, with 0.5 codes rms of noise and the ADC rounding. A time-domain simulation of the same equalizers gives the same counts within a fifth (four cases, two seeds each). The loop's own noise, coefficient rounding and adaptation are left out, so the figures favour the lane:
+The jitter sets a bound of its own for a lane of this kind, with baud-rate samples, an equalizer that holds its taps over a jitter period and a loop of one integration. Such a loop at the highest corner that the requirement allows (4.22 MHz), with the lane's 11 cycles of delay, leaves 0.046 UI of 0.1 UI of jitter at 2 MHz, 0.085 UI at 4 MHz and 0.122 UI at 7 MHz. For each channel phase and each jitter frequency of the testbench, ``python3 -m model bound`` fits a nine-tap FFE and a one-tap DFE to that tracking error by least squares, holds them over the jitter period with the slicer levels where they are, and gives the errored symbols expected in the 4,000 cycles that the testbench checks, with 0.5 codes rms of noise and the ADC rounding. A time-domain simulation of the same equalizers gives the same counts within a fifth (four cases, two seeds each). The loop's own noise, coefficient rounding and adaptation are left out, which favours the lane, while an equalizer fitted to the error rate itself might do somewhat better than least squares. The figures are therefore an estimate, not a proof:
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +479,7 @@ The jitter sets a bound of its own for a lane of this kind, with baud-rate sampl
      - 0.015
      - 0.90
 
-With 0.1 UI of amplitude, as this plan and the testbench read the tolerance, only the phases from about -1/8 to +3/16 UI can be free of errored words at 7 MHz, and from about -3/16 to +1/4 UI at 5 MHz, whatever interpolator or detector feeds the equalizer. The baud-rate samples elsewhere carry two neighbouring symbols at nearly equal weight, and a small phase error moves that weight between them. A loop of higher order could follow the jitter more closely above the corner only with a shaped transfer that the requirement does not describe. Read as 0.1 UI peak to peak (0.05 UI amplitude), the bound leaves -5/16 to +3/8 UI clean and still counts errored words from -3/8 UI through 1/2 UI to +7/16 UI at 7 MHz.
+With 0.1 UI of amplitude, as this plan and the testbench read the tolerance, the estimate leaves only the phases from about -1/8 to +3/16 UI free of errored words at 7 MHz, and from about -3/16 to +1/4 UI at 5 MHz, whatever interpolator or detector feeds the equalizer. The baud-rate samples elsewhere carry two neighbouring symbols at nearly equal weight, and a small phase error moves that weight between them. A loop of higher order could follow the jitter more closely above the corner only with a shaped transfer that the requirement does not describe. Read as 0.1 UI peak to peak (0.05 UI amplitude), the bound leaves -5/16 to +3/8 UI clean and still counts errored words from -3/8 UI through 1/2 UI to +7/16 UI at 7 MHz.
 
 No reading of the tolerance therefore makes every phase clean. The customer's choices are to accept the ranges above, or to set each lane's ADC sampling phase to within about -1/8 to +3/16 UI of the pulse peak (a phase step on the ADC clock, outside this block), or to give the lane a second sample per UI, which the requirement does not provide. Inside that phase range the lane as it stands locks without a search and meets the corner, and it counts errored words under 0.1 UI of jitter only at 5 and 7 MHz, about one in 10,000 cycles.
 

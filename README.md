@@ -51,7 +51,7 @@ Closed: the specification, the reference model and its replay cases, the RTL of 
 
 Open, each with its figure in `signoff/pending` or below:
 
-- Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit, and a bound from the model (`python3 -m model bound`) shows that with 0.1 UI of jitter amplitude a fixed baud-rate FFE and one-tap DFE, whatever feeds it, can be free of errored words at 7 MHz only from about -1/8 to +3/16 UI; three attempts on each of two designs missed it (run records Loss of signal: relock through the search and the step into the eye, and Sixth pass: new outline, leaf balance and the acquisition redesign), and the decision is the customer's, between those ranges and an ADC sampling phase set within that band (plan, Limits after a search). Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
+- Acquisition after a search (design review Q1): a searched lane tracks at an eighth of the loop gain and misses the jitter-transfer corner and the 0.1 UI tolerance; lanes at +13/32 to +15/32 UI and -15/32 UI count errored words after the lock. The plan (Acquisition) names the four-tap interpolator's linear range at the searched points as the limit, and a bound from the model (`python3 -m model bound`) estimates that with 0.1 UI of jitter amplitude a fixed baud-rate FFE and one-tap DFE, whatever feeds it, can be free of errored words at 7 MHz only from about -1/8 to +3/16 UI; three attempts on each of two designs missed it (run records Loss of signal: relock through the search and the step into the eye, and Sixth pass: new outline, leaf balance and the acquisition redesign), and the decision is the customer's, between those ranges and an ADC sampling phase set within that band (plan, Limits after a search). Until then the bench, gate simulation, mutants, coverage and the jitter-corner goal stay open at both levels, the top's `levels` with them, and the RTL freeze is not declared.
 - The top holds 3,519 hold cells (2,987 in release 1.0, 4,378 in the tenth pass, 7,416 in the eighth). Of these, 792 end on scan inputs, 348 on flop data inputs, none on lane inputs and 2,379 on other cell inputs (`make hold-cells`), and no lockup latches are used. The ECO placed 2,074 new or resized cells in its first round against 1,606 in release 1.0. The extra cells go to strip registers whose clock the route made later: the two releases read the same hold at the tree stage, but on release 1.1's route two nets of the register trunk are 16 ps slower at FF, one with three times the coupling on the same layers, and 1,016 data inputs read under the ECO's 10 ps margin against 740. Twice the spacing on the trunk's nets lengthened the trunk at global route and was not carried on (run record The top's clock trunk on its routes). Global route no longer repairs hold, because its estimate of the register tree was traced 54 ps slow at FF, and the ECO repairs hold a second time after its new route (run record Eleventh pass: global route's clock estimate and a second ECO hold round).
 - The lane's registers spread over 123.9 ps, 1.1 ps inside 125 ps: 94.6 ps among its flops and its SRAMs' clock pins 20 to 29 ps after the latest flop.
 - Port skew and register spread at the top move with the tree and the ECO's whole new route. Release 1.1 reads 56.0 ps against 62.5 ps and 105.5 ps against 125 ps, release 1.0 read 41.9 and 103.2 ps, and `route-top-11`, built from the same files as release 1.0, read 54.2 and 108.8 ps. The trunk's 174 um crossing to the strip is routed anew each time, and the ECO aligns port registers before that route, not after it (run record Eleventh pass: global route's clock estimate and a second ECO hold round).
