@@ -90,7 +90,7 @@ module cdr_lane_regs (
     localparam WIN_ADDR     = 12'h011;
     localparam WIN_DATA     = 12'h012;
 
-    // Loop gains at reset: Kp = 12 << 4, Ki = 1 << 0.
+    // Loop gains at reset: Kp = 10 << 4, Ki = 7 << 1.
     localparam LOOP_GAIN_RESET = 16'h174a;
 
     localparam MEM_CAPTURE = 2'd0;
