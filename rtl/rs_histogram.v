@@ -1,4 +1,10 @@
 // Cross-lane histogram of errored RS symbols per block.
+//
+// The word at the top's port registers is split into rows, counted and added
+// to the open block in the same cycle, so that a block that ends above the
+// limit sets block_trigger on the next edge and rx_trig follows one edge later,
+// two cycles after the port registers (the lane-mask trigger's cycle). The bin
+// of a block is selected one edge after its end and counted one edge after that.
 module rs_histogram (
     input  wire         clk,
     input  wire         reset,
@@ -23,54 +29,63 @@ module rs_histogram (
     output reg          block_trigger
 );
 
+    // A restart (HIST_CTRL write) or a clear drops the open block and the word
+    // at the port registers in the cycle in which it acts. A block that ended
+    // before keeps its trigger, and after a restart its bin too.
     wire flush = reset | clear | restart;
 
-    // SYMBOL FLAGS
-    reg [63:0] symbol_error;           // lane n symbol k in bit 8n+k
-    reg [7:0]  lane_ready;
     integer n;
     integer k;
 
-    always @(posedge clk) begin
-        if (reset) begin
-            symbol_error <= 64'd0;
-            lane_ready <= 8'd0;
-        end else begin
-            for (n = 0; n < 8; n = n + 1) begin
-                lane_ready[n] <= rx_valid[n] & rx_lock[n];
-                for (k = 0; k < 8; k = k + 1)
-                    symbol_error[8*n+k] <= rx_err[16*n+2*k] | rx_err[16*n+2*k+1];
-            end
+    // SYMBOL FLAGS
+    wire [63:0] symbol_error;          // lane n symbol k in bit 8n+k
+    wire [7:0]  lane_ready = rx_valid & rx_lock;
+
+    genvar s;
+    generate
+        for (s = 0; s < 64; s = s + 1) begin : g_symbol
+            assign symbol_error[s] = rx_err[2*s] | rx_err[2*s+1];
         end
-    end
+    endgenerate
+
+    wire advance = lanes_in_use != 8'd0 && (lane_ready | ~lanes_in_use) == 8'hFF;
 
     // ROW SPLIT
     // The first row always ends in this word because an RS symbol is at most
     // eight PAM4 symbols long. A second row ends here when its end fits too.
+    // The masks of the split are registered beside the phase that they follow,
+    // from the phase's next value and rs_size. rs_size changes only in reset or
+    // with a restart, which also sets the phase to 0, so the masks always match
+    // the phase and rs_size of the cycle in which they are used.
     reg [2:0] phase;                   // PAM4 symbols already in the open RS symbol
     reg [7:0] carry;                   // the open RS symbol of each lane has an error
+    reg [7:0] row_a_mask;
+    reg [7:0] row_b_mask;
+    reg [7:0] tail_mask;
+    reg       two_rows;
 
-    wire       advance = lanes_in_use != 8'd0 && (lane_ready | ~lanes_in_use) == 8'hFF;
     wire [4:0] first_end = {1'b0, rs_size} - {2'd0, phase};
     wire [4:0] second_end = first_end + {1'b0, rs_size};
-    wire       two_rows = second_end <= 5'd8;
-    wire [4:0] last_end = two_rows ? second_end : first_end;
+    wire       two_rows_now = second_end <= 5'd8;
+    wire [4:0] last_end = two_rows_now ? second_end : first_end;
     wire [4:0] phase_left = 5'd8 - last_end;
     wire [2:0] next_phase = phase_left[2:0];
+    wire [2:0] phase_d = flush ? 3'd0 : advance ? next_phase : phase;
 
-    reg [7:0] below_first;
-    reg [7:0] below_last;
+    wire [4:0] first_end_d = {1'b0, rs_size} - {2'd0, phase_d};
+    wire [4:0] second_end_d = first_end_d + {1'b0, rs_size};
+    wire       two_rows_d = second_end_d <= 5'd8;
+    wire [4:0] last_end_d = two_rows_d ? second_end_d : first_end_d;
+
+    reg [7:0] below_first_d;
+    reg [7:0] below_last_d;
 
     always @(*) begin
         for (k = 0; k < 8; k = k + 1) begin
-            below_first[k] = k < first_end;
-            below_last[k] = k < last_end;
+            below_first_d[k] = k < first_end_d;
+            below_last_d[k] = k < last_end_d;
         end
     end
-
-    wire [7:0] row_a_mask = below_first;
-    wire [7:0] row_b_mask = two_rows ? below_last & ~below_first : 8'd0;
-    wire [7:0] tail_mask = ~below_last;
 
     reg [7:0] row_a_error;
     reg [7:0] row_b_error;
@@ -78,65 +93,43 @@ module rs_histogram (
 
     always @(*) begin
         for (n = 0; n < 8; n = n + 1) begin
-            row_a_error[n] = carry[n] | (|(symbol_error[8*n +: 8] & row_a_mask));
-            row_b_error[n] = |(symbol_error[8*n +: 8] & row_b_mask);
+            row_a_error[n] = lanes_in_use[n] & (carry[n] | (|(symbol_error[8*n +: 8] & row_a_mask)));
+            row_b_error[n] = lanes_in_use[n] & (|(symbol_error[8*n +: 8] & row_b_mask));
             tail_error[n] = |(symbol_error[8*n +: 8] & tail_mask);
         end
     end
 
-    reg [7:0] row_a;
-    reg [7:0] row_b;
-    reg [1:0] row_count;
-
     always @(posedge clk) begin
-        if (flush) begin
-            phase <= 3'd0;
+        phase <= phase_d;
+        row_a_mask <= below_first_d;
+        row_b_mask <= two_rows_d ? below_last_d & ~below_first_d : 8'd0;
+        tail_mask <= ~below_last_d;
+        two_rows <= two_rows_d;
+        if (flush)
             carry <= 8'd0;
-            row_a <= 8'd0;
-            row_b <= 8'd0;
-            row_count <= 2'd0;
-        end else if (advance) begin
-            phase <= next_phase;
+        else if (advance)
             carry <= tail_error;
-            row_a <= row_a_error & lanes_in_use;
-            row_b <= row_b_error & lanes_in_use;
-            row_count <= two_rows ? 2'd2 : 2'd1;
-        end else begin
-            row_count <= 2'd0;
-        end
     end
 
     // ROW COUNTS
-    reg [3:0] ones_a;
-    reg [3:0] ones_b;
-
-    always @(*) begin
-        ones_a = 4'd0;
-        ones_b = 4'd0;
-        for (n = 0; n < 8; n = n + 1) begin
-            ones_a = ones_a + {3'd0, row_a[n]};
-            ones_b = ones_b + {3'd0, row_b[n]};
-        end
-    end
-
     reg [3:0] count_a;
     reg [3:0] count_b;
-    reg [1:0] rows;
 
-    always @(posedge clk) begin
-        if (flush) begin
-            count_a <= 4'd0;
-            count_b <= 4'd0;
-            rows <= 2'd0;
-        end else begin
-            count_a <= ones_a;
-            count_b <= ones_b;
-            rows <= row_count;
+    always @(*) begin
+        count_a = 4'd0;
+        count_b = 4'd0;
+        for (n = 0; n < 8; n = n + 1) begin
+            count_a = count_a + {3'd0, row_a_error[n]};
+            count_b = count_b + {3'd0, row_b_error[n]};
         end
     end
+
+    wire [4:0] count_ab = {1'b0, count_a} + {1'b0, count_b};
 
     // BLOCK ACCOUNTING
     // The error sum saturates at 32 so that any limit up to 31 is still compared exactly.
+    // The trigger compares the word's counts with the room that the open block
+    // leaves under the limit, which the registers give before the word arrives.
     reg [11:0] rows_left;
     reg [5:0]  errors;
     reg        block_end;
@@ -144,9 +137,15 @@ module rs_histogram (
 
     wire [11:0] rows_per_block = block_rows < 12'd2 ? 12'd2 : block_rows;
     wire [6:0]  raw_a = {1'b0, errors} + {3'd0, count_a};
-    wire [6:0]  raw_ab = raw_a + {3'd0, count_b};
+    wire [6:0]  raw_ab = {1'b0, errors} + {2'd0, count_ab};
     wire [5:0]  sum_a = raw_a > 7'd32 ? 6'd32 : raw_a[5:0];
     wire [5:0]  sum_ab = raw_ab > 7'd32 ? 6'd32 : raw_ab[5:0];
+
+    wire       end_a = rows_left == 12'd1;                 // the block ends with the first row
+    wire       end_b = two_rows && rows_left == 12'd2;     // the block ends with the second row
+    wire [6:0] room = {2'd0, block_limit} - {1'b0, errors}; // two's complement, negative once over
+    wire       over_a = $signed({3'd0, count_a}) > $signed(room);
+    wire       over_ab = $signed({2'd0, count_ab}) > $signed(room);
 
     always @(posedge clk) begin
         if (flush) begin
@@ -154,22 +153,27 @@ module rs_histogram (
             errors <= 6'd0;
             block_end <= 1'b0;
             block_errors <= 6'd0;
-        end else if (rows != 2'd0 && rows_left == 12'd1) begin
+            block_trigger <= 1'b0;
+        end else if (advance && end_a) begin
             block_end <= 1'b1;
             block_errors <= sum_a;
-            errors <= rows == 2'd2 ? {2'd0, count_b} : 6'd0;
-            rows_left <= rows == 2'd2 ? rows_per_block - 12'd1 : rows_per_block;
-        end else if (rows == 2'd2 && rows_left == 12'd2) begin
+            block_trigger <= block_trigger_on & over_a;
+            errors <= two_rows ? {2'd0, count_b} : 6'd0;
+            rows_left <= two_rows ? rows_per_block - 12'd1 : rows_per_block;
+        end else if (advance && end_b) begin
             block_end <= 1'b1;
             block_errors <= sum_ab;
+            block_trigger <= block_trigger_on & over_ab;
             errors <= 6'd0;
             rows_left <= rows_per_block;
-        end else if (rows != 2'd0) begin
+        end else if (advance) begin
             block_end <= 1'b0;
-            errors <= rows == 2'd2 ? sum_ab : sum_a;
-            rows_left <= rows_left - {10'd0, rows};
+            block_trigger <= 1'b0;
+            errors <= two_rows ? sum_ab : sum_a;
+            rows_left <= rows_left - (two_rows ? 12'd2 : 12'd1);
         end else begin
             block_end <= 1'b0;
+            block_trigger <= 1'b0;
         end
     end
 
@@ -178,13 +182,10 @@ module rs_histogram (
     wire [4:0] bin_index = block_errors > 6'd16 ? 5'd16 : block_errors[4:0];
 
     always @(posedge clk) begin
-        if (flush) begin
+        if (reset || clear)
             bin_hit <= 17'd0;
-            block_trigger <= 1'b0;
-        end else begin
+        else
             bin_hit <= {17{block_end}} & (17'd1 << bin_index);
-            block_trigger <= block_end & block_trigger_on & (block_errors > {1'b0, block_limit});
-        end
     end
 
     // BINS
