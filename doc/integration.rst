@@ -242,7 +242,7 @@ In ``func`` the SDC holds ``scan_en`` and ``test_mode`` at 0, and in ``shift`` a
 Register port
 -------------
 
-The register port is a four-phase handshake on ``reg_clk`` (Turaco-CDR interface note, Register port). The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until it sees ``reg_ack``, and ``reg_rdata`` is valid while ``reg_ack`` is 1. The crossing to ``clk`` is inside the block, so the chip times the port against ``reg_clk`` alone, with half the period each way as in the table above. An access completes within 8 ``reg_clk`` cycles of the edge that first samples ``reg_req`` at 1. The bench measures 5 cycles for a register read and 6 for a memory window (bench run ``registers``, read in the sign-off of ``route-top-10``).
+The register port is a four-phase handshake on ``reg_clk`` (Turaco-CDR interface note, Register port). The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until it sees ``reg_ack``, and ``reg_rdata`` is valid while ``reg_ack`` is 1. The crossing to ``clk`` is inside the block, so the chip times the port against ``reg_clk`` alone, with half the period each way as in the table above. An access completes within 8 ``reg_clk`` cycles of the edge that first samples ``reg_req`` at 1. After a reset, a request raised before the port is ready waits and completes by the 16th ``reg_clk`` edge after the release (Turaco-CDR interface note, Handshake). The bench measures 5 cycles for a register read and 6 for a memory window (bench run ``registers``, read in the sign-off of ``route-top-10``).
 
 Resets
 ------
@@ -265,7 +265,7 @@ Both resets are active low, asserted asynchronously at the ports and released th
      - 20 ns
      - both halves of the register crossing
 
-The minimum of 20 ns is two ``reg_clk`` periods, so that the synchronizer of the other domain always sees the reset. While ``rst_n`` is asserted the lanes ignore ``adc_data``, and ``rx_valid``, ``rx_err``, ``rx_lock`` and ``rx_trig`` are 0. The register port accepts no request while either half of the crossing is in reset.
+The minimum of 20 ns is two ``reg_clk`` periods, so that the synchronizer of the other domain always sees the reset. ``clk`` must run during either reset, because both reset chains count its edges. While ``rst_n`` is asserted the lanes ignore ``adc_data``, and ``rx_valid``, ``rx_err``, ``rx_lock`` and ``rx_trig`` are 0 from the fourth ``clk`` edge after ``rst_n`` falls until the release. The register port accepts no request while either half of the crossing is in reset.
 
 Scan
 ----

@@ -153,9 +153,9 @@ Symbol ``k`` of a word is in bits ``[2k+1:2k]`` with ``b1`` in the upper bit. Th
 Output timing
 ~~~~~~~~~~~~~
 
-Every output is driven by a register in the top. ``rx_dec``, ``rx_err``, ``rx_valid`` and ``rx_lock`` of one lane always belong to the same word. ``rx_phase`` changes one cycle later than the coefficient registers that it reports, counted through two output registers (the lane's and the top's). An ADC word registered at the lane input on edge 0 gives decisions at the ports on edge 9, and ``rx_trig`` on edge 11 (edge 12 for a sample that the interpolator first uses one cycle later). The plan derives these numbers.
+Every output is driven by a register in the top. ``rx_dec``, ``rx_err``, ``rx_valid`` and ``rx_lock`` of one lane always belong to the same word. ``rx_phase`` changes one cycle later than the coefficient registers that it reports, counted through two output registers (the lane's and the top's). An ADC word registered at the lane input on edge 0 gives decisions at the ports on edge 9, and ``rx_trig`` on edge 11 (edge 12 for a sample that the interpolator first uses one cycle later), for an error in a masked lane and for a block that ends with that word alike. The plan derives these numbers.
 
-``rx_err`` shows the differences of every word that was compared while the checker was locked, and is 0 otherwise. ``rx_lock`` is the checker state after the word, so the word that drops the lock shows its errors with ``rx_lock`` at 0. It can raise ``rx_trig`` but is not counted. While a lane is disabled or in reset, its ``rx_valid``, ``rx_err`` and ``rx_lock`` are 0. ``rx_trig`` is 0 during a core reset.
+``rx_err`` shows the differences of every word that was compared while the checker was locked, and is 0 otherwise. ``rx_lock`` is the checker state after the word, so the word that drops the lock shows its errors with ``rx_lock`` at 0. It can raise ``rx_trig`` but is not counted. While a lane is disabled, its ``rx_valid``, ``rx_err`` and ``rx_lock`` are 0. In a core reset the port registers follow the lanes for three more ``clk`` edges, and ``rx_valid``, ``rx_err``, ``rx_lock`` and ``rx_trig`` are 0 from the fourth ``clk`` edge after ``rst_n`` falls until the release, with ``clk`` running.
 
 During a search for the eye (``STATUS`` [8:7] = 1) the checker locks and is restarted at every open position that the search tries, so ``rx_lock`` is high there for one cycle with ``rx_err`` at 0, and a top counter counts that word. The lane has found its lock point only when ``STATUS`` [8:7] reads 2 (measure) or 0 with the offset on (Turaco-CDR plan, Acquisition). A search can find an open position only with ``lock_run`` of 240 or less.
 
@@ -173,6 +173,8 @@ Handshake
 The port uses a four-phase handshake on ``reg_clk``. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``, and must hold all four until it sees ``reg_ack`` at 1. The block raises ``reg_ack`` once the access is complete, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack`` after it sees ``reg_req`` at 0. A new request is taken only after ``reg_req`` has been seen at 0 and ``reg_ack`` has returned to 0. ``reg_rdata`` is 0 outside a read acknowledge.
 
 An access to a register or to a memory window completes within 8 ``reg_clk`` cycles of the edge on which ``reg_req`` is first sampled at 1. The crossing to ``clk`` and back takes most of that, and a memory read adds 2 ``clk`` cycles in the lane, the same latency as the single 256x128 macro of the original plan gave.
+
+After a reset the port takes a request only once the ready flag of the ``clk`` half has crossed into ``reg_clk``. From the release of ``rst_n``, ``reg_rst_n`` or both (the later of the two), the ``clk`` half is idle after at most 39 ``clk`` cycles: 3 edges in the synchronizer (one for a release inside the recovery window), 2 relays, the reset register and a settle count of 32, with the flag registered one edge later. The first flop of its synchronizer takes the flag on the first ``reg_clk`` edge after it rises (the next one if the flag changes inside that edge's window), the second flop one edge later, and a request is taken on the edge after that. For any phase and ratio of the two clocks, a request is therefore taken at the latest on ``reg_clk`` edge ``floor(39 T_clk / T_reg_clk) + 4`` after the release, which is the 8th edge with ``clk`` at 800 MHz and ``reg_clk`` at 100 MHz. A request first sampled on that edge or later completes within the 8 cycles above. One raised earlier waits and completes by the 16th ``reg_clk`` edge after the release, at most 15 cycles after the edge that first samples it.
 
 Address map
 ~~~~~~~~~~~
@@ -380,7 +382,7 @@ Top registers
      - RW
      - [7:0] lanes in use, [11:8] RS symbol size, [27:16] block rows
      - 0xFF, 5, 68
-     - RS symbol size in PAM4 symbols (4 to 8, clamped), block length in rows of one RS symbol per lane in use (2 to 4095, values below 2 act as 2)
+     - RS symbol size in PAM4 symbols (4 to 8, clamped, and read back clamped), block length in rows of one RS symbol per lane in use (2 to 4095, values below 2 act as 2, read back as written). A write while the lanes send words drops the open block and the word that the port registers take on the ``clk`` edge on which the write takes effect, with no bin and no trigger. The next word starts a new block with the new settings, and a block that ended on an earlier word keeps its bin and its trigger
    * - 0x100 + 8n + i
      - lane ``n`` counters
      - RW
@@ -401,7 +403,7 @@ Counting rules
 
 - A lane's counters advance in every cycle in which its ``rx_valid`` and ``rx_lock`` are 1 at the top's output registers. Compared words add 1, bit errors add the number of 1 bits of ``rx_err`` and symbol errors add the number of symbols with any bit in error.
 - A counter that passes 2^48 - 1 wraps and sets its overflow bit, which stays set until a clear.
-- A clear discards the increments of the cycle in which it acts. A preset write in the same cycle as an increment of that counter wins.
+- A clear discards the increments of the cycle in which it acts. A preset write in the same cycle as an increment of that counter wins. It sets its half, the whole counter's increment of that cycle is lost, and the other half keeps its value from before that cycle.
 - A snapshot copies all 24 counters, their overflow bits and all 17 bins in the same cycle, so one snapshot is consistent across lanes.
 - The histogram groups each lane's symbols into RS symbols of ``size`` PAM4 symbols. RS symbols are dealt round-robin over the lanes in use, so one row holds one RS symbol from each of them, and a block is ``rows`` rows. At the end of a block, bin ``min(e, 16)`` adds 1, where ``e`` is the number of errored RS symbols in the block. The histogram advances only in cycles in which every lane in use has ``rx_valid`` and ``rx_lock`` at 1, and holds its position otherwise.
 - With RS symbols of at least four PAM4 symbols, at most two rows complete in one cycle, so a block of two rows or more ends at most once a cycle and the bins share one incrementer.
@@ -409,7 +411,7 @@ Counting rules
 Trigger
 ~~~~~~~
 
-``rx_trig`` is 1 for each cycle in which a lane in the mask reports a bit error, and for one cycle after a block ends with more than ``limit`` errored RS symbols while the block trigger is on. The same signal goes to every lane's sample buffer as its trigger.
+``rx_trig`` is 1 for each cycle in which a lane in the mask reports a bit error, and for one cycle after a block ends with more than ``limit`` errored RS symbols while the block trigger is on. Both are registered two cycles after the port registers that show the word, so ``rx_trig`` rises on the second ``clk`` edge after the one that brings the errored or block-ending word to ``rx_err``. The same signal goes to every lane's sample buffer as its trigger.
 
 Where requests meet
 -------------------
@@ -438,15 +440,50 @@ Where requests meet
    * - log full in stop mode
      - further errored words are not logged, ``full`` stays 1 until a clear
    * - ``adc_valid`` low
-     - the word and every output word whose interpolation window uses it have ``rx_valid`` = 0. The timing loop, the adaptation and the checker hold through invalid words, the LFSR does not advance and the counters do not count
+     - an invalid ADC word ``w`` gives ``rx_valid`` = 0 on output words ``w``, ``w + 1`` and ``w + 2``, the words whose FFE frame holds an interpolator word whose window contains ``w``. The timing loop, the adaptation and the checker hold through invalid words, the LFSR does not advance and the counters do not count
    * - pattern or mode change while locked
-     - a write to ``pattern`` or ``PAT_LEN`` sends the checker back to its search, and ``rx_lock`` falls in the next cycle
+     - a ``LANE_CTRL`` write that changes ``pattern`` or sets ``restart``, and every ``PAT_LEN`` write (even of the same value), sends the checker back to its search, and ``rx_lock`` falls in the next cycle. Other ``LANE_CTRL`` writes leave the checker as it is
    * - host write to a lane during a search for the eye
      - any write to the lane's registers or memory windows, broadcast or not, returns the lane to tracking with the TED offset off and the timeout cleared (Turaco-CDR plan, Acquisition). ``P`` stays where the search left it, and a tap write takes effect as written
    * - lane disabled while it reports errors
      - ``rx_valid``, ``rx_err`` and ``rx_lock`` become 0 in the cycle after the write is taken, so counting ends with the last real word. On enable the checker starts from its search
    * - a PRBS seed that gives the all-zero LFSR state
      - rejected, the checker stays in its search, so a dead lane at any constant level never locks
+
+Lane ports
+----------
+
+The hardened ``cdr_lane`` has the top's per-lane ports (``adc_data``, ``adc_valid``, ``rx_dec``, ``rx_err``, ``rx_valid``, ``rx_lock``, ``rx_phase``, ``rst_n``, ``scan_en``, ``test_mode`` and four scan chains) and these of its own, all on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - function
+   * - ``cfg_req``
+     - in
+     - one-cycle request pulse, one access per pulse
+   * - ``cfg_we``
+     - in
+     - 1 for a write, sampled with ``cfg_req``
+   * - ``cfg_addr[11:0]``
+     - in
+     - lane register index, as ``reg_addr[11:0]``, sampled with ``cfg_req``
+   * - ``cfg_wdata[31:0]``
+     - in
+     - write data, sampled with ``cfg_req``
+   * - ``cfg_ack``
+     - out
+     - one-cycle acknowledge
+   * - ``cfg_rdata[31:0]``
+     - out
+     - read data, valid while ``cfg_ack`` is 1 and 0 otherwise
+   * - ``trig_in``
+     - in
+     - capture trigger, the top's ``rx_trig``
+
+The lane samples ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` on the ``clk`` edge that samples ``cfg_req`` at 1. A register access raises ``cfg_ack`` on the next edge, 2 cycles after the edge that raised ``cfg_req``. A memory window access raises it on the third edge after the sampling edge, or on the fourth when the access waits one cycle for a free bank, so within 5 cycles of ``cfg_req``. A register write takes effect on the edge after the sampling edge, the one that raises ``cfg_ack``, and a tap write reaches the FFE one edge later. The next ``cfg_req`` may rise from the edge that raises ``cfg_ack`` on. ``trig_in`` is registered once in the lane before the capture uses it.
 
 Resets
 ------
@@ -463,7 +500,7 @@ Both resets are asserted asynchronously at the ports and released through synchr
      - every ``clk`` register in the lanes and the top, every memory pointer and counter, the ``clk`` half of the register crossing. Memory contents are kept but not defined
      - the ``reg_clk`` half: a ``reg_ack`` that is already 1 stays 1 until ``reg_req`` falls
    * - ``reg_rst_n`` alone
-     - the ``reg_clk`` half of the crossing (``reg_ack`` falls at once) and, through its own synchronizer in ``clk``, the ``clk`` half of the crossing. A request that has not yet reached the lane bus is dropped whole
+     - the ``reg_clk`` half of the crossing (``reg_ack`` and ``reg_rdata`` are reset synchronously and fall at the first ``reg_clk`` edge after ``reg_rst_n`` falls, up to 10 ns later, and no acknowledge can rise at that edge) and, through its own synchronizer in ``clk``, the ``clk`` half of the crossing. A request that has not yet reached the lane bus is dropped whole
      - every lane and top ``clk`` register, the counters and the memories. A write that has reached the lane bus is completed whole
    * - both
      - everything above
@@ -471,7 +508,7 @@ Both resets are asserted asynchronously at the ports and released through synchr
 
 No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` stays 0 and a new request waits until the ``reg_clk`` half is out of reset and a synchronized flag says the ``clk`` half is out of reset and idle. A request in flight when the core is reset is acknowledged once the core is out of reset, with read data 0, and a write in it is lost. The lanes ignore ``adc_data`` while in reset.
 
-The minimum length is set by the slowest chain that must see the reset:
+The minimum length is set by the slowest chain that must see the reset. Both chains count ``clk`` edges, so ``clk`` must run during either reset:
 
 - ``rst_n``: 2 ``clk`` cycles in the synchronizer, 3 relay and pin registers, and one cycle for the clock-gate latch, which is 7.5 ns. The ready flag that it clears must also cross into ``reg_clk`` through 2 flops, which needs two ``reg_clk`` periods, so the minimum is 20 ns.
 - ``reg_rst_n``: its ``reg_clk`` synchronizer acts at once, and its ``clk`` copy needs 2 ``clk`` cycles to be sampled and 3 more to clear the ``clk`` half, which is 6.25 ns. Its ``reg_clk`` half must see at least one edge in reset, so the minimum is again 20 ns.

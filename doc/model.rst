@@ -288,13 +288,13 @@ The plan leaves these details open. The model takes the reading below, and the R
 - The coefficient registers, the base and the ``rx_phase`` index are loaded from the new ``P`` at edge 10, so they always equal ``P[21:16]``, ``P[23:22]`` and ``P[23:16]``.
 - The FFE products use the taps as held before edge 3, and the DFE speculation uses ``h1`` as held before edge 5.
 - Reset clears every history register: the DFE seed and the detector's previous decision are -3 (code 00), the detector's previous ``z`` is 0, the adaptation history holds decisions of -3 and errors of 0. The first valid word uses these values.
-- The votes are registered at edge 7 while word ``w`` is at that stage and cover the symbols of the previous valid word ``w - 1``. The precursor vote of its last symbol takes ``d`` from symbol 0 of ``w``, and the post-cursor votes reach into word ``w - 2``. The accumulators add at edge 8. The main-tap rule counts the outer decisions of word ``w - 1`` and reads the lock state as held before edge 7.
+- The votes are registered at edge 7 while word ``w`` is at that stage and cover the symbols of the previous valid word ``w - 1``. The precursor vote of its last symbol takes ``d`` from symbol 0 of ``w``, and the post-cursor votes reach into word ``w - 2``. The accumulators add at edge 8, gated by each tap's freeze bit (``loop_freeze`` for the precursor) as held before edge 8. The main-tap rule counts the outer decisions of word ``w - 1`` and reads the lock state as held before edge 7.
 - An accumulator adds ``v << step`` exactly and then saturates to 20 bits.
 - ``integ`` is updated at edge 9 from the TED registered at edge 8, and ``P`` at edge 10 adds ``prop`` and ``integ >>> 8`` after that update, so both paths carry the same delay. The sum is exact. While locked it saturates to 24 bits. While unlocked one UI is subtracted above +3 x 2^20 or added below -3 x 2^20, and the result then saturates. The lock state is read as held before edge 10.
 - ``rx_lock`` of a word is the checker state after that word. ``rx_err`` shows the differences of every word compared while locked, so the word that drops the lock shows its errors with ``rx_lock`` at 0 (it can raise ``rx_trig`` but is not counted), and ``rx_err`` is 0 on invalid words. On an invalid word ``rx_lock`` shows the held state.
 - An error in the check state returns to the search, and the next valid word is the first search word. The PRBS generator history is a shift register of received bits in serial order. PRBS31Q seeds from the last 31 bits of the two latest search words, and an all-zero seed keeps the search with the latest word held.
 - The loss window starts at lock and counts words compared while locked. The lock drops on the word that brings the errored count to ``loss_count``, and both counts restart after ``loss_window`` words. A value of 0 in ``lock_run``, ``loss_count`` or ``loss_window`` acts as 1.
-- The user-pattern scan counts cycles from the first cycle of the search, valid or not. In search cycle ``n`` it compares the window that starts in pattern word ``n - 2`` modulo ``PAT_LEN`` (one more idle cycle per round when ``PAT_LEN`` is odd), from the cycle after the second reference word on. A match is decided two cycles later. The check starts with the fourth valid word after the decision cycle, or the fifth if that cycle has no valid word. Without a match in ``PAT_LEN`` comparisons, the first valid word from the second cycle after the last comparison and the valid word before it form the next reference, and the scan is not reset.
+- The user-pattern scan counts cycles from the first cycle of the search, valid or not. A window is compared in the cycle after the read of the word it runs into, which is two cycles after its own word's read, or three across the idle cycle that follows the last word when ``PAT_LEN`` is odd, from the cycle after the second reference word on. With ``PAT_LEN`` 1, after an error in the check and a valid word in every cycle, the first comparison is therefore in the fourth search cycle. A match is decided two cycles later. The check starts with the fourth valid word after the decision cycle, or the fifth if that cycle has no valid word. Without a match in ``PAT_LEN`` comparisons, the first valid word from the second cycle after the last comparison and the valid word before it form the next reference, and the scan is not reset.
 - The channel rounds with ``floor(r + 0.5)`` before the saturation to -32 and 31.
 - The top counts from its port registers. The histogram takes the eight symbol positions of a cycle in order and closes a row after every ``size`` positions. ``rx_trig`` is registered two cycles after the port registers, for a lane-masked error or for a block that ended above the limit in the cycle after those port registers.
 

@@ -90,7 +90,7 @@ The margin comes from two choices. The product and sum of the detector stay apar
 Sample to trigger
 ~~~~~~~~~~~~~~~~~
 
-The bit error vector is registered at edge 7 and leaves the lane at edge 8. The top captures it at edge 9 in its port registers, masks and reduces each lane at edge 10 and registers ``rx_trig`` at edge 11. The worst sample adds one edge, so the trigger latency is 12 edges against the 14 allowed. In the user-pattern mode the expected symbols come from words read ahead of use, so the pattern memory and its bank select are off this path.
+The bit error vector is registered at edge 7 and leaves the lane at edge 8. The top captures it at edge 9 in its port registers. For the lane mask it masks and reduces each lane at edge 10. For the block trigger the histogram splits the word into rows, counts the errored RS symbols of each row and compares the open block's sum with the limit in the same cycle, and registers the block trigger at edge 10. Either registers ``rx_trig`` at edge 11. The worst sample adds one edge, so the trigger latency is 12 edges against the 14 allowed on both paths. In the user-pattern mode the expected symbols come from words read ahead of use, so the pattern memory and its bank select are off this path.
 
 Interpolator
 ------------
@@ -255,7 +255,7 @@ A position gets at most one second dwell. The repeat of a closed dwell and the r
 
 Either walk ends after 14 open positions without a closed one. The back walk then steps +1/16 UI and starts the width walk, which leaves out the last position that it found open, so the width walk counts from the fourteenth. The width walk ends at its fifteenth open position and moves back by 15/32 UI to the midpoint of the first fourteen. The checker locks and restarts at every open position of the scan and the walks, so ``rx_lock`` is high there for exactly one cycle. ``rx_err`` stays 0, because the word after a lock is the restart.
 
-Eyes narrower than a position can fall between the positions of the scan. The lane therefore counts its scan steps from the search entry. The 80th step, which ends the fifth sweep, is +3/32 UI instead of +1/16 UI, so the next five sweeps visit the midpoints between the first five sweeps' positions. At the 160th step the search gives up: the lane loads preset 0, returns to tracking with the offset off and sets ``STATUS`` [12], and the timeout starts a new search 2,048 words later. A scan step comes from a closed scan dwell, a closed repeat of the first width-walk dwell, a closed repeat of the centre dwell and a loss of lock in the measure state without a second dwell left. ``STATUS`` [12] clears at the next lock outside the search, at a host write and at reset.
+Eyes narrower than a position can fall between the positions of the scan. The lane therefore counts its scan steps from the search entry. The 80th step, which ends the fifth sweep, is +3/32 UI instead of +1/16 UI, so the next five sweeps visit the midpoints between the first five sweeps' positions. The 160th step moves no ``P`` (159 moves in all), and the search gives up instead: the lane loads preset 0, returns to tracking with the offset off and sets ``STATUS`` [12], and the timeout starts a new search 2,048 words later. A scan step comes from a closed scan dwell, a closed repeat of the first width-walk dwell, a closed repeat of the centre dwell and a loss of lock in the measure state without a second dwell left. ``STATUS`` [12] clears at the next lock outside the search, at a host write and at reset.
 
 With the offset on, the detector word that reaches the loop gain is ``(TED - offset) >>> 3``, so the loop has an eighth of its normal gain. The large ``h1`` and main tap of these points amplify the detector noise, and the open eye around the found point is narrow, so the full gain would walk the phase out of it (run records, Loop acquisition and gain). The subtraction and the shift are made where the detector sum is registered (edge 8), so the loop keeps its stages.
 
@@ -541,7 +541,7 @@ User pattern
 
 The pattern memory holds ``PAT_LEN`` words of 32 symbols, read as one circular pattern. In the search the checker takes two consecutive valid received words (16 symbols) as a reference and scans the pattern one word per cycle, comparing the reference against every symbol offset that starts in that word, with the window running on into the next word. The first match gives the alignment. The checker then keeps a symbol pointer that moves 8 symbols per valid word, reads each pattern word ahead of its use (one word per 4 cycles, alternating banks) and checks and locks as for PRBS. A match that is wrong gives errors in the check and a new search.
 
-The scan is not tied to the reference. It reads pattern word 0 in the first cycle of the search and the next word in every cycle after that, whether or not a valid word arrives, and wraps from word ``PAT_LEN - 1`` to word 0. When ``PAT_LEN`` is odd both of those words are in one bank, so the scan idles for one cycle at the wrap. The window that starts in a word is compared two cycles after that word is read, and the comparisons count from the cycle after the second reference word. A match is decided two cycles after its comparison. The word in flight in that cycle is not checked, and the check starts with the fourth valid word after it (the fifth if no valid word is in flight). If none of ``PAT_LEN`` comparisons matches, the first valid word from the second cycle after the last comparison and the valid word before it become the new reference, and the scan carries on where it is.
+The scan is not tied to the reference. It reads pattern word 0 in the first cycle of the search and the next word in every cycle after that, whether or not a valid word arrives, and wraps from word ``PAT_LEN - 1`` to word 0. When ``PAT_LEN`` is odd both of those words are in one bank, so the scan idles for one cycle at the wrap. A window is compared in the cycle after the read of the word it runs into, which is two cycles after its own word's read except across the idle cycle, where it is three, and the comparisons count from the cycle after the second reference word. A match is decided two cycles after its comparison. The word in flight in that cycle is not checked, and the check starts with the fourth valid word after it (the fifth if no valid word is in flight). If none of ``PAT_LEN`` comparisons matches, the first valid word from the second cycle after the last comparison and the valid word before it become the new reference, and the scan carries on where it is.
 
 Note that a register write that selects the user pattern starts the search, so the first alignment after it depends on the number of cycles before the first valid words. After an error in the check, with a valid word in every cycle, the first window compared starts in word 0.
 
@@ -552,12 +552,12 @@ Pattern memory reads take 2 cycles from the address register to the data registe
 Sample buffer
 -------------
 
-Two ``fakeram_256x64`` banks form 512 words, bank = word address bit 0. While armed, the capture writes one word in every cycle, valid or not, so the banks alternate. The word written holds the ADC word registered at edge 0 and the lane's ``rx_dec`` output of the same cycle. After a trigger (``trig_in``, or ``force``) it writes ``post_count`` more words and stops, leaving ``stop_ptr`` at the oldest word. So it holds 512 consecutive cycles around the trigger.
+Two ``fakeram_256x64`` banks form 512 words, bank = word address bit 0. While armed, the capture writes one word in every cycle, valid or not, so the banks alternate. The word written holds the ADC word registered at edge 0 and the lane's ``rx_dec`` output of the same cycle. After a trigger (``trig_in``, or ``force``) it writes ``post_count`` more words and stops, leaving ``stop_ptr`` at the oldest word. So it holds 512 consecutive cycles around the trigger. The lane registers ``trig_in`` once, so with ``rx_trig`` rising at the port on ``clk`` edge T the newest word holds the ADC word registered at edge T + ``post_count`` + 1. A ``force`` acts in the cycle in which the lane takes the write.
 
 Error log
 ---------
 
-One ``fakeram7_128x64`` holds 128 entries. While enabled, each valid locked word with a nonzero ``rx_err`` writes ``{rx_err, time stamp}``. The time stamp counts every ``clk`` cycle from the core reset in 48 bits (4.07 days at 800 MHz). In stop mode logging ends when 128 entries are written, in wrap mode the oldest entry is overwritten. The macro has one port, so the host reads the log only while logging is stopped.
+One ``fakeram7_128x64`` holds 128 entries. While enabled, each valid word with ``rx_lock`` 1 and a nonzero ``rx_err`` writes ``{rx_err, time stamp}``. The time stamp counts every ``clk`` cycle from the core reset in 48 bits (4.07 days at 800 MHz). In stop mode logging ends when 128 entries are written, in wrap mode the oldest entry is overwritten. The macro has one port, so the host reads the log only while logging is stopped.
 
 Memory wrappers
 ---------------
