@@ -530,9 +530,12 @@ module turaco_cdr_tb;
     endfunction
 
     // TRIGGER MODEL
+    localparam int TRIGGER_DELAY = 2;          // port registers to rx_trig, in cycles
     bit     trigger_check_on = 1'b0;
     logic [7:0] trigger_mask = 8'hFF;
+    bit     block_trigger_on = 1'b0;           // TRIG_CTRL [8]
     bit     error_seen [4];                    // masked lanes with an error, by cycle
+    bit     block_seen [4];                    // a block above the limit ended, by cycle
     longint trigger_rises [$];
 
     // HISTOGRAM MODEL
@@ -572,8 +575,10 @@ module turaco_cdr_tb;
                 rows_done++;
                 if (rows_done == block_rows) begin
                     bin_count[(block_errors > 16) ? 16 : block_errors]++;
-                    if (block_errors > block_limit)
+                    if (block_errors > block_limit) begin
                         block_trigger_cycles.push_back(cycle);
+                        block_seen[int'(cycle % 4)] = block_trigger_on;
+                    end
                     block_errors = 0;
                     rows_done = 0;
                 end
@@ -750,14 +755,17 @@ module turaco_cdr_tb;
 
         begin
             bit any;
+            int earlier;
             any = 1'b0;
             for (int lane = 0; lane < LANES; lane++)
                 if (trigger_mask[lane] && out_err[lane] != 16'h0)
                     any = 1'b1;
-            if (trigger_check_on && rx_trig !== error_seen[int'((cycle + 2) % 4)])
-                fail($sformatf("rx_trig is %b, the masked errors two cycles before give %b",
-                               rx_trig, error_seen[int'((cycle + 2) % 4)]));
+            earlier = int'((cycle + 4 - TRIGGER_DELAY) % 4);
+            if (trigger_check_on && rx_trig !== (error_seen[earlier] | block_seen[earlier]))
+                fail($sformatf("rx_trig is %b, two cycles before the masked errors give %b and the block ends %b",
+                               rx_trig, error_seen[earlier], block_seen[earlier]));
             error_seen[int'(cycle % 4)] = any;
+            block_seen[int'(cycle % 4)] = 1'b0;
         end
 
         if (histogram_on)
@@ -1114,8 +1122,10 @@ module turaco_cdr_tb;
             valid_pair_since_reset[lane] = 1'b0;
             valid_driven[lane] = 1'b0;
         end
-        for (int i = 0; i < 4; i++)
+        for (int i = 0; i < 4; i++) begin
             error_seen[i] = 1'b0;
+            block_seen[i] = 1'b0;
+        end
         out_trig = 1'b0;
         tally_clear();
         tracker_reset();

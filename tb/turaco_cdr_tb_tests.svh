@@ -576,20 +576,37 @@
         end
     endtask
 
-    // Only the measured lane is in the mask, so that a decision error elsewhere cannot trigger.
-    task automatic trigger_latency(input int lane, output int worst);
+    // The lane-mask path masks only the measured lane, so that a decision error elsewhere cannot trigger.
+    // The block path uses every lane with a limit of 0, and RS symbols of 4 PAM4 symbols in blocks of 2 rows
+    // make each word one block.
+    task automatic trigger_latency(input int lane, input bit block, output int worst);
+        string path = block ? "block trigger" : "lane mask";
         worst = 0;
         trigger_check_on = 1'b0;
-        write_reg(lane_address(TOP, TRIG_CTRL), 32'h000F0000 | (1 << lane));
-        trigger_mask = 8'h1 << lane;
+        if (block) begin
+            write_reg(lane_address(TOP, HIST_CTRL), (2 << 16) | (4 << 8) | 8'hFF);
+            write_reg(lane_address(TOP, TRIG_CTRL), 32'h00000100);
+            trigger_mask = 8'h00;
+            histogram_clear();
+            histogram_lanes = 8'hFF;
+            rs_size = 4;
+            block_rows = 2;
+            block_limit = 0;
+            block_trigger_on = 1'b1;
+            histogram_on = 1'b1;
+        end else begin
+            write_reg(lane_address(TOP, TRIG_CTRL), 32'h000F0000 | (1 << lane));
+            trigger_mask = 8'h1 << lane;
+        end
         wait_cycles(4);
         trigger_check_on = 1'b1;
         for (int s = 0; s < 8; s++) begin
-            longint at_edge, first_trig, first_err;
-            // A decision error of the lane itself inside the window spoils the measurement, which is then repeated.
+            longint at_edge, first_trig, first_err, first_other;
+            // A decision error of a watched lane inside the window spoils the measurement, which is then repeated.
             for (int attempt = 0; attempt < 4; attempt++) begin
                 first_trig = -1;
                 first_err = -1;
+                first_other = -1;
                 wait_cycles(64);
                 @(negedge clk);
                 at_edge = cycle + 3;
@@ -602,24 +619,42 @@
                         first_trig = cycle;
                     if (cycle >= at_edge && rx_err[16 * lane +: 16] != 0 && first_err < 0)
                         first_err = cycle;
+                    for (int other = 0; other < LANES; other++)
+                        if (block && other != lane && cycle >= at_edge && rx_err[16 * other +: 16] != 0 && first_other < 0)
+                            first_other = cycle;
                 end
-                if ((first_err < 0 || first_err - at_edge >= 9) && (first_trig < 0 || first_trig - at_edge >= 11))
+                if ((first_err < 0 || first_err - at_edge >= 9) && (first_trig < 0 || first_trig - at_edge >= 11)
+                    && first_other < 0)
                     break;
-                note($sformatf("lane %0d sample %0d: an error of the lane itself came first, measured again", lane, s));
+                note($sformatf("%s, lane %0d sample %0d: an error of its own came first, measured again", path, lane, s));
             end
             if (first_trig < 0) begin
-                fail($sformatf("lane %0d sample %0d: the flipped sample gave no trigger", lane, s));
+                fail($sformatf("%s, lane %0d sample %0d: the flipped sample gave no trigger", path, lane, s));
                 continue;
             end
-            note($sformatf("lane %0d sample %0d: error at the ports on edge %0d, rx_trig on edge %0d",
-                           lane, s, first_err - at_edge, first_trig - at_edge));
+            note($sformatf("%s, lane %0d sample %0d: error at the ports on edge %0d, rx_trig on edge %0d",
+                           path, lane, s, first_err - at_edge, first_trig - at_edge));
             if (first_err - at_edge < 9 || first_err - at_edge > 10)
-                fail($sformatf("lane %0d sample %0d: the error reached the ports on edge %0d, not 9 or 10",
-                               lane, s, first_err - at_edge));
+                fail($sformatf("%s, lane %0d sample %0d: the error reached the ports on edge %0d, not 9 or 10",
+                               path, lane, s, first_err - at_edge));
             if (first_trig - at_edge < 11 || first_trig - at_edge > 12)
-                fail($sformatf("lane %0d sample %0d: rx_trig on edge %0d, not 11 or 12", lane, s, first_trig - at_edge));
+                fail($sformatf("%s, lane %0d sample %0d: rx_trig on edge %0d, not 11 or 12", path, lane, s,
+                               first_trig - at_edge));
             if (first_trig - at_edge > worst)
                 worst = int'(first_trig - at_edge);
+        end
+
+        // restore the registers
+        if (block) begin
+            trigger_check_on = 1'b0;
+            histogram_on = 1'b0;
+            block_trigger_on = 1'b0;
+            write_reg(lane_address(TOP, TRIG_CTRL), 32'h000F00FF);
+            write_reg(lane_address(TOP, HIST_CTRL), 32'h004405FF);
+            histogram_clear();
+            rs_size = 5;
+            block_rows = 68;
+            block_limit = 15;
         end
     endtask
 
@@ -639,7 +674,7 @@
     endtask
 
     task automatic test_trigger();
-        int worst_prbs, worst_user;
+        int worst_prbs, worst_user, block_prbs, block_user, worst;
 
         power_up();
         for (int w = 0; w < 512; w++)
@@ -662,15 +697,25 @@
         wait_cycles(100);
         trigger_check_on = 1'b1;
 
-        trigger_latency(4, worst_prbs);
-        trigger_latency(0, worst_user);
+        trigger_latency(4, 1'b0, worst_prbs);
+        trigger_latency(0, 1'b0, worst_user);
+        trigger_latency(4, 1'b1, block_prbs);
+        trigger_latency(0, 1'b1, block_user);
         trigger_check_on = 1'b0;
         write_reg(lane_address(TOP, TRIG_CTRL), 32'h000F00FF);
         trigger_mask = 8'hFF;
         wait_cycles(4);
         trigger_check_on = 1'b1;
-        note($sformatf("trigger latency %0d edges with PRBS13Q, %0d with the user pattern", worst_prbs, worst_user));
-        $display("FIGURE trigger_latency_cycles %0d", (worst_prbs > worst_user) ? worst_prbs : worst_user);
+        note($sformatf("trigger latency %0d edges with PRBS13Q and %0d with the user pattern through the lane mask",
+                       worst_prbs, worst_user));
+        note($sformatf("trigger latency %0d edges with PRBS13Q and %0d with the user pattern through the block trigger",
+                       block_prbs, block_user));
+        if (block_user > worst_user)
+            worst_user = block_user;
+        worst = (worst_prbs > worst_user) ? worst_prbs : worst_user;
+        if (block_prbs > worst)
+            worst = block_prbs;
+        $display("FIGURE trigger_latency_cycles %0d", worst);
         $display("FIGURE trigger_latency_user_cycles %0d", worst_user);
 
         // lane mask
@@ -731,8 +776,10 @@
         block_rows = 3;
         block_limit = 2;
         trigger_high.delete();
+        block_trigger_on = 1'b1;
         histogram_on = 1'b1;
         block_watch = 1'b1;
+        trigger_check_on = 1'b1;
         resume_counting(8'hFF, "block trigger");
         for (int c = 0; c < 1200; c++) begin
             @(negedge clk);
@@ -743,6 +790,8 @@
         wait_cycles(40);
         stop_counting();
         wait_cycles(10);
+        trigger_check_on = 1'b0;
+        block_trigger_on = 1'b0;
         histogram_on = 1'b0;
         block_watch = 1'b0;
         slow_clock(1'b1);
@@ -752,16 +801,16 @@
             fail($sformatf("rx_trig was high for %0d cycles, %0d blocks passed the limit",
                            trigger_high.size(), block_trigger_cycles.size()));
         end else begin
-            longint offset = trigger_high[0] - block_trigger_cycles[0];
-            if (offset < 1 || offset > 6)
-                fail($sformatf("the block trigger came %0d cycles after the block ended", offset));
+            int late = -1;
             for (int i = 0; i < trigger_high.size(); i++)
-                if (trigger_high[i] - block_trigger_cycles[i] != offset) begin
-                    fail($sformatf("block trigger %0d came %0d cycles after its block, the first %0d",
-                                   i, trigger_high[i] - block_trigger_cycles[i], offset));
-                    break;
-                end
-            note($sformatf("%0d block triggers, each %0d cycles after its block", trigger_high.size(), offset));
+                if (trigger_high[i] - block_trigger_cycles[i] != TRIGGER_DELAY && late < 0)
+                    late = i;
+            if (late >= 0)
+                fail($sformatf("block trigger %0d came %0d cycles after the ports showed its last word, not %0d",
+                               late, trigger_high[late] - block_trigger_cycles[late], TRIGGER_DELAY));
+            else
+                note($sformatf("%0d block triggers, each %0d cycles after the ports showed the last word of the block",
+                               trigger_high.size(), TRIGGER_DELAY));
         end
     endtask
 
