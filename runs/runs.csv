@@ -43,3 +43,5 @@ trial-clock-spacing-top,turaco_cdr,2b48992,"global route (trial, not carried on)
 release-lane-1.2,cdr_lane,3dac6bd,"release 1.2: make release as one command from a clean checkout with an empty build folder; every database and view is the same bytes as release-lane-1.1 (the extractions but for their date line); sign-off with the release bars FAIL on bench coverage mutants gatesim goals only, 24 passed, record within 2%",21.6,0,3.8,0,0,4351.5,36720,sign-off report's figures all equal to release-lane-1.1's; flow 22 minutes at 8 threads; sign-off 8 minutes; cells counted after global route,2102
 release-top-1.2,turaco_cdr,3dac6bd,"release 1.2: make release as one command from a clean checkout on the lane of release-lane-1.2; every database and view is the same bytes as release-top-1.1 but the detailed placement database, which is release-top-1.0's, 6 bytes apart, and gives the same tree stage; sign-off with the release bars FAIL on bench coverage mutants gatesim levels goals only, 24 passed, record within 2%",130.5,0,8.1,0,0,4621.8,40975,sign-off report's figures all equal to release-top-1.1's; flow 103 minutes after the lane's views at 8 threads; cells counted after global route,3519
 trial-place-mirror-top,turaco_cdr,1399a4c,"placement (trial, not carried on)",304.1,0,35.5,not routed,not routed,,,"flow mode figures at placement with the mirroring in a session of its own; from one legalized database three sessions in a scratch folder wrote release-top-1.2's 4_place.odb and one in the checkout's build release-top-1.1's; 37,821 instances",
+release-lane-1.3,cdr_lane,89fc235,"release 1.3: built again in an empty build folder on a new machine (the RTL changed only in a comment); sign-off with the release bars at 8fc5a58 FAIL on bench coverage mutants gatesim goals only, 24 passed, record within 2%",21.6,0,3.8,0,0,4351.5,36720,every sign-off figure equal to release-lane-1.2's; flow 30 minutes at 8 threads; cells counted after global route,2102
+release-top-1.3,turaco_cdr,89fc235,"release 1.3: the histogram's block trigger two cycles after the port registers; top built again from synthesis on the lane of release-lane-1.3; sign-off with the release bars at 8fc5a58 FAIL on bench coverage mutants gatesim levels goals only, 24 passed, record within 2% of turaco_cdr-record",41.8,0,8.2,0,0,4561.5,41137,"worst setup on a bin counter's incrementer, the block trigger's path +181.9 ps; ECO 1,209 cells in round 1 and 9 in round 2; flow 125 minutes after the lane's views at 8 threads; cells counted after global route",2329
