@@ -29,10 +29,12 @@ module rs_histogram (
     output reg          block_trigger
 );
 
-    // A restart (HIST_CTRL write) or a clear drops the open block and the word
-    // at the port registers in the cycle in which it acts. A block that ended
-    // before keeps its trigger, and after a restart its bin too.
-    wire flush = reset | clear | restart;
+    // A restart (HIST_CTRL write) drops the open block and the word at the port
+    // registers in the cycle in which it acts. A clear drops only the open block,
+    // and that word starts the next one, because it is the first word that the
+    // counters count after the clear. A block that ended before keeps its
+    // trigger, and after a restart its bin too.
+    wire drop = reset | restart;
 
     integer n;
     integer k;
@@ -56,34 +58,54 @@ module rs_histogram (
     // The masks of the split are registered beside the phase that they follow,
     // from the phase's next value and rs_size. rs_size changes only in reset or
     // with a restart, which also sets the phase to 0, so the masks always match
-    // the phase and rs_size of the cycle in which they are used.
+    // the phase and rs_size of the cycle in which they are used. A clear selects
+    // the masks of phase 0, which are registered beside them.
     reg [2:0] phase;                   // PAM4 symbols already in the open RS symbol
     reg [7:0] carry;                   // the open RS symbol of each lane has an error
     reg [7:0] row_a_mask;
     reg [7:0] row_b_mask;
     reg [7:0] tail_mask;
     reg       two_rows;
+    reg [7:0] start_a_mask;
+    reg [7:0] start_b_mask;
+    reg [7:0] start_tail_mask;
+    reg       start_two_rows;
 
-    wire [4:0] first_end = {1'b0, rs_size} - {2'd0, phase};
+    wire [2:0] phase_in = clear ? 3'd0 : phase;
+    wire [7:0] carry_in = clear ? 8'd0 : carry;
+    wire [7:0] a_mask = clear ? start_a_mask : row_a_mask;
+    wire [7:0] b_mask = clear ? start_b_mask : row_b_mask;
+    wire [7:0] t_mask = clear ? start_tail_mask : tail_mask;
+    wire       split_two = clear ? start_two_rows : two_rows;
+
+    wire [4:0] first_end = {1'b0, rs_size} - {2'd0, phase_in};
     wire [4:0] second_end = first_end + {1'b0, rs_size};
     wire       two_rows_now = second_end <= 5'd8;
     wire [4:0] last_end = two_rows_now ? second_end : first_end;
     wire [4:0] phase_left = 5'd8 - last_end;
     wire [2:0] next_phase = phase_left[2:0];
-    wire [2:0] phase_d = flush ? 3'd0 : advance ? next_phase : phase;
+    wire [2:0] phase_d = drop ? 3'd0 : advance ? next_phase : phase_in;
 
     wire [4:0] first_end_d = {1'b0, rs_size} - {2'd0, phase_d};
     wire [4:0] second_end_d = first_end_d + {1'b0, rs_size};
     wire       two_rows_d = second_end_d <= 5'd8;
     wire [4:0] last_end_d = two_rows_d ? second_end_d : first_end_d;
 
+    wire [4:0] second_end_0 = {rs_size, 1'b0};
+    wire       two_rows_0 = second_end_0 <= 5'd8;
+    wire [4:0] last_end_0 = two_rows_0 ? second_end_0 : {1'b0, rs_size};
+
     reg [7:0] below_first_d;
     reg [7:0] below_last_d;
+    reg [7:0] below_first_0;
+    reg [7:0] below_last_0;
 
     always @(*) begin
         for (k = 0; k < 8; k = k + 1) begin
             below_first_d[k] = k < first_end_d;
             below_last_d[k] = k < last_end_d;
+            below_first_0[k] = k < rs_size;
+            below_last_0[k] = k < last_end_0;
         end
     end
 
@@ -93,9 +115,9 @@ module rs_histogram (
 
     always @(*) begin
         for (n = 0; n < 8; n = n + 1) begin
-            row_a_error[n] = lanes_in_use[n] & (carry[n] | (|(symbol_error[8*n +: 8] & row_a_mask)));
-            row_b_error[n] = lanes_in_use[n] & (|(symbol_error[8*n +: 8] & row_b_mask));
-            tail_error[n] = |(symbol_error[8*n +: 8] & tail_mask);
+            row_a_error[n] = lanes_in_use[n] & (carry_in[n] | (|(symbol_error[8*n +: 8] & a_mask)));
+            row_b_error[n] = lanes_in_use[n] & (|(symbol_error[8*n +: 8] & b_mask));
+            tail_error[n] = |(symbol_error[8*n +: 8] & t_mask);
         end
     end
 
@@ -105,10 +127,16 @@ module rs_histogram (
         row_b_mask <= two_rows_d ? below_last_d & ~below_first_d : 8'd0;
         tail_mask <= ~below_last_d;
         two_rows <= two_rows_d;
-        if (flush)
+        start_a_mask <= below_first_0;
+        start_b_mask <= two_rows_0 ? below_last_0 & ~below_first_0 : 8'd0;
+        start_tail_mask <= ~below_last_0;
+        start_two_rows <= two_rows_0;
+        if (drop)
             carry <= 8'd0;
         else if (advance)
             carry <= tail_error;
+        else
+            carry <= carry_in;
     end
 
     // ROW COUNTS
@@ -136,19 +164,21 @@ module rs_histogram (
     reg [5:0]  block_errors;
 
     wire [11:0] rows_per_block = block_rows < 12'd2 ? 12'd2 : block_rows;
-    wire [6:0]  raw_a = {1'b0, errors} + {3'd0, count_a};
-    wire [6:0]  raw_ab = {1'b0, errors} + {2'd0, count_ab};
+    wire [11:0] rows_left_in = clear ? rows_per_block : rows_left;
+    wire [5:0]  errors_in = clear ? 6'd0 : errors;
+    wire [6:0]  raw_a = {1'b0, errors_in} + {3'd0, count_a};
+    wire [6:0]  raw_ab = {1'b0, errors_in} + {2'd0, count_ab};
     wire [5:0]  sum_a = raw_a > 7'd32 ? 6'd32 : raw_a[5:0];
     wire [5:0]  sum_ab = raw_ab > 7'd32 ? 6'd32 : raw_ab[5:0];
 
-    wire       end_a = rows_left == 12'd1;                 // the block ends with the first row
-    wire       end_b = two_rows && rows_left == 12'd2;     // the block ends with the second row
-    wire [6:0] room = {2'd0, block_limit} - {1'b0, errors}; // two's complement, negative once over
+    wire       end_a = rows_left_in == 12'd1;               // the block ends with the first row
+    wire       end_b = split_two && rows_left_in == 12'd2;  // the block ends with the second row
+    wire [6:0] room = {2'd0, block_limit} - {1'b0, errors_in}; // two's complement, negative once over
     wire       over_a = $signed({3'd0, count_a}) > $signed(room);
     wire       over_ab = $signed({2'd0, count_ab}) > $signed(room);
 
     always @(posedge clk) begin
-        if (flush) begin
+        if (drop) begin
             rows_left <= rows_per_block;
             errors <= 6'd0;
             block_end <= 1'b0;
@@ -158,8 +188,8 @@ module rs_histogram (
             block_end <= 1'b1;
             block_errors <= sum_a;
             block_trigger <= block_trigger_on & over_a;
-            errors <= two_rows ? {2'd0, count_b} : 6'd0;
-            rows_left <= two_rows ? rows_per_block - 12'd1 : rows_per_block;
+            errors <= split_two ? {2'd0, count_b} : 6'd0;
+            rows_left <= split_two ? rows_per_block - 12'd1 : rows_per_block;
         end else if (advance && end_b) begin
             block_end <= 1'b1;
             block_errors <= sum_ab;
@@ -169,11 +199,13 @@ module rs_histogram (
         end else if (advance) begin
             block_end <= 1'b0;
             block_trigger <= 1'b0;
-            errors <= two_rows ? sum_ab : sum_a;
-            rows_left <= rows_left - (two_rows ? 12'd2 : 12'd1);
+            errors <= split_two ? sum_ab : sum_a;
+            rows_left <= rows_left_in - (split_two ? 12'd2 : 12'd1);
         end else begin
             block_end <= 1'b0;
             block_trigger <= 1'b0;
+            errors <= errors_in;
+            rows_left <= rows_left_in;
         end
     end
 
