@@ -430,7 +430,7 @@ Where requests meet
    * - trigger or ``force`` while the capture is already triggered
      - ignored, the running post-trigger count goes on
    * - counter clear while counting
-     - the counters read 0 after the clear, and the clear cycle's increments are lost
+     - the counters and bins read 0 after the clear, and the clear cycle's increments are lost. The histogram drops its open block, and its next block starts with the first word that the counters count after the clear
    * - snapshot while counting
      - the snapshot holds the counts up to the cycle before it acts
    * - broadcast write
