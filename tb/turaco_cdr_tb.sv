@@ -1151,6 +1151,7 @@ module turaco_cdr_tb;
             "short_loss": return 200.0;
             "searched_jitter": return 250.0;
             "search_disturb": return 250.0;
+            "histogram_clear": return 120.0;
             default:     return 150.0;
         endcase
     endfunction

@@ -814,6 +814,113 @@
         end
     endtask
 
+    // HISTOGRAM AFTER A CLEAR
+    // Every lane is valid and locked from before the clear to the stop, so every lane counts the same W
+    // words. The clear restarts the block position, and the bins must then hold floor(floor(8 W / size) / rows)
+    // blocks.
+    task automatic clear_in_flight(input int size, input int rows, input int lead, input int tail);
+        string what = $sformatf("%0d-symbol RS symbols in blocks of %0d rows, clear sent %0d cycles before the stop",
+                                size, rows, tail);
+        longint words [LANES];
+        longint drops [LANES];
+        longint bin_value [17];
+        longint started, acked, blocks, expected;
+        logic [31:0] low, high;
+        bit overflow, equal;
+        int matched = -1;
+
+        // settings with no traffic
+        set_valid(8'hFF, 1'b0);
+        wait_cycles(40);
+        slow_clock(1'b1);
+        write_reg(lane_address(TOP, HIST_CTRL), (rows << 16) | (size << 8) | 8'hFF);
+        write_reg(lane_address(TOP, TRIG_CTRL), 32'h000F00FF);
+        clear_counters();
+        slow_clock(1'b0);
+
+        // traffic, then the clear while it flows
+        resume_counting(8'hFF, what);
+        inject_random(8'hFF, lead, 64);
+        if (rx_lock != 8'hFF) begin
+            fail($sformatf("%s: lanes %b not locked before the clear", what, rx_lock));
+            return;
+        end
+        for (int lane = 0; lane < LANES; lane++)
+            drops[lane] = lock_drops[lane];
+        fork
+            inject_random(8'hFF, tail, 64);
+            begin
+                started = cycle;
+                clear_counters();
+                acked = cycle;
+            end
+        join
+        for (int lane = 0; lane < LANES; lane++)
+            if (lock_drops[lane] != drops[lane])
+                fail($sformatf("%s: lane %0d lost its lock while the clear was in flight", what, lane));
+
+        // stop, snapshot and read back
+        set_valid(8'hFF, 1'b0);
+        wait_cycles(40);
+        slow_clock(1'b1);
+        snapshot();
+        for (int lane = 0; lane < LANES; lane++)
+            read_counter(lane, 0, words[lane], overflow);
+        blocks = 0;
+        for (int b = 0; b < 17; b++) begin
+            read_reg(lane_address(TOP, BINS + 2 * b), low);
+            read_reg(lane_address(TOP, BINS + 2 * b + 1), high);
+            bin_value[b] = {high[15:0], low};
+            blocks += bin_value[b];
+        end
+        slow_clock(1'b0);
+
+        // lanes against the ports
+        for (int lane = 1; lane < LANES; lane++)
+            if (words[lane] != words[0])
+                fail($sformatf("%s: lane %0d counted %0d words, lane 0 %0d", what, lane, words[lane], words[0]));
+        if (cycle - started >= TALLY_LOG - 8) begin
+            fail($sformatf("%s: counters read too slowly for the tally log", what));
+            return;
+        end
+        for (longint at = started - 2; at <= acked + 1 && matched < 0; at++) begin
+            equal = 1'b1;
+            for (int lane = 0; lane < LANES; lane++)
+                if (tally[lane][0] - tally_log[lane][0][int'(at % TALLY_LOG)] != words[lane])
+                    equal = 1'b0;
+            if (equal)
+                matched = int'(at - started);
+        end
+        if (matched < 0)
+            fail($sformatf("%s: lane 0 counted %0d words, which match no cycle of the clear write (%0d to %0d at the ports)",
+                           what, words[0], tally[0][0] - tally_log[0][0][int'((acked + 1) % TALLY_LOG)],
+                           tally[0][0] - tally_log[0][0][int'((started - 2) % TALLY_LOG)]));
+
+        // bins against the words
+        expected = ((8 * words[0]) / size) / rows;
+        if (words[0] == 0 || blocks != expected)
+            fail($sformatf("%s: the bins hold %0d blocks, %0d counted words give %0d", what, blocks, words[0], expected));
+        else
+            note($sformatf("%s: %0d words in every lane, %0d blocks in the bins (bins 0 to 3 hold %0d %0d %0d %0d)",
+                           what, words[0], blocks, bin_value[0], bin_value[1], bin_value[2], bin_value[3]));
+    endtask
+
+    // The clear lands at a different cycle in each round, and the last three rounds end blocks inside words.
+    task automatic test_histogram_clear();
+        int sizes [8] = '{4, 4, 4, 4, 4, 5, 5, 8};
+        int rows [8]  = '{2, 2, 2, 2, 2, 3, 3, 3};
+        int tails [8] = '{200, 347, 512, 655, 800, 263, 731, 418};
+
+        power_up();
+        write_reg(lane_address(BROADCAST, LOOP_GAIN), 32'h0);
+        write_reg(lane_address(BROADCAST, ADAPT_FREEZE), 32'h1F);
+        start_sources(8'hFF, SOURCE_PRBS13);
+        for (int lane = 0; lane < LANES; lane++)
+            valid_on[lane] = 1'b0;
+        for (int round = 0; round < 8; round++)
+            clear_in_flight(sizes[round], rows[round], 500 + 7 * round, tails[round]);
+    endtask
+
     // LOOP LATENCY
     localparam int LOOP_PASS_CYCLES = 420;
     logic signed [7:0] loop_phase [9][LANES][LOOP_PASS_CYCLES];
@@ -2614,6 +2721,7 @@
             "patterns":        test_patterns();
             "dead":            test_dead();
             "trigger":         test_trigger();
+            "histogram_clear": test_histogram_clear();
             "loop":            test_loop();
             "jitter":          test_jitter();
             "capture":         test_capture();
