@@ -69,7 +69,8 @@
       "+test=log",
       "+test=registers",
       "+test=resets +verilator+rand+reset+2",
-      "+test=model +cases=prbs13_fast,prbs13_lock,prbs31_adapt,prbs31_locked,user_pattern,plain_loss,search_loss,measure_loss,user_inner"
+      "+test=model +cases=prbs13_fast,prbs13_lock,prbs31_adapt,prbs31_locked,user_pattern,plain_loss,search_loss,measure_loss,user_inner",
+      "+test=histogram_clear"
     ]
   },
   "spec": "doc/plan.rst",
