@@ -18,7 +18,7 @@
       "+test=workload",
       "+test=patterns",
       "+test=dead +also=acquire,amplitude,search_disturb",
-      "+test=trigger",
+      "+test=trigger +also=histogram_clear",
       "+test=loop",
       "+test=jitter +also=short_loss,searched_jitter",
       "+test=capture",
@@ -26,8 +26,7 @@
       "+test=log",
       "+test=registers",
       "+test=resets +verilator+rand+reset+2",
-      "+test=model +cases=prbs13_fast,prbs13_lock,prbs31_adapt,prbs31_locked,user_pattern,plain_loss,search_loss,measure_loss,user_inner",
-      "+test=histogram_clear"
+      "+test=model +cases=prbs13_fast,prbs13_lock,prbs31_adapt,prbs31_locked,user_pattern,plain_loss,search_loss,measure_loss,user_inner"
     ]
   },
   "spec": "doc/plan.rst",

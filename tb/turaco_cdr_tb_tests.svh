@@ -911,7 +911,13 @@
         int rows [8]  = '{2, 2, 2, 2, 2, 3, 3, 3};
         int tails [8] = '{200, 347, 512, 655, 800, 263, 731, 418};
 
+        // The run follows trigger, which leaves lanes 0 to 3 on the user pattern and tracked.
         power_up();
+        for (int lane = 0; lane < LANES; lane++) begin
+            checker_mode[lane] = 0;
+            track_on[lane] = 1'b0;
+        end
+        tracker_reset();
         write_reg(lane_address(BROADCAST, LOOP_GAIN), 32'h0);
         write_reg(lane_address(BROADCAST, ADAPT_FREEZE), 32'h1F);
         start_sources(8'hFF, SOURCE_PRBS13);
