@@ -88,10 +88,21 @@ $(1)/6_3_eco.odb: $(1)/stamps/6_3_eco
 	touch $$@
 	cat $(1)/reports/eco_before.txt $(1)/reports/eco_after.txt
 
+# The electrical stage swaps each driver that the ECO's last route leaves over
+# a slew or capacitance limit to its SLVT twin, which needs no new wires, and
+# with no miss copies the ECO's database.
+$(1)/stamps/6_4_electrical: $(1)/6_3_eco.odb FORCE
+	@$$(STAMP) $$@ $$< $(1)/6_3_eco.spef $$(FLOW_DIR)/libraries.tcl $$(FLOW_DIR)/eco_electrical.tcl $(2) $(5) -- $$($(3))
+
+$(1)/6_4_electrical.odb: $(1)/stamps/6_4_electrical
+	env $$($(3)) $$(OPENROAD) $$(FLOW_DIR)/eco_electrical.tcl > $(1)/logs/6_4_electrical.log 2>&1 \
+		|| { tail -20 $(1)/logs/6_4_electrical.log; exit 1; }
+	cat $(1)/reports/eco_electrical.txt
+
 # The final stage redoes on a change of the ECO's database or its scripts by
 # content, like the others, so an ECO that runs again and finds no miss
 # leaves the GDS and the views as they are.
-$(1)/stamps/6_final: $(1)/6_3_eco.odb FORCE
+$(1)/stamps/6_final: $(1)/6_4_electrical.odb FORCE
 	@$$(STAMP) $$@ $$< $$(FLOW_DIR)/final.tcl scripts/write_gds.sh scripts/gds_fixed_dates.py $$($(3)_GDS) -- $$($(3))
 
 $(1)/6_final.gds: $(1)/stamps/6_final

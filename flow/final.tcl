@@ -1,9 +1,9 @@
 source $::env(FLOW_DIR)/libraries.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-read_db $results/6_3_eco.odb
+read_db $results/6_4_electrical.odb
 write_db $results/6_final.odb
-file copy -force $results/6_3_eco.spef $results/6_final.spef
+file copy -force $results/6_4_electrical.spef $results/6_final.spef
 write_def $results/6_final.def
 # The netlist leaves out taps, fill and decaps, which carry no signal.
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/6_final.v
