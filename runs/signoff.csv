@@ -31,16 +31,16 @@ turaco_cdr,bench_trigger_latency_cycles,12
 turaco_cdr,bench_trigger_latency_user_cycles,12
 turaco_cdr,bench_user_pattern_lock_cycles,406
 turaco_cdr,bench_window_read_cycles,6
-turaco_cdr,cell_area_um2,4561.5
+turaco_cdr,cell_area_um2,4713.86
 turaco_cdr,core_area_um2,154125
 turaco_cdr,die_area_um2,156557
 turaco_cdr,excepted_endpoints,368
 turaco_cdr,exceptions,10
-turaco_cdr,hold_slack_ns,0.008231
+turaco_cdr,hold_slack_ns,0.008008
 turaco_cdr,max_delays_ns,1.25
 turaco_cdr,period_ns,1.25
-turaco_cdr,power_mw,286.917
-turaco_cdr,setup_slack_ns,0.041821
-turaco_cdr,synth_cells,24540
-turaco_cdr,timed_endpoints,26110
-turaco_cdr,wire_length_um,331229
+turaco_cdr,power_mw,288.295
+turaco_cdr,setup_slack_ns,0.032225
+turaco_cdr,synth_cells,24602
+turaco_cdr,timed_endpoints,26208
+turaco_cdr,wire_length_um,327345
