@@ -3,7 +3,7 @@ Turaco-CDR integration notes
 
 Turaco-CDR is one hard block, ``turaco_cdr``, that holds eight copies of the hardened lane ``cdr_lane`` and the shared logic beside them. It sits between the ADCs in the west and the analysis and host logic in the east. These notes give what the chip must provide and what it can rely on. The ports and registers themselves are in the Turaco-CDR interface note.
 
-Figures come from release 1.3, built from the RTL and flow of commit ``89fc235`` in an empty build folder and signed off by ``make release`` at commit ``8fc5a58`` (run record Release 1.3: the block trigger in its cycle), and name the run that made them. The release run ``release-1.3`` signed both levels off with the release bars. The lane of the release gives every sign-off figure of releases 1.0 to 1.2 and of ``route-lane-8`` (run record Eighth pass: the lane at 53% and the top's register skew), so a lane figure that names ``release-1.1`` below holds for ``release-1.3`` as well. The top was built again from synthesis with the histogram's new block trigger.
+Figures come from release 1.4, whose top was built again from synthesis with the RTL of commit ``be31d5b`` and finished by the electrical stage of ``444d37e``, and which was signed off by the commands that ``make release`` runs, given one by one on that build (run record Release 1.4: the histogram after a counter clear). The figures name the run that made them. The release run ``release-1.4`` signed both levels off with the release bars. The lane of the release gives every sign-off figure of releases 1.0 to 1.3 and of ``route-lane-8`` (run record Eighth pass: the lane at 53% and the top's register skew), so a lane figure that names ``release-1.1`` below holds for ``release-1.4`` as well.
 
 Outline
 -------
@@ -18,7 +18,7 @@ Lanes 0 to 7 are stacked from north to south with plain channels between them. A
    * - lane
      - 173.232 x 84.24 um, 14,593 um2, against the goal of 14,900 um2 (``release-1.1``)
    * - top
-     - 206.496 x 758.16 um, 156,557 um2, 3.67 to 1, against the goal of 160,000 um2 (``release-1.3``)
+     - 206.496 x 758.16 um, 156,557 um2, 3.67 to 1, against the goal of 160,000 um2 (``release-1.4``)
    * - north and south margins
      - 4.32 um
    * - south edge of lane ``n``
@@ -142,12 +142,12 @@ The static IR-drop limit of 2.5% per rail is shared between the levels. Sign-off
      - ``release-1.1``
    * - ``turaco_cdr``
      - 1.7%
-     - 1.23% / 1.09% (8.6 mV and 7.6 mV, both at the lanes' load points on their centre line)
-     - ``release-1.3``
+     - 1.23% / 1.12% (8.6 mV at lane 0's load point on the lanes' centre line, 7.8 mV at the clock buffer ``clock_lane0``)
+     - ``release-1.4``
    * - both
      - 2.5%
-     - 1.64% / 1.49%
-     - ``release-1.3``, ``make check-targets``
+     - 1.640% / 1.520%
+     - ``release-1.4``, ``make check-targets``
 
 The top's share holds only with the feed points that sign-off assumes, and we take them as the chip's bump map:
 
@@ -157,7 +157,7 @@ The top's share holds only with the feed points that sign-off assumes, and we ta
 
 That is 60 pads per rail on this outline, with 840 ``VDD`` points and 945 ``VSS`` points. The feed points are written by ``scripts/bump_sources.tcl`` from the top's grid and copied into the top's sign-off settings.
 
-The drop and the power figures are estimates, because they rest on the SRAMs' assumed power (Estimates below). At the TT workload the lane draws 35.1 mW and the top 286.9 mW (``release-1.3``), of which 280.8 mW is the eight lanes.
+The drop and the power figures are estimates, because they rest on the SRAMs' assumed power (Estimates below). At the TT workload the lane draws 35.1 mW and the top 288.3 mW (``release-1.4``), of which 280.8 mW is the eight lanes.
 
 Clocks
 ------
@@ -178,18 +178,18 @@ Both clocks come from the chip. The ``adc_*`` inputs are timed against ``clk``, 
      - 800 MHz
      - 100 MHz
      - asynchronous to ``reg_clk``
-     - 683.3 / 519.2 / 425.5 ps at the top's registers (``release-1.3``)
+     - 730.8 / 555.4 / 455.3 ps at the top's registers (``release-1.4``)
    * - ``reg_clk``
      - south, M5
      - 100 MHz
      - 100 MHz
      - asynchronous to ``clk``
-     - 96.1 / 72.6 / 59.2 ps (``release-1.3``)
+     - 90.3 / 66.6 / 53.0 ps (``release-1.4``)
 
 The SDC gives both clocks 30 ps of setup and 10 ps of hold uncertainty. The tree of ``clk`` enters at mid-height and runs along the channel between lanes 3 and 4 to the strip, where a balanced tree reaches every lane's clock pin and a buffer beside its root feeds the strip's registers (Turaco-CDR plan, Top clock tree). The figures are:
 
-- The top's ``clk`` registers arrive 703.3 to 777.3 ps after the pin at SS, a spread of 73.9 ps against the plan's 125 ps (``release-1.3``, ``make check-targets``). The timer's own skew figure, clock gates included, is 488.8 ps.
-- The port registers of ``clk`` lie within 46.5 / 28.4 / 25.6 ps of the mean at SS / TT / FF, against 62.5 ps, and those of ``reg_clk`` within 1.0 ps (``release-1.3``). The latest at SS is a register of the lane bus (``g_bus[3].u_stage/request_addr_out[8]``). The ECO moved 1 port register to a leaf nearer the mean (Port budgets below). The worst clock slew at a register is 39.0 ps at TT, against 60 ps, and at a clock gate's clock pin 41.1 ps (``make check-targets``, which holds the clock gates to the same 60 ps, since sign-off's clock slew check reads register clock pins only).
+- The top's ``clk`` registers arrive 743.0 to 825.2 ps after the pin at SS, a spread of 82.2 ps against the plan's 125 ps (``release-1.4``, ``make check-targets``). The timer's own skew figure, clock gates included, is 514.2 ps.
+- The port registers of ``clk`` lie within 26.0 / 24.0 / 26.2 ps of the mean at SS / TT / FF, against 62.5 ps, and those of ``reg_clk`` within 1.1 ps (``release-1.4``). The farthest at SS is a register of the lane bus (``g_bus[0].u_stage/request_wdata_out[10]``, 26.0 ps early). The ECO moved 1 port register to a leaf nearer the mean (Port budgets below). The worst clock slew at a register is 32.2 ps at TT, against 60 ps, and at a clock gate's clock pin 25.1 ps (``make check-targets``, which holds the clock gates to the same 60 ps, since sign-off's clock slew check reads register clock pins only).
 - Inside a lane, the registers arrive on average 328.4 / 239.1 / 188.9 ps after the lane's clock pin at SS / TT / FF, and from 292.7 to 416.7 ps at SS (``release-1.1``; 123.9 ps of spread against 125 ps).
 
 Port budgets
@@ -290,23 +290,18 @@ The block has 37 chains, each on one clock. They shift at 100 MHz with ``scan_en
      - ``clk``
      - 612
      - as shifted in
-   * - 32 and 34
-     - ``scan_in[32]``, ``scan_in[34]`` and their outputs
+   * - 32 to 35
+     - ``scan_in[32]`` to ``scan_in[35]`` and their outputs
      - ``clk``
-     - 1,468
+     - 1,458
      - as shifted in
-   * - 33 and 35
-     - ``scan_in[33]``, ``scan_in[35]`` and their outputs
-     - ``clk``
-     - 1,469
-     - inverted
    * - 36
      - ``scan_in[36]``, ``scan_out[36]``
      - ``reg_clk``
      - 84
      - as shifted in
 
-The lengths are those that the scan shift simulation (``make scan-sim``) traced in the final netlists of release 1.3 (the same lengths as in ``route-top-8b``), and every chain shifted its pattern through at the traced length and polarity. The stages of every synchronizer and the four flops with an asynchronous reset are not on any chain.
+The lengths are those that the scan shift simulation (``make scan-sim``) traced in the final netlists of release 1.4 (the top's four strip chains were 1,468 and 1,469 flops long in release 1.3), and every chain shifted its pattern through at the traced length and polarity. The stages of every synchronizer and the four flops with an asynchronous reset are not on any chain.
 
 Estimates
 ---------
@@ -314,7 +309,7 @@ Estimates
 The memories are ASAP7 fakeram macros (four ``fakeram_256x64`` and one ``fakeram7_128x64`` per lane). Their Liberty is typical only, and sign-off counts each ``fakeram_256x64`` at 4 mW and each ``fakeram7_128x64`` at 2 mW on top of its Liberty power. The following figures rest on them and are estimates:
 
 - the lane's timing at SS and FF on every path through an SRAM, and so the lane's Liberty views at those corners and the top's timing through them
-- the lane's power of 35.1 mW at the TT workload, 26.9 mW of it in the SRAMs, and the top's 286.9 mW (``release-1.3``)
+- the lane's power of 35.1 mW at the TT workload, 26.9 mW of it in the SRAMs, and the top's 288.3 mW (``release-1.4``)
 - the static IR drop of both levels
 
 No 256x128 macro is used, and the build fails if any netlist or view names one.
@@ -331,10 +326,10 @@ The kit has no sign-off deck, so sign-off runs the flow's KLayout deck of 258 ru
      - windows checked
      - markers judged
    * - ``cdr_lane``
-     - 36 of 162 (``release-1.3``)
+     - 36 of 162 (``release-1.4``)
      - none, with the SRAMs taken as their LEF pins
    * - ``turaco_cdr``
-     - 320 of 1,596 (``release-1.3``)
+     - 320 of 1,596 (``release-1.4``)
      - none
 
 The lane's own run takes the SRAMs as their LEF pins, which the top's run of the lane's GDS does not. The M4 spacing markers that the fifth pass's top showed beside the mirrored SRAM were removed at their cause in the lane's floorplan and checked with the flow's deck on that region (run record Sixth pass: new outline, leaf balance and the acquisition redesign, section M4 markers at the mirrored SRAM).
@@ -345,16 +340,16 @@ Known misses
 The design is not signed off. Each item below is open in the sign-off pending list, in the Turaco-CDR README, Status, or in the run record named with it.
 
 - Acquisition after a search: a lane that locked through the search for the eye follows jitter with a corner of 1.218 MHz against 3.45 to 4.22 MHz and counts 33 to 304 errored words under 0.1 UI of jitter. Lanes at +13/32 to +15/32 UI and at -15/32 UI count 2 to 152 errored words after the lock, a search disturbed by a register write ends with lock drops, and a lane that lost its signal briefly counted 1 errored word after the relock. The requirement on the corner therefore holds only for lanes that lock without a search (3.886 MHz). The Turaco-CDR plan, Acquisition, names the four-tap interpolator's linear range at the searched points as the limit, and the design review's row Q1 leaves the decision to the customer. The plan's bound (Limits after a search) estimates that with 0.1 UI of jitter amplitude a baud-rate FFE and one-tap DFE can be free of errored words at 7 MHz only from about -1/8 to +3/16 UI. A chip that sets each ADC's sampling phase inside that band keeps every lane out of the search, and such a lane meets the corner and counts errored words under 0.1 UI of jitter only at 5 and 7 MHz, about one in 10,000 cycles. The bench runs ``dead`` and ``jitter`` fail on it, and with them the bench, gate simulation, mutants, coverage and the jitter-corner goal at both levels, and the top's ``levels``.
-- The lane's registers spread over 123.9 ps at SS, 1.1 ps inside the plan's 125 ps (``release-1.3``, ``make check-targets``).
-- The top's hold at FF is +8.2 ps in its own sign-off, from a counter snapshot into its read register (``g_counters[3].u_counters/held[27]`` into ``read_word[27]``), and +3.2 ps in flat timing, on a lane output into a top port register (``u_lane2/rx_dec[13]`` into ``rx_dec[45]``), ``release-1.3``. The lane's timing model carries only its latest clock to output, so hold from the lanes' outputs reads looser at the top than flat. Timed through the lane's model with the top's derates, the lanes' inputs meet setup up to 35.4 ps and hold up to 25.5 ps more easily at SS than in the lane's own timing (``scripts/compare_lane_liberty.py`` on the views of ``route-lane-8``), so for the lanes' ports the flat timing is the hold check that counts; the top's ECO repairs the ADC and scan inputs with 25 ps of extra hold for that reason. Flat timing takes its port reference among all registers, the lanes' included, which at SS arrives 15.1 ps earlier than the top's own reference (run record Ninth pass), so a chip that times the block flat reads input hold that much tighter.
-- The top's port skew and register spread move with the tree and the ECO's whole new route. Release 1.3 reads 46.5 ps against 62.5 ps and 73.9 ps against 125 ps, releases 1.1 and 1.2 read 56.0 ps and 105.5 ps, release 1.0 41.9 ps and 103.2 ps, and ``route-top-11``, built from the same files as release 1.0, 54.2 ps and 108.8 ps (run records Eleventh pass, Release 1.0, Release 1.1 and Release 1.3).
-- The top holds 2,329 hold cells: 896 end on scan inputs, 104 on flop data inputs, none on lane inputs and 1,329 on other cell inputs (``make hold-cells``, ``release-1.3``). The tree stage added 1,141 of them and the ECO's two rounds 1,179 and 9. How many the ECO adds moves with the route of the register trunk: release 1.2's ECO added 2,130, because on release 1.1's route two nets of the trunk were 16 ps slower at FF than on release 1.0's, while both read the same hold at the tree stage (run record The top's clock trunk on its routes). No lockup latches are used.
+- The lane's registers spread over 123.9 ps at SS, 1.1 ps inside the plan's 125 ps (``release-1.4``, ``make check-targets``).
+- The top's hold at FF is +8.0 ps in its own sign-off, from a counter's read register into a preset strobe (``g_counters[0].u_counters/read_word[6]`` into ``u_top_registers/preset_strobe[2]``), and +2.3 ps in flat timing, on a lane output into a top port register (``u_lane7/rx_dec[13]`` into ``rx_dec[125]``), ``release-1.4``. The lane's timing model carries only its latest clock to output, so hold from the lanes' outputs reads looser at the top than flat. Timed through the lane's model with the top's derates, the lanes' inputs meet setup up to 35.4 ps and hold up to 25.5 ps more easily at SS than in the lane's own timing (``scripts/compare_lane_liberty.py`` on the views of ``route-lane-8``), so for the lanes' ports the flat timing is the hold check that counts; the top's ECO repairs the ADC and scan inputs with 25 ps of extra hold for that reason. Flat timing takes its port reference among all registers, the lanes' included, which at SS arrives 15.1 ps earlier than the top's own reference (run record Ninth pass), so a chip that times the block flat reads input hold that much tighter.
+- The top's port skew and register spread move with the tree and the ECO's whole new route. Release 1.4 reads 26.2 ps against 62.5 ps and 82.2 ps against 125 ps, release 1.3 46.5 ps and 73.9 ps, releases 1.1 and 1.2 56.0 ps and 105.5 ps, release 1.0 41.9 ps and 103.2 ps, and ``route-top-11``, built from the same files as release 1.0, 54.2 ps and 108.8 ps (run records Eleventh pass, Release 1.0, Release 1.1, Release 1.3 and Release 1.4).
+- The top holds 2,444 hold cells: 1,096 end on scan inputs, 119 on flop data inputs, none on lane inputs and 1,229 on other cell inputs (``make hold-cells``, ``release-1.4``). The tree stage added 1,268 of them and the ECO's two rounds 1,169 and 7. How many the ECO adds moves with the route of the register trunk: release 1.2's ECO added 2,130, because on release 1.1's route two nets of the trunk were 16 ps slower at FF than on release 1.0's, while both read the same hold at the tree stage (run record The top's clock trunk on its routes). No lockup latches are used.
 
 Hand-off views
 --------------
 
 ``make lane-views`` and ``make top-views`` write each level's views under ``build/LEVEL/views/``, named by level, corner and mode: the GDS, an abstract LEF, Liberty at SS, TT and FF (``LEVEL_SS.lib``), the netlist without taps, fill and decaps, the SPEF, and one SDC per mode (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``). The GDS and the SPEF carry fixed dates, so the same layout always gives the same files; a second route of release 1.1's top from another folder gave every view of both levels with the same bytes (run record The top's clock trunk on its routes). The SPEF views of the tag ``v1.1`` were written before that change and carry their extraction's date. Each Liberty file comes from a session of its own with one corner loaded and from the functional SDC without driving cells, so that the clock-to-output and the clock tree latency are those of its corner. The lane's Liberty carries the lane's clock tree latency, which the top's tree allows for. Each SDC is the one that sign-off reads, with its BUFx4 driving cells and 4 fF loads, and its port budgets refer to a named register clock pin, so it reads without any helper script or setting.
 
-``make views-check`` read every view of release 1.3 back in fresh tool sessions (OpenSTA with LEF, Liberty, netlist, SPEF and SDC in both modes at every corner; the GDS in KLayout), compared the lane's Liberty against the lane's own timing of the same paths (1,086 arcs; the largest difference with the top's derates taken out is +32.2 ps, on the earliest register-to-output arc of ``cfg_rdata[0]`` at SS), and found no 256x128 macro in any of the 18 view files.
+``make views-check`` read every view of release 1.4 back in fresh tool sessions (OpenSTA with LEF, Liberty, netlist, SPEF and SDC in both modes at every corner; the GDS in KLayout), compared the lane's Liberty against the lane's own timing of the same paths (1,086 arcs; the largest difference with the top's derates taken out is +32.2 ps, on the earliest register-to-output arc of ``cfg_rdata[0]`` at SS), and found no 256x128 macro in any of the 18 view files.
 
 The timing models carry no derates and only the latest clock-to-output. The run record Hand-off views: read-back and the lane's timing model gives, for each corner, how far the lane's model lies from the lane's own timing. In shift mode the kit's clock gate Liberty must be read without the condition on its falling arc, as flat timing does, or every gated register goes untimed.

@@ -700,6 +700,8 @@ The tree stage runs in two sessions. The first builds and corrects the tree and 
 
 Repair after the tree and at global routing sees SS for setup and FF for hold, with a hold margin of 15 ps in the lane and 5 ps at the top (``TREE_HOLD_MARGIN``). At the top only the tree stage repairs hold before routing (above). At the top 15 ps was larger than the estimate needs: 2,458 of the 4,740 endpoints that the eighth pass's tree stage repaired missed only the margin, while the routed hold slack of its scan inputs stayed within 3.6 ps of the tree stage's estimate for 95% of them (median 1.2 ps worse). A top built with 5 ps alone (run ``route-top-9``) passed its own sign-off but failed flat timing by 4.8 ps at SS on a scan input into the first register of a top chain, because the flat view takes its port reference among all registers, the lanes' included, 15.1 ps earlier at SS than the top's own, and the ECO repairs hold at FF alone. The ECO now gives the scan inputs of ``clk`` the extra hold that it gives the ADC inputs (below), and the top of run ``route-top-9b`` has 4,867 hold cells instead of 7,046, those on scan inputs 854 instead of 2,801 (run record Ninth pass). With the copy gates and launching leaves of the tenth pass, the top of run ``route-top-10`` has 4,378 (run record Tenth pass). Without hold repair at global route (Top clock tree), the top of run ``route-top-11`` has 2,935 (run record Eleventh pass). The lane's repair may use SLVT cells, within the limit of 35% of cells. Lane signals are routed on M2 to M6 and clocks on M4 to M6. Top signals go up to M7. The top's detailed routing stops after its six optimization and guide iterations, because the second pass stayed at 33 violations through the router's stubborn-tile iterations for over an hour, and the third pass's first such iteration grew to 36 GB in nine minutes at 37. Those violations lay on M3 beside the M2-to-M7 supply stacks in the east strip, whose seven-cut M3 landings crossed the vertical tracks under every strap; with one cut a layer (Power grids) the fourth pass routed clean by iteration 6. Rerouting the nets that the violations named, round by round, raised the third pass's 8 violations to 18, so the top does not do it. After detailed routing the parasitics are extracted with the platform's rules, and a scripted ECO stage repairs any setup or hold miss on the routed database (fill out, new cells legalized with the rest held, fill back). The lane's ECO routes incrementally; the top's takes the wires off every net and routes the block again from its guides, because incremental routing around the fourth pass's 643 hold buffers did not converge. When the router stops on a pin without access point (DRT-1231), the ECO takes the wires off that pin's net and routes again, four times at most. The ECO reads the extracted parasitics before the SDC, so that the port budgets refer to the register nearest the mean clock arrival of the routed block, as at sign-off, and the tree and global-route stages do the same with their estimates. With that order the ECO's view of hold equals sign-off's (+7.2 ps at FF on the ECO of ``fa179ab`` in both), and flat timing read the worst path into a lane (``g_bus[1]`` to lane 1's ``cfg_wdata`` register) 7.0 ps worse. The top's ECO therefore repairs hold to a margin of 10 ps and treats any slack below it as a miss. Its new route moves the repaired paths again (+1.8 ps at FF on ``route-top-10``), so it then extracts the block and repairs any hold slack under 8 ps a second time, routing only the nets that this touches (``ECO_LAST_HOLD_MARGIN``): on ``route-top-11`` 44 endpoints took 44 cells and the worst hold at FF rose from +1.4 to +8.0 ps. Its earlier margin of 25 ps had added 5,103 hold buffers. It also repairs the slews that routing left over the limit, with the scan controls free, because the repair leaves the scan enable's tree alone while the functional mode holds it constant. Every slew and load repair at the top works to limits 20% inside the library's, because the routes after it lengthen the long scan and register nets along the strip: three BUFx2 that drove lane scan inputs 200 um away ended at up to 344 ps against 320 ps. With that margin the scratch top of the sixth pass had none of them, but an AND4x1 93 um from its register, inside the limit before the ECO, read 330 ps after the ECO's new route, so the top's ECO now repairs to the margin whether or not a net is over the limit. Its hold repair sees the ADC inputs 25 ps earlier than their budget, because the lane's timing model, with the top's derates, meets hold at the lane's inputs up to 14.6 ps more easily at FF than the lane's netlist does: the eighth pass's first top passed those inputs in its own sign-off while flat timing read 47 of them up to 4.0 ps short at FF (``ECO_LANE_INPUT_HOLD_PS``). The scan inputs of ``clk`` get the same, because chains 0 to 31 enter the lanes as the ADC words do, and flat timing starts every input 15.1 ps earlier at SS than the top's own view (run record Ninth pass).
 
+The second hold round's route can still push a slew over the limit, and nothing after it repairs slew: on the top of release 1.4 the INVx1 that drives ``cfg_wdata[11]`` read 331.7 ps against 320 ps at SS. A last stage (``6_4_electrical``) therefore swaps the driver of every slew or capacitance violator to the same cell in SLVT, which has the same outline and pins, so no wire moves and the extraction still holds. It stops on a violator left, on a driver without a faster twin and on a setup or hold miss, and with no violator it copies the ECO's database (run record Release 1.4).
+
 Power grids
 ~~~~~~~~~~~
 

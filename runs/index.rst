@@ -27,6 +27,8 @@ Every run that decided something has a record here. ``runs.csv`` holds the figur
 - ``release_1_2.rst``: release 1.2, built and signed off by ``make release`` from a clean checkout, the same layout as release 1.1 to the byte, with views that repeat to the byte.
 - ``release_1_3.rst``: release 1.3, the histogram's block trigger moved to two cycles after the port registers, the testbench's new trigger checks, both levels built again in an empty build folder and signed off with the release bars.
 - ``excerpts/release_1_3_summary.txt``: that run's verdicts, ECO lines, own checks, targets, hold cells and the block trigger's path.
+- ``release_1_4.rst``: release 1.4, the histogram's first block after a counter clear, the testbench's test of it, the top built again with a new electrical stage after the ECO, and both levels signed off on that build.
+- ``excerpts/release_1_4_summary.txt``: that build's verdicts, ECO and electrical-stage lines, own checks, targets and hold cells.
 - ``trunk_routes.rst``: the top's hold cells of release 1.1 traced to the routes of its register trunk, a trial of twice the spacing on the trunk judged at global route, and the top's detailed routing and ECO repeated from release 1.1's input in another folder.
 - ``placement_mirroring.rst``: the top's two placement databases traced to a tie in the mirroring of two chained repeaters, which a session of its own does not settle.
 - ``excerpts/clock_spacing_trial.diff``: that trial's change of the flow, which was not carried on.

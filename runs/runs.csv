@@ -45,3 +45,5 @@ release-top-1.2,turaco_cdr,3dac6bd,"release 1.2: make release as one command fro
 trial-place-mirror-top,turaco_cdr,1399a4c,"placement (trial, not carried on)",304.1,0,35.5,not routed,not routed,,,"flow mode figures at placement with the mirroring in a session of its own; from one legalized database three sessions in a scratch folder wrote release-top-1.2's 4_place.odb and one in the checkout's build release-top-1.1's; 37,821 instances",
 release-lane-1.3,cdr_lane,89fc235,"release 1.3: built again in an empty build folder on a new machine (the RTL changed only in a comment); sign-off with the release bars at 8fc5a58 FAIL on bench coverage mutants gatesim goals only, 24 passed, record within 2%",21.6,0,3.8,0,0,4351.5,36720,every sign-off figure equal to release-lane-1.2's; flow 30 minutes at 8 threads; cells counted after global route,2102
 release-top-1.3,turaco_cdr,89fc235,"release 1.3: the histogram's block trigger two cycles after the port registers; top built again from synthesis on the lane of release-lane-1.3; sign-off with the release bars at 8fc5a58 FAIL on bench coverage mutants gatesim levels goals only, 24 passed, record within 2% of turaco_cdr-record",41.8,0,8.2,0,0,4561.5,41137,"worst setup on a bin counter's incrementer, the block trigger's path +181.9 ps; ECO 1,209 cells in round 1 and 9 in round 2; flow 125 minutes after the lane's views at 8 threads; cells counted after global route",2329
+release-lane-1.4,cdr_lane,89fc235,"release 1.4: the lane of release-lane-1.3, unchanged; its new electrical stage found no miss and its final files and views came out with the same bytes; sign-off with --record and with the release bars at 7de2c94, the bars FAIL on bench coverage mutants gatesim goals only, 24 passed, record within 2%",21.6,0,3.8,0,0,4351.5,36720,every sign-off figure equal to release-lane-1.3's; cells counted after global route,2102
+release-top-1.4,turaco_cdr,be31d5b,"release 1.4: the histogram's first block after a counter clear; top built again from synthesis on the lane of release-lane-1.3 and finished by the electrical stage of 444d37e; sign-off with --record at 7de2c94 OPEN on the pending rows only, 23 passed; with the release bars FAIL on bench coverage mutants gatesim levels goals only, 24 passed, record within 2%",32.2,0,8.0,0,0,4713.9,41889,"worst setup on a bin counter's incrementer, the block trigger's path +173.1 ps; ECO 1,202 cells in round 1 and 7 in round 2; the electrical stage swapped one INVx1 to SLVT (331.7 ps of slew at SS before); flow 129 minutes from synthesis to views at 8 threads; cells counted after global route",2444
