@@ -59,6 +59,7 @@ Open, each with its figure in `signoff/pending` or below:
 - Port skew and register spread at the top move with the tree and the ECO's whole new route. Release 1.4 reads 26.2 ps against 62.5 ps and 82.2 ps against 125 ps, release 1.3 46.5 and 73.9 ps, releases 1.1 and 1.2 56.0 and 105.5 ps, release 1.0 41.9 and 103.2 ps, and `route-top-11`, built from the same files as release 1.0, 54.2 and 108.8 ps. The trunk's 174 um crossing to the strip is routed anew each time, and the ECO aligns port registers before that route, not after it (run record Eleventh pass: global route's clock estimate and a second ECO hold round).
 - Flat timing reads the top's worst hold at FF at +2.3 ps, on a lane output into a top port register (`u_lane7/rx_dec[13]` into `rx_dec[125]`), 5.7 ps below the top's own view, because the lane's timing model carries only its latest clock to output.
 - The ECO's second hold round takes about 20 minutes for a few cells (24 minutes for 7 in release 1.4, 23 for 9 in release 1.3, 20 for 80 in release 1.1, 21 for 13 in release 1.0), because its router first meets markers of its own rules. A detailed route of the routed top with no change at all finds 355 on M1 and M2, all on the strip's clock nets, and the router's checker finds 275 on the database as read from disk. The flow's KLayout deck found none of them in the GDS at 24 spots checked (run record Release 1.0: both levels from a clean checkout).
+- A snapshot taken while words flow holds the bins one word behind the counters, by reading of the RTL: a counter adds a word's increment on the second edge after the port registers show it, and a bin adds its block on the third. The interface note states that one snapshot is consistent across lanes and holds the counts up to the cycle before it acts, and does not say which word the bins hold. This was not changed, and no test covers it, because the bench compares only counters in its snapshots during traffic.
 - The top's `test_mode` net, one BUFx5 that drives the eight lanes' `test_mode` pins, reads 2.4 ns of slew at `u_lane0/test_mode` in the flow's extraction with the scan controls free. The lanes' timing model gives its input pins no slew limit, so neither the flow nor sign-off judges that pin. The net is constant in both modes (run record Release 1.4: the histogram after a counter clear).
 - Repeatability: the tree stage now mirrors cells in a session of its own, and the top mirrors none there, because the mirroring still moved with the folder the flow ran from. The top's tree and global-route databases were then the same bytes from two folders, and the lane rebuilt bit for bit again. The top's placement databases of releases 1.1 and 1.2 differ in 6 bytes, which the tree stage's database does not show, (run record Release 1.1: a repeatable tree stage). They come from a tie in the placement's mirroring of two chained repeaters, which tips with the folder that the flow runs from, in a session of its own as well, so the flow is unchanged (run record The top's placement: a tie in the mirroring). Routed again from the release's global-route database in another folder, the top's detailed routing, ECO and final stage wrote the same databases, DEF, GDS and netlists, and the same extraction but for its date line; the SPEF views now carry a fixed date, and every view of both levels came out the same bytes from both folders (run record The top's clock trunk on its routes).
 
